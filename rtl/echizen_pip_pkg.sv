@@ -84,6 +84,9 @@ package echizen_pip_pkg;
     logic [39:0] gfx_base;
     logic [31:0] frame_dur0;
     logic [31:0] frame_dur1;
+    logic [63:0] dtime0;
+    logic [63:0] dtime1;
+    logic [1:0] flush;
   } fab_cfg_t;
 
   // core-domain settings used by the pixel pipeline
@@ -115,5 +118,52 @@ package echizen_pip_pkg;
     logic [11:0] line_lead;
     logic [29:0] fill_color;
   } pix_cfg_t;
+
+  // one pixel on its way down the core pipeline
+  typedef struct packed {
+    logic valid;
+    logic odd;
+    logic [11:0] x;
+    logic [11:0] y;
+    logic main_on;
+    logic inset_on;
+    logic gfx_on;
+    logic line_start;
+    logic frame_start;
+    logic line_end;
+  } pix_tag_t;
+
+  // a video pixel before chroma interpolation
+  typedef struct packed {
+    logic [9:0] y;
+    logic [9:0] cb_a;
+    logic [9:0] cr_a;
+    logic [9:0] cb_b;
+    logic [9:0] cr_b;
+    logic interp;
+  } video_px_t;
+
+  // a graphics pixel as stored
+  typedef struct packed {
+    logic [7:0] a;
+    logic [7:0] r;
+    logic [7:0] g;
+    logic [7:0] b;
+  } gfx_px_t;
+
+  // a 4:4:4 pixel
+  typedef struct packed {
+    logic [9:0] cr;
+    logic [9:0] cb;
+    logic [9:0] y;
+  } ycc_px_t;
+
+  // a converted graphics pixel, chroma signed
+  typedef struct packed {
+    logic [7:0] a;
+    logic signed [9:0] cr;
+    logic signed [9:0] cb;
+    logic [9:0] y;
+  } gfx_ycc_t;
 
 endpackage
