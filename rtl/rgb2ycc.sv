@@ -1,0 +1,91 @@
+// Graphics color converter
+
+module rgb2ycc
+  import echizen_pip_pkg::*;
+(
+  input  logic      clk_core,
+  input  gfx_px_t   pixel_in,
+  input  csc_row_t  csc_y,
+  input  csc_row_t  csc_cb,
+  input  csc_row_t  csc_cr,
+  output gfx_ycc_t  pixel_out
+);
+
+  localparam int PRODUCT_BITS = 21;
+  localparam int SUM_BITS = 23;
+
+  typedef logic signed [PRODUCT_BITS-1:0] product_t;
+  typedef logic signed [SUM_BITS-1:0] sum_t;
+
+  csc_row_t rows [3];
+
+  product_t products [3][4];
+  sum_t     sums [3];
+  logic [7:0] alpha_delayed;
+  logic [7:0] alpha_aligned;
+
+  logic signed [SUM_BITS-9:0] scaled [3];
+
+  assign rows[0] = csc_y;
+  assign rows[1] = csc_cb;
+  assign rows[2] = csc_cr;
+
+  // multiply each component by its coefficient
+  always_ff @(posedge clk_core) begin
+    for (int row = 0; row < 3; row++) begin
+      products[row][0] <= PRODUCT_BITS'(rows[row].coef_r * $signed({1'b0, pixel_in.r}));
+      products[row][1] <= PRODUCT_BITS'(rows[row].coef_g * $signed({1'b0, pixel_in.g}));
+      products[row][2] <= PRODUCT_BITS'(rows[row].coef_b * $signed({1'b0, pixel_in.b}));
+      products[row][3] <= PRODUCT_BITS'(rows[row].offset * $signed({1'b0, pixel_in.a}));
+    end
+    alpha_delayed <= pixel_in.a;
+  end
+
+  // add the products with the rounding constant
+  always_ff @(posedge clk_core) begin
+    for (int row = 0; row < 3; row++) begin
+      sums[row] <= SUM_BITS'(products[row][0])
+                 + SUM_BITS'(products[row][1])
+                 + SUM_BITS'(products[row][2])
+                 + SUM_BITS'(products[row][3])
+                 + SUM_BITS'(128);
+    end
+    alpha_aligned <= alpha_delayed;
+  end
+
+  // scale down and clamp
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      scaled[row] = sums[row][SUM_BITS-1:8];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (scaled[0] < 0) begin
+      pixel_out.y <= '0;
+    end else if (scaled[0] > 1023) begin
+      pixel_out.y <= 10'd1023;
+    end else begin
+      pixel_out.y <= scaled[0][9:0];
+    end
+
+    if (scaled[1] < -512) begin
+      pixel_out.cb <= -10'sd512;
+    end else if (scaled[1] > 511) begin
+      pixel_out.cb <= 10'sd511;
+    end else begin
+      pixel_out.cb <= scaled[1][9:0];
+    end
+
+    if (scaled[2] < -512) begin
+      pixel_out.cr <= -10'sd512;
+    end else if (scaled[2] > 511) begin
+      pixel_out.cr <= 10'sd511;
+    end else begin
+      pixel_out.cr <= scaled[2][9:0];
+    end
+
+    pixel_out.a <= alpha_aligned;
+  end
+
+endmodule
