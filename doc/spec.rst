@@ -1,0 +1,381 @@
+ECHIZEN-PIP specification
+=========================
+
+ECHIZEN-PIP composites three planes into the 3840x2160 stream of the main display path, at one pixel per ``clk_core`` cycle. Three fetch engines read main video and inset video (V210, YCbCr 4:2:2 10-bit) and premultiplied ARGB8888 graphics over one 256-bit AXI4 read port, each into a separate fetch FIFO. The read side unpacks each plane to 10-bit 4:4:4 YCbCr, the window unit gives the inset its border and rounded corners, and the blender lays the inset over main and graphics over both. Pixel pairs cross to the display clock through the output FIFO. The buffer selector picks, at each vsync, the frame that each decoder's plane shows.
+
+The block is implemented flat as one level, ``echizen_pip``, in ASAP7 at 1.0 GHz. Its ports, registers and packets are specified in *ECHIZEN-PIP interface*, and this page does not repeat them. It gives the structure behind the ports, the timing budgets inside the block and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 60 14
+
+   * - unit (module)
+     - domain
+     - job
+     - planned cells
+   * - ``axi_read``
+     - fab
+     - Arbitrates the engines' bursts on ``m_axi_`` round robin, counts the beats still owed per ARID and steers each R beat to its plane's FIFO. RREADY stays high.
+     - 2,500
+   * - ``fetch_engine`` x3
+     - fab
+     - Walks a plane's window line by line in 32-byte-aligned bursts of up to 8 beats, each issued only when the FIFO has room for the whole burst beyond the beats owed.
+     - 4,500
+   * - ``fetch_fifo`` x3
+     - fab, core
+     - Four ``ram_2clk_128x64`` banks holding one 256-bit beat per entry, Gray pointers, bank select on the read side.
+     - 2,400
+   * - ``unpack`` x3
+     - core
+     - V210 fields for video and ARGB fields for graphics, one pixel a cycle, starting at a cropped pixel inside a word.
+     - 4,500
+   * - ``chroma_up`` x2
+     - core
+     - 4:2:2 to 4:4:4 by averaging the neighbouring chroma samples.
+     - 2,400
+   * - ``rgb2ycc``
+     - core
+     - Premultiplied ARGB8888 to premultiplied YCbCr by the programmable matrix and offsets.
+     - 4,000
+   * - ``window``
+     - core
+     - Outer and inner coverage of the inset with its antialiased rounded corners.
+     - 3,000
+   * - ``blend``
+     - core
+     - Inset over main, then graphics over both, into the pair write register of the output FIFO.
+     - 5,000
+   * - ``pix_issue``
+     - core
+     - The read-advance loop: read pointers, synchronized write pointers, output credit, pair decision and the per-frame counters.
+     - 600
+   * - ``out_fifo``
+     - core, pix
+     - One ``ram_2clk_64x64`` holding one pair and its marks per entry, Gray pointers.
+     - 900
+   * - ``timing_gen``
+     - pix
+     - Display timing from the programmed totals, vsync, and line requests ``LINE_LEAD`` pair clocks ahead of each active line.
+     - 1,000
+   * - ``pix_out``
+     - pix
+     - Output registers, fill on underflow and realignment at the next line-start mark.
+     - 500
+   * - ``cfg_regs``
+     - fab, with copies in core and pix
+     - Configuration packets into the shadow set, apply at vsync, the settings copies of the other domains and the frame-restart protocol.
+     - 7,000
+   * - ``buf_select``
+     - fab
+     - The frame tables of both decoders and the choice of the shown frame at each vsync.
+     - 9,000
+   * - ``dec_port`` x2
+     - fab
+     - Four-phase push and release handshakes on ``dec0_`` and ``dec1_``.
+     - 600
+   * - ``status``
+     - fab
+     - One status packet per frame on ``m_axis_stat_``.
+     - 800
+   * - wrappers
+     - all
+     - ``ram_2clk_128x64``, ``ram_2clk_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``.
+     - 500
+
+The planned total is about 49,000 cells before the clock tree and repair. The size parameter is ``TABLE_DEPTH``, the number of table entries per decoder in ``buf_select``. It is planned at 8 and accepted from 6 to 12, and each entry adds or removes about 560 cells. You count the cells at the first synthesis and choose the depth that comes nearest 50,000 placed cells. Throughput does not depend on it.
+
+Memories
+~~~~~~~~
+
+The twelve fetch-FIFO banks are the kit's ``fakeregfile_128x64`` and the output FIFO is a ``fakeregfile_64x64``. Both have a write port on ``wclk`` and a read port on ``rclk``. They are reached only through ``ram_2clk_128x64`` and ``ram_2clk_64x64``, whose simulation model is written for the project because the kit's Verilog has different ports. Writes are whole words, so ``wmask_in`` is tied high.
+
+The kit gives the macros a typical timing view only (access 218 ps, setup and hold 50 ps on each input) and no layout. Timing through them is derated by 10% each way, and any figure that depends on them is an estimate. In DRC and LVS they are black boxes.
+
+Pixel pipeline
+--------------
+
+A fetch-FIFO entry is one AXI beat, stored as four 64-bit bank words at one address, with bits 64k+63:64k in bank k. The read side reads one bank word per plane per cycle. Pixels issue in pairs, the even pixel in the first cycle and the odd pixel in the next, and each pair fills one output-FIFO entry.
+
+A pair needs at most two bank words of each plane. Words are numbered from the start of the source row, and the pair index is p = s/2 for the pair's even source pixel s.
+
+==========  ==========================  ==========================
+plane       pair                        bank words read (E0, E1)
+==========  ==========================  ==========================
+video       p mod 3 = 0 or 1            2g, 2g+1 (g = p div 3)
+video       p mod 3 = 2                 2g+1, 2g+2
+graphics    any                         p
+==========  ==========================  ==========================
+
+A word that two pairs share is read again by the second pair, so ``unpack`` keeps nothing from one pair to the next. The last pair of a window line does not read past the line's last fetched beat. Its odd pixel takes the chroma of the even pixel, as *ECHIZEN-PIP interface*, Main and inset video, requires.
+
+The stages below are counted in ``clk_core`` edges after the pair's decision. Edge En is the edge that loads the named register.
+
+=====  ======================================================================================
+edge   register loaded
+=====  ======================================================================================
+E0     ``pix_issue`` read address and enable of word A of each plane, and the pair's tag
+E1     read address and enable of word B, and the bank takes address A
+E2     fetch-FIFO read-data register gets word A by bank select, and the bank takes address B
+E3     read-data register gets word B
+E4     ``unpack`` output, even pixel and tag
+E5     ``unpack`` output, odd pixel and tag
+E7     ``chroma_up``, ``rgb2ycc`` and ``window`` outputs of the even pixel (three stages each)
+E8     the same outputs of the odd pixel
+E11    ``blend`` result of the even pixel in the low half of the pair (four stages)
+E12    ``blend`` pair write register (``out_wr_en``, ``out_wr_data[63:0]``), loaded by the odd pixel's last stage
+E13    the output macro samples the write
+=====  ======================================================================================
+
+Read address to composited pair in the output FIFO therefore takes 13 cycles, which is the limit set in the customer's requirements, Known risks. The limit follows from the timing generator, which requests each line a fixed lead before its active video. The top carries the pair-latency assertion, which follows every ``pair_issue`` to its output-FIFO write and fails at more than 13 cycles.
+
+Once a pair has issued, the pipeline does not stall. Each stage advances each cycle, and a pair is written at E13 because its output-FIFO entry was reserved at issue. No stall enable fans out into the pipeline.
+
+``out_wr_data`` carries the two pixels in bits 59:0 and the marks in bits 62:60. The first pair of a line carries the line-start mark (bit 60), the first pair of line 0 also the frame-start mark (bit 61), and the last pair of a line the line-end mark (bit 62).
+
+Read-advance loop
+~~~~~~~~~~~~~~~~~
+
+``pix_issue`` decides each cycle whether a pair starts, at most once in two cycles. A pair starts when both of these hold:
+
+- each plane that covers either pixel has the beats of both bank words that the pair needs in its fetch FIFO, counted from the synchronized write pointer, and
+- the output FIFO has an entry free beyond those reserved by pairs in flight. The credit is 64 less the pairs issued and not yet read by the pix side.
+
+The decision updates the read pointers and the credit in the same cycle. The read pointers, the synchronized write pointers and the credit count all sit in ``pix_issue``, and only the registered read address and enable travel to the bank groups. This loop (three planes' occupancy, output credit, read-pointer update) must close in one cycle to keep one pixel a cycle. Each of its registers feeds itself through the decision, so a skew offset cannot help it, and it is budgeted at zero skew, 970 ps less OCV.
+
+Throughput
+~~~~~~~~~~
+
+A 3840x2160 frame is 8,294,400 pixels. The status packet counts active cycles, which are the ``clk_core`` cycles in which a line has been requested and not fully issued and issue is not blocked by output credit. The goal is at most 8,300,000 active cycles per frame. That leaves 5,600 cycles, or 2.6 cycles a line, for starting each line, so the first pair of a line must issue within two cycles of the line request reaching ``pix_issue``. The fetch engines run ahead of the display so that the first words of a line are already in the FIFOs when it is requested.
+
+The workload run of the testbench prints the figure as ``FIGURE frame_cycles N``, projected from its full-width lines to 2160 lines. The fast-display run measures it at the ports with ``clk_pix`` above 500 MHz and checks that the status figure agrees.
+
+Clocks
+------
+
+=============  =========  ================================  ===============================================================
+clock          period     entry                             contents
+=============  =========  ================================  ===============================================================
+``clk_core``   1.000 ns   southwest corner                  fetch-FIFO read sides, pixel pipeline, output-FIFO write side
+``clk_fab``    1.250 ns   north edge, beside ``m_axi_``     AXI read, fetch engines, fetch-FIFO write sides, configuration, buffer selector, decoder ports, status
+``clk_pix``    3.367 ns   east edge, beside ``pix_``        timing generator, output-FIFO read side, pixel output
+``scan_clk``   10.0 ns    all three clock ports             shift mode only
+=============  =========  ================================  ===============================================================
+
+The three functional clocks are asynchronous to each other. Setup uncertainty is 3% of each period (30, 37.5 and 101.1 ps, and 300 ps for ``scan_clk``), and hold uncertainty is 8 ps. Timing is closed with 5% OCV at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in both modes.
+
+There are two modes. In ``func`` the three clocks run. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and the tester drives ``scan_clk`` on all three clock ports.
+
+Clock gates are instances of ``clock_gate`` only. The enable of each one includes its domain's synchronized reset, so that a gated register still sees clock edges while the domain is in reset, and its test enable is ``scan_en``.
+
+Crossings
+~~~~~~~~~
+
+Every crossing is a ``sync_2ff`` (a level, a toggle or a Gray-coded pointer), or a bundle that is held stable and read only after a synchronized toggle has changed. A toggle flips once per event, and the receiver compares it with the value it saw last.
+
+======================================================  =============  ===========  ==================
+signal                                                  from           to           kind
+======================================================  =============  ===========  ==================
+fetch-FIFO write pointers                               fab            core         Gray, 8 bits
+fetch-FIFO read pointers                                core           fab          Gray, 8 bits
+output-FIFO write pointer                               core           pix          Gray, 7 bits
+output-FIFO read pointer                                pix            core         Gray, 7 bits
+core and pix reset flags                                core, pix      fab          level
+``hold`` (as ``core_hold``, ``pix_hold``)               fab            core, pix    level
+``core_held``, ``pix_held``, ``pix_restart_req``        core, pix      fab          level
+``vsync_toggle`` with ``pix_frame_underflow``           pix            fab, core    toggle and bundle
+``line_req_toggle`` with ``line_req_first``             pix            core         toggle and bundle
+settings copies and their acknowledges                  fab            core, pix    toggle and bundle
+``core_stat_toggle`` with the frame counters            core           fab          toggle and bundle
+``dec*_push_req``, ``dec*_rel_ack`` with the bundles    decoder        fab          level and bundle
+======================================================  =============  ===========  ==================
+
+The clocks are not declared as clock groups, because a group would also remove the bound that these paths need. Each path between two of the clocks is bounded to the shorter of the two periods with ``set_max_delay -ignore_clock_latency``, so that the bits of a Gray pointer arrive within one receiving cycle of each other, and hold is not checked across them. The ``dec*_`` inputs and outputs are bounded to one ``clk_fab`` period less its uncertainty (1,212 ps). Port budgets are in *ECHIZEN-PIP integration*, Interface timing.
+
+Resets
+------
+
+Each domain has an active-low reset (``rst_core_n``, ``rst_fab_n``, ``rst_pix_n``), synchronized by ``reset_sync`` in that domain. Control registers reset synchronously from the synchronized reset, because the ASAP7 scan flops have no asynchronous reset. Data registers, handshake bundles among them, have no reset. In ``test_mode`` the synchronizer is bypassed so that the tester controls the reset directly.
+
+A reset of any one domain restarts the frame in all three. The table gives what each reset does when it is asserted alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - in its domain
+     - in the other domains
+   * - ``rst_core_n``
+     - Issue stops, the pipeline drains, and the fetch-FIFO read pointers and the output-FIFO write pointer return to 0. The settings copy returns to its reset values until ``cfg_regs`` loads it again.
+     - fab sets ``hold``. The engines stop, the owed beats are dropped, and the fetch FIFOs are cleared once none is owed. pix keeps its timing and shows ``FILL_COLOR`` on active pixels.
+   * - ``rst_fab_n``
+     - ``hold`` is set. The owed-beat counts, the frame tables and the shadow and active sets return to their reset values, and the fetch-FIFO write pointers to 0. The decoder ports finish any handshake that the reset cut, as *ECHIZEN-PIP interface*, Decoder ports, describes. The fabric is reset with this reset, so no AXI transfer is outstanding afterwards.
+     - core stops issue, drains and clears its pointers. pix shows ``FILL_COLOR`` on active pixels.
+   * - ``rst_pix_n``
+     - The timing counters restart at the first blanking line and the output-FIFO read pointer returns to 0. The outputs are low during the reset.
+     - fab sets ``hold`` and stops fetching. core stops issue, drains and clears its pointers.
+
+Frame restart
+~~~~~~~~~~~~~
+
+The fab domain owns the restart, in ``cfg_regs``. The register ``hold`` resets to 1 and is set while the fab domain is in reset, while the core or pix domain is in reset (their synchronized reset flags), or when ``pix_restart_req`` is seen. A restart then runs in these steps:
+
+1. While ``hold`` is 1 the fetch engines issue nothing, ``axi_read`` drops the beats that return but keeps counting those still owed, and once it reports ``owed_zero`` the fab side of every fetch FIFO is cleared.
+2. ``core_hold`` reaches ``pix_issue``, which stops issue, waits 16 cycles for the pairs in flight, clears the fetch-FIFO read pointers and the output-FIFO write pointer, and raises ``core_held``.
+3. ``pix_hold`` reaches the pix domain. ``timing_gen`` keeps its timing but sends no line requests, ``pix_out`` shows ``FILL_COLOR`` on active pixels, the output-FIFO read pointer is cleared, and ``pix_out`` raises ``pix_held``.
+4. When ``core_held`` and ``pix_held`` are both seen high in fab, neither other domain is in reset and no beat is owed, ``cfg_regs`` loads the core and pix settings copies again by a full handshake.
+5. ``cfg_regs`` lowers ``hold`` at the next fab vsync event. That frame is fetched and shown normally, and its status packet carries the restart flag. ``core_held`` and ``pix_held`` fall when their domains see ``hold`` fall.
+
+Because fab alone decides the frame on which all three resume, and the copies are loaded by a handshake rather than by a single toggle, the domains cannot come back on different frames or with different settings.
+
+A frame-level underflow uses the same protocol. When the line-start mark is missing at pair clock 0 of a line, ``pix_out`` shows ``FILL_COLOR`` to the end of the frame and raises ``pix_restart_req``, which it lowers when it sees ``pix_hold``. The old lines left in the output FIFO are then flushed before the next frame is fetched.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset must last long enough that, before it ends, its domain has been reset, ``hold`` has been set and seen in the other two domains, and the core pipeline has drained with issue stopped. The core pipeline registers hold data and have no reset, so draining them by clocking for 16 cycles with issue stopped is what empties them. The 16 cycles cover the 13 edges to the output-FIFO write and the pointer update after it.
+
+A two-flop synchronizer takes at most three cycles of its receiving clock (two stages and up to one cycle before the first stage samples). The chain of each reset, with core C = 1.000 ns, fab F = 1.250 ns and pix P = 3.367 ns, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 14 14
+
+   * - reset
+     - longest chain
+     - time
+     - cycles of its clock
+   * - ``rst_core_n``
+     - its synchronizer 3C, then the drain 16C
+     - 19.0 ns
+     - 19
+   * - ``rst_fab_n``
+     - its synchronizer 3F (the reset sets ``hold``), ``core_hold`` 3C, drain 16C
+     - 22.75 ns
+     - 19
+   * - ``rst_pix_n``
+     - its synchronizer 3P, fab reset flag 3F, ``hold`` 1F, ``core_hold`` 3C, drain 16C
+     - 34.1 ns
+     - 11
+
+The other chains are shorter. For ``rst_core_n`` the fab flag, ``hold`` and ``pix_hold`` take 3C + 3F + 1F + 3P = 18.1 ns, and for ``rst_fab_n`` ``pix_hold`` takes 3F + 3P = 13.9 ns. The decoder-port synchronizers of ``push_req`` and ``rel_ack`` and the settings acknowledges have no reset and hold valid levels after two cycles of clocking, within the three cycles of the reset synchronizer.
+
+The minimum length is twice the chain, rounded up to a power of two:
+
+==============  ==================  ====================
+reset           minimum length      margin over chain
+==============  ==================  ====================
+``rst_core_n``  64 clk_core cycles  3.4 times
+``rst_fab_n``   64 clk_fab cycles   3.4 times
+``rst_pix_n``   32 clk_pix cycles   2.9 times
+==============  ==================  ====================
+
+These are the lengths given in *ECHIZEN-PIP interface*, Clocks and resets, where the ports' behaviour during a reset is also specified. The clock of the domain must run during the whole length. The reset does not wait for a handshake with a decoder, because the decoder ports finish a cut handshake after the reset, and the settings copies are loaded again by step 4 of the restart.
+
+Floorplan
+---------
+
+The outline is 2:1, wide east to west, at a starting utilization of 54%, and it is frozen at RTL freeze. Utilization counts the standard-cell area and the macro area against the core area. You size the core from the first synthesis:
+
+::
+
+   A_core = (A_cells + A_macros) / 0.54
+   W      = sqrt(2 * A_core), rounded up to the 0.054 um site
+   H      = W / 2, rounded up to the 0.27 um row
+   die    = core plus a 2.16 um margin on each side
+
+The macro area is fixed by the kit: twelve banks of 8.36 x 33.6 um (3,370.8 um2) and one output macro of 8.36 x 28.0 um (234.1 um2), 3,604.8 um2 in all. The plan's estimate of 11,000 um2 for cells and macros together gives the outline below. The first synthesis replaces the estimate, and the outline is recomputed from it by the same formulas.
+
+===========================  ======================
+quantity                     plan's estimate
+===========================  ======================
+cells and macros             11,000 um2
+standard cells               7,395 um2
+core area                    20,370 um2
+core width x height          201.85 x 100.98 um
+rows                         374
+die                          206.17 x 105.30 um
+===========================  ======================
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The placement follows the data flow. Beats arrive at the north edge and the pipeline leaves at the east, so the fetch FIFOs sit under the ``m_axi_`` pins and the pipeline runs below them from west to east into the output macro.
+
+The twelve banks form three groups of four (main, inset and graphics, west to east) in the north-east two thirds. A band 18.9 um deep between the banks and the north edge holds the write-side logic. All 210 signal pins of a bank lie on one long edge, on M4, and the banks block M1 to M4. A bank is placed in R0 or MY only, so that its pins stay on a vertical edge where M4 can reach them.
+
+Each pin edge faces a routing channel, and no two pin edges abut. The channel width follows from the nets that leave one pin edge, 146 of them after the tied-off write mask (read data 64, write data 64, both addresses 14, enables and clocks 4). The write nets turn north and the read nets south, so at any height a channel beside a column of banks carries about 146 vertical nets per pin edge. M3 and M5 give 48.6 vertical tracks per um, and at half use 146 nets need 6.0 um. With the 2 um halo that gives a channel of 8 um per pin edge, and 16 um where two pin edges face each other.
+
+A row of four banks per group would need 196 um, more than the 129 um of the north-east two thirds. Each group is therefore two columns of two banks. The columns of a group stand back to back with their pin edges facing out, and the two banks of a column are 1.08 um apart. The groups then need 98 um of width and 68.3 um of height below the write band, which leaves about 14 um of rows under the banks at the plan's estimate, plus the channels and the west third, for the pipeline.
+
+The output macro is placed at the east edge beside the ``pix_`` pins, in R0 so that its pins face west toward the pipeline. ``cfg_regs``, ``buf_select``, the decoder ports and ``status`` fill the west third, below the stream pins and beside the ``dec*_`` pins.
+
+Pins
+~~~~
+
+=======  ====================================================================  =====
+edge     ports                                                                 pins
+=======  ====================================================================  =====
+north    ``m_axi_`` (320) above the fetch FIFOs, ``s_axis_cfg_`` (67) and      455
+         ``m_axis_stat_`` (67) in the west third, ``clk_fab`` beside
+         ``m_axi_``
+east     ``pix_`` (63), ``clk_pix`` beside them                                64
+west     ``dec0_``, ``dec1_`` (148 each)                                       296
+south    ``clk_core`` at the west end, resets (3), ``scan_en``,                22
+         ``test_mode``, ``scan_in``, ``scan_out`` (16)
+=======  ====================================================================  =====
+
+Pins on the north and south edges are on M5, and those on the east and west edges on M4. The busiest edge, north, uses about one track in nine.
+
+Power grid
+----------
+
+Signals are routed on M1 to M7. M8 and M9 carry only power.
+
+======  ==========================================  ==============
+layer   use                                         direction
+======  ==========================================  ==============
+M1, M2  rails along the cell rows                   horizontal
+M5      straps                                      vertical
+M6      straps                                      horizontal
+M7      straps                                      vertical
+M8      straps, supply pins of the block            horizontal
+M9      straps, supply pins of the block            vertical
+======  ==========================================  ==============
+
+The macros connect to the grid through their M4 supply pins. The chip grid meets the M8 and M9 straps at the die edge, so the IR analysis feeds each rail only at the ends of its top straps. It counts 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro (25 mW for the 13 macros), and the standard cells at the activity of the workload run. Static drop must stay within 3% of the supply on each rail. That 3% is the block's share alone, and the drop of the chip grid up to the strap ends adds to it.
+
+Clock trees
+-----------
+
+Each clock has a separate tree, built from its entry point. Insertion delay must stay within 350 ps at the latest sink, and skew within 80 ps outside scheduled groups. ``clk_core`` enters at the southwest corner, far from most of its sinks, which the banks and the output path pull north and east. Its trunk runs on M6 and M7 to the centroid of the core sinks, and the macros' ``rclk`` and ``wclk`` pins are sinks of the register trees.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+``clk_core`` offsets are scheduled only where the placed timing shows a need. Each group is listed in ``constraints/clk_core_skew.tcl`` with its members, its offset and its reason. An offset is defined against the mean ``clk_core`` sink arrival at SS, is at most 150 ps, and must be met within 20 ps after routing. At FF it is held to the SS target scaled by the ratio of the mean insertion delays, also within 20 ps.
+
+Insertion is budgeted at the latest sink, scheduled groups included. Both of these must hold:
+
+::
+
+   mean + 40 ps            <= 350 ps
+   mean + late offset + 20 ps <= 350 ps
+
+A trial tree after the first placement gives the mean, and the offsets are budgeted from what it leaves. A mean of 300 ps, which a corner entry can reach, leaves 30 ps for a late offset. An early offset is only possible on a branch shorter than the mean.
+
+The first candidate is a late ``rclk`` on the fetch-FIFO banks. It gives the read-address and read-enable paths from ``pix_issue`` to the distant bank groups more time, and it is paid for by the read-data path, which has about 550 ps spare at SS (240 ps of derated access and about 100 ps of bank select, setup and wire). The read-advance loop cannot take an offset. Skew borrowed this way moves hold onto the short paths beside it, so the hold on ``raddr`` and ``ren`` at the banks is repaired at FF, and the scan chains keep the registers of a group together. ``clk_core`` has no port registers, so no group touches a port budget.
+
+Scan
+----
+
+Every flop is an ASAP7 scan flop (SDFH). Its output is QN, so the shift data inverts at each flop and the scan shift simulation checks each chain with the parity of its length. Synthesis maps each register to a flop that has a scan twin, and the flops are swapped for their twins after the floorplan.
+
+There are eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). The ports stand in the RTL with ``scan_out`` tied low, and the chains are stitched by location after the first global placement. A chain stays inside one clock domain. Each domain gets a share of the eight chains in proportion to its flop count at the first synthesis, at least one, and its chains are balanced within 10% of each other. The ``clk_pix`` domain holds about 5% of the flops and gets one shorter chain.
+
+No chain ends on the first stage of a synchronizer. The last flop of a chain drives the route to ``scan_out``, and on a first stage that load would shorten the time left for the synchronizer to resolve.
+
+In shift mode the clock gates are open through its test enable, and the three clock ports carry ``scan_clk``.
