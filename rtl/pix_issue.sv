@@ -77,6 +77,7 @@ module pix_issue
   logic                                  line_active;
   logic                                  line_first;
   logic                                  setup;
+  logic                                  setup_first;
   logic [11:0]                           line_y;
   logic [11:0]                           next_y;
   logic [PAIR_BITS-1:0]                  pair_index;
@@ -182,15 +183,17 @@ module pix_issue
 
   assign req_seen = (req_sync != req_last) && !core_hold;
 
+  // Start a line in the cycle its request is seen, unless one is still issuing.
   // The first-line flag is held with the toggle, so it is stable once the toggle is seen.
   always_ff @(posedge clk_core) begin
-    if (req_seen) begin
+    if (req_seen && (line_active || pending)) begin
       pending_first <= line_req_first;
     end
   end
 
-  assign setup = pending && !line_active && !core_hold;
-  assign next_y = pending_first ? 12'd0 : line_y + 1'b1;
+  assign setup = (pending || req_seen) && !line_active && !core_hold;
+  assign setup_first = pending ? pending_first : line_req_first;
+  assign next_y = setup_first ? 12'd0 : line_y + 1'b1;
 
   // Walk lines
   always_ff @(posedge clk_core) begin
@@ -198,7 +201,7 @@ module pix_issue
       pending <= 1'b0;
       line_active <= 1'b0;
     end else begin
-      if (req_seen) begin
+      if (req_seen && (line_active || pending)) begin
         pending <= 1'b1;
       end else if (setup) begin
         pending <= 1'b0;
@@ -218,7 +221,7 @@ module pix_issue
       line_cover <= '0;
     end else if (setup) begin
       line_y <= next_y;
-      line_first <= pending_first;
+      line_first <= setup_first;
       for (int k = 0; k < NUM_PLANES; k++) begin
         line_cover[k] <= core_cfg.plane_en[k]
                        && ({2'b0, next_y} >= first_line[k])
@@ -453,7 +456,7 @@ module pix_issue
     .sync_out(vsync_sync)
   );
 
-  assign active_cycle = (line_active || pending) && credit_ok && !core_hold;
+  assign active_cycle = (line_active || pending || req_seen) && credit_ok && !core_hold;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
