@@ -1,7 +1,7 @@
 ECHIZEN-PIP interface
 =====================
 
-ECHIZEN-PIP composites a main video plane, an inset video plane and a graphics plane into the display stream. This page gives what you see at its ports and in its registers, fully enough to write a testbench or a driver from. The plan, the pipeline and the floorplan are in ``doc/spec.rst``.
+ECHIZEN-PIP composites a main video plane, an inset video plane and a graphics plane into the display stream. This page gives what you see at its ports and in its registers, fully enough to write a testbench or a driver from. The plan, the pipeline and the floorplan are in the specification (ECHIZEN-PIP specification).
 
 Clocks and resets
 -----------------
@@ -65,23 +65,23 @@ AXI4 read master
 
 ``m_axi_`` is an AXI4 read master on ``clk_fab`` with the AR and R channels only.
 
-====================  ====  ================================================================
-port                  dir   meaning
-====================  ====  ================================================================
-``m_axi_arvalid``     out   address valid
-``m_axi_arready``     in    address ready
-``m_axi_araddr[39:0]`` out  byte address, always a multiple of 32
-``m_axi_arid[1:0]``   out   plane: 0 main, 1 inset, 2 graphics
-``m_axi_arlen[7:0]``  out   beats minus one, 0 to 7
-``m_axi_arsize[2:0]`` out   always 5 (32 bytes)
-``m_axi_arburst[1:0]`` out  always 1 (INCR)
-``m_axi_rvalid``      in    read data valid
-``m_axi_rready``      out   high at all times outside ``rst_fab_n``
-``m_axi_rdata[255:0]`` in   read data, byte 0 in bits 7:0
-``m_axi_rid[1:0]``    in    plane of the beat
-``m_axi_rresp[1:0]``  in    ignored; the data is used as it is
-``m_axi_rlast``       in    ignored; beats are counted
-====================  ====  ================================================================
+======================  ====  ================================================================
+port                    dir   meaning
+======================  ====  ================================================================
+``m_axi_arvalid``       out   address valid
+``m_axi_arready``       in    address ready
+``m_axi_araddr[39:0]``  out   byte address, always a multiple of 32
+``m_axi_arid[1:0]``     out   plane: 0 main, 1 inset, 2 graphics
+``m_axi_arlen[7:0]``    out   beats minus one, 0 to 7
+``m_axi_arsize[2:0]``   out   always 5 (32 bytes)
+``m_axi_arburst[1:0]``  out   always 1 (INCR)
+``m_axi_rvalid``        in    read data valid
+``m_axi_rready``        out   high at all times outside ``rst_fab_n``
+``m_axi_rdata[255:0]``  in    read data, byte 0 in bits 7:0
+``m_axi_rid[1:0]``      in    plane of the beat
+``m_axi_rresp[1:0]``    in    ignored; the data is used as it is
+``m_axi_rlast``         in    ignored; beats are counted
+======================  ====  ================================================================
 
 A burst never crosses a 256-byte boundary, so it never crosses 4 KB. Beats of one ID must return in order; beats of different IDs may interleave in any order. An engine asks for a burst only when its fetch FIFO has room for every beat of it beyond the beats it is still owed, so ``m_axi_rready`` never has to fall.
 
@@ -92,13 +92,13 @@ Frame fetch
 
 At each vsync event, every enabled plane that has a frame to show fetches the lines of its window, top to bottom. Line ``j`` of the window (0 to ``win_h``-1) is source row ``crop_y + j``, which starts at byte ``base + (crop_y + j) * stride``. Each line is fetched as whole 32-byte beats, from the beat that holds source pixel ``crop_x`` to the beat that holds pixel ``crop_x + win_w - 1``.
 
-==========  ================  ==============  =========================
-plane       format            pixels a beat   base
-==========  ================  ==============  =========================
-main        V210 4:2:2 10-bit 12              shown frame of decoder 0
-inset       V210 4:2:2 10-bit 12              shown frame of decoder 1
-graphics    ARGB8888          8               ``GFX_BASE``
-==========  ================  ==============  =========================
+==========  ==================  ==============  =========================
+plane       format              pixels a beat   base
+==========  ==================  ==============  =========================
+main        V210 4:2:2 10-bit   12              shown frame of decoder 0
+inset       V210 4:2:2 10-bit   12              shown frame of decoder 1
+graphics    ARGB8888            8               ``GFX_BASE``
+==========  ==================  ==============  =========================
 
 In V210 each 16 bytes hold six pixels in four little-endian 32-bit words, each with three 10-bit fields in bits 9:0, 19:10 and 29:20: (Cb0, Y0, Cr0), (Y1, Cb2, Y2), (Cr2, Y3, Cb4), (Y4, Cr4, Y5). In ARGB8888 each pixel is a little-endian 32-bit word with B in bits 7:0, G in 15:8, R in 23:16 and A in 31:24. Graphics is premultiplied.
 
