@@ -230,17 +230,17 @@ Decoder ports
 
 ``dec0_`` belongs to the main plane and ``dec1_`` to the inset. Each has a push handshake, by which the decoder hands over a decoded frame, and a release handshake, by which the compositor hands a frame buffer back. Both are four-phase and asynchronous to every clock of the block.
 
-==================  ====  ==============================================
-port                dir   meaning
-==================  ====  ==============================================
-``push_req``        in    a frame is offered
-``push_ack``        out   the frame is taken
-``push_base[39:0]`` in    frame buffer base, multiple of 32
-``push_ts[63:0]``   in    presentation timestamp
-``rel_req``         out   a frame buffer is released
-``rel_ack``         in    the release is taken
-``rel_base[39:0]``  out   base of the released buffer
-==================  ====  ==============================================
+====================  ====  ==============================================
+port                  dir   meaning
+====================  ====  ==============================================
+``push_req``          in    a frame is offered
+``push_ack``          out   the frame is taken
+``push_base[39:0]``   in    frame buffer base, multiple of 32
+``push_ts[63:0]``     in    presentation timestamp
+``rel_req``           out   a frame buffer is released
+``rel_ack``           in    the release is taken
+``rel_base[39:0]``    out   base of the released buffer
+====================  ====  ==============================================
 
 Push: the decoder drives the bundle (``push_base``, ``push_ts``) and then raises ``push_req``. It holds the bundle until it sees ``push_ack`` high, then lowers ``push_req``. The port raises ``push_ack`` once the entry is in the table and lowers it after ``push_req`` falls. A push to a full table waits, with ``push_ack`` low, until a release frees an entry.
 
