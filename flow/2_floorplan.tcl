@@ -1,0 +1,161 @@
+# Floorplan
+
+source $::env(ROOT)/flow/common.tcl
+
+# netlist
+read_cell_views
+read_timing_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design $top
+read_constraints
+set block [ord::get_db_block]
+
+# Measure cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Size the core for the target utilization
+set row_height 0.27
+set site_width 0.054
+set grid_step 2.16
+set core_need [expr {($cell_area + $macro_area) / $fp_utilization}]
+set core_width_raw [expr {sqrt($core_need * $fp_aspect)}]
+set core_height_raw [expr {$core_width_raw / $fp_aspect}]
+set core_height [expr {round($core_height_raw / $grid_step) * $grid_step}]
+set core_width [expr {round($core_need / $core_height / $site_width) * $site_width}]
+set core_x0 $fp_core_margin
+set core_y0 $fp_core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts [format "floorplan: cells %.1f um2 + macros %.1f um2 = %.1f um2" \
+  $cell_area $macro_area [expr {$cell_area + $macro_area}]]
+puts [format "floorplan: at %.0f%% utilization the core needs %.1f um2, %.2f x %.2f um at %.1f:1" \
+  [expr {$fp_utilization * 100}] $core_need $core_width_raw $core_height_raw $fp_aspect]
+puts [format "floorplan: core %.3f x %.3f um (height in steps of %.2f um, width in sites), utilization %.2f%%" \
+  $core_width $core_height $grid_step [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+  -die_area [list 0 0 [expr {$core_x1 + $fp_core_margin}] [expr {$core_y1 + $fp_core_margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site $fp_site
+source $platform/openRoad/make_tracks.tcl
+
+# Find the fetch-FIFO banks by instance name
+set banks {}
+foreach {group prefix} $fp_fifo_groups {
+  set members {}
+  foreach inst [find_macros_of $sram_wide] {
+    if {[string match "$prefix.*" [$inst getName]]} {
+      lappend members [$inst getName]
+    }
+  }
+  if {[llength $members] != 4} {
+    error "floorplan: expected 4 $sram_wide banks under $prefix, found [llength $members]"
+  }
+  lappend banks {*}[lsort -dictionary $members]
+}
+
+# Lay the banks as six back-to-back pairs in one row below the north band.
+# Each pair puts its pin edges outward, so every channel holds the pins of two macros.
+set macro_master [[ord::get_db] findMaster $sram_wide]
+set macro_width [microns [$macro_master getWidth]]
+set macro_height [microns [$macro_master getHeight]]
+set pair_width [expr {2 * $macro_width}]
+set pairs [expr {[llength $banks] / 2}]
+set row_x1 [expr {$core_x1 - $fp_fifo_east_margin}]
+set row_x0 [expr {$core_x0 + $fp_fifo_west_fraction * $core_width}]
+set channel [expr {($row_x1 - $row_x0 - $pairs * $pair_width) / ($pairs - 1)}]
+if {$channel < $fp_min_channel} {
+  set channel $fp_min_channel
+  set row_x0 [expr {$row_x1 - $pairs * $pair_width - ($pairs - 1) * $channel}]
+  puts "floorplan: the bank row starts west of the north-east two thirds to keep $channel um channels"
+}
+set bank_y [expr {floor(($core_y1 - $fp_north_band - $macro_height) / $grid_step) * $grid_step}]
+puts [format "floorplan: banks from x %.2f to %.2f, y %.2f to %.2f, channels %.2f um" \
+  $row_x0 $row_x1 $bank_y [expr {$bank_y + $macro_height}] $channel]
+
+set x $row_x0
+foreach {west east} $banks {
+  set x [expr {round($x / $site_width) * $site_width}]
+  place_macro -macro_name $west -location [list $x $bank_y] -orientation R0 -exact
+  place_macro -macro_name $east -location [list [expr {$x + $macro_width}] $bank_y] -orientation MY -exact
+  puts [format "floorplan: %s R0 and %s MY at x %.3f" $west $east $x]
+  set x [expr {$x + $pair_width + $channel}]
+}
+
+# Put the output FIFO at the east edge, centred in the band below the banks, pins facing west
+set out_macros [find_macros_of $sram_out]
+if {[llength $out_macros] != 1} {
+  error "floorplan: expected one $sram_out, found [llength $out_macros]"
+}
+set out_macro [lindex $out_macros 0]
+set out_master [$out_macro getMaster]
+set out_width [microns [$out_master getWidth]]
+set out_height [microns [$out_master getHeight]]
+set band_top [expr {$bank_y - $fp_macro_halo}]
+set out_y [expr {floor(($core_y0 + ($band_top - $core_y0 - $out_height) / 2) / $grid_step) * $grid_step}]
+set out_x [expr {$core_x1 - $out_width}]
+place_macro -macro_name [$out_macro getName] -location [list $out_x $out_y] -orientation R0 -exact
+puts [format "floorplan: %s R0 at %.3f %.3f" [$out_macro getName] $out_x $out_y]
+
+foreach inst [concat [lmap name $banks {$block findInst $name}] [list $out_macro]] {
+  $inst setPlacementStatus FIRM
+}
+
+# Cut rows around the macros and fill the channels, which stay for routing only
+set halo_x [expr {max($fp_macro_halo, $channel / 2.0 + $site_width)}]
+tapcell \
+  -distance $fp_tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo_x \
+  -halo_width_y $fp_macro_halo
+
+# Pin regions
+set bank_x1 [expr {$x - $channel}]
+set west_third [expr {$core_x0 + $core_width / 3.0}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $row_x0 $bank_x1] \
+  -pin_names [get_ports m_axi_*]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" 4.0 [expr {$row_x0 - 4.0}]] \
+  -pin_names [concat [get_ports s_axis_cfg_*] [get_ports m_axis_stat_*]]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {$core_y0 + 2.0}] [expr {$out_y + $out_height}]] \
+  -pin_names [get_ports pix_*]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {($core_y0 + $core_y1) / 2}] [expr {$core_y1 - 2.0}]] \
+  -pin_names [get_ports dec0_*]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$core_y0 + 2.0}] [expr {($core_y0 + $core_y1) / 2}]] \
+  -pin_names [get_ports dec1_*]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 12.0 $west_third] \
+  -pin_names [concat [get_ports {scan_en test_mode rst_core_n rst_fab_n rst_pix_n}] \
+    [get_ports scan_in*] [get_ports scan_out*]]
+
+# Place the clock pins by hand
+set die_x1 [expr {$core_x1 + $fp_core_margin}]
+set die_y1 [expr {$core_y1 + $fp_core_margin}]
+place_pin -pin_name clk_core -layer $fp_pin_layer_ver -location [list 6.0 0.0] -force_to_die_boundary
+place_pin -pin_name clk_fab -layer $fp_pin_layer_ver \
+  -location [list [expr {$row_x0 - 2.0}] $die_y1] -force_to_die_boundary
+place_pin -pin_name clk_pix -layer $fp_pin_layer_hor \
+  -location [list $die_x1 [expr {$out_y + $out_height + 2.0}]] -force_to_die_boundary
+
+place_pins -hor_layers $fp_pin_layer_hor -ver_layers $fp_pin_layer_ver -corner_avoidance 2.0
+
+# Record the derivation for the placement check
+file mkdir $flow_dir/reports
+set record [open $flow_dir/reports/floorplan.txt w]
+foreach {key value} [list cell_area $cell_area macro_area $macro_area core_width $core_width \
+    core_height $core_height bank_row_x0 $row_x0 bank_row_x1 $bank_x1 bank_y $bank_y channel $channel \
+    start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]] {
+  puts $record [format "%s %.4f" $key $value]
+}
+close $record
+
+save_stage 2_floorplan
