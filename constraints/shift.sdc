@@ -22,11 +22,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The register files have only a typical view, so they carry 10% each way.
+# The register files have only a typical view, so their delays carry 10% each way. Their
+# setup and hold times both grow by 10%, since a smaller hold time would help.
 set srams [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
-set_timing_derate -early 0.90 -cell_check $srams
+set_timing_derate -early 1.10 -cell_check $srams
 set_timing_derate -late 1.10 -cell_check $srams
 
 # drivers and loads, in fF
