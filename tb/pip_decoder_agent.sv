@@ -1,0 +1,164 @@
+// Decoder agent for the bench
+
+module pip_decoder_agent #(
+  parameter int INDEX = 0
+) (
+  input  logic        fab_quiet,
+  input  int          fab_resets,
+  output logic        push_req,
+  input  logic        push_ack,
+  output logic [39:0] push_base,
+  output logic [63:0] push_ts,
+  input  logic        rel_req,
+  output logic        rel_ack,
+  input  logic [39:0] rel_base
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pip_model_pkg::*;
+  import pip_bench_pkg::*;
+
+  // settings the tests change
+  real release_delay_min = 1.0;
+  real release_delay_max = 12.0;
+  real release_drop_min = 1.0;
+  real release_drop_max = 12.0;
+  realtime ack_timeout = 200000.0;
+
+  logic [39:0] pool [$];
+  int pushes = 0;
+  int pushes_cut = 0;
+  int releases = 0;
+  bit push_busy = 0;
+  bit release_busy = 0;
+  bit release_acked = 0;
+
+  scoreboard board;
+
+  initial begin
+    board = get_board();
+    push_req = 0;
+    push_base = {$urandom, $urandom};
+    push_ts = {$urandom, $urandom};
+    rel_ack = 0;
+  end
+
+  function automatic real pick(real low, real high);
+    return low + (high - low) * real'($urandom_range(1000)) / 1000.0;
+  endfunction
+
+  function automatic bit owned(logic [39:0] base);
+    return board.owner_of(base) == OWNER_DECODER;
+  endfunction
+
+  // Find a buffer that the decoder owns, waiting for a release if need be.
+  task automatic free_buffer(output logic [39:0] base);
+    forever begin
+      foreach (pool[i])
+        if (owned(pool[i])) begin
+          base = pool[i];
+          pool.delete(i);
+          pool.push_back(base);
+          return;
+        end
+      #20;
+    end
+  endtask
+
+  // Push one frame. taken is low when a reset of the fabric cut the handshake.
+  task automatic push(logic [39:0] base, logic [63:0] timestamp, bit uncertain, output bit taken);
+    entry_t entry;
+    int resets_before;
+    realtime started;
+
+    push_busy = 1;
+    entry.base = base;
+    entry.timestamp = timestamp;
+    entry.generation = board.new_content(base);
+    push_base = base;
+    push_ts = timestamp;
+    #(pick(0.1, 2.0));
+    resets_before = fab_resets;
+    if (!uncertain)
+      board.push_requested(INDEX, entry);
+    push_req = 1;
+    started = $realtime;
+    fork
+      wait (push_ack === 1'b1);
+      #(ack_timeout);
+    join_any
+    disable fork;
+    if (push_ack !== 1'b1) begin
+      board.fail($sformatf("decoder %0d push of %h never acknowledged", INDEX, base));
+      taken = 0;
+    end else if (fab_resets != resets_before) begin
+      pushes_cut++;
+      taken = 0;
+    end else if (uncertain) begin
+      board.buffers[region_of(base)].owner = OWNER_COMPOSITOR;
+      board.buffers[region_of(base)].uncertain = 1;
+      taken = 1;
+    end else begin
+      board.push_acknowledged(INDEX, entry);
+      taken = 1;
+    end
+    #(pick(0.1, 3.0));
+    push_base = {$urandom, $urandom};
+    push_ts = {$urandom, $urandom};
+    push_req = 0;
+    fork
+      wait (push_ack === 1'b0);
+      #(ack_timeout);
+    join_any
+    disable fork;
+    if (push_ack !== 1'b0)
+      board.fail($sformatf("decoder %0d push_ack stayed high after push_req fell", INDEX));
+    pushes++;
+    push_busy = 0;
+  endtask
+
+  // release responder
+  initial begin
+    logic [39:0] base;
+    #1;
+    forever begin
+      wait (rel_req === 1'b1);
+      release_busy = 1;
+      base = rel_base;
+      #(pick(release_delay_min, release_delay_max));
+      if (rel_req === 1'b1) begin
+        if (rel_base !== base)
+          board.fail($sformatf("decoder %0d rel_base moved from %h to %h before rel_ack", INDEX, base, rel_base));
+        board.release_observed(INDEX, base);
+        releases++;
+        rel_ack = 1;
+        release_acked = 1;
+        wait (rel_req === 1'b0);
+        #(pick(release_drop_min, release_drop_max));
+        rel_ack = 0;
+        release_acked = 0;
+      end
+      release_busy = 0;
+    end
+  end
+
+  // four-phase rules, which a reset may cut
+  always @(posedge push_ack)
+    if (push_req !== 1'b1)
+      board.fail($sformatf("decoder %0d push_ack rose with push_req low", INDEX));
+
+  always @(negedge push_ack)
+    if (push_req !== 1'b0 && !fab_quiet)
+      board.fail($sformatf("decoder %0d push_ack fell with push_req high", INDEX));
+
+  always @(posedge rel_req)
+    if (rel_ack !== 1'b0)
+      board.fail($sformatf("decoder %0d rel_req rose with rel_ack high", INDEX));
+
+  always @(negedge rel_req)
+    if (rel_ack !== 1'b1 && !fab_quiet)
+      board.fail($sformatf("decoder %0d rel_req fell before rel_ack", INDEX));
+
+endmodule
