@@ -1,0 +1,212 @@
+// Status packet sender
+
+module status
+  import echizen_pip_pkg::*;
+(
+  input  logic                clk_fab,
+  input  logic                fab_rst_n,
+
+  // frame events
+  input  logic                frame_start,
+  input  logic                select_done,
+  input  logic                frame_restarted,
+
+  // buffer selection
+  input  logic [1:0][39:0]    shown_base,
+  input  logic [1:0]          shown_valid,
+  input  logic [1:0][15:0]    repeat_count,
+  input  logic [1:0][15:0]    drop_count,
+  input  logic [39:0]         gfx_base,
+
+  // core and pix figures
+  input  logic [31:0]         core_frame_pixels,
+  input  logic [31:0]         core_frame_active,
+  input  logic                core_stat_toggle,
+  input  logic                pix_frame_underflow,
+
+  // status stream
+  output logic                m_axis_stat_tvalid,
+  input  logic                m_axis_stat_tready,
+  output logic [63:0]         m_axis_stat_tdata,
+  output logic                m_axis_stat_tlast
+);
+
+  localparam int PACKET_BEATS = 7;
+  localparam int CORE_WAIT = 4096;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    WAIT_SELECT,
+    WAIT_CORE,
+    SEND
+  } state_t;
+
+  state_t state;
+  logic [31:0] frame_count;
+  logic [15:0] skip_count;
+  logic [2:0] beat;
+  logic [12:0] wait_count;
+
+  // fields of the packet being built
+  logic [31:0] packet_frame;
+  logic [15:0] packet_skips;
+  logic [1:0][39:0] packet_base;
+  logic [39:0] packet_gfx_base;
+  logic [1:0][15:0] packet_repeats;
+  logic [1:0][15:0] packet_drops;
+  logic [31:0] packet_pixels;
+  logic [31:0] packet_active;
+  logic packet_underflow;
+  logic packet_restarted;
+
+  // settings of the frame in progress
+  logic [39:0] current_gfx_base;
+  logic current_restarted;
+
+  // ------------------------------------------------------------------
+  // core figures
+
+  logic core_toggle_sync;
+  logic core_toggle_seen;
+  logic core_fresh;
+  logic [7:0] core_age;
+  logic [31:0] core_pixels;
+  logic [31:0] core_active;
+  logic core_arrived;
+  logic core_taken;
+
+  sync_2ff u_core_toggle_sync (
+    .clk     (clk_fab),
+    .async_in(core_stat_toggle),
+    .sync_out(core_toggle_sync)
+  );
+
+  assign core_arrived = (core_toggle_sync != core_toggle_seen);
+
+  // take the held figures once their toggle is seen
+  always_ff @(posedge clk_fab) begin
+    if (core_arrived) begin
+      core_pixels <= core_frame_pixels;
+      core_active <= core_frame_active;
+    end
+  end
+
+  // Keep figures that arrive shortly before frame_start for this frame, but drop any that
+  // are older than 255 cycles, which belong to a frame whose packet was skipped.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n) begin
+      core_toggle_seen <= core_toggle_sync;
+      core_fresh <= 1'b0;
+      core_age <= '0;
+    end else begin
+      core_toggle_seen <= core_toggle_sync;
+      if (core_age != 8'hff) begin
+        core_age <= core_age + 8'd1;
+      end
+      if (core_arrived) begin
+        core_fresh <= 1'b1;
+        core_age <= '0;
+      end else if (core_taken || (frame_start && core_age == 8'hff)) begin
+        core_fresh <= 1'b0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // packet sequence
+
+  assign core_taken = (state == WAIT_CORE) && (core_fresh || wait_count == 13'(CORE_WAIT - 1));
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n) begin
+      state <= IDLE;
+      frame_count <= '0;
+      skip_count <= '0;
+      beat <= '0;
+      wait_count <= '0;
+      current_restarted <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame_count <= frame_count + 32'd1;
+        current_restarted <= frame_restarted;
+        if (state != IDLE) begin
+          skip_count <= skip_count + 16'd1;
+        end else begin
+          skip_count <= '0;
+        end
+      end
+      unique case (state)
+        IDLE: begin
+          if (frame_start) begin
+            state <= WAIT_SELECT;
+          end
+        end
+        WAIT_SELECT: begin
+          wait_count <= '0;
+          if (select_done) begin
+            state <= WAIT_CORE;
+          end
+        end
+        WAIT_CORE: begin
+          wait_count <= wait_count + 13'd1;
+          if (core_taken) begin
+            beat <= '0;
+            state <= SEND;
+          end
+        end
+        SEND: begin
+          if (m_axis_stat_tready) begin
+            beat <= beat + 3'd1;
+            if (beat == 3'(PACKET_BEATS - 1)) begin
+              state <= IDLE;
+            end
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // capture the frame that ended at frame_start
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n || frame_start) begin
+      current_gfx_base <= gfx_base;
+    end
+    if (frame_start && state == IDLE) begin
+      packet_frame <= frame_count + 32'd1;
+      packet_skips <= skip_count;
+      for (int p = 0; p < 2; p++) begin
+        packet_base[p] <= shown_valid[p] ? shown_base[p] : 40'd0;
+        packet_repeats[p] <= repeat_count[p];
+        packet_drops[p] <= drop_count[p];
+      end
+      packet_gfx_base <= current_gfx_base;
+      packet_underflow <= pix_frame_underflow;
+      packet_restarted <= current_restarted;
+    end
+    if (core_taken) begin
+      packet_pixels <= core_fresh ? core_pixels : 32'd0;
+      packet_active <= core_fresh ? core_active : 32'd0;
+    end
+  end
+
+  // drive the beats
+  assign m_axis_stat_tvalid = (state == SEND);
+  assign m_axis_stat_tlast = (beat == 3'(PACKET_BEATS - 1));
+
+  always_comb begin
+    unique case (beat)
+      3'd0: m_axis_stat_tdata = {16'd0, packet_skips, packet_frame};
+      3'd1: m_axis_stat_tdata = {24'd0, packet_base[0]};
+      3'd2: m_axis_stat_tdata = {24'd0, packet_base[1]};
+      3'd3: m_axis_stat_tdata = {24'd0, packet_gfx_base};
+      3'd4: m_axis_stat_tdata = {packet_drops[1], packet_repeats[1], packet_drops[0], packet_repeats[0]};
+      3'd5: m_axis_stat_tdata = {32'd0, packet_pixels};
+      3'd6: m_axis_stat_tdata = {30'd0, packet_restarted, packet_underflow, packet_active};
+      default: m_axis_stat_tdata = '0;
+    endcase
+  end
+
+endmodule
