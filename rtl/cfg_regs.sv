@@ -9,6 +9,7 @@ module cfg_regs
   input  logic        core_rst_n,
   input  logic        clk_pix,
   input  logic        pix_rst_n,
+  input  logic        scan_en,
 
   // configuration stream
   input  logic        s_axis_cfg_tvalid,
@@ -360,6 +361,10 @@ module cfg_regs
 
   // ------------------------------------------------------------------
   // vsync event and apply
+  // The display side's vsync toggle returns to 0 in its reset, which is not a vsync event. The
+  // reset flag reaches this domain a clk_pix cycle before the toggle does, so events are dropped
+  // while it is low.
+  logic       pix_run_sync;
 
   logic       vsync_sync;
   logic       vsync_seen;
@@ -388,7 +393,7 @@ module cfg_regs
       frame_start <= 1'b0;
     end else begin
       vsync_seen <= vsync_sync;
-      vsync_event <= vsync_sync ^ vsync_seen;
+      vsync_event <= (vsync_sync ^ vsync_seen) & pix_run_sync;
       apply <= vsync_event;
       frame_start <= apply;
     end
@@ -534,9 +539,28 @@ module cfg_regs
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       core_loaded <= 1'b0;
-      core_cfg <= core_copy(RESET_SETTINGS, 2'b00);
-    end else if (core_toggle_sync != core_loaded) begin
+    end else begin
       core_loaded <= core_toggle_sync;
+    end
+  end
+
+  // gate the copy's clock between loads
+  logic core_copy_load;
+  logic core_copy_clk;
+
+  assign core_copy_load = (core_toggle_sync != core_loaded) || !core_rst_n;
+
+  clock_gate u_core_copy_gate (
+    .clk        (clk_core),
+    .enable     (core_copy_load),
+    .test_enable(scan_en),
+    .gated_clk  (core_copy_clk)
+  );
+
+  always_ff @(posedge core_copy_clk) begin
+    if (!core_rst_n) begin
+      core_cfg <= core_copy(RESET_SETTINGS, 2'b00);
+    end else begin
       core_cfg <= core_bundle;
     end
   end
@@ -554,9 +578,28 @@ module cfg_regs
   always_ff @(posedge clk_pix) begin
     if (!pix_rst_n) begin
       pix_loaded <= 1'b0;
-      pix_cfg <= pix_copy(RESET_SETTINGS);
-    end else if (pix_toggle_sync != pix_loaded) begin
+    end else begin
       pix_loaded <= pix_toggle_sync;
+    end
+  end
+
+  // gate the copy's clock between loads
+  logic pix_copy_load;
+  logic pix_copy_clk;
+
+  assign pix_copy_load = (pix_toggle_sync != pix_loaded) || !pix_rst_n;
+
+  clock_gate u_pix_copy_gate (
+    .clk        (clk_pix),
+    .enable     (pix_copy_load),
+    .test_enable(scan_en),
+    .gated_clk  (pix_copy_clk)
+  );
+
+  always_ff @(posedge pix_copy_clk) begin
+    if (!pix_rst_n) begin
+      pix_cfg <= pix_copy(RESET_SETTINGS);
+    end else begin
       pix_cfg <= pix_bundle;
     end
   end
@@ -566,7 +609,6 @@ module cfg_regs
 
   logic       core_run_sync;
   logic       core_held_sync;
-  logic       pix_run_sync;
   logic       pix_held_sync;
   logic       pix_request_sync;
   logic       hold;

@@ -141,6 +141,7 @@ module echizen_pip
     .core_rst_n       (core_rst_n),
     .clk_pix          (clk_pix),
     .pix_rst_n        (pix_rst_n),
+    .scan_en          (scan_en),
     .s_axis_cfg_tvalid(s_axis_cfg_tvalid),
     .s_axis_cfg_tready(s_axis_cfg_tready),
     .s_axis_cfg_tdata (s_axis_cfg_tdata),
