@@ -26,11 +26,10 @@ foreach inst [$block getInsts] {
 # Size the core for the target utilization
 set row_height 0.27
 set site_width 0.054
-set grid_step 2.16
 set core_need [expr {($cell_area + $macro_area) / $fp_utilization}]
 set core_width_raw [expr {sqrt($core_need * $fp_aspect)}]
 set core_height_raw [expr {$core_width_raw / $fp_aspect}]
-set core_height [expr {round($core_height_raw / $grid_step) * $grid_step}]
+set core_height [expr {round($core_height_raw / $row_height) * $row_height}]
 set core_width [expr {round($core_need / $core_height / $site_width) * $site_width}]
 set core_x0 $fp_core_margin
 set core_y0 $fp_core_margin
@@ -40,8 +39,8 @@ puts [format "floorplan: cells %.1f um2 + macros %.1f um2 = %.1f um2" \
   $cell_area $macro_area [expr {$cell_area + $macro_area}]]
 puts [format "floorplan: at %.0f%% utilization the core needs %.1f um2, %.2f x %.2f um at %.1f:1" \
   [expr {$fp_utilization * 100}] $core_need $core_width_raw $core_height_raw $fp_aspect]
-puts [format "floorplan: core %.3f x %.3f um (height in steps of %.2f um, width in sites), utilization %.2f%%" \
-  $core_width $core_height $grid_step [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.3f x %.3f um (height in rows, width in sites), utilization %.2f%%" \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_x1 + $fp_core_margin}] [expr {$core_y1 + $fp_core_margin}]] \
@@ -64,8 +63,9 @@ foreach {group prefix} $fp_fifo_groups {
   lappend banks {*}[lsort -dictionary $members]
 }
 
-# Lay the banks as six back-to-back pairs in one row below the north band.
-# Each pair puts its pin edges outward, so every channel holds the pins of two macros.
+# Lay the banks as six back-to-back pairs in one row below the north band. Each pair
+# puts its pin edges outward, so every channel holds the pins of two macros. The macros
+# sit on a 2.16 um grid in y, where rows and M4 tracks meet, so their pins are on track.
 set macro_master [[ord::get_db] findMaster $sram_wide]
 set macro_width [microns [$macro_master getWidth]]
 set macro_height [microns [$macro_master getHeight]]
@@ -73,19 +73,20 @@ set pair_width [expr {2 * $macro_width}]
 set pairs [expr {[llength $banks] / 2}]
 set row_x1 [expr {$core_x1 - $fp_fifo_east_margin}]
 set row_x0 [expr {$core_x0 + $fp_fifo_west_fraction * $core_width}]
-set channel [expr {($row_x1 - $row_x0 - $pairs * $pair_width) / ($pairs - 1)}]
+set channel [expr {floor(($row_x1 - $row_x0 - $pairs * $pair_width) / ($pairs - 1) / $site_width) * $site_width}]
 if {$channel < $fp_min_channel} {
-  set channel $fp_min_channel
+  set channel [expr {ceil($fp_min_channel / $site_width) * $site_width}]
   set row_x0 [expr {$row_x1 - $pairs * $pair_width - ($pairs - 1) * $channel}]
   puts "floorplan: the bank row starts west of the north-east two thirds to keep $channel um channels"
 }
+set grid_step 2.16
 set bank_y [expr {floor(($core_y1 - $fp_north_band - $macro_height) / $grid_step) * $grid_step}]
 puts [format "floorplan: banks from x %.2f to %.2f, y %.2f to %.2f, channels %.2f um" \
   $row_x0 $row_x1 $bank_y [expr {$bank_y + $macro_height}] $channel]
 
 set x $row_x0
 foreach {west east} $banks {
-  set x [expr {round($x / $site_width) * $site_width}]
+  set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
   place_macro -macro_name $west -location [list $x $bank_y] -orientation R0 -exact
   place_macro -macro_name $east -location [list [expr {$x + $macro_width}] $bank_y] -orientation MY -exact
   puts [format "floorplan: %s R0 and %s MY at x %.3f" $west $east $x]

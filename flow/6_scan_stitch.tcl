@@ -56,6 +56,7 @@ proc data_source {net} {
 
 # Sort the scan flops into clock domains
 set domain_of {}
+set members {}
 foreach domain $scan_domains {
   dict set members $domain {}
 }
@@ -92,6 +93,7 @@ set total 0
 foreach domain $scan_domains {
   incr total [llength [dict get $members $domain]]
 }
+set chains_of {}
 set given 0
 set remainders {}
 foreach domain $scan_domains {
@@ -109,16 +111,11 @@ foreach pair [lsort -real -decreasing -index 1 $remainders] {
 }
 
 # Order each domain in vertical strips, serpentine in bands of rows, for short scan wires
-proc location {inst} {
-  lassign [$inst getLocation] x y
-  list $x $y
-}
-
 set band [dbu 5.4]
 set chains {}
 foreach domain $scan_domains {
   set flops [lsort -integer -index 1 [lmap inst [dict get $members $domain] {
-    list $inst [lindex [location $inst] 0]
+    list $inst [lindex [$inst getLocation] 0]
   }]]
   set count [dict get $chains_of $domain]
   set size [llength $flops]
@@ -128,7 +125,7 @@ foreach domain $scan_domains {
     set strip {}
     foreach entry [lrange $flops $first $last] {
       set inst [lindex $entry 0]
-      lassign [location $inst] x y
+      lassign [$inst getLocation] x y
       set row [expr {$y / $band}]
       set key [expr {$row % 2 ? -$x : $x}]
       lappend strip [list $inst $row $key]
