@@ -1,0 +1,37 @@
+Placement check on a damaged database
+=====================================
+
+The placement check (``scripts/check_placement.tcl``) was run once on a database
+that breaks the floorplan on purpose, to see that it fails. The damaged copy was made
+from the placed database of the first full-RTL run (``build/flow/7_detail_place.odb``)
+by a short layout session that made three faults:
+
+* the bank ``u_fifo_gfx.g_bank[0]`` turned from R0 to MX, so that its pin edge no
+  longer faces a channel and the macro moves down over placed cells,
+* the pin of ``pix_de`` moved from the east edge to the north edge,
+* one BUFx2 cell moved 0.2 um west of ``u_fifo_main.g_bank[0]``, inside its halo.
+
+.. code-block:: tcl
+
+   set bank [$block findInst {u_fifo_gfx.g_bank\[0\].u_ram.u_macro}]
+   $bank setPlacementStatus PLACED
+   $bank setOrient MX
+   set pin [lindex [[$block findBTerm pix_de] getBPins] 0]
+   odb::dbBox_destroy [lindex [$pin getBoxes] 0]
+   odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] 40000 [expr {[$die yMax] - 200}] 40024 [$die yMax]
+   $cell setLocation [expr {[[$macro getBBox] xMin] - 800}] [[$macro getBBox] yMin]
+
+You run the check on such a copy by naming it in ``CHECK_DB``. The check exited 1,
+and the lines that failed were these:
+
+.. code-block:: text
+
+   FAIL banks_north_east       outside: {u_fifo_gfx.g_bank\[0\].u_ram.u_macro}
+   FAIL bank_pin_edges         u_fifo_gfx.g_bank\[0\].u_ram.u_macro is MX
+   FAIL macro_halos            1734 cells inside the 2.0 um halos
+   FAIL pin_sides              pix_de on the north edge
+   check: 4 checks failed
+
+The same check on the undamaged database passed every item. The scan items (chain
+count, coverage, balance, domains and ends) were not damaged in this run, so their
+failure paths have been read but not yet seen to fire.
