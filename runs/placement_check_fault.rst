@@ -32,6 +32,18 @@ and the lines that failed were these:
    FAIL pin_sides              pix_de on the north edge
    check: 4 checks failed
 
-The same check on the undamaged database passed every item. The scan items (chain
-count, coverage, balance, domains and ends) were not damaged in this run, so their
-failure paths have been read but not yet seen to fire.
+The same check on the undamaged database passed every item.
+
+A second copy swapped the SI pins of one clk_core flop (``u_window.bottom_border[0]``)
+and one clk_pix flop (``u_timing.active``), so that chains 0 and 7 cross over. The
+check exited 1 with these lines:
+
+.. code-block:: text
+
+   chain 0: 285 flops on clk_core clk_pix
+   chain 7: 1527 flops on clk_pix clk_core
+   FAIL scan_balance           clk_core 285 to 1535
+   FAIL scan_domains           chain 0 does not end on scan_out[0]; chain 0 spans clk_core clk_pix; chain 7 does not end on scan_out[7]; chain 7 spans clk_pix clk_core
+   check: 2 checks failed
+
+The chain-count, coverage and chain-end items have not yet been seen to fail.
