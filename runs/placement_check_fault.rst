@@ -47,3 +47,12 @@ check exited 1 with these lines:
    check: 2 checks failed
 
 The chain-count, coverage and chain-end items have not yet been seen to fail.
+
+The checks at the end of the detailed-placement stage were tried the same way. A copy
+of the constraints with one more line, a ``set_max_delay`` from a port named
+``no_such_port``, made the stage stop with exit code 1:
+
+.. code-block:: text
+
+   flow check: the constraints query 'get_ports no_such_port' finds nothing
+   flow check: 1 faults in constraints, macros or supplies
