@@ -62,9 +62,10 @@ global_place: $(FLOW)/5_global_place.odb
 scan_stitch: $(FLOW)/6_scan_stitch.odb
 place: $(FLOW)/7_detail_place.odb
 
-# floorplan and scan targets of the placed design
+# floorplan and scan targets of the placed design, or of the database in CHECK_DB
+CHECK_DB ?=
 check-placement: $(FLOW)/7_detail_place.odb
-	$(call run_layout_script,scripts/check_placement.tcl,)
+	$(call run_layout_script,scripts/check_placement.tcl,CHECK_DB=$(abspath $(CHECK_DB)))
 
 # placed netlist against the RTL
 equiv: $(FLOW)/7_detail_place.odb

@@ -21,7 +21,7 @@ by a short layout session that made three faults:
    odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer M5] 40000 [expr {[$die yMax] - 200}] 40024 [$die yMax]
    $cell setLocation [expr {[[$macro getBBox] xMin] - 800}] [[$macro getBBox] yMin]
 
-You run the check on such a copy by naming it in ``CHECK_DB``. The check exited 1,
+You run the check on such a copy with ``make check-placement CHECK_DB=build/flow/bad.odb``. It exited 1,
 and the lines that failed were these:
 
 .. code-block:: text
