@@ -1,0 +1,19 @@
+# Back-end tool commands
+
+POPPY := poppy
+
+# one layout session for one corner, flow/$(1).tcl at corner $(2)
+define run_layout_corner
+	@mkdir -p $(FLOW)/logs
+	@echo "layout: $(1) at $(2)"
+	@cd $(FLOW) && ROOT=$(CURDIR) FLOW=$(abspath $(FLOW)) VIEW_CORNER=$(2) \
+	  $(PIN) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log logs/$(1)_$(2).log $(CURDIR)/flow/$(1).tcl \
+	  > logs/$(1)_$(2).out 2>&1 || { grep -v "ODB-0227" logs/$(1)_$(2).out | tail -40; exit 1; }
+endef
+
+# four-state simulation of a gate netlist in folder $(1), bench $(2)
+# The kit's cell models run from unknown, without their specify blocks.
+define run_simulation
+	cd $(1) && $(PIN) $(POPPY) sim -f files.f --top $(2) --seed 1 -nospecify --threads $(THREADS) 2>&1 \
+	  | tee sim.log; exit $${PIPESTATUS[0]}
+endef
