@@ -1,0 +1,244 @@
+# Clock tree
+
+source $::env(ROOT)/flow/back_end.tcl
+open_scenes 7_detail_place 0
+set block [ord::get_db_block]
+set schedule [read_skew_schedule]
+
+# Take the macro clock pins off the tree
+# The tree builder gives macros a tree of their own, clocked well before their flops,
+# so they are hung on the register tree once it stands.
+set macro_clocks {}
+foreach pin [macro_clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+  lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+
+estimate_parasitics -placement
+
+# Build the trees
+set cts_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+clock_tree_synthesis \
+  -buf_list $cts_buffers \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  {*}$clock_tree_options
+report_cts
+
+# Find the leaf net nearest to a pin below a clock net, through buffers only.
+# Clock gates end the search, so a pin stays on its own gated or free branch.
+proc nearest_leaf {root_net iterm} {
+  lassign [$iterm getAvgXY] ok px py
+  set best ""
+  set best_distance 1e12
+  set queue [list $root_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set drives_registers 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[get_property [get_cells [$inst getName]] is_buffer]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {![get_property [get_cells [$inst getName]] is_clock_gate]} {
+        set drives_registers 1
+      }
+    }
+    if {!$drives_registers} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Hang the macros on the register tree
+# Each macro clock pin gets a buffer of its own beside it, fed from the net above its
+# nearest leaf, so that its 25 fF load and long wire stay off the leaf buffers.
+set macro_driver BUFx4f_ASAP7_75t_SL
+foreach pair $macro_clocks {
+  lassign $pair iterm net_name
+  set leaf [nearest_leaf [$block findNet $net_name] $iterm]
+  if {$leaf eq ""} {
+    error "cts: no leaf net below $net_name for [[$iterm getInst] getName]"
+  }
+  set parent $leaf
+  foreach it [[[$leaf getFirstOutput] getInst] getITerms] {
+    if {[$it isInputSignal] && [$it getNet] ne "NULL"} {
+      set parent [$it getNet]
+    }
+  }
+  $iterm connect $parent
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] ok x y
+  set buffer [insert_buffer -buffer_cell $macro_driver -load_pins [get_pins $name] \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name macro_clock -net_name macro_clock_net]
+  set_dont_touch $buffer
+  puts "cts: $name by [get_full_name $buffer] from [$parent getName]"
+}
+estimate_parasitics -placement
+
+# Pad a set of clock pins until their late arrival reaches a target.
+# Each round puts a driver in front of the pins and turns the driver before it into a
+# small chain buffer. Where the last driver overshoots, it takes the size and threshold
+# flavour that lands nearest. The macros' clock pins load 25 fF, too much for BUFx2.
+# The chain is SLVT like the tree, so that an offset scales with the tree from SS to FF.
+set chain_cell BUFx2_ASAP7_75t_SL
+set driver_cells {}
+foreach size {BUFx4f BUFx5 BUFx6f BUFx8} {
+  foreach flavour {SL L R} {
+    lappend driver_cells ${size}_ASAP7_75t_$flavour
+  }
+}
+set chain_tolerance 4.0
+set chain_count 0
+proc pad_clock_pins {pins target scene label} {
+  global block chain_cell driver_cells chain_tolerance chain_count
+  set added {}
+  set arrival [mean_arrival $pins $scene]
+  while {$target - $arrival > 2 * $chain_tolerance} {
+    if {[llength $added]} {
+      replace_cell [lindex $added end] $chain_cell
+    }
+    lassign [[$block findITerm [get_full_name [lindex $pins 0]]] getAvgXY] ok x y
+    incr chain_count
+    set buffer [insert_buffer -buffer_cell [lindex $driver_cells 0] -load_pins $pins \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name ${label}_$chain_count -net_name ${label}_net_$chain_count]
+    lappend added $buffer
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [mean_arrival $pins $scene]
+    if {$arrival - $before < 1.0} {
+      error "cts: a chain buffer moved $label by [format %.1f [expr {$arrival - $before}]] ps"
+    }
+    if {$arrival - $target > $chain_tolerance} {
+      set best [list [expr {abs($arrival - $target)}] [lindex $driver_cells 0]]
+      foreach cell [lrange $driver_cells 1 end] {
+        replace_cell $buffer $cell
+        estimate_parasitics -placement
+        set trial [mean_arrival $pins $scene]
+        if {abs($trial - $target) < [lindex $best 0]} {
+          set best [list [expr {abs($trial - $target)}] $cell]
+        }
+      }
+      replace_cell $buffer [lindex $best 1]
+      estimate_parasitics -placement
+      set arrival [mean_arrival $pins $scene]
+    }
+  }
+  foreach buffer $added {
+    set_dont_touch $buffer
+  }
+  return $arrival
+}
+
+# Line the trees up for the shift clock
+# In shift mode one tester clock drives all three trees, so the earlier trees get a
+# delay ahead of their root to keep the shift clock within its skew limit.
+set clock_means {}
+foreach clock {clk_core clk_fab clk_pix} {
+  dict set clock_means $clock [mean_arrival [register_clock_pins $clock] func_ss]
+}
+set latest [tcl::mathfunc::max {*}[dict values $clock_means]]
+set root_tolerance 15.0
+dict for {clock mean} $clock_means {
+  puts [format "cts: %s mean arrival %.1f ps at func_ss, %.1f ps before the latest tree" \
+    $clock $mean [expr {$latest - $mean}]]
+  if {$latest - $mean <= $root_tolerance} continue
+  set port_net [[$block findBTerm $clock] getNet]
+  set loads [lmap it [$port_net getITerms] {get_pins [$it getName /]}]
+  set root_arrival [mean_arrival $loads func_ss]
+  pad_clock_pins $loads [expr {$root_arrival + $latest - $mean}] func_ss root_delay_$clock
+  puts [format "cts: %s mean arrival now %.1f ps" $clock \
+    [mean_arrival [register_clock_pins $clock] func_ss]]
+}
+
+# Group pins that share a net and lie close, so that one chain serves them.
+set cluster_span 15.0
+proc pin_clusters {pins span} {
+  global block
+  set clusters {}
+  foreach pin $pins {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lassign [$iterm getAvgXY] ok x y
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] cluster_net cx cy members
+      if {$cluster_net eq $net && abs($x - $cx) + abs($y - $cy) <= [dbu $span]} {
+        lset clusters $i 3 [concat $members [list $pin]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $net $x $y [list $pin]]
+    }
+  }
+  return [lmap cluster $clusters {lindex $cluster 3}]
+}
+
+# Realize the skew schedule
+# Offsets count from the mean arrival of the clk_core registers outside every group,
+# at SS in the functional mode. Pins that share a leaf net move together.
+set scheduled {}
+dict for {name group} $schedule {
+  set pins [skew_group_pins $group]
+  if {![llength $pins]} {
+    error "cts: skew group $name matches no pin"
+  }
+  dict set scheduled $name $pins
+}
+set members [concat {*}[dict values $scheduled]]
+set core_mean [mean_arrival [register_clock_pins clk_core $members] func_ss]
+dict for {name pins} $scheduled {
+  set offset [dict get $schedule $name offset]
+  if {abs($offset) > 150} {
+    error "cts: skew group $name asks $offset ps, beyond 150 ps"
+  }
+  if {$offset < 0} {
+    error "cts: skew group $name is early; only late groups are built"
+  }
+  set target [expr {$core_mean + $offset}]
+  foreach cluster [pin_clusters $pins $cluster_span] {
+    set arrival [pad_clock_pins $cluster $target func_ss skew_$name]
+    puts [format "cts: %s %d pins near %s at %+.1f ps against %+.1f" $name [llength $cluster] \
+      [get_full_name [lindex $cluster 0]] [expr {$arrival - $core_mean}] $offset]
+  }
+}
+
+# Route the clk_core trunk high
+# The trunk runs from the south-west corner to the tree's root near the sink centroid.
+foreach net [clock_trunk_nets clk_core] {
+  keep_nets_on_layers [get_nets [$net getName]] M6-M7
+  puts "cts: trunk net [$net getName] on M6-M7"
+}
+
+# Legalize the new cells
+detailed_placement
+check_placement
+
+# Report the trees
+reread_constraints {func shift}
+estimate_parasitics -placement
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  puts "== clock arrivals at $scene"
+  report_clock_latency -scenes $scene
+}
+report_scenes "after the clock tree"
+
+save_stage 8_cts
