@@ -1,0 +1,79 @@
+# Back-end stages, hand-off views and sign-off
+
+include tools/back_end.mk
+
+FINAL := $(FLOW)/final
+OWN := $(FLOW)/own
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
+SCHEDULE := constraints/clk_core_skew.tcl
+
+.PHONY: cts repair route eco final views clock-report check-targets scan-shift reset-xcheck \
+  own-checks signoff
+
+# clock tree, timing repair, routing, routed repair and fill
+$(eval $(call layout_stage,8_cts,$(FLOW)/7_detail_place.odb $(BACK_END) $(SCHEDULE)))
+$(eval $(call layout_stage,9_repair,$(FLOW)/8_cts.odb $(BACK_END)))
+$(eval $(call layout_stage,10_route,$(FLOW)/9_repair.odb $(BACK_END)))
+$(eval $(call layout_stage,11_eco,$(FLOW)/10_route.odb $(BACK_END) $(SCHEDULE)))
+$(eval $(call layout_stage,12_final,$(FLOW)/11_eco.odb $(BACK_END)))
+
+cts: $(FLOW)/8_cts.odb
+repair: $(FLOW)/9_repair.odb
+route: $(FLOW)/10_route.odb
+eco: $(FLOW)/11_eco.odb
+final: $(FLOW)/12_final.odb
+
+# timing view of each corner, each from a session of its own
+$(FINAL)/$(TOP)_%.lib: $(FLOW)/12_final.odb flow/12_liberty.tcl
+	$(call run_layout_corner,12_liberty,$*)
+
+# layout merged with the cells' own layouts
+VT_TAGS := R L SL
+MERGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MERGE_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL)/$(TOP).gds: $(FLOW)/12_final.odb flow/merge_gds.py
+	@echo "views: merging the GDS"
+	@$(PIN) klayout -zz -r flow/merge_gds.py -rd def_path=$(FINAL)/$(TOP).def -rd gds_path=$@ \
+	  -rd tech_path=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_paths=$(MERGE_LEFS)" \
+	  -rd "cell_gds_paths=$(MERGE_GDS)" -rd "allow_empty=fakeregfile_.*" \
+	  > $(FLOW)/logs/merge_gds.out 2>&1 || { tail -20 $(FLOW)/logs/merge_gds.out; exit 1; }
+	@grep "^merge: wrote" $(FLOW)/logs/merge_gds.out
+
+views: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib
+
+# the project's own checks on the final layout
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+OWN_CHECKS := clock_report check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck
+
+clock-report: $(FLOW)/12_final.odb
+	@mkdir -p $(OWN)
+	$(call run_layout_script,scripts/clock_report.tcl,ARGS="12_final $(abspath $(OWN))/clock_report.rows")
+
+check-targets: $(FLOW)/12_final.odb
+	@mkdir -p $(OWN)
+	$(call run_layout_script,scripts/check_targets.tcl,ARGS="2_floorplan $(abspath $(OWN))/check_targets_floorplan.rows")
+	$(call run_layout_script,scripts/check_targets.tcl,ARGS="12_final $(abspath $(OWN))/check_targets_final.rows")
+
+scan-shift: $(FLOW)/12_final.odb
+	scripts/scan_shift_sim $(FINAL)/$(TOP).v $(CELL_MODELS) $(OWN)/scan_shift $(abspath $(OWN))/scan_shift_sim.rows
+	$(call run_simulation,$(OWN)/scan_shift,scan_shift_tb)
+
+reset-xcheck: $(FLOW)/12_final.odb
+	scripts/reset_xcheck $(FINAL)/$(TOP).v $(CELL_MODELS) $(OWN)/reset_xcheck $(abspath $(OWN))/reset_xcheck.rows
+	$(call run_simulation,$(OWN)/reset_xcheck,reset_xcheck_tb)
+
+own-checks: clock-report check-targets scan-shift reset-xcheck
+
+# Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
+# checks, whose misses replace their earlier rows in the pending list.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) views
+	signoff run $(SIGNOFF_CONFIG); echo $$? > $(FLOW)/signoff_status
+	-$(MAKE) -k own-checks
+	scripts/update_pending signoff/pending $(OWN) $(OWN_CHECKS)
+	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
