@@ -97,7 +97,10 @@ The early sign-off passed ``lock``, ``placement`` (taps), ``exceptions`` and
 port entry for the status stream (input and output 625 ps), for the ports in shift
 mode (3,000 ps), or for the drivers and loads of the SDC (BUFx2 and BUFx4, 4 fF). The
 constraints follow the integration notes there, so the entries are missing, not the
-constraints. A first run had also failed the register files' early check derate of
+constraints. A scratch copy of the configuration with those entries (the clock ports'
+BUFx4 listed first, since the first match binds, then BUFx2 and 4 fF for every port,
+625 ps for ``s_axis_cfg_tready`` and the status stream, and 3,000 ps for every port in
+shift mode) passed all five early checks in 332 s. A first run had also failed the register files' early check derate of
 0.90, which shortened their hold times. It is now 1.10 on both sides.
 
 Not run: the clock tree and everything after it, hold at any corner, and timing at FF.
