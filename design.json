@@ -62,11 +62,30 @@
   ],
   "bench": {
     "top": "echizen_pip_tb",
-    "files": [],
+    "files": [
+      "model/pip_model_pkg.sv",
+      "tb/pip_bench_pkg.sv",
+      "tb/pip_axi_memory.sv",
+      "tb/pip_decoder_agent.sv",
+      "tb/echizen_pip_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=fastpix",
+      "+test=decoders",
+      "+test=seek",
+      "+test=cfgsweep",
+      "+test=axi",
+      "+test=stall",
+      "+test=chroma",
+      "+test=decreset",
+      "+test=resets",
+      "+test=minreset +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pip_model_pkg.sv",

@@ -639,18 +639,4 @@ package pip_model_pkg;
     endfunction
   endclass
 
-  // status packet
-  function automatic logic [63:0] status_word(int beat, int frame_number, int skipped, logic [39:0] main_base,
-                                              logic [39:0] inset_base, logic [39:0] gfx_base,
-                                              logic [15:0] counts [4]);
-    case (beat)
-      0: return {16'd0, 16'(skipped), 32'(frame_number)};
-      1: return {24'd0, main_base};
-      2: return {24'd0, inset_base};
-      3: return {24'd0, gfx_base};
-      4: return {counts[3], counts[2], counts[1], counts[0]};
-      default: return '0;
-    endcase
-  endfunction
-
 endpackage

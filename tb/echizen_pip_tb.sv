@@ -67,6 +67,7 @@ module echizen_pip_tb;
 
   logic fab_quiet = 1;
   int fab_resets = 0;
+  bit fabric_recovering = 0;
 
   echizen_pip dut (
     .clk_core           (clk_core),
@@ -211,6 +212,8 @@ module echizen_pip_tb;
     rst_fab_n <= 0;
     fab_quiet = 1;
     fab_resets++;
+    fabric_recovering = 1;
+    timing_may_move = 1;
     board.fab_in_reset = 1;
     board.reset_fabric_state();
     board.begin_restart(1, 2);
@@ -227,8 +230,13 @@ module echizen_pip_tb;
         board.give_back(board.buffers[region].base);
   endfunction
 
+  // A reset that lands while the vsync event is still crossing between clocks may also cut the frame that ended.
+  function automatic bit near_event();
+    return $realtime - last_model_event < (32 - event_offset) * pix_period + 100.0;
+  endfunction
+
   task automatic reset_core(int cycles);
-    board.domain_reset("rst_core_n");
+    board.domain_reset("rst_core_n", near_event());
     @(posedge clk_core);
     rst_core_n <= 0;
     repeat (cycles) @(posedge clk_core);
@@ -236,7 +244,7 @@ module echizen_pip_tb;
   endtask
 
   task automatic reset_pix(int cycles);
-    board.domain_reset("rst_pix_n");
+    board.domain_reset("rst_pix_n", near_event());
     @(posedge clk_pix);
     rst_pix_n <= 0;
     repeat (cycles) @(posedge clk_pix);
@@ -256,7 +264,10 @@ module echizen_pip_tb;
   int pix_cycles_running = 0;
   int display_events = 0;
   int acquire_events = 0;
+  int unlocked_events = 0;
   bit timing_may_move = 1;
+  realtime ignore_vsync_until = 0;
+  realtime last_model_event = 0;
   realtime last_visible_event = 0;
   realtime next_visible_event = 0;
   realtime guard_before = 60.0;
@@ -290,6 +301,7 @@ module echizen_pip_tb;
   endfunction
 
   function automatic void model_event(bit on_time);
+    last_model_event = $realtime;
     board.vsync_event(on_time);
     display_events++;
     ->vsync_done;
@@ -343,9 +355,16 @@ module echizen_pip_tb;
         board.fail($sformatf("pix_data %h outside active video", data));
 
       if (track == TRACK_ACQUIRE) begin
-        if (vs && !vsync_before && pix_cycles_running > 1) begin
+        if (vs && !vsync_before && pix_cycles_running > 1 && $realtime > ignore_vsync_until) begin
           model_event(0);
           acquire_events++;
+          unlocked_events++;
+          if (unlocked_events > 8) begin
+            board.fail($sformatf("the display never settled on %0dx%0d pairs and %0d of %0d lines",
+                                 board.expected_timing.h_active, board.expected_timing.h_total,
+                                 board.expected_timing.v_active, board.expected_timing.v_total));
+            finish();
+          end
           tracked = board.expected_timing;
           h = tracked.h_sync_start;
           v = tracked.v_sync_start;
@@ -375,6 +394,7 @@ module echizen_pip_tb;
             model_event(0);
             track = TRACK_LOCKED;
             board.tracker_locked = 1;
+            unlocked_events = 0;
             board.note("display tracker locked");
             last_visible_event = $realtime;
             next_visible_event = $realtime + (frame_pairs() - tracked.h_sync_start) * pix_period;
@@ -453,12 +473,12 @@ module echizen_pip_tb;
       fill_lines++;
       frame_filling = (h == 0 && mode == CHECK_UNDERFLOW);
       board.mark_fill(h == 0);
-      board.note($sformatf("fill colour from pair %0d of line %0d%s", h, v, frame_filling ? ", rest of frame" : ""));
+      board.note($sformatf("fill colour from pair %0d of line %0d%0s", h, v, frame_filling ? ", rest of frame" : ""));
       return;
     end
     if (fill_pair)
       board.mark_fill(h == 0);
-    report_mismatch($sformatf("pair %0d line %0d of frame %0d is %h, expected %h%s", h, v, board.vsync_count + 1,
+    report_mismatch($sformatf("pair %0d line %0d of frame %0d is %h, expected %h%0s", h, v, board.vsync_count + 1,
                            data, {want[1], want[0]}, fill_pair ? " (fill colour in a frame that must be whole)" : ""));
   endfunction
 
@@ -483,7 +503,7 @@ module echizen_pip_tb;
 
   // agents wait for a quiet stretch between vsync events
   function automatic bit safe_now(realtime duration);
-    return track == TRACK_LOCKED && $realtime > last_visible_event + guard_after
+    return track == TRACK_LOCKED && !fabric_recovering && $realtime > last_visible_event + guard_after
         && $realtime + duration + guard_before < next_visible_event;
   endfunction
 
@@ -493,8 +513,17 @@ module echizen_pip_tb;
   endtask
 
   task automatic wait_locked();
-    while (track != TRACK_LOCKED)
+    realtime limit;
+    limit = $realtime + 24 * board.expected_timing.h_total * board.expected_timing.v_total * pix_period;
+    while (track != TRACK_LOCKED) begin
       @(posedge clk_pix);
+      if ($realtime > limit) begin
+        board.fail($sformatf("no steady %0dx%0d display within 24 frames (%0d hsync and %0d vsync pulses seen)",
+                             board.expected_timing.h_total, board.expected_timing.v_total, hsync_edges,
+                             vsync_edges));
+        finish();
+      end
+    end
   endtask
 
   task automatic wait_frames(int count);
@@ -541,6 +570,12 @@ module echizen_pip_tb;
     foreach (values[i])
       scene[first + i] = values[i];
     send_packet(first, values, 1);
+  endtask
+
+  task automatic write_now(int index, logic [63:0] value);
+    logic [63:0] values [$];
+    values.push_back(value);
+    send_packet(index, values, 0);
   endtask
 
   task automatic write_register(int index, logic [63:0] value);
@@ -667,39 +702,105 @@ module echizen_pip_tb;
   endfunction
 
   // bring-up
-  task automatic bring_up(real core, real fab, real pix, real startup_pix, int buffers);
+  // A vertical total just past the reset sync line, so that the counter wraps soon after the first apply.
+  localparam int REGISTER_RESET_VSYNC = 2168;
+
+  real test_pix_period = 3.367;
+
+  task automatic bring_up(real core, real fab, real pix, real startup_pix, int buffers, bit random_start = 0);
+    int extra;
+    logic [63:0] final_vertical;
+    extra = random_start ? 0 : 8;
     core_period = core;
     fab_period = fab;
     pix_period = startup_pix;
-    board.test_name = test_name;
     add_decoder_buffers(buffers);
     scene[REG_GFX_BASE] = 64'(add_graphics_buffer(0));
 
+    if (random_start) begin
+      decoder0.random_start();
+      decoder1.random_start();
+    end
     fork
       begin
-        repeat (32 + $urandom_range(8)) @(posedge clk_pix);
+        repeat (32 + $urandom_range(extra)) @(posedge clk_pix);
         rst_pix_n <= 1;
       end
       begin
-        repeat (64 + $urandom_range(8)) @(posedge clk_core);
+        repeat (64 + $urandom_range(extra)) @(posedge clk_core);
         rst_core_n <= 1;
       end
       begin
-        repeat (64 + $urandom_range(8)) @(posedge clk_fab);
+        while (random_start && fab_cycles_in_reset < 62) begin
+          @(posedge clk_fab);
+          s_axis_cfg_tvalid <= 1'($urandom);
+          s_axis_cfg_tdata <= {$urandom, $urandom};
+          s_axis_cfg_tlast <= 1'($urandom);
+        end
+        s_axis_cfg_tvalid <= 0;
+        while (fab_cycles_in_reset < 64 + $urandom_range(extra))
+          @(posedge clk_fab);
         rst_fab_n <= 1;
       end
     join
     board.fab_in_reset = 0;
+    board.begin_restart(1, 3);
     $display("%t %s: resets released", $realtime, test_name);
+    if (random_start)
+      fork
+        decoder0.settle_start();
+        decoder1.settle_start();
+      join
 
     repeat (8) @(posedge clk_fab);
+    test_pix_period = pix;
+    program_startup_scene();
+    start_display();
+  endtask
+
+  // Send the scene with a vertical total just past the reset sync line, so that the line counter, which stands at
+  // line 2168 of the reset timing when the scene lands, wraps within a few lines instead of running on to 4095.
+  task automatic program_startup_scene();
+    logic [63:0] final_vertical;
+    final_vertical = scene[REG_V_TIMING];
+    scene[REG_V_TIMING][11:0] = 12'(REGISTER_RESET_VSYNC + 6);
     program_scene(0);
+    scene[REG_V_TIMING] = final_vertical;
+  endtask
+
+  // Wait for the first vsync event of the reset timing, then move to the final vertical timing and lock.
+  task automatic start_display();
+    timing_may_move = 1;
+    wait_first_event();
+    write_now(REG_V_TIMING, scene[REG_V_TIMING]);
     @(vsync_done);
-    pix_period = pix;
+    pix_period = test_pix_period;
     wait_locked();
     $display("%t %s: display locked, %0dx%0d pairs, %0d of %0d lines", $realtime, test_name,
              tracked.h_active, tracked.h_total, tracked.v_active, tracked.v_total);
     timing_may_move = 0;
+    fabric_recovering = 0;
+  endtask
+
+  // The first vsync event after reset comes at line 2168 of the reset timing and shows no vsync pulse when the
+  // new timing lands first. Take it from the first fetch, which only that event starts.
+  task automatic wait_first_event();
+    realtime limit;
+    int bursts;
+    int events;
+    limit = $realtime + 12 * 2200 * pix_period;
+    bursts = memory.bursts_accepted;
+    events = display_events;
+    while (memory.bursts_accepted == bursts && $realtime < limit)
+      @(posedge clk_fab);
+    if ($realtime >= limit) begin
+      board.fail("no fetch within 12 lines of the reset timing, so the scene packet was never applied");
+      finish();
+    end
+    if (display_events == events) begin
+      ignore_vsync_until = $realtime + field(scene[REG_H_TIMING], 0, 12) * pix_period;
+      model_event(0);
+    end
   endtask
 
   // Show a first frame on each decoder.
@@ -757,7 +858,6 @@ module echizen_pip_tb;
     bring_up(1.0, 1.25, 1.6, 1.0, 12);
     first_frames();
     board.active_cycles_seen.delete();
-    board.pixels_seen.delete();
     port_pairs.delete();
     wait_frames(4);
     if (board.active_cycles_seen.size() == 0) begin
@@ -805,10 +905,11 @@ module echizen_pip_tb;
       end
     join
     wait_frames(4);
-    $display("decoders: decoder 0 repeats %0d drops %0d, decoder 1 repeats %0d drops %0d",
-             board.decoder[0].repeats, board.decoder[0].drops, board.decoder[1].repeats, board.decoder[1].drops);
-    if (board.decoder[0].repeats == 0 || board.decoder[1].drops == 0)
-      board.fail("the sources made no repeats or no drops");
+    $display("decoders: decoder 0 repeats %0d drops %0d, decoder 1 repeats %0d drops %0d, %0d pushes met a full table",
+             board.decoder[0].repeats, board.decoder[0].drops, board.decoder[1].repeats, board.decoder[1].drops,
+             board.pushes_waited);
+    if (board.decoder[0].repeats == 0 || board.decoder[1].drops == 0 || board.pushes_waited == 0)
+      board.fail("the sources made no repeats, no drops or no push to a full table");
   endtask
 
   task automatic test_seek();
@@ -973,6 +1074,7 @@ module echizen_pip_tb;
     scene[REG_GFX_WIN] = window_word(0, 0, 2048, 3);
     scene[REG_GFX_STRIDE] = 64'd8192;
     scene[REG_INSET_WIN] = window_word(600, 1, 200, 2);
+    scene[REG_INSET_STYLE] = style_word(200, 0, 1, 65535);
     bring_up(1.0, 1.25, 3.367, 1.0, 12);
     first_frames();
     board.underflow_allowed = 1;
@@ -1063,14 +1165,9 @@ module echizen_pip_tb;
         decoder0.release_drop_min = 1.0;
         decoder0.release_drop_max = 12.0;
       end
-      repeat (2) @(posedge clk_fab);
-      program_scene(0);
-      timing_may_move = 1;
-      wait_frames(1);
-      wait_locked();
-      timing_may_move = 0;
       $display("%t decreset: pushes after the reset", $realtime);
-      first_frames();
+      repeat (100) @(posedge clk_fab);
+      recover_fabric(0, 0);
       wait_frames(1);
     end
     $display("decreset: decoder 0 had %0d pushes, %0d cut by a reset", decoder0.pushes, decoder0.pushes_cut);
@@ -1091,6 +1188,17 @@ module echizen_pip_tb;
     reset_core(80);
     wait_frames(5);
 
+    $display("%t resets: rst_fab_n alone, then every fabric port in the first cycle", $realtime);
+    wait_safe(400.0);
+    decoder1.free_buffer(base);
+    reset_fabric(80);
+    fork
+      program_startup_scene();
+      decoder1.push(base, 64'hffff_ffff_ffff_fff0, 1, taken);
+    join
+    recover_fabric(1, 0);
+    wait_frames(4);
+
     $display("%t resets: rst_pix_n alone", $realtime);
     wait_safe(200.0);
     timing_may_move = 1;
@@ -1098,74 +1206,132 @@ module echizen_pip_tb;
     wait_locked();
     timing_may_move = 0;
     wait_frames(4);
-
-    $display("%t resets: rst_fab_n alone, then every fabric port in the first cycle", $realtime);
-    wait_safe(400.0);
-    decoder1.free_buffer(base);
-    reset_fabric(80);
-    fork
-      program_scene(0);
-      decoder1.push(base, 64'hffff_ffff_ffff_fff0, 1, taken);
-    join
-    timing_may_move = 1;
-    wait_frames(1);
-    wait_locked();
-    timing_may_move = 0;
-    first_frames();
-    wait_frames(4);
   endtask
 
   task automatic test_minreset();
     small_scene(64, 136, 8, 12, 48);
-    bring_up(1.0, 1.25, 2.0, 1.0, 12);
+    $display("%t minreset: all three resets at their minimum lengths from a random start", $realtime);
+    bring_up(1.0, 1.25, 2.0, 1.0, 12, 1);
     first_frames();
 
-    $display("%t minreset: each reset alone at its minimum length", $realtime);
+    $display("%t minreset: rst_core_n alone at its minimum length", $realtime);
     wait_safe(200.0);
     reset_core(64);
     wait_frames(4);
+
+    $display("%t minreset: rst_fab_n alone at its minimum length", $realtime);
+    wait_safe(400.0);
+    reset_fabric(64);
+    repeat (100) @(posedge clk_fab);
+    recover_fabric(0, 0);
+
+    $display("%t minreset: all three together", $realtime);
+    wait_safe(400.0);
+    timing_may_move = 1;
+    pix_period = 1.0;
+    fork
+      reset_core(64);
+      reset_pix(32);
+      reset_fabric(64);
+    join
+    repeat (100) @(posedge clk_fab);
+    recover_fabric(0, 1);
+
+    for (int k = 0; k < 6; k++) begin
+      $display("%t minreset: rst_core_n %0d cycles after the vsync event", $realtime, k);
+      wait_event_edge(k, 0);
+      reset_core(64);
+      wait_frames(3);
+    end
+    for (int k = 0; k < 4; k++) begin
+      $display("%t minreset: rst_fab_n %0d cycles after the vsync event", $realtime, k);
+      wait_event_edge(k, 1);
+      reset_fabric(64);
+      repeat (100) @(posedge clk_fab);
+      recover_fabric(0, 0);
+    end
+
+    $display("%t minreset: rst_pix_n alone at its minimum length", $realtime);
     wait_safe(200.0);
     timing_may_move = 1;
     reset_pix(32);
     wait_locked();
     timing_may_move = 0;
     wait_frames(3);
-    wait_safe(400.0);
-    reset_fabric(64);
-    program_scene(0);
-    timing_may_move = 1;
-    wait_frames(1);
-    wait_locked();
-    timing_may_move = 0;
-    first_frames();
-
-    $display("%t minreset: all three together", $realtime);
-    wait_safe(400.0);
-    timing_may_move = 1;
-    fork
-      reset_core(64);
+    for (int k = 0; k < 4; k++) begin
+      $display("%t minreset: rst_pix_n %0d cycles after the vsync event", $realtime, k);
+      wait_event_edge(k, 2);
+      timing_may_move = 1;
       reset_pix(32);
-      reset_fabric(64);
-    join
-    program_scene(0);
-    wait_frames(1);
-    wait_locked();
-    timing_may_move = 0;
-    first_frames();
-
-    $display("%t minreset: rst_core_n in each cycle of the settings transfer", $realtime);
-    for (int k = 0; k < 6; k++) begin
-      @(vsync_done);
-      repeat (k) @(posedge clk_core);
-      reset_core(64);
-      wait_frames(3);
+      wait_locked();
+      timing_may_move = 0;
+      wait_frames(2);
     end
   endtask
 
+  // Wait for the visible vsync event, then count cycles of one clock (0 core, 1 fabric, 2 pixel).
+  task automatic wait_event_edge(int cycles, int clock);
+    wait_locked();
+    @(vsync_done);
+    while ($realtime < next_visible_event - pix_period)
+      @(posedge clk_pix);
+    repeat (cycles) begin
+      case (clock)
+        0: @(posedge clk_core);
+        1: @(posedge clk_fab);
+        default: @(posedge clk_pix);
+      endcase
+    end
+  endtask
+
+  // After rst_fab_n the display runs the reset timing, whose next vsync event is thousands of lines away. Restart
+  // the display with rst_pix_n so that it reaches that event within eight lines, then program the scene again.
+  task automatic recover_fabric(bit scene_sent, bit display_restarted);
+    timing_may_move = 1;
+    if (!scene_sent)
+      program_startup_scene();
+    if (!display_restarted) begin
+      pix_period = 1.0;
+      reset_pix(32);
+    end
+    start_display();
+    first_frames();
+  endtask
+
+  // port activity, printed with +debug
+  logic hsync_seen = 0;
+  logic vsync_seen = 0;
+  int hsync_edges = 0;
+  int vsync_edges = 0;
+  int de_cycles = 0;
+
+  always @(posedge clk_pix) begin
+    if (pix_hsync && !hsync_seen)
+      hsync_edges++;
+    if (pix_vsync && !vsync_seen)
+      vsync_edges++;
+    if (pix_de)
+      de_cycles++;
+    hsync_seen = pix_hsync;
+    vsync_seen = pix_vsync;
+  end
+
+  initial
+    if ($test$plusargs("debug"))
+      forever begin
+        #20000;
+        $display("%t activity: hsync %0d vsync %0d de %0d, AR %0d, beats %0d, tracker %0d at pair %0d line %0d",
+                 $realtime, hsync_edges, vsync_edges, de_cycles, memory.bursts_accepted, memory.beats_returned,
+                 track, h, v);
+      end
+
   // watchdog
-  realtime time_limit = 2000000.0;
+  realtime time_limit = 400000.0;
 
   initial begin
+    #1;
+    if (test_name == "workload" || test_name == "stall" || test_name == "minreset")
+      time_limit = 800000.0;
     #(time_limit);
     board.fail($sformatf("watchdog: %s still running after %0.0f us", test_name, time_limit / 1000.0));
     finish();

@@ -44,7 +44,6 @@ module pip_axi_memory (
   longint cycle = 0;
   int cycles_in_reset = 0;
   int cycles_out_of_reset = 0;
-  int beats_owed = 0;
   int bursts_accepted = 0;
   int beats_returned = 0;
   bit held_valid = 0;
@@ -107,7 +106,6 @@ module pip_axi_memory (
       beat.last = b == int'(arlen);
       beats.push_back(beat);
     end
-    beats_owed += int'(arlen) + 1;
     bursts_accepted++;
   endtask
 
@@ -138,7 +136,6 @@ module pip_axi_memory (
       cycles_in_reset++;
       cycles_out_of_reset = 0;
       beats.delete();
-      beats_owed = 0;
       held_valid = 0;
       if (cycles_in_reset > 3 && (arvalid || rready))
         board.fail($sformatf("AXI port not quiet in reset (ARVALID %0d RREADY %0d)", arvalid, rready));
@@ -156,6 +153,8 @@ module pip_axi_memory (
       // address channel
       if (held_valid && (!arvalid || araddr != held_address || arid != held_id || arlen != held_length))
         board.fail("AR request changed before it was accepted");
+      if (arvalid)
+        board.axi_offer(int'(arid), araddr);
       if (arvalid && arready)
         take_request();
       held_valid = arvalid && !arready;
@@ -166,7 +165,6 @@ module pip_axi_memory (
 
       // read data channel
       if (rvalid && rready) begin
-        beats_owed--;
         beats_returned++;
       end
       if (!(rvalid && !rready)) begin

@@ -18,6 +18,7 @@ package pip_bench_pkg;
     int generation;
     owner_e owner;
     bit fetched;
+    bit requested;
     bit uncertain;
   } buffer_t;
 
@@ -39,7 +40,6 @@ package pip_bench_pkg;
     check_mode_e mode;
     bit lines_checked;
     bit underflow_seen;
-    bit fill_seen;
     bit shown [2];
     logic [39:0] base [3];
     int pixels;
@@ -58,7 +58,6 @@ package pip_bench_pkg;
     int errors;
     int notes;
     bit debug;
-    string test_name;
 
     register_file_t shadow;
     register_file_t active;
@@ -97,8 +96,8 @@ package pip_bench_pkg;
     int restart_flags_seen;
     int status_packets;
     longint active_cycles_seen [$];
-    int pixels_seen [$];
 
+    int pushes_waited;
     bit underflow_allowed;
     bit fab_in_reset;
     bit tracker_locked;
@@ -108,6 +107,7 @@ package pip_bench_pkg;
     function new();
       errors = 0;
       notes = 0;
+      pushes_waited = 0;
       debug = $test$plusargs("debug");
       decoder[0] = new();
       decoder[1] = new();
@@ -175,6 +175,7 @@ package pip_bench_pkg;
       buffer.generation = 1;
       buffer.owner = owner;
       buffer.fetched = 0;
+      buffer.requested = 0;
       buffer.uncertain = 0;
       buffers[region_of(base)] = buffer;
     endfunction
@@ -226,8 +227,10 @@ package pip_bench_pkg;
 
     // decoder pushes
     function void push_requested(int d, entry_t entry);
-      if (decoder[d].full() || waiting[d].size() > 0)
+      if (decoder[d].full() || waiting[d].size() > 0) begin
         waiting[d].push_back(entry);
+        pushes_waited++;
+      end
     endfunction
 
     function void push_acknowledged(int d, entry_t entry);
@@ -247,6 +250,7 @@ package pip_bench_pkg;
       region = region_of(entry.base);
       buffers[region].owner = OWNER_COMPOSITOR;
       buffers[region].fetched = 0;
+      buffers[region].requested = 0;
       buffers[region].generation = entry.generation;
     endfunction
 
@@ -261,6 +265,8 @@ package pip_bench_pkg;
     // releases
     function void release_observed(int d, logic [39:0] base);
       buffer_t buffer;
+      if (debug)
+        $display("%t decoder %0d release of %h", $realtime, d, base);
       if (fab_in_reset)
         return;
       if (!find_buffer(base, buffer) || buffer.plane != d) begin
@@ -295,14 +301,29 @@ package pip_bench_pkg;
                 && expected[d][j].kind != RELEASE_REPLACED)
               fail($sformatf("decoder %0d released the replaced frame %h before the drop %h",
                              d, base, expected[d][j].base));
-          if (expected[d][i].needs_fetch && !buffers[region_of(expected[d][i].successor)].fetched)
-            fail($sformatf("decoder %0d released %h before the fetch of its successor %h began",
-                           d, base, expected[d][i].successor));
         end
         expected[d].delete(i);
         return 1;
       end
       return 0;
+    endfunction
+
+    // A replaced frame may only be offered back once an AR of its successor has been presented.
+    function void release_requested(int d, logic [39:0] base);
+      if (fab_in_reset)
+        return;
+      foreach (expected[d][i])
+        if (expected[d][i].base == base && expected[d][i].kind == RELEASE_REPLACED && expected[d][i].needs_fetch
+            && !buffers[region_of(expected[d][i].successor)].requested)
+          fail($sformatf("decoder %0d rel_req for %h before any AR of its successor %h", d, base,
+                         expected[d][i].successor));
+    endfunction
+
+    function void axi_offer(int id, logic [39:0] address);
+      int region;
+      region = region_of(address);
+      if (buffers.exists(region))
+        buffers[region].requested = 1;
     endfunction
 
     function void settle_releases();
@@ -339,6 +360,8 @@ package pip_bench_pkg;
           fail($sformatf("AR beat %h with ARID %0d reads a buffer of plane %0d", beat_address, id, buffer.plane));
         if (buffer.owner != OWNER_COMPOSITOR)
           fail($sformatf("AR beat %h (ARID %0d) reads a buffer that the decoder owns", beat_address, id));
+        if (debug && !buffers[region_of(beat_address)].fetched)
+          $display("%t first fetch of %h (ARID %0d)", $realtime, buffer.base, id);
         buffers[region_of(beat_address)].fetched = 1;
         if (!fetch_strict)
           continue;
@@ -364,7 +387,6 @@ package pip_bench_pkg;
       record.mode = mode;
       record.lines_checked = 0;
       record.underflow_seen = 0;
-      record.fill_seen = 0;
       for (int p = 0; p < 3; p++)
         record.base[p] = current.base[p];
       record.shown[0] = decoder[0].shown_valid;
@@ -393,7 +415,6 @@ package pip_bench_pkg;
     function void mark_fill(bit frame_level);
       if (!records.exists(vsync_count + 1))
         return;
-      records[vsync_count + 1].fill_seen = 1;
       records[vsync_count + 1].underflow_seen = 1;
       if (frame_level && restart_window_start != vsync_count + 1)
         begin_restart(vsync_count + 1, 0);
@@ -411,10 +432,14 @@ package pip_bench_pkg;
           records[i].mode = CHECK_RESTART;
     endfunction
 
-    function void domain_reset(string name);
-      begin_restart(vsync_count + 1, 2);
-      if (records.exists(vsync_count + 1))
-        records[vsync_count + 1].mode = CHECK_RESTART;
+    function void domain_reset(string name, bit near_event);
+      int first;
+      first = near_event ? vsync_count : vsync_count + 1;
+      begin_restart(first, 2);
+      for (int i = first; i <= vsync_count + 1; i++)
+        if (records.exists(i))
+          records[i].mode = CHECK_RESTART;
+      fetch_strict = 0;
       note($sformatf("%s reset, restart expected", name));
     endfunction
 
@@ -565,6 +590,10 @@ package pip_bench_pkg;
       restarted = beat[6][33];
       for (int i = 0; i < 4; i++)
         counts[i] = beat[4][16 * i +: 16];
+      if (debug)
+        $display("%t status frame %0d skipped %0d bases %h %h %h counts %h pixels %0d active %0d flags %0d%0d",
+                 $realtime, frame_number, skipped, beat[1][39:0], beat[2][39:0], beat[3][39:0], beat[4], pixels,
+                 active_cycles, beat[6][33], beat[6][32]);
 
       if (skipped != 0)
         fail($sformatf("status frame %0d reports %0d skipped packets while the bench always took them",
@@ -620,7 +649,6 @@ package pip_bench_pkg;
             fail($sformatf("status frame %0d counts %0d active cycles for %0d pixels", frame_number,
                            active_cycles, pixels));
           active_cycles_seen.push_back(active_cycles);
-          pixels_seen.push_back(pixels);
         end
       end
     endfunction

@@ -31,9 +31,6 @@ module pip_decoder_agent #(
   int pushes = 0;
   int pushes_cut = 0;
   int releases = 0;
-  bit push_busy = 0;
-  bit release_busy = 0;
-  bit release_acked = 0;
 
   scoreboard board;
 
@@ -67,13 +64,34 @@ module pip_decoder_agent #(
     end
   endtask
 
+  // Start from random handshake levels, as a decoder may be when the block comes out of reset.
+  function automatic void random_start();
+    push_req = 1'($urandom);
+    push_base = {$urandom, $urandom};
+    push_ts = {$urandom, $urandom};
+    rel_ack = 1'($urandom);
+  endfunction
+
+  // Finish what a random start left open: the port answers a raised push_req without taking it.
+  task automatic settle_start();
+    if (rel_ack) begin
+      #(pick(release_drop_min, release_drop_max));
+      rel_ack = 0;
+    end
+    if (push_req) begin
+      wait (push_ack === 1'b1);
+      #(pick(0.1, 3.0));
+      push_req = 0;
+      wait (push_ack === 1'b0);
+    end
+  endtask
+
   // Push one frame. taken is low when a reset of the fabric cut the handshake.
   task automatic push(logic [39:0] base, logic [63:0] timestamp, bit uncertain, output bit taken);
     entry_t entry;
     int resets_before;
     realtime started;
 
-    push_busy = 1;
     entry.base = base;
     entry.timestamp = timestamp;
     entry.generation = board.new_content(base);
@@ -116,7 +134,6 @@ module pip_decoder_agent #(
     if (push_ack !== 1'b0)
       board.fail($sformatf("decoder %0d push_ack stayed high after push_req fell", INDEX));
     pushes++;
-    push_busy = 0;
   endtask
 
   // release responder
@@ -125,8 +142,8 @@ module pip_decoder_agent #(
     #1;
     forever begin
       wait (rel_req === 1'b1);
-      release_busy = 1;
       base = rel_base;
+      board.release_requested(INDEX, base);
       #(pick(release_delay_min, release_delay_max));
       if (rel_req === 1'b1) begin
         if (rel_base !== base)
@@ -134,13 +151,10 @@ module pip_decoder_agent #(
         board.release_observed(INDEX, base);
         releases++;
         rel_ack = 1;
-        release_acked = 1;
         wait (rel_req === 1'b0);
         #(pick(release_drop_min, release_drop_max));
         rel_ack = 0;
-        release_acked = 0;
       end
-      release_busy = 0;
     end
   end
 
