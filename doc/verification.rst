@@ -1,0 +1,255 @@
+ECHIZEN-PIP verification
+========================
+
+ECHIZEN-PIP is checked by a reference model and a self-checking top-level testbench, both written from the
+interface specification (*ECHIZEN-PIP interface*) and not from the RTL. The model predicts every active
+pixel, every fetch, every frame-buffer release and every status packet. The bench drives all ports of
+``echizen_pip`` with its three clocks and compares what comes out against the model, cycle by cycle where the
+specification fixes the cycle and by content and order where it does not.
+
+Running the bench
+-----------------
+
+The sign-off command builds the bench in Verilator and runs it once for each run listed under ``bench`` in
+``design.json``::
+
+    signoff run signoff/echizen_pip.toml --only lock,design,bench --out build/tb/so
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a line that starts with
+``BENCH ERROR`` and gives the simulation time, so you can find the first fault in the run's log. Add
+``+debug`` to a run's command (the ``.cmd`` file beside its log) to print every model vsync event, every
+status packet, every release and the port activity every 20 us.
+
+Files
+-----
+
+=============================  ============================================================================
+file                           contents
+=============================  ============================================================================
+``model/pip_model_pkg.sv``     register map and reset values, plane images, V210 and ARGB8888 packing,
+                               chroma interpolation, colour conversion, inset coverage, blending, frame
+                               fetch addresses, and the buffer selection of one decoder
+``tb/pip_bench_pkg.sv``        scoreboard: configuration shadow and active sets, both decoders' tables,
+                               the buffer registry, expected releases, fetch order and status records
+``tb/pip_axi_memory.sv``       AXI4 read slave that answers from the plane images
+``tb/pip_decoder_agent.sv``    decoder agent with four-phase push and release and their protocol checks
+``tb/echizen_pip_tb.sv``       clocks, resets, display tracker, pixel monitor, configuration driver,
+                               status receiver and the eleven runs
+=============================  ============================================================================
+
+Reference model
+---------------
+
+A plane image is a function of plane, base address, content generation, row and pixel, computed by a
+32-bit hash, so no frame is stored. A video sample is ten bits of the hash and a graphics pixel is
+premultiplied ARGB in which a quarter of the pixels are fully clear and a quarter fully opaque. The memory
+packs these samples into 32-byte beats exactly as the specification lays out V210 and ARGB8888, and the
+model reads them back as pixels, so an error in the unpacking shows as a wrong pixel.
+
+The compositing functions follow section *Compositing* term by term: source pixel and row from crop and
+window, chroma of odd pixels from the average of both neighbours or, at the last pixel of a window line,
+from the left one, the colour conversion with its clamps, the outer and inner coverage of the rounded
+inset, the border colour, and both blends. Bit 0 of ``crop_x``, ``win_x`` and ``win_w`` is ignored, as the
+specification requires.
+
+The decoder model follows section *Buffer selection*. At each vsync event it flushes or advances the
+display time, shows the due entry with the greatest timestamp (the last pushed of equal ones), releases the
+other due entries as drops and the replaced frame last, and counts repeats and drops. A repeat is counted
+only when a frame is already shown.
+
+Bench
+-----
+
+Display tracker
+~~~~~~~~~~~~~~~
+
+The tracker locks onto ``pix_hsync``, ``pix_vsync`` and ``pix_de`` and then predicts all three on every
+clk_pix edge from the programmed ``H_TIMING`` and ``V_TIMING``. It locks after one whole frame matches.
+Once locked, any difference is an error, except after a reset or a change of timing, when it lets go and
+locks again. Pixels are checked from the first frame that matches. The model takes each vsync event eight
+pair clocks before the tracker sees it at the port, so that nothing the block does in answer to the event
+can reach the bench before the model knows of it. Only ``cfgsweep`` takes it 24 pair clocks after, so that
+its swept packet is in before the model decides.
+
+The decoders and the configuration driver act only while the tracker is locked and outside a guard window
+around each vsync event (60 ns before, 120 ns after), because the fabric clock learns of the event a few
+cycles after the display clock and the outcome of a push or packet in those cycles is not observable.
+The exception is the ``cfgsweep`` run, which aims at that window on purpose.
+
+Bring-up
+~~~~~~~~
+
+After reset the display stands at line 2160 of the reset timing, so the first vsync event comes at line
+2168. A ``V_TIMING`` with a smaller total applied there leaves the line counter above the new total. To
+avoid running on to its wrap, the bench first programs a vertical total of 2174 with the final active and
+sync lines, takes the first event from the first AR it starts (that event shows no vsync pulse), and then
+programs the final total, which applies at the next event. After ``rst_fab_n`` every register returns to
+its reset value and the display reloads the reset timing, so the bench restarts the display with
+``rst_pix_n`` and repeats this bring-up before it checks frames again.
+
+Pixel monitor
+~~~~~~~~~~~~~
+
+Every active pair is compared with the model, and ``pix_data`` must be zero outside active video. A frame
+is checked in one of three modes.
+
+========== ==================================================================================================
+mode       allowed
+========== ==================================================================================================
+strict     only the model's pixels
+underflow  per line, the model's pixels and then ``FILL_COLOR`` to the end of the line; a line that begins
+           with the fill colour makes the rest of the frame fill colour
+restart    as underflow, but a later line may be whole again
+========== ==================================================================================================
+
+Frames are strict unless a run allows underflow, or a reset started a restart. After a reset, the frame in
+which it lands and the next two are in restart mode, and every frame after that must be exact. A reset
+that lands while the vsync event is still crossing between clocks also puts the frame that just ended in
+restart mode.
+
+Memory, fetches and ownership
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every buffer sits in its own 64 MB region, so an address names its buffer. The memory returns beats with a
+latency of 8 to 24 fabric cycles by default, interleaves beats of different IDs at random and can hold
+``arready`` low, prefer one ID or stall both channels. It checks every AR (multiple of 32, ``arlen`` at most
+7, ``arsize`` 5, INCR, no 256-byte crossing, stable until accepted) and asserts that ``m_axi_rready`` is high
+on every fabric cycle from the fifth after reset.
+
+In every strict frame the beats of each plane must arrive in exactly the model's fetch order (window lines
+top to bottom, from the beat of ``crop_x`` to the beat of ``crop_x + win_w - 1``), all of them before the
+next vsync event. A buffer belongs either to its decoder or to the block. An AR into a buffer that its
+decoder owns is an error, and the memory scrambles a buffer's contents whenever it goes back to its
+decoder, so a fetch from a released buffer also shows as wrong pixels.
+
+Decoder agents
+~~~~~~~~~~~~~~
+
+Each agent pushes frames from its own pool of twelve buffers with random delays between the phases, and
+puts random values on the push bundle outside a push. It answers releases after 1 to 12 ns and lowers
+``rel_ack`` 1 to 12 ns after ``rel_req`` falls. It checks both four-phase handshakes, that ``rel_base`` holds
+until ``rel_ack``, that each release names a buffer the block holds and that the model expects, that drops
+come before the replaced frame, and that ``rel_req`` for a replaced frame rises only after an AR of its
+successor has been presented. A push that the model's table cannot take waits, and its ``push_ack`` must not
+rise before the model frees an entry.
+
+Status packets
+~~~~~~~~~~~~~~
+
+Each packet must have seven beats with ``tlast`` on the last. The bench checks the frame number (1 after
+``rst_fab_n``, then one more a frame), that no packet was skipped, the main and inset bases shown in the
+frame, the graphics base, the repeat and drop totals (either before or after the selection of the packet's
+own event, because the specification does not say which), the underflow flag against what the output
+showed, the restart flag within two frames of a restart and never elsewhere, the pixels issued
+(``2 * h_active * v_active``), and that the active cycles are not fewer than the pixels issued.
+
+Runs
+----
+
+Unless a row says otherwise, a run uses frames of 64 active pairs in 100 to 136, 4 to 10 active lines in
+7 to 14, ``LINE_LEAD`` 32 to 48, clk_core 1.0 ns, clk_fab 1.25 ns and clk_pix 2.0 ns, with all three
+planes on.
+
+============= =================================================================== ==========================
+run           drives and checks                                                   specification section
+============= =================================================================== ==========================
+workload      3840-pixel lines of 2200 pair clocks, 4 of 8 lines, every clock at   Status stream, Compositing
+              its period (clk_pix 3.367 ns), all three planes, new frames on
+              both decoders; prints ``FIGURE frame_cycles``, the
+              active cycles of one frame times 2160 over its lines
+fastpix       clk_pix 1.6 ns, so output credit never blocks issue; the active      Status stream
+              cycles of the status packet must lie between the pixels seen at
+              the port and that count plus 8 cycles a line; prints the cycles a
+              line over one pixel a cycle as ``FIGURE fastpix_line_overhead``
+decoders      display time steps of 16,667 (1 MHz) and 833,333 (50 MHz);          Buffer selection
+              decoder 0 at 24, 50 and 60 Hz with late frames, decoder 1 at 60
+              and 120 Hz, equal timestamps and pushes to a full table; the run
+              must see repeats, drops and at least one waiting push
+seek          inset hidden for 12 frames while its decoder pushes, then shown;    Buffer selection
+              a flush that jumps display time 1,000,000 ahead with frames in
+              the table, then frames at the new time
+cfgsweep      three malformed packets (count 0, early ``tlast``, late             Configuration stream
+              ``tlast``) and an index above 0x1b; then a packet that moves the
+              inset with its ``tlast`` one fabric cycle later each time across
+              the vsync event; both outcomes are tried on the pixels and the
+              move to the next event must happen once and stay
+axi           ``arready`` 30 % and 10 %, ``rvalid`` 60 %, latency 2 to 90 cycles,   AXI4 read master
+              graphics then main bursts returned first, random ``rresp`` and
+              ``rlast``, status ``tready`` low a quarter of the time
+stall         2048-pixel lines of 2200 pair clocks at clk_pix 3.367 ns; a 5 us     Underflow, Frame restart
+              stall of both AXI channels from the request of line 1 (fill to the
+              line's end, next line whole), then a stall of 1.6 lines from the
+              request of line 0 (rest of frame fill, next frame exact)
+chroma        clk_pix 8 ns, so output credit throttles issue; six crops and       Main and inset video
+              windows, crops starting inside a beat, windows ending inside and
+              at the end of a beat
+decreset      ``rst_fab_n`` with a push requested, acknowledged and withdrawn,     Decoder ports
+              and with a release requested, acknowledged and withdrawn; the cut
+              push has timestamp 0, so a second capture would be shown
+resets        each reset alone in traffic; after ``rst_fab_n`` a packet and a     Clocks and resets,
+              push in the first cycle                                             Frame restart
+minreset      random start (``+verilator+rand+reset+2``, random inputs and         Clocks and resets
+              random push and release levels), every reset at its minimum length
+              alone and together, ``rst_core_n`` in each of the six core cycles
+              and ``rst_fab_n`` in each of the four fabric cycles after the vsync
+              event, ``rst_pix_n`` alone and in each of four pixel cycles
+============= =================================================================== ==========================
+
+Results
+-------
+
+These are the results of the sign-off bench on the RTL as it stood when this page was written, with the
+wall time of each run. Before the RTL existed, the bench ran against a behavioural stand-in made from the
+model. Seven runs passed on it (it neither underflows nor restarts, so ``stall`` and the reset runs could
+not), and each of six faults put into it (a wrong pixel, a wrong fetch address, an early release, a push
+acknowledge without request, a wider hsync and a wrong pixel count) failed the run.
+
+============= ====== ========= ============================================================================
+run           result wall (s)  first error
+============= ====== ========= ============================================================================
+workload      fail   4.6       status frame 5 counts 7944 active cycles for 15360 pixels
+fastpix       pass   0.6
+decoders      fail   1.2       decoder 1 ``rel_req`` for a replaced frame before any AR of its successor
+seek          fail   1.1       as decoders
+cfgsweep      pass   1.5
+axi           fail   0.7       as decoders
+stall         fail   3.1       status frame 5 counts 3270 active cycles for 6144 pixels
+chroma        pass   1.4
+decreset      fail   3.9       as decoders; every reset phase itself passed
+resets        fail   1.3       as decoders; then the packet sent as ``rst_fab_n`` ended is never applied
+minreset      fail   0.0       assertion in ``buf_select`` at 1 ns from the random start state
+============= ====== ========= ============================================================================
+
+The runs took 19 s together. The workload printed ``FIGURE frame_cycles 4289760``, which is not a valid
+figure, because the active cycles it rests on are fewer than the pixels issued. Under output throttling the
+block counts about one active cycle a pair. With clk_pix at 1.6 ns the count agrees with the port, at one
+cycle a line over the pixels.
+
+Four faults of the RTL stand against the specification:
+
+- The replaced frame is offered back with ``rel_req`` before any AR of its successor appears, although
+  section *Buffer selection* releases it only once the new frame's fetch has begun.
+- The active cycles of the status packet fall below the pixels issued when output credit throttles issue.
+- A configuration packet accepted in the first cycles after ``rst_fab_n`` is not applied at the next vsync
+  event.
+- After ``rst_pix_n`` alone, with a programmed ``V_TIMING`` smaller than the reset timing, no vsync pulse
+  comes within 24 frames, because the line counter restarts above the programmed total. ``minreset`` reaches
+  this only when it gets past its random start.
+
+Also note that the RTL's own assertions in ``buf_select`` and at the output FIFO write fire at 1 ns from a
+random start state, because they are enabled by the synchronized reset, which itself starts at a random
+value.
+
+What is not checked
+-------------------
+
+- The exact cycle of the vsync event on the fabric side, and so which cycle of the sweep is the first to
+  wait, only that the outcome changes once and stays.
+- A push whose ``push_ack`` rises in the cycle of a vsync event, and a flush and a push in one event. The
+  decoders never push in the guard window.
+- A push raised in the first cycle after ``rst_fab_n`` may be answered with or without being taken, so the
+  bench gives it a timestamp that never comes due and accepts either.
+- Skipped status packets. The bench takes every packet, and a skip count other than zero is an error.
+- Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
+- The round-robin order of the AR arbiter, which the specification leaves free.
+- ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` must stay low.
