@@ -81,7 +81,7 @@ Bring-up
 
 After reset the display stands at line 2160 of the reset timing, so the first vsync event comes at line
 2168. A ``V_TIMING`` with a smaller total applied there leaves the line counter above the new total. To
-avoid running on to its wrap, the bench first programs a vertical total of 2174 with the final active and
+avoid running on to its wrap, the bench first programs a vertical total of 2171 with the final active and
 sync lines, takes the first event from the first AR it starts (that event shows no vsync pulse), and then
 programs the final total, which applies at the next event. After ``rst_fab_n`` every register returns to
 its reset value and the display reloads the reset timing, so the bench restarts the display with

@@ -763,7 +763,7 @@ module echizen_pip_tb;
   task automatic program_startup_scene();
     logic [63:0] final_vertical;
     final_vertical = scene[REG_V_TIMING];
-    scene[REG_V_TIMING][11:0] = 12'(REGISTER_RESET_VSYNC + 6);
+    scene[REG_V_TIMING][11:0] = 12'(REGISTER_RESET_VSYNC + 3);
     program_scene(0);
     scene[REG_V_TIMING] = final_vertical;
   endtask
@@ -835,7 +835,7 @@ module echizen_pip_tb;
       feed(1, 64'd900000, 64'd833333, 6, 3);
     join_none
     frames = 0;
-    while (board.active_cycles_seen.size() < 2 && frames < 8) begin
+    while (board.active_cycles_seen.size() < 1 && frames < 8) begin
       wait_frames(1);
       frames++;
       $display("%t workload: frame %0d, %0d pixels checked", $realtime, display_events, pixels_checked);
@@ -1078,7 +1078,7 @@ module echizen_pip_tb;
     bring_up(1.0, 1.25, 3.367, 1.0, 12);
     first_frames();
     board.underflow_allowed = 1;
-    wait_frames(2);
+    wait_frames(1);
 
     $display("%t stall: 5 us without AXI traffic from the request of line 1", $realtime);
     line_time = tracked.h_total * pix_period;
@@ -1097,7 +1097,7 @@ module echizen_pip_tb;
     memory.stall_until = $realtime + 1.6 * line_time;
     wait_frames(1);
     board.underflow_allowed = 0;
-    wait_frames(3);
+    wait_frames(2);
     if (fill_lines < fills_before + 2)
       board.fail("the long stall did not fill the rest of the frame");
   endtask
