@@ -714,6 +714,7 @@ module echizen_pip_tb;
     core_period = core;
     fab_period = fab;
     pix_period = startup_pix;
+    board.fab_in_reset = 1;
     add_decoder_buffers(buffers);
     scene[REG_GFX_BASE] = 64'(add_graphics_buffer(0));
 

@@ -160,7 +160,7 @@ module pip_decoder_agent #(
 
   // four-phase rules, which a reset may cut
   always @(posedge push_ack)
-    if (push_req !== 1'b1)
+    if (push_req !== 1'b1 && !fab_quiet)
       board.fail($sformatf("decoder %0d push_ack rose with push_req low", INDEX));
 
   always @(negedge push_ack)
@@ -168,7 +168,7 @@ module pip_decoder_agent #(
       board.fail($sformatf("decoder %0d push_ack fell with push_req high", INDEX));
 
   always @(posedge rel_req)
-    if (rel_ack !== 1'b0)
+    if (rel_ack !== 1'b0 && !fab_quiet)
       board.fail($sformatf("decoder %0d rel_req rose with rel_ack high", INDEX));
 
   always @(negedge rel_req)
