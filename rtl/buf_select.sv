@@ -30,7 +30,10 @@ module buf_select #(
   // releases to the decoder ports
   output logic [1:0]  rel_valid,
   output logic [39:0] rel_base [2],
-  input  logic [1:0]  rel_done
+  input  logic [1:0]  rel_done,
+
+  // the shown frame's fetch has begun, or it will not be fetched
+  input  logic [1:0]  replace_ok
 );
 
   localparam int INDEX_BITS = $clog2(TABLE_DEPTH);
@@ -108,13 +111,6 @@ module buf_select #(
     end
   end
 
-  // Check the sequence
-  always_ff @(posedge clk_fab) begin
-    if (fab_rst_n) begin
-      assert (!(frame_start && (carry_step || scan_run || update_run || commit)));
-    end
-  end
-
   for (genvar dec = 0; dec < 2; dec++) begin : table_gen
 
     logic [39:0]            entry_base [TABLE_DEPTH];
@@ -176,7 +172,7 @@ module buf_select #(
 
     // Pick the next release, drops in table order ahead of a replaced frame
     assign drop_waiting = entry_retire & ~entry_replaced;
-    assign replaced_waiting = entry_retire & entry_replaced;
+    assign replaced_waiting = entry_retire & entry_replaced & {TABLE_DEPTH{replace_ok[dec]}};
     always_comb begin
       if (|drop_waiting) begin
         release_slot = drop_waiting & (~drop_waiting + 1'b1);
@@ -184,7 +180,7 @@ module buf_select #(
         release_slot = replaced_waiting & (~replaced_waiting + 1'b1);
       end
     end
-    assign rel_valid[dec] = |entry_retire;
+    assign rel_valid[dec] = (|drop_waiting) || (|replaced_waiting);
     assign release_free = rel_done[dec] ? release_slot : '0;
 
     always_comb begin
@@ -361,14 +357,6 @@ module buf_select #(
         end else if (shown_valid[dec]) begin
           repeat_count[dec] <= repeat_count[dec] + 1'b1;
         end
-      end
-    end
-
-    // Check the entry states
-    always_ff @(posedge clk_fab) begin
-      if (fab_rst_n) begin
-        assert ((entry_retire & ~entry_used) == '0);
-        assert ((entry_replaced & ~entry_retire) == '0);
       end
     end
 

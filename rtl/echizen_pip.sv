@@ -133,6 +133,7 @@ module echizen_pip
   logic [1:0] rel_valid;
   logic [39:0] rel_base [2];
   logic [1:0] rel_done;
+  logic [1:0] replace_ok;
 
   cfg_regs u_cfg (
     .clk_fab          (clk_fab),
@@ -226,7 +227,8 @@ module echizen_pip
     .push_taken  (push_taken),
     .rel_valid   (rel_valid),
     .rel_base    (rel_base),
-    .rel_done    (rel_done)
+    .rel_done    (rel_done),
+    .replace_ok  (replace_ok)
   );
 
   // pack the selection for the engines and the status
@@ -249,6 +251,7 @@ module echizen_pip
   logic [NUM_PLANES-1:0][39:0] plane_base;
   logic [NUM_PLANES-1:0]       plane_on;
   logic                        frame_go;
+  logic [NUM_PLANES-1:0]       engine_busy;
 
   assign frame_go = select_done & fetch_enable;
   assign plane_base[PLANE_MAIN] = shown_base[0];
@@ -271,6 +274,7 @@ module echizen_pip
       .fetch_enable(fetch_enable),
       .fifo_free   (fifo_free[plane]),
       .owed        (owed[plane]),
+      .busy        (engine_busy[plane]),
       .burst_req   (burst_req[plane]),
       .burst_addr  (burst_addr[plane]),
       .burst_len   (burst_len[plane]),
@@ -304,6 +308,31 @@ module echizen_pip
     .fifo_wr_data (fifo_wr_data),
     .owed         (owed)
   );
+
+  // Release a replaced video frame only once the fetch of its successor has begun, shown by
+  // the first AR handshake of the plane, or once the engine has stayed idle after the
+  // selection because the plane is not fetched in this frame.
+  logic [1:0] select_delay;
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n) begin
+      select_delay <= '0;
+    end else begin
+      select_delay <= {select_delay[0], select_done};
+    end
+  end
+
+  for (genvar dec = 0; dec < 2; dec++) begin : g_replace
+    always_ff @(posedge clk_fab) begin
+      if (!fab_rst_n || frame_start) begin
+        replace_ok[dec] <= 1'b0;
+      end else if (m_axi_arvalid && m_axi_arready && m_axi_arid == 2'(dec)) begin
+        replace_ok[dec] <= 1'b1;
+      end else if (select_delay[1] && !engine_busy[dec]) begin
+        replace_ok[dec] <= 1'b1;
+      end
+    end
+  end
 
   // fetch FIFOs, one per plane
   logic [NUM_PLANES-1:0][FIFO_PTR_BITS-1:0]  fifo_wr_ptr;
@@ -505,8 +534,9 @@ module echizen_pip
 
   // Follow each pair from its first read address to the output macro write:
   // the write register is loaded 12 edges after the read address, and the
-  // macro takes it at the 13th.
-  pair_latency : assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  // macro takes it at the 13th. The reset pin also disables the check, since
+  // the synchronized reset is unknown for its first two edges.
+  pair_latency : assert property (@(posedge clk_core) disable iff (!rst_core_n || !core_rst_n)
     out_wr_en == $past(pair_issue, 12));
 
   // output FIFO

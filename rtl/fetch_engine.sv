@@ -19,6 +19,9 @@ module fetch_engine
   input  logic [7:0]  fifo_free,
   input  logic [7:0]  owed,
 
+  // frame in progress
+  output logic        busy,
+
   // burst request
   output logic        burst_req,
   output logic [39:0] burst_addr,
@@ -70,6 +73,8 @@ module fetch_engine
       beat_of = scaled[23:13];
     end
   endfunction
+
+  assign busy = (state != IDLE);
 
   // run the frame setup and line sequence
   always_ff @(posedge clk_fab) begin

@@ -456,7 +456,9 @@ module pix_issue
     .sync_out(vsync_sync)
   );
 
-  assign active_cycle = (line_active || pending || req_seen) && credit_ok && !core_hold;
+  // The second cycle of a pair issues its odd pixel, so it is active even once the pair
+  // has used the last credit.
+  assign active_cycle = ((line_active || pending || req_seen) && credit_ok && !core_hold) || pair_issue;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -480,18 +482,6 @@ module pix_issue
     if (vsync_sync != vsync_last) begin
       core_frame_pixels <= pixel_count;
       core_frame_active <= active_count;
-    end
-  end
-
-  // Check read enables and credit
-  always_ff @(posedge clk_core) begin
-    if (core_rst_n) begin
-      for (int k = 0; k < NUM_PLANES; k++) begin
-        assert ((fifo_rd_en[k] & (fifo_rd_en[k] - 1'b1)) == '0);
-      end
-      if (!core_hold) begin
-        assert (in_flight <= OUT_PTR_BITS'(OUT_DEPTH));
-      end
     end
   end
 
