@@ -198,47 +198,57 @@ minreset      random start (``+verilator+rand+reset+2``, random inputs and      
 Results
 -------
 
-These are the results of the sign-off bench on the RTL as it stood when this page was written, with the
-wall time of each run. Before the RTL existed, the bench ran against a behavioural stand-in made from the
-model. Seven runs passed on it (it neither underflows nor restarts, so ``stall`` and the reset runs could
-not), and each of six faults put into it (a wrong pixel, a wrong fetch address, an early release, a push
-acknowledge without request, a wider hsync and a wrong pixel count) failed the run.
+These are the results of the sign-off bench (``signoff run`` with ``--only lock,design,bench``) on the RTL
+as it stood when this page was written, with the wall time of each run.
+
+Before the RTL existed, the bench ran against a behavioural stand-in made from the model. Seven runs
+passed on it (it neither underflows nor restarts, so ``stall`` and the reset runs could not), and each of
+six faults put into it (a wrong pixel, a wrong fetch address, an early release, a push acknowledge without
+request, a wider hsync and a wrong pixel count) failed the run.
 
 ============= ====== ========= ============================================================================
 run           result wall (s)  first error
 ============= ====== ========= ============================================================================
-workload      fail   4.6       status frame 5 counts 7944 active cycles for 15360 pixels
-fastpix       pass   0.6
-decoders      fail   1.2       decoder 1 ``rel_req`` for a replaced frame before any AR of its successor
-seek          fail   1.1       as decoders
-cfgsweep      pass   1.5
-axi           fail   0.7       as decoders
-stall         fail   3.1       status frame 5 counts 3270 active cycles for 6144 pixels
-chroma        pass   1.4
-decreset      fail   3.9       as decoders; every reset phase itself passed
-resets        fail   1.3       as decoders; then the packet sent as ``rst_fab_n`` ended is never applied
-minreset      fail   0.0       assertion in ``buf_select`` at 1 ns from the random start state
+workload      pass   2.0
+fastpix       pass   0.4
+decoders      pass   0.9
+seek          pass   0.9
+cfgsweep      pass   1.0
+axi           pass   0.4
+stall         pass   2.3
+chroma        pass   1.1
+decreset      pass   1.4
+resets        fail   0.7       no fetch within 12 lines of the reset timing, so the scene packet sent as
+                               ``rst_fab_n`` ended was never applied
+minreset      fail   1.9       no steady 136x12 display within 24 frames after ``rst_pix_n`` alone
 ============= ====== ========= ============================================================================
 
-The runs took 19 s together. The workload printed ``FIGURE frame_cycles 4289760``, which is not a valid
-figure, because the active cycles it rests on are fewer than the pixels issued. Under output throttling the
-block counts about one active cycle a pair. With clk_pix at 1.6 ns the count agrees with the port, at one
-cycle a line over the pixels.
+The runs took 13 s together. Both failing runs stop at their first fault, so they will take longer once it
+is mended.
 
-Four faults of the RTL stand against the specification:
+========================== ============ ==================================================================
+figure                     value        meaning
+========================== ============ ==================================================================
+``frame_cycles``           8,298,720    15,368 active cycles for 4 lines of 3840 pixels, times 540
+``fastpix_line_overhead``  2            active cycles a line beyond one pixel a cycle, unthrottled
+========================== ============ ==================================================================
 
-- The replaced frame is offered back with ``rel_req`` before any AR of its successor appears, although
-  section *Buffer selection* releases it only once the new frame's fetch has begun.
-- The active cycles of the status packet fall below the pixels issued when output credit throttles issue.
-- A configuration packet accepted in the first cycles after ``rst_fab_n`` is not applied at the next vsync
-  event.
-- After ``rst_pix_n`` alone, with a programmed ``V_TIMING`` smaller than the reset timing, no vsync pulse
-  comes within 24 frames, because the line counter restarts above the programmed total. ``minreset`` reaches
-  this only when it gets past its random start.
+The goal is at most 8,300,000 cycles a frame, so the workload meets it with 1,280 cycles to spare. The
+status count agrees with the port count in ``fastpix``, at two cycles a line over, which is the same
+overhead that the workload shows.
 
-Also note that the RTL's own assertions in ``buf_select`` and at the output FIFO write fire at 1 ns from a
-random start state, because they are enabled by the synchronized reset, which itself starts at a random
-value.
+Two faults of the RTL stand against the specification:
+
+- The configuration port takes the header of a packet 3 fabric cycles after ``rst_fab_n`` rises, but the
+  packet never reaches the active set. A packet taken a few hundred nanoseconds later is applied.
+- After ``rst_pix_n`` alone, with a programmed ``V_TIMING`` smaller than the reset timing, hsync goes on
+  but no vsync pulse and no active line comes within 24 frames. The ports behave as if the line counter
+  restarted above the programmed total, where section *Clocks and resets* starts it at line ``v_active``.
+
+Earlier runs of the bench found three more faults, which the RTL has since mended: the replaced frame was
+offered back before any AR of its successor, the active cycles fell to about one a pair when output credit
+throttled issue (the workload then printed 4,289,760), and the RTL's own assertions fired at 1 ns from a
+random start state.
 
 What is not checked
 -------------------

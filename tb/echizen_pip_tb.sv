@@ -540,6 +540,8 @@ module echizen_pip_tb;
       do
         @(posedge clk_fab);
       while (s_axis_cfg_tready !== 1'b1);
+      if (board.debug && i < 2)
+        $display("%t configuration beat %0d taken, %0d fabric cycles after reset", $realtime, i, fab_cycles_running);
     end
     s_axis_cfg_tvalid <= 0;
     s_axis_cfg_tdata <= {$urandom, $urandom};
