@@ -499,7 +499,7 @@ package pip_model_pkg;
       return make_pixel(result[0], result[1], result[2]);
     endfunction
 
-    // Byte address of beat number index of the plane's frame fetch.
+    // frame fetch
     function int beats_per_line(int plane);
       int ppb;
       ppb = pixels_per_beat(plane);
@@ -512,6 +512,7 @@ package pip_model_pkg;
       return beats_per_line(plane) * window[plane].win_h;
     endfunction
 
+    // Byte address of beat number index of the plane's frame fetch.
     function logic [39:0] fetch_address(int plane, int index);
       int per_line;
       int line;

@@ -704,7 +704,6 @@ module echizen_pip_tb;
   endfunction
 
   // bring-up
-  // A vertical total just past the reset sync line, so that the counter wraps soon after the first apply.
   localparam int REGISTER_RESET_VSYNC = 2168;
 
   real test_pix_period = 3.367;
