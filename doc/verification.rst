@@ -223,8 +223,8 @@ resets        fail   0.7       no fetch within 12 lines of the reset timing, so 
 minreset      fail   1.9       no steady 136x12 display within 24 frames after ``rst_pix_n`` alone
 ============= ====== ========= ============================================================================
 
-The runs took 13 s together. Both failing runs stop at their first fault, so they will take longer once it
-is mended.
+The runs took 13 s together, and 27 s in a repeat while other jobs shared the machine. Both failing runs
+stop at their first fault, so they will take longer once it is mended.
 
 ========================== ============ ==================================================================
 figure                     value        meaning
