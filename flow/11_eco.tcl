@@ -66,7 +66,9 @@ dict for {name pin_offsets} $offsets {
 }
 
 # Repair setup at SS and hold at both corners on extracted wires
-set hold_margin 5
+# Sign-off, with its own extraction and a typical corner, read FF hold up to 15 ps
+# worse than this stage on a trial layout, so hold keeps that much in hand.
+set hold_margin 15
 repair_on_routes 0 $hold_margin [list -ext_model_file $rc_rules {*}$extract_options] \
   [list -output_drc reports/eco_drc.rpt]
 set route_violations [detailed_route_num_drvs]

@@ -12,8 +12,9 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 
 # Repair hold at both corners and in both modes
-# The margin covers the gap between placed estimates and extracted wires at FF.
-set hold_margin 10
+# The margin covers the gap between placed estimates and sign-off's extracted wires
+# at FF.
+set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new cells
