@@ -46,7 +46,7 @@ port                 dir    meaning
 
 A pixel is ``{Cr[9:0], Cb[9:0], Y[9:0]}``, 10-bit 4:4:4 YCbCr, with Y in bits 9:0. ``pix_data`` is zero outside active video.
 
-The timing comes from the ``H_TIMING`` and ``V_TIMING`` registers in pair clocks and lines. Pair clock 0 of a line is its first active pair, and line 0 of a frame is its first active line. ``pix_de`` is high on pair clocks 0 to ``h_active``-1 of lines 0 to ``v_active``-1. ``pix_hsync`` is high on pair clocks ``h_sync_start`` to ``h_sync_start``+``h_sync_width``-1 of every line. ``pix_vsync`` is high from pair clock ``h_sync_start`` of line ``v_sync_start`` for ``v_sync_width`` lines. The vsync event, at which settings and frame buffers change, is pair clock 0 of line ``v_sync_start``. After ``rst_pix_n`` the counters start at pair clock 0 of line ``v_active``, the first blanking line.
+The timing comes from the ``H_TIMING`` and ``V_TIMING`` registers in pair clocks and lines. Pair clock 0 of a line is its first active pair, and line 0 of a frame is its first active line. ``pix_de`` is high on pair clocks 0 to ``h_active``-1 of lines 0 to ``v_active``-1. ``pix_hsync`` is high on pair clocks ``h_sync_start`` to ``h_sync_start``+``h_sync_width``-1 of every line. ``pix_vsync`` is high from pair clock ``h_sync_start`` of line ``v_sync_start`` for ``v_sync_width`` lines. The vsync event, at which settings and frame buffers change, is pair clock 0 of line ``v_sync_start``. After ``rst_pix_n`` the counters start at pair clock 0 of line ``v_active``, the first blanking line. A counter that stands at or above its total, as after a reset followed by the reload of smaller totals, wraps to 0 at its next step.
 
 The reset values give 3840x2160 at 60 Hz from a 297 MHz ``clk_pix``: 2200 pair clocks a line, 1920 active, and 2250 lines, 2160 active.
 
@@ -249,13 +249,13 @@ Release: the port drives ``rel_base`` and then raises ``rel_req``. It holds ``re
 After ``rst_fab_n``:
 
 - The tables are empty, and every buffer pushed before the reset counts as released, without a release handshake.
-- If ``push_req`` is high, the port answers it with ``push_ack`` without taking the entry, and lowers ``push_ack`` after ``push_req`` falls. That buffer counts as released too.
+- If ``push_req`` is high when the port leaves its reset, which is up to four clk_fab cycles after ``rst_fab_n`` rises, the port answers it with ``push_ack`` without taking the entry, and lowers ``push_ack`` after ``push_req`` falls. That buffer counts as released too. A request that rises later is an ordinary push.
 - The port starts no release until ``rel_ack`` is low.
 
 Buffer selection
 ~~~~~~~~~~~~~~~~
 
-Each decoder has a table of ``TABLE_DEPTH`` entries (8 in this build) and its own display time. At each vsync event, for each decoder, in this order:
+Each decoder has a table of ``TABLE_DEPTH`` entries (7 in this build) and its own display time. At each vsync event, for each decoder, in this order:
 
 1. If the applied ``COMMAND`` flushes the table, every entry in the table is released and the display time is loaded from ``DTIMEn``. Otherwise the display time advances by ``FRAME_DURn``.
 2. The due entries are those whose timestamp is not later than the display time. If there are any, the one with the greatest timestamp is shown from this frame on, and the other due entries are released as drops. Of entries with equal timestamps, the one pushed last wins. If none is due, the shown frame repeats.

@@ -35,8 +35,10 @@ module timing_gen
   logic        request;
 
   // Step the pair clock and line counters
-  assign line_last = h_count == pix_cfg.h_total - 12'd1;
-  assign frame_last = v_count == pix_cfg.v_total - 12'd1;
+  // A reload after a display reset can bring totals below the counts, so the counters wrap
+  // at or beyond their last value.
+  assign line_last = h_count >= pix_cfg.h_total - 12'd1;
+  assign frame_last = v_count >= pix_cfg.v_total - 12'd1;
 
   always_ff @(posedge clk_pix) begin
     if (!pix_rst_n) begin
