@@ -219,6 +219,7 @@ module echizen_pip_tb;
     board.begin_restart(1, 2);
     repeat (cycles) @(posedge clk_fab);
     rst_fab_n <= 1;
+    board.fab_reset_end = $realtime;
     release_all_buffers();
     board.fab_in_reset = 0;
   endtask
@@ -532,14 +533,19 @@ module echizen_pip_tb;
 
   // configuration stream
   task automatic stream_beats(logic [63:0] beats [$], bit lasts [$]);
-    @(posedge clk_fab);
+    bit ready_seen;
+    // Drive and sample between edges. A value driven right after a rising edge from a task
+    // is seen by the block at that same edge in this simulator, which would drop a beat that
+    // waited for tready.
+    @(negedge clk_fab);
     foreach (beats[i]) begin
       s_axis_cfg_tvalid <= 1;
       s_axis_cfg_tdata <= beats[i];
       s_axis_cfg_tlast <= lasts[i];
-      do
-        @(posedge clk_fab);
-      while (s_axis_cfg_tready !== 1'b1);
+      do begin
+        ready_seen = (s_axis_cfg_tready === 1'b1);
+        @(negedge clk_fab);
+      end while (!ready_seen);
       if (board.debug && i < 2)
         $display("%t configuration beat %0d taken, %0d fabric cycles after reset", $realtime, i, fab_cycles_running);
     end
@@ -743,6 +749,7 @@ module echizen_pip_tb;
         while (fab_cycles_in_reset < 64 + $urandom_range(extra))
           @(posedge clk_fab);
         rst_fab_n <= 1;
+        board.fab_reset_end = $realtime;
       end
     join
     board.fab_in_reset = 0;

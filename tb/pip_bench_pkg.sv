@@ -100,6 +100,7 @@ package pip_bench_pkg;
     int pushes_waited;
     bit underflow_allowed;
     bit fab_in_reset;
+    realtime fab_reset_end = -1000.0;
     bit tracker_locked;
     timing_t expected_timing;
     bit timing_change_pending;

@@ -90,6 +90,7 @@ module pip_decoder_agent #(
   task automatic push(logic [39:0] base, logic [63:0] timestamp, bit uncertain, output bit taken);
     entry_t entry;
     int resets_before;
+    bit raised_in_reset;
     realtime started;
 
     entry.base = base;
@@ -99,7 +100,13 @@ module pip_decoder_agent #(
     push_ts = timestamp;
     #(pick(0.1, 2.0));
     resets_before = fab_resets;
-    if (!uncertain)
+    // A request raised in the fabric reset is answered without being taken. One raised within
+    // eight fabric cycles of the reset's end may meet the port still quiet, so either outcome
+    // is accepted there.
+    raised_in_reset = board.fab_in_reset;
+    if (!raised_in_reset && $realtime - board.fab_reset_end < 10.0)
+      uncertain = 1;
+    if (!uncertain && !raised_in_reset)
       board.push_requested(INDEX, entry);
     push_req = 1;
     started = $realtime;
@@ -111,7 +118,7 @@ module pip_decoder_agent #(
     if (push_ack !== 1'b1) begin
       board.fail($sformatf("decoder %0d push of %h never acknowledged", INDEX, base));
       taken = 0;
-    end else if (fab_resets != resets_before) begin
+    end else if (fab_resets != resets_before || raised_in_reset) begin
       pushes_cut++;
       taken = 0;
     end else if (uncertain) begin
