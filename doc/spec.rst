@@ -85,7 +85,7 @@ Units
      - ``ram_2clk_128x64``, ``ram_2clk_64x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``.
      - 500
 
-The planned total is about 49,000 cells before the clock tree and repair. The size parameter is ``TABLE_DEPTH``, the number of table entries per decoder in ``buf_select``. It is planned at 8 and accepted from 6 to 12, and each entry adds or removes about 560 cells. You count the cells at the first synthesis and choose the depth that comes nearest 50,000 placed cells. Throughput does not depend on it.
+The planned total is about 49,000 cells before the clock tree and repair. The size parameter is ``TABLE_DEPTH``, the number of table entries per decoder in ``buf_select``. It is planned at 8 and accepted from 6 to 12, and each entry adds or removes about 560 cells. You count the cells at the first synthesis and choose the depth that comes nearest 50,000 placed cells. Throughput does not depend on it. Placement at depths 6, 7 and 8 gave 49,050, 50,640 and 50,849 standard cells without taps, so this build uses 7 (see the sizing record in ``runs/``).
 
 Memories
 ~~~~~~~~

@@ -38,7 +38,7 @@ package pip_model_pkg;
   localparam int PLANE_INSET = 1;
   localparam int PLANE_GFX = 2;
 
-  localparam int TABLE_DEPTH = 8;
+  localparam int TABLE_DEPTH = 7;
 
   typedef logic [63:0] register_file_t [REGISTER_COUNT];
 

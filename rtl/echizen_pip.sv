@@ -3,7 +3,7 @@
 module echizen_pip
   import echizen_pip_pkg::*;
 #(
-  parameter int TABLE_DEPTH = 8
+  parameter int TABLE_DEPTH = 7
 ) (
   // clocks and resets
   input  logic         clk_core,
