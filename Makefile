@@ -10,7 +10,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TOP_PARAMS ?=
 SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 STAMPS := $(FLOW)/stamps
 
 export FLOW TOP SYNTH_NETLIST THREADS CPUS
