@@ -198,33 +198,24 @@ minreset      random start (``+verilator+rand+reset+2``, random inputs and      
 Results
 -------
 
-These are the results of the sign-off bench (``signoff run`` with ``--only lock,design,bench``) on the RTL
-as it stood when this page was written, with the wall time of each run.
+These are the results of the sign-off run ``signoff run signoff/echizen_pip.toml --only
+lock,design,bench,coverage,mutants`` at commit b726c55, in which all eleven runs pass.
 
-Before the RTL existed, the bench ran against a behavioural stand-in made from the model. Seven runs
-passed on it (it neither underflows nor restarts, so ``stall`` and the reset runs could not), and each of
-six faults put into it (a wrong pixel, a wrong fetch address, an early release, a push acknowledge without
-request, a wider hsync and a wrong pixel count) failed the run.
-
-============= ====== ========= ============================================================================
-run           result wall (s)  first error
-============= ====== ========= ============================================================================
-workload      pass   2.0
-fastpix       pass   0.4
-decoders      pass   0.9
-seek          pass   0.9
-cfgsweep      pass   1.0
-axi           pass   0.4
-stall         pass   2.3
-chroma        pass   1.1
-decreset      pass   1.4
-resets        fail   0.7       no fetch within 12 lines of the reset timing, so the scene packet sent as
-                               ``rst_fab_n`` ended was never applied
-minreset      fail   1.9       no steady 136x12 display within 24 frames after ``rst_pix_n`` alone
-============= ====== ========= ============================================================================
-
-The runs took 13 s together, and 27 s in a repeat while other jobs shared the machine. Both failing runs
-stop at their first fault, so they will take longer once it is mended.
+============= ====== ============================================================================
+run           result notes
+============= ====== ============================================================================
+workload      pass   prints ``FIGURE frame_cycles 8298720``
+fastpix       pass   status and port counts agree, two cycles a line over one pixel a cycle
+decoders      pass
+seek          pass
+cfgsweep      pass
+axi           pass
+stall         pass
+chroma        pass
+decreset      pass
+resets        pass
+minreset      pass   random start state (``+verilator+rand+reset+2``)
+============= ====== ============================================================================
 
 ========================== ============ ==================================================================
 figure                     value        meaning
@@ -233,22 +224,31 @@ figure                     value        meaning
 ``fastpix_line_overhead``  2            active cycles a line beyond one pixel a cycle, unthrottled
 ========================== ============ ==================================================================
 
-The goal is at most 8,300,000 cycles a frame, so the workload meets it with 1,280 cycles to spare. The
-status count agrees with the port count in ``fastpix``, at two cycles a line over, which is the same
-overhead that the workload shows.
+The goal is at most 8,300,000 cycles a frame, so the workload meets it with 1,280 cycles to spare.
 
-Two faults of the RTL stand against the specification:
+Coverage passed its bars (90% of lines and of branches over all runs), with two points in constant
+functions left out by the command. Mutants passed: the runs caught enough of the drawn mutants in all
+modules and in control logic. These survived and still want better tests:
 
-- The configuration port takes the header of a packet 3 fabric cycles after ``rst_fab_n`` rises, but the
-  packet never reaches the active set. A packet taken a few hundred nanoseconds later is applied.
-- After ``rst_pix_n`` alone, with a programmed ``V_TIMING`` smaller than the reset timing, hsync goes on
-  but no vsync pulse and no active line comes within 24 frames. The ports behave as if the line counter
-  restarted above the programmed total, where section *Clocks and resets* starts it at line ``v_active``.
+======== =====================================================================================
+module   surviving mutant
+======== =====================================================================================
+status   a constant of the core-figures wait compare inverted (``WAIT_CORE`` state)
+rgb2ycc  bit 8 of the Y clamp constant 1023 inverted, which only a Y sum above 1023 shows
+pix_issue ``pending`` stuck at 0 where the first-line flag of a queued request is chosen
+cfg_regs the reset term of the core copy's clock-gate enable stuck at 1
+status   the core-arrived condition of the pixel figure inverted
+out_fifo bit 5 of the pix-side read pointer increment stuck at 0
+pix_issue bit 21 of the frame pixel counter stuck at 0 at the vsync restart of the count
+======== =====================================================================================
 
-Earlier runs of the bench found three more faults, which the RTL has since mended: the replaced frame was
-offered back before any AR of its successor, the active cycles fell to about one a pair when output credit
-throttled issue (the workload then printed 4,289,760), and the RTL's own assertions fired at 1 ns from a
-random start state.
+Earlier runs of the bench found faults that the RTL has since mended: the replaced frame was offered back
+before any AR of its successor, the active cycles fell to about one a pair when output credit throttled
+issue (the workload then printed 4,289,760), the RTL's own assertions fired at 1 ns from a random start
+state, and after ``rst_pix_n`` alone the reloaded vertical total lay below the line counter, which then ran
+on to its 12-bit wrap. The bench itself had two faults, also mended: it drove configuration beats at the
+rising edge, so the first beat after a wait for ``tready`` was lost, and it expected a push raised inside a
+fabric reset to be taken.
 
 What is not checked
 -------------------
