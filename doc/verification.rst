@@ -18,7 +18,7 @@ The sign-off command builds the bench in Verilator and runs it once for each run
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a line that starts with
 ``BENCH ERROR`` and gives the simulation time, so you can find the first fault in the run's log. Add
 ``+debug`` to a run's command (the ``.cmd`` file beside its log) to print every model vsync event, every
-status packet, every release and the port activity every 20 us.
+status     packet, every release and the port activity every 20 us.
 
 Files
 -----
@@ -230,17 +230,17 @@ Coverage passed its bars (90% of lines and of branches over all runs), with two 
 functions left out by the command. Mutants passed: the runs caught enough of the drawn mutants in all
 modules and in control logic. These survived and still want better tests:
 
-======== =====================================================================================
-module   surviving mutant
-======== =====================================================================================
-status   a constant of the core-figures wait compare inverted (``WAIT_CORE`` state)
-rgb2ycc  bit 8 of the Y clamp constant 1023 inverted, which only a Y sum above 1023 shows
-pix_issue ``pending`` stuck at 0 where the first-line flag of a queued request is chosen
-cfg_regs the reset term of the core copy's clock-gate enable stuck at 1
-status   the core-arrived condition of the pixel figure inverted
-out_fifo bit 5 of the pix-side read pointer increment stuck at 0
-pix_issue bit 21 of the frame pixel counter stuck at 0 at the vsync restart of the count
-======== =====================================================================================
+========== ===================================================================================
+module     surviving mutant
+========== ===================================================================================
+status     a constant of the core-figures wait compare inverted (``WAIT_CORE`` state)
+rgb2ycc    bit 8 of the Y clamp constant 1023 inverted, which only a Y sum above 1023 shows
+pix_issue  ``pending`` stuck at 0 where the first-line flag of a queued request is chosen
+cfg_regs   the reset term of the core copy's clock-gate enable stuck at 1
+status     the core-arrived condition of the pixel figure inverted
+out_fifo   bit 5 of the pix-side read pointer increment stuck at 0
+pix_issue  bit 21 of the frame pixel counter stuck at 0 at the vsync restart of the count
+========== ===================================================================================
 
 Earlier runs of the bench found faults that the RTL has since mended: the replaced frame was offered back
 before any AR of its successor, the active cycles fell to about one a pair when output credit throttled
