@@ -66,30 +66,68 @@ proc nearest_leaf {root_net iterm} {
 
 # Hang the macros on the register tree
 # Each macro clock pin gets a buffer of its own beside it, fed from the net above its
-# nearest leaf, so that its 25 fF load and long wire stay off the leaf buffers.
+# nearest leaf, so that its 25 fF load and long wire stay off the leaf buffers. Where
+# the pin lands late against its clock's registers, the buffer is fed from up to two
+# nets higher, whichever lands nearest to their mean.
+set register_means {}
+foreach clock {clk_core clk_fab clk_pix} {
+  dict set register_means $clock [mean_arrival [register_clock_pins $clock] func_ss]
+}
 set macro_driver BUFx4f_ASAP7_75t_SL
+set macro_lateness 10.0
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  foreach it [[$driver getInst] getITerms] {
+    if {[$it isInputSignal] && [$it getNet] ne "NULL"} {
+      return [$it getNet]
+    }
+  }
+  return ""
+}
+
 foreach pair $macro_clocks {
   lassign $pair iterm net_name
   set leaf [nearest_leaf [$block findNet $net_name] $iterm]
   if {$leaf eq ""} {
     error "cts: no leaf net below $net_name for [[$iterm getInst] getName]"
   }
-  set parent $leaf
-  foreach it [[[$leaf getFirstOutput] getInst] getITerms] {
-    if {[$it isInputSignal] && [$it getNet] ne "NULL"} {
-      set parent [$it getNet]
-    }
-  }
+  set parent [net_above $leaf]
   $iterm connect $parent
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] ok x y
   set buffer [insert_buffer -buffer_cell $macro_driver -load_pins [get_pins $name] \
     -location [list [microns $x] [microns $y]] \
     -buffer_name macro_clock -net_name macro_clock_net]
+  estimate_parasitics -placement
+  lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
+  set lateness [expr {$arrival - [dict get $register_means $clock]}]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+  set best [list [expr {abs($lateness)}] $parent]
+  set feed $parent
+  for {set level 0} {$level < 2 && $lateness > $macro_lateness} {incr level} {
+    set feed [net_above $feed]
+    if {$feed eq "" || [llength [$feed getBTerms]]} break
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+    set lateness [expr {[clock_arrival [get_pins $name] func_ss] - [dict get $register_means $clock]}]
+    if {abs($lateness) < [lindex $best 0]} {
+      set best [list [expr {abs($lateness)}] $feed]
+    }
+  }
+  if {[lindex $best 1] ne [$input getNet]} {
+    $input disconnect
+    $input connect [lindex $best 1]
+    estimate_parasitics -placement
+  }
   set_dont_touch $buffer
-  puts "cts: $name by [get_full_name $buffer] from [$parent getName]"
+  set lateness [expr {[clock_arrival [get_pins $name] func_ss] - [dict get $register_means $clock]}]
+  puts [format "cts: %s by %s from %s, %+.1f ps against the %s registers" $name \
+    [get_full_name $buffer] [[lindex $best 1] getName] $lateness $clock]
 }
-estimate_parasitics -placement
 
 # Pad a set of clock pins until their late arrival reaches a target.
 # Each round puts a driver in front of the pins and turns the driver before it into a
