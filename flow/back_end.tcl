@@ -69,31 +69,26 @@ proc reread_constraints {modes} {
 }
 
 # skew schedule
-proc skew_group {name args} {
-  set group [dict create offset {} pins {} reason {}]
-  foreach {option value} $args {
-    switch -- $option {
-      -offset { dict set group offset $value }
-      -pins { dict set group pins $value }
-      -reason { dict set group reason $value }
-      default { error "skew_group $name: unknown option $option" }
-    }
-  }
-  if {![string is double -strict [dict get $group offset]] || [dict get $group pins] eq ""} {
-    error "skew_group $name needs -offset in ps and -pins"
-  }
-  if {[string trim [dict get $group reason]] eq ""} {
-    error "skew_group $name gives no -reason"
-  }
-  dict set ::skew_groups $name $group
-}
-
+# constraints/clk_core_skew.tcl lists one dict a group: name, pins (patterns of clock
+# pins), offset_ps against the mean clk_core register arrival at SS, and reason.
 proc read_skew_schedule {} {
   global root
-  set ::skew_groups {}
   source $root/constraints/clk_core_skew.tcl
-  puts "skew schedule: [dict size $::skew_groups] groups"
-  return $::skew_groups
+  set schedule {}
+  foreach group $clk_core_skew_groups {
+    foreach key {name pins offset_ps reason} {
+      if {![dict exists $group $key] || [string trim [dict get $group $key]] eq ""} {
+        error "skew schedule: a group gives no $key: $group"
+      }
+    }
+    if {![string is double -strict [dict get $group offset_ps]]} {
+      error "skew schedule: [dict get $group name] has no offset in ps"
+    }
+    dict set schedule [dict get $group name] [dict create offset [dict get $group offset_ps] \
+      pins [dict get $group pins] reason [dict get $group reason]]
+  }
+  puts "skew schedule: [dict size $schedule] groups"
+  return $schedule
 }
 
 proc skew_group_pins {group} {
