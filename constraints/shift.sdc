@@ -13,8 +13,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift holds scan_en high, which selects the scan input of every flop and opens every
 # clock gate.
 set_case_analysis 1 [get_ports scan_en]
-# Shift holds test_mode high, which hands each synchronized reset to its reset pin.
-set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -59,7 +59,7 @@ The resets may be asserted and released in any order and may overlap. A reset of
 
 ``rst_fab_n`` must also reset the fabric side of the AXI port and the agents of both streams, so that no AXI transfer and no stream packet is outstanding when it ends. The decoders need not be reset with it, because the decoder ports finish a handshake that the reset cut.
 
-In ``test_mode`` the reset synchronizers are bypassed and the reset pins act directly, so that the tester controls them.
+The reset synchronizers have no test bypass. Their flops are scan flops, so the tester sets the synchronized resets through the scan chains. ``test_mode`` is reserved for the tester and drives no logic.
 
 Interface timing
 ----------------

@@ -275,7 +275,7 @@ Scan and test
 port               dir   meaning
 =================  ====  =======================================================
 ``scan_en``        in    shift enable; 0 in functional mode
-``test_mode``      in    test mode; 0 in functional mode
+``test_mode``      in    test mode; reserved for the tester, drives no logic
 ``scan_in[7:0]``   in    chain inputs
 ``scan_out[7:0]``  out   chain outputs, low until the chains are stitched
 =================  ====  =======================================================

@@ -197,7 +197,7 @@ The clocks are not declared as clock groups, because a group would also remove t
 Resets
 ------
 
-Each domain has an active-low reset (``rst_core_n``, ``rst_fab_n``, ``rst_pix_n``), synchronized by ``reset_sync`` in that domain. Control registers reset synchronously from the synchronized reset, because the ASAP7 scan flops have no asynchronous reset. Data registers, handshake bundles among them, have no reset. In ``test_mode`` the synchronizer is bypassed so that the tester controls the reset directly.
+Each domain has an active-low reset (``rst_core_n``, ``rst_fab_n``, ``rst_pix_n``), synchronized by ``reset_sync`` in that domain. Control registers reset synchronously from the synchronized reset, because the ASAP7 scan flops have no asynchronous reset. Data registers, handshake bundles among them, have no reset. Both synchronizer flops are scan flops, so the tester sets each synchronized reset through the scan chains and the reset pins need no bypass. The ``test_mode`` pin is reserved for the tester and drives no logic. A bypass from the pin would give the raw reset an asynchronous path into every reset cone in functional mode.
 
 A reset of any one domain restarts the frame in all three. The table gives what each reset does when it is asserted alone.
 

@@ -79,21 +79,18 @@ module echizen_pip
   reset_sync u_core_reset (
     .clk      (clk_core),
     .rst_in_n (rst_core_n),
-    .test_mode(test_mode),
     .rst_out_n(core_rst_n)
   );
 
   reset_sync u_fab_reset (
     .clk      (clk_fab),
     .rst_in_n (rst_fab_n),
-    .test_mode(test_mode),
     .rst_out_n(fab_rst_n)
   );
 
   reset_sync u_pix_reset (
     .clk      (clk_pix),
     .rst_in_n (rst_pix_n),
-    .test_mode(test_mode),
     .rst_out_n(pix_rst_n)
   );
 

@@ -3,7 +3,6 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  input  logic test_mode,
   output logic rst_out_n
 );
 
@@ -15,7 +14,8 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // Take the reset pin directly in test mode so that scan controls it.
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Both stages are scan flops, so the tester sets the synchronized reset through the
+  // chains and needs no bypass from the pin.
+  assign rst_out_n = stage2;
 
 endmodule
