@@ -81,16 +81,48 @@ if {$channel < $fp_min_channel} {
 }
 set grid_step 2.16
 set bank_y [expr {floor(($core_y1 - $fp_north_band - $macro_height) / $grid_step) * $grid_step}]
+
+# Step the pairs by a whole number of sites and M5 tracks, and start the row where an M5
+# track lies just outside both pin edges of a pair. The router drops a V4 via on each pin
+# at an M5 track, and a via centred inside the pin edge puts M4 within 0.025 um of the
+# macro's M4 supply rails, which start 0.048 um in from the edge.
+set dbu [$block getDbUnitsPerMicron]
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set track_origin [lindex $m5_tracks 0]
+set track_pitch [expr {[lindex $m5_tracks 1] - $track_origin}]
+set site_dbu [expr {round($site_width * $dbu)}]
+set step_dbu $site_dbu
+while {$step_dbu % $track_pitch} {
+  incr step_dbu $site_dbu
+}
+set step [microns $step_dbu]
+set pair_step [expr {floor(($pair_width + $channel) / $step + 1e-6) * $step}]
+if {$pair_step - $pair_width < $fp_min_channel} {
+  set pair_step [expr {$pair_step + $step}]
+}
+set channel [expr {$pair_step - $pair_width}]
+set first_dbu [expr {int(floor(($row_x1 - $pairs * $pair_width - ($pairs - 1) * $channel) * $dbu / $site_dbu)) * $site_dbu}]
+set pair_width_dbu [expr {round($pair_width * $dbu)}]
+set best_gap $track_pitch
+for {set x_dbu $first_dbu} {$x_dbu > $first_dbu - $step_dbu} {incr x_dbu -$site_dbu} {
+  set west_gap [expr {($x_dbu - $track_origin) % $track_pitch}]
+  set east_gap [expr {($track_origin - $x_dbu - $pair_width_dbu) % $track_pitch}]
+  if {max($west_gap, $east_gap) < $best_gap} {
+    set best_gap [expr {max($west_gap, $east_gap)}]
+    set row_x0 [microns $x_dbu]
+  }
+}
+puts [format "floorplan: pairs every %.3f um, M5 tracks at most %.3f um outside each pin edge" \
+  $pair_step [microns $best_gap]]
 puts [format "floorplan: banks from x %.2f to %.2f, y %.2f to %.2f, channels %.2f um" \
   $row_x0 $row_x1 $bank_y [expr {$bank_y + $macro_height}] $channel]
 
 set x $row_x0
 foreach {west east} $banks {
-  set x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
   place_macro -macro_name $west -location [list $x $bank_y] -orientation R0 -exact
   place_macro -macro_name $east -location [list [expr {$x + $macro_width}] $bank_y] -orientation MY -exact
   puts [format "floorplan: %s R0 and %s MY at x %.3f" $west $east $x]
-  set x [expr {$x + $pair_width + $channel}]
+  set x [expr {$x + $pair_step}]
 }
 
 # Put the output FIFO at the east edge, centred in the band below the banks, pins facing west
