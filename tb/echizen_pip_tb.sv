@@ -863,7 +863,7 @@ module echizen_pip_tb;
     int lines;
     longint port_cycles;
     longint status_cycles;
-    small_scene(64, 124, 8, 11, 40);
+    small_scene(60, 124, 8, 11, 40);
     bring_up(1.0, 1.25, 1.6, 1.0, 12);
     first_frames();
     board.active_cycles_seen.delete();
@@ -1113,7 +1113,10 @@ module echizen_pip_tb;
 
   task automatic test_chroma();
     int windows [6][4] = '{'{2, 0, 64, 6}, '{10, 4, 62, 4}, '{12, 2, 34, 8}, '{22, 6, 50, 2}, '{0, 0, 48, 6}, '{6, 8, 22, 4}};
+    int packets;
+    int events;
     small_scene(64, 100, 8, 11, 32);
+    scene[REG_CSC_Y] = csc_word(600, 1200, 400, 200);
     bring_up(1.0, 1.25, 8.0, 1.0, 12);
     first_frames();
     for (int i = 0; i < 6; i++) begin
@@ -1127,6 +1130,20 @@ module echizen_pip_tb;
       write_register(REG_GFX_CROP, crop_word(windows[i][0] + 1 + i, 1));
       wait_frames(2);
     end
+
+    // Hold rst_core_n from 1 us before a vsync event until after the next one. The frame is longer than the
+    // status unit's wait for core figures, so every frame must still get its own packet.
+    $display("%t chroma: rst_core_n held for 11 us across two vsync events", $realtime);
+    #200;
+    while ($realtime < next_visible_event - 1000.0)
+      @(posedge clk_core);
+    packets = board.status_packets;
+    events = display_events;
+    reset_core(11000);
+    wait_frames(3);
+    if (board.status_packets - packets < display_events - events - 1)
+      board.fail($sformatf("%0d status packets for %0d vsync events around a long core reset",
+                           board.status_packets - packets, display_events - events));
   endtask
 
   task automatic test_decreset();
