@@ -157,10 +157,12 @@ workload      3840-pixel lines of 2200 pair clocks, 4 of 8 lines, every clock at
               its period (clk_pix 3.367 ns), all three planes, new frames on
               both decoders; prints ``FIGURE frame_cycles``, the
               active cycles of one frame times 2160 over its lines
-fastpix       clk_pix 1.6 ns, so output credit never blocks issue; the active      Status stream
-              cycles of the status packet must lie between the pixels seen at
-              the port and that count plus 8 cycles a line; prints the cycles a
-              line over one pixel a cycle as ``FIGURE fastpix_line_overhead``
+fastpix       clk_pix 1.6 ns, so output credit never blocks issue; 60 active      Status stream
+              pairs, so that lines end at output FIFO words that a 64-pair
+              line never ends at; the active cycles of the status packet must
+              lie between the pixels seen at the port and that count plus 8
+              cycles a line; prints the cycles a line over one pixel a cycle as
+              ``FIGURE fastpix_line_overhead``
 decoders      display time steps of 16,667 (1 MHz) and 833,333 (50 MHz);          Buffer selection
               decoder 0 at 24, 50 and 60 Hz with late frames, decoder 1 at 60
               and 120 Hz, equal timestamps and pushes to a full table; the run
@@ -180,9 +182,13 @@ stall         2048-pixel lines of 2200 pair clocks at clk_pix 3.367 ns; a 5 us  
               stall of both AXI channels from the request of line 1 (fill to the
               line's end, next line whole), then a stall of 1.6 lines from the
               request of line 0 (rest of frame fill, next frame exact)
-chroma        clk_pix 8 ns, so output credit throttles issue; six crops and       Main and inset video
-              windows, crops starting inside a beat, windows ending inside and
-              at the end of a beat
+chroma        clk_pix 8 ns, so output credit throttles issue; six crops and       Main and inset video,
+              windows, crops starting inside a beat, windows ending inside and    Graphics color
+              at the end of a beat; a ``CSC_Y`` of 600, 1200, 400 and 200, so     conversion, Status stream
+              bright graphics clamps Y at 1023; then ``rst_core_n`` held for
+              11 us from 1 us before a vsync event, across two events of 8.8 us
+              frames, after which every vsync event must still bring its own
+              status packet
 decreset      ``rst_fab_n`` with a push requested, acknowledged and withdrawn,     Decoder ports
               and with a release requested, acknowledged and withdrawn; the cut
               push has timestamp 0, so a second capture would be shown
@@ -199,7 +205,8 @@ Results
 -------
 
 These are the results of the sign-off run ``signoff run signoff/echizen_pip.toml --only
-lock,design,bench,coverage,mutants`` at commit b726c55, in which all eleven runs pass.
+lock,design,bench,coverage,mutants`` at commit 663dd3c, in which all eleven runs pass. The eleven runs
+took 15.6 s of CPU time together in the simulator.
 
 ============= ====== ============================================================================
 run           result notes
@@ -211,7 +218,7 @@ seek          pass
 cfgsweep      pass
 axi           pass
 stall         pass
-chroma        pass
+chroma        pass   one status packet for every vsync event around the 11 us core reset
 decreset      pass
 resets        pass
 minreset      pass   random start state (``+verilator+rand+reset+2``)
@@ -227,19 +234,48 @@ figure                     value        meaning
 The goal is at most 8,300,000 cycles a frame, so the workload meets it with 1,280 cycles to spare.
 
 Coverage passed its bars (90% of lines and of branches over all runs), with two points in constant
-functions left out by the command. Mutants passed: the runs caught enough of the drawn mutants in all
-modules and in control logic. These survived and still want better tests:
+functions left out by the command. Mutants passed. The runs caught 29 of the 30 mutants drawn over all
+modules and 17 of the 20 drawn in control logic. Three mutants that survived the earlier run are now
+caught:
+
+========== ================================================================ ========= =====================
+module     mutant                                                           run       what shows it
+========== ================================================================ ========= =====================
+status     a constant of the core-figures wait compare inverted             chroma    a packet is skipped
+           (``WAIT_CORE`` state), so the wait never times out                         after the long core
+                                                                                      reset
+rgb2ycc    bit 8 of the Y clamp constant 1023 inverted                      chroma    Y of bright graphics
+                                                                                      is 767, not 1023
+out_fifo   bit 5 of the pix-side read pointer stuck at 0 while it holds     fastpix   a 60-pair line ends
+                                                                                      with bit 5 set, and
+                                                                                      the next line is fill
+========== ================================================================ ========= =====================
+
+These four still survive, and no test within the run-time budget can show them:
 
 ========== ===================================================================================
-module     surviving mutant
+module     surviving mutant and why no run catches it
 ========== ===================================================================================
-status     a constant of the core-figures wait compare inverted (``WAIT_CORE`` state)
-rgb2ycc    bit 8 of the Y clamp constant 1023 inverted, which only a Y sum above 1023 shows
-pix_issue  ``pending`` stuck at 0 where the first-line flag of a queued request is chosen
-cfg_regs   the reset term of the core copy's clock-gate enable stuck at 1
-status     the core-arrived condition of the pixel figure inverted
-out_fifo   bit 5 of the pix-side read pointer increment stuck at 0
-pix_issue  bit 21 of the frame pixel counter stuck at 0 at the vsync restart of the count
+pix_issue  ``pending`` stuck at 0 where the first-line flag of a queued request is chosen. The
+           queued flag and the live one differ only when a frame's first line is queued behind
+           its last, which needs the core a whole vertical blanking behind the display. That
+           frame's first line then lacks its frame mark, and the restart that follows clears
+           the queue. Even then, only a setup in the two or three core cycles between the next
+           request's flag and its synchronized toggle would show it.
+cfg_regs   the reset term of the core copy's clock-gate enable stuck at 1. The copy's clock then
+           runs in every cycle, so the core takes a new copy two cycles early, still in vertical
+           blanking. After ``rst_core_n`` the core holds the last copy instead of the reset
+           values, but it stays held until the restart loads that same copy.
+status     the core-arrived condition of the pixel figure inverted. The status unit then copies
+           the core figures in every cycle but the arrival cycle. The core changes its figures
+           only in the cycle that it flips their toggle, so a packet differs only when it is
+           taken in the two fabric cycles before the toggle arrives while older figures still
+           wait, and the status unit takes or drops figures within their own frame.
+pix_issue  bit 21 of the frame pixel counter stuck at 0 at the vsync restart of the count. Only a
+           frame that issues at least 2,097,152 pixels (547 lines of 3840) shows it. The bench
+           already compares the pixels issued exactly, but at about one pixel a clk_core cycle
+           that frame needs over 2 ms of simulated time, which takes 10 to 20 s on its own,
+           more than all eleven runs together.
 ========== ===================================================================================
 
 Earlier runs of the bench found faults that the RTL has since mended: the replaced frame was offered back
