@@ -277,7 +277,7 @@ port               dir   meaning
 ``scan_en``        in    shift enable; 0 in functional mode
 ``test_mode``      in    test mode; reserved for the tester, drives no logic
 ``scan_in[7:0]``   in    chain inputs
-``scan_out[7:0]``  out   chain outputs, low until the chains are stitched
+``scan_out[7:0]``  out   last flop of each chain once the chains are stitched
 =================  ====  =======================================================
 
 Where requests meet

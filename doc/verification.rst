@@ -298,4 +298,5 @@ What is not checked
 - Skipped status packets. The bench takes every packet, and a skip count other than zero is an error.
 - Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
 - The round-robin order of the AR arbiter, which the specification leaves free.
-- ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` must stay low.
+- Scan. ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` is not read, because it shows the last flop
+  of each chain once the chains are stitched.

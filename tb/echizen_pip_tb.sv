@@ -202,8 +202,6 @@ module echizen_pip_tb;
       if (fab_cycles_running == 8)
         fab_quiet = 0;
     end
-    if (scan_out !== 8'd0)
-      board.fail($sformatf("scan_out %h is not low", scan_out));
   end
 
   task automatic reset_fabric(int cycles);
