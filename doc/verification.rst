@@ -131,7 +131,8 @@ puts random values on the push bundle outside a push. It answers releases after 
 until ``rel_ack``, that each release names a buffer the block holds and that the model expects, that drops
 come before the replaced frame, and that ``rel_req`` for a replaced frame rises only after an AR of its
 successor has been presented. A push that the model's table cannot take waits, and its ``push_ack`` must not
-rise before the model frees an entry.
+rise before the model frees an entry. An agent makes one push at a time, and a push that starts while another
+is open is a bench error.
 
 Status packets
 ~~~~~~~~~~~~~~
@@ -282,9 +283,12 @@ Earlier runs of the bench found faults that the RTL has since mended: the replac
 before any AR of its successor, the active cycles fell to about one a pair when output credit throttled
 issue (the workload then printed 4,289,760), the RTL's own assertions fired at 1 ns from a random start
 state, and after ``rst_pix_n`` alone the reloaded vertical total lay below the line counter, which then ran
-on to its 12-bit wrap. The bench itself had two faults, also mended: it drove configuration beats at the
+on to its 12-bit wrap. The bench itself had three faults, also mended. It drove configuration beats at the
 rising edge, so the first beat after a wait for ``tready`` was lost, and it expected a push raised inside a
-fabric reset to be taken.
+fabric reset to be taken. In ``resets``, a feed that had waited out ``rst_fab_n`` and the first frame after it
+could push on one decoder in the same cycle. The block took one push, while the model took both and from
+frame 14 expected a buffer that had already been released. Whether the two met depended on the start state,
+so the run failed from some random starts and from all ones.
 
 What is not checked
 -------------------

@@ -657,18 +657,23 @@ module echizen_pip_tb;
     return base;
   endfunction
 
-  // One push of a new frame from the decoder's own pool.
+  // One push of a new frame from the decoder's own pool. A feed that waited out a fabric reset and the first frame
+  // after it can both be ready at the same clock, so take the decoder's turn before choosing a buffer.
   task automatic push_frame(int d, logic [63:0] timestamp);
     logic [39:0] base;
     bit taken;
     if (d == 0) begin
+      decoder0.turn.get(1);
       decoder0.free_buffer(base);
       wait_safe(150.0);
       decoder0.push(base, timestamp, 0, taken);
+      decoder0.turn.put(1);
     end else begin
+      decoder1.turn.get(1);
       decoder1.free_buffer(base);
       wait_safe(150.0);
       decoder1.push(base, timestamp, 0, taken);
+      decoder1.turn.put(1);
     end
   endtask
 

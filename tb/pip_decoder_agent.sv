@@ -28,6 +28,8 @@ module pip_decoder_agent #(
   realtime ack_timeout = 200000.0;
 
   logic [39:0] pool [$];
+  semaphore turn = new(1);
+  bit pushing = 0;
   int pushes = 0;
   int pushes_cut = 0;
   int releases = 0;
@@ -93,6 +95,14 @@ module pip_decoder_agent #(
     bit raised_in_reset;
     realtime started;
 
+    // refuse a second push while one is open
+    if (pushing) begin
+      board.fail($sformatf("decoder %0d push of %h started while another push was open", INDEX, base));
+      taken = 0;
+      return;
+    end
+    pushing = 1;
+
     entry.base = base;
     entry.timestamp = timestamp;
     entry.generation = board.new_content(base);
@@ -141,6 +151,7 @@ module pip_decoder_agent #(
     if (push_ack !== 1'b0)
       board.fail($sformatf("decoder %0d push_ack stayed high after push_req fell", INDEX));
     pushes++;
+    pushing = 0;
   endtask
 
   // release responder
