@@ -69,11 +69,13 @@ reset-xcheck: $(FLOW)/12_final.odb
 own-checks: clock-report check-targets scan-shift reset-xcheck
 
 # Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
-# checks, whose misses replace their earlier rows in the pending list.
+# checks, whose misses replace their earlier rows in the pending list. SIGNOFF_RUN_ARGS
+# passes options such as --record to the sign-off command.
+SIGNOFF_RUN_ARGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG); echo $$? > $(FLOW)/signoff_status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
 	-$(MAKE) -k own-checks
 	scripts/update_pending signoff/pending $(OWN) $(OWN_CHECKS)
 	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
