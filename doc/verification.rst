@@ -206,8 +206,22 @@ Results
 -------
 
 These are the results of the sign-off run ``signoff run signoff/echizen_pip.toml --only
-lock,design,bench,coverage,mutants`` at commit 663dd3c, in which all eleven runs pass. The eleven runs
-took 15.6 s of CPU time together in the simulator.
+lock,design,bench,coverage,mutants`` at commit 2bca665, in which all eleven runs pass. The eleven runs
+took 18.8 s to 19.8 s of CPU time together in the simulator, and each run ends at the same simulated time as before
+the push fix.
+
+On the RTL every run also passes from three random start states (``+verilator+rand+reset+2`` with
+``+verilator+seed+1``, ``2`` and ``3``) and from all ones (``+verilator+rand+reset+1``). These fill the
+block's flops and the bench's own uninitialized variables and reseed ``$urandom``.
+
+=============== ====== ==============================
+start state     passes CPU time of the eleven runs
+=============== ====== ==============================
+seed 1          11/11  18.3 s
+seed 2          11/11  17.8 s
+seed 3          11/11  18.8 s
+all ones        11/11  18.4 s
+=============== ====== ==============================
 
 ============= ====== ============================================================================
 run           result notes
