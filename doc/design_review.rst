@@ -3,7 +3,7 @@ ECHIZEN-PIP design review
 
 The plan was reviewed against the customer's requirements before design work started, by reading only. The reviewers worked concrete cases through it (ordinary operation, limits, errors and mode changes, and the budgets) and reported the faults that they could show. A second reading of the plan later added six cases. Each row below gives the failing case, its severity, the fix now in the design, and the test or run that covers it. The fixes are written into *ECHIZEN-PIP specification* and *ECHIZEN-PIP interface*.
 
-Test names are testbench runs (``+test=NAME``), the pair-latency assertion in ``rtl/echizen_pip.sv``, project scripts, or flow runs named by their make target. Nothing had been run when this table was written, so every row reads "planned" until its run is made.
+Test names are testbench runs (``+test=NAME``), the pair-latency assertion in ``rtl/echizen_pip.sv``, project scripts, or flow runs named by their make target. The last column gives the outcome of the named run and the commit that it ran on. Testbench runs are those of the sign-off bench check at commit 6a18f5e, where all eleven runs pass. Layout figures come from the routed layout of commit 8853356, except where a row names another commit.
 
 First review
 ------------
@@ -23,85 +23,85 @@ First review
      - serious
      - A pair issues only when both bank words it needs are in the fetch FIFO. The last pixel of a line or window takes the chroma of its even neighbour.
      - ``+test=chroma``
-     - planned
+     - pass
    * - 2
      - Counting the cycles in which the output FIFO had room gives about 14 M cycles a frame on a correct pipeline, and counting credit alone still takes in blanking (about 10.7 M). The figure also came only from the design's counter.
      - serious
      - Active cycles are those with a line requested and not fully issued and issue not blocked by credit. The workload run prints them as ``FIGURE frame_cycles``, and a second run measures the same at the ports with a fast display clock and checks agreement.
      - ``+test=workload``, ``+test=fastpix``
-     - planned
+     - pass, 8,298,720 cycles a frame
    * - 3
      - The old pipeline table counted 12 cycles as 11, and the even pixel waits for its partner. With credit per pixel, one freed entry let the even pixel issue while the odd one waited a pixel clock, about 16 cycles against the limit of 13.
      - serious
      - Pairs issue in two consecutive cycles on one reserved entry, and the last blend stage loads the pair write register directly. Read address to output-FIFO write is E0 to E13.
      - pair-latency assertion, live in every testbench run
-     - planned
+     - holds in all eleven runs
    * - 4
      - ``rst_pix_n`` alone in mid-frame flushed only the output FIFO, so the next frame opened with lines of the old one. ``rst_core_n`` alone emptied the fetch FIFOs while up to 128 beats a plane were still owed on AXI.
      - serious
      - A reset of any domain is a frame restart in all three. Owed beats are counted and dropped, issue stops, the pipeline drains, the FIFOs are emptied, and all three resume at a vsync chosen by the fab domain.
      - ``+test=resets``, ``+test=minreset``
-     - planned
+     - pass
    * - 5
      - ``rst_fab_n`` while a decoder still drives ``push_req`` after seeing ``push_ack`` made the port capture a stale bundle. Resetting ``rel_base`` together with ``rel_req`` corrupted a release that the decoder had already synchronized.
      - serious
      - Handshake bundles have no reset. After the reset the ports wait for ``push_req`` and ``rel_ack`` low, the tables are empty, and every buffer pushed before counts as released.
      - ``+test=decreset``
-     - planned
+     - pass
    * - 6
      - A 5 us AXI stall on the main plane underflows the display by about 1,300 pixels, and every later pixel of the frame stays that far late.
      - serious
      - Output-FIFO words carry line-start, frame-start and line-end marks. On a missing pair ``pix_out`` shows fill and drops pairs up to the next line-start mark.
      - ``+test=stall``
-     - planned
+     - pass
    * - 7
      - A hidden inset starts no fetch, so no entry is released and decoder 1 blocks once its table is full. Timestamps that jump back freeze the plane and block the decoder.
      - serious
      - Selection and release run at each vsync whether or not the plane is visible. A ``COMMAND`` flush releases a table and loads the display time, for a seek or a splice.
      - ``+test=seek``
-     - planned
+     - pass
    * - 8
      - A vsync inside a multi-beat packet applied half of it, and vsync reaches fab and core a few ns apart, so a beat could land in one copy only. The engine then fetched one width while the read side consumed another.
      - serious
      - A packet enters the shadow set only whole, at its ``tlast``. Only the fab domain applies, and the core and pix copies load from its active set by a handshake.
      - ``+test=cfgsweep``
-     - planned
+     - pass
    * - 9
      - One plane's bursts fill its FIFO while another plane's beats wait behind them on the shared R channel. RREADY falls, graphics does not arrive and the display path hangs.
      - serious
      - An engine issues a burst only when its FIFO has room for the whole burst beyond the beats still owed, and RREADY stays high outside reset.
      - ``+test=axi``, with an assertion that RREADY is not low outside reset
-     - planned
+     - pass
    * - 10
      - A register behind a closed clock gate sees no edge during a synchronous reset and keeps its power-up value, so a table can start with random valid bits.
      - serious
      - The enable of each clock gate includes its domain's synchronized reset.
      - ``scripts/reset_xcheck`` (four-state reset simulation), ``+test=minreset`` from a random start state
-     - planned
+     - pass, no control output unknown after reset; ``minreset`` passes
    * - 11
      - Insertion was budgeted at the sink centroid. From the southwest corner the mean comes near 300 ps, so a late group of 150 ps reaches about 470 ps, and an early group pushes the other sinks beyond 350 ps.
      - serious
      - Insertion is budgeted at the latest sink (mean plus 40 ps, and mean plus any late offset plus 20 ps, within 350 ps). A trial tree gives the mean, and offsets are set at SS and scaled to FF by the ratio of mean insertions.
      - ``scripts/clock_report.tcl`` after routing, in ``make signoff``
-     - planned
+     - pass, 224 ps at the latest clk_core sink at SS, 48 ps skew, no group needed
    * - 12
      - Each register of the read-advance loop feeds itself, so an offset on the loop leaves its slack unchanged and only moves hold.
      - moderate
      - The loop registers sit together in ``pix_issue`` at zero skew. The first skew candidate is a late bank ``rclk``, paid from the read-data path (about 550 ps spare).
      - placed timing of the loop at SS from ``make place``, recorded in the run table
-     - planned
+     - placed clk_core WNS +40 ps at SS at the first placement, so no group was scheduled
    * - 13
      - ``clk_pix`` holds about 5% of the flops, so with chains kept inside domains it cannot have a chain within 10% of the others.
      - minor
      - Chains are balanced within each domain, and each domain's chain count follows its flop count.
      - ``scripts/check_placement.tcl`` (``make check-placement``, in CI)
-     - planned
+     - pass at the first placement (c0b67db), two clk_core chains, five clk_fab chains and one clk_pix chain, each domain balanced within one flop
    * - 14
      - The ``dec*_`` inputs had no bound, and clock groups between the three clocks would remove the bound that the crossings need.
      - moderate
      - No clock groups. Each crossing and each ``dec*_`` port gets ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
      - ``signoff run --early`` (``make ci-early``) and the unconstrained-endpoint check of ``make ci-flow``
-     - planned
+     - the early run passes once the port entries are configured, and ``constrained`` passes on the routed layout
 
 Second review
 -------------
@@ -123,34 +123,34 @@ These cases were found by reading the plan after the first review. Each was alre
      - serious
      - Settled. The shown frame is not a table entry and stays with the compositor. A flush releases only table entries, and the shown frame is released once its replacement's fetch has begun.
      - ``+test=seek``, whose memory model scrambles a buffer when it is released
-     - planned
+     - pass
    * - 16
      - One display time serves two decoders with unrelated time bases (main near 1,000,000, inset near 50,000,000). Either no inset entry is ever due and decoder 1 blocks, or every main entry is due at once. A seek on main also moves the inset's time.
      - serious
      - Settled. Each decoder has a display time (``DTIME0``, ``DTIME1``) advanced by its frame duration (``FRAME_DUR0``, ``FRAME_DUR1``), and a flush loads only its decoder's time.
      - ``+test=decoders`` with unrelated time bases
-     - planned
+     - pass
    * - 17
      - Decoder 0 holds ``push_req`` against a full table when ``rst_fab_n`` is asserted alone. After the reset ``push_ack`` is low and the port waits for ``push_req`` low, which the decoder lowers only after ``push_ack``, so both wait. Leaving the reset with ``push_ack`` high would instead show an idle decoder a stale acknowledge.
      - serious
      - Settled. ``push_ack`` resets low. A ``push_req`` that is high after the reset is answered with ``push_ack`` without storing the entry, and that buffer counts as released.
      - ``+test=decreset``
-     - planned
+     - pass
    * - 18
      - Issuing pairs from an unpack buffer breaks the 13-cycle limit. A V210 bank word holds three pixels, so the third is written 14 cycles after its read address, and waiting for the next chroma word adds more.
      - serious
      - Settled. Issue is decided on fetch-FIFO occupancy, and each pair reads the two bank words it needs at E0 and E1, reading shared words again. The output-FIFO write is at E13.
      - pair-latency assertion in every run, ``+test=workload`` for the line-start cost
-     - planned
+     - pass, 8,298,720 cycles a frame
    * - 19
      - An underflow from the middle of line 100 to the middle of row 102 realigns on the mark of line 101, which appears on row 103. The rest of the frame sits two rows low, its last lines are still queued at vsync, and the next frame starts behind them.
      - serious
      - Settled. A line-start mark missing at pair clock 0 gives fill to the end of the frame and a frame restart, which empties the FIFOs before the next frame is fetched.
      - ``+test=stall`` with an underflow longer than a line
-     - planned
+     - pass
    * - 20
      - ``rst_core_n`` ends just before vsync. In fab the vsync toggle and the core reset flag pass through separate synchronizers, so fab can skip the frame on which core resumes. A settings toggle can also be lost when core's stored value resets to the toggle's new value.
      - serious
      - Settled. The fab domain owns the restart. It reloads both settings copies by a full handshake after both other domains report held, and then lowers ``hold`` at its next vsync event.
      - ``+test=resets``, ``+test=minreset`` in each cycle of a transfer between clocks
-     - planned
+     - pass
