@@ -1,7 +1,7 @@
 ECHIZEN-PIP integration
 =======================
 
-ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat, holds its 13 SRAM macros inside, and has a 2:1 outline, wide east to west, of about 206 x 105 um at the plan's estimate. The outline is recomputed from the first synthesis and frozen at RTL freeze, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the block's supply pins are its M8 and M9 straps. The function of every port is given in *ECHIZEN-PIP interface*.
+ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat, holds its 13 SRAM macros inside, and has a 2:1 outline, wide east to west, with a die of 199.31 x 101.79 um and a core of 194.99 x 97.47 um. The outline was computed from the synthesis of the frozen RTL (commit 33ce5db), as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the block's supply pins are its M8 and M9 straps. The function of every port is given in *ECHIZEN-PIP interface*.
 
 Ports by edge
 -------------
@@ -162,6 +162,6 @@ The kit has no layout for the SRAM macros, so the GDS holds them as empty abstra
 Estimates
 ---------
 
-The SRAM macros have only a typical timing view, so the block derates them by 10% each way. Timing on every path into or out of the 13 macros (fetch-FIFO writes and reads, output-FIFO writes and reads) is therefore an estimate, and so are the skew offsets that rest on those paths. The port paths do not pass through a macro. The macro power is the allocation above, and the outline figures on this page are the plan's estimate until the first synthesis.
+The SRAM macros have only a typical timing view, so the block derates them by 10% each way. Timing on every path into or out of the 13 macros (fetch-FIFO writes and reads, output-FIFO writes and reads) is therefore an estimate, and so are the skew offsets that rest on those paths. The port paths do not pass through a macro. The macro power is the allocation above.
 
 Nothing has been run at the time of writing. Measured figures go into the targets table of the repository's front page and the run table as the runs are made.

@@ -287,29 +287,28 @@ The outline is 2:1, wide east to west, at a starting utilization of 54%, and it 
    H      = W / 2, rounded up to the 0.27 um row
    die    = core plus a 2.16 um margin on each side
 
-The macro area is fixed by the kit: twelve banks of 8.36 x 33.6 um (3,370.8 um2) and one output macro of 8.36 x 28.0 um (234.1 um2), 3,604.8 um2 in all. The plan's estimate of 11,000 um2 for cells and macros together gives the outline below. The first synthesis replaces the estimate, and the outline is recomputed from it by the same formulas.
+The macro area is fixed by the kit: twelve banks of 8.36 x 33.6 um (3,370.8 um2) and one output macro of 8.36 x 28.0 um (234.1 um2), 3,604.8 um2 in all. The plan's estimate of 11,000 um2 for cells and macros together gave the first outline. The synthesis of the frozen RTL (commit 33ce5db, table depth 7) replaced it, and the floorplan stage computes the outline from the netlist by the formulas above and prints the derivation.
 
-===========================  ======================
-quantity                     plan's estimate
-===========================  ======================
-cells and macros             11,000 um2
-standard cells               7,395 um2
-core area                    20,370 um2
-core width x height          201.85 x 100.98 um
-rows                         374
-die                          206.17 x 105.30 um
-===========================  ======================
+===========================  ======================  ========================
+quantity                     plan's estimate         synthesis at 33ce5db
+===========================  ======================  ========================
+cells and macros             11,000 um2              10,264.6 um2
+standard cells               7,395 um2               6,659.8 um2
+core area                    20,370 um2              19,006 um2
+core width x height          201.85 x 100.98 um      194.99 x 97.47 um
+die                          206.17 x 105.30 um      199.31 x 101.79 um
+===========================  ======================  ========================
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The placement follows the data flow. Beats arrive at the north edge and the pipeline leaves at the east, so the fetch FIFOs sit under the ``m_axi_`` pins and the pipeline runs below them from west to east into the output macro.
 
-The twelve banks form three groups of four (main, inset and graphics, west to east) in the north-east two thirds. A band 18.9 um deep between the banks and the north edge holds the write-side logic. All 210 signal pins of a bank lie on one long edge, on M4, and the banks block M1 to M4. A bank is placed in R0 or MY only, so that its pins stay on a vertical edge where M4 can reach them.
+The twelve banks form three groups of four (main, inset and graphics, west to east) in one row under a band 18.9 um deep that holds the write-side logic next to the north edge. All signal pins of a bank lie on one long edge, on M4, and the banks block M1 to M4. A bank is placed in R0 or MY only, so that its pins stay on a vertical edge where M4 can reach them.
 
-Each pin edge faces a routing channel, and no two pin edges abut. The channel width follows from the nets that leave one pin edge, 146 of them after the tied-off write mask (read data 64, write data 64, both addresses 14, enables and clocks 4). The write nets turn north and the read nets south, so at any height a channel beside a column of banks carries about 146 vertical nets per pin edge. M3 and M5 give 48.6 vertical tracks per um, and at half use 146 nets need 6.0 um. With the 2 um halo that gives a channel of 8 um per pin edge, and 16 um where two pin edges face each other.
+The banks stand as six back-to-back pairs, an R0 bank beside an MY bank, so that each pair's pin edges face outward. Each channel between two pairs therefore holds the pin edges of two banks, which face each other across the channel and never abut. The channels are 5.31 um wide at the frozen outline, above the 5.0 um minimum of the floorplan settings, and the row starts at x 64.2 um, a third of the core width from the west edge.
 
-A row of four banks per group would need 196 um, more than the 129 um of the north-east two thirds. Each group is therefore two columns of two banks. The columns of a group stand back to back with their pin edges facing out, and the two banks of a column are 1.08 um apart. The groups then need 98 um of width and 68.3 um of height below the write band, which leaves about 14 um of rows under the banks at the plan's estimate, plus the channels and the west third, for the pipeline.
+Each bank pin is a 0.024 um square, and the bank's M4 supply rails start 0.048 um from its edge. The router reaches a pin through a V4 via on an M5 track, whose M4 enclosure is wider than the pin, so a track that lies inside the pin edge brings the via within the spacing of the rails. The pairs are therefore stepped by 22.032 um, a whole number of both the 0.054 um site and the 0.048 um M5 track pitch, and the row is started where the nearest M5 track lies 0.018 um outside each R0 pin edge and 0.014 um outside each MY pin edge. The routing record in ``runs/`` gives the counts before and after (1,350 router violations to none).
 
 The output macro is placed at the east edge beside the ``pix_`` pins, in R0 so that its pins face west toward the pipeline. ``cfg_regs``, ``buf_select``, the decoder ports and ``status`` fill the west third, below the stream pins and beside the ``dec*_`` pins.
 
