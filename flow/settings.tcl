@@ -30,7 +30,7 @@ set fp_site asap7sc7p5t
 set fp_core_margin 2.16
 set fp_fifo_groups {main u_fifo_main inset u_fifo_inset gfx u_fifo_gfx}
 set fp_fifo_west_fraction [expr {1.0 / 3.0}]
-set fp_fifo_east_margin 6.0
+set fp_fifo_east_margin 4.0
 set fp_north_band 18.9
 set fp_min_channel 5.0
 set fp_macro_halo 2.0
