@@ -119,9 +119,4 @@ reason = "frame figures, held from one vsync to the next and taken by the status
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the tester's mode pin; every reset is synchronous and its synchronizer flops are scan flops, so no logic needs a bypass in test mode, and the pin only selects the shift mode's case analysis"
-
-# registers that synthesis recodes
-[[retimed]]
-registers = ["u_rgb2ycc.*", "u_blend.*"]
-reason = "synthesis drops constant and duplicate low bits of the colour-conversion products and sums and of the blend sums, so those registers have no partner by name; the equivalence check of the placed netlist against the RTL proves the units"
+reason = "the tester's mode pin, kept in the port list for the SoC test controller; every reset is synchronous and its synchronizer flops are scan flops, so no logic needs a bypass in test mode"
