@@ -278,10 +278,29 @@ module buf_select #(
     end
 
     // Read the scanned entry
+    // Select by comparing the index with each entry, so that no read can pass the end of a
+    // table whose depth is not a power of two.
+    logic [63:0]            read_ts;
+    logic                   read_candidate;
+    logic [TABLE_DEPTH-1:0] read_newer;
+
+    always_comb begin
+      read_ts = '0;
+      read_candidate = 1'b0;
+      read_newer = '0;
+      for (int i = 0; i < TABLE_DEPTH; i++) begin
+        if (scan_index == INDEX_BITS'(i)) begin
+          read_ts = entry_ts[i];
+          read_candidate = candidate[i];
+          read_newer = newer_row[i];
+        end
+      end
+    end
+
     always_ff @(posedge clk_fab) begin
-      scan_ts <= entry_ts[scan_index];
-      scan_candidate <= candidate[scan_index];
-      scan_newer <= newer_row[scan_index];
+      scan_ts <= read_ts;
+      scan_candidate <= read_candidate;
+      scan_newer <= read_newer;
     end
 
     // Compare the timestamp in two halves
