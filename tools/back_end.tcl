@@ -18,10 +18,11 @@ proc report_kept_layers {} {
 }
 
 # Repair setup and hold on extracted wires, routing and extracting after each round
-proc repair_on_routes {setup_margin hold_margin extract_args route_args} {
+proc repair_on_routes {setup_margin hold_margin extract_args route_args {design_args {}}} {
   repair_routed_timing \
     -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -extract_args $extract_args \
+    -design_args $design_args \
     -route_args $route_args
 }
