@@ -69,8 +69,11 @@ dict for {name pin_offsets} $offsets {
 # Sign-off, with its own extraction and a typical corner, read FF hold up to 15 ps
 # worse than this stage on a trial layout, so hold keeps that much in hand.
 set hold_margin 15
+# Slew and load are repaired with the margin of the earlier stages, because sign-off's own
+# extraction read slews up to 18% above this stage's on a trial layout.
 repair_on_routes 0 $hold_margin [list -ext_model_file $rc_rules {*}$extract_options] \
-  [list -output_drc reports/eco_drc.rpt]
+  [list -output_drc reports/eco_drc.rpt] \
+  [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin]
 set route_violations [detailed_route_num_drvs]
 puts "eco: $route_violations violations left by the router"
 
