@@ -12,11 +12,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# mode
-# Functional mode holds scan_en low, so every flop takes its data input and every clock
-# gate follows its enable.
-set_case_analysis 0 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
