@@ -157,14 +157,19 @@ module pip_decoder_agent #(
   // release responder
   initial begin
     logic [39:0] base;
+    bit in_reset;
     #1;
     forever begin
       wait (rel_req === 1'b1);
       base = rel_base;
-      board.release_requested(INDEX, base);
+      // A request seen while the fabric is in reset may come from the start state, before
+      // the reset has acted, so its bundle is not judged.
+      in_reset = board.fab_in_reset;
+      if (!in_reset)
+        board.release_requested(INDEX, base);
       #(pick(release_delay_min, release_delay_max));
       if (rel_req === 1'b1) begin
-        if (rel_base !== base)
+        if (rel_base !== base && !in_reset && !board.fab_in_reset)
           board.fail($sformatf("decoder %0d rel_base moved from %h to %h before rel_ack", INDEX, base, rel_base));
         board.release_observed(INDEX, base);
         releases++;
