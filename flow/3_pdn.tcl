@@ -25,17 +25,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
-# Join the supply pins of every macro, which lie on M4, to the grid
-# Each macro gets M5 straps of its own at a quarter of the core pitch, because the
-# register files draw most of the block's power through their M4 rails, and with the
-# core straps alone the static drop at the banks reached 3.05%.
+# Join the M5 straps to the supply pins of every macro, which lie on M4
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -halo [list $fp_macro_halo $fp_macro_halo $fp_macro_halo $fp_macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width [dict get $pdn_macro_m5 width] \
-  -spacing [dict get $pdn_macro_m5 spacing] -pitch [dict get $pdn_macro_m5 pitch] \
-  -offset [dict get $pdn_macro_m5 offset]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

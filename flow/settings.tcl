@@ -45,7 +45,6 @@ set pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set pdn_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 1.0}
 set pdn_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
 set pdn_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 2.0}
-set pdn_macro_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}
 
 
 # Space the M6-M7 and M8-M9 via cuts wider than pdngen does, which breaks the cut
