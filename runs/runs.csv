@@ -4,3 +4,4 @@ route_drc,4c00e0f,11_eco,28.7,0,16.0,-,0,8123,61.7,route_drc.rst
 first_signoff,8853356,12_final,35.9,0,11.9,-,0,8142,-,first_signoff.rst
 signoff_second,cb4987c,12_final,41.0,0,15.1,-,0,8185,62.3,signoff_second.rst
 signoff_third,033a26b,12_final,58.9,0,15.4,-,0,8117,62.0,signoff_third.rst
+signoff_fourth,c059510,12_final,32.9,0,8.9,-,0,8119,62.1,signoff_fourth.rst
