@@ -3,7 +3,7 @@ Fourth whole sign-off run
 
 ``make signoff SIGNOFF_RUN_ARGS=--record`` rebuilt commit c059510 from an empty flow folder on
 four threads, without the macro grid's own M5 straps and with the M8 and M9 straps at 10.8 um,
-and with the decoder agent that judges no bundle in a fabric reset. It took about 17 minutes
+and with the decoder agent that judges no bundle in a fabric reset. It took about 8 minutes
 to rebuild and 10 minutes of sign-off. The command passed 27 of the 28 checks that apply, and
 all 42 items of the own checks were met.
 
