@@ -1,7 +1,7 @@
 ECHIZEN-PIP integration
 =======================
 
-ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat, holds its 13 SRAM macros inside, and has a 2:1 outline, wide east to west, with a die of 199.31 x 101.79 um and a core of 194.99 x 97.47 um. The outline was computed from the synthesis of the frozen RTL (commit 33ce5db), as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the block's supply pins are its M8 and M9 straps. The function of every port is given in *ECHIZEN-PIP interface*.
+ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat, holds its 13 SRAM macros inside, and has a 2:1 outline, wide east to west, with a die of 199.10 x 101.79 um and a core of 194.78 x 97.47 um in the build of commit c059510. The outline is computed from the synthesized netlist of the frozen RTL, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the block's supply pins are its M8 and M9 straps. The function of every port is given in *ECHIZEN-PIP interface*.
 
 Ports by edge
 -------------

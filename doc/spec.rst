@@ -287,16 +287,16 @@ The outline is 2:1, wide east to west, at a starting utilization of 54%, and it 
    H      = W / 2, rounded up to the 0.27 um row
    die    = core plus a 2.16 um margin on each side
 
-The macro area is fixed by the kit: twelve banks of 8.36 x 33.6 um (3,370.8 um2) and one output macro of 8.36 x 28.0 um (234.1 um2), 3,604.8 um2 in all. The plan's estimate of 11,000 um2 for cells and macros together gave the first outline. The synthesis of the frozen RTL (commit 33ce5db, table depth 7) replaced it, and the floorplan stage computes the outline from the netlist by the formulas above and prints the derivation.
+The macro area is fixed by the kit: twelve banks of 8.36 x 33.6 um (3,370.8 um2) and one output macro of 8.36 x 28.0 um (234.1 um2), 3,604.8 um2 in all. The plan's estimate of 11,000 um2 for cells and macros together gave the first outline. The synthesis of the frozen RTL (commit cb4987c, table depth 7) replaced it. The floorplan stage computes the outline from the netlist by the formulas above and prints the derivation, so the figures below are those of the build at commit c059510.
 
 ===========================  ======================  ========================
-quantity                     plan's estimate         synthesis at 33ce5db
+quantity                     plan's estimate         build at c059510
 ===========================  ======================  ========================
-cells and macros             11,000 um2              10,264.6 um2
-standard cells               7,395 um2               6,659.8 um2
-core area                    20,370 um2              19,006 um2
-core width x height          201.85 x 100.98 um      194.99 x 97.47 um
-die                          206.17 x 105.30 um      199.31 x 101.79 um
+cells and macros             11,000 um2              10,250.7 um2
+standard cells               7,395 um2               6,645.8 um2
+core area                    20,370 um2              18,985 um2
+core width x height          201.85 x 100.98 um      194.78 x 97.47 um
+die                          206.17 x 105.30 um      199.10 x 101.79 um
 ===========================  ======================  ========================
 
 Macro placement
@@ -306,7 +306,7 @@ The placement follows the data flow. Beats arrive at the north edge and the pipe
 
 The twelve banks form three groups of four (main, inset and graphics, west to east) in one row under a band 18.9 um deep that holds the write-side logic next to the north edge. All signal pins of a bank lie on one long edge, on M4, and the banks block M1 to M4. A bank is placed in R0 or MY only, so that its pins stay on a vertical edge where M4 can reach them.
 
-The banks stand as six back-to-back pairs, an R0 bank beside an MY bank, so that each pair's pin edges face outward. Each channel between two pairs therefore holds the pin edges of two banks, which face each other across the channel and never abut. The channels are 5.31 um wide at the frozen outline, above the 5.0 um minimum of the floorplan settings, and the row starts at x 64.2 um, a third of the core width from the west edge.
+The banks stand as six back-to-back pairs, an R0 bank beside an MY bank, so that each pair's pin edges face outward. Each channel between two pairs therefore holds the pin edges of two banks, which face each other across the channel and never abut. The channels are 5.31 um wide, above the 5.0 um minimum of the floorplan settings. The row ends 4 um inside the east edge of the core and starts at x 65.9 um, within the placement check's 2 um of a third of the core width.
 
 Each bank pin is a 0.024 um square, and the bank's M4 supply rails start 0.048 um from its edge. The router reaches a pin through a V4 via on an M5 track, whose M4 enclosure is wider than the pin, so a track that lies inside the pin edge brings the via within the spacing of the rails. The pairs are therefore stepped by 22.032 um, a whole number of both the 0.054 um site and the 0.048 um M5 track pitch, and the row is started where the nearest M5 track lies 0.018 um outside each R0 pin edge and 0.014 um outside each MY pin edge. The routing record in ``runs/`` gives the counts before and after (1,350 router violations to none).
 
