@@ -65,3 +65,9 @@ output_ns = [0.0, 1.350]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 8300000
+
+# outline fixed at RTL freeze: 2:1 at 54% starting utilization, die about 199.1 x 101.8 um
+[[goal]]
+figure = "die_area_um2"
+min = 20230
+max = 20300
