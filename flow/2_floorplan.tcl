@@ -23,24 +23,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization
+# The frozen core, in rows and sites
 set row_height 0.27
 set site_width 0.054
-set core_need [expr {($cell_area + $macro_area) / $fp_utilization}]
-set core_width_raw [expr {sqrt($core_need * $fp_aspect)}]
-set core_height_raw [expr {$core_width_raw / $fp_aspect}]
-set core_height [expr {round($core_height_raw / $row_height) * $row_height}]
-set core_width [expr {round($core_need / $core_height / $site_width) * $site_width}]
+set core_width [expr {$fp_core_sites * $site_width}]
+set core_height [expr {$fp_core_rows * $row_height}]
 set core_x0 $fp_core_margin
 set core_y0 $fp_core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2 + macros %.1f um2 = %.1f um2" \
   $cell_area $macro_area [expr {$cell_area + $macro_area}]]
-puts [format "floorplan: at %.0f%% utilization the core needs %.1f um2, %.2f x %.2f um at %.1f:1" \
-  [expr {$fp_utilization * 100}] $core_need $core_width_raw $core_height_raw $fp_aspect]
-puts [format "floorplan: core %.3f x %.3f um (height in rows, width in sites), utilization %.2f%%" \
-  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: frozen core %.3f x %.3f um (%d sites by %d rows), die %.3f x %.3f um" \
+  $core_width $core_height $fp_core_sites $fp_core_rows \
+  [expr {$core_x1 + $fp_core_margin}] [expr {$core_y1 + $fp_core_margin}]]
+puts [format "floorplan: starting utilization %.2f%%, planned %.0f%%" \
+  [expr {100.0 * $start_utilization}] [expr {100.0 * $fp_utilization}]]
 
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_x1 + $fp_core_margin}] [expr {$core_y1 + $fp_core_margin}]] \
@@ -186,7 +185,7 @@ file mkdir $flow_dir/reports
 set record [open $flow_dir/reports/floorplan.txt w]
 foreach {key value} [list cell_area $cell_area macro_area $macro_area core_width $core_width \
     core_height $core_height bank_row_x0 $row_x0 bank_row_x1 $bank_x1 bank_y $bank_y channel $channel \
-    start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]] {
+    start_utilization $start_utilization] {
   puts $record [format "%s %.4f" $key $value]
 }
 close $record

@@ -24,6 +24,13 @@ set synth_dont_use {
 }
 
 # floorplan
+# The outline is frozen with the RTL: a core of 3,607 sites by 361 rows (194.778 x
+# 97.470 um) inside a 2.16 um margin, a die of 199.098 x 101.790 um (20,266.2 um2). It
+# was sized at RTL freeze for 54% starting utilization at 2:1; the floorplan stage now
+# reports the utilization that it gives, which the placement check holds within
+# check_utilization_tolerance of fp_utilization.
+set fp_core_sites 3607
+set fp_core_rows 361
 set fp_utilization 0.54
 set fp_aspect 2.0
 set fp_site asap7sc7p5t
