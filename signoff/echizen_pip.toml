@@ -2,10 +2,14 @@ include = "signoff/echizen_pip.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow folder; -D flow=FOLDER judges another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/echizen_pip.v"
-def = "build/flow/final/echizen_pip.def"
-gds = "build/flow/final/echizen_pip.gds"
+synth = "$flow/synth/echizen_pip.v"
+def = "$flow/final/echizen_pip.def"
+gds = "$flow/final/echizen_pip.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
