@@ -16,6 +16,8 @@ module blend
   output logic [63:0] out_wr_data
 );
 
+  // Each weighted sum is formed in SUM_BITS and registered from its rounding point,
+  // bit 8, up to its highest bit that can change.
   localparam int SUM_BITS = 21;
 
   typedef logic signed [SUM_BITS-1:0] sum_t;
@@ -30,8 +32,10 @@ module blend
   logic valid_1;
   logic odd_1;
   marks_t marks_1;
-  sum_t inset_sum_1 [3];
-  logic [16:0] weight_sum_1;
+  sum_t inset_sum [3];
+  logic [16:0] weight_sum;
+  logic [9:0] inset_color_1 [3];
+  logic [8:0] weight_1;
   logic [29:0] main_1;
   logic [29:0] gfx_1;
   logic [8:0] gfx_weight_1;
@@ -40,7 +44,8 @@ module blend
   logic valid_2;
   logic odd_2;
   marks_t marks_2;
-  sum_t mixed_sum_2 [3];
+  sum_t mixed_sum [3];
+  logic [9:0] mixed_color_2 [3];
   logic [29:0] gfx_2;
   logic [8:0] gfx_weight_2;
 
@@ -48,15 +53,14 @@ module blend
   logic valid_3;
   logic odd_3;
   marks_t marks_3;
-  sum_t final_sum_3 [3];
+  sum_t final_sum [3];
+  logic [10:0] luma_sum_3;
+  logic signed [11:0] chroma_sum_3 [2];
 
   // Pair assembly
   logic [29:0] low_half;
   marks_t low_marks;
 
-  logic [9:0] inset_color [3];
-  logic [8:0] weight;
-  logic [9:0] mixed_color [3];
   logic signed [11:0] gfx_offset [3];
   logic [9:0] result [3];
   logic [29:0] result_pixel;
@@ -80,18 +84,25 @@ module blend
   end
 
   // Mix the inset with its border and weigh it
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      inset_sum[c] = $signed({1'b0, ci}) * (sum_t'(inset_pixel[10*c +: 10]) - sum_t'(core_cfg.border_color[10*c +: 10]))
+                   + sum_t'({core_cfg.border_color[10*c +: 10], 8'd0})
+                   + sum_t'(128);
+    end
+    weight_sum = 17'(co * plane_alpha) + 17'd128;
+  end
+
   always_ff @(posedge clk_core) begin
     odd_1 <= tag.odd;
     marks_1 <= {tag.line_end, tag.frame_start, tag.line_start};
     for (int c = 0; c < 3; c++) begin
-      inset_sum_1[c] <= $signed({1'b0, ci}) * (sum_t'(inset_pixel[10*c +: 10]) - sum_t'(core_cfg.border_color[10*c +: 10]))
-                      + sum_t'({core_cfg.border_color[10*c +: 10], 8'd0})
-                      + sum_t'(128);
+      inset_color_1[c] <= inset_sum[c][17:8];
     end
     if (tag.inset_on) begin
-      weight_sum_1 <= 17'(co * plane_alpha) + 17'd128;
+      weight_1 <= weight_sum[16:8];
     end else begin
-      weight_sum_1 <= '0;
+      weight_1 <= '0;
     end
     main_1 <= main_color;
     gfx_1 <= gfx_color;
@@ -101,18 +112,17 @@ module blend
   // Lay the inset over main
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      inset_color[c] = inset_sum_1[c][17:8];
+      mixed_sum[c] = $signed({1'b0, weight_1}) * (sum_t'(inset_color_1[c]) - sum_t'(main_1[10*c +: 10]))
+                   + sum_t'({main_1[10*c +: 10], 8'd0})
+                   + sum_t'(128);
     end
-    weight = weight_sum_1[16:8];
   end
 
   always_ff @(posedge clk_core) begin
     odd_2 <= odd_1;
     marks_2 <= marks_1;
     for (int c = 0; c < 3; c++) begin
-      mixed_sum_2[c] <= $signed({1'b0, weight}) * (sum_t'(inset_color[c]) - sum_t'(main_1[10*c +: 10]))
-                      + sum_t'({main_1[10*c +: 10], 8'd0})
-                      + sum_t'(128);
+      mixed_color_2[c] <= mixed_sum[c][17:8];
     end
     gfx_2 <= gfx_1;
     gfx_weight_2 <= gfx_weight_1;
@@ -120,37 +130,43 @@ module blend
 
   // Lay graphics over both
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      mixed_color[c] = mixed_sum_2[c][17:8];
-    end
     gfx_offset[0] = 12'(gfx_2[9:0]);
     for (int c = 1; c < 3; c++) begin
       gfx_offset[c] = 12'($signed(gfx_2[10*c +: 10])) + 12'sd512;
+    end
+    final_sum[0] = sum_t'(mixed_color_2[0] * gfx_weight_2)
+                 + sum_t'({gfx_offset[0], 8'd0})
+                 + sum_t'(128);
+    for (int c = 1; c < 3; c++) begin
+      final_sum[c] = $signed({1'b0, gfx_weight_2}) * sum_t'($signed({~mixed_color_2[c][9], mixed_color_2[c][8:0]}))
+                   + sum_t'({gfx_offset[c], 8'd0})
+                   + sum_t'(128);
     end
   end
 
   always_ff @(posedge clk_core) begin
     odd_3 <= odd_2;
     marks_3 <= marks_2;
-    final_sum_3[0] <= sum_t'(mixed_color[0] * gfx_weight_2)
-                    + sum_t'({gfx_offset[0], 8'd0})
-                    + sum_t'(128);
+    luma_sum_3 <= final_sum[0][18:8];
     for (int c = 1; c < 3; c++) begin
-      final_sum_3[c] <= $signed({1'b0, gfx_weight_2}) * sum_t'($signed({~mixed_color[c][9], mixed_color[c][8:0]}))
-                      + sum_t'({gfx_offset[c], 8'd0})
-                      + sum_t'(128);
+      chroma_sum_3[c-1] <= final_sum[c][19:8];
     end
   end
 
-  // Round and clamp
+  // Clamp
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      if (final_sum_3[c] < 0) begin
+    if (luma_sum_3[10]) begin
+      result[0] = 10'd1023;
+    end else begin
+      result[0] = luma_sum_3[9:0];
+    end
+    for (int c = 1; c < 3; c++) begin
+      if (chroma_sum_3[c-1] < 0) begin
         result[c] = '0;
-      end else if (final_sum_3[c][SUM_BITS-2:18] != '0) begin
+      end else if (chroma_sum_3[c-1][10]) begin
         result[c] = 10'd1023;
       end else begin
-        result[c] = final_sum_3[c][17:8];
+        result[c] = chroma_sum_3[c-1][9:0];
       end
     end
   end

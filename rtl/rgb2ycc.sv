@@ -11,20 +11,26 @@ module rgb2ycc
   output gfx_ycc_t  pixel_out
 );
 
-  localparam int PRODUCT_BITS = 21;
-  localparam int SUM_BITS = 23;
+  // Widths follow the operand ranges. The sum keeps only its bits above the rounding
+  // point, because bits 7 to 0 are never read.
+  localparam int PRODUCT_BITS = 20;
+  localparam int OFFSET_BITS = 19;
+  localparam int SUM_BITS = 22;
+  localparam int SCALED_BITS = SUM_BITS - 8;
 
   typedef logic signed [PRODUCT_BITS-1:0] product_t;
+  typedef logic signed [OFFSET_BITS-1:0] offset_product_t;
   typedef logic signed [SUM_BITS-1:0] sum_t;
+  typedef logic signed [SCALED_BITS-1:0] scaled_t;
 
   csc_row_t rows [3];
 
-  product_t products [3][4];
+  product_t products [3][3];
+  offset_product_t offset_products [3];
   sum_t     sums [3];
+  scaled_t  scaled [3];
   logic [7:0] alpha_delayed;
   logic [7:0] alpha_aligned;
-
-  logic signed [SUM_BITS-9:0] scaled [3];
 
   assign rows[0] = csc_y;
   assign rows[1] = csc_cb;
@@ -36,30 +42,30 @@ module rgb2ycc
       products[row][0] <= PRODUCT_BITS'(rows[row].coef_r * $signed({1'b0, pixel_in.r}));
       products[row][1] <= PRODUCT_BITS'(rows[row].coef_g * $signed({1'b0, pixel_in.g}));
       products[row][2] <= PRODUCT_BITS'(rows[row].coef_b * $signed({1'b0, pixel_in.b}));
-      products[row][3] <= PRODUCT_BITS'(rows[row].offset * $signed({1'b0, pixel_in.a}));
+      offset_products[row] <= OFFSET_BITS'(rows[row].offset * $signed({1'b0, pixel_in.a}));
     end
     alpha_delayed <= pixel_in.a;
   end
 
-  // add the products with the rounding constant
+  // add the products with the rounding constant, and keep the bits above it
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      sums[row] = SUM_BITS'(products[row][0])
+                + SUM_BITS'(products[row][1])
+                + SUM_BITS'(products[row][2])
+                + SUM_BITS'(offset_products[row])
+                + SUM_BITS'(128);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     for (int row = 0; row < 3; row++) begin
-      sums[row] <= SUM_BITS'(products[row][0])
-                 + SUM_BITS'(products[row][1])
-                 + SUM_BITS'(products[row][2])
-                 + SUM_BITS'(products[row][3])
-                 + SUM_BITS'(128);
+      scaled[row] <= sums[row][SUM_BITS-1:8];
     end
     alpha_aligned <= alpha_delayed;
   end
 
-  // scale down and clamp
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      scaled[row] = sums[row][SUM_BITS-1:8];
-    end
-  end
-
+  // clamp
   always_ff @(posedge clk_core) begin
     if (scaled[0] < 0) begin
       pixel_out.y <= '0;
