@@ -135,6 +135,25 @@ Once a pair has issued, the pipeline does not stall. Each stage advances each cy
 
 ``out_wr_data`` carries the two pixels in bits 59:0 and the marks in bits 62:60. The first pair of a line carries the line-start mark (bit 60), the first pair of line 0 also the frame-start mark (bit 61), and the last pair of a line the line-end mark (bit 62).
 
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+Each product and sum of the colour converter and the blender is registered in the width of its range, and a sum rounded at bit 8 keeps only bit 8 and up. Pixel components are 0 to 255 in graphics and 0 to 1023 in video, the matrix coefficients are 12-bit and the offsets 11-bit signed, and coverage and weights run from 0 to 256.
+
+==============================================  ========================  ==========  ==============
+register                                        range                     width       bits kept
+==============================================  ========================  ==========  ==============
+``rgb2ycc`` coefficient times component         -522,240 to 521,985       20 signed   all
+``rgb2ycc`` offset times alpha                  -261,120 to 260,865       19 signed   all
+``rgb2ycc`` four products plus 128              -1,827,712 to 1,826,948   22 signed   21:8
+``blend`` inset and mixed colour sums           128 to 262,016            18          17:8
+``blend`` inset weight                          128 to 65,664             17          16:8
+``blend`` graphics sum, luma                    128 to 523,904            19          18:8
+``blend`` graphics sum, chroma                  -130,944 to 392,832       20 signed   19:8
+==============================================  ========================  ==========  ==============
+
+The luma sum clamps to 1023 when bit 18 is set. A chroma sum clamps to 0 when negative and to 1023 when bit 18 is set. The converter clamps its scaled sums to 0 to 1023 for luma and -512 to 511 for chroma.
+
 Read-advance loop
 ~~~~~~~~~~~~~~~~~
 
@@ -287,16 +306,17 @@ The outline is 2:1, wide east to west, at a starting utilization of 54%, and it 
    H      = W / 2, rounded up to the 0.27 um row
    die    = core plus a 2.16 um margin on each side
 
-The macro area is fixed by the kit: twelve banks of 8.36 x 33.6 um (3,370.8 um2) and one output macro of 8.36 x 28.0 um (234.1 um2), 3,604.8 um2 in all. The plan's estimate of 11,000 um2 for cells and macros together gave the first outline. The synthesis of the frozen RTL (commit cb4987c, table depth 7) replaced it. The floorplan stage computes the outline from the netlist by the formulas above and prints the derivation, so the figures below are those of the build at commit c059510.
+The macro area is fixed by the kit: twelve banks of 8.36 x 33.6 um (3,370.8 um2) and one output macro of 8.36 x 28.0 um (234.1 um2), 3,604.8 um2 in all. The plan's estimate of 11,000 um2 for cells and macros together gave the first outline. The synthesis of the frozen RTL (commit cb4987c, table depth 7) replaced it, and the build at commit c059510 fixed the outline below. The floorplan settings give it as 3,607 sites by 361 rows, and the floorplan stage prints the starting utilization that each netlist gives in it. The placement check fails when that is more than 1% off 54%.
 
 ===========================  ======================  ========================
-quantity                     plan's estimate         build at c059510
+quantity                     plan's estimate         frozen outline
 ===========================  ======================  ========================
-cells and macros             11,000 um2              10,250.7 um2
-standard cells               7,395 um2               6,645.8 um2
-core area                    20,370 um2              18,985 um2
-core width x height          201.85 x 100.98 um      194.78 x 97.47 um
-die                          206.17 x 105.30 um      199.10 x 101.79 um
+cells and macros             11,000 um2              10,250.7 um2 (c059510)
+standard cells               7,395 um2               6,645.8 um2 (c059510)
+core area                    20,370 um2              18,985.0 um2
+core width x height          201.85 x 100.98 um      194.778 x 97.470 um
+die                          206.17 x 105.30 um      199.098 x 101.790 um
+die area                     21,710 um2              20,266.2 um2
 ===========================  ======================  ========================
 
 Macro placement
