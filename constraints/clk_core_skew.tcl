@@ -6,5 +6,7 @@
 #
 #   {name fifo_read_late pins {u_fifo_main.*/rclk ...} offset_ps 60 reason "..."}
 #
-# No group is scheduled yet: placed timing at SS shows no clk_core path that needs one.
+# No group is scheduled. On the routed layout the paths beside the banks keep hundreds of
+# ps of setup slack at SS, the read-advance loop cannot take an offset, and the worst
+# clk_core path runs from unpack into the colour converter, which no offset serves.
 set clk_core_skew_groups {}

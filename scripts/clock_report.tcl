@@ -4,10 +4,27 @@ source $::env(ROOT)/flow/back_end.tcl
 set stage [lindex $::env(ARGS) 0]
 set rows_file [lindex $::env(ARGS) 1]
 open_scenes $stage 1
-set schedule [read_skew_schedule]
 
-# Time the extracted layout
-read_spef $flow_dir/final/${top}_ss.spef
+# Read the schedule, or a trial schedule in its place
+# SKEW_SCHEDULE names a file of the same format, so that the offset check can be run on
+# groups that are not committed.
+if {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""} {
+  set schedule_file [file join $root $::env(SKEW_SCHEDULE)]
+  source $schedule_file
+  set schedule {}
+  foreach group $clk_core_skew_groups {
+    dict set schedule [dict get $group name] [dict create offset [dict get $group offset_ps] \
+      pins [dict get $group pins] reason [dict get $group reason]]
+  }
+  puts "skew schedule: [dict size $schedule] groups from $schedule_file"
+} else {
+  set schedule [read_skew_schedule]
+}
+
+# Time each scene with the extraction of its own corner
+foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+  read_spef -corner $scene $flow_dir/final/${top}_[lindex [split $scene _] end].spef
+}
 
 set insertion_limit 350.0
 set skew_limit 80.0
