@@ -8,8 +8,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
 SCHEDULE := constraints/clk_core_skew.tcl
 
-.PHONY: cts repair route eco final views clock-report check-targets scan-shift reset-xcheck \
-  own-checks signoff
+.PHONY: cts repair route eco final views check-views clock-report path-classes check-targets \
+  scan-shift reset-xcheck own-checks signoff
 
 # clock tree, timing repair, routing, routed repair and fill
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_detail_place.odb $(BACK_END) $(SCHEDULE)))
@@ -24,8 +24,14 @@ route: $(FLOW)/10_route.odb
 eco: $(FLOW)/11_eco.odb
 final: $(FLOW)/12_final.odb
 
+# views written by the final stage
+FINAL_STAGE_VIEWS := $(addprefix $(FINAL)/$(TOP),.def .v .lef _func.sdc _shift.sdc _ss.spef _ff.spef)
+
+$(FINAL_STAGE_VIEWS): $(FLOW)/12_final.odb
+	@test -s $@ || { echo "views: the final stage wrote no $@"; exit 1; }
+
 # timing view of each corner, each from a session of its own
-$(FINAL)/$(TOP)_%.lib: $(FLOW)/12_final.odb flow/12_liberty.tcl
+$(FINAL)/$(TOP)_%.lib: $(FLOW)/12_final.odb $(FINAL)/$(TOP)_%.spef flow/12_liberty.tcl constraints/func.sdc
 	$(call run_layout_corner,12_liberty,$*)
 
 # layout merged with the cells' own layouts
@@ -35,7 +41,7 @@ MERGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MERGE_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FINAL)/$(TOP).gds: $(FLOW)/12_final.odb flow/merge_gds.py
+$(FINAL)/$(TOP).gds: $(FLOW)/12_final.odb $(FINAL)/$(TOP).def flow/merge_gds.py
 	@echo "views: merging the GDS"
 	@$(PIN) klayout -zz -r flow/merge_gds.py -rd def_path=$(FINAL)/$(TOP).def -rd gds_path=$@ \
 	  -rd tech_path=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "lef_paths=$(MERGE_LEFS)" \
@@ -43,15 +49,31 @@ $(FINAL)/$(TOP).gds: $(FLOW)/12_final.odb flow/merge_gds.py
 	  > $(FLOW)/logs/merge_gds.out 2>&1 || { tail -20 $(FLOW)/logs/merge_gds.out; exit 1; }
 	@grep "^merge: wrote" $(FLOW)/logs/merge_gds.out
 
-views: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib
+HANDOFF_VIEWS := $(FINAL_STAGE_VIEWS) $(FINAL)/$(TOP).gds $(FINAL)/$(TOP)_ss.lib $(FINAL)/$(TOP)_ff.lib
+
+views: $(HANDOFF_VIEWS)
+	@echo "views: $(words $(HANDOFF_VIEWS)) files in $(FINAL)"
+
+# hand-off views against the final layout and each other
+check-views: views
+	@mkdir -p $(OWN)
+	$(PIN) python3 scripts/check_views.py $(FINAL) $(TOP) $(OWN)/check_views.rows
 
 # the project's own checks on the final layout
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
-OWN_CHECKS := clock_report check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck
+OWN_CHECKS := clock_report check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck \
+  check_views
 
 clock-report: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
 	$(call run_layout_script,scripts/clock_report.tcl,ARGS="12_final $(abspath $(OWN))/clock_report.rows")
+
+# worst slack of each path class of the skew schedule, one session for each corner
+path-classes: $(FLOW)/12_final.odb
+	@mkdir -p $(OWN)
+	$(call run_layout_script,scripts/path_classes.tcl,ARGS="12_final ss $(abspath $(OWN))/path_classes_ss.rows")
+	$(call run_layout_script,scripts/path_classes.tcl,ARGS="12_final ff $(abspath $(OWN))/path_classes_ff.rows")
+	cat $(OWN)/path_classes_ss.rows $(OWN)/path_classes_ff.rows > $(OWN)/path_classes.rows
 
 check-targets: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
@@ -66,16 +88,19 @@ reset-xcheck: $(FLOW)/12_final.odb
 	scripts/reset_xcheck $(FINAL)/$(TOP).v $(CELL_MODELS) $(OWN)/reset_xcheck $(abspath $(OWN))/reset_xcheck.rows
 	$(call run_simulation,$(OWN)/reset_xcheck,reset_xcheck_tb)
 
-own-checks: clock-report check-targets scan-shift reset-xcheck
+own-checks: clock-report check-targets scan-shift reset-xcheck check-views
 
 # Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
-# checks, whose misses replace their earlier rows in the pending list. SIGNOFF_RUN_ARGS
-# passes options such as --record to the sign-off command.
+# checks, whose misses replace their earlier rows in the pending list, and the path-class
+# table. SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
+# SIGNOFF_JOBS its core count.
 SIGNOFF_RUN_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
+	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
 	-$(MAKE) -k own-checks
 	scripts/update_pending signoff/pending $(OWN) $(OWN_CHECKS)
+	$(MAKE) path-classes
 	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
