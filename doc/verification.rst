@@ -170,7 +170,12 @@ decoders      display time steps of 16,667 (1 MHz) and 833,333 (50 MHz);        
               must see repeats, drops and at least one waiting push
 seek          inset hidden for 12 frames while its decoder pushes, then shown;    Buffer selection
               a flush that jumps display time 1,000,000 ahead with frames in
-              the table, then frames at the new time
+              the table, then frames at the new time; then seven frames into
+              the emptied table, of which the first two fall due and leave it,
+              and two newer frames in their place, so that all seven fall due
+              at one event with one timestamp and the last push must win over
+              the five older frames still in the table (the model must then
+              show the last push with six drops)
 cfgsweep      three malformed packets (count 0, early ``tlast``, late             Configuration stream
               ``tlast``) and an index above 0x1b; then a packet that moves the
               inset with its ``tlast`` one fabric cycle later each time across
@@ -186,10 +191,14 @@ stall         2048-pixel lines of 2200 pair clocks at clk_pix 3.367 ns; a 5 us  
 chroma        clk_pix 8 ns, so output credit throttles issue; six crops and       Main and inset video,
               windows, crops starting inside a beat, windows ending inside and    Graphics color
               at the end of a beat; a ``CSC_Y`` of 600, 1200, 400 and 200, so     conversion, Status stream
-              bright graphics clamps Y at 1023; then ``rst_core_n`` held for
-              11 us from 1 us before a vsync event, across two events of 8.8 us
-              frames, after which every vsync event must still bring its own
-              status packet
+              bright graphics clamps Y at 1023; with each window a ``CSC_CB``
+              and ``CSC_CR`` whose alpha offset of 514 or -514 puts opaque
+              graphics across one clamp limit of each row, and across the
+              other at the next window; the run must see Cb and Cr below -512,
+              above 511 and within 8 codes inside each limit; then
+              ``rst_core_n`` held for 11 us from 1 us before a vsync event,
+              across two events of 8.8 us frames, after which every vsync
+              event must still bring its own status packet
 decreset      ``rst_fab_n`` with a push requested, acknowledged and withdrawn,     Decoder ports
               and with a release requested, acknowledged and withdrawn; the cut
               push has timestamp 0, so a second capture would be shown

@@ -352,28 +352,21 @@ package pip_model_pkg;
     end
   endfunction
 
+  // One row of the conversion, from its CSC register, before the clamp
+  function automatic int convert_row(logic [31:0] argb, logic [63:0] row);
+    int sum;
+    sum = signed_field(row, 0, 12) * int'(argb[23:16])
+        + signed_field(row, 16, 12) * int'(argb[15:8])
+        + signed_field(row, 32, 12) * int'(argb[7:0])
+        + signed_field(row, 48, 11) * int'(argb[31:24]);
+    return (sum + 128) >>> 8;
+  endfunction
+
   function automatic void color_convert(logic [31:0] argb, const ref register_file_t regs,
                                         output int yp, output int cbp, output int crp);
-    int alpha;
-    int red;
-    int green;
-    int blue;
-    int sum;
-    int row_value [3];
-    alpha = int'(argb[31:24]);
-    red = int'(argb[23:16]);
-    green = int'(argb[15:8]);
-    blue = int'(argb[7:0]);
-    for (int row = 0; row < 3; row++) begin
-      sum = signed_field(regs[REG_CSC_Y + row], 0, 12) * red
-          + signed_field(regs[REG_CSC_Y + row], 16, 12) * green
-          + signed_field(regs[REG_CSC_Y + row], 32, 12) * blue
-          + signed_field(regs[REG_CSC_Y + row], 48, 11) * alpha;
-      row_value[row] = (sum + 128) >>> 8;
-    end
-    yp = clamp(0, 1023, row_value[0]);
-    cbp = clamp(-512, 511, row_value[1]);
-    crp = clamp(-512, 511, row_value[2]);
+    yp = clamp(0, 1023, convert_row(argb, regs[REG_CSC_Y]));
+    cbp = clamp(-512, 511, convert_row(argb, regs[REG_CSC_CB]));
+    crp = clamp(-512, 511, convert_row(argb, regs[REG_CSC_CR]));
   endfunction
 
   // One video pixel with its chroma interpolated to 4:4:4.

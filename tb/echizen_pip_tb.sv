@@ -686,6 +686,41 @@ module echizen_pip_tb;
     end
   endtask
 
+  // Refill an empty table so that the frame pushed last sits in a lower entry than older frames of its timestamp.
+  // The table fills in entry order, the two lowest entries fall due first and leave it, and two newer frames take
+  // them back. All of the table then falls due together, and the last push must win over every older entry.
+  task automatic refill_table(int d);
+    logic [63:0] step;
+    logic [63:0] first_due;
+    logic [63:0] shared;
+    logic [39:0] newest;
+    logic [15:0] drops_before;
+
+    // wait for an empty table with every release answered
+    while (board.table_count(d) > 0 || board.expected[d].size() > 0)
+      @(posedge clk_fab);
+    step = 64'(board.active[REG_FRAME_DUR0 + d][31:0]);
+    first_due = board.decoder[d].display_time + 2 * step;
+    shared = first_due + 2 * step;
+
+    // fill every entry, the two lowest due first
+    for (int k = 0; k < TABLE_DEPTH; k++)
+      push_frame(d, k < 2 ? first_due : shared);
+    wait_frames(2);
+
+    // give the two freed entries the newest frames
+    push_frame(d, shared);
+    push_frame(d, shared);
+    newest = (d == 0) ? decoder0.pool[$] : decoder1.pool[$];
+    drops_before = board.decoder[d].drops;
+    wait_frames(2);
+    if (board.decoder[d].shown.base != newest || board.decoder[d].drops != drops_before + 16'(TABLE_DEPTH - 1))
+      board.fail($sformatf("decoder %0d refill: the model shows %h with %0d drops, not the last push %h with %0d",
+                           d, board.decoder[d].shown.base, board.decoder[d].drops - drops_before, newest,
+                           TABLE_DEPTH - 1));
+    wait_frames(2);
+  endtask
+
   // scenes
   function automatic void small_scene(int h_active, int h_total, int v_active, int v_total, int lead);
     scene = reset_registers();
@@ -949,8 +984,8 @@ module echizen_pip_tb;
     $display("%t seek: frames at the new display time", $realtime);
     feed(1, seek_time + 7777 * 4, 64'd7777, 4, 6);
     wait_frames(6);
-    feed(1, seek_time + 7777 * 9, 64'd7777, 4, 2);
-    wait_frames(4);
+    $display("%t seek: table refilled below older frames of one timestamp", $realtime);
+    refill_table(1);
   endtask
 
   task automatic test_cfgsweep();
@@ -1114,8 +1149,36 @@ module echizen_pip_tb;
       board.fail("the long stall did not fill the rest of the frame");
   endtask
 
+  // Count the coming frame's graphics Cb and Cr below -512, in the eight codes from -512 up, in the eight codes up
+  // to 511, and above 511.
+  int chroma_limits [2][4];
+
+  function automatic void count_chroma_limits();
+    window_t w;
+    logic [31:0] argb;
+    int value;
+    w = board.current.window[PLANE_GFX];
+    for (int y = 0; y < w.win_h; y++)
+      for (int x = 0; x < w.win_w; x++) begin
+        argb = graphics_pixel(board.current.base[PLANE_GFX], board.current.generation[PLANE_GFX], w.crop_y + y,
+                              w.crop_x + x);
+        for (int c = 0; c < 2; c++) begin
+          value = convert_row(argb, board.current.regs[REG_CSC_CB + c]);
+          if (value < -512)
+            chroma_limits[c][0]++;
+          else if (value < -504)
+            chroma_limits[c][1]++;
+          else if (value > 511)
+            chroma_limits[c][3]++;
+          else if (value > 503)
+            chroma_limits[c][2]++;
+        end
+      end
+  endfunction
+
   task automatic test_chroma();
     int windows [6][4] = '{'{2, 0, 64, 6}, '{10, 4, 62, 4}, '{12, 2, 34, 8}, '{22, 6, 50, 2}, '{0, 0, 48, 6}, '{6, 8, 22, 4}};
+    string names [2] = '{"Cb", "Cr"};
     int packets;
     int events;
     small_scene(64, 100, 8, 11, 32);
@@ -1124,6 +1187,7 @@ module echizen_pip_tb;
     first_frames();
     for (int i = 0; i < 6; i++) begin
       logic [63:0] values [$];
+      int side;
       values = {crop_word(windows[i][0], 1), window_word(windows[i][1], 0, windows[i][2], 8),
                 scene[REG_MAIN_STRIDE], 64'd0,
                 crop_word(windows[i][0] + 6, 2), window_word(2 * windows[i][1] + 20, 1, windows[i][2], 6)};
@@ -1131,7 +1195,20 @@ module echizen_pip_tb;
                windows[i][2], windows[i][1], windows[i][0] + windows[i][2] - 1);
       write_registers(REG_MAIN_CROP, values);
       write_register(REG_GFX_CROP, crop_word(windows[i][0] + 1 + i, 1));
+
+      // An alpha offset of 514 puts opaque graphics at 512, and the small coefficients spread it over a few
+      // dozen codes across the clamp. Cb and Cr take opposite limits, which swap at each step.
+      side = (i % 2 == 0) ? 1 : -1;
+      write_registers(REG_CSC_CB, {csc_word(30, -40, 20, 514 * side), csc_word(-20, 40, -30, -514 * side)});
       wait_frames(2);
+      count_chroma_limits();
+    end
+    for (int c = 0; c < 2; c++) begin
+      $display("chroma: graphics %s clamped low in %0d pixels, near -512 in %0d, near 511 in %0d, clamped high in %0d",
+               names[c], chroma_limits[c][0], chroma_limits[c][1], chroma_limits[c][2], chroma_limits[c][3]);
+      if (chroma_limits[c][0] == 0 || chroma_limits[c][1] == 0 || chroma_limits[c][2] == 0
+          || chroma_limits[c][3] == 0)
+        board.fail($sformatf("graphics %s missed a side of its clamp", names[c]));
     end
 
     // Hold rst_core_n from 1 us before a vsync event until after the next one. The frame is longer than the
