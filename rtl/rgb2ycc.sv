@@ -25,7 +25,9 @@ module rgb2ycc
 
   csc_row_t rows [3];
 
-  product_t products [3][3];
+  product_t red_products [3];
+  product_t green_products [3];
+  product_t blue_products [3];
   offset_product_t offset_products [3];
   sum_t     sums [3];
   scaled_t  scaled [3];
@@ -39,9 +41,9 @@ module rgb2ycc
   // multiply each component by its coefficient
   always_ff @(posedge clk_core) begin
     for (int row = 0; row < 3; row++) begin
-      products[row][0] <= PRODUCT_BITS'(rows[row].coef_r * $signed({1'b0, pixel_in.r}));
-      products[row][1] <= PRODUCT_BITS'(rows[row].coef_g * $signed({1'b0, pixel_in.g}));
-      products[row][2] <= PRODUCT_BITS'(rows[row].coef_b * $signed({1'b0, pixel_in.b}));
+      red_products[row] <= PRODUCT_BITS'(rows[row].coef_r * $signed({1'b0, pixel_in.r}));
+      green_products[row] <= PRODUCT_BITS'(rows[row].coef_g * $signed({1'b0, pixel_in.g}));
+      blue_products[row] <= PRODUCT_BITS'(rows[row].coef_b * $signed({1'b0, pixel_in.b}));
       offset_products[row] <= OFFSET_BITS'(rows[row].offset * $signed({1'b0, pixel_in.a}));
     end
     alpha_delayed <= pixel_in.a;
@@ -50,9 +52,9 @@ module rgb2ycc
   // add the products with the rounding constant, and keep the bits above it
   always_comb begin
     for (int row = 0; row < 3; row++) begin
-      sums[row] = SUM_BITS'(products[row][0])
-                + SUM_BITS'(products[row][1])
-                + SUM_BITS'(products[row][2])
+      sums[row] = SUM_BITS'(red_products[row])
+                + SUM_BITS'(green_products[row])
+                + SUM_BITS'(blue_products[row])
                 + SUM_BITS'(offset_products[row])
                 + SUM_BITS'(128);
     end
