@@ -15,19 +15,19 @@ fan-out from ``u_core_reset`` to ``u_issue.line_cover``. Placement met that path
 the estimate was left as it is. SLVT cells are 7% of the placed cells, against a limit
 of 35%.
 
-========== ========= ======= ========== ========== ========= ======= =========
-unit       instances cells   area (um2) unit       instances cells   area (um2)
-========== ========= ======= ========== ========== ========= ======= =========
-cfg_regs   1         10,973  1,781.0    unpack     3         1,427   217.3
-buf_select 1         9,263   1,388.5    fetch_fifo 3         1,345   207.8
-fetch_engine 3       5,658   776.2      dec_port   2         996     171.5
-rgb2ycc    1         3,421   469.7      axi_read   1         564     126.7
-blend      1         2,896   397.4      timing_gen 1         484     58.9
-window     1         2,864   388.3      chroma_up  2         414     72.1
-pix_issue  1         2,499   372.8      sync_2ff   22        284     52.6
-top glue   1         2,113   124.4      pix_out    1         222     35.0
-status     1         1,540   230.5      out_fifo   1         159     22.0
-========== ========= ======= ========== ========== ========= ======= =========
+============ ========= ====== ========== ========== ========= ===== ==========
+unit         instances cells  area (um2) unit       instances cells area (um2)
+============ ========= ====== ========== ========== ========= ===== ==========
+cfg_regs     1         10,973 1,781.0    unpack     3         1,427 217.3
+buf_select   1         9,263  1,388.5    fetch_fifo 3         1,345 207.8
+fetch_engine 3         5,658  776.2      dec_port   2         996   171.5
+rgb2ycc      1         3,421  469.7      axi_read   1         564   126.7
+blend        1         2,896  397.4      timing_gen 1         484   58.9
+window       1         2,864  388.3      chroma_up  2         414   72.1
+pix_issue    1         2,499  372.8      sync_2ff   22        284   52.6
+top glue     1         2,113  124.4      pix_out    1         222   35.0
+status       1         1,540  230.5      out_fifo   1         159   22.0
+============ ========= ====== ========== ========== ========= ===== ==========
 
 The wrappers hold 29 cells beside the 13 macros. ``cfg_regs`` and ``buf_select``
 together are 43% of the cells, against 33% in the plan.

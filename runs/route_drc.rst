@@ -36,22 +36,22 @@ the channel. The M5, M6, V4 and V5 violations lie at the same failing edges. The
 64x64 output FIFO has its rails 0.096 um in from the edge, which leaves room for the
 via wherever the track falls.
 
-====== =========== ============================== ====================
-edge x orientation nearest M5 track outside (um)  violations after repair
-====== =========== ============================== ====================
-66.204 R0          0.000                          1
-82.924 MY          0.032                          186
-87.966 R0          0.018                          0
-104.686 MY         0.014                          0
-109.728 R0         0.036                          358
-126.448 MY         0.044                          338
-131.490 R0         0.006                          3
-148.210 MY         0.026, strap over the pins     1
-153.252 R0         0.024                          96
-169.972 MY         0.008                          0
-175.014 R0         0.042                          361
-191.734 MY         0.038, strap over the pins     0
-====== =========== ============================== ====================
+======= =========== ============================= =======================
+edge x  orientation nearest M5 track outside (um) violations after repair
+======= =========== ============================= =======================
+66.204  R0          0.000                         1
+82.924  MY          0.032                         186
+87.966  R0          0.018                         0
+104.686 MY          0.014                         0
+109.728 R0          0.036                         358
+126.448 MY          0.044                         338
+131.490 R0          0.006                         3
+148.210 MY          0.026, strap over the pins    1
+153.252 R0          0.024                         96
+169.972 MY          0.008                         0
+175.014 R0          0.042                         361
+191.734 MY          0.038, strap over the pins    0
+======= =========== ============================= =======================
 
 Fix
 ---
