@@ -1,70 +1,37 @@
 ECHIZEN-PIP integration
 =======================
 
-ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat, holds its 13 SRAM macros inside, and has a 2:1 outline, wide east to west, with a die of 199.10 x 101.79 um and a core of 194.78 x 97.47 um in the build of commit c059510. The outline is computed from the synthesized netlist of the frozen RTL, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the block's supply pins are its M8 and M9 straps. The function of every port is given in *ECHIZEN-PIP interface*.
+ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
+
+Figures measured on the routed layout are those of the whole run of ``make signoff`` at commit 38bac43, whose build the hand-off views come from. Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
 
-=======  ====================================================  ===========  =====
-edge     ports                                                 clock        pins
-=======  ====================================================  ===========  =====
-north    ``m_axi_`` AXI4 read master (AR and R only)           ``clk_fab``  320
-north    ``s_axis_cfg_`` configuration stream                  ``clk_fab``  67
-north    ``m_axis_stat_`` status stream                        ``clk_fab``  67
-north    ``clk_fab``, beside ``m_axi_``                                     1
-east     ``pix_`` pixel output to the display back end         ``clk_pix``  63
-east     ``clk_pix``, beside ``pix_``                                       1
-west     ``dec0_``, ``dec1_`` decoder handshakes               none         296
-south    ``clk_core``, at the southwest corner                              1
-south    ``rst_core_n``, ``rst_fab_n``, ``rst_pix_n``          none         3
-south    ``scan_en``, ``test_mode``, ``scan_in[7:0]``,         none         18
-         ``scan_out[7:0]``
-=======  ====================================================  ===========  =====
+Pins on the north and south edges are on M5, and those on the east and west edges on M4. Each pin is a 0.024 um wide rectangle that reaches 0.084 um into the die from its edge. The floorplan stage gives each group of ports a region of its edge and places the clock pins by hand. The pin placer then orders the pins inside each region, so the bits of a bus are not in sequence. The LEF view holds the place of every pin.
 
-``m_axi_`` sits above the fetch FIFOs in the east two thirds of the north edge, and the two streams sit in its west third. The AXI pins face the fabric router, which is one channel away.
+=====  =================================================  =====  ====================  ====
+edge   ports, west to east or south to north              layer  span (pin centres)    pins
+=====  =================================================  =====  ====================  ====
+north  ``s_axis_cfg_`` and ``m_axis_stat_``, interleaved  M5     x 25.45 to 61.84 um   134
+north  ``clk_fab``                                        M5     x 63.95 um            1
+north  ``m_axi_`` AXI4 read master (AR and R only)        M5     x 65.96 to 174.64 um  320
+east   ``pix_`` pixel output                              M4     y 4.24 to 14.99 um    63
+east   ``clk_pix``                                        M4     y 38.65 um            1
+west   ``dec1_`` decoder handshakes                       M4     y 36.40 to 50.89 um   148
+west   ``dec0_`` decoder handshakes                       M4     y 50.99 to 92.27 um   148
+south  ``clk_core``                                       M5     x 6.01 um             1
+south  ``rst_core_n``, ``rst_fab_n``, ``rst_pix_n``,      M5     x 12.01 to 67.02 um   21
+       ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+=====  =================================================  =====  ====================  ====
 
-Clocks
-------
-
-=============  =========  ==================  ================================
-port           frequency  source              in shift mode
-=============  =========  ==================  ================================
-``clk_core``   1000 MHz   video PLL           ``scan_clk``, 100 MHz
-``clk_fab``    800 MHz    fabric              ``scan_clk``, 100 MHz
-``clk_pix``    297 MHz    display PLL         ``scan_clk``, 100 MHz
-=============  =========  ==================  ================================
-
-The three functional clocks are asynchronous to each other, and the block synchronizes the crossings between them. Inside the block, insertion delay is at most 350 ps at the latest sink of each clock. The Liberty view carries the port timing with the insertion included, so you balance the chip's clock trees against it rather than against a figure on this page.
-
-Resets
-------
-
-Each reset is active low and may be asserted asynchronously, because the block synchronizes it in its domain. Its clock must run during the whole reset, and the reset must be held for at least its minimum length:
-
-==============  ====================
-reset           minimum length
-==============  ====================
-``rst_core_n``  64 clk_core cycles
-``rst_fab_n``   64 clk_fab cycles
-``rst_pix_n``   32 clk_pix cycles
-==============  ====================
-
-The derivation of these lengths is in *ECHIZEN-PIP specification*, Resets. What the ports show during and just after a reset is in *ECHIZEN-PIP interface*, Clocks and resets.
-
-Reset order
-~~~~~~~~~~~
-
-The resets may be asserted and released in any order and may overlap. A reset of one domain alone, at any time, restarts the frame in all three, and the display keeps its timing and shows ``FILL_COLOR`` meanwhile. At power-up you hold all three low with their clocks running for at least their minimum lengths and then release them in any order. Video returns at the first vsync event after the last reset has ended and the restart has finished, and the status packet of that frame has its restart flag set.
-
-``rst_fab_n`` must also reset the fabric side of the AXI port and the agents of both streams, so that no AXI transfer and no stream packet is outstanding when it ends. The decoders need not be reset with it, because the decoder ports finish a handshake that the reset cut.
-
-The reset synchronizers have no test bypass. Their flops are scan flops, so the tester sets the synchronized resets through the scan chains. ``test_mode`` is reserved for the tester and drives no logic.
+The regions are set as follows. ``m_axi_`` lies above the bank row of the fetch FIFOs, and the two streams lie between x 4 um and 4 um west of the bank row. ``clk_fab`` is placed 2 um west of the bank row, beside ``m_axi_``. ``pix_`` runs from 2 um above the core's south edge to the top of the output macro, and ``clk_pix`` is placed 2 um above that. ``dec0_`` takes the north half of the west edge and ``dec1_`` the south half. ``clk_core`` is placed at x 6.0 um, and the resets and test pins lie between x 12.0 um and a third of the core width from the core's west edge. Every region keeps 2 um from the corners. The AXI pins face the fabric router, which is one channel away.
 
 Interface timing
 ----------------
 
-Each external delay is the time outside the block, counted from the mean arrival of the domain's clock at the block's registers, in ``func`` mode. The block's share is the period less the setup uncertainty and the external delay.
+Each external delay is the time outside the block, counted from the mean arrival of the domain's clock at the block's registers. The block's share is the period less the setup uncertainty and the external delay. The minimum external delay of each clocked port is 0 ps, so the chip must hold each input until the clock has reached the block's registers, and the block changes no output before then. The budgets of ``func`` mode are:
 
 .. list-table::
    :header-rows: 1
@@ -118,50 +85,232 @@ Each external delay is the time outside the block, counted from the mean arrival
      -
      -
      - this specification
-   * - scan and test ports in ``func``
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - none
      - at most 1,000 ps
      - at most 1,000 ps
      -
      - this specification
 
-The ``s_axis_cfg_tready`` output takes the same split as the data because the stream's sender registers it. The status stream takes the split of the configuration stream because its sink is the configuration agent beside it. The decoder handshakes are four-phase with bundled data held from request to acknowledge, so they need only a bound of one ``clk_fab`` period less its uncertainty and no hold check. A reset wire is bounded to half a period of its domain.
+The ``s_axis_cfg_tready`` output takes the same split as the data because the stream's sender registers it. The status stream takes the split of the configuration stream because its sink is the configuration agent beside it. The decoder handshakes are four-phase with bundled data held from request to acknowledge, so they need only a bound of one ``clk_fab`` period less its uncertainty and no hold check. A reset wire is bounded to half a period of its domain. The test pins change only while the clocks are stopped, so one ``clk_core`` period bounds their wires.
 
-In ``shift`` mode the tester drives and strobes every pin other than the clocks at 3,000 ps, 30% of the 10 ns shift period.
+In ``shift`` mode the tester drives ``scan_clk`` (10 ns, 300 ps setup uncertainty) on all three clock ports, and it drives and strobes every other pin at 3,000 ps, with a minimum of 0 ps. The block's share is 6,700 ps on every port.
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each clock port, a ``BUFx2_ASAP7_75t_R`` driving each other input, and 4 fF on each output. If your drivers or loads differ, time the ports with the Liberty view rather than with these figures.
+
+Clocks
+------
+
+=============  =========  ==================  ==========================  ================================
+port           frequency  source              entry                       in shift mode
+=============  =========  ==================  ==========================  ================================
+``clk_core``   1000 MHz   video PLL           south edge, west end        ``scan_clk``, 100 MHz
+``clk_fab``    800 MHz    fabric              north edge, by ``m_axi_``   ``scan_clk``, 100 MHz
+``clk_pix``    297 MHz    display PLL         east edge, by ``pix_``      ``scan_clk``, 100 MHz
+=============  =========  ==================  ==========================  ================================
+
+The three functional clocks are asynchronous to each other, and the block synchronizes the crossings between them. Each clock has its own tree from its pin. For the balancing of the chip's clock trees, the insertion delay from each pin to the block's sinks (register and macro clock pins) is:
+
+============  =================  ============  =================  ============
+clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
+============  =================  ============  =================  ============
+``clk_core``  197.1 ps           25.1 ps       136.9 ps           25.8 ps
+``clk_fab``   206.5 ps           47.2 ps       127.9 ps           34.4 ps
+``clk_pix``   189.6 ps           11.1 ps       115.9 ps           10.8 ps
+============  =================  ============  =================  ============
+
+The spread is the latest less the earliest sink arrival. The mean ``clk_core`` arrival is 187.3 ps at SS and 126.2 ps at FF. In shift mode ``scan_clk`` reaches the sinks through the same trees. The limits are 350 ps at the latest sink and 80 ps of spread. The Liberty views carry the port timing with the insertion included, so a chip timed with them needs no separate latency for the block.
+
+No ``clk_core`` skew group is scheduled, so the trees are balanced at zero skew and the views carry no offsets (see *ECHIZEN-PIP specification*, Skew schedule).
+
+Resets
+------
+
+Each reset is active low and may be asserted asynchronously, because the block synchronizes it in its domain. Its clock must run during the whole reset, and the reset must be held for at least its minimum length:
+
+==============  ====================
+reset           minimum length
+==============  ====================
+``rst_core_n``  64 clk_core cycles
+``rst_fab_n``   64 clk_fab cycles
+``rst_pix_n``   32 clk_pix cycles
+==============  ====================
+
+The derivation of these lengths is in *ECHIZEN-PIP specification*, Resets. What the ports show during and just after a reset is in *ECHIZEN-PIP interface*, Clocks and resets.
+
+Reset order
+~~~~~~~~~~~
+
+The resets may be asserted and released in any order and may overlap. A reset of one domain alone, at any time, restarts the frame in all three, and the display keeps its timing and shows ``FILL_COLOR`` meanwhile. At power-up you hold all three low with their clocks running for at least their minimum lengths and then release them in any order. Video returns at the first vsync event after the last reset has ended and the restart has finished, and the status packet of that frame has its restart flag set.
+
+``rst_fab_n`` must also reset the fabric side of the AXI port and the agents of both streams, so that no AXI transfer and no stream packet is outstanding when it ends. The decoders need not be reset with it, because the decoder ports finish a handshake that the reset cut.
+
+The reset synchronizers have no test bypass. Their flops are scan flops, so the tester sets the synchronized resets through the scan chains.
+
+Test mode pin
+-------------
+
+No logic reads ``test_mode``. Its net ends at the pin, and the block keeps it only for the SoC test controller. You can drive it from the test controller (1 in shift, 0 in functional mode) or tie it low with a tie cell such as ``TIELOx1_ASAP7_75t_R``, so that the chip has no floating input. Its ``func`` bound of 1,000 ps has no path to time.
+
+AXI read errors
+---------------
+
+The block does not check ``m_axi_rresp``. A beat that returns SLVERR or DECERR is handled like an OKAY beat. Its ``m_axi_rdata`` is written into the plane's fetch FIFO and counted against the beats owed for its ARID. Whatever the interconnect returns as data for that beat therefore is used as the pixels of those 32 bytes, and the frame goes on. No status flag, retry or interrupt records the error. If the chip must see read errors, you watch the R channel at the interconnect.
+
+The block also ignores ``m_axi_rlast`` and counts the beats of each ARID. The interconnect must therefore return every beat of a burst, as AXI4 requires even after an error. A burst cut short leaves beats owed, and the next frame restart then waits for them.
 
 Scan
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and ``scan_clk`` drives all three clock ports. In ``func`` mode you hold both at 0. There are eight chains, from ``scan_in[n]`` to ``scan_out[n]``. Each chain lies inside one clock domain, and the chains of a domain are balanced within 10% of each other. Each flop's output is QN, so a chain inverts the shifted data once per flop. The chain lengths and their parity are reported when the chains are stitched and are recorded with the first stitched run.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and ``scan_clk`` drives all three clock ports. In ``func`` mode you hold both at 0. There are eight chains, each from ``scan_in[n]`` to ``scan_out[n]`` and each inside one clock domain:
+
+=====  ============  =====  ===============================
+chain  domain        flops  ports
+=====  ============  =====  ===============================
+0      ``clk_core``  1,523  ``scan_in[0]``, ``scan_out[0]``
+1      ``clk_core``  1,524  ``scan_in[1]``, ``scan_out[1]``
+2      ``clk_fab``   1,569  ``scan_in[2]``, ``scan_out[2]``
+3      ``clk_fab``   1,570  ``scan_in[3]``, ``scan_out[3]``
+4      ``clk_fab``   1,570  ``scan_in[4]``, ``scan_out[4]``
+5      ``clk_fab``   1,570  ``scan_in[5]``, ``scan_out[5]``
+6      ``clk_fab``   1,570  ``scan_in[6]``, ``scan_out[6]``
+7      ``clk_pix``   278    ``scan_in[7]``, ``scan_out[7]``
+=====  ============  =====  ===============================
+
+The chains of a domain are balanced within 10% of each other. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
 
 Power
 -----
 
-The supply pins are the block's M8 and M9 straps (VDD and VSS), which you meet with the chip grid at the die edge. The block's IR analysis feeds each rail only at the ends of its top straps and allows a static drop of 3% of the supply inside the block. The chip grid's drop up to the strap ends adds to it and must be budgeted at chip level.
+The supply pins are ``VDD`` and ``VSS``, each a set of straps on M8 and M9 that run across the core and end at its boundary, 2.16 um inside the die edge. The M8 straps are joined to the M9 straps inside the block. The chip grid must meet every M9 strap of both nets, because the block's IR analysis holds each rail at the supply on its M9 straps and counts nothing beyond them. You can meet the straps at their ends or from the layer above M9, which the LEF view leaves free.
 
-For the analysis each fetch-FIFO macro counts 2.0 mW and the output macro 1.0 mW, 25 mW for the 13 macros. These are the customer's allocations, not characterised figures. The standard cells are counted at the activity of the testbench's workload run.
+=====  ==========  =====  =======  =====  ======  ===================  ===================  ===================
+layer  direction   width  spacing  pitch  offset  ``VSS`` centres      ``VDD`` centres      extent
+=====  ==========  =====  =======  =====  ======  ===================  ===================  ===================
+M8     horizontal  1.6    1.0      10.8   2.0     y 4.16 to 90.56 um   y 6.76 to 93.16 um   x 2.16 to 196.94 um
+M9     vertical    1.6    1.0      10.8   2.0     x 4.16 to 187.76 um  x 6.76 to 190.36 um  y 2.15 to 99.64 um
+=====  ==========  =====  =======  =====  ======  ===================  ===================  ===================
+
+Widths, spacings, pitches and offsets are in um. The offset is counted from the core's south-west corner to the centre of the first strap, which is ``VSS``. Each net has 9 straps on M8 and 18 on M9, and the LEF view lists each one.
+
+The block's share of the IR drop is 3% of the supply on each rail, inside the block. The routed layout drops 2.24% on ``VDD`` (15.6 mV) and 2.11% on ``VSS`` (14.8 mV), both at the output macro. The drop of the chip grid up to the M9 straps adds to this and must be budgeted at chip level.
+
+Power at the workload of the testbench, in ``func`` mode at TT, is estimated at 106.6 mW. The standard cells take 18.3 mW of it, 1.7 mW of that as leakage. The 13 macros take 63.3 mW from their typical Liberty views (59.7 mW for the twelve fetch-FIFO banks and 3.6 mW for the output macro), and the analysis adds the customer's allocation of 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro, 25 mW in all, on top of each macro's Liberty figure. The macro figure therefore holds both the views' power and the allocation, and it is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the routed database into ``build/flow/final/``.
+``make views`` builds the hand-off views from the routed database into ``build/flow/final/``, next to the final DEF. It names every view as a target, so a view that the final stage did not write stops it. ``make check-views`` then compares the views with the DEF and with each other, and writes a row for each item below into ``build/flow/own/check_views.rows``. ``make own-checks`` runs it with the other own checks, and ``make signoff`` lists its misses in ``signoff/pending``.
 
-=========  =================================================================  ==================
-view       contents                                                           corners
-=========  =================================================================  ==================
-GDS        the routed layout, with the 13 macros as abstracts                 none
-LEF        outline, pins, obstructions and the M8 and M9 supply pins          none
-Liberty    port timing of ``func`` mode, clock insertion included             SS and FF
-netlist    the routed netlist with scan stitched                              none
-SPEF       parasitics of the routed design                                    RC max and RC min
-SDC        both modes, with the ``clk_core`` skew schedule                    none
-=========  =================================================================  ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 22 42
 
-The kit has no layout for the SRAM macros, so the GDS holds them as empty abstracts, and DRC and LVS treat them as black boxes. The chip's GDS merge must do the same.
+   * - view
+     - file
+     - made by
+     - checked against it
+   * - GDS
+     - ``echizen_pip.gds``
+     - the GDS merge of the final DEF with the cells' layouts
+     - present and starting with a GDS header
+   * - LEF
+     - ``echizen_pip.lef``
+     - the final stage (abstract)
+     - size equal to the DEF's die area, the same signal pins with the same direction and layer, each pin inside the outline on the DEF's edge and at the DEF's place, and ``VDD`` (POWER) and ``VSS`` (GROUND) with the DEF's straps
+   * - Liberty
+     - ``echizen_pip_ss.lib``, ``echizen_pip_ff.lib``
+     - the timing-view stage, one session for each corner
+     - the same pins with the same direction at SS and FF, and the LEF's signal pins
+   * - netlist
+     - ``echizen_pip.v``
+     - the final stage, without fill and taps
+     - present and holding module ``echizen_pip``
+   * - SPEF
+     - ``echizen_pip_ss.spef``, ``echizen_pip_ff.spef``
+     - the final stage (extraction)
+     - the same nets in both
+   * - SDC
+     - ``echizen_pip_func.sdc``, ``echizen_pip_shift.sdc``
+     - the final stage, from each mode's constraints as built
+     - the clocks of the mode's constraints with their periods, propagated, and a delay or a bound on every signal port but the clock ports
+
+Every file is also checked to be present and not empty.
+
+The Liberty views time ``func`` mode at SS and at FF, with each corner's parasitics and without the port drivers of the constraints. The kit has one set of extraction rules, so the two SPEF files hold the same extraction, and the corner lies in the cell views. The SDC views carry the clocks with their uncertainty, the derates, the port delays, the exceptions, and the drivers and loads that the budgets assume. The drivers and loads stand in for the chip's, so you leave them out at chip level. ``shift`` also sets ``scan_en`` to 1. No skew group is scheduled, so neither carries a ``clk_core`` offset. Each port delay is given against the clock pin of one register inside the block, near the mean arrival of its domain (``-reference_pin``), so you prefix those pins with the block's instance path when you read the SDC at chip level.
+
+The kit has no layout for the register-file macros, so the GDS holds them as empty abstracts, and DRC and LVS treat them as black boxes. The chip's GDS merge must do the same.
 
 Estimates
 ---------
 
-The SRAM macros have only a typical timing view, so the block derates them by 10% each way. Timing on every path into or out of the 13 macros (fetch-FIFO writes and reads, output-FIFO writes and reads) is therefore an estimate, and so are the skew offsets that rest on those paths. The port paths do not pass through a macro. The macro power is the allocation above.
+The register-file macros have only a typical timing view, so the block derates them by 10% each way. These figures are therefore estimates:
 
-Nothing has been run at the time of writing. Measured figures go into the targets table of the repository's front page and the run table as the runs are made.
+- the timing of every path into or out of the 13 macros (fetch-FIFO writes in ``clk_fab`` and reads in ``clk_core``, output-FIFO writes in ``clk_core`` and reads in ``clk_pix``), in the table below,
+- the clock arrival at each macro clock pin, whose load comes from the typical view (the latest ``clk_core`` sink is such a pin),
+- the macro power, and with it the total power and the IR drop.
+
+The port paths do not pass through a macro, so the Liberty views' port timing rests on the cell libraries alone.
+
+Timing by mode and corner
+-------------------------
+
+The figures below are the sign-off timing of the whole run of ``make signoff`` at commit 38bac43, at each corner with its own parasitics. ``scripts/timing_table.py`` writes the table from that run's timing reports. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
+
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +42.6           0    0        +37.4          0    0
+func   SS      clk_fab     +37.6           0    0        +38.0          0    0
+func   SS      clk_pix     +1702.8         0    0        +57.7          0    0
+func   SS      path delay  +197.8          0    0        -              -    -
+func   TT      clk_core    +315.1          0    0        +24.0          0    0
+func   TT      clk_fab     +218.8          0    0        +25.4          0    0
+func   TT      clk_pix     +1777.4         0    0        +34.3          0    0
+func   TT      path delay  +388.3          0    0        -              -    -
+func   FF      clk_core    +458.1          0    0        +15.5          0    0
+func   FF      clk_fab     +315.0          0    0        +15.2          0    0
+func   FF      clk_pix     +1818.8         0    0        +19.6          0    0
+func   FF      path delay  +414.9          0    0        -              -    -
+shift  SS      scan_clk    +6082.6         0    0        +37.4          0    0
+shift  TT      scan_clk    +6263.5         0    0        +24.0          0    0
+shift  FF      scan_clk    +6358.6         0    0        +15.2          0    0
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+The worst path of each mode, from the same reports:
+
+.. code-block:: text
+
+   func, setup at SS
+   Startpoint: m_axi_arready (input port clocked by clk_fab)
+   Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by clk_fab)
+   Path Group: clk_fab
+                                           1.3067   data arrival time
+                                           1.3443   data required time
+                                           0.0376   slack (MET)
+
+   func, hold at FF
+   Startpoint: u_dec0.push_ts[39]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_fab)
+   Endpoint: u_dec0.push_ts[63]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_fab)
+   Path Group: clk_fab
+                                           0.1355   data arrival time
+                                           0.1203   data required time
+                                           0.0152   slack (MET)
+
+   shift, setup at SS
+   Startpoint: m_axi_arready (input port clocked by scan_clk)
+   Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Path Group: scan_clk
+                                           3.7492   data arrival time
+                                           9.8318   data required time
+                                           6.0826   slack (MET)
+
+   shift, hold at FF
+   Startpoint: u_dec0.push_ts[39]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: u_dec0.push_ts[63]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Path Group: scan_clk
+                                           0.1355   data arrival time
+                                           0.1203   data required time
+                                           0.0152   slack (MET)
+
+The setup path of ``func`` runs from an AXI input with its 560 ps external delay, and the hold path of both modes is a scan shift path between two neighbouring flops of one chain.
