@@ -83,13 +83,13 @@ First review
      - serious
      - Insertion is budgeted at the latest sink (mean plus 40 ps, and mean plus any late offset plus 20 ps, within 350 ps). A trial tree gives the mean, and offsets are set at SS and scaled to FF by the ratio of mean insertions.
      - ``scripts/clock_report.tcl`` after routing, in ``make signoff``
-     - pass, 224 ps at the latest clk_core sink at SS, 48 ps skew, no group needed
+     - pass in the whole run at 38bac43, 197.1 ps at the latest clk_core sink at SS, 25.1 ps skew, no group needed
    * - 12
      - Each register of the read-advance loop feeds itself, so an offset on the loop leaves its slack unchanged and only moves hold.
      - moderate
      - The loop registers sit together in ``pix_issue`` at zero skew. The first skew candidate is a late bank ``rclk``, paid from the read-data path (about 550 ps spare).
-     - placed timing of the loop at SS from ``make place``, recorded in the run table
-     - placed clk_core WNS +40 ps at SS at the first placement, so no group was scheduled
+     - routed timing of each path class from ``make path-classes`` (``scripts/path_classes.tcl``), in ``make signoff``
+     - the loop has +152.0 ps at SS and the read request +575.3 ps in the whole run at 38bac43, so no group is scheduled (specification, Skew schedule)
    * - 13
      - ``clk_pix`` holds about 5% of the flops, so with chains kept inside domains it cannot have a chain within 10% of the others.
      - minor

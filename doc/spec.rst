@@ -375,7 +375,7 @@ Each clock has a separate tree, built from its entry point. Insertion delay must
 Skew schedule
 ~~~~~~~~~~~~~
 
-``clk_core`` offsets are scheduled only where the placed timing shows a need. Each group is listed in ``constraints/clk_core_skew.tcl`` with its members, its offset and its reason. An offset is defined against the mean ``clk_core`` sink arrival at SS, is at most 150 ps, and must be met within 20 ps after routing. At FF it is held to the SS target scaled by the ratio of the mean insertion delays, also within 20 ps.
+``clk_core`` offsets are scheduled only where the routed timing shows a need. Each group is listed in ``constraints/clk_core_skew.tcl`` with its members, its offset and its reason. An offset is defined against the mean ``clk_core`` sink arrival at SS, is at most 150 ps, and must be met within 20 ps after routing. At FF it is held to the SS target scaled by the ratio of the mean insertion delays, also within 20 ps.
 
 Insertion is budgeted at the latest sink, scheduled groups included. Both of these must hold:
 
@@ -387,6 +387,25 @@ Insertion is budgeted at the latest sink, scheduled groups included. Both of the
 A trial tree after the first placement gives the mean, and the offsets are budgeted from what it leaves. A mean of 300 ps, which a corner entry can reach, leaves 30 ps for a late offset. An early offset is only possible on a branch shorter than the mean.
 
 The first candidate is a late ``rclk`` on the fetch-FIFO banks. It gives the read-address and read-enable paths from ``pix_issue`` to the distant bank groups more time, and it is paid for by the read-data path, which has about 550 ps spare at SS (240 ps of derated access and about 100 ps of bank select, setup and wire). The read-advance loop cannot take an offset. Skew borrowed this way moves hold onto the short paths beside it, so the hold on ``raddr`` and ``ren`` at the banks is repaired at FF, and the scan chains keep the registers of a group together. ``clk_core`` has no port registers, so no group touches a port budget.
+
+No group is scheduled, because no path class beside the banks limits the period on the routed layout. ``make path-classes`` measures the classes. It times each corner in a layout session of its own with that corner's parasitics and writes ``path_classes.rows`` into the build's ``own`` folder. The table gives the worst slack of each class, in ps, in the whole run of ``make signoff`` at commit 38bac43.
+
+============================================================  ==========  =======  ==========  =======
+path class                                                    func        func     shift       shift
+                                                              setup SS    hold FF  setup SS    hold FF
+============================================================  ==========  =======  ==========  =======
+read address and enable into the banks (``raddr``, ``ren``)   +575.3      +19.2    +9,305.3    +19.2
+bank read data into the read-data register                    +452.0      +195.1   +9,182.0    +195.1
+read-advance loop in ``pix_issue`` (33 registers)             +152.0      +37.9    +8,882.0    +37.9
+output-FIFO write                                             +655.3      +23.2    +9,385.3    +23.2
+``clk_fab`` write into the banks                              +730.8      +20.0    +9,218.3    +20.0
+scan shift into the SI pins                                   +717.8      +16.0    +6,470.3    +16.0
+every path of ``clk_core`` (``scan_clk`` in shift)            +33.2       +16.1    +6,086.5    +16.0
+============================================================  ==========  =======  ==========  =======
+
+The read address and enable, which a late ``rclk`` was to help, have 575 ps of setup slack, so an offset would buy nothing there, and it would spend their 19.2 ps of hold at FF. The read data has 452 ps, a little less than the 550 ps planned above. The read-advance loop is the nearest class at +152.0 ps, and it cannot take an offset. The worst ``clk_core`` path runs from the window's coverage into the blender's inset colour and lies in no class. The layout tool's timing reads it at +33.2 ps, and the sign-off timing of the same run at +42.6 ps.
+
+Against the mean ``clk_core`` register arrival of 187.3 ps at SS, the bank ``rclk`` pins arrive between -7.8 and +3.6 ps, and the output FIFO's ``wclk`` at -15.3 ps. At FF the mean is 126.2 ps, the bank ``rclk`` pins lie between -7.6 and +3.1 ps, and ``wclk`` at -15.1 ps. The offset check of the clock report has been seen to fail on a planted group (``runs/offset_check_fault.rst``).
 
 Scan
 ----
