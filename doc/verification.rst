@@ -214,12 +214,12 @@ minreset      random start (``+verilator+rand+reset+2``, random inputs and      
 Results
 -------
 
-These are the results of the sign-off run ``signoff run signoff/echizen_pip.toml --only
-lock,design,bench,coverage,mutants`` at commit 2bca665, in which all eleven runs pass. The eleven runs
-took 18.8 s to 19.8 s of CPU time together in the simulator, and each run ends at the same simulated time as before
-the push fix.
+These are the results of the whole sign-off run of ``make signoff`` at commit 38bac43, in which all
+eleven runs pass on the RTL and, from four start states each, on the synthesized and the final netlist.
+The eleven runs took 13.3 s of CPU time together in the simulator in the run of the bench alone at
+commit 5b2e141 with the present testbench.
 
-On the RTL every run also passes from three random start states (``+verilator+rand+reset+2`` with
+At commit 2bca665, on the RTL, every run also passed from three random start states (``+verilator+rand+reset+2`` with
 ``+verilator+seed+1``, ``2`` and ``3``) and from all ones (``+verilator+rand+reset+1``). These fill the
 block's flops and the bench's own uninitialized variables and reseed ``$urandom``.
 
@@ -257,10 +257,11 @@ figure                     value        meaning
 
 The goal is at most 8,300,000 cycles a frame, so the workload meets it with 1,280 cycles to spare.
 
-Coverage passed its bars (90% of lines and of branches over all runs), with two points in constant
-functions left out by the command. Mutants passed. The runs caught 29 of the 30 mutants drawn over all
-modules and 17 of the 20 drawn in control logic. Three mutants that survived the earlier run are now
-caught:
+Coverage passed its bars (90% of lines and of branches over all runs) with 99.3% of lines (1,436 of
+1,446) and 98.8% of branches (574 of 581), and two points in constant functions were left out by the
+command. Mutants passed. The runs caught 28 of the 30 mutants drawn over all modules (three others were
+proved equivalent and one set aside) and 17 of the 20 drawn in control logic. Four mutants that survived
+earlier runs are now caught:
 
 ========== ================================================================ ========= =====================
 module     mutant                                                           run       what shows it
@@ -273,13 +274,23 @@ rgb2ycc    bit 8 of the Y clamp constant 1023 inverted                      chro
 out_fifo   bit 5 of the pix-side read pointer stuck at 0 while it holds     fastpix   a 60-pair line ends
                                                                                       with bit 5 set, and
                                                                                       the next line is fill
+buf_select entry 6's newer-than-entry-1 bit of decoder 1 stuck at 1 where   seek      the refilled table
+           the scan reads entry 6                                                     shows the older frame
+                                                                                      of entry 6, not the
+                                                                                      last push in entry 1
 ========== ================================================================ ========= =====================
 
-These four still survive, and no test within the run-time budget can show them:
+These five still survive. The first is equivalent to the RTL, and no test within the run-time budget
+can show the other four:
 
 ========== ===================================================================================
 module     surviving mutant and why no run catches it
 ========== ===================================================================================
+rgb2ycc    bit 3 of the Cb sum inverted in the read that the upper clamp compares with 511. The
+           compare depends only on bits 13 to 9 of the sum. 512 is a multiple of 16, and flipping
+           bit 3 moves a value by 8 within its own block of 16, so no value crosses the limit and
+           the mutant is equivalent. A SAT proof of both compares on every 14-bit sum agrees, and
+           ``chroma`` shows 59 Cb values from 504 to 511 and 160 above 511 with no difference.
 pix_issue  ``pending`` stuck at 0 where the first-line flag of a queued request is chosen. The
            queued flag and the live one differ only when a frame's first line is queued behind
            its last, which needs the core a whole vertical blanking behind the display. That
