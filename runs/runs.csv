@@ -5,3 +5,8 @@ first_signoff,8853356,12_final,35.9,0,11.9,-,0,8142,-,first_signoff.rst
 signoff_second,cb4987c,12_final,41.0,0,15.1,-,0,8185,62.3,signoff_second.rst
 signoff_third,033a26b,12_final,58.9,0,15.4,-,0,8117,62.0,signoff_third.rst
 signoff_fourth,c059510,12_final,32.9,0,8.9,-,0,8119,62.1,signoff_fourth.rst
+offset_check_fault,c059510,12_final,-,-,-,-,-,-,-,offset_check_fault.rst
+rtl_check_placed,5b2e141,7_detail_place,-,-,-,-,-,-,-,rtl_check.rst
+rtl_check_routed,5b2e141,12_final,36.5,0,15.8,-,0,8102,-,rtl_check.rst
+rtl_check_second,32e55dd,12_final,-,-,-,-,-,-,-,rtl_check.rst
+signoff_fifth,38bac43,12_final,37.6,0,15.2,-,0,8138,61.9,signoff_fifth.rst
