@@ -17,3 +17,12 @@ define run_simulation
 	cd $(1) && $(PIN) $(POPPY) sim -f files.f --top $(2) --seed 1 -nospecify --threads $(THREADS) 2>&1 \
 	  | tee sim.log; exit $${PIPESTATUS[0]}
 endef
+
+# testbench runs of folder $(1), one line of plusargs each in runs.txt, side by side
+# The design starts from a random two-state value, as the bench's sign-off runs do.
+define run_bench_lines
+	cd $(1) && sed 's/.*+test=\([^ ]*\).*/\1 &/' runs.txt | $(PIN) xargs -P $(THREADS) -L 1 sh -c \
+	  'test=$$0; $(POPPY) sim -f files.f --top echizen_pip_tb_period --timescale 1ns/1ps --seed 1 \
+	  --two-state=random:1 --two-state-module $(TOP) "$$@" > $$test.log 2>&1; \
+	  echo "bench period: $$test ended with status $$?"'
+endef
