@@ -2,18 +2,36 @@
 
 SHELL := /bin/bash
 TOP := echizen_pip
-FLOW ?= build/flow
 CPUS ?= 8-11
 THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# speed grade, the clk_core frequency in MHz
+# Each grade is a level of its own with its design description, sign-off configuration,
+# flow settings, skew schedule and build folder. 1000 is the released grade.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+  LEVEL := $(TOP)
+  DESIGN_FILE := design.json
+  FLOW ?= build/flow
+else
+  LEVEL := $(TOP)_$(GRADE)
+  DESIGN_FILE := designs/$(LEVEL).json
+  FLOW ?= build/flow_$(GRADE)
+endif
+GRADE_SETTINGS := flow/grade_$(GRADE).tcl
+ifeq ($(wildcard $(GRADE_SETTINGS)),)
+  $(error no speed grade $(GRADE): $(GRADE_SETTINGS) is missing)
+endif
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 TOP_PARAMS ?=
 SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 STAMPS := $(FLOW)/stamps
 
-export FLOW TOP SYNTH_NETLIST THREADS CPUS
+export FLOW TOP SYNTH_NETLIST THREADS CPUS GRADE
 
 include tools/tools.mk
 
@@ -30,7 +48,8 @@ define content_stamp
 endef
 
 # synthesis
-SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/cells_by_unit.py flow/settings.tcl constraints/func.sdc
+SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/cells_by_unit.py flow/settings.tcl $(GRADE_SETTINGS) \
+  constraints/func.sdc
 
 synth: $(SYNTH_NETLIST)
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
@@ -39,7 +58,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(call run_synthesis,$(FLOW)/synth)
 
 # layout stages, each from the database of the one before
-LAYOUT_COMMON := flow/common.tcl flow/settings.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS) constraints/func.sdc
 
 define layout_stage
 $(STAMPS)/$(1).sha: $(2) flow/$(1).tcl $(LAYOUT_COMMON) FORCE
@@ -79,8 +98,12 @@ early: $(FLOW)/7_detail_place.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 
+# the same targets for the 1.2 GHz grade, as in 'make place-1200'
+%-1200: FORCE
+	$(MAKE) --no-print-directory $* GRADE=1200
+
 # Run every check of a landing, go on past failures, and end on one count line
-CI_STEPS := bench place check-placement equiv early
+CI_STEPS := bench place check-placement equiv early place-1200 early-1200
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -1,10 +1,32 @@
 # Functional mode
 
+# speed grade
+# GRADE selects the clk_core frequency in MHz. Its setup uncertainty stays at 3% of the
+# period, and every bound below that derives from the clk_core period moves with it.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+} else {
+  set grade 1000
+}
+switch -- $grade {
+  1000 {
+    set core_period 1000
+    set core_setup_uncertainty 30
+  }
+  1200 {
+    set core_period 833.333
+    set core_setup_uncertainty 25
+  }
+  default {
+    error "func.sdc: no speed grade $grade"
+  }
+}
+
 # clocks, in ps
-create_clock -name clk_core -period 1000 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fab -period 1250 [get_ports clk_fab]
 create_clock -name clk_pix -period 3367 [get_ports clk_pix]
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 37.5 [get_clocks clk_fab]
 set_clock_uncertainty -setup 101.1 [get_clocks clk_pix]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab clk_pix}]
@@ -83,7 +105,7 @@ set_false_path -hold -to $dec_out
 # resets, south edge
 # Each raw reset enters its two-flop synchronizer asynchronously, and half a period
 # of its domain bounds the wire to the first stage.
-set_max_delay -ignore_clock_latency 500 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency [expr {$core_period / 2.0}] -from [get_ports rst_core_n]
 # Half a clk_fab period, as for rst_core_n.
 set_max_delay -ignore_clock_latency 625 -from [get_ports rst_fab_n]
 # Half a clk_pix period, as for rst_core_n.
@@ -95,9 +117,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_fab_n rst_pix_n}]
 set test_in [get_ports {scan_en test_mode scan_in*}]
 # In this mode the test pins change only while the clocks are stopped, so one clk_core
 # period bounds their wires.
-set_max_delay -ignore_clock_latency 1000 -from $test_in
+set_max_delay -ignore_clock_latency $core_period -from $test_in
 # The scan outputs are strobed by the tester with the clocks stopped, on the same bound.
-set_max_delay -ignore_clock_latency 1000 -to [get_ports scan_out*]
+set_max_delay -ignore_clock_latency $core_period -to [get_ports scan_out*]
 # The test pins are static in this mode, so hold is not checked from them.
 set_false_path -hold -from $test_in
 # The scan outputs are static in this mode, so hold is not checked to them.
@@ -107,13 +129,13 @@ set_false_path -hold -to [get_ports scan_out*]
 # Gray pointers, settings loaded on a synchronized toggle and handshakes are bounded to
 # the shorter period of the two clocks, so a pointer bit arrives within one cycle of its
 # neighbours.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # clk_core to clk_fab, bounded to the clk_core period for the same reason.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # clk_core to clk_pix, bounded to the clk_core period.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_pix]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_pix]
 # clk_pix to clk_core, bounded to the clk_core period.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_pix] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_pix] -to [get_clocks clk_core]
 # clk_fab to clk_pix, bounded to the clk_fab period.
 set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk_fab] -to [get_clocks clk_pix]
 # clk_pix to clk_fab, bounded to the clk_fab period.

@@ -6,10 +6,10 @@ FINAL := $(FLOW)/final
 OWN := $(FLOW)/own
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
-SCHEDULE := constraints/clk_core_skew.tcl
+SCHEDULE := $(shell sed -n 's/^set skew_schedule_file //p' $(GRADE_SETTINGS) flow/settings.tcl | head -1)
 
-.PHONY: cts repair route eco final views check-views clock-report path-classes check-targets \
-  scan-shift reset-xcheck own-checks signoff
+.PHONY: cts repair route eco final views check-views clock-report path-classes placed-path-classes check-targets \
+  scan-shift reset-xcheck bench-period own-checks signoff
 
 # clock tree, timing repair, routing, routed repair and fill
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_detail_place.odb $(BACK_END) $(SCHEDULE)))
@@ -57,12 +57,15 @@ views: $(HANDOFF_VIEWS)
 # hand-off views against the final layout and each other
 check-views: views
 	@mkdir -p $(OWN)
-	$(PIN) python3 scripts/check_views.py $(FINAL) $(TOP) $(OWN)/check_views.rows
+	$(PIN) python3 scripts/check_views.py $(FINAL) $(TOP) $(OWN)/check_views.rows $(DESIGN_FILE)
 
 # the project's own checks on the final layout
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+# A faster grade's bench runs at its own period too
+GRADE_CHECKS := $(if $(filter 1000,$(GRADE)),,bench-period)
 OWN_CHECKS := clock_report check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck \
-  check_views
+  check_views $(subst -,_,$(GRADE_CHECKS))
 
 clock-report: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
@@ -74,6 +77,12 @@ path-classes: $(FLOW)/12_final.odb
 	$(call run_layout_script,scripts/path_classes.tcl,ARGS="12_final ss $(abspath $(OWN))/path_classes_ss.rows")
 	$(call run_layout_script,scripts/path_classes.tcl,ARGS="12_final ff $(abspath $(OWN))/path_classes_ff.rows")
 	cat $(OWN)/path_classes_ss.rows $(OWN)/path_classes_ff.rows > $(OWN)/path_classes.rows
+
+# the same classes on the placed layout, with estimated wires and ideal clocks
+placed-path-classes: $(FLOW)/7_detail_place.odb
+	@mkdir -p $(OWN)
+	$(call run_layout_script,scripts/path_classes.tcl,ARGS="7_detail_place ss $(abspath $(OWN))/placed_path_classes_ss.rows")
+	$(call run_layout_script,scripts/path_classes.tcl,ARGS="7_detail_place ff $(abspath $(OWN))/placed_path_classes_ff.rows")
 
 check-targets: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
@@ -88,7 +97,14 @@ reset-xcheck: $(FLOW)/12_final.odb
 	scripts/reset_xcheck $(FINAL)/$(TOP).v $(CELL_MODELS) $(OWN)/reset_xcheck $(abspath $(OWN))/reset_xcheck.rows
 	$(call run_simulation,$(OWN)/reset_xcheck,reset_xcheck_tb)
 
-own-checks: clock-report check-targets scan-shift reset-xcheck check-views
+# every bench run at the grade's clk_core period, which the bench's runs would set back
+bench-period:
+	$(PIN) scripts/bench_period prepare $(OWN)/bench_period $(DESIGN_FILE) $(CELL_MODELS)
+	$(call run_bench_lines,$(OWN)/bench_period)
+	scripts/bench_period collect $(OWN)/bench_period $(OWN)/bench_period.rows
+	@! grep -q "	fail	" $(OWN)/bench_period.rows
+
+own-checks: clock-report check-targets scan-shift reset-xcheck check-views $(GRADE_CHECKS)
 
 # Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
 # checks, whose misses replace their earlier rows in the pending list, and the path-class
@@ -101,6 +117,6 @@ signoff:
 	$(MAKE) views
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
 	-$(MAKE) -k own-checks
-	scripts/update_pending signoff/pending $(OWN) $(OWN_CHECKS)
+	scripts/update_pending $(if $(filter-out $(TOP),$(LEVEL)),--prefix $(LEVEL)/) signoff/pending $(OWN) $(OWN_CHECKS)
 	$(MAKE) path-classes
 	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }

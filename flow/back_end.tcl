@@ -69,11 +69,11 @@ proc reread_constraints {modes} {
 }
 
 # skew schedule
-# constraints/clk_core_skew.tcl lists one dict a group: name, pins (patterns of clock
+# The grade's schedule file lists one dict a group: name, pins (patterns of clock
 # pins), offset_ps against the mean clk_core register arrival at SS, and reason.
 proc read_skew_schedule {} {
-  global root
-  source $root/constraints/clk_core_skew.tcl
+  global root skew_schedule_file
+  source $root/$skew_schedule_file
   set schedule {}
   foreach group $clk_core_skew_groups {
     foreach key {name pins offset_ps reason} {

@@ -8,6 +8,16 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set sram_wide fakeregfile_128x64
 set sram_out fakeregfile_64x64
 
+# speed grade
+# GRADE selects the clk_core frequency in MHz, as in the constraints. The settings of a
+# grade that differ from these are in flow/grade_GRADE.tcl, which is read last.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set grade $::env(GRADE)
+} else {
+  set grade 1000
+}
+set skew_schedule_file constraints/clk_core_skew.tcl
+
 # libraries
 set vt_flavours {RVT LVT SLVT}
 set vt_lef_tag {RVT R LVT L SLVT SL}
@@ -79,3 +89,6 @@ set dpl_max_displacement {40 10}
 set repair_slew_margin 20
 set repair_cap_margin 20
 set repair_setup_margin 10
+
+# settings of the speed grade
+source [file join [file dirname [info script]] grade_$grade.tcl]

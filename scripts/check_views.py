@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Hand-off views against the layout
 
+import json
 import pathlib
 import re
 import sys
@@ -326,7 +327,8 @@ def read_sdc(path):
             name = re.search(r"-name\s+(\S+)", statement)
             period = re.search(r"-period\s+(\S+)", statement)
             try:
-                clocks[name.group(1)] = float(period.group(1))
+                value = period.group(1)
+                clocks[name.group(1)] = None if value.startswith("$") else float(value)
             except (AttributeError, ValueError):
                 raise ParseError(f"{path.name}: a clock without a -name or a -period in ps") from None
         elif command == "set_propagated_clock":
@@ -361,11 +363,13 @@ class Check:
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: check_views.py FINAL_FOLDER TOP ROWS_FILE")
+    if len(sys.argv) != 5:
+        sys.exit("usage: check_views.py FINAL_FOLDER TOP ROWS_FILE DESIGN_FILE")
     final = pathlib.Path(sys.argv[1])
     top = sys.argv[2]
     rows_file = pathlib.Path(sys.argv[3])
+    design_clocks = {clock["port"]: 1000.0 * clock["period_ns"]
+                     for clock in json.loads(pathlib.Path(sys.argv[4]).read_text())["clocks"]}
     constraints = pathlib.Path("constraints")
     check = Check()
 
@@ -535,6 +539,12 @@ def main():
         print(f"check views: reading {views[f'sdc_{mode}'].name}", flush=True)
         clocks, propagated, inputs, outputs = read_sdc(views[f"sdc_{mode}"])
         wanted, _, _, _ = read_sdc(constraints / f"{mode}.sdc")
+        # Take a period that the constraints set by variable from the design description
+        for name, period in wanted.items():
+            if period is None:
+                if name not in design_clocks:
+                    raise ParseError(f"{mode}.sdc sets the period of {name} by variable, and the design gives none")
+                wanted[name] = design_clocks[name]
         wrong = [name for name, period in wanted.items()
                  if name not in clocks or abs(clocks[name] - period) > 1e-3 or name not in propagated]
         check.judge(f"sdc/{mode}/clocks", bool(wanted) and not wrong,

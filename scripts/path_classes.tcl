@@ -10,7 +10,8 @@ set modes {func shift}
 # With both corners in one session the port budgets of the constraints take their
 # reference pins from both, which gave the clk_fab input path from m_axi_arready +32.8 ps
 # at func_ss against +29.2 ps in a session of SS alone.
-open_scenes $stage 1 $modes [list $corner]
+set routed [expr {$stage eq "12_final"}]
+open_scenes $stage $routed $modes [list $corner]
 set faults 0
 set rows {}
 proc fault {text} {
@@ -19,26 +20,32 @@ proc fault {text} {
   puts "FAULT $text"
 }
 
-# Time the extracted layout with this corner's own parasitics
-set spef $flow_dir/final/${top}_$corner.spef
-if {![file exists $spef]} {
-  error "path classes: no parasitics for $corner, $spef is missing"
-}
-foreach mode $modes {
-  read_spef -corner ${mode}_$corner $spef
-}
+# Time the extracted layout with this corner's own parasitics, or a placed one on
+# estimated wires with ideal clocks
+if {$routed} {
+  set spef $flow_dir/final/${top}_$corner.spef
+  if {![file exists $spef]} {
+    error "path classes: no parasitics for $corner, $spef is missing"
+  }
+  foreach mode $modes {
+    read_spef -corner ${mode}_$corner $spef
+  }
 
-# Check that the parasitics reach the nets
-# A few unloaded outputs (adder carries, unused read-data bits) carry no wire, so
-# only a share above 1% of the nets counts as a corner that cannot be timed.
-with_output_to_variable annotation report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
-  error "path classes: no annotation count from report_parasitic_annotation"
-}
-set net_count [llength [[ord::get_db_block] getNets]]
-puts "path classes: $spef, $unannotated of $net_count drivers without parasitics"
-if {$unannotated > 0.01 * $net_count} {
-  fault "$corner: $unannotated drivers without parasitics from $spef"
+  # Check that the parasitics reach the nets
+  # A few unloaded outputs (adder carries, unused read-data bits) carry no wire, so
+  # only a share above 1% of the nets counts as a corner that cannot be timed.
+  with_output_to_variable annotation report_parasitic_annotation
+  if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+    error "path classes: no annotation count from report_parasitic_annotation"
+  }
+  set net_count [llength [[ord::get_db_block] getNets]]
+  puts "path classes: $spef, $unannotated of $net_count drivers without parasitics"
+  if {$unannotated > 0.01 * $net_count} {
+    fault "$corner: $unannotated drivers without parasitics from $spef"
+  }
+} else {
+  estimate_parasitics -placement
+  puts "path classes: $stage on placement estimates with ideal clocks"
 }
 foreach mode $modes {
   set worst [worst_slack -$delay -scene ${mode}_$corner]
@@ -103,7 +110,19 @@ foreach cell $loop {
 }
 puts "path classes: read-advance loop of [llength $loop] registers: $loop_names"
 
+# Find the data pins of the registers of a unit
+proc unit_data_pins {unit} {
+  set pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[string match $unit.* [get_full_name $pin]] && [get_property $pin lib_pin_name] eq "D"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Define the classes as options of the path search
+# The last three end in the pixel units that limit the clk_core period.
 set classes [dict create \
   read_request [list -to $bank_read] \
   read_data [list -through $bank_data] \
@@ -111,7 +130,10 @@ set classes [dict create \
     -to [lmap cell $loop {register_pin $cell D}]] \
   output_write [list -to $out_write] \
   fabric_write [list -to $bank_write] \
-  scan_shift [list -to $scan_inputs]]
+  scan_shift [list -to $scan_inputs] \
+  blend [list -to [unit_data_pins u_blend]] \
+  window [list -to [unit_data_pins u_window]] \
+  colour_convert [list -to [unit_data_pins u_rgb2ycc]]]
 set clock_groups {func clk_core shift scan_clk}
 
 # Find the worst path of each class in each mode
@@ -163,23 +185,29 @@ foreach mode $modes {
 }
 
 # Measure the register files' clk_core pins against the mean register arrival
-# The mean leaves out scheduled pins, as the skew schedule counts it.
-set members {}
-dict for {name group} [read_skew_schedule] {
-  lappend members {*}[skew_group_pins $group]
-}
-set mean [mean_arrival [register_clock_pins clk_core $members] func_$corner]
-puts [format "path classes: clk_core mean register arrival %.1f ps at %s" $mean $corner]
-lappend rows [list clk_core_mean func $corner arrival [format %.1f $mean] - - -]
-set macro_count 0
-foreach pin [macro_clock_pins] {
-  set arrivals [clock_arrivals $pin func_$corner]
-  if {![dict exists $arrivals clk_core]} continue
-  incr macro_count
-  set arrival [dict get $arrivals clk_core]
-  set offset [expr {$arrival - $mean}]
-  lappend rows [list macro_clock func $corner offset [format %+.1f $offset] - - [get_full_name $pin]]
-  puts [format "path classes: %-44s %.1f ps, %+.1f ps from the mean" [get_full_name $pin] $arrival $offset]
+# The mean leaves out scheduled pins, as the skew schedule counts it. Before the tree
+# the clocks are ideal, so there is nothing to measure.
+if {!$routed} {
+  puts "path classes: clock arrivals are not measured before the clock tree"
+  set macro_count -1
+} else {
+  set members {}
+  dict for {name group} [read_skew_schedule] {
+    lappend members {*}[skew_group_pins $group]
+  }
+  set mean [mean_arrival [register_clock_pins clk_core $members] func_$corner]
+  puts [format "path classes: clk_core mean register arrival %.1f ps at %s" $mean $corner]
+  lappend rows [list clk_core_mean func $corner arrival [format %.1f $mean] - - -]
+  set macro_count 0
+  foreach pin [macro_clock_pins] {
+    set arrivals [clock_arrivals $pin func_$corner]
+    if {![dict exists $arrivals clk_core]} continue
+    incr macro_count
+    set arrival [dict get $arrivals clk_core]
+    set offset [expr {$arrival - $mean}]
+    lappend rows [list macro_clock func $corner offset [format %+.1f $offset] - - [get_full_name $pin]]
+    puts [format "path classes: %-44s %.1f ps, %+.1f ps from the mean" [get_full_name $pin] $arrival $offset]
+  }
 }
 if {$macro_count == 0} {
   fault "func_$corner: no register file clock pin has a clk_core arrival"
