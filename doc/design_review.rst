@@ -1,7 +1,7 @@
 ECHIZEN-PIP design review
 =========================
 
-The plan was reviewed against the customer's requirements before design work started, by reading only. The reviewers worked concrete cases through it (ordinary operation, limits, errors and mode changes, and the budgets) and reported the faults that they could show. A second reading of the plan later added six cases. Each row below gives the failing case, its severity, the fix now in the design, and the test or run that covers it. The fixes are written into *ECHIZEN-PIP specification* and *ECHIZEN-PIP interface*.
+The plan was checked against the customer's requirements before design work started, by reading it and working concrete cases through it step by step (ordinary operation, limits, errors and mode changes, and the budgets). Only faults that a case could show are listed. A second reading of the plan later added six cases. Each row below gives the failing case, its severity, the fix now in the design, and the test or run that covers it. The fixes are written into *ECHIZEN-PIP specification* and *ECHIZEN-PIP interface*.
 
 Test names are testbench runs (``+test=NAME``), the pair-latency assertion in ``rtl/echizen_pip.sv``, project scripts, or flow runs named by their make target. The last column gives the outcome of the named run and the commit that it ran on. Testbench runs are those of the sign-off bench check at commit 6a18f5e, where all eleven runs pass. Layout figures come from the routed layout of commit 8853356, except where a row names another commit.
 
