@@ -10,14 +10,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Each grade is a level of its own with its design description, sign-off configuration,
 # flow settings, skew schedule and build folder. 1000 is the released grade.
 GRADE ?= 1000
+grade_flow = $(if $(filter 1000,$(1)),build/flow,build/flow_$(1))
+FLOW ?= $(call grade_flow,$(GRADE))
 ifeq ($(GRADE),1000)
   LEVEL := $(TOP)
   DESIGN_FILE := design.json
-  FLOW ?= build/flow
 else
   LEVEL := $(TOP)_$(GRADE)
   DESIGN_FILE := designs/$(LEVEL).json
-  FLOW ?= build/flow_$(GRADE)
 endif
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 ifeq ($(wildcard $(GRADE_SETTINGS)),)
@@ -99,8 +99,9 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 
 # the same targets for the 1.2 GHz grade, as in 'make place-1200'
+# FLOW is exported, so the grade's build folder is named again.
 %-1200: FORCE
-	$(MAKE) --no-print-directory $* GRADE=1200
+	$(MAKE) --no-print-directory $* GRADE=1200 FLOW=$(call grade_flow,1200)
 
 # Run every check of a landing, go on past failures, and end on one count line
 CI_STEPS := bench place check-placement equiv early place-1200 early-1200
