@@ -120,10 +120,11 @@ ci:
 	test $$failed -eq 0
 
 # layout picture of the final DEF, for the README
-picture: runs/layout.png
-runs/layout.png: $(FLOW)/final/$(TOP).def scripts/layout_picture.tcl
+PICTURE := runs/$(if $(filter 1000,$(GRADE)),layout,layout_$(GRADE)).png
+picture: $(PICTURE)
+$(PICTURE): $(FLOW)/final/$(TOP).def scripts/layout_picture.tcl
 	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=final/$(TOP).def \
-	  PICTURE_PNG=$(CURDIR)/runs/layout.png openroad -no_splash -exit $(CURDIR)/scripts/layout_picture.tcl
+	  PICTURE_PNG=$(CURDIR)/$(PICTURE) openroad -no_splash -exit $(CURDIR)/scripts/layout_picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -10,3 +10,7 @@ rtl_check_placed,5b2e141,7_detail_place,-,-,-,-,-,-,-,rtl_check.rst
 rtl_check_routed,5b2e141,12_final,36.5,0,15.8,-,0,8102,-,rtl_check.rst
 rtl_check_second,32e55dd,12_final,-,-,-,-,-,-,-,rtl_check.rst
 signoff_fifth,38bac43,12_final,37.6,0,15.2,-,0,8138,61.9,signoff_fifth.rst
+bench_period_fault,227205c,bench,-,-,-,-,-,-,-,bench_period_fault.rst
+g1200_release_at_833ps,38bac43,12_final,-128.5,-13198.7,-,-,-,-,-,grade_1200_start.rst
+g1200_first_placement,227205c,7_detail_place,36.6,0,-7.2,-,-,-,61.0,grade_1200_start.rst
+g1200_first_signoff,227205c,12_final,27.3,0,14.5,-,0,8204.7,62.5,grade_1200_signoff.rst
