@@ -154,3 +154,49 @@ These cases were found by reading the plan after the first review. Each was alre
      - Settled. The fab domain owns the restart. It reloads both settings copies by a full handshake after both other domains report held, and then lowers ``hold`` at its next vsync event.
      - ``+test=resets``, ``+test=minreset`` in each cycle of a transfer between clocks
      - pass
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade changes no RTL, so its cases were worked through its constraints, layout and bench alone. Each has the run that shows it. Runs D and E are the whole run of ``make signoff GRADE=1200`` at the commit of release 1.1 and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - outcome in the design
+     - covered by
+     - run
+   * - 21
+     - At 1.2 GHz a 297 MHz pixel clock spans 4.04 core cycles, a ratio that no released run uses. Issue, output credit and the pair write are timed in core cycles, so a fault at that ratio would show in no released run.
+     - moderate
+     - No change. The bench is run with ``clk_core`` held at the grade's period. ``workload`` and ``stall`` run at 4.04 core cycles a pixel clock, the others at 1.92 to 9.6.
+     - ``make bench-period GRADE=1200``, all eleven runs
+     - run E, 11 of 11 pass
+   * - 22
+     - The sign-off bench cannot run at the grade's period. Every run sets ``clk_core`` to 1.0 ns at bring-up after reading ``+period_ns``, so the grade's bench check fails its clock item.
+     - moderate
+     - Open. The bench is locked as released. The item stands in ``tb/pending``, and the own check of case 21 stands in for it.
+     - sign-off bench check, item ``clock/clk_core``
+     - run D, open
+   * - 23
+     - The crossing bound on ``u_issue.line_cover`` (from ``u_timing.line_req_first``) had +177.6 ps against 1,000 ps and moves with the period, which leaves about +11 ps on the released netlist.
+     - moderate
+     - The bounds derived from the ``clk_core`` period move with it in the functional SDC, and synthesis and layout of the grade see them.
+     - sign-off slack, group ``path delay``
+     - run D, +182.3 ps at SS on that path
+   * - 24
+     - The switching current rises by about a fifth, so the released 2.24% drop on ``VDD`` scales to about 2.7%, near the 3% share.
+     - moderate
+     - No change to the straps. The sign-off drop holds the bench's 1.0 GHz activity, and scaling all power but leakage by 1.2 gives at most 2.68%.
+     - sign-off ir check, and the scaled estimate in the integration notes
+     - run D, 2.24% (2.68% scaled)
+   * - 25
+     - A late offset that relieves the pixel units moves hold onto their short neighbours, the ``clk_fab`` write data into the banks, the scan chains, and ``raddr`` and ``ren``.
+     - moderate
+     - No group is scheduled, because synthesis at the period closed every class.
+     - path classes and the clock report's offset check
+     - run E, hold at FF +16.1 ps or more on each

@@ -314,3 +314,98 @@ The worst path of each mode, from the same reports:
                                            0.0152   slack (MET)
 
 The setup path of ``func`` runs from an AXI input with its 560 ps external delay, and the hold path of both modes is a scan shift path between two neighbouring flops of one chain.
+
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is the same block, with the same RTL, outline, pins, straps and macros, laid out for ``clk_core`` at 1200 MHz (833.3 ps, setup uncertainty 25 ps). ``clk_fab``, ``clk_pix``, ``scan_clk``, the port budgets and the reset lengths are those of the 1.0 GHz grade, and the sections above apply to it but for the figures below. Its level is ``echizen_pip_1200``, and ``make views GRADE=1200`` writes its hand-off views into ``build/flow_1200/final/`` under the same file names. ``make check-views GRADE=1200`` checks them as above. In its SDC views the bounds that derive from the ``clk_core`` period are 833.3 ps (the crossings bounded to ``clk_core``, the test pins and the scan outputs) and 416.7 ps (``rst_core_n``). The two grades' views are not interchangeable, because synthesis and layout differ.
+
+Figures in this section come from the whole run of ``make signoff GRADE=1200`` at commit 9624f9d, built from a clean checkout, and its own checks.
+
+Timing by mode and corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off timing at each corner with its own parasitics, written by ``scripts/timing_table.py`` from the run's timing reports, in ps. No endpoint fails, so every TNS is zero.
+
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +27.3           0    0        +36.2          0    0
+func   SS      clk_fab     +40.5           0    0        +39.0          0    0
+func   SS      clk_pix     +1666.1         0    0        +54.0          0    0
+func   SS      path delay  +182.3          0    0        -              -    -
+func   TT      clk_core    +240.8          0    0        +23.7          0    0
+func   TT      clk_fab     +222.5          0    0        +25.7          0    0
+func   TT      clk_pix     +1754.6         0    0        +32.2          0    0
+func   TT      path delay  +306.3          0    0        -              -    -
+func   FF      clk_core    +356.5          0    0        +15.8          0    0
+func   FF      clk_fab     +318.5          0    0        +14.5          0    0
+func   FF      clk_pix     +1804.5         0    0        +18.5          0    0
+func   FF      path delay  +333.1          0    0        -              -    -
+shift  SS      scan_clk    +6088.4         0    0        +36.2          0    0
+shift  TT      scan_clk    +6269.3         0    0        +23.7          0    0
+shift  FF      scan_clk    +6365.1         0    0        +14.5          0    0
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+The worst path of each mode, from the same reports:
+
+.. code-block:: text
+
+   func, setup at SS
+   Startpoint: u_cfg.core_cfg[176]$_DFF_P_
+   Endpoint: u_window.ci[3]$_DFF_P_
+   Path Group: clk_core
+                                           0.9202   data arrival time
+                                           0.9475   data required time
+                                           0.0273   slack (MET)
+
+   func, hold at FF
+   Startpoint: u_axi.fifo_wr_data[216]$_DFF_P_
+   Endpoint: u_fifo_inset.g_bank[3].u_ram.u_macro
+   Path Group: clk_fab
+                                           0.1875   data arrival time
+                                           0.1730   data required time
+                                           0.0145   slack (MET)
+
+   shift, setup at SS
+   Startpoint: m_axi_arready (input port clocked by scan_clk)
+   Endpoint: u_axi.owed_zero$_SDFF_PP1_
+   Path Group: scan_clk
+                                           3.7371   data arrival time
+                                           9.8254   data required time
+                                           6.0884   slack (MET)
+
+   shift, hold at FF
+   Startpoint: u_axi.fifo_wr_data[216]$_DFF_P_
+   Endpoint: u_fifo_inset.g_bank[3].u_ram.u_macro
+   Path Group: scan_clk
+                                           0.1875   data arrival time
+                                           0.1730   data required time
+                                           0.0145   slack (MET)
+
+The worst setup path of ``func`` runs from the inset settings into the window's coverage terms. The worst hold path is a ``clk_fab`` write into a bank, which no ``clk_core`` offset touches.
+
+Clocks
+~~~~~~
+
+The insertion delay from each clock pin to the block's sinks, from the clock report:
+
+============  =================  ============  =================  ============
+clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
+============  =================  ============  =================  ============
+``clk_core``  193.2 ps           35.4 ps       130.8 ps           30.6 ps
+``clk_fab``   193.0 ps           28.5 ps       125.9 ps           25.9 ps
+``clk_pix``   168.4 ps           16.0 ps       106.4 ps           16.1 ps
+============  =================  ============  =================  ============
+
+The mean ``clk_core`` register arrival is 177.9 ps at SS and 117.5 ps at FF. The limits are those of the 1.0 GHz grade, 350 ps at the latest sink and 80 ps of spread.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+No ``clk_core`` skew group is scheduled in this grade either, so the grade's schedule file (``constraints/clk_core_skew_1200.tcl``) is empty and the views carry no offsets. Synthesis at the grade's period closed the classes that limit it, and none of them can take an offset that its neighbours pay for (*ECHIZEN-PIP specification*, Skew schedule). The bank ``rclk`` pins arrive between -14.3 and -8.3 ps of the mean ``clk_core`` register arrival at SS and between -9.1 and -5.7 ps at FF, and the output FIFO's ``wclk`` at -20.1 and -17.3 ps. With no offset, the hold of the short paths that an offset would move stays as built, at FF: ``clk_fab`` write data into the banks +16.1 ps, scan shift into the SI pins +16.1 ps, ``raddr`` and ``ren`` into the banks +20.4 ps (the layout tool's timing of the path classes).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 106.7 mW, and the static IR drop is 2.24% on ``VDD`` (15.7 mV) and 2.11% on ``VSS`` (14.8 mV), both at the output macro. The testbench's workload run sets ``clk_core`` to 1.0 ns itself, so these figures hold the activity of 1.0 GHz. At 1.2 GHz the ``clk_core`` logic switches a fifth more often. Scaling all power but leakage by 1.2, which overstates it because ``clk_fab`` and ``clk_pix`` keep their rates, gives at most 127.7 mW and an IR drop of at most 2.68% on ``VDD`` and 2.53% on ``VSS``, within the 3% share. These scaled figures are estimates of this document and not results of a run. The straps are as in the 1.0 GHz grade.

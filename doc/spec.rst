@@ -185,6 +185,14 @@ clock          period     entry                             contents
 
 The three functional clocks are asynchronous to each other. Setup uncertainty is 3% of each period (30, 37.5 and 101.1 ps, and 300 ps for ``scan_clk``), and hold uncertainty is 8 ps. Timing is closed with 5% OCV at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in both modes.
 
+The block is built in two speed grades from the same RTL and outline. The 1.0 GHz grade (level
+``echizen_pip``) is the released one. The 1.2 GHz grade (level ``echizen_pip_1200``) runs ``clk_core`` at
+833.3 ps with 25 ps of setup uncertainty and 8 ps of hold uncertainty, and keeps the other clocks, the
+port budgets and every other target. Each bound that derives from the ``clk_core`` period moves with it:
+the crossings bounded to the shorter period, the test pins and ``rst_core_n``'s half period (416.7 ps).
+``GRADE=1200`` on the make command line selects the grade, its constraints, flow settings, skew schedule
+and build folder.
+
 There are two modes. In ``func`` the three clocks run. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and the tester drives ``scan_clk`` on all three clock ports.
 
 Clock gates are instances of ``clock_gate`` only. The enable of each one includes its domain's synchronized reset, so that a gated register still sees clock edges while the domain is in reset, and its test enable is ``scan_en``.
@@ -406,6 +414,25 @@ every path of ``clk_core`` (``scan_clk`` in shift)            +33.2       +16.1 
 The read address and enable, which a late ``rclk`` was to help, have 575 ps of setup slack, so an offset would buy nothing there, and it would spend their 19.2 ps of hold at FF. The read data has 452 ps, a little less than the 550 ps planned above. The read-advance loop is the nearest class at +152.0 ps, and it cannot take an offset. The worst ``clk_core`` path runs from the window's coverage into the blender's inset colour and lies in no class. The layout tool's timing reads it at +33.2 ps, and the sign-off timing of the same run at +42.6 ps.
 
 Against the mean ``clk_core`` register arrival of 187.3 ps at SS, the bank ``rclk`` pins arrive between -7.8 and +3.6 ps, and the output FIFO's ``wclk`` at -15.3 ps. At FF the mean is 126.2 ps, the bank ``rclk`` pins lie between -7.6 and +3.1 ps, and ``wclk`` at -15.1 ps. The offset check of the clock report has been seen to fail on a planted group (``runs/offset_check_fault.rst``).
+
+The 1.2 GHz grade has its own schedule file, ``constraints/clk_core_skew_1200.tcl``, and it schedules no group either. Its path classes add the three pixel units that limit the period, the blender, the window and the colour converter, each by the registers that its paths end in. The table gives the worst slack of each class in the functional mode for both grades, in ps, from the path-class step of the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 9624f9d (``scripts/path_class_table.py``):
+
+===========================================================  ================  ===============  ================  ===============
+path class                                                   1.0 GHz setup SS  1.0 GHz hold FF  1.2 GHz setup SS  1.2 GHz hold FF
+===========================================================  ================  ===============  ================  ===============
+read address and enable into the banks (``raddr``, ``ren``)  +575.3            +19.2            +421.3            +20.4
+bank read data into the read-data register                   +452.0            +195.1           +315.9            +194.8
+read-advance loop in ``pix_issue`` (33 registers)            +152.0            +37.9            +122.8            +38.7
+output-FIFO write                                            +655.3            +23.2            +490.4            +20.2
+``clk_fab`` write into the banks                             +730.8            +20.0            +795.5            +16.1
+scan shift into the SI pins                                  +717.8            +16.0            +496.3            +16.1
+blender                                                      +33.2             +23.4            +23.6             +21.5
+window                                                       +38.7             +22.8            +18.4             +25.5
+colour converter                                             +45.0             +20.9            +34.6             +18.8
+every path of ``clk_core``                                   +33.2             +16.1            +18.4             +16.1
+===========================================================  ================  ===============  ================  ===============
+
+In the 1.2 GHz grade the three pixel units are the nearest classes. On the released netlist they missed 833.3 ps by up to 128.5 ps, and synthesis at 833.3 ps closed them without an offset (``runs/grade_1200_start.rst``). No offset was tried for them. Their paths run between pipeline registers of the same units, so an offset on one stage would be paid for by the next, whose slack the table does not give apart. The classes beside the banks keep hundreds of ps, so no offset is needed there, and the read-advance loop still cannot take one. The layout tool's timing reads the worst ``clk_core`` path of the 1.2 GHz grade, in the window, at +18.4 ps, and the sign-off timing of the same run at +27.3 ps.
 
 Scan
 ----

@@ -324,6 +324,48 @@ could push on one decoder in the same cycle. The block took one push, while the 
 frame 14 expected a buffer that had already been released. Whether the two met depended on the start state,
 so the run failed from some random starts and from all ones.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade (level ``echizen_pip_1200``) uses the same RTL, bench files and eleven runs. The sign-off
+command adds ``+period_ns=0.833333`` to every run, and the bench reads it at time zero, but each run then
+sets its own clock periods at bring-up, before the first clock edge. So every run sets its own period, and
+all eleven run ``clk_core`` at 1.0 ns under the sign-off command:
+
+============= ============ =========== ===================== ==============================
+run           ``clk_core`` ``clk_fab`` ``clk_pix``, final    ``clk_pix`` cycles at 0.8333 ns
+============= ============ =========== ===================== ==============================
+workload      1.0 ns       1.25 ns     3.367 ns              4.04
+fastpix       1.0 ns       1.25 ns     1.6 ns                1.92
+decoders      1.0 ns       1.25 ns     2.0 ns                2.40
+seek          1.0 ns       1.25 ns     2.0 ns                2.40
+cfgsweep      1.0 ns       1.25 ns     2.0 ns                2.40
+axi           1.0 ns       1.25 ns     2.0 ns                2.40
+stall         1.0 ns       1.25 ns     3.367 ns              4.04
+chroma        1.0 ns       1.25 ns     8.0 ns                9.60
+decreset      1.0 ns       1.25 ns     2.0 ns                2.40
+resets        1.0 ns       1.25 ns     2.0 ns                2.40
+minreset      1.0 ns       1.25 ns     2.0 ns                2.40
+============= ============ =========== ===================== ==============================
+
+The bench check of the grade therefore fails its item ``clock/clk_core`` ("the runs applied 1.0 ns"). The
+bench is locked as released, so the item stands in ``tb/pending``. Runs of ``workload``, ``fastpix`` and
+``minreset`` with ``+period_ns=0.8333`` were not added to the grade's runs. They set 1.0 ns at bring-up like
+the others, so they would repeat three runs exactly, and fourteen runs exceed the twelve that the sign-off
+command allows, which its design check failed on (``runs/grade_1200_signoff.rst``).
+
+In place of that item, ``make bench-period GRADE=1200`` runs all eleven runs in the simulator inside a small
+harness (``bench/echizen_pip_tb_period.sv``) that writes the grade's period back into the bench whenever a
+run sets its own. The harness measures ``clk_core`` over the first 10 us and fails a run whose period differs
+from the grade's by more than 1.1 ps, or that checks no pixel or reports an error. The bench keeps time to
+1 ps, so 0.833333 ns runs as 0.834 ns. All eleven runs passed, with the pixel counts of the released runs
+(``workload`` 76,800 pixels and ``FIGURE frame_cycles 8298720``, as at 1.0 ns). With the blender's graphics
+Cb and Cr swapped in a copy of the RTL, all eleven failed (``runs/bench_period_fault.rst``).
+
+The grade's power and IR drop come from the activity of the workload run, which the sign-off command takes at
+1.0 ns, so they leave out the fifth more switching of the ``clk_core`` logic at 1.2 GHz. The integration
+notes scale them.
+
 What is not checked
 -------------------
 
@@ -336,5 +378,9 @@ What is not checked
 - Skipped status packets. The bench takes every packet, and a skip count other than zero is an error.
 - Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
 - The round-robin order of the AR arbiter, which the specification leaves free.
+- In the 1.2 GHz grade, any run of the sign-off bench at 0.8333 ns. Only the own harness runs the bench at
+  that period, in the simulator and not in Verilator.
+- A four-state run. In the simulator's four-state mode ``fastpix`` read unknown pixels at line 0 of frames 4
+  and 5, at 1.0 ns and at 0.8333 ns, and passes from two-state starts. The cause was not traced.
 - Scan. ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` is not read, because it shows the last flop
   of each chain once the chains are stitched.
