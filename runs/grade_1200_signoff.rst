@@ -60,8 +60,13 @@ run of ``make signoff GRADE=1200 SIGNOFF_RUN_ARGS=--record`` writes.
 item                        this run          after the fixes
 ==========================  ================  ====================
 bench runs                  14                11
-``design``                  FAIL              to be judged
+``design``                  FAIL              PASS, 14 of 14 items
 ``bench``                   FAIL              ``clock/clk_core`` in ``tb/pending``
 own check ``bench_period``  not yet written   11 of 11 runs passed
-``record``                  ERROR             written by ``--record``
+``record``                  ERROR             written by ``--record``, then
+                                              PASS, 17 of 17 items
 ==========================  ================  ====================
+
+The whole runs of release 1.1 (``runs/release_1_1.rst``) judged the grade after these fixes,
+at commit 9624f9d: SIGNOFF OPEN with 26 checks passed and the bench item open, and in the
+release run SIGNOFF FAIL on that item alone.
