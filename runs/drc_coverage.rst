@@ -34,3 +34,27 @@ files are numbered in the order drawn, without a place on the die. How many of t
 were checked at least once can therefore not be read from the reports, and it is not claimed here
 that every window was checked. A listing of the drawn windows in the check's report would settle
 it.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade's build of commit 9624f9d (the working checkout's ``build/flow_1200``, whose
+final DEF equals the clean-checkout build's byte for byte, and whose GDS was merged in its own run) was checked the same way with
+seeds 1 to 3, each with three cores:
+
+.. code-block:: text
+
+   signoff run signoff/echizen_pip_1200.toml --only drc --seed N -j 3 --out build/drc1200_seedN
+
+=============  ==========  ==========  ======================  ========
+run            windows     violations  markers in stock rules  time
+=============  ==========  ==========  ======================  ========
+whole run      44 of 220   0           30,474                  (in run)
+release run    44 of 220   0           30,474                  (in run)
+seed 1         44 of 220   0           29,168                  492 s
+seed 2         44 of 220   0           29,350                  547 s
+seed 3         44 of 220   0           29,658                  577 s
+=============  ==========  ==========  ======================  ========
+
+Every run passed with no violation, in four distinct draws. What is said above of the windows
+that the draws covered holds here too.

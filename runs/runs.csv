@@ -16,3 +16,4 @@ g1200_first_placement,227205c,7_detail_place,36.6,0,-7.2,-,-,-,61.0,grade_1200_s
 g1200_first_signoff,227205c,12_final,27.3,0,14.5,-,0,8204.7,62.5,grade_1200_signoff.rst
 release_1_1_1000,9624f9d,12_final,37.6,0,15.2,-,0,8138.5,61.9,release_1_1.rst
 release_1_1_1200,9624f9d,12_final,27.3,0,14.5,-,0,8204.7,62.5,release_1_1.rst
+drc1200_seeds,9624f9d,12_final,-,-,-,-,0,-,-,drc_coverage.rst
