@@ -3,8 +3,9 @@ Bench at the grade's period on a faulty RTL
 
 ``make bench-period GRADE=1200`` runs the eleven bench runs with ``clk_core`` held at the
 grade's period and passes only when every run checks pixels with no error at that period.
-It was run once on a copy of the tree of commit 227205c, with the harness of this record's
-commit, and one RTL line changed so that the blender takes graphics Cb and Cr in swapped
+It was run once on a copy of the tree of commit 227205c, with the harness in a form that also
+runs without ``+rows`` and then writes no result, which the check always gives, and one RTL
+line changed so that the blender takes graphics Cb and Cr in swapped
 order:
 
 .. code-block:: diff
