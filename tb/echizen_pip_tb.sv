@@ -10,6 +10,7 @@ module echizen_pip_tb;
 
   // clocks and resets
   real core_period = 1.0;
+  bit core_period_given = 0;
   real fab_period = 1.25;
   real pix_period = 3.367;
 
@@ -756,7 +757,9 @@ module echizen_pip_tb;
     int extra;
     logic [63:0] final_vertical;
     extra = random_start ? 0 : 8;
-    core_period = core;
+    // +period_ns sets clk_core for the whole run; a run's own period stands only without it
+    if (!core_period_given)
+      core_period = core;
     fab_period = fab;
     pix_period = startup_pix;
     board.fab_in_reset = 1;
@@ -1458,8 +1461,10 @@ module echizen_pip_tb;
     real period;
     board = get_board();
     $timeformat(-9, 1, " ns", 12);
-    if ($value$plusargs("period_ns=%f", period))
+    if ($value$plusargs("period_ns=%f", period)) begin
       core_period = period;
+      core_period_given = 1;
+    end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("%t %s: start", $realtime, test_name);
