@@ -24,6 +24,7 @@ module blend
   typedef logic [2:0] marks_t;
 
   logic [29:0] main_color;
+  logic [29:0] inset_color;
   logic [29:0] gfx_color;
   logic [7:0] gfx_alpha;
   logic [8:0] plane_alpha;
@@ -67,6 +68,7 @@ module blend
 
   // Substitute the plane defaults
   assign main_color = tag.main_on ? main_pixel : core_cfg.bg_color;
+  assign inset_color = tag.inset_on ? inset_pixel : core_cfg.border_color;
   assign gfx_color = tag.gfx_on ? {gfx_pixel.cr, gfx_pixel.cb, gfx_pixel.y} : '0;
   assign gfx_alpha = tag.gfx_on ? gfx_pixel.a : 8'd0;
   assign plane_alpha = {1'b0, core_cfg.inset_alpha} + 9'(core_cfg.inset_alpha[7]);
@@ -86,7 +88,7 @@ module blend
   // Mix the inset with its border and weigh it
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      inset_sum[c] = $signed({1'b0, ci}) * (sum_t'(inset_pixel[10*c +: 10]) - sum_t'(core_cfg.border_color[10*c +: 10]))
+      inset_sum[c] = $signed({1'b0, ci}) * (sum_t'(inset_color[10*c +: 10]) - sum_t'(core_cfg.border_color[10*c +: 10]))
                    + sum_t'({core_cfg.border_color[10*c +: 10], 8'd0})
                    + sum_t'(128);
     end
