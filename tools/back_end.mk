@@ -18,11 +18,25 @@ define run_simulation
 	  | tee sim.log; exit $${PIPESTATUS[0]}
 endef
 
-# testbench runs of folder $(1), one line of plusargs each in runs.txt, side by side
-# The design starts from a random two-state value, as the bench's sign-off runs do.
-define run_bench_lines
+# four-state testbench runs of folder $(1), one line of plusargs each in runs.txt, side by side
+# The monitor is a second top beside the bench, so the bench runs as it does alone. Each
+# run gets one thread and a time limit, and leaves its exit status in TEST.status.
+XSTATE_SECONDS ?= 900
+define run_xstate_lines
 	cd $(1) && sed 's/.*+test=\([^ ]*\).*/\1 &/' runs.txt | $(PIN) xargs -P $(THREADS) -L 1 sh -c \
-	  'test=$$0; $(POPPY) sim -f files.f --top echizen_pip_tb_period --timescale 1ns/1ps --seed 1 \
-	  --two-state=random:1 --two-state-module $(TOP) "$$@" > $$test.log 2>&1; \
-	  echo "bench period: $$test ended with status $$?"'
+	  'test=$$0; timeout $(XSTATE_SECONDS) $(POPPY) sim -f files.f --top echizen_pip_tb --top echizen_pip_xmonitor \
+	  --timescale 1ns/1ps --seed 1 --threads 1 "$$@" > $$test.log 2>&1; status=$$?; echo $$status > $$test.status; \
+	  echo "bench xstate: $$test ended with status $$status"'
+endef
+
+# the whole-frame testbench run of folder $(1), with the plusargs in plusargs.txt
+# The design starts from a random two-state value, as the bench's sign-off runs do. The run
+# has a time limit and leaves its exit status and seconds taken in frame.status.
+WHOLE_FRAME_SECONDS ?= 5400
+define run_whole_frame
+	cd $(1) && start=$$(date +%s); \
+	  timeout $(WHOLE_FRAME_SECONDS) $(PIN) $(POPPY) sim -f files.f --top echizen_pip_tb --timescale 1ns/1ps --seed 1 \
+	  --two-state=random:1 --two-state-module $(TOP) $$(cat plusargs.txt) > frame.log 2>&1; status=$$?; \
+	  echo "$$status $$(( $$(date +%s) - start ))" > frame.status; \
+	  echo "whole frame: the simulator ended with status $$status after $$(( $$(date +%s) - start )) s"
 endef
