@@ -9,7 +9,7 @@ BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
 SCHEDULE := $(shell sed -n 's/^set skew_schedule_file //p' $(GRADE_SETTINGS) flow/settings.tcl | head -1)
 
 .PHONY: cts repair route eco final views check-views clock-report path-classes placed-path-classes check-targets \
-  scan-shift reset-xcheck bench-period own-checks signoff
+  scan-shift reset-xcheck bench-xstate whole-frame layout-checks own-checks signoff
 
 # clock tree, timing repair, routing, routed repair and fill
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_detail_place.odb $(BACK_END) $(SCHEDULE)))
@@ -62,10 +62,8 @@ check-views: views
 # the project's own checks on the final layout
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
-# A faster grade's bench runs at its own period too
-GRADE_CHECKS := $(if $(filter 1000,$(GRADE)),,bench-period)
 OWN_CHECKS := clock_report check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck \
-  check_views $(subst -,_,$(GRADE_CHECKS))
+  check_views bench_xstate whole_frame
 
 clock-report: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
@@ -97,26 +95,48 @@ reset-xcheck: $(FLOW)/12_final.odb
 	scripts/reset_xcheck $(FINAL)/$(TOP).v $(CELL_MODELS) $(OWN)/reset_xcheck $(abspath $(OWN))/reset_xcheck.rows
 	$(call run_simulation,$(OWN)/reset_xcheck,reset_xcheck_tb)
 
-# every bench run at the grade's clk_core period, which the bench's runs would set back
-bench-period:
-	$(PIN) scripts/bench_period prepare $(OWN)/bench_period $(DESIGN_FILE) $(CELL_MODELS)
-	$(call run_bench_lines,$(OWN)/bench_period)
-	scripts/bench_period collect $(OWN)/bench_period $(OWN)/bench_period.rows
-	@! grep -q "	fail	" $(OWN)/bench_period.rows
+# every bench run in four states at the grade's clk_core period, with a monitor on unknown outputs
+# XSTATE_RTL names another RTL folder, such as a copy with a planted fault.
+XSTATE_RTL ?= rtl
+bench-xstate:
+	$(PIN) scripts/bench_xstate prepare $(OWN)/bench_xstate $(DESIGN_FILE) $(CELL_MODELS) --rtl $(XSTATE_RTL)
+	$(call run_xstate_lines,$(OWN)/bench_xstate)
+	scripts/bench_xstate collect $(OWN)/bench_xstate $(OWN)/bench_xstate.rows
+	@! grep -q "	fail	" $(OWN)/bench_xstate.rows
 
-own-checks: clock-report check-targets scan-shift reset-xcheck check-views $(GRADE_CHECKS)
+# one whole 3840x2160 frame of the workload scene at the grade's clk_core period, every pixel
+# against the model, and the status packet's pixels and active cycles of that frame
+# WHOLE_FRAME_RTL names another RTL folder, such as a copy with a planted fault.
+WHOLE_FRAME_RTL ?= rtl
+whole-frame:
+	@rm -f $(OWN)/whole_frame.rows
+	$(PIN) scripts/whole_frame prepare $(OWN)/whole_frame $(DESIGN_FILE) $(CELL_MODELS) --rtl $(WHOLE_FRAME_RTL)
+	$(call run_whole_frame,$(OWN)/whole_frame)
+	scripts/whole_frame collect $(OWN)/whole_frame $(OWN)/whole_frame.rows
+	@! grep -q "	fail	" $(OWN)/whole_frame.rows
+
+layout-checks: clock-report check-targets scan-shift reset-xcheck check-views bench-xstate
+own-checks: layout-checks whole-frame
 
 # Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
 # checks, whose misses replace their earlier rows in the pending list, and the path-class
 # table. SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
 # SIGNOFF_JOBS its core count.
+# The whole-frame run needs no layout and takes about half an hour, so it starts first and
+# runs beside the layout and the sign-off command on one more core.
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_JOBS ?= 8
 signoff:
 	$(MAKE) clean-flow
+	@mkdir -p $(OWN)
+	@echo "signoff: the whole-frame run goes on beside the rest, its output in $(OWN)/whole_frame.out"
+	@( $(MAKE) --no-print-directory whole-frame > $(OWN)/whole_frame.out 2>&1; echo $$? > $(OWN)/whole_frame.exit ) < /dev/null > /dev/null 2>&1 &
 	$(MAKE) views
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
-	-$(MAKE) -k own-checks
+	-$(MAKE) -k layout-checks
+	@echo "signoff: waiting for the whole-frame run"
+	@while test ! -f $(OWN)/whole_frame.exit; do sleep 20; done
+	@tail -5 $(OWN)/whole_frame.out
 	scripts/update_pending $(if $(filter-out $(TOP),$(LEVEL)),--prefix $(LEVEL)/) signoff/pending $(OWN) $(OWN_CHECKS)
 	$(MAKE) path-classes
 	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }

@@ -900,6 +900,97 @@ module echizen_pip_tb;
     $display("FIGURE frame_cycles %0d", figure);
   endtask
 
+  // Whole 3840x2160 frame of the workload scene
+  // The workload's windows grow from its 4 active lines to all 2160 of the reset V_TIMING (2250 total, sync at
+  // 2168 for 10 lines). Main and graphics cover (0, 0, 3840, 2160), and the inset keeps x 2560 and width 960
+  // and runs from line 1 to the last active line (h 2159). Crops, colours, style, CSC, H_TIMING, the main and
+  // graphics strides and the decoders' timestamps are the workload's. The run ends itself once the frame's
+  // status packet is in.
+  task automatic test_frame();
+    int frame;
+    int checked_before;
+    int checked;
+    int expected;
+    logic [63:0] beats [7];
+    realtime start;
+
+    scene = reset_registers();
+    scene[REG_PLANE_EN] = 64'h7;
+    scene[REG_BG_COLOR] = 64'(make_pixel(300, 200, 700));
+    scene[REG_FILL_COLOR] = 64'(make_pixel(3, 1, 1021));
+    scene[REG_DTIME0] = 64'd5000;
+    scene[REG_DTIME1] = 64'd900000;
+    scene[REG_FRAME_DUR0] = 64'd16667;
+    scene[REG_FRAME_DUR1] = 64'd833333;
+    scene[REG_MAIN_WIN] = window_word(0, 0, 3840, 2160);
+    scene[REG_MAIN_CROP] = crop_word(0, 1);
+    scene[REG_INSET_WIN] = window_word(2560, 1, 960, 2159);
+    scene[REG_INSET_CROP] = crop_word(12, 0);
+    scene[REG_GFX_WIN] = window_word(0, 0, 3840, 2160);
+    scene[REG_INSET_STYLE] = style_word(230, 4, 1, 65535);
+
+    // Give the inset rows 81 beats. From crop x 12 a line fetches 81 beats, one more than the workload's
+    // stride of 2560 bytes holds, so a line's last beat would be the next row's first, which the model does
+    // not follow. The workload never shows that beat, because its 3 inset lines lie inside the 4-pixel border.
+    scene[REG_INSET_STRIDE] = 64'd2592;
+    bring_up(1.0, 1.25, 3.367, 3.367, 12);
+    fork
+      feed(0, 64'd5000, 64'd16667, 6, 3);
+      feed(1, 64'd900000, 64'd833333, 6, 3);
+    join_none
+
+    // measure clk_core
+    @(posedge clk_core);
+    start = $realtime;
+    repeat (1000) @(posedge clk_core);
+    $display("FRAME clk_core_period %.4f", ($realtime - start) / 1000.0);
+
+    // wait for a frame that must come out whole
+    frame = 0;
+    for (int k = 0; k < 4 && frame == 0; k++) begin
+      @(vsync_done);
+      if (board.current_mode() == CHECK_STRICT && board.records[board.vsync_count + 1].stable)
+        frame = board.vsync_count + 1;
+      $display("%t frame: vsync event %0d, frame %0d %0s", $realtime, display_events, board.vsync_count + 1,
+               frame != 0 ? "is checked whole" : "may still restart");
+    end
+    if (frame == 0) begin
+      board.fail("no frame that must come out whole within four vsync events");
+      finish();
+      return;
+    end
+
+    // check every pair of the frame
+    checked_before = pixels_checked;
+    @(vsync_done);
+    checked = pixels_checked - checked_before;
+    expected = 2 * tracked.h_active * tracked.v_active;
+    $display("%t frame: frame %0d done, %0d pixels checked, %0d pairs differ", $realtime, frame, checked,
+             frame_mismatches);
+    if (board.records[frame].mode != CHECK_STRICT || board.records[frame].underflow_seen)
+      board.fail($sformatf("frame %0d was not checked whole", frame));
+    if (checked != expected)
+      board.fail($sformatf("frame %0d had %0d pixels checked, expected %0d", frame, checked, expected));
+
+    // take the frame's status packet
+    start = $realtime;
+    while (board.last_frame_number < frame && $realtime < start + 200000.0)
+      @(posedge clk_fab);
+    if (board.last_frame_number != frame) begin
+      board.fail($sformatf("no status packet for frame %0d within 200 us", frame));
+      finish();
+      return;
+    end
+    beats = status_beats;
+    $display("FRAME number %0d", frame);
+    $display("FRAME pixels_checked %0d", checked);
+    $display("FRAME pairs_differing %0d", frame_mismatches);
+    $display("FRAME status_pixels %0d", beats[5][31:0]);
+    $display("FRAME active_cycles %0d", beats[6][31:0]);
+    $display("FRAME underflow %0d restart %0d", beats[6][32], beats[6][33]);
+    finish();
+  endtask
+
   task automatic test_fastpix();
     int lines;
     longint port_cycles;
@@ -1441,6 +1532,9 @@ module echizen_pip_tb;
     #1;
     if (test_name == "workload" || test_name == "stall" || test_name == "minreset")
       time_limit = 800000.0;
+    // A whole frame lasts 16.7 ms, and the run needs four of them after reset.
+    if (test_name == "frame")
+      time_limit = 100000000.0;
     #(time_limit);
     board.fail($sformatf("watchdog: %s still running after %0.0f us", test_name, time_limit / 1000.0));
     finish();
@@ -1475,6 +1569,7 @@ module echizen_pip_tb;
 
     case (test_name)
       "workload": test_workload();
+      "frame": test_frame();
       "fastpix": test_fastpix();
       "decoders": test_decoders();
       "seek": test_seek();
