@@ -1313,7 +1313,7 @@ module echizen_pip_tb;
       @(posedge clk_core);
     packets = board.status_packets;
     events = display_events;
-    reset_core(11000);
+    reset_core(int'($ceil(11000.0 / core_period)));
     wait_frames(3);
     if (board.status_packets - packets < display_events - events - 1)
       board.fail($sformatf("%0d status packets for %0d vsync events around a long core reset",
