@@ -84,7 +84,8 @@
       "+test=chroma",
       "+test=decreset",
       "+test=resets",
-      "+test=minreset +verilator+rand+reset+2"
+      "+test=minreset +verilator+rand+reset+2",
+      "+test=coresweep"
     ]
   },
   "spec": "doc/spec.rst",

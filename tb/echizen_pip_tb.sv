@@ -1469,6 +1469,39 @@ module echizen_pip_tb;
     end
   endtask
 
+  // The fabric takes the core figures about 25 ns after the vsync event, which is cycle 24 to 25 of a 1.0 ns clk_core
+  // and 29 to 31 of a 0.833 ns one. The sweep spans both with a few cycles to spare.
+  localparam int CORESWEEP_FIRST = 18;
+  localparam int CORESWEEP_LAST = 38;
+
+  task automatic test_coresweep();
+    int kept;
+    int lost;
+    small_scene(64, 100, 8, 11, 32);
+    bring_up(1.0, 1.25, 2.0, 1.0, 12);
+    first_frames();
+
+    // Step rst_core_n one clk_core cycle at a time. The steps are three frames apart and the figures' toggle
+    // alternates between frames, so each step runs twice to meet both of its values.
+    for (int k = CORESWEEP_FIRST; k <= CORESWEEP_LAST; k++)
+      repeat (2) begin
+        kept = board.cut_figures_kept;
+        lost = board.cut_figures_lost;
+        wait_event_edge(k, 0);
+        reset_core(64);
+        wait_frames(2);
+        $display("%t coresweep: rst_core_n %0d cycles after the vsync event, figures of the frame that ended %0s",
+                 $realtime, k, board.cut_figures_kept > kept ? "kept" : board.cut_figures_lost > lost ? "lost"
+                 : "not checked");
+      end
+
+    // Check that the sweep crossed the moment the figures are taken
+    $display("coresweep: figures kept after %0d resets and lost after %0d", board.cut_figures_kept,
+             board.cut_figures_lost);
+    if (board.cut_figures_kept == 0 || board.cut_figures_lost == 0)
+      board.fail("the sweep never crossed the moment the fabric takes the core figures");
+  endtask
+
   // Wait for the visible vsync event, then count cycles of one clock (0 core, 1 fabric, 2 pixel).
   task automatic wait_event_edge(int cycles, int clock);
     wait_locked();
@@ -1580,6 +1613,7 @@ module echizen_pip_tb;
       "decreset": test_decreset();
       "resets": test_resets();
       "minreset": test_minreset();
+      "coresweep": test_coresweep();
       default: board.fail($sformatf("no test named %s", test_name));
     endcase
     wait_frames(1);

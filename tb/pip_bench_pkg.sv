@@ -45,6 +45,7 @@ package pip_bench_pkg;
     int pixels;
     bit stable;
     logic [15:0] counts_at_start [4];
+    bit cut_by_core_reset;
   } frame_record_t;
 
   // Memory regions of 64 MB, one buffer each.
@@ -96,6 +97,8 @@ package pip_bench_pkg;
     int restart_flags_seen;
     int status_packets;
     longint active_cycles_seen [$];
+    int cut_figures_kept;
+    int cut_figures_lost;
 
     int pushes_waited;
     bit underflow_allowed;
@@ -394,6 +397,7 @@ package pip_bench_pkg;
       record.shown[1] = decoder[1].shown_valid;
       record.pixels = 2 * current.timing.h_active * current.timing.v_active;
       record.stable = stable;
+      record.cut_by_core_reset = 0;
       record.counts_at_start[0] = decoder[0].repeats;
       record.counts_at_start[1] = decoder[0].drops;
       record.counts_at_start[2] = decoder[1].repeats;
@@ -436,6 +440,9 @@ package pip_bench_pkg;
     function void domain_reset(string name, bit near_event);
       int first;
       first = near_event ? vsync_count : vsync_count + 1;
+      if (near_event && name == "rst_core_n" && records.exists(vsync_count)
+          && records[vsync_count].mode == CHECK_STRICT)
+        records[vsync_count].cut_by_core_reset = 1;
       begin_restart(first, 2);
       for (int i = first; i <= vsync_count + 1; i++)
         if (records.exists(i))
@@ -637,6 +644,19 @@ package pip_bench_pkg;
           fail($sformatf("status frame %0d repeats and drops %h, expected %h or %h", frame_number,
                          {counts[3], counts[2], counts[1], counts[0]},
                          {earlier[3], earlier[2], earlier[1], earlier[0]}, {later[3], later[2], later[1], later[0]}));
+      end
+
+      // A core reset just after the event may lose the figures of the frame that ended, but not one of the two alone,
+      // because both cross to the fabric as one bundle.
+      if (record.cut_by_core_reset && record.lines_checked && record.stable && !record.underflow_seen) begin
+        if (pixels == 0 && active_cycles == 0)
+          cut_figures_lost++;
+        else if (pixels == record.pixels && active_cycles >= pixels)
+          cut_figures_kept++;
+        else
+          fail($sformatf("status frame %0d, ended before rst_core_n, issued %0d pixels in %0d active cycles%0s",
+                         frame_number, pixels, active_cycles,
+                         $sformatf(", expected %0d pixels or neither figure", record.pixels)));
       end
 
       if (record.lines_checked && record.mode != CHECK_RESTART) begin
