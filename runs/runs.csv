@@ -17,3 +17,11 @@ g1200_first_signoff,227205c,12_final,27.3,0,14.5,-,0,8204.7,62.5,grade_1200_sign
 release_1_1_1000,9624f9d,12_final,37.6,0,15.2,-,0,8138.5,61.9,release_1_1.rst
 release_1_1_1200,9624f9d,12_final,27.3,0,14.5,-,0,8204.7,62.5,release_1_1.rst
 drc1200_seeds,9624f9d,12_final,-,-,-,-,0,-,-,drc_coverage.rst
+xstate_trace,4254645,bench,-,-,-,-,-,-,-,xstate_trace.rst
+inset_default_1000,bf53059,12_final,32.3,0,15.6,-,-,-,-,xstate_trace.rst
+inset_default_1200,bf53059,12_final,28.0,0,15.4,-,-,-,-,xstate_trace.rst
+xstate_fault,bf53059,bench,-,-,-,-,-,-,-,xstate_fault.rst
+whole_frame_fault,bf53059,bench,-,-,-,-,-,-,-,whole_frame.rst
+mutant_tests,d31ec03,bench,-,-,-,-,-,-,-,mutant_tests.rst
+release_1_2_1000,37e1bc4,12_final,32.3,0,15.6,-,0,8117.8,62.0,release_1_2.rst
+release_1_2_1200,37e1bc4,12_final,28.0,0,15.4,-,0,8231.3,62.6,release_1_2.rst

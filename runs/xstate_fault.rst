@@ -43,20 +43,20 @@ differ from it there:
 
 Other faults tried on a copy of the tree with the blender fix, at 1.0 ns:
 
-======================================================= ==================================================
-fault                                                   result
-======================================================= ==================================================
-``dec_rel_req`` in ``dec_port.sv`` without reset         11 of 11 runs failed, first line
-                                                        ``4.4 ns xstate: decoder 0 dec0_push_ack 0
-                                                        dec0_rel_req x``; five still ended BENCH PASS
-``valid_1`` to ``valid_3`` in ``blend.sv`` without reset  11 of 11 passed. ``tag.valid`` is reset, so the
-                                                        valid pipe is known within three cycles, while
-                                                        the write enable is still held in reset
-time limit of 1 s                                       11 of 11 failed with "the run passed its time
-                                                        limit"
-bench from before commit 488693b at 0.833333 ns          failed with "clk_core ran at 1.0000 to 1.0000 ns,
-                                                        not 0.833333 ns"
-======================================================= ==================================================
+=========================================================== ==================================================
+fault                                                       result
+=========================================================== ==================================================
+``dec_rel_req`` in ``dec_port.sv`` without reset            11 of 11 runs failed, first line
+                                                            ``4.4 ns xstate: decoder 0 dec0_push_ack 0
+                                                            dec0_rel_req x``; five still ended BENCH PASS
+``valid_1`` to ``valid_3`` in ``blend.sv`` without reset    11 of 11 passed. ``tag.valid`` is reset, so the
+                                                            valid pipe is known within three cycles, while
+                                                            the write enable is still held in reset
+time limit of 1 s                                           11 of 11 failed with "the run passed its time
+                                                            limit"
+bench from before commit 488693b at 0.833333 ns             failed with "clk_core ran at 1.0000 to 1.0000 ns,
+                                                            not 0.833333 ns"
+=========================================================== ==================================================
 
 With the monitor's own lines taken out, the log of every run equals that of the bench alone.
 

@@ -97,3 +97,21 @@ the same results before and after it.
 
 Not checked in this trace: seeds other than 1 in four states, and a cycle-by-cycle trace of the
 ``seek`` run's frames 6 to 12, which failed the same way and pass with the fix.
+
+Re-implementation
+-----------------
+
+The fix was laid out again on the frozen outline in both grades, first on a copy of the tree
+and then from a clean checkout of commit 37e1bc4 (``runs/release_1_2.rst``). Both builds gave
+the same figures:
+
+======================= ========================== ==========================
+figure                  1.0 GHz, before and after  1.2 GHz, before and after
+======================= ========================== ==========================
+setup slack (worst, SS) +37.6 ps, +32.3 ps         +27.3 ps, +28.0 ps
+hold slack (worst, FF)  +15.2 ps, +15.6 ps         +14.5 ps, +15.4 ps
+synthesized cells       44,914, 44,989             46,234, 46,078
+======================= ========================== ==========================
+
+Equivalence of the placed netlist and the RTL check, the gate-level runs, coverage and the
+mutant bars passed in both whole sign-off runs at commit 37e1bc4.
