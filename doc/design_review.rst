@@ -158,7 +158,7 @@ These cases were found by reading the plan after the first review. Each was alre
 1.2 GHz grade
 -------------
 
-The 1.2 GHz grade changes no RTL, so its cases were worked through its constraints, layout and bench alone. Each has the run that shows it. Runs D and E are the whole run of ``make signoff GRADE=1200`` at the commit of release 1.1 and its own checks.
+The 1.2 GHz grade was made without changing the RTL, so its cases were worked through its constraints, layout and bench alone. Each has the run that shows it. Runs D and E are the whole run of ``make signoff GRADE=1200`` at commit 37e1bc4, the commit of release 1.2, and its own checks.
 
 .. list-table::
    :header-rows: 1
@@ -173,15 +173,15 @@ The 1.2 GHz grade changes no RTL, so its cases were worked through its constrain
    * - 21
      - At 1.2 GHz a 297 MHz pixel clock spans 4.04 core cycles, a ratio that no released run uses. Issue, output credit and the pair write are timed in core cycles, so a fault at that ratio would show in no released run.
      - moderate
-     - No change. The bench is run with ``clk_core`` held at the grade's period. ``workload`` and ``stall`` run at 4.04 core cycles a pixel clock, the others at 1.92 to 9.6.
-     - ``make bench-period GRADE=1200``, all eleven runs
-     - run E, 11 of 11 pass
+     - No change. The bench keeps the grade's period. ``workload`` and ``stall`` run at 4.04 core cycles a pixel clock, the others at 1.92 to 9.6.
+     - sign-off bench check, all twelve runs at 0.834 ns
+     - run D, 12 of 12 pass
    * - 22
      - The sign-off bench cannot run at the grade's period. Every run sets ``clk_core`` to 1.0 ns at bring-up after reading ``+period_ns``, so the grade's bench check fails its clock item.
      - moderate
-     - Open. The bench is locked as released. The item stands in ``tb/pending``, and the own check of case 21 stands in for it.
+     - Settled in release 1.2. Bring-up keeps the period of ``+period_ns`` and uses its own 1.0 ns only without it (case 26).
      - sign-off bench check, item ``clock/clk_core``
-     - run D, open
+     - run D, pass
    * - 23
      - The crossing bound on ``u_issue.line_cover`` (from ``u_timing.line_req_first``) had +177.6 ps against 1,000 ps and moves with the period, which leaves about +11 ps on the released netlist.
      - moderate
@@ -191,12 +191,46 @@ The 1.2 GHz grade changes no RTL, so its cases were worked through its constrain
    * - 24
      - The switching current rises by about a fifth, so the released 2.24% drop on ``VDD`` scales to about 2.7%, near the 3% share.
      - moderate
-     - No change to the straps. The sign-off drop holds the bench's 1.0 GHz activity, and scaling all power but leakage by 1.2 gives at most 2.68%.
-     - sign-off ir check, and the scaled estimate in the integration notes
-     - run D, 2.24% (2.68% scaled)
+     - No change to the straps. The sign-off drop now holds the workload's activity at the grade's period.
+     - sign-off ir check
+     - run D, 2.49% on ``VDD``
    * - 25
      - A late offset that relieves the pixel units moves hold onto their short neighbours, the ``clk_fab`` write data into the banks, the scan chains, and ``raddr`` and ``ren``.
      - moderate
      - No group is scheduled, because synthesis at the period closed every class.
      - path classes and the clock report's offset check
      - run E, hold at FF +16.1 ps or more on each
+
+Release 1.2
+-----------
+
+Three findings on release 1.1, each with its fix and the check that covers it. Runs A and B are the whole run of ``make signoff`` at commit 37e1bc4 and its own checks, and runs D and E those of ``make signoff GRADE=1200``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - outcome in the design
+     - covered by
+     - run
+   * - 26
+     - Every run of the bench set ``clk_core`` to 1.0 ns at bring-up after it had read ``+period_ns``, so the 1.2 GHz grade was never simulated at its period by the sign-off command, and its power and IR drop held 1.0 GHz activity.
+     - serious
+     - Fixed in the bench. Bring-up keeps the period of ``+period_ns``. ``chroma`` holds its long core reset for 11 us at any period, which it had held only at 1.0 ns.
+     - sign-off bench check, item ``clock/clk_core``; sign-off power and ir checks
+     - runs A and D, pass
+   * - 27
+     - In four-state simulation every run showed unknown pixels in the frames before the inset first showed a frame, because the blender multiplied an inset pixel that no fetch had loaded by a coverage of zero.
+     - moderate
+     - Fixed in the RTL. The blender takes the border colour for the inset pixel while the inset is off (``runs/xstate_trace.rst``).
+     - ``make bench-xstate``, all twelve runs in four states
+     - runs B and E, 12 of 12 pass
+   * - 28
+     - The frame-cycle figure was four measured lines times 540, and no run issued a whole frame, so a fault that shows only past 2,097,152 pixels, such as bit 21 of the frame pixel counter, survived.
+     - moderate
+     - No change to the RTL. One whole 3840x2160 frame is simulated and compared pixel by pixel at each grade's period.
+     - ``make whole-frame``
+     - runs B and E, 8,298,720 cycles in both

@@ -3,7 +3,7 @@ ECHIZEN-PIP integration
 
 ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
 
-Figures measured on the routed layout are those of the whole run of ``make signoff`` at commit 38bac43, whose build the hand-off views come from. Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
+Figures measured on the routed layout are those of the whole run of ``make signoff`` at commit 37e1bc4 (release 1.2), whose build the hand-off views come from. Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
@@ -114,12 +114,12 @@ The three functional clocks are asynchronous to each other, and the block synchr
 ============  =================  ============  =================  ============
 clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
 ============  =================  ============  =================  ============
-``clk_core``  197.1 ps           25.1 ps       136.9 ps           25.8 ps
-``clk_fab``   206.5 ps           47.2 ps       127.9 ps           34.4 ps
-``clk_pix``   189.6 ps           11.1 ps       115.9 ps           10.8 ps
+``clk_core``  188.3 ps           30.7 ps       130.2 ps           30.1 ps
+``clk_fab``   191.7 ps           33.2 ps       126.7 ps           27.3 ps
+``clk_pix``   164.5 ps           5.6 ps        104.2 ps           7.9 ps
 ============  =================  ============  =================  ============
 
-The spread is the latest less the earliest sink arrival. The mean ``clk_core`` arrival is 187.3 ps at SS and 126.2 ps at FF. In shift mode ``scan_clk`` reaches the sinks through the same trees. The limits are 350 ps at the latest sink and 80 ps of spread. The Liberty views carry the port timing with the insertion included, so a chip timed with them needs no separate latency for the block.
+The spread is the latest less the earliest sink arrival. The mean ``clk_core`` arrival is 171.7 ps at SS and 114.2 ps at FF. In shift mode ``scan_clk`` reaches the sinks through the same trees. The limits are 350 ps at the latest sink and 80 ps of spread. The Liberty views carry the port timing with the insertion included, so a chip timed with them needs no separate latency for the block.
 
 No ``clk_core`` skew group is scheduled, so the trees are balanced at zero skew and the views carry no offsets (see *ECHIZEN-PIP specification*, Skew schedule).
 
@@ -193,9 +193,9 @@ M9     vertical    1.6    1.0      10.8   2.0     x 4.16 to 187.76 um  x 6.76 to
 
 Widths, spacings, pitches and offsets are in um. The offset is counted from the core's south-west corner to the centre of the first strap, which is ``VSS``. Each net has 9 straps on M8 and 18 on M9, and the LEF view lists each one.
 
-The block's share of the IR drop is 3% of the supply on each rail, inside the block. The routed layout drops 2.24% on ``VDD`` (15.6 mV) and 2.11% on ``VSS`` (14.8 mV), both at the output macro. The drop of the chip grid up to the M9 straps adds to this and must be budgeted at chip level.
+The block's share of the IR drop is 3% of the supply on each rail, inside the block. The routed layout drops 2.23% on ``VDD`` (15.6 mV) and 2.11% on ``VSS`` (14.8 mV), both at the output macro. The drop of the chip grid up to the M9 straps adds to this and must be budgeted at chip level.
 
-Power at the workload of the testbench, in ``func`` mode at TT, is estimated at 106.6 mW. The standard cells take 18.3 mW of it, 1.7 mW of that as leakage. The 13 macros take 63.3 mW from their typical Liberty views (59.7 mW for the twelve fetch-FIFO banks and 3.6 mW for the output macro), and the analysis adds the customer's allocation of 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro, 25 mW in all, on top of each macro's Liberty figure. The macro figure therefore holds both the views' power and the allocation, and it is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
+Power at the workload of the testbench, in ``func`` mode at TT, is estimated at 106.5 mW. The standard cells take 18.3 mW of it, of which 0.05 mW is leakage. The 13 macros take 63.3 mW from their typical Liberty views (59.7 mW for the twelve fetch-FIFO banks and 3.6 mW for the output macro, 1.7 mW of it leakage), and the analysis adds the customer's allocation of 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro, 25 mW in all, on top of each macro's Liberty figure. The macro figure therefore holds both the views' power and the allocation, and it is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Hand-off views
 --------------
@@ -255,26 +255,26 @@ The port paths do not pass through a macro, so the Liberty views' port timing re
 Timing by mode and corner
 -------------------------
 
-The figures below are the sign-off timing of the whole run of ``make signoff`` at commit 38bac43, at each corner with its own parasitics. ``scripts/timing_table.py`` writes the table from that run's timing reports. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
+The figures below are the sign-off timing of the whole run of ``make signoff`` at commit 37e1bc4, at each corner with its own parasitics. ``scripts/timing_table.py`` writes the table from that run's timing reports. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +42.6           0    0        +37.4          0    0
-func   SS      clk_fab     +37.6           0    0        +38.0          0    0
-func   SS      clk_pix     +1702.8         0    0        +57.7          0    0
-func   SS      path delay  +197.8          0    0        -              -    -
-func   TT      clk_core    +315.1          0    0        +24.0          0    0
-func   TT      clk_fab     +218.8          0    0        +25.4          0    0
-func   TT      clk_pix     +1777.4         0    0        +34.3          0    0
-func   TT      path delay  +388.3          0    0        -              -    -
-func   FF      clk_core    +458.1          0    0        +15.5          0    0
-func   FF      clk_fab     +315.0          0    0        +15.2          0    0
-func   FF      clk_pix     +1818.8         0    0        +19.6          0    0
-func   FF      path delay  +414.9          0    0        -              -    -
-shift  SS      scan_clk    +6082.6         0    0        +37.4          0    0
-shift  TT      scan_clk    +6263.5         0    0        +24.0          0    0
-shift  FF      scan_clk    +6358.6         0    0        +15.2          0    0
+func   SS      clk_core    +43.6           0    0        +37.9          0    0
+func   SS      clk_fab     +32.3           0    0        +36.6          0    0
+func   SS      clk_pix     +1704.3         0    0        +43.1          0    0
+func   SS      path delay  +249.1          0    0        -              -    -
+func   TT      clk_core    +310.7          0    0        +24.1          0    0
+func   TT      clk_fab     +221.1          0    0        +24.1          0    0
+func   TT      clk_pix     +1777.7         0    0        +26.5          0    0
+func   TT      path delay  +397.8          0    0        -              -    -
+func   FF      clk_core    +456.8          0    0        +15.6          0    0
+func   FF      clk_fab     +319.5          0    0        +15.6          0    0
+func   FF      clk_pix     +1818.2         0    0        +17.8          0    0
+func   FF      path delay  +422.9          0    0        -              -    -
+shift  SS      scan_clk    +6081.5         0    0        +36.6          0    0
+shift  TT      scan_clk    +6268.5         0    0        +24.1          0    0
+shift  FF      scan_clk    +6366.7         0    0        +15.6          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
 The worst path of each mode, from the same reports:
@@ -285,33 +285,33 @@ The worst path of each mode, from the same reports:
    Startpoint: m_axi_arready (input port clocked by clk_fab)
    Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by clk_fab)
    Path Group: clk_fab
-                                           1.3067   data arrival time
-                                           1.3443   data required time
-                                           0.0376   slack (MET)
+                                           1.3080   data arrival time
+                                           1.3403   data required time
+                                           0.0323   slack (MET)
 
    func, hold at FF
-   Startpoint: u_dec0.push_ts[39]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_fab)
-   Endpoint: u_dec0.push_ts[63]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_fab)
-   Path Group: clk_fab
-                                           0.1355   data arrival time
-                                           0.1203   data required time
-                                           0.0152   slack (MET)
+   Startpoint: u_window.ci[4]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_window.ci[1]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+                                           0.1281   data arrival time
+                                           0.1124   data required time
+                                           0.0156   slack (MET)
 
    shift, setup at SS
    Startpoint: m_axi_arready (input port clocked by scan_clk)
    Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           3.7492   data arrival time
-                                           9.8318   data required time
-                                           6.0826   slack (MET)
+                                           3.7463   data arrival time
+                                           9.8278   data required time
+                                           6.0815   slack (MET)
 
    shift, hold at FF
-   Startpoint: u_dec0.push_ts[39]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Endpoint: u_dec0.push_ts[63]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Startpoint: u_window.ci[4]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: u_window.ci[1]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           0.1355   data arrival time
-                                           0.1203   data required time
-                                           0.0152   slack (MET)
+                                           0.1281   data arrival time
+                                           0.1124   data required time
+                                           0.0156   slack (MET)
 
 The setup path of ``func`` runs from an AXI input with its 560 ps external delay, and the hold path of both modes is a scan shift path between two neighbouring flops of one chain.
 
@@ -320,7 +320,7 @@ The 1.2 GHz grade
 
 The 1.2 GHz grade is the same block, with the same RTL, outline, pins, straps and macros, laid out for ``clk_core`` at 1200 MHz (833.3 ps, setup uncertainty 25 ps). ``clk_fab``, ``clk_pix``, ``scan_clk``, the port budgets and the reset lengths are those of the 1.0 GHz grade, and the sections above apply to it but for the figures below. Its level is ``echizen_pip_1200``, and ``make views GRADE=1200`` writes its hand-off views into ``build/flow_1200/final/`` under the same file names. ``make check-views GRADE=1200`` checks them as above. In its SDC views the bounds that derive from the ``clk_core`` period are 833.3 ps (the crossings bounded to ``clk_core``, the test pins and the scan outputs) and 416.7 ps (``rst_core_n``). The two grades' views are not interchangeable, because synthesis and layout differ.
 
-Figures in this section come from the whole run of ``make signoff GRADE=1200`` at commit 9624f9d, built from a clean checkout, and its own checks.
+Figures in this section come from the whole run of ``make signoff GRADE=1200`` at commit 37e1bc4 (release 1.2), built from a clean checkout, and its own checks.
 
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,21 +330,21 @@ The sign-off timing at each corner with its own parasitics, written by ``scripts
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +27.3           0    0        +36.2          0    0
-func   SS      clk_fab     +40.5           0    0        +39.0          0    0
-func   SS      clk_pix     +1666.1         0    0        +54.0          0    0
-func   SS      path delay  +182.3          0    0        -              -    -
-func   TT      clk_core    +240.8          0    0        +23.7          0    0
-func   TT      clk_fab     +222.5          0    0        +25.7          0    0
-func   TT      clk_pix     +1754.6         0    0        +32.2          0    0
-func   TT      path delay  +306.3          0    0        -              -    -
-func   FF      clk_core    +356.5          0    0        +15.8          0    0
-func   FF      clk_fab     +318.5          0    0        +14.5          0    0
-func   FF      clk_pix     +1804.5         0    0        +18.5          0    0
-func   FF      path delay  +333.1          0    0        -              -    -
-shift  SS      scan_clk    +6088.4         0    0        +36.2          0    0
-shift  TT      scan_clk    +6269.3         0    0        +23.7          0    0
-shift  FF      scan_clk    +6365.1         0    0        +14.5          0    0
+func   SS      clk_core    +28.0           0    0        +35.7          0    0
+func   SS      clk_fab     +69.2           0    0        +37.7          0    0
+func   SS      clk_pix     +1690.7         0    0        +57.0          0    0
+func   SS      path delay  +177.0          0    0        -              -    -
+func   TT      clk_core    +248.8          0    0        +23.4          0    0
+func   TT      clk_fab     +237.1          0    0        +25.1          0    0
+func   TT      clk_pix     +1768.6         0    0        +33.6          0    0
+func   TT      path delay  +301.8          0    0        -              -    -
+func   FF      clk_core    +363.5          0    0        +15.4          0    0
+func   FF      clk_fab     +324.4          0    0        +16.0          0    0
+func   FF      clk_pix     +1811.4         0    0        +18.5          0    0
+func   FF      path delay  +331.2          0    0        -              -    -
+shift  SS      scan_clk    +6116.7         0    0        +35.7          0    0
+shift  TT      scan_clk    +6284.2         0    0        +23.4          0    0
+shift  FF      scan_clk    +6370.1         0    0        +15.4          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
 The worst path of each mode, from the same reports:
@@ -352,38 +352,38 @@ The worst path of each mode, from the same reports:
 .. code-block:: text
 
    func, setup at SS
-   Startpoint: u_cfg.core_cfg[176]$_DFF_P_
-   Endpoint: u_window.ci[3]$_DFF_P_
+   Startpoint: u_cfg.core_cfg[49]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_rgb2ycc.offset_products[1][18]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: clk_core
-                                           0.9202   data arrival time
-                                           0.9475   data required time
-                                           0.0273   slack (MET)
+                                           0.9213   data arrival time
+                                           0.9493   data required time
+                                           0.0280   slack (MET)
 
    func, hold at FF
-   Startpoint: u_axi.fifo_wr_data[216]$_DFF_P_
-   Endpoint: u_fifo_inset.g_bank[3].u_ram.u_macro
-   Path Group: clk_fab
-                                           0.1875   data arrival time
-                                           0.1730   data required time
-                                           0.0145   slack (MET)
+   Startpoint: u_cfg.core_cfg[94]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_cfg.core_cfg[98]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+                                           0.1383   data arrival time
+                                           0.1229   data required time
+                                           0.0154   slack (MET)
 
    shift, setup at SS
    Startpoint: m_axi_arready (input port clocked by scan_clk)
-   Endpoint: u_axi.owed_zero$_SDFF_PP1_
+   Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           3.7371   data arrival time
-                                           9.8254   data required time
-                                           6.0884   slack (MET)
+                                           3.7332   data arrival time
+                                           9.8499   data required time
+                                           6.1167   slack (MET)
 
    shift, hold at FF
-   Startpoint: u_axi.fifo_wr_data[216]$_DFF_P_
-   Endpoint: u_fifo_inset.g_bank[3].u_ram.u_macro
+   Startpoint: u_cfg.core_cfg[94]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: u_cfg.core_cfg[98]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           0.1875   data arrival time
-                                           0.1730   data required time
-                                           0.0145   slack (MET)
+                                           0.1383   data arrival time
+                                           0.1229   data required time
+                                           0.0154   slack (MET)
 
-The worst setup path of ``func`` runs from the inset settings into the window's coverage terms. The worst hold path is a ``clk_fab`` write into a bank, which no ``clk_core`` offset touches.
+The worst setup path of ``func`` runs from the conversion settings into the colour converter's offset products. The worst hold path of both modes is a scan shift path between two neighbouring flops of one chain.
 
 Clocks
 ~~~~~~
@@ -393,19 +393,19 @@ The insertion delay from each clock pin to the block's sinks, from the clock rep
 ============  =================  ============  =================  ============
 clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
 ============  =================  ============  =================  ============
-``clk_core``  193.2 ps           35.4 ps       130.8 ps           30.6 ps
-``clk_fab``   193.0 ps           28.5 ps       125.9 ps           25.9 ps
-``clk_pix``   168.4 ps           16.0 ps       106.4 ps           16.1 ps
+``clk_core``  210.2 ps           34.3 ps       144.5 ps           31.5 ps
+``clk_fab``   212.0 ps           29.8 ps       135.8 ps           28.7 ps
+``clk_pix``   189.6 ps           9.6 ps        119.4 ps           11.0 ps
 ============  =================  ============  =================  ============
 
-The mean ``clk_core`` register arrival is 177.9 ps at SS and 117.5 ps at FF. The limits are those of the 1.0 GHz grade, 350 ps at the latest sink and 80 ps of spread.
+The mean ``clk_core`` register arrival is 190.0 ps at SS and 126.0 ps at FF. The limits are those of the 1.0 GHz grade, 350 ps at the latest sink and 80 ps of spread.
 
 Skew schedule
 ~~~~~~~~~~~~~
 
-No ``clk_core`` skew group is scheduled in this grade either, so the grade's schedule file (``constraints/clk_core_skew_1200.tcl``) is empty and the views carry no offsets. Synthesis at the grade's period closed the classes that limit it, and none of them can take an offset that its neighbours pay for (*ECHIZEN-PIP specification*, Skew schedule). The bank ``rclk`` pins arrive between -14.3 and -8.3 ps of the mean ``clk_core`` register arrival at SS and between -9.1 and -5.7 ps at FF, and the output FIFO's ``wclk`` at -20.1 and -17.3 ps. With no offset, the hold of the short paths that an offset would move stays as built, at FF: ``clk_fab`` write data into the banks +16.1 ps, scan shift into the SI pins +16.1 ps, ``raddr`` and ``ren`` into the banks +20.4 ps (the layout tool's timing of the path classes).
+No ``clk_core`` skew group is scheduled in this grade either, so the grade's schedule file (``constraints/clk_core_skew_1200.tcl``) is empty and the views carry no offsets. Synthesis at the grade's period closed the classes that limit it, and none of them can take an offset that its neighbours pay for (*ECHIZEN-PIP specification*, Skew schedule). The bank ``rclk`` pins arrive between +1.8 and +20.2 ps of the mean ``clk_core`` register arrival at SS and between -3.4 and +11.7 ps at FF, and the output FIFO's ``wclk`` at -14.1 and -12.9 ps. With no offset, the hold of the short paths that an offset would move stays as built, at FF: ``clk_fab`` write data into the banks +18.0 ps, scan shift into the SI pins +16.1 ps, ``raddr`` and ``ren`` into the banks +19.2 ps (the layout tool's timing of the path classes).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 106.7 mW, and the static IR drop is 2.24% on ``VDD`` (15.7 mV) and 2.11% on ``VSS`` (14.8 mV), both at the output macro. The testbench's workload run sets ``clk_core`` to 1.0 ns itself, so these figures hold the activity of 1.0 GHz. At 1.2 GHz the ``clk_core`` logic switches a fifth more often. Scaling all power but leakage by 1.2, which overstates it because ``clk_fab`` and ``clk_pix`` keep their rates, gives at most 127.7 mW and an IR drop of at most 2.68% on ``VDD`` and 2.53% on ``VSS``, within the 3% share. These scaled figures are estimates of this document and not results of a run. The straps are as in the 1.0 GHz grade.
+The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 114.5 mW, and the static IR drop is 2.49% on ``VDD`` (17.5 mV) and 2.35% on ``VSS`` (16.5 mV), both at the output macro, within the 3% share. The workload runs ``clk_core`` at the grade's period (0.834 ns at the bench's 1 ps), so these figures hold the activity of 1.2 GHz. The standard cells take 19.2 mW and the macros 70.2 mW from their typical Liberty views, to which the analysis adds the 25 mW allocation as in the 1.0 GHz grade. The straps are as in the 1.0 GHz grade.

@@ -225,6 +225,8 @@ beat  fields
 
 Repeat and drop counts are totals since ``rst_fab_n`` and wrap at 16 bits. Pixels issued and active cycles are counted in ``clk_core`` from one vsync event to the next. An active cycle is a clk_core cycle in which a line has been requested and not fully issued, and issue is not blocked by output credit.
 
+A ``rst_core_n`` that begins in the first few tens of ns after a vsync event, before the fabric has taken the core's figures of the frame that ended there, clears them. That frame's packet then reports 0 pixels issued and 0 active cycles. The two figures cross to ``clk_fab`` together, so a packet carries either both figures of its frame or neither.
+
 Decoder ports
 -------------
 

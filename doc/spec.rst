@@ -169,7 +169,7 @@ Throughput
 
 A 3840x2160 frame is 8,294,400 pixels. The status packet counts active cycles, which are the ``clk_core`` cycles in which a line has been requested and not fully issued and issue is not blocked by output credit. The goal is at most 8,300,000 active cycles per frame. That leaves 5,600 cycles, or 2.6 cycles a line, for starting each line, so the first pair of a line must issue within two cycles of the line request reaching ``pix_issue``. The fetch engines run ahead of the display so that the first words of a line are already in the FIFOs when it is requested.
 
-The workload run of the testbench prints the figure as ``FIGURE frame_cycles N``, projected from its full-width lines to 2160 lines. The fast-display run measures it at the ports with ``clk_pix`` above 500 MHz and checks that the status figure agrees.
+The workload run of the testbench prints the figure as ``FIGURE frame_cycles N``, projected from its full-width lines to 2160 lines. The whole-frame check (``make whole-frame``) reads it from the status packet of one whole simulated 3840x2160 frame of the same scene. The fast-display run measures it at the ports with ``clk_pix`` above 500 MHz and checks that the status figure agrees.
 
 Clocks
 ------
@@ -186,7 +186,7 @@ clock          period     entry                             contents
 The three functional clocks are asynchronous to each other. Setup uncertainty is 3% of each period (30, 37.5 and 101.1 ps, and 300 ps for ``scan_clk``), and hold uncertainty is 8 ps. Timing is closed with 5% OCV at SS (0.63 V, 100 C) for setup and at SS and FF for hold, in both modes.
 
 The block is built in two speed grades from the same RTL and outline. The 1.0 GHz grade (level
-``echizen_pip``) is the released one. The 1.2 GHz grade (level ``echizen_pip_1200``) runs ``clk_core`` at
+``echizen_pip``) was released first. The 1.2 GHz grade (level ``echizen_pip_1200``) runs ``clk_core`` at
 833.3 ps with 25 ps of setup uncertainty and 8 ps of hold uncertainty, and keeps the other clocks, the
 port budgets and every other target. Each bound that derives from the ``clk_core`` period moves with it:
 the crossings bounded to the shorter period, the test pins and ``rst_core_n``'s half period (416.7 ps).
@@ -396,43 +396,43 @@ A trial tree after the first placement gives the mean, and the offsets are budge
 
 The first candidate is a late ``rclk`` on the fetch-FIFO banks. It gives the read-address and read-enable paths from ``pix_issue`` to the distant bank groups more time, and it is paid for by the read-data path, which has about 550 ps spare at SS (240 ps of derated access and about 100 ps of bank select, setup and wire). The read-advance loop cannot take an offset. Skew borrowed this way moves hold onto the short paths beside it, so the hold on ``raddr`` and ``ren`` at the banks is repaired at FF, and the scan chains keep the registers of a group together. ``clk_core`` has no port registers, so no group touches a port budget.
 
-No group is scheduled, because no path class beside the banks limits the period on the routed layout. ``make path-classes`` measures the classes. It times each corner in a layout session of its own with that corner's parasitics and writes ``path_classes.rows`` into the build's ``own`` folder. The table gives the worst slack of each class, in ps, in the whole run of ``make signoff`` at commit 38bac43.
+No group is scheduled, because no path class beside the banks limits the period on the routed layout. ``make path-classes`` measures the classes. It times each corner in a layout session of its own with that corner's parasitics and writes ``path_classes.rows`` into the build's ``own`` folder. The table gives the worst slack of each class, in ps, in the whole run of ``make signoff`` at commit 37e1bc4.
 
 ============================================================  ==========  =======  ==========  =======
 path class                                                    func        func     shift       shift
                                                               setup SS    hold FF  setup SS    hold FF
 ============================================================  ==========  =======  ==========  =======
-read address and enable into the banks (``raddr``, ``ren``)   +575.3      +19.2    +9,305.3    +19.2
-bank read data into the read-data register                    +452.0      +195.1   +9,182.0    +195.1
-read-advance loop in ``pix_issue`` (33 registers)             +152.0      +37.9    +8,882.0    +37.9
-output-FIFO write                                             +655.3      +23.2    +9,385.3    +23.2
-``clk_fab`` write into the banks                              +730.8      +20.0    +9,218.3    +20.0
-scan shift into the SI pins                                   +717.8      +16.0    +6,470.3    +16.0
-every path of ``clk_core`` (``scan_clk`` in shift)            +33.2       +16.1    +6,086.5    +16.0
+read address and enable into the banks (``raddr``, ``ren``)   +617.9      +19.9    +9,347.9    +19.9
+bank read data into the read-data register                    +428.2      +188.2   +9,158.2    +188.2
+read-advance loop in ``pix_issue`` (33 registers)             +184.3      +37.7    +8,914.3    +37.7
+output-FIFO write                                             +659.7      +19.8    +9,389.7    +19.8
+``clk_fab`` write into the banks                              +795.7      +19.0    +9,283.2    +19.0
+scan shift into the SI pins                                   +600.9      +15.8    +6,495.0    +15.8
+every path of ``clk_core`` (``scan_clk`` in shift)            +37.4       +16.1    +6,062.8    +15.8
 ============================================================  ==========  =======  ==========  =======
 
-The read address and enable, which a late ``rclk`` was to help, have 575 ps of setup slack, so an offset would buy nothing there, and it would spend their 19.2 ps of hold at FF. The read data has 452 ps, a little less than the 550 ps planned above. The read-advance loop is the nearest class at +152.0 ps, and it cannot take an offset. The worst ``clk_core`` path runs from the window's coverage into the blender's inset colour and lies in no class. The layout tool's timing reads it at +33.2 ps, and the sign-off timing of the same run at +42.6 ps.
+The read address and enable, which a late ``rclk`` was to help, have 618 ps of setup slack, so an offset would buy nothing there, and it would spend their 19.9 ps of hold at FF. The read data has 428 ps, a little less than the 550 ps planned above. The read-advance loop is the nearest class beside the banks at +184.3 ps, and it cannot take an offset. The worst ``clk_core`` path runs from the inset settings into the window's outer coverage (``u_window.co``), between pipeline stages of one unit. The layout tool's timing reads it at +37.4 ps, and the sign-off timing of the same run at +43.6 ps. In release 1.1 (commit 9624f9d) it ran from the window's coverage into the blender's inset colour, at +33.2 ps.
 
-Against the mean ``clk_core`` register arrival of 187.3 ps at SS, the bank ``rclk`` pins arrive between -7.8 and +3.6 ps, and the output FIFO's ``wclk`` at -15.3 ps. At FF the mean is 126.2 ps, the bank ``rclk`` pins lie between -7.6 and +3.1 ps, and ``wclk`` at -15.1 ps. The offset check of the clock report has been seen to fail on a planted group (``runs/offset_check_fault.rst``).
+Against the mean ``clk_core`` register arrival of 171.7 ps at SS, the bank ``rclk`` pins arrive between -8.9 and +0.7 ps, and the output FIFO's ``wclk`` at -14.1 ps. At FF the mean is 114.2 ps, the bank ``rclk`` pins lie between -13.9 and +0.1 ps, and ``wclk`` at -14.1 ps. The offset check of the clock report has been seen to fail on a planted group (``runs/offset_check_fault.rst``).
 
-The 1.2 GHz grade has its own schedule file, ``constraints/clk_core_skew_1200.tcl``, and it schedules no group either. Its path classes add the three pixel units that limit the period, the blender, the window and the colour converter, each by the registers that its paths end in. The table gives the worst slack of each class in the functional mode for both grades, in ps, from the path-class step of the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 9624f9d (``scripts/path_class_table.py``):
+The 1.2 GHz grade has its own schedule file, ``constraints/clk_core_skew_1200.tcl``, and it schedules no group either. Its path classes add the three pixel units that limit the period, the blender, the window and the colour converter, each by the registers that its paths end in. The table gives the worst slack of each class in the functional mode for both grades, in ps, from the path-class step of the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 37e1bc4 (``scripts/path_class_table.py``):
 
 ===========================================================  ================  ===============  ================  ===============
 path class                                                   1.0 GHz setup SS  1.0 GHz hold FF  1.2 GHz setup SS  1.2 GHz hold FF
 ===========================================================  ================  ===============  ================  ===============
-read address and enable into the banks (``raddr``, ``ren``)  +575.3            +19.2            +421.3            +20.4
-bank read data into the read-data register                   +452.0            +195.1           +315.9            +194.8
-read-advance loop in ``pix_issue`` (33 registers)            +152.0            +37.9            +122.8            +38.7
-output-FIFO write                                            +655.3            +23.2            +490.4            +20.2
-``clk_fab`` write into the banks                             +730.8            +20.0            +795.5            +16.1
-scan shift into the SI pins                                  +717.8            +16.0            +496.3            +16.1
-blender                                                      +33.2             +23.4            +23.6             +21.5
-window                                                       +38.7             +22.8            +18.4             +25.5
-colour converter                                             +45.0             +20.9            +34.6             +18.8
-every path of ``clk_core``                                   +33.2             +16.1            +18.4             +16.1
+read address and enable into the banks (``raddr``, ``ren``)  +617.9            +19.9            +397.6            +19.2
+bank read data into the read-data register                   +428.2            +188.2           +316.4            +194.6
+read-advance loop in ``pix_issue`` (33 registers)            +184.3            +37.7            +115.9            +32.5
+output-FIFO write                                            +659.7            +19.8            +494.8            +19.2
+``clk_fab`` write into the banks                             +795.7            +19.0            +781.7            +18.0
+scan shift into the SI pins                                  +600.9            +15.8            +383.5            +16.1
+blender                                                      +40.5             +22.0            +23.7             +21.9
+window                                                       +37.4             +22.7            +22.7             +21.8
+colour converter                                             +50.8             +22.8            +22.4             +19.8
+every path of ``clk_core``                                   +37.4             +16.1            +22.4             +16.1
 ===========================================================  ================  ===============  ================  ===============
 
-In the 1.2 GHz grade the three pixel units are the nearest classes. On the released netlist they missed 833.3 ps by up to 128.5 ps, and synthesis at 833.3 ps closed them without an offset (``runs/grade_1200_start.rst``). No offset was tried for them. Their paths run between pipeline registers of the same units, so an offset on one stage would be paid for by the next, whose slack the table does not give apart. The classes beside the banks keep hundreds of ps, so no offset is needed there, and the read-advance loop still cannot take one. The layout tool's timing reads the worst ``clk_core`` path of the 1.2 GHz grade, in the window, at +18.4 ps, and the sign-off timing of the same run at +27.3 ps.
+In the 1.2 GHz grade the three pixel units are the nearest classes. On the netlist of release 1.0 they missed 833.3 ps by up to 128.5 ps, and synthesis at 833.3 ps closed them without an offset (``runs/grade_1200_start.rst``). No offset was tried for them. Their paths run between pipeline registers of the same units, so an offset on one stage would be paid for by the next, whose slack the table does not give apart. The classes beside the banks keep hundreds of ps, so no offset is needed there, and the read-advance loop still cannot take one. The layout tool's timing reads the worst ``clk_core`` path of the 1.2 GHz grade, from the conversion settings into the colour converter, at +22.4 ps, and the sign-off timing of the same run at +28.0 ps. In release 1.1 it lay in the window, at +18.4 ps.
 
 Scan
 ----

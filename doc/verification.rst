@@ -20,22 +20,27 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a
 ``+debug`` to a run's command (the ``.cmd`` file beside its log) to print every model vsync event, every
 status     packet, every release and the port activity every 20 us.
 
+Two own checks run the same bench in the simulator. ``make bench-xstate`` runs the twelve runs in four
+states, and ``make whole-frame`` runs one whole 3840x2160 frame (``+test=frame``). Both take the ``clk_core``
+period from the grade's design description.
+
 Files
 -----
 
-=============================  ============================================================================
-file                           contents
-=============================  ============================================================================
-``model/pip_model_pkg.sv``     register map and reset values, plane images, V210 and ARGB8888 packing,
-                               chroma interpolation, colour conversion, inset coverage, blending, frame
-                               fetch addresses, and the buffer selection of one decoder
-``tb/pip_bench_pkg.sv``        scoreboard: configuration shadow and active sets, both decoders' tables,
-                               the buffer registry, expected releases, fetch order and status records
-``tb/pip_axi_memory.sv``       AXI4 read slave that answers from the plane images
-``tb/pip_decoder_agent.sv``    decoder agent with four-phase push and release and their protocol checks
-``tb/echizen_pip_tb.sv``       clocks, resets, display tracker, pixel monitor, configuration driver,
-                               status receiver and the eleven runs
-=============================  ============================================================================
+=================================  ============================================================================
+file                               contents
+=================================  ============================================================================
+``model/pip_model_pkg.sv``         register map and reset values, plane images, V210 and ARGB8888 packing,
+                                   chroma interpolation, colour conversion, inset coverage, blending, frame
+                                   fetch addresses, and the buffer selection of one decoder
+``tb/pip_bench_pkg.sv``            scoreboard: configuration shadow and active sets, both decoders' tables,
+                                   the buffer registry, expected releases, fetch order and status records
+``tb/pip_axi_memory.sv``           AXI4 read slave that answers from the plane images
+``tb/pip_decoder_agent.sv``        decoder agent with four-phase push and release and their protocol checks
+``tb/echizen_pip_tb.sv``           clocks, resets, display tracker, pixel monitor, configuration driver,
+                                   status receiver, the twelve runs and the whole-frame run
+``bench/echizen_pip_xmonitor.sv``  monitor of unknown outputs for the four-state runs
+=================================  ============================================================================
 
 Reference model
 ---------------
@@ -148,8 +153,9 @@ Runs
 ----
 
 Unless a row says otherwise, a run uses frames of 64 active pairs in 100 to 136, 4 to 10 active lines in
-7 to 14, ``LINE_LEAD`` 32 to 48, clk_core 1.0 ns, clk_fab 1.25 ns and clk_pix 2.0 ns, with all three
-planes on.
+7 to 14, ``LINE_LEAD`` 32 to 48, clk_fab 1.25 ns and clk_pix 2.0 ns, with all three planes on. ``clk_core``
+runs at the period that ``+period_ns`` gives, which the sign-off command sets from the design description
+(1.0 ns, or 0.833333 ns in the 1.2 GHz grade), and at 1.0 ns without it.
 
 ============= =================================================================== ==========================
 run           drives and checks                                                   specification section
@@ -196,7 +202,8 @@ chroma        clk_pix 8 ns, so output credit throttles issue; six crops and     
               graphics across one clamp limit of each row, and across the
               other at the next window; the run must see Cb and Cr below -512,
               above 511 and within 8 codes inside each limit; then
-              ``rst_core_n`` held for 11 us from 1 us before a vsync event,
+              ``rst_core_n`` held for 11 us (11,000 ns over the ``clk_core``
+              period, rounded up) from 1 us before a vsync event,
               across two events of 8.8 us frames, after which every vsync
               event must still bring its own status packet
 decreset      ``rst_fab_n`` with a push requested, acknowledged and withdrawn,     Decoder ports
@@ -209,19 +216,24 @@ minreset      random start (``+verilator+rand+reset+2``, random inputs and      
               alone and together, ``rst_core_n`` in each of the six core cycles
               and ``rst_fab_n`` in each of the four fabric cycles after the vsync
               event, ``rst_pix_n`` alone and in each of four pixel cycles
+coresweep     ``rst_core_n`` at its minimum length in each ``clk_core`` cycle     Status stream, Clocks and
+              from 18 to 38 after the vsync event, twice each; the packet of the  resets
+              frame that ended must carry both its figures or neither, and the
+              sweep must see both outcomes
 ============= =================================================================== ==========================
 
 Results
 -------
 
-These are the results of the whole sign-off run of ``make signoff`` at commit 38bac43, in which all
-eleven runs pass on the RTL and, from four start states each, on the synthesized and the final netlist.
-The eleven runs took 13.3 s of CPU time together in the simulator in the run of the bench alone at
-commit 5b2e141 with the present testbench.
+These are the results of the whole sign-off runs of ``make signoff`` and ``make signoff GRADE=1200`` at
+commit 37e1bc4, built from one clean checkout. In each, all twelve runs pass at the grade's period on the
+RTL and, from four start states each, on the synthesized and the final netlist. The bench check of the
+1.0 GHz run gives 16.4 s for the twelve runs on the RTL together (its figure ``rtl_simulation_s``).
 
-At commit 2bca665, on the RTL, every run also passed from three random start states (``+verilator+rand+reset+2`` with
-``+verilator+seed+1``, ``2`` and ``3``) and from all ones (``+verilator+rand+reset+1``). These fill the
-block's flops and the bench's own uninitialized variables and reseed ``$urandom``.
+At commit 2bca665, on the RTL, every run then in the bench also passed from three random start states
+(``+verilator+rand+reset+2`` with ``+verilator+seed+1``, ``2`` and ``3``) and from all ones
+(``+verilator+rand+reset+1``). These fill the block's flops and the bench's own uninitialized variables and
+reseed ``$urandom``.
 
 =============== ====== ==============================
 start state     passes CPU time of the eleven runs
@@ -246,6 +258,7 @@ chroma        pass   one status packet for every vsync event around the 11 us co
 decreset      pass
 resets        pass
 minreset      pass   random start state (``+verilator+rand+reset+2``)
+coresweep     pass   both outcomes seen, each packet with both figures or neither
 ============= ====== ============================================================================
 
 ========================== ============ ==================================================================
@@ -255,33 +268,47 @@ figure                     value        meaning
 ``fastpix_line_overhead``  2            active cycles a line beyond one pixel a cycle, unthrottled
 ========================== ============ ==================================================================
 
-The goal is at most 8,300,000 cycles a frame, so the workload meets it with 1,280 cycles to spare.
+The goal is at most 8,300,000 cycles a frame. The whole-frame check below measures the same 8,298,720 over
+all 2160 lines, with 1,280 cycles to spare.
 
-Coverage passed its bars (90% of lines and of branches over all runs) with 99.3% of lines (1,436 of
-1,446) and 98.8% of branches (574 of 581), and two points in constant functions were left out by the
-command. Mutants passed. The runs caught 28 of the 30 mutants drawn over all modules (three others were
-proved equivalent and one set aside) and 17 of the 20 drawn in control logic. Four mutants that survived
-earlier runs are now caught:
+Coverage passed its bars (90% of lines and of branches over all runs) with 99.3% of lines (1,437 of
+1,447) and 98.8% of branches (576 of 583), and two points in constant functions were left out by the
+command. Mutants passed. The runs caught 28 of the 30 mutants drawn over all modules (93.3%, with twenty-one
+others set aside by the command's rule and redrawn) and 18 of the 20 drawn in control logic (90%), with the
+same four survivors in both grades. Six mutants that survived earlier runs are now caught:
 
-========== ================================================================ ========= =====================
-module     mutant                                                           run       what shows it
-========== ================================================================ ========= =====================
-status     a constant of the core-figures wait compare inverted             chroma    a packet is skipped
-           (``WAIT_CORE`` state), so the wait never times out                         after the long core
-                                                                                      reset
-rgb2ycc    bit 8 of the Y clamp constant 1023 inverted                      chroma    Y of bright graphics
-                                                                                      is 767, not 1023
-out_fifo   bit 5 of the pix-side read pointer stuck at 0 while it holds     fastpix   a 60-pair line ends
-                                                                                      with bit 5 set, and
-                                                                                      the next line is fill
-buf_select entry 6's newer-than-entry-1 bit of decoder 1 stuck at 1 where   seek      the refilled table
-           the scan reads entry 6                                                     shows the older frame
-                                                                                      of entry 6, not the
-                                                                                      last push in entry 1
-========== ================================================================ ========= =====================
+========== ================================================================ ============ =====================
+module     mutant                                                           run          what shows it
+========== ================================================================ ============ =====================
+status     a constant of the core-figures wait compare inverted             chroma       a packet is skipped
+           (``WAIT_CORE`` state), so the wait never times out                            after the long core
+                                                                                         reset
+rgb2ycc    bit 8 of the Y clamp constant 1023 inverted                      chroma       Y of bright graphics
+                                                                                         is 767, not 1023
+out_fifo   bit 5 of the pix-side read pointer stuck at 0 while it holds     fastpix      a 60-pair line ends
+                                                                                         with bit 5 set, and
+                                                                                         the next line is fill
+buf_select entry 6's newer-than-entry-1 bit of decoder 1 stuck at 1 where   seek         the refilled table
+           the scan reads entry 6                                                        shows the older frame
+                                                                                         of entry 6, not the
+                                                                                         last push in entry 1
+status     the core-arrived condition of the pixel figure inverted          coresweep    the frame that ended
+                                                                                         before ``rst_core_n``
+                                                                                         reports 0 pixels with
+                                                                                         1,040 active cycles
+pix_issue  bit 21 of the frame pixel counter stuck at 0 at the vsync        whole frame  the status packet
+           restart of the count                                             (own check)  counts 2,002,944
+                                                                                         pixels, not 8,294,400
+========== ================================================================ ============ =====================
 
-These five still survive. The first is equivalent to the RTL, and no test within the run-time budget
-can show the other four:
+The ``WAIT_CORE`` mutant survived the 1.2 GHz grade's mutant check once the bench ran at 0.8333 ns, because
+``chroma`` held its core reset for 11,000 cycles, 9.17 us at that period, which covered one vsync event
+instead of two. The reset now lasts 11 us at any period. The bit-21 mutant only shows in a frame that
+issues at least 2,097,152 pixels, which no bench run reaches within the run-time budget, so the sign-off
+mutant check still counts it as a survivor. ``runs/mutant_tests.rst`` gives the runs.
+
+These four still survive. The first is equivalent to the RTL, and no run that the RTL passes can show the
+next two:
 
 ========== ===================================================================================
 module     surviving mutant and why no run catches it
@@ -292,25 +319,21 @@ rgb2ycc    bit 3 of the Cb sum inverted in the read that the upper clamp compare
            the mutant is equivalent. A SAT proof of both compares on every 14-bit sum agrees, and
            ``chroma`` shows 59 Cb values from 504 to 511 and 160 above 511 with no difference.
 pix_issue  ``pending`` stuck at 0 where the first-line flag of a queued request is chosen. The
-           queued flag and the live one differ only when a frame's first line is queued behind
-           its last, which needs the core a whole vertical blanking behind the display. That
-           frame's first line then lacks its frame mark, and the restart that follows clears
-           the queue. Even then, only a setup in the two or three core cycles between the next
-           request's flag and its synchronized toggle would show it.
-cfg_regs   the reset term of the core copy's clock-gate enable stuck at 1. The copy's clock then
-           runs in every cycle, so the core takes a new copy two cycles early, still in vertical
-           blanking. After ``rst_core_n`` the core holds the last copy instead of the reset
-           values, but it stays held until the restart loads that same copy.
-status     the core-arrived condition of the pixel figure inverted. The status unit then copies
-           the core figures in every cycle but the arrival cycle. The core changes its figures
-           only in the cycle that it flips their toggle, so a packet differs only when it is
-           taken in the two fabric cycles before the toggle arrives while older figures still
-           wait, and the status unit takes or drops figures within their own frame.
-pix_issue  bit 21 of the frame pixel counter stuck at 0 at the vsync restart of the count. Only a
-           frame that issues at least 2,097,152 pixels (547 lines of 3840) shows it. The bench
-           already compares the pixels issued exactly, but at about one pixel a clk_core cycle
-           that frame needs over 2 ms of simulated time, which takes 10 to 20 s on its own,
-           more than all eleven runs together.
+           queued flag and the live one differ only when line 1 is requested while line 0 still
+           waits behind the previous frame's last line. Line 1 is requested at pair clock
+           ``h_total - LINE_LEAD`` of line 0, by when pair clock 0 of line 0 has found no
+           frame-start pair, so the frame already shows ``FILL_COLOR`` and has asked for a
+           restart, which clears the queue. Only flushed pairs are affected. A copy of the design
+           with the mutant, run in lockstep with the RTL through all twelve runs at both periods,
+           differed at no output.
+cfg_regs   the reset term of the core copy's clock-gate enable stuck at 1. The core copy then
+           follows the settings bundle one cycle after each write. It differs from the RTL's only
+           in the two or three cycles after each copy, in vertical blanking, where any pair still
+           issuing belongs to a line that the display has passed and is discarded, and from the
+           end of ``rst_core_n`` to the restart's reload, while the core is held. The lockstep copy
+           differed at no output in any of the twelve runs at either period.
+pix_issue  bit 21 of the frame pixel counter stuck at 0, as above: caught by the whole-frame check
+           and by no run within the bench's time.
 ========== ===================================================================================
 
 Earlier runs of the bench found faults that the RTL has since mended: the replaced frame was offered back
@@ -324,47 +347,99 @@ could push on one decoder in the same cycle. The block took one push, while the 
 frame 14 expected a buffer that had already been released. Whether the two met depended on the start state,
 so the run failed from some random starts and from all ones.
 
+Four-state runs
+---------------
+
+``make bench-xstate`` runs the twelve runs in the simulator's four-state mode, where every register and
+memory word starts unknown, at the grade's ``clk_core`` period. A monitor beside the bench
+(``bench/echizen_pip_xmonitor.sv``) reads only the block's ports. From the fourth edge of each domain's
+clock in reset, it counts every unknown bit where the interface specification defines the output:
+
+============================== ==============================================================
+output                         checked
+============================== ==============================================================
+``pix_de``, ``pix_hsync``,     every ``clk_pix`` edge
+``pix_vsync``
+``pix_data``                   every ``clk_pix`` edge, blanking included, where it must be zero
+``m_axi_arvalid``,             every ``clk_fab`` edge, and the AR payload while ``arvalid`` is
+``m_axi_rready``               high
+``s_axis_cfg_tready``          every ``clk_fab`` edge
+``m_axis_stat_tvalid``         every ``clk_fab`` edge, and ``tdata`` and ``tlast`` while
+                               ``tvalid`` is high
+``dec*_push_ack``,             every ``clk_fab`` edge, and ``rel_base`` while ``rel_req`` is
+``dec*_rel_req``               high
+============================== ==============================================================
+
+A run fails on its own verdict, on any unknown sample, on a ``clk_core`` period more than 1.1 ps from the
+grade's, and when it leaves no result. In both grades all twelve runs passed with no unknown sample, in
+about 10 s on four cores.
+
+The released RTL failed every run in four states, with ``pix_data`` unknown on every pixel of frames 3 and
+4. The blender multiplied an inset pixel that no inset fetch had yet loaded by a coverage of zero, which is
+zero for any two-state value but unknown in four states. The pixels are defined ones, so the blender now
+takes the border colour for the inset pixel while the inset is off, as it takes the defaults of the other
+planes (``runs/xstate_trace.rst``). On a copy whose ``pix_data`` register had lost its reset, every run
+failed (``runs/xstate_fault.rst``).
+
+Whole frame
+-----------
+
+``make whole-frame`` runs ``+test=frame``, which shows one whole 3840x2160 frame of the workload scene at the
+grade's ``clk_core`` period. The workload's windows grow from its four active lines to all 2160 of the reset
+vertical timing (2250 lines, sync at line 2168 for 10 lines). Main and graphics cover the whole active area,
+and the inset keeps x 2560 and width 960 and runs from line 1 to the last line. Crops, colours, styles,
+conversion, ``H_TIMING`` (2200 pair clocks, 1920 active) and clk_pix at 3.367 ns are the workload's. The
+inset stride is 2,592 bytes instead of the workload's 2,560. From ``crop_x`` 12 a 960-pixel line fetches 81
+beats, one more than 2,560 bytes hold, so each line's last beat would be the next row's first, which the
+model does not follow. The run takes the first frame that the bench must see whole (frame 5, after the
+start-up frame, the frame in which the tracker locks and the frame in restart mode) and checks every pair of
+it against the model and its status packet.
+
+The check fails unless all 8,294,400 pixels were checked and none differs, the status packet counts
+8,294,400 pixels issued, and the frame's active cycles, by the definition of the bench figure, are at most
+8,300,000.
+
+======== ============= ======== ========== =============== =============== ========
+grade    ``clk_core``  pixels   differing  status pixels   active cycles   run time
+======== ============= ======== ========== =============== =============== ========
+1.0 GHz  1.000 ns      8294400  0          8294400         8298720         1,948 s
+1.2 GHz  0.834 ns      8294400  0          8294400         8298720         1,967 s
+======== ============= ======== ========== =============== =============== ========
+
+The figures are the own checks of the two whole runs at commit 37e1bc4. The run simulates 66.2 ms in all,
+four frames of 16.7 ms. With bit 21 of the frame pixel counter held at 0 in a copy of the RTL, the check
+failed with the status packet counting 2,002,944 pixels (``runs/whole_frame.rst``).
+
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade (level ``echizen_pip_1200``) uses the same RTL, bench files and eleven runs. The sign-off
-command adds ``+period_ns=0.833333`` to every run, and the bench reads it at time zero, but each run then
-sets its own clock periods at bring-up, before the first clock edge. So every run sets its own period, and
-all eleven run ``clk_core`` at 1.0 ns under the sign-off command:
+The 1.2 GHz grade (level ``echizen_pip_1200``) uses the same RTL, bench files and twelve runs. The sign-off
+command adds ``+period_ns=0.833333`` to every run, and the bench keeps that period for ``clk_core`` at
+bring-up, where it used to set its own 1.0 ns. The bench keeps time to 1 ps, so each half period rounds to
+0.417 ns and the clock runs at 0.834 ns, within the command's 1%. ``clk_fab`` and ``clk_pix`` are as in the
+1.0 GHz grade:
 
 ============= ============ =========== ===================== ==============================
 run           ``clk_core`` ``clk_fab`` ``clk_pix``, final    ``clk_pix`` cycles at 0.8333 ns
 ============= ============ =========== ===================== ==============================
-workload      1.0 ns       1.25 ns     3.367 ns              4.04
-fastpix       1.0 ns       1.25 ns     1.6 ns                1.92
-decoders      1.0 ns       1.25 ns     2.0 ns                2.40
-seek          1.0 ns       1.25 ns     2.0 ns                2.40
-cfgsweep      1.0 ns       1.25 ns     2.0 ns                2.40
-axi           1.0 ns       1.25 ns     2.0 ns                2.40
-stall         1.0 ns       1.25 ns     3.367 ns              4.04
-chroma        1.0 ns       1.25 ns     8.0 ns                9.60
-decreset      1.0 ns       1.25 ns     2.0 ns                2.40
-resets        1.0 ns       1.25 ns     2.0 ns                2.40
-minreset      1.0 ns       1.25 ns     2.0 ns                2.40
+workload      0.834 ns     1.25 ns     3.367 ns              4.04
+fastpix       0.834 ns     1.25 ns     1.6 ns                1.92
+decoders      0.834 ns     1.25 ns     2.0 ns                2.40
+seek          0.834 ns     1.25 ns     2.0 ns                2.40
+cfgsweep      0.834 ns     1.25 ns     2.0 ns                2.40
+axi           0.834 ns     1.25 ns     2.0 ns                2.40
+stall         0.834 ns     1.25 ns     3.367 ns              4.04
+chroma        0.834 ns     1.25 ns     8.0 ns                9.60
+decreset      0.834 ns     1.25 ns     2.0 ns                2.40
+resets        0.834 ns     1.25 ns     2.0 ns                2.40
+minreset      0.834 ns     1.25 ns     2.0 ns                2.40
+coresweep     0.834 ns     1.25 ns     2.0 ns                2.40
 ============= ============ =========== ===================== ==============================
 
-The bench check of the grade therefore fails its item ``clock/clk_core`` ("the runs applied 1.0 ns"). The
-bench is locked as released, so the item stands in ``tb/pending``. Runs of ``workload``, ``fastpix`` and
-``minreset`` with ``+period_ns=0.8333`` were not added to the grade's runs. They set 1.0 ns at bring-up like
-the others, so they would repeat three runs exactly, and fourteen runs exceed the twelve that the sign-off
-command allows, which its design check failed on (``runs/grade_1200_signoff.rst``).
-
-In place of that item, ``make bench-period GRADE=1200`` runs all eleven runs in the simulator inside a small
-harness (``bench/echizen_pip_tb_period.sv``) that writes the grade's period back into the bench whenever a
-run sets its own. The harness measures ``clk_core`` over the first 10 us and fails a run whose period differs
-from the grade's by more than 1.1 ps, or that checks no pixel or reports an error. The bench keeps time to
-1 ps, so 0.833333 ns runs as 0.834 ns. All eleven runs passed, with the pixel counts of the released runs
-(``workload`` 76,800 pixels and ``FIGURE frame_cycles 8298720``, as at 1.0 ns). With the blender's graphics
-Cb and Cr swapped in a copy of the RTL, all eleven failed (``runs/bench_period_fault.rst``).
-
-The grade's power and IR drop come from the activity of the workload run, which the sign-off command takes at
-1.0 ns, so they leave out the fifth more switching of the ``clk_core`` logic at 1.2 GHz. The integration
-notes scale them.
+The grade's bench check passes its item ``clock/clk_core``. The own check ``bench-period`` and its harness,
+which held the period inside the bench while the bench set it back, are gone, since the sign-off command
+now judges the item. The workload prints ``FIGURE frame_cycles 8298720``, as at 1.0 ns. The grade's power
+and IR drop now come from the workload's activity at 0.834 ns.
 
 What is not checked
 -------------------
@@ -378,9 +453,13 @@ What is not checked
 - Skipped status packets. The bench takes every packet, and a skip count other than zero is an error.
 - Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
 - The round-robin order of the AR arbiter, which the specification leaves free.
-- In the 1.2 GHz grade, any run of the sign-off bench at 0.8333 ns. Only the own harness runs the bench at
-  that period, in the simulator and not in Verilator.
-- A four-state run. In the simulator's four-state mode ``fastpix`` read unknown pixels at line 0 of frames 4
-  and 5, at 1.0 ns and at 0.8333 ns, and passes from two-state starts. The cause was not traced.
+- Inset video pixels in the workload. Its three inset lines lie inside the four-pixel border, so it checks
+  no inset video pixel, and its inset stride is one beat short of the cropped line. The whole-frame run
+  checks the inset's video with a stride that holds the line.
+- Which of its two outcomes a packet takes when ``rst_core_n`` lands just after the event. ``coresweep``
+  checks that a packet carries both figures of its frame or neither, and that both outcomes occur.
+- Four-state runs from other seeds, and unknown values that four-state simulation hides, such as an
+  ``if`` on an unknown condition, which takes the else branch.
+- The whole frame from other start states, and more than one frame.
 - Scan. ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` is not read, because it shows the last flop
   of each chain once the chains are stitched.
