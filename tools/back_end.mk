@@ -40,3 +40,45 @@ define run_whole_frame
 	  echo "$$status $$(( $$(date +%s) - start ))" > frame.status; \
 	  echo "whole frame: the simulator ended with status $$status after $$(( $$(date +%s) - start )) s"
 endef
+
+# Functional difference of two synthesized netlists, paired by register names, in the real
+# folder $(1): frozen netlist $(2), patched netlist $(3), register records $(4) and $(5).
+# The checker lists the outputs and register inputs that are false under the pairing, and
+# tools/eco_targets.py turns that list into the ECO's targets.
+define run_eco_diff
+	@rm -rf $(1) && mkdir -p $(1)/in
+	@cp $(2) $(1)/in/frozen.v
+	@cp $(3) $(1)/in/patched.v
+	@echo "/* no boxes */" > $(1)/in/boxes
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/frozen.v', 'in/boxes']" \
+	  "  - ['in/patched.v', 'in/boxes']" \
+	  "verilog_design1_top: $(TOP)" \
+	  "verilog_design2_top: $(TOP)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(CELL_LIBS) $(MACRO_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [clk_core, clk_fab, clk_pix]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(1)/job.yaml
+	@echo "eco: functional difference of the frozen and the patched netlists"
+	@cd $(1) && $(PIN) $(EQCHECK) open --config job.yaml open.txt > open.log 2>&1; \
+	  status=$$?; test $$status -eq 0 || { tail -20 open.log; echo "eco: the difference search ended with status $$status"; exit 1; }
+	python3 tools/eco_targets.py $(1)/open.log $(4) $(5) $(1)/targets.json
+endef
+
+# one ECO layout script $(1), logged as $(2), run in the build folder $(3)
+define run_layout_file
+	@mkdir -p $(3)/logs
+	@echo "layout: $(2)"
+	@cd $(3) && ROOT=$(CURDIR) FLOW=$(abspath $(3)) \
+	  $(PIN) $(LAYPNR) -threads $(THREADS) -no_splash -exit -log logs/$(2).log $(CURDIR)/$(1) \
+	  > logs/$(2).out 2>&1 || { grep -v "ODB-0227" logs/$(2).out | tail -40; exit 1; }
+	@grep -E "^[a-z][a-z ]*: |^ *(group|clk_|path delay)|^(func|shift)_(ss|ff) " $(3)/logs/$(2).out || true
+endef
