@@ -81,6 +81,8 @@ proc new_net {} {
 }
 
 set tie_index 0
+set port_index 0
+set pinned {}
 dict for {net leaf} $leaves {
   lassign $leaf kind what pin
   switch $kind {
@@ -98,6 +100,9 @@ dict for {net leaf} $leaves {
       dict set net_map $net [$iterm getNet]
     }
     port {
+      # Join the end of the port's buffer chain where it has one, which holds the hold
+      # padding that the port needs, and give the port a buffer otherwise, so that no port
+      # meets logic directly
       set bterm [$block findBTerm $what]
       if {$bterm eq "NULL"} {
         error "eco: no port $what"
@@ -106,7 +111,30 @@ dict for {net leaf} $leaves {
         set port_net [odb::dbNet_create $block $what]
         $bterm connect $port_net
       }
-      dict set net_map $net [$bterm getNet]
+      set port_net [$bterm getNet]
+      set buffer ""
+      set chain_net $port_net
+      while {1} {
+        set loads [lmap iterm [$chain_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set chain_net [[$buffer findITerm Y] getNet]
+      }
+      if {$buffer eq ""} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_port_buffer_$port_index]
+        incr port_index
+        lappend added $buffer
+        dict set pinned $buffer 1
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect [new_net]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+      }
+      dict set anchors $net $buffer
+      dict set net_map $net [[$buffer findITerm Y] getNet]
     }
     constant {
       set master [expr {$what ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
@@ -291,10 +319,17 @@ foreach point $all_fixed {
 }
 set centre [list [expr {$sum_x / [llength $all_fixed]}] [expr {$sum_y / [llength $all_fixed]}]]
 foreach inst $added {
-  dict set position $inst $centre
+  if {[dict exists $pinned $inst]} {
+    dict set position $inst [$inst getLocation]
+  } else {
+    dict set position $inst $centre
+  }
 }
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $added {
+    if {[dict exists $pinned $inst]} {
+      continue
+    }
     lassign [dict get $neighbours $inst] fixed moving
     set points $fixed
     foreach other $moving {

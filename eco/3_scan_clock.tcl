@@ -85,16 +85,46 @@ proc nearest {inst candidates} {
   return $best
 }
 
-# Clock each new flop from the leaf of its nearest clk_fab flop, and take that flop's scan enable
-set touched {}
-foreach flop $new_flops {
-  set neighbour [nearest $flop $fab_flops]
-  foreach pin {CLK SE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$flop findITerm $pin] connect $net
-    dict set touched [$net getName] 1
+# Find the leaves of the clk_fab tree, each at its driving buffer
+set leaf_place {}
+foreach inst $fab_flops {
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaf_place $net]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set leaf_place $net [[$driver getInst] getLocation]
   }
 }
+puts "eco: [dict size $leaf_place] clk_fab leaves"
+
+# Clock each new flop from the nearest leaf that has taken fewer than two new flops, so
+# that no leaf's slew grows by much, and take the scan enable of its nearest clk_fab flop
+set leaf_limit 2
+set leaf_added {}
+set touched {}
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  dict for {net place} $leaf_place {
+    if {[dict exists $leaf_added $net] && [dict get $leaf_added $net] >= $leaf_limit} {
+      continue
+    }
+    set d [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$best eq "" || $d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  [$flop findITerm CLK] connect $best
+  dict incr leaf_added $best
+  dict set touched [$best getName] 1
+  set se_net [[[nearest $flop $fab_flops] findITerm SE] getNet]
+  [$flop findITerm SE] connect $se_net
+  dict set touched [$se_net getName] 1
+}
+puts "eco: the new flops hang on [dict size $leaf_added] clk_fab leaves"
 
 # Insert the new flops into a clk_fab chain
 # The chain is cut after the clk_fab flop nearest to the new flops whose output feeds the

@@ -38,11 +38,13 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $start_cells] start cells held"
 
 # Repair hold at both corners and setup at SS
-# Only ends that miss hold are padded, to 15 ps past zero as in the frozen routed repair.
-# A margin of 15 ps would pad about a thousand start ends that sign-off passes already,
-# because this stage's extraction reads them a few ps lower than the frozen stage did.
-set hold_margin 0
-set hold_target 15
+# Only ends under 3 ps of hold slack are padded, which on a trial were the new ones alone,
+# and they are aimed 22 ps past that, because their slack fell by up to 3 ps between this
+# repair and the final extraction. A margin of 15 ps over the whole design padded about a
+# thousand start ends that sign-off passes already, and one of 10 ps about two hundred,
+# since this stage reads them a few ps lower than the frozen stage did.
+set hold_margin 3
+set hold_target 22
 repair_on_routes_missed_hold 0 $hold_margin $hold_target [list -ext_model_file $rc_rules {*}$extract_options] \
   [list -output_drc reports/eco_repair_drc.rpt] \
   [list -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin]

@@ -118,7 +118,14 @@ eco-bench: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci/$(ECO_LEVEL)
 
 # Build the ECO from the frozen database and run the sign-off command and the own checks on it
+# ECO_SIGNOFF_RUN_ARGS passes options such as --record to the ECO level's sign-off alone.
+ECO_SIGNOFF_RUN_ARGS ?= $(SIGNOFF_RUN_ARGS)
 eco-signoff: eco-source
 	$(MAKE) eco-views
-	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS); echo $$? > $(ECO_FLOW)/signoff_status
+	$(PIN) signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_RUN_ARGS); echo $$? > $(ECO_FLOW)/signoff_status
 	-$(MAKE) -k eco-layout-checks eco-equiv eco-start-check
+
+# Layout picture of the ECO layout, for the README
+.PHONY: eco-picture
+eco-picture: eco-views
+	$(ECO_MAKE) picture PICTURE=runs/layout$(if $(filter 1000,$(GRADE)),,_$(GRADE))_eco.png
