@@ -155,7 +155,9 @@ No logic reads ``test_mode``. Its net ends at the pin, and the block keeps it on
 AXI read errors
 ---------------
 
-The block does not check ``m_axi_rresp``. A beat that returns SLVERR or DECERR is handled like an OKAY beat. Its ``m_axi_rdata`` is written into the plane's fetch FIFO and counted against the beats owed for its ARID. Whatever the interconnect returns as data for that beat therefore is used as the pixels of those 32 bytes, and the frame goes on. No status flag, retry or interrupt records the error. If the chip must see read errors, you watch the R channel at the interconnect.
+In release 1.3, the ECO build of each grade, the block counts the R beats that return SLVERR or DECERR (``m_axi_rresp[1]`` set) for each plane, by ``m_axi_rid``, and reports the counts of each frame in bits 47:40 of beats 1 to 3 of its status packet. Each count saturates at 255. Your driver reads them to find a frame-buffer base that the interconnect refused. The release 1.2 build ignores ``m_axi_rresp``, and these bits read as zero. *ECHIZEN-PIP interface*, Status stream, Read errors, gives the packet in which each beat counts and what each reset does to the counts.
+
+The block still handles an error beat like an OKAY beat. Its ``m_axi_rdata`` is written into the plane's fetch FIFO and counted against the beats owed for its ARID, so whatever the interconnect returns as data for that beat is shown as the pixels of those 32 bytes, and the frame goes on. No retry or interrupt follows. The counts only tell you afterwards which plane read bad data in which frame.
 
 The block also ignores ``m_axi_rlast`` and counts the beats of each ARID. The interconnect must therefore return every beat of a burst, as AXI4 requires even after an error. A burst cut short leaves beats owed, and the next frame restart then waits for them.
 

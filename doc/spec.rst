@@ -302,6 +302,25 @@ reset           minimum length      margin over chain
 
 These are the lengths given in *ECHIZEN-PIP interface*, Clocks and resets, where the ports' behaviour during a reset is also specified. The clock of the domain must run during the whole length. The reset does not wait for a handshake with a decoder, because the decoder ports finish a cut handshake after the reset, and the settings copies are loaded again by step 4 of the restart.
 
+Read error counts
+-----------------
+
+Release 1.3 adds the read error counts of *ECHIZEN-PIP interface*, Status stream, to each grade as an ECO on the routed layout of release 1.2. The RTL change is ``eco/rtl_read_errors.patch``, and the release 1.2 RTL in ``rtl/`` stays as it was, so that ``make`` still rebuilds the frozen database.
+
+The counters sit in the ``clk_fab`` domain, beside the R channel in ``axi_read`` and in ``status``, so no crossing is added. ``m_axi_rresp[1]`` reaches one register per plane through no more logic than ``m_axi_rvalid`` and ``m_axi_rid`` reach ``fifo_wr_en``. Both take the plane's accepted-beat term and one more input (``rresp[1]`` or ``drop_beats``).
+
+================================  ========  =====  ==================================================
+register                          unit      bits   next value
+================================  ========  =====  ==================================================
+``error_beat[p]``                 axi_read  3      beat of plane p accepted with ``rresp[1]``, 0 in reset
+``error_count[p]``                status    3x8    count plus ``error_beat[p]``, held at 255, 0 in reset
+``packet_errors[p]``              status    3x8    ``error_count[p]`` at a packet's ``frame_start``
+================================  ========  =====  ==================================================
+
+``frame_start`` comes two ``clk_fab`` cycles after the cycle in which the fabric side sees the vsync event, the cycle of ``vsync_event`` in ``cfg_regs``. A beat accepted in the event's cycle reaches ``error_beat`` one edge later and ``error_count`` one more edge later, so the count at ``frame_start`` holds exactly the beats up to the event's cycle. At a ``frame_start`` that starts a packet, the count restarts from the beat then in ``error_beat``. At a skipped one it goes on counting. The new bits of ``m_axis_stat_tdata`` are 47:40 of beats 1 to 3, which were zero.
+
+The ECO adds 51 scan flops and about 180 logic cells, and removes the eight or nine cells that drove bits 47:40 before. *ECHIZEN-PIP integration*, Scan, gives the chain that takes the new flops.
+
 Floorplan
 ---------
 

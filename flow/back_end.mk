@@ -140,7 +140,7 @@ signoff:
 	-$(MAKE) eco-signoff
 	@echo "signoff: waiting for the whole-frame runs"
 	@while test ! -f $(OWN)/whole_frame.exit || test ! -f $(ECO_OWN)/whole_frame.exit; do sleep 20; done
-	@tail -5 $(OWN)/whole_frame.out $(ECO_OWN)/whole_frame.out
+	@tail -n 5 $(OWN)/whole_frame.out $(ECO_OWN)/whole_frame.out
 	scripts/update_pending $(if $(filter-out $(TOP),$(LEVEL)),--prefix $(LEVEL)/) signoff/pending $(OWN) $(OWN_CHECKS) \
 	  || echo 1 > $(FLOW)/own_status
 	scripts/update_pending --prefix $(ECO_LEVEL)/ signoff/pending $(ECO_OWN) $(ECO_OWN_CHECKS) || echo 1 > $(FLOW)/own_status
