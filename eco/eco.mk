@@ -100,9 +100,11 @@ ECO_OWN_CHECKS := $(OWN_CHECKS) eco_start eco_equiv
 .PHONY: eco-start-check eco-equiv eco-bench
 
 # Check that the frozen build is release 1.2's layout before the edit
+# The figures come from the frozen level's sign-off report when make signoff ran it.
 eco-start-check:
 	@mkdir -p $(ECO_OWN)
-	python3 scripts/check_start eco/release_1_2.tsv $(LEVEL) build/signoff/$(LEVEL)/report.json $(ECO_OWN)/eco_start.rows
+	python3 scripts/check_start eco/release_1_2.tsv $(LEVEL) $(FLOW)/final/$(TOP).def \
+	  $(if $(filter 0,$(FROZEN_SIGNOFF)),none,build/signoff/$(LEVEL)/report.json) $(ECO_OWN)/eco_start.rows
 	@! grep -q "	fail	" $(ECO_OWN)/eco_start.rows
 
 # Prove the ECO's final netlist equal to the patched RTL

@@ -125,8 +125,11 @@ own-checks: layout-checks whole-frame
 # SIGNOFF_JOBS its core count.
 # The whole-frame runs need no layout and take about half an hour, so they start first and
 # run beside the layout and the sign-off command on one more core each.
+# FROZEN_SIGNOFF=0 leaves out the frozen level's sign-off run. Its own checks still run, and the
+# ECO level's start check then holds the frozen DEF to release 1.2's byte for byte.
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_JOBS ?= 8
+FROZEN_SIGNOFF ?= 1
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) eco-source
@@ -135,7 +138,11 @@ signoff:
 	@( $(MAKE) --no-print-directory whole-frame > $(OWN)/whole_frame.out 2>&1; echo $$? > $(OWN)/whole_frame.exit ) < /dev/null > /dev/null 2>&1 &
 	@( $(ECO_MAKE) whole-frame > $(ECO_OWN)/whole_frame.out 2>&1; echo $$? > $(ECO_OWN)/whole_frame.exit ) < /dev/null > /dev/null 2>&1 &
 	$(MAKE) views
+ifeq ($(FROZEN_SIGNOFF),0)
+	@echo "signoff: the frozen level's sign-off run is left out (FROZEN_SIGNOFF=0)"; echo 0 > $(FLOW)/signoff_status
+else
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
+endif
 	-$(MAKE) -k layout-checks
 	-$(MAKE) eco-signoff
 	@echo "signoff: waiting for the whole-frame runs"
