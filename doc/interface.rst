@@ -79,7 +79,7 @@ port                    dir   meaning
 ``m_axi_rready``        out   high at all times outside ``rst_fab_n``
 ``m_axi_rdata[255:0]``  in    read data, byte 0 in bits 7:0
 ``m_axi_rid[1:0]``      in    plane of the beat
-``m_axi_rresp[1:0]``    in    ignored; the data is used as it is
+``m_axi_rresp[1:0]``    in    response; bit 1 marks SLVERR and DECERR (see Read errors)
 ``m_axi_rlast``         in    ignored; beats are counted
 ======================  ====  ================================================================
 
@@ -91,6 +91,8 @@ Frame fetch
 ~~~~~~~~~~~
 
 At each vsync event, every enabled plane that has a frame to show fetches the lines of its window, top to bottom. Line ``j`` of the window (0 to ``win_h``-1) is source row ``crop_y + j``, which starts at byte ``base + (crop_y + j) * stride``. Each line is fetched as whole 32-byte beats, from the beat that holds source pixel ``crop_x`` to the beat that holds pixel ``crop_x + win_w - 1``.
+
+Pixel ``crop_x + i`` of a line is read from the bytes at ``base + (crop_y + j) * stride`` plus its offset in the line, whatever the stride. A cropped line that runs past the end of its source row (``stride`` smaller than the bytes up to the beat of pixel ``crop_x + win_w - 1``) therefore shows the bytes that follow in memory, which are the first bytes of the next source row. The block does not check the stride against the crop.
 
 ==========  ==================  ==============  =========================
 plane       format              pixels a beat   base
@@ -215,9 +217,9 @@ Status stream
 beat  fields
 ====  ==================================================================================
 0     [31:0] frame number (1 for the first frame after reset), [47:32] packets skipped
-1     [39:0] main base shown in the frame
-2     [39:0] inset base shown in the frame
-3     [39:0] graphics base of the frame
+1     [39:0] main base shown in the frame, [47:40] main error beats
+2     [39:0] inset base shown in the frame, [47:40] inset error beats
+3     [39:0] graphics base of the frame, [47:40] graphics error beats
 4     [15:0] main repeats, [31:16] main drops, [47:32] inset repeats, [63:48] inset drops
 5     [31:0] pixels issued in the frame
 6     [31:0] active cycles of the frame, [32] underflow, [33] frame restarted, ``tlast``
@@ -226,6 +228,19 @@ beat  fields
 Repeat and drop counts are totals since ``rst_fab_n`` and wrap at 16 bits. Pixels issued and active cycles are counted in ``clk_core`` from one vsync event to the next. An active cycle is a clk_core cycle in which a line has been requested and not fully issued, and issue is not blocked by output credit.
 
 A ``rst_core_n`` that begins in the first few tens of ns after a vsync event, before the fabric has taken the core's figures of the frame that ended there, clears them. That frame's packet then reports 0 pixels issued and 0 active cycles. The two figures cross to ``clk_fab`` together, so a packet carries either both figures of its frame or neither.
+
+Read errors
+~~~~~~~~~~~
+
+The error beat counts in bits 47:40 of beats 1 to 3 exist in the release 1.3 build, which is the ECO build of each speed grade. In the release 1.2 build these bits read as zero and ``m_axi_rresp`` is ignored.
+
+An error beat is an R beat accepted (``m_axi_rvalid`` and ``m_axi_rready`` high) with ``m_axi_rresp`` SLVERR or DECERR, that is with bit 1 set. It counts for the plane that its ``m_axi_rid`` names. Beats that a frame restart drops count too. The data of an error beat is still written into the fetch FIFO and shown as pixels, as for an OKAY beat, and ``m_axi_rlast`` stays ignored.
+
+Each count saturates at 255. A beat counts in the packet of the first vsync event that the fabric side sees in the clk_fab cycle in which the beat is accepted or in a later one. A beat accepted in the event's own clk_fab cycle therefore counts in the packet of the frame that ended at that event, and a beat accepted in the next cycle counts in the following packet. The event's clk_fab cycle is the one in which a configuration packet's ``tlast`` would wait for the next vsync event. Seen at the ports, that cycle ends at the third clk_fab rising edge after the clk_pix rising edge that begins pair clock 0 of line ``v_sync_start``, which comes ``h_sync_start`` clk_pix cycles before the edge at which ``pix_vsync`` rises. The event crosses to clk_fab through two flops, so a clk_fab edge within their setup and hold window of that clk_pix edge, allowing for the insertion delays of both clocks (in a zero-delay simulation, an edge at the same instant), may or may not count, and the cycle then ends one clk_fab edge earlier or later.
+
+When a packet is skipped, its error beats are not lost. They add into the counts of the next packet sent, which still saturate at 255.
+
+``rst_fab_n`` clears the counts. Error beats that are not in a packet sent whole when ``rst_fab_n`` is asserted are never reported, including those of a packet that was being sent. A ``rst_core_n`` or ``rst_pix_n`` alone leaves the counts alone. The frame restart that it causes drops the owed beats, and error beats among them count in the packet of the frame in which they are accepted.
 
 Decoder ports
 -------------
@@ -297,4 +312,6 @@ push in the cycle of a vsync event                      not due at that event
 flush and a push in the same vsync event                the push stays in the table; the flush releases only entries
                                                         that were in the table before it
 a reset during a push handshake                         see Decoder ports
+an error beat in the cycle of the vsync event           counts in the packet of the frame that ended there
+an error beat while the next packet is skipped          counts in the next packet sent
 ======================================================  ===============================================================
