@@ -314,10 +314,10 @@ register                          unit      bits   next value
 ================================  ========  =====  ==================================================
 ``error_beat[p]``                 axi_read  3      beat of plane p accepted with ``rresp[1]``, 0 in reset
 ``error_count[p]``                status    3x8    count plus ``error_beat[p]``, held at 255, 0 in reset
-``packet_errors[p]``              status    3x8    ``error_count[p]`` at a packet's ``frame_start``
+``packet_errors[p]``              status    3x8    ``error_count[p]`` at the ``apply`` that starts a packet
 ================================  ========  =====  ==================================================
 
-``frame_start`` comes two ``clk_fab`` cycles after the cycle in which the fabric side sees the vsync event, the cycle of ``vsync_event`` in ``cfg_regs``. A beat accepted in the event's cycle reaches ``error_beat`` one edge later and ``error_count`` one more edge later, so the count at ``frame_start`` holds exactly the beats up to the event's cycle. At a ``frame_start`` that starts a packet, the count restarts from the beat then in ``error_beat``. At a skipped one it goes on counting. The new bits of ``m_axis_stat_tdata`` are 47:40 of beats 1 to 3, which were zero.
+The fabric side sees a vsync event in the cycle in which ``vsync_sync`` in ``cfg_regs`` has just changed, the same cycle in which a configuration packet's ``tlast`` already waits for the next event. ``apply`` is high two cycles later and ``frame_start`` three. A beat accepted in the event's cycle reaches ``error_beat`` one edge later and ``error_count`` one more edge later, so the count during ``apply`` holds exactly the beats up to the event's cycle. ``status`` takes it then, through ``frame_apply``, if the stream is idle or sends its last beat in that cycle, which are the cases in which ``frame_start`` then starts a packet. The count restarts from the beat then in ``error_beat``. When the packet is skipped it goes on counting. The new bits of ``m_axis_stat_tdata`` are 47:40 of beats 1 to 3, which were zero.
 
 The ECO adds 51 scan flops and about 180 logic cells, and removes the eight or nine cells that drove bits 47:40 before. *ECHIZEN-PIP integration*, Scan, gives the chain that takes the new flops.
 
