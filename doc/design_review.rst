@@ -234,3 +234,79 @@ Three findings on release 1.1, each with its fix and the check that covers it. R
      - No change to the RTL. One whole 3840x2160 frame is simulated and compared pixel by pixel at each grade's period.
      - ``make whole-frame``
      - runs B and E, 8,298,720 cycles in both
+
+Release 1.3
+-----------
+
+Failure cases of the read error counts and of their ECO, and the two findings on release 1.2 that came with it. Runs G and J are the sign-off runs of the ECO levels in the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit ee9a173, and runs H and K the own checks of the same runs. Each of those runs rebuilt its frozen level, which the sign-off command did not judge again because it equals release 1.2's layout byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - outcome in the design
+     - covered by
+     - run
+   * - 29
+     - The new counts leave the block only through bits 47:40 of ``m_axis_stat_tdata``. An ECO that brought in only the cones of the new registers would leave those outputs on their old drivers, which give zero.
+     - serious
+     - The functional difference of the frozen and the patched netlists, with registers paired by name, lists the eight output bits as changed, and their cones are brought in with the new registers' cones. The eight or nine cells that drove them before are removed.
+     - sign-off equiv and rtl checks of the ECO level; the status checks of every bench run
+     - runs G and J, pass
+   * - 30
+     - Error beats counted for a frame whose packet is cut by ``rst_fab_n`` before it is sent whole could be reported in the next packet, or lost without the interface saying so.
+     - moderate
+     - Specified: ``rst_fab_n`` clears the counts, and such beats are never reported. ``rst_core_n`` and ``rst_pix_n`` alone leave the counts running.
+     - ``+test=resets``, each reset alone with error beats around it and in the first accepted cycle after it
+     - runs G and J, pass
+   * - 31
+     - The sign-off command runs at most twelve bench runs, and the bench already had twelve, so separate runs for the new cases would break the design check.
+     - moderate
+     - The new cases are in the ``axi`` and ``resets`` runs, and every run checks the counts of each packet it receives.
+     - sign-off design and bench checks of the ECO levels
+     - runs G and J, pass
+   * - 32
+     - Frozen routing layers that carry signals would forbid any ECO wire, and frozen layers that the router may touch would not hold.
+     - minor
+     - Only the supply-only layers M8, M9, V7 and V8 are frozen. Signals stay on M2 to M7.
+     - sign-off frozen check, items ``layer/M8`` to ``layer/V8``
+     - runs G and J, pass
+   * - 33
+     - If ``make signoff`` rebuilt a frozen database that differs from release 1.2's, the ECO would be applied to another layout than the released one.
+     - serious
+     - The own check ``eco_start`` compares the frozen build's placed cells and wire length with release 1.2's, exactly, before the ECO level is judged.
+     - ``make eco-start-check``
+     - runs H and K, pass
+   * - 34
+     - The workload scene's inset crop (x 12, 960 pixels, rows of 2,560 bytes) runs past its source row. The model read each row apart, so the workload run checked no inset video pixel, and the whole-frame run used a stride of 2,592 bytes.
+     - moderate
+     - Specified: a line that runs past its row shows the bytes that follow in memory. The model reads by byte address, the workload run shows and checks inset video pixels, and the whole-frame run uses 2,560 bytes.
+     - ``+test=workload``; ``make whole-frame`` of the ECO levels
+     - runs G, H, J and K, pass
+   * - 35
+     - The 1.2 GHz grade's bench ran ``clk_core`` at 0.834 ns, two halves of 417 ps, slower than the grade's 0.8333 ns.
+     - minor
+     - The patched bench splits the period into whole ps and cuts it down, 417 and 416 ps at 0.833333 ns.
+     - sign-off bench check of ``echizen_pip_1200_eco``, item ``clock/clk_core``
+     - run J, pass
+   * - 36
+     - Hanging each new flop on the leaf of its nearest ``clk_fab`` flop put most of them on one leaf, and its sinks reached a clock slew of 86.6 ps at TT, over the 60 ps limit, in the first ECO trial.
+     - serious
+     - Each leaf takes at most two new flops, so the 51 flops hang on 26 leaves.
+     - sign-off clocks check of the ECO levels
+     - runs G and J, pass
+   * - 37
+     - Joining the new logic straight to ``m_axi_rvalid`` and ``m_axi_rid`` left ports that meet logic with no buffer between, in the second ECO trial.
+     - moderate
+     - Port leaves join the end of the port's buffer chain, and ``m_axi_rresp[1]``, which had no load, gets a buffer at its pin.
+     - sign-off electrical check, item ``port_buffers``
+     - runs G and J, pass
+   * - 38
+     - The first ECO RTL took the error counts at ``frame_start``, one cycle after the event cycle in which a configuration ``tlast`` already waits, so a beat accepted in the cycle after that event counted in the packet of the frame that ended there.
+     - moderate
+     - Fixed in the ECO's RTL patch. ``status`` takes the counts at ``apply``, when the stream is idle or sends its last beat.
+     - ``+test=axi``, beats held to each ``clk_fab`` edge around the event; ``+test=cfgsweep``, the event cycle at the ports
+     - runs G and J, pass

@@ -3,7 +3,7 @@ ECHIZEN-PIP integration
 
 ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
 
-Figures measured on the routed layout are those of the whole run of ``make signoff`` at commit 37e1bc4 (release 1.2), whose build the hand-off views come from. Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
+Release 1.3 is the ECO build of each grade, level ``echizen_pip_eco`` (``echizen_pip_1200_eco``), and its hand-off views come from the ECO layout, with ``make eco-views`` into ``build/flow/eco/final`` (``build/flow_1200/eco/final``). The ECO keeps every cell of release 1.2 where it was, with the pins, ports, outline and clock-tree cells, so the pins, regions, straps, clocks and budgets below hold for both releases. Release 1.3 adds bits 47:40 of status beats 1 to 3 (see AXI read errors), 51 flops on one ``clk_fab`` chain (see Scan) and the timing of its own sign-off run (see Timing by mode and corner, release 1.3). Other figures measured on the routed layout are those of the whole run of ``make signoff`` at commit 37e1bc4 (release 1.2). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
@@ -179,7 +179,7 @@ chain  domain        flops  ports
 7      ``clk_pix``   278    ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =====  ===============================
 
-The chains of a domain are balanced within 10% of each other. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
+In release 1.3 the ECO puts its 51 new flops into one ``clk_fab`` chain: chain 4 holds 1,621 flops in both grades. The other chains are as above. The chains of a domain were balanced within 10% of each other in release 1.2, and the ECO's chain is 3.3% longer than its neighbours. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
 
 Power
 -----
@@ -411,3 +411,64 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 114.5 mW, and the static IR drop is 2.49% on ``VDD`` (17.5 mV) and 2.35% on ``VSS`` (16.5 mV), both at the output macro, within the 3% share. The workload runs ``clk_core`` at the grade's period (0.834 ns at the bench's 1 ps), so these figures hold the activity of 1.2 GHz. The standard cells take 19.2 mW and the macros 70.2 mW from their typical Liberty views, to which the analysis adds the 25 mW allocation as in the 1.0 GHz grade. The straps are as in the 1.0 GHz grade.
+
+Timing by mode and corner, release 1.3
+--------------------------------------
+
+The sign-off timing of the ECO levels, runs G and J of the README at commit ee9a173, each corner with its own parasitics, written by ``scripts/timing_table.py`` from the runs' timing reports, in ps. No endpoint fails, so every TNS is zero.
+
+The 1.0 GHz grade (``echizen_pip_eco``):
+
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +43.5           0    0        +37.9          0    0
+func   SS      clk_fab     +31.8           0    0        +38.4          0    0
+func   SS      clk_pix     +1704.3         0    0        +43.1          0    0
+func   SS      path delay  +249.1          0    0        -              -    -
+func   TT      clk_core    +310.7          0    0        +24.1          0    0
+func   TT      clk_fab     +221.1          0    0        +25.8          0    0
+func   TT      clk_pix     +1777.7         0    0        +26.5          0    0
+func   TT      path delay  +397.8          0    0        -              -    -
+func   FF      clk_core    +456.8          0    0        +15.6          0    0
+func   FF      clk_fab     +319.7          0    0        +14.4          0    0
+func   FF      clk_pix     +1818.2         0    0        +17.8          0    0
+func   FF      path delay  +422.9          0    0        -              -    -
+shift  SS      scan_clk    +6080.1         0    0        +37.9          0    0
+shift  TT      scan_clk    +6268.8         0    0        +24.1          0    0
+shift  FF      scan_clk    +6366.6         0    0        +14.4          0    0
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+- func, setup at SS: ``m_axi_arready to u_axi.owed_zero$_SDFF_PP1_``, +31.8 ps
+- func, hold at FF: ``u_status.core_active[19]$_DFFE_PP_ to u_status.packet_base[30]$_DFFE_PP_``, +14.4 ps
+- shift, setup at SS: ``m_axi_arready to u_axi.owed_zero$_SDFF_PP1_``, +6080.1 ps
+- shift, hold at FF: ``u_status.core_active[19]$_DFFE_PP_ to u_status.packet_base[30]$_DFFE_PP_``, +14.4 ps
+
+The 1.2 GHz grade (``echizen_pip_1200_eco``):
+
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +28.0           0    0        +35.7          0    0
+func   SS      clk_fab     +29.1           0    0        +37.0          0    0
+func   SS      clk_pix     +1690.7         0    0        +57.0          0    0
+func   SS      path delay  +176.9          0    0        -              -    -
+func   TT      clk_core    +248.8          0    0        +23.4          0    0
+func   TT      clk_fab     +212.2          0    0        +25.1          0    0
+func   TT      clk_pix     +1768.6         0    0        +33.6          0    0
+func   TT      path delay  +301.8          0    0        -              -    -
+func   FF      clk_core    +363.5          0    0        +15.4          0    0
+func   FF      clk_fab     +310.5          0    0        +16.1          0    0
+func   FF      clk_pix     +1811.4         0    0        +18.5          0    0
+func   FF      path delay  +331.2          0    0        -              -    -
+shift  SS      scan_clk    +6116.2         0    0        +35.7          0    0
+shift  TT      scan_clk    +6283.7         0    0        +23.4          0    0
+shift  FF      scan_clk    +6370.7         0    0        +15.4          0    0
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+- func, setup at SS: ``u_cfg.core_cfg[49]$_DFF_P_ to u_rgb2ycc.offset_products[1][18]$_DFF_P_``, +28.0 ps
+- func, hold at FF: ``u_cfg.core_cfg[94]$_DFF_P_ to u_cfg.core_cfg[98]$_DFF_P_``, +15.4 ps
+- shift, setup at SS: ``m_axi_arready to u_axi.owed_zero$_SDFF_PP1_``, +6116.2 ps
+- shift, hold at FF: ``u_cfg.core_cfg[94]$_DFF_P_ to u_cfg.core_cfg[98]$_DFF_P_``, +15.4 ps
+
+As routed, before the ECO's repair, setup at SS read -126.0 ps at 1.0 GHz, with 29 pins over their slew or load limits, and -109.2 ps at 1.2 GHz. The repair, which could only size new cells and add buffers, closed both. The failing paths of that stage were not listed. The power and IR drop of release 1.3 are 107.1 mW and 2.24% ``VDD``, 2.11% ``VSS`` at 1.0 GHz, and 115.1 mW and 2.50% ``VDD``, 2.36% ``VSS`` at 1.2 GHz, both on the release 1.3 workload, which shows inset video.

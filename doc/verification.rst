@@ -441,21 +441,97 @@ which held the period inside the bench while the bench set it back, are gone, si
 now judges the item. The workload prints ``FIGURE frame_cycles 8298720``, as at 1.0 ns. The grade's power
 and IR drop now come from the workload's activity at 0.834 ns.
 
+Release 1.3 bench
+-----------------
+
+The ECO build of release 1.3 runs a patched copy of the bench and model (``eco/tb_read_errors.patch`` and
+``eco/model_frame_fetch.patch``), which ``make eco-source`` applies in ``build/eco/src``. The frozen bench in
+``tb/`` and ``model/`` stays as release 1.2 had it and still judges the frozen levels. The patched bench
+keeps the twelve runs and their names. What it adds:
+
+- Every run checks the three error counts of each status packet against the beats that its memory returned
+  with SLVERR or DECERR, counted by the packet in which the interface places them. Where the memory returns
+  only OKAY, every count must be zero.
+- The bench finds the fabric side's event cycle from the ports, as *ECHIZEN-PIP interface*, Read errors,
+  describes. Where a ``clk_fab`` edge lies within its crossing margin of the ``clk_pix`` edge, it accepts
+  either packet for a beat in the cycle that the crossing leaves open, and still checks that the counts of
+  the two packets add up.
+- ``axi`` returns every seventh main, fifth inset and third graphics beat with an error, and EXOKAY beats,
+  which must not count, then error beats at the vsync event. It holds a main beat back and lets it in at the ``clk_fab`` edge before the event's
+  cycle, in that cycle, and in the two after it, each until one lands clear of the crossing. It holds the
+  status stream over a vsync event, so that one packet is skipped and its error beats add into the next,
+  and then returns every beat with an error while five packets are skipped, so that the counts saturate
+  at 255.
+- ``resets`` asserts ``rst_fab_n``, ``rst_core_n`` and ``rst_pix_n`` each alone with error beats before
+  and after, and lets an error beat in at the first ``clk_fab`` edge at which the bus accepts one after
+  each reset.
+- ``cfgsweep`` checks the outcome of each ``tlast`` against the event cycle found at the ports, and fails
+  unless some step puts its ``tlast`` in that cycle.
+- The model reads pixels by byte address, so a cropped line that runs past its source row shows the next
+  row's first bytes. ``workload`` shows 12 of 16 lines, with the inset window at (2560, 1, 960, 11), and
+  fails unless it checks inset video pixels. It checks 5,712 of them, and its frame-cycle figure stays
+  8,298,720 (46,104 active cycles for 12 lines). The whole-frame run uses the workload's stride of 2,560
+  bytes.
+- Each clock's period is cut into halves of whole ps that never add up to more than the period given. At
+  0.833333 ns ``clk_core`` runs at 0.833 ns, in halves of 417 and 416 ps, and ``clk_pix`` runs at 3.367 ns
+  where it ran at 3.368.
+
+The first version of the patched bench failed ``axi`` at both grades with ``status frame 29 (0 skipped)
+counts 17 main error beats, expected 16``. The RTL took the counts one cycle after the event cycle that the
+interface gives, and now takes them at ``apply`` (commit ee9a173). With that RTL all twelve runs pass at both
+grades in the sign-off bench check and in four states.
+
+Mutants written by hand into the new logic were run against the bench before that change, on the RTL that
+took the counts at ``frame_start``. Of 18, 17 were caught, each by ``axi`` or ``resets``. Two that
+survived a first version of the bench (the count restarting from zero instead of the held beat, and the
+packet taking the count with the held beat added) were caught once ``axi`` placed beats at each edge around
+the event. The survivor is ``error_beat`` without its reset. It is equivalent at the ports: ``m_axi_rready``
+is low from the first cycle of a ``clk_fab`` reset, so ``error_beat`` holds zero by the time the reset ends,
+and the counts are held at zero through the same reset. The hand mutants were not run again on the RTL that
+takes the counts at ``apply``. The sign-off mutant check of each ECO level draws its own sample from the
+final RTL (results below).
+
+Results of the release 1.3 runs at commit ee9a173 (runs G to K of the README):
+
+==============================  ==============================  ==============================
+check                           1.0 GHz (``echizen_pip_eco``)   1.2 GHz (``echizen_pip_1200_eco``)
+==============================  ==============================  ==============================
+sign-off bench check            17 of 17 items, 12 of 12 runs   17 of 17 items, 12 of 12 runs,
+                                                                ``clk_core`` at 0.833 ns
+coverage                        99.3% lines (1,457 of 1,467),   99.3% lines, 98.8% branches
+                                98.8% branches (586 of 593)
+mutants                         93.3% (28 of 30), control 90%   93.3% (28 of 30), control 90%
+                                (18 of 20)                      (18 of 20)
+gate-level runs                 24 of 24 items                  24 of 24 items
+four-state runs                 12 of 12                        12 of 12
+whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels, 0 differ,
+                                8,298,720 cycles, 1,815 s       8,298,720 cycles, 1,782 s
+==============================  ==============================  ==============================
+
+The sign-off mutant check drew no mutant in the new logic in either grade, and its four survivors are
+those of release 1.2. Nothing in ``status.sv`` or ``axi_read.sv`` is left uncovered.
+
 What is not checked
 -------------------
 
-- The exact cycle of the vsync event on the fabric side, and so which cycle of the sweep is the first to
-  wait, only that the outcome changes once and stays.
+- In the frozen bench, the exact cycle of the vsync event on the fabric side, and so which cycle of the
+  sweep is the first to wait, only that the outcome changes once and stays. The release 1.3 bench checks it.
 - A push whose ``push_ack`` rises in the cycle of a vsync event, and a flush and a push in one event. The
   decoders never push in the guard window.
 - A push raised in the first cycle after ``rst_fab_n`` may be answered with or without being taken, so the
   bench gives it a timestamp that never comes due and accepts either.
-- Skipped status packets. The bench takes every packet, and a skip count other than zero is an error.
+- In the frozen bench, skipped status packets. It takes every packet, and a skip count other than zero is an
+  error. The release 1.3 bench skips packets in ``axi``.
 - Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
 - The round-robin order of the AR arbiter, which the specification leaves free.
-- Inset video pixels in the workload. Its three inset lines lie inside the four-pixel border, so it checks
-  no inset video pixel, and its inset stride is one beat short of the cropped line. The whole-frame run
-  checks the inset's video with a stride that holds the line.
+- In the frozen bench, inset video pixels in the workload. Its three inset lines lie inside the four-pixel
+  border, and its whole-frame run uses a stride of 2,592 bytes. The release 1.3 bench checks them.
+- Error beats of an ARID that names no plane (3), which the bench's memory never returns.
+- In the release 1.3 bench, the crossing margin of the event cycle is 1 ps, which suits a zero-delay
+  simulation only. Events with no ``pix_vsync`` pulse (the first after bring-up or ``rst_fab_n``) are placed
+  from the model with a wide window, inside which only OKAY beats are returned. Where ``axi`` holds a beat
+  around an event, the next frame's pixel and active-cycle figures are not checked, because the held tail
+  spills into that frame.
 - Which of its two outcomes a packet takes when ``rst_core_n`` lands just after the event. ``coresweep``
   checks that a packet carries both figures of its frame or neither, and that both outcomes occur.
 - Four-state runs from other seeds, and unknown values that four-state simulation hides, such as an

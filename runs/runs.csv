@@ -25,3 +25,7 @@ whole_frame_fault,bf53059,bench,-,-,-,-,-,-,-,whole_frame.rst
 mutant_tests,d31ec03,bench,-,-,-,-,-,-,-,mutant_tests.rst
 release_1_2_1000,37e1bc4,12_final,32.3,0,15.6,-,0,8117.8,62.0,release_1_2.rst
 release_1_2_1200,37e1bc4,12_final,28.0,0,15.4,-,0,8231.3,62.6,release_1_2.rst
+eco_trial_1,7b3cad1,eco 12_final,32.0,0,15.6,-,0,8155.4,-,eco_trials.rst
+eco_trial_3,475263f,eco 12_final,30.3,0,13.1,-,-,-,-,eco_trials.rst
+release_1_3_1000,ee9a173,eco 12_final,31.8,0,14.4,-,0,8162.4,-,release_1_3.rst
+release_1_3_1200,ee9a173,eco 12_final,28.0,0,15.4,-,0,8266.8,-,release_1_3.rst

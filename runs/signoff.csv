@@ -29,3 +29,33 @@ echizen_pip_1200,setup_slack_ns,0.027977
 echizen_pip_1200,synth_cells,46078
 echizen_pip_1200,timed_endpoints,58430
 echizen_pip_1200,wire_length_um,305599
+echizen_pip_1200_eco,bench_fastpix_line_overhead,2
+echizen_pip_1200_eco,bench_frame_cycles,8.29872e+06
+echizen_pip_1200_eco,cell_area_um2,8266.85
+echizen_pip_1200_eco,core_area_um2,18985
+echizen_pip_1200_eco,die_area_um2,20266.2
+echizen_pip_1200_eco,excepted_endpoints,24546
+echizen_pip_1200_eco,exceptions,22
+echizen_pip_1200_eco,hold_slack_ns,0.015392
+echizen_pip_1200_eco,max_delays_ns,6.02
+echizen_pip_1200_eco,period_ns,0.833333
+echizen_pip_1200_eco,power_mw,115.068
+echizen_pip_1200_eco,setup_slack_ns,0.027977
+echizen_pip_1200_eco,synth_cells,46102
+echizen_pip_1200_eco,timed_endpoints,58685
+echizen_pip_1200_eco,wire_length_um,308860
+echizen_pip_eco,bench_fastpix_line_overhead,2
+echizen_pip_eco,bench_frame_cycles,8.29872e+06
+echizen_pip_eco,cell_area_um2,8162.39
+echizen_pip_eco,core_area_um2,18985
+echizen_pip_eco,die_area_um2,20266.2
+echizen_pip_eco,excepted_endpoints,24546
+echizen_pip_eco,exceptions,22
+echizen_pip_eco,hold_slack_ns,0.014355
+echizen_pip_eco,max_delays_ns,6.27
+echizen_pip_eco,period_ns,1
+echizen_pip_eco,power_mw,107.074
+echizen_pip_eco,setup_slack_ns,0.03179
+echizen_pip_eco,synth_cells,45965
+echizen_pip_eco,timed_endpoints,58685
+echizen_pip_eco,wire_length_um,310491
