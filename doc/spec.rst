@@ -319,7 +319,7 @@ register                          unit      bits   next value
 
 The fabric side sees a vsync event in the cycle in which ``vsync_sync`` in ``cfg_regs`` has just changed, the same cycle in which a configuration packet's ``tlast`` already waits for the next event. ``apply`` is high two cycles later and ``frame_start`` three. A beat accepted in the event's cycle reaches ``error_beat`` one edge later and ``error_count`` one more edge later, so the count during ``apply`` holds exactly the beats up to the event's cycle. ``status`` takes it then, through ``frame_apply``, if the stream is idle or sends its last beat in that cycle, which are the cases in which ``frame_start`` then starts a packet. The count restarts from the beat then in ``error_beat``. When the packet is skipped it goes on counting. The new bits of ``m_axis_stat_tdata`` are 47:40 of beats 1 to 3, which were zero.
 
-The ECO adds 51 scan flops and about 180 logic cells, and removes the eight or nine cells that drove bits 47:40 before. *ECHIZEN-PIP integration*, Scan, gives the chain that takes the new flops.
+The ECO adds 51 scan flops and about 190 logic cells (194 at 1.0 GHz and 186 at 1.2 GHz in release 1.3), and removes the eight or nine cells that drove bits 47:40 before. *ECHIZEN-PIP integration*, Scan, gives the chain that takes the new flops.
 
 Floorplan
 ---------
