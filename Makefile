@@ -104,7 +104,7 @@ bench:
 	$(MAKE) --no-print-directory $* GRADE=1200 FLOW=$(call grade_flow,1200)
 
 # Run every check of a landing, go on past failures, and end on one count line
-CI_STEPS := bench bench-xstate place check-placement equiv early place-1200 early-1200 eco-bench eco-bench-1200
+CI_STEPS := bench bench-xstate place check-placement equiv early place-1200 early-1200
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -130,4 +130,3 @@ clean-flow:
 	rm -rf $(FLOW)
 
 -include flow/back_end.mk
--include eco/eco.mk

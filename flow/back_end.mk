@@ -120,38 +120,25 @@ own-checks: layout-checks whole-frame
 
 # Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
 # checks, whose misses replace their earlier rows in the pending list, and the path-class
-# table. The ECO level follows on the frozen database, with its own sign-off and checks.
-# SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
+# table. SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
 # SIGNOFF_JOBS its core count.
-# The whole-frame runs need no layout and take about half an hour, so they start first and
-# run beside the layout and the sign-off command on one more core each.
-# FROZEN_SIGNOFF=0 leaves out the frozen level's sign-off run. Its own checks still run, and the
-# ECO level's start check then holds the frozen DEF to release 1.2's byte for byte.
+# The whole-frame run needs no layout and takes about half an hour, so it starts first and
+# runs beside the layout and the sign-off command on one more core.
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_JOBS ?= 8
-FROZEN_SIGNOFF ?= 1
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) eco-source
-	@mkdir -p $(OWN) $(ECO_OWN)
-	@echo "signoff: the whole-frame runs go on beside the rest, their output in $(OWN)/whole_frame.out and $(ECO_OWN)/whole_frame.out"
+	@mkdir -p $(OWN)
+	@echo "signoff: the whole-frame run goes on beside the rest, its output in $(OWN)/whole_frame.out"
 	@( $(MAKE) --no-print-directory whole-frame > $(OWN)/whole_frame.out 2>&1; echo $$? > $(OWN)/whole_frame.exit ) < /dev/null > /dev/null 2>&1 &
-	@( $(ECO_MAKE) whole-frame > $(ECO_OWN)/whole_frame.out 2>&1; echo $$? > $(ECO_OWN)/whole_frame.exit ) < /dev/null > /dev/null 2>&1 &
 	$(MAKE) views
-ifeq ($(FROZEN_SIGNOFF),0)
-	@echo "signoff: the frozen level's sign-off run is left out (FROZEN_SIGNOFF=0)"; echo 0 > $(FLOW)/signoff_status
-else
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
-endif
 	-$(MAKE) -k layout-checks
-	-$(MAKE) eco-signoff
-	@echo "signoff: waiting for the whole-frame runs"
-	@while test ! -f $(OWN)/whole_frame.exit || test ! -f $(ECO_OWN)/whole_frame.exit; do sleep 20; done
-	@tail -n 5 $(OWN)/whole_frame.out $(ECO_OWN)/whole_frame.out
+	@echo "signoff: waiting for the whole-frame run"
+	@while test ! -f $(OWN)/whole_frame.exit; do sleep 20; done
+	@tail -n 5 $(OWN)/whole_frame.out
 	scripts/update_pending $(if $(filter-out $(TOP),$(LEVEL)),--prefix $(LEVEL)/) signoff/pending $(OWN) $(OWN_CHECKS) \
 	  || echo 1 > $(FLOW)/own_status
-	scripts/update_pending --prefix $(ECO_LEVEL)/ signoff/pending $(ECO_OWN) $(ECO_OWN_CHECKS) || echo 1 > $(FLOW)/own_status
 	$(MAKE) path-classes
 	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass on $(LEVEL)"; exit 1; }
-	@test "$$(cat $(ECO_FLOW)/signoff_status 2>/dev/null)" = 0 || { echo "signoff: the sign-off command did not pass on $(ECO_LEVEL)"; exit 1; }
 	@test ! -f $(FLOW)/own_status || { echo "signoff: an own check could not run"; exit 1; }

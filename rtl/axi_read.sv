@@ -36,7 +36,10 @@ module axi_read
   // fetch FIFO write side
   output logic [NUM_PLANES-1:0]        fifo_wr_en,
   output logic [255:0]                 fifo_wr_data,
-  output logic [NUM_PLANES-1:0][7:0]   owed
+  output logic [NUM_PLANES-1:0][7:0]   owed,
+
+  // read errors
+  output logic [NUM_PLANES-1:0]        error_beat
 );
 
   logic [1:0] last_grant;
@@ -138,6 +141,16 @@ module axi_read
 
   always_ff @(posedge clk_fab) begin
     fifo_wr_data <= m_axi_rdata;
+  end
+
+  // Flag each beat that returns SLVERR or DECERR, dropped beats too. RRESP[0] only tells
+  // the two errors apart, so it is not read.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n) begin
+      error_beat <= '0;
+    end else begin
+      error_beat <= beat_in & {NUM_PLANES{m_axi_rresp[1]}};
+    end
   end
 
   // Retire a beat from the owed count two edges after its FIFO write, so that the FIFO's

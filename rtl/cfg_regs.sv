@@ -20,6 +20,7 @@ module cfg_regs
   // frame events
   input  logic        vsync_toggle,
   output logic        frame_start,
+  output logic        frame_apply,
   input  logic        select_done,
   input  logic [1:0]  shown_valid,
 
@@ -398,6 +399,8 @@ module cfg_regs
       frame_start <= apply;
     end
   end
+
+  assign frame_apply = apply;
 
   // clear COMMAND once applied, then merge a committed packet
   always_comb begin

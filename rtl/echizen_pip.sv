@@ -99,6 +99,7 @@ module echizen_pip
   core_cfg_t core_cfg;
   pix_cfg_t  pix_cfg;
   logic      frame_start;
+  logic      frame_apply;
   logic      select_done;
   logic      fetch_enable;
   logic      drop_beats;
@@ -146,6 +147,7 @@ module echizen_pip
     .s_axis_cfg_tlast (s_axis_cfg_tlast),
     .vsync_toggle     (vsync_toggle),
     .frame_start      (frame_start),
+    .frame_apply      (frame_apply),
     .select_done      (select_done),
     .shown_valid      (shown_valid),
     .fab_cfg          (fab_cfg),
@@ -245,6 +247,7 @@ module echizen_pip
   logic [NUM_PLANES-1:0][7:0]  fifo_free;
   logic [NUM_PLANES-1:0]       fifo_wr_en;
   logic [255:0]                fifo_wr_data;
+  logic [NUM_PLANES-1:0]       error_beat;
   logic [NUM_PLANES-1:0][39:0] plane_base;
   logic [NUM_PLANES-1:0]       plane_on;
   logic                        frame_go;
@@ -303,7 +306,8 @@ module echizen_pip
     .owed_zero    (owed_zero),
     .fifo_wr_en   (fifo_wr_en),
     .fifo_wr_data (fifo_wr_data),
-    .owed         (owed)
+    .owed         (owed),
+    .error_beat   (error_beat)
   );
 
   // Release a replaced video frame only once the fetch of its successor has begun, shown by
@@ -611,6 +615,7 @@ module echizen_pip
     .clk_fab            (clk_fab),
     .fab_rst_n          (fab_rst_n),
     .frame_start        (frame_start),
+    .frame_apply        (frame_apply),
     .select_done        (select_done),
     .frame_restarted    (frame_restarted),
     .shown_base         (shown_base),
@@ -622,6 +627,7 @@ module echizen_pip
     .core_frame_active  (core_frame_active),
     .core_stat_toggle   (core_stat_toggle),
     .pix_frame_underflow(pix_frame_underflow),
+    .error_beat         (error_beat),
     .m_axis_stat_tvalid (m_axis_stat_tvalid),
     .m_axis_stat_tready (m_axis_stat_tready),
     .m_axis_stat_tdata  (m_axis_stat_tdata),

@@ -8,6 +8,7 @@ module status
 
   // frame events
   input  logic                frame_start,
+  input  logic                frame_apply,
   input  logic                select_done,
   input  logic                frame_restarted,
 
@@ -23,6 +24,9 @@ module status
   input  logic [31:0]         core_frame_active,
   input  logic                core_stat_toggle,
   input  logic                pix_frame_underflow,
+
+  // read errors
+  input  logic [NUM_PLANES-1:0] error_beat,
 
   // status stream
   output logic                m_axis_stat_tvalid,
@@ -58,6 +62,7 @@ module status
   logic [31:0] packet_active;
   logic packet_underflow;
   logic packet_restarted;
+  logic [NUM_PLANES-1:0][7:0] packet_errors;
 
   // settings of the frame in progress
   logic [39:0] current_gfx_base;
@@ -192,6 +197,47 @@ module status
     end
   end
 
+  // ------------------------------------------------------------------
+  // read errors
+
+  // Count error beats up to the vsync event's own cycle, the cycle in which a configuration
+  // packet's tlast already waits for the next event. apply comes two cycles after it, so
+  // the count is taken at apply, one cycle ahead of frame_start. A packet is sent for the
+  // event if the stream is idle then or sends its last beat. A skipped packet leaves the
+  // count running into the next one.
+  logic error_capture;
+  logic [NUM_PLANES-1:0][7:0] error_count;
+  logic [NUM_PLANES-1:0][7:0] error_total;
+
+  assign error_capture = frame_apply
+                      && (state == IDLE || (state == SEND && m_axis_stat_tready && m_axis_stat_tlast));
+
+  always_comb begin
+    for (int p = 0; p < NUM_PLANES; p++) begin
+      error_total[p] = (error_count[p] == 8'hff) ? 8'hff : error_count[p] + 8'(error_beat[p]);
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n) begin
+      error_count <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PLANES; p++) begin
+        if (error_capture) begin
+          error_count[p] <= 8'(error_beat[p]);
+        end else begin
+          error_count[p] <= error_total[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (error_capture) begin
+      packet_errors <= error_count;
+    end
+  end
+
   // drive the beats
   assign m_axis_stat_tvalid = (state == SEND);
   assign m_axis_stat_tlast = (beat == 3'(PACKET_BEATS - 1));
@@ -199,9 +245,9 @@ module status
   always_comb begin
     unique case (beat)
       3'd0: m_axis_stat_tdata = {16'd0, packet_skips, packet_frame};
-      3'd1: m_axis_stat_tdata = {24'd0, packet_base[0]};
-      3'd2: m_axis_stat_tdata = {24'd0, packet_base[1]};
-      3'd3: m_axis_stat_tdata = {24'd0, packet_gfx_base};
+      3'd1: m_axis_stat_tdata = {16'd0, packet_errors[0], packet_base[0]};
+      3'd2: m_axis_stat_tdata = {16'd0, packet_errors[1], packet_base[1]};
+      3'd3: m_axis_stat_tdata = {16'd0, packet_errors[2], packet_gfx_base};
       3'd4: m_axis_stat_tdata = {packet_drops[1], packet_repeats[1], packet_drops[0], packet_repeats[0]};
       3'd5: m_axis_stat_tdata = {32'd0, packet_pixels};
       3'd6: m_axis_stat_tdata = {30'd0, packet_restarted, packet_underflow, packet_active};

@@ -29,6 +29,7 @@ module pip_axi_memory (
     logic [255:0] data;
     longint ready_cycle;
     bit last;
+    bit held;
   } beat_t;
 
   // settings the tests change
@@ -39,6 +40,28 @@ module pip_axi_memory (
   int first_id = -1;
   bit loose_response = 0;
   realtime stall_until = 0;
+
+  // error responses
+  int error_period [3] = '{0, 0, 0};
+  bit all_errors = 0;
+  bit error_next = 0;
+  int responses_sent [3] = '{0, 0, 0};
+  int errors_sent = 0;
+
+  // Held beats wait in the queue. A placed beat leaves at a chosen clk edge, counted from an anchor time that the
+  // bench sets, or at the next edge when send_held is set.
+  bit hold_all = 0;
+  int hold_plane = -1;
+  logic [39:0] hold_address;
+  bit placing = 0;
+  int place_edge = 0;
+  realtime anchor = -1.0;
+  int edges_after_anchor = 0;
+  bit send_held = 0;
+  bit placed_in_flight = 0;
+  realtime placed_at = -1.0;
+  realtime first_after_reset = -1.0;
+  bit first_after_reset_error = 0;
 
   beat_t beats [$];
   longint cycle = 0;
@@ -104,6 +127,7 @@ module pip_axi_memory (
       beat.plane = plane;
       beat.ready_cycle = ready;
       beat.last = b == int'(arlen);
+      beat.held = plane == hold_plane && araddr + 40'(32 * b) == hold_address;
       beats.push_back(beat);
     end
     bursts_accepted++;
@@ -117,8 +141,10 @@ module pip_axi_memory (
     foreach (beats[i])
       if (head[beats[i].plane] < 0)
         head[beats[i].plane] = i;
+    if (hold_all)
+      return -1;
     for (int p = 0; p < 3; p++)
-      if (head[p] >= 0 && beats[head[p]].ready_cycle <= cycle)
+      if (head[p] >= 0 && beats[head[p]].ready_cycle <= cycle && !beats[head[p]].held)
         ready.push_back(p);
     if (ready.size() == 0)
       return -1;
@@ -128,13 +154,44 @@ module pip_axi_memory (
     return head[ready[$urandom_range(ready.size() - 1)]];
   endfunction
 
+  function automatic int first_held();
+    foreach (beats[i])
+      if (beats[i].held)
+        return i;
+    return -1;
+  endfunction
+
+  // SLVERR and DECERR take turns, and EXOKAY, which is no error, comes between them.
+  function automatic logic [1:0] error_response();
+    errors_sent++;
+    return (errors_sent % 2 == 0) ? 2'b10 : 2'b11;
+  endfunction
+
+  function automatic logic [1:0] response(int plane);
+    responses_sent[plane]++;
+    if (error_next) begin
+      error_next = 0;
+      return error_response();
+    end
+    if (all_errors)
+      return error_response();
+    if (loose_response)
+      return 2'($urandom);
+    if (error_period[plane] > 0)
+      return (responses_sent[plane] % error_period[plane] == 0) ? error_response() : 2'(responses_sent[plane] % 2);
+    return 2'b00;
+  endfunction
+
   always @(posedge clk) begin
     int index;
+    bit placed;
     beat_t beat;
     cycle++;
     if (!rst_n) begin
       cycles_in_reset++;
       cycles_out_of_reset = 0;
+      first_after_reset = -1.0;
+      placed_in_flight = 0;
       beats.delete();
       held_valid = 0;
       if (cycles_in_reset > 3 && (arvalid || rready))
@@ -166,9 +223,33 @@ module pip_axi_memory (
       // read data channel
       if (rvalid && rready) begin
         beats_returned++;
+        if (rresp[1])
+          board.error_beat(int'(rid), $realtime);
+        if (first_after_reset < 0.0) begin
+          first_after_reset = $realtime;
+          first_after_reset_error = rresp[1];
+        end
+        if (placed_in_flight)
+          placed_at = $realtime;
+        placed_in_flight = 0;
       end
+
+      // count edges from the anchor
+      if (placing && anchor >= 0.0 && $realtime > anchor)
+        edges_after_anchor++;
+
       if (!(rvalid && !rready)) begin
-        index = stalled() || ($urandom_range(99) >= rvalid_percent) ? -1 : next_beat();
+        placed = send_held || (placing && anchor >= 0.0 && edges_after_anchor == place_edge - 1);
+        if (placed) begin
+          index = send_held ? ((beats.size() > 0) ? 0 : -1) : first_held();
+          if (index < 0)
+            board.fail("no held beat to place");
+          send_held = 0;
+          placing = 0;
+          anchor = -1.0;
+        end else begin
+          index = stalled() || ($urandom_range(99) >= rvalid_percent) ? -1 : next_beat();
+        end
         if (index < 0) begin
           rvalid <= 0;
           rdata <= {8{$urandom}};
@@ -179,7 +260,12 @@ module pip_axi_memory (
           rid <= 2'(beat.plane);
           rdata <= beat.data;
           rlast <= loose_response ? 1'($urandom) : beat.last;
-          rresp <= loose_response ? 2'($urandom) : 2'b00;
+          if (placed) begin
+            rresp <= error_response();
+            placed_in_flight = 1;
+          end else begin
+            rresp <= response(beat.plane);
+          end
         end
       end
     end

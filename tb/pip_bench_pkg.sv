@@ -46,7 +46,34 @@ package pip_bench_pkg;
     bit stable;
     logic [15:0] counts_at_start [4];
     bit cut_by_core_reset;
+    bit late_tail;
   } frame_record_t;
+
+  // A vsync event seen at the ports. The fabric's event cycle ends at one of the clk_fab edges from first to last,
+  // so a beat accepted at or before first counts in the packet of the frame that ended, and one after last in the
+  // next packet.
+  typedef struct {
+    realtime toggle;
+    realtime rise;
+    realtime pair_clock;
+    realtime fab_edge [6];
+    realtime first;
+    realtime last;
+    bit crossing;
+  } port_event_t;
+
+  typedef struct {
+    realtime accepted;
+    int plane;
+  } error_beat_t;
+
+  typedef struct {
+    int frame;
+    int skipped;
+    int counts [3];
+  } error_packet_t;
+
+  localparam int ERROR_LIMIT = 255;
 
   // Memory regions of 64 MB, one buffer each.
   localparam int REGION_SHIFT = 26;
@@ -107,6 +134,23 @@ package pip_bench_pkg;
     bit tracker_locked;
     timing_t expected_timing;
     bit timing_change_pending;
+    realtime pix_period = 1.0;
+
+    // error beats and the packets that count them
+    error_beat_t error_beats [$];
+    port_event_t port_events [$];
+    realtime event_times [int];
+    bit event_from_fetch [int];
+    bit next_event_from_fetch;
+    error_packet_t error_packets [$];
+    int carry [3][$];
+    realtime counted_through;
+    bit skips_allowed;
+    bit late_tail_next;
+    int error_packets_checked;
+    int error_packets_counting [3];
+    int saturated_packets;
+    int error_beats_seen;
 
     function new();
       errors = 0;
@@ -129,6 +173,13 @@ package pip_bench_pkg;
       restart_window_end = -1;
       restart_flags_seen = 0;
       status_packets = 0;
+      skips_allowed = 0;
+      late_tail_next = 0;
+      next_event_from_fetch = 0;
+      error_packets_checked = 0;
+      error_packets_counting = '{0, 0, 0};
+      saturated_packets = 0;
+      error_beats_seen = 0;
     endfunction
 
     // reporting
@@ -146,7 +197,18 @@ package pip_bench_pkg;
     endfunction
 
     // fabric state after rst_fab_n
+    // The counts of packets already taken whole are checked first. rst_fab_n clears the rest.
     function void reset_fabric_state();
+      settle_error_counts(1);
+      error_beats.delete();
+      error_packets.delete();
+      event_times.delete();
+      event_from_fetch.delete();
+      for (int p = 0; p < 3; p++) begin
+        carry[p].delete();
+        carry[p].push_back(0);
+      end
+      counted_through = -1.0;
       shadow = reset_registers();
       active = reset_registers();
       pending = 0;
@@ -398,6 +460,8 @@ package pip_bench_pkg;
       record.pixels = 2 * current.timing.h_active * current.timing.v_active;
       record.stable = stable;
       record.cut_by_core_reset = 0;
+      record.late_tail = late_tail_next;
+      late_tail_next = 0;
       record.counts_at_start[0] = decoder[0].repeats;
       record.counts_at_start[1] = decoder[0].drops;
       record.counts_at_start[2] = decoder[1].repeats;
@@ -464,6 +528,10 @@ package pip_bench_pkg;
         return;
 
       resolve_hypotheses();
+
+      event_times[vsync_count + 1] = $realtime;
+      event_from_fetch[vsync_count + 1] = next_event_from_fetch;
+      next_event_from_fetch = 0;
 
       if (fetch_strict)
         for (int p = 0; p < 3; p++)
@@ -533,6 +601,7 @@ package pip_bench_pkg;
         decoder[d].releases.delete();
       end
       settle_releases();
+      settle_error_counts(0);
       if (debug)
         $display("%t model vsync %0d: shown %h %h, tables %0d %0d, times %0d %0d, counts %0d %0d %0d %0d", $realtime,
                  vsync_count, decoder[0].shown.base, decoder[1].shown.base, decoder[0].entries.size(),
@@ -576,6 +645,153 @@ package pip_bench_pkg;
       alternative_valid = 0;
     endfunction
 
+    // error beats
+    function void error_beat(int plane, realtime accepted);
+      error_beat_t item;
+      if (fab_in_reset)
+        return;
+      if (plane > 2) begin
+        fail($sformatf("error beat with RID %0d", plane));
+        return;
+      end
+      item.accepted = accepted;
+      item.plane = plane;
+      error_beats.push_back(item);
+      error_beats_seen++;
+    endfunction
+
+    function void port_event(port_event_t item);
+      port_events.push_back(item);
+      while (port_events.size() > 16)
+        void'(port_events.pop_front());
+      settle_error_counts(0);
+    endfunction
+
+    // Find the port event of the model's event of frame. The model takes each event within 48 pair clocks of
+    // the span from the event's clk_pix edge to the rise of pix_vsync.
+    function bit event_placed(int frame, output port_event_t item);
+      realtime model;
+      if (!event_times.exists(frame))
+        return 0;
+      model = event_times[frame];
+      foreach (port_events[i])
+        if (model >= port_events[i].toggle - 48 * port_events[i].pair_clock
+            && model <= port_events[i].rise + 48 * port_events[i].pair_clock) begin
+          item = port_events[i];
+          return 1;
+        end
+      return 0;
+    endfunction
+
+    // Give the span in which the event of frame ends its fabric cycle, once it is known. An event that never
+    // shows at the ports, such as the first after reset, is given a wide span around the model's event, and one
+    // that the model took from the first fetch cannot lie after it.
+    function bit event_window(int frame, bit forced, output realtime first, output realtime last,
+                              output bit found);
+      port_event_t item;
+      realtime model;
+      realtime wait_span;
+      found = event_placed(frame, item);
+      if (found) begin
+        first = item.first;
+        last = item.last;
+        return 1;
+      end
+      if (!event_times.exists(frame))
+        return forced || event_passed(frame);
+      model = event_times[frame];
+      wait_span = (expected_timing.h_sync_start + 64) * pix_period;
+      if (!forced && $realtime < model + wait_span)
+        return 0;
+      last = event_from_fetch[frame] ? model : model + wait_span;
+      first = model - wait_span;
+      return 1;
+    endfunction
+
+    // Check each packet's error counts, oldest first, once its vsync event is placed. Beats of skipped packets
+    // are in the span of the next packet sent. A beat between first and last of the packet's own event may count
+    // in this packet or in the next one sent, and carry holds the numbers of such beats that are still owed.
+    function void settle_error_counts(bit forced);
+      realtime first;
+      realtime last;
+      bit found;
+      error_packet_t item;
+      int settled [3];
+      int open_beats [3];
+      int kept [$];
+      int expected;
+      string options;
+      while (error_packets.size() > 0) begin
+        item = error_packets[0];
+        if (!event_window(item.frame, forced, first, last, found))
+          return;
+        void'(error_packets.pop_front());
+        if (!event_times.exists(item.frame)) begin
+          note($sformatf("status frame %0d has no vsync event in the bench, so its error counts are not checked",
+                         item.frame));
+          continue;
+        end
+        settled = '{0, 0, 0};
+        open_beats = '{0, 0, 0};
+        foreach (error_beats[i])
+          if (error_beats[i].accepted <= first)
+            settled[error_beats[i].plane]++;
+          else if (error_beats[i].accepted <= last)
+            open_beats[error_beats[i].plane]++;
+        for (int p = 0; p < 3; p++) begin
+          kept.delete();
+          options = "";
+          foreach (carry[p][c])
+            for (int x = 0; x <= open_beats[p]; x++) begin
+              expected = settled[p] + carry[p][c] + x;
+              if (expected > ERROR_LIMIT)
+                expected = ERROR_LIMIT;
+              options = {options, (options == "") ? "" : " or ", $sformatf("%0d", expected)};
+              if (expected == item.counts[p] && !owed_already(kept, open_beats[p] - x))
+                kept.push_back(open_beats[p] - x);
+            end
+          if (kept.size() == 0) begin
+            fail($sformatf("status frame %0d (%0d skipped) counts %0d %s error beats, expected %s", item.frame,
+                           item.skipped, item.counts[p], plane_name(p), options));
+            kept.push_back(0);
+          end
+          carry[p] = kept;
+          if (item.counts[p] > 0)
+            error_packets_counting[p]++;
+          if (item.counts[p] == ERROR_LIMIT)
+            saturated_packets++;
+        end
+        if (debug || !found)
+          $display("%t status frame %0d counts %0d %0d %0d SLVERR or DECERR beats (event cycle ends %t to %t%0s)",
+                   $realtime, item.frame, item.counts[0], item.counts[1], item.counts[2], first, last,
+                   found ? "" : ", placed from the model");
+        while (error_beats.size() > 0 && error_beats[0].accepted <= last)
+          void'(error_beats.pop_front());
+        counted_through = last;
+        error_packets_checked++;
+      end
+    endfunction
+
+    function bit owed_already(int kept [$], int value);
+      foreach (kept[i])
+        if (kept[i] == value)
+          return 1;
+      return 0;
+    endfunction
+
+    // The bench has a later vsync event than frame, so it will never place frame's own.
+    function bit event_passed(int frame);
+      int last_frame;
+      if (event_times.num() == 0)
+        return 0;
+      void'(event_times.last(last_frame));
+      return last_frame > frame;
+    endfunction
+
+    function string plane_name(int plane);
+      return (plane == PLANE_MAIN) ? "main" : (plane == PLANE_INSET) ? "inset" : "graphics";
+    endfunction
+
     // status packets
     function void status_packet(logic [63:0] beat [7]);
       int frame_number;
@@ -588,6 +804,7 @@ package pip_bench_pkg;
       int pixels;
       bit restarted;
       bit underflow;
+      error_packet_t error_packet;
 
       status_packets++;
       frame_number = int'(beat[0][31:0]);
@@ -603,11 +820,19 @@ package pip_bench_pkg;
                  $realtime, frame_number, skipped, beat[1][39:0], beat[2][39:0], beat[3][39:0], beat[4], pixels,
                  active_cycles, beat[6][33], beat[6][32]);
 
-      if (skipped != 0)
+      if (skipped != 0 && !skips_allowed)
         fail($sformatf("status frame %0d reports %0d skipped packets while the bench always took them",
                        frame_number, skipped));
-      if (last_frame_number != 0 && frame_number != last_frame_number + 1)
-        fail($sformatf("status frame number %0d follows %0d", frame_number, last_frame_number));
+      if (last_frame_number != 0 && frame_number != last_frame_number + 1 + skipped)
+        fail($sformatf("status frame number %0d with %0d skipped follows %0d", frame_number, skipped,
+                       last_frame_number));
+
+      error_packet.frame = frame_number;
+      error_packet.skipped = skipped;
+      for (int p = 0; p < 3; p++)
+        error_packet.counts[p] = int'(beat[1 + p][47:40]);
+      error_packets.push_back(error_packet);
+      settle_error_counts(0);
       if (last_frame_number == 0 && frame_number != 1 && vsync_count <= 2)
         fail($sformatf("first status packet after reset has frame number %0d", frame_number));
       last_frame_number = frame_number;
@@ -663,7 +888,7 @@ package pip_bench_pkg;
         if (underflow != record.underflow_seen)
           fail($sformatf("status frame %0d underflow flag %0d, but the output %s the fill colour",
                          frame_number, underflow, record.underflow_seen ? "showed" : "never showed"));
-        if (record.stable && !record.underflow_seen) begin
+        if (record.stable && !record.underflow_seen && !record.late_tail) begin
           if (pixels != record.pixels)
             fail($sformatf("status frame %0d issued %0d pixels, expected %0d", frame_number, pixels, record.pixels));
           if (active_cycles < pixels)
