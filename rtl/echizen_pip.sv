@@ -278,7 +278,8 @@ module echizen_pip
       .burst_req   (burst_req[plane]),
       .burst_addr  (burst_addr[plane]),
       .burst_len   (burst_len[plane]),
-      .burst_grant (burst_grant[plane])
+      .burst_grant (burst_grant[plane]),
+      .scan_en     (scan_en)
     );
   end
 
@@ -356,7 +357,8 @@ module echizen_pip
     .rd_addr    (fifo_rd_addr[PLANE_MAIN]),
     .rd_ptr     (fifo_rd_ptr[PLANE_MAIN]),
     .wr_ptr_core(fifo_wr_ptr[PLANE_MAIN]),
-    .rd_data    (fifo_rd_data[PLANE_MAIN])
+    .rd_data    (fifo_rd_data[PLANE_MAIN]),
+    .scan_en    (scan_en)
   );
 
   fetch_fifo u_fifo_inset (
@@ -373,7 +375,8 @@ module echizen_pip
     .rd_addr    (fifo_rd_addr[PLANE_INSET]),
     .rd_ptr     (fifo_rd_ptr[PLANE_INSET]),
     .wr_ptr_core(fifo_wr_ptr[PLANE_INSET]),
-    .rd_data    (fifo_rd_data[PLANE_INSET])
+    .rd_data    (fifo_rd_data[PLANE_INSET]),
+    .scan_en    (scan_en)
   );
 
   fetch_fifo u_fifo_gfx (
@@ -390,7 +393,8 @@ module echizen_pip
     .rd_addr    (fifo_rd_addr[PLANE_GFX]),
     .rd_ptr     (fifo_rd_ptr[PLANE_GFX]),
     .wr_ptr_core(fifo_wr_ptr[PLANE_GFX]),
-    .rd_data    (fifo_rd_data[PLANE_GFX])
+    .rd_data    (fifo_rd_data[PLANE_GFX]),
+    .scan_en    (scan_en)
   );
 
   // pair issue and the read-advance loop
@@ -558,7 +562,8 @@ module echizen_pip
     .pop        (out_pop),
     .pix_clear  (out_pix_clear),
     .head_valid (head_valid),
-    .head_data  (head_data)
+    .head_data  (head_data),
+    .scan_en    (scan_en)
   );
 
   // display timing and pixel output
@@ -631,7 +636,8 @@ module echizen_pip
     .m_axis_stat_tvalid (m_axis_stat_tvalid),
     .m_axis_stat_tready (m_axis_stat_tready),
     .m_axis_stat_tdata  (m_axis_stat_tdata),
-    .m_axis_stat_tlast  (m_axis_stat_tlast)
+    .m_axis_stat_tlast  (m_axis_stat_tlast),
+    .scan_en            (scan_en)
   );
 
   // Scan chains are stitched in the layout, so the outputs stay low here.

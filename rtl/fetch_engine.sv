@@ -26,7 +26,10 @@ module fetch_engine
   output logic        burst_req,
   output logic [39:0] burst_addr,
   output logic [2:0]  burst_len,
-  input  logic        burst_grant
+  input  logic        burst_grant,
+
+  // test
+  input  logic        scan_en
 );
 
   localparam bit GRAPHICS = (PLANE == PLANE_GFX);
@@ -125,30 +128,69 @@ module fetch_engine
     end
   end
 
+  // Gate the frame settings' clocks
+  // They load only in the few setup cycles of a frame.
+  logic geometry_clk;
+  logic row_clk;
+  logic beat_clk;
+  logic line_clk;
+
+  clock_gate u_geometry_gate (
+    .clk        (clk_fab),
+    .enable     (frame_go),
+    .test_enable(scan_en),
+    .gated_clk  (geometry_clk)
+  );
+
+  clock_gate u_row_gate (
+    .clk        (clk_fab),
+    .enable     (frame_go || state == MULTIPLY),
+    .test_enable(scan_en),
+    .gated_clk  (row_clk)
+  );
+
+  clock_gate u_beat_gate (
+    .clk        (clk_fab),
+    .enable     (state == MULTIPLY),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  clock_gate u_line_gate (
+    .clk        (clk_fab),
+    .enable     (state == ADDRESS),
+    .test_enable(scan_en),
+    .gated_clk  (line_clk)
+  );
+
   // capture the frame geometry
-  always_ff @(posedge clk_fab) begin
+  always_ff @(posedge geometry_clk) begin
+    frame_base <= base;
+    stride <= geom.stride;
+    first_pixel <= {1'b0, geom.crop_x[COORD_BITS-1:1], 1'b0};
+    last_pixel <= {1'b0, geom.crop_x[COORD_BITS-1:1], 1'b0} + {1'b0, geom.win_w[COORD_BITS-1:1], 1'b0} - 14'd1;
+  end
+
+  // multiply the first row by the stride
+  always_ff @(posedge row_clk) begin
     if (frame_go) begin
-      frame_base <= base;
-      stride <= geom.stride;
       row_bits <= geom.crop_y;
       row_offset <= '0;
-      first_pixel <= {1'b0, geom.crop_x[COORD_BITS-1:1], 1'b0};
-      last_pixel <= {1'b0, geom.crop_x[COORD_BITS-1:1], 1'b0} + {1'b0, geom.win_w[COORD_BITS-1:1], 1'b0} - 14'd1;
-    end else if (state == MULTIPLY) begin
+    end else begin
       row_offset <= {row_offset[27:0], 1'b0} + (row_bits[COORD_BITS-1] ? 29'(stride) : 29'd0);
       row_bits <= {row_bits[COORD_BITS-2:0], 1'b0};
     end
   end
 
   // find the first and last beat of a line
-  always_ff @(posedge clk_fab) begin
-    if (state == MULTIPLY) begin
-      first_beat <= beat_of(first_pixel);
-      last_beat <= beat_of(last_pixel);
-    end
-    if (state == ADDRESS) begin
-      beats_per_line <= last_beat - first_beat + 11'd1;
-    end
+  always_ff @(posedge beat_clk) begin
+    first_beat <= beat_of(first_pixel);
+    last_beat <= beat_of(last_pixel);
+  end
+
+  always_ff @(posedge line_clk) begin
+    beats_per_line <= last_beat - first_beat + 11'd1;
+    line_addr <= frame_base + 40'(row_offset) + {24'd0, first_beat, 5'd0};
   end
 
   // step the line and burst addresses
@@ -156,9 +198,6 @@ module fetch_engine
   assign line_done = (beats_left == 11'(granted_beats));
 
   always_ff @(posedge clk_fab) begin
-    if (state == ADDRESS) begin
-      line_addr <= frame_base + 40'(row_offset) + {24'd0, first_beat, 5'd0};
-    end
     if (state == LINE_START) begin
       fetch_addr <= line_addr[39:5];
       next_line_addr <= line_addr + 40'(stride);

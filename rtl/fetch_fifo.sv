@@ -19,7 +19,10 @@ module fetch_fifo
   input  logic [FIFO_ADDR_BITS-1:0] rd_addr,
   input  logic [FIFO_PTR_BITS-1:0]  rd_ptr,
   output logic [FIFO_PTR_BITS-1:0]  wr_ptr_core,
-  output logic [63:0]               rd_data
+  output logic [63:0]               rd_data,
+
+  // test
+  input  logic                      scan_en
 );
 
   logic [FIFO_PTR_BITS-1:0] wr_ptr;
@@ -67,7 +70,8 @@ module fetch_fifo
       .rclk (clk_core),
       .ren  (rd_en[k]),
       .raddr(rd_addr),
-      .rdata(bank_data[k])
+      .rdata(bank_data[k]),
+      .scan_en(scan_en)
     );
   end
 

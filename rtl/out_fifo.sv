@@ -17,7 +17,10 @@ module out_fifo
   input  logic                     pop,
   input  logic                     pix_clear,
   output logic                     head_valid,
-  output logic [63:0]              head_data
+  output logic [63:0]              head_data,
+
+  // test
+  input  logic                     scan_en
 );
 
   typedef logic [OUT_PTR_BITS-1:0] ptr_t;
@@ -142,7 +145,8 @@ module out_fifo
     .rclk (clk_pix),
     .ren  (load),
     .raddr(rd_ptr[OUT_ADDR_BITS-1:0]),
-    .rdata(head_data)
+    .rdata(head_data),
+    .scan_en(scan_en)
   );
 
 endmodule

@@ -32,7 +32,10 @@ module status
   output logic                m_axis_stat_tvalid,
   input  logic                m_axis_stat_tready,
   output logic [63:0]         m_axis_stat_tdata,
-  output logic                m_axis_stat_tlast
+  output logic                m_axis_stat_tlast,
+
+  // test
+  input  logic                scan_en
 );
 
   localparam int PACKET_BEATS = 7;
@@ -174,27 +177,64 @@ module status
     end
   end
 
+  // Gate the packet registers' clocks
+  // They load once a frame. The graphics base also loads in reset, so its clock runs then.
+  logic capture;
+  logic gfx_base_clk;
+  logic packet_clk;
+  logic figures_clk;
+
+  assign capture = frame_start && state == IDLE;
+
+  clock_gate u_gfx_base_gate (
+    .clk        (clk_fab),
+    .enable     (!fab_rst_n || frame_start),
+    .test_enable(scan_en),
+    .gated_clk  (gfx_base_clk)
+  );
+
+  clock_gate u_packet_gate (
+    .clk        (clk_fab),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (packet_clk)
+  );
+
+  clock_gate u_figures_gate (
+    .clk        (clk_fab),
+    .enable     (core_taken),
+    .test_enable(scan_en),
+    .gated_clk  (figures_clk)
+  );
+
   // capture the frame that ended at frame_start
+  always_ff @(posedge gfx_base_clk) begin
+    current_gfx_base <= gfx_base;
+  end
+
+  always_ff @(posedge packet_clk) begin
+    packet_frame <= frame_count + 32'd1;
+    packet_skips <= skip_count;
+    for (int p = 0; p < 2; p++) begin
+      packet_base[p] <= shown_valid[p] ? shown_base[p] : 40'd0;
+      packet_repeats[p] <= repeat_count[p];
+      packet_drops[p] <= drop_count[p];
+    end
+    packet_gfx_base <= current_gfx_base;
+    packet_restarted <= current_restarted;
+  end
+
+  // The underflow flag crosses from the display clock, qualified by this load enable, so
+  // its flop keeps the free clock and its multiplexer.
   always_ff @(posedge clk_fab) begin
-    if (!fab_rst_n || frame_start) begin
-      current_gfx_base <= gfx_base;
-    end
-    if (frame_start && state == IDLE) begin
-      packet_frame <= frame_count + 32'd1;
-      packet_skips <= skip_count;
-      for (int p = 0; p < 2; p++) begin
-        packet_base[p] <= shown_valid[p] ? shown_base[p] : 40'd0;
-        packet_repeats[p] <= repeat_count[p];
-        packet_drops[p] <= drop_count[p];
-      end
-      packet_gfx_base <= current_gfx_base;
+    if (capture) begin
       packet_underflow <= pix_frame_underflow;
-      packet_restarted <= current_restarted;
     end
-    if (core_taken) begin
-      packet_pixels <= core_fresh ? core_pixels : 32'd0;
-      packet_active <= core_fresh ? core_active : 32'd0;
-    end
+  end
+
+  always_ff @(posedge figures_clk) begin
+    packet_pixels <= core_fresh ? core_pixels : 32'd0;
+    packet_active <= core_fresh ? core_active : 32'd0;
   end
 
   // ------------------------------------------------------------------
@@ -232,10 +272,17 @@ module status
     end
   end
 
-  always_ff @(posedge clk_fab) begin
-    if (error_capture) begin
-      packet_errors <= error_count;
-    end
+  logic errors_clk;
+
+  clock_gate u_errors_gate (
+    .clk        (clk_fab),
+    .enable     (error_capture),
+    .test_enable(scan_en),
+    .gated_clk  (errors_clk)
+  );
+
+  always_ff @(posedge errors_clk) begin
+    packet_errors <= error_count;
   end
 
   // drive the beats
