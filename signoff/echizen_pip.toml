@@ -1,4 +1,4 @@
-include = ["signoff/echizen_pip.limits.toml", "signoff/echizen_pip.common.toml"]
+include = ["signoff/echizen_pip.limits.toml", "signoff/echizen_pip.common.toml", "signoff/echizen_pip.faults.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/echizen_pip_1200.limits.toml", "signoff/echizen_pip.common.toml"]
+include = ["signoff/echizen_pip_1200.limits.toml", "signoff/echizen_pip.common.toml", "signoff/echizen_pip.faults.toml"]
 design = "designs/echizen_pip_1200.json"
 patience = 3
 
