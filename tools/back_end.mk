@@ -29,6 +29,17 @@ define run_xstate_lines
 	  echo "bench xstate: $$test ended with status $$status"'
 endef
 
+# the workload run of folder $(1) beside the gate-rate monitor, with the plusargs in plusargs.txt
+# The monitor is a second top, as in the four-state runs. The run has a time limit and leaves
+# its exit status in workload.status.
+GATE_RATES_SECONDS ?= 300
+define run_gate_rates
+	cd $(1) && timeout $(GATE_RATES_SECONDS) $(PIN) $(POPPY) sim -f files.f --top echizen_pip_tb \
+	  --top echizen_pip_gate_monitor --timescale 1ns/1ps --seed 1 --threads $(THREADS) $$(cat plusargs.txt) \
+	  > workload.log 2>&1; status=$$?; echo $$status > workload.status; \
+	  echo "gate rates: the simulator ended with status $$status"
+endef
+
 # the whole-frame testbench run of folder $(1), with the plusargs in plusargs.txt
 # The design starts from a random two-state value, as the bench's sign-off runs do. The run
 # has a time limit and leaves its exit status and seconds taken in frame.status.
