@@ -9,7 +9,7 @@ BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
 SCHEDULE := $(shell sed -n 's/^set skew_schedule_file //p' $(GRADE_SETTINGS) flow/settings.tcl | head -1)
 
 .PHONY: cts repair route eco final views check-views clock-report path-classes placed-path-classes check-targets \
-  scan-shift reset-xcheck bench-xstate whole-frame layout-checks own-checks signoff
+  scan-shift reset-xcheck bench-xstate gate-rates whole-frame layout-checks own-checks signoff
 
 # clock tree, timing repair, routing, routed repair and fill
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_detail_place.odb $(BACK_END) $(SCHEDULE)))
@@ -114,6 +114,18 @@ whole-frame:
 	$(call run_whole_frame,$(OWN)/whole_frame)
 	scripts/whole_frame collect $(OWN)/whole_frame $(OWN)/whole_frame.rows
 	@! grep -q "	fail	" $(OWN)/whole_frame.rows
+
+# load-enable rates of the clock gates and of the registers left ungated, in the workload run
+# at the grade's clk_core period
+# GATE_RATES_RTL names another RTL folder, such as a copy with a gate held open, and
+# GATE_RATES_OUT another output folder for it.
+GATE_RATES_RTL ?= rtl
+GATE_RATES_OUT ?= $(OWN)/gate_rates
+gate-rates:
+	$(PIN) scripts/gate_rates prepare $(GATE_RATES_OUT) $(DESIGN_FILE) $(CELL_MODELS) --rtl $(GATE_RATES_RTL)
+	$(call run_gate_rates,$(GATE_RATES_OUT))
+	scripts/gate_rates collect $(GATE_RATES_OUT) $(GATE_RATES_OUT).rows
+	@! grep -q "	fail	" $(GATE_RATES_OUT).rows
 
 layout-checks: clock-report check-targets scan-shift reset-xcheck check-views bench-xstate
 own-checks: layout-checks whole-frame
