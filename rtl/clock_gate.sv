@@ -10,9 +10,9 @@ module clock_gate #(
 );
 
   // A register-file clock pin loads about 25 fF, past what ICGx1 drives within the
-  // clock slew limit, so a macro gets the x4 gate in the clock tree's threshold flavour.
+  // clock slew limit, so a macro gets the x4 gate.
   if (MACRO) begin : g_macro
-    ICGx4_ASAP7_75t_SL u_icg (
+    ICGx4_ASAP7_75t_R u_icg (
       .CLK (clk),
       .ENA (enable),
       .SE  (test_enable),
