@@ -21,7 +21,7 @@ proc chain_buffers {pin} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {![llength $driver]} break
     set cell [get_cells -of_objects $driver]
-    if {![string match {skew_*} [get_full_name $cell]] && ![string match {macro_clock*} [get_full_name $cell]]} break
+    if {![string match {skew_*} [get_full_name $cell]]} break
     lappend chain $cell
     set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
   }

@@ -5,17 +5,25 @@ open_scenes 7_detail_place 0
 set block [ord::get_db_block]
 set schedule [read_skew_schedule]
 
-# Take the macro clock pins off the tree
-# The tree builder gives macros a tree of their own, clocked well before their flops,
-# so they are hung on the register tree once it stands.
-set macro_clocks {}
+# Take the macro clock gates off the tree
+# Each register-file clock pin has a gate of its own. The tree builder would give the
+# gates a tree of their own, clocked well before the flops, so they are hung on the
+# register tree once it stands.
+set macro_gates {}
 foreach pin [macro_clock_pins] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-  lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-  $iterm disconnect
+  set pin_iterm [$block findITerm [get_full_name $pin]]
+  set gate [[[$pin_iterm getNet] getFirstOutput] getInst]
+  if {![get_property [get_cells [$gate getName]] is_clock_gate]} {
+    error "cts: [get_full_name $pin] is driven by [$gate getName], not by a clock gate"
+  }
+
+  # Give the gate the tree's threshold flavour, so that it scales with the tree from SS to FF
+  replace_cell [get_cells [$gate getName]] ICGx4_ASAP7_75t_SL
+  set gate_clock [$gate findITerm CLK]
+  lappend macro_gates [list $gate $pin_iterm [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
+puts "cts: [llength $macro_gates] macro clock gates held off the tree"
 
 estimate_parasitics -placement
 
@@ -64,17 +72,16 @@ proc nearest_leaf {root_net iterm} {
   return $best
 }
 
-# Hang the macros on the register tree
-# Each macro clock pin gets a buffer of its own beside it, fed from the net above its
-# nearest leaf, so that its 25 fF load and long wire stay off the leaf buffers. Where
-# the pin lands late against its clock's registers, the buffer is fed from up to two
-# nets higher, whichever lands nearest to their mean.
+# Hang the macro gates on the register tree
+# Each gate moves beside its macro clock pin and is fed from the net above the leaf
+# nearest to that pin. Where the pin lands late against its clock's registers, the gate
+# is fed from up to three nets higher, whichever lands the pin nearest to their mean.
 set register_means {}
 foreach clock {clk_core clk_fab clk_pix} {
   dict set register_means $clock [mean_arrival [register_clock_pins $clock] func_ss]
 }
-set macro_driver BUFx4f_ASAP7_75t_SL
 set macro_lateness 10.0
+set macro_climb 3
 proc net_above {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -88,26 +95,27 @@ proc net_above {net} {
   return ""
 }
 
-foreach pair $macro_clocks {
-  lassign $pair iterm net_name
-  set leaf [nearest_leaf [$block findNet $net_name] $iterm]
+foreach entry $macro_gates {
+  lassign $entry gate pin_iterm net_name
+  set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
+  lassign [$pin_iterm getAvgXY] ok x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set leaf [nearest_leaf [$block findNet $net_name] $pin_iterm]
   if {$leaf eq ""} {
-    error "cts: no leaf net below $net_name for [[$iterm getInst] getName]"
+    error "cts: no leaf net below $net_name for [$gate getName]"
   }
-  set parent [net_above $leaf]
-  $iterm connect $parent
-  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  lassign [$iterm getAvgXY] ok x y
-  set buffer [insert_buffer -buffer_cell $macro_driver -load_pins [get_pins $name] \
-    -location [list [microns $x] [microns $y]] \
-    -buffer_name macro_clock -net_name macro_clock_net]
+  set feed [net_above $leaf]
+  set input [$gate findITerm CLK]
+  $input connect $feed
   estimate_parasitics -placement
   lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
+  if {$arrival eq ""} {
+    error "cts: no clock reaches $name through [$gate getName]"
+  }
   set lateness [expr {$arrival - [dict get $register_means $clock]}]
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
-  set best [list [expr {abs($lateness)}] $parent]
-  set feed $parent
-  for {set level 0} {$level < 2 && $lateness > $macro_lateness} {incr level} {
+  set best [list [expr {abs($lateness)}] $feed]
+  for {set level 0} {$level < $macro_climb && $lateness > $macro_lateness} {incr level} {
     set feed [net_above $feed]
     if {$feed eq "" || [llength [$feed getBTerms]]} break
     $input disconnect
@@ -123,10 +131,10 @@ foreach pair $macro_clocks {
     $input connect [lindex $best 1]
     estimate_parasitics -placement
   }
-  set_dont_touch $buffer
+  set_dont_touch [get_cells [$gate getName]]
   set lateness [expr {[clock_arrival [get_pins $name] func_ss] - [dict get $register_means $clock]}]
   puts [format "cts: %s by %s from %s, %+.1f ps against the %s registers" $name \
-    [get_full_name $buffer] [[lindex $best 1] getName] $lateness $clock]
+    [$gate getName] [[lindex $best 1] getName] $lateness $clock]
 }
 
 # Pad a set of clock pins until their late arrival reaches a target.

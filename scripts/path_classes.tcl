@@ -79,6 +79,27 @@ foreach pin [all_registers -data_pins] {
   }
 }
 
+# Find the enables of the clock gates, macro gates apart
+set macro_gate_enables {}
+set register_gate_enables {}
+foreach cell [get_cells -quiet -filter "is_clock_gate == 1" *] {
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  set gated [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  set macro_loads [get_pins -quiet -of_objects $gated -filter "is_clock == 1 && direction == input"]
+  set to_macro 0
+  foreach load $macro_loads {
+    if {[get_property [get_cells -of_objects $load] ref_name] in [list $sram_wide $sram_out]} {
+      set to_macro 1
+    }
+  }
+  if {$to_macro} {
+    lappend macro_gate_enables $enable
+  } else {
+    lappend register_gate_enables $enable
+  }
+}
+puts "path classes: [llength $macro_gate_enables] macro gates, [llength $register_gate_enables] register gates"
+
 proc register_pin {cell name} {
   get_pins -of_objects $cell -filter "lib_pin_name == $name"
 }
@@ -129,6 +150,8 @@ set classes [dict create \
   read_advance [list -from [lmap cell $loop {register_pin $cell CLK}] \
     -to [lmap cell $loop {register_pin $cell D}]] \
   output_write [list -to $out_write] \
+  macro_gate [list -to $macro_gate_enables] \
+  register_gate [list -to $register_gate_enables] \
   fabric_write [list -to $bank_write] \
   scan_shift [list -to $scan_inputs] \
   blend [list -to [unit_data_pins u_blend]] \
