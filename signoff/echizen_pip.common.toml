@@ -51,8 +51,8 @@ reason = "every burst is INCR of 32-byte beats, so ARSIZE is always 5 and ARBURS
 
 [[allow]]
 what = "unread_input"
-names = ["m_axi_rlast", "m_axi_rresp"]
-reason = "beats are counted per ARID, so RLAST is not needed, and read data is used whatever RRESP says"
+names = ["m_axi_rlast", "m_axi_rresp[0]"]
+reason = "beats are counted per ARID, so RLAST is not needed; RRESP[1] alone marks SLVERR and DECERR for the error counts, and RRESP[0] only tells EXOKAY from OKAY, or DECERR from SLVERR, which the counts do not distinguish"
 
 # clock-domain crossings
 [[crossing]]

@@ -20,3 +20,9 @@ vars = { GRADE = "1200" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+
+# Power at the workload, the register files' 25 mW allocation included, with their clocks
+# and the idle registers' clocks gated
+[[goal]]
+figure = "power_mw"
+max = 66
