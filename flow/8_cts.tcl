@@ -95,6 +95,28 @@ proc net_above {net} {
   return ""
 }
 
+# Mean late arrival at a net's loads other than the macro gates
+set gate_insts [lmap entry $macro_gates {lindex $entry 0}]
+proc load_arrival {net} {
+  global gate_insts
+  set pins {}
+  foreach it [$net getITerms] {
+    if {[$it isInputSignal] && [$it getInst] ni $gate_insts} {
+      lappend pins [get_pins [$it getName /]]
+    }
+  }
+  mean_arrival $pins func_ss
+}
+
+# Note each feed net's load arrival before the first gate joins it
+set feed_arrivals {}
+proc note_feed {net} {
+  global feed_arrivals
+  if {![dict exists $feed_arrivals [$net getName]]} {
+    dict set feed_arrivals [$net getName] [load_arrival $net]
+  }
+}
+
 foreach entry $macro_gates {
   lassign $entry gate pin_iterm net_name
   set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
@@ -107,6 +129,7 @@ foreach entry $macro_gates {
   }
   set feed [net_above $leaf]
   set input [$gate findITerm CLK]
+  note_feed $feed
   $input connect $feed
   estimate_parasitics -placement
   lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
@@ -118,6 +141,7 @@ foreach entry $macro_gates {
   for {set level 0} {$level < $macro_climb && $lateness > $macro_lateness} {incr level} {
     set feed [net_above $feed]
     if {$feed eq "" || [llength [$feed getBTerms]]} break
+    note_feed $feed
     $input disconnect
     $input connect $feed
     estimate_parasitics -placement
@@ -135,6 +159,58 @@ foreach entry $macro_gates {
   set lateness [expr {[clock_arrival [get_pins $name] func_ss] - [dict get $register_means $clock]}]
   puts [format "cts: %s by %s from %s, %+.1f ps against the %s registers" $name \
     [$gate getName] [[lindex $best 1] getName] $lateness $clock]
+}
+
+# Resize the drivers of the nets that feed gates
+# A gate and its wire load the feed net, which slows every sink below it: on one trial
+# layout 400 clk_core registers landed 40 ps late below a BUFx4f that fed eight gates.
+# Each such driver takes the tree buffer that brings its other loads nearest to their
+# arrival before the gates joined, from the root down.
+proc net_depth {net} {
+  set depth 0
+  while {[set net [net_above $net]] ne ""} {
+    incr depth
+  }
+  return $depth
+}
+
+set feeds {}
+foreach entry $macro_gates {
+  set net [[[lindex $entry 0] findITerm CLK] getNet]
+  dict set feeds [$net getName] [net_depth $net]
+}
+foreach name [lsort -command {apply {{a b} {
+  global feeds
+  expr {[dict get $feeds $a] - [dict get $feeds $b]}
+}}} [dict keys $feeds]] {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set cell [get_cells [$driver getName]]
+  if {![get_property $cell is_buffer]} continue
+  set target [dict get $feed_arrivals $name]
+  set before [[$driver getMaster] getName]
+  set best [list [expr {abs([load_arrival $net] - $target)}] $before]
+  foreach master $cts_buffers {
+    if {$master eq $before} continue
+    replace_cell $cell $master
+    estimate_parasitics -placement
+    set error [expr {abs([load_arrival $net] - $target)}]
+    if {$error < [lindex $best 0]} {
+      set best [list $error $master]
+    }
+  }
+  replace_cell $cell [lindex $best 1]
+  estimate_parasitics -placement
+  puts [format "cts: %s driven by %s, was %s, its loads %+.1f ps from their arrival before the gates" \
+    $name [lindex $best 1] $before [expr {[load_arrival $net] - $target}]]
+}
+
+foreach entry $macro_gates {
+  lassign $entry gate pin_iterm
+  set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
+  lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
+  puts [format "cts: %s at %+.1f ps against the %s registers" $name \
+    [expr {$arrival - [dict get $register_means $clock]}] $clock]
 }
 
 # Pad a set of clock pins until their late arrival reaches a target.
