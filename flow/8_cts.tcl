@@ -95,6 +95,14 @@ proc net_above {net} {
   return ""
 }
 
+proc net_depth {net} {
+  set depth 0
+  while {[set net [net_above $net]] ne ""} {
+    incr depth
+  }
+  return $depth
+}
+
 # Mean late arrival at a net's loads other than the macro gates
 set gate_insts [lmap entry $macro_gates {lindex $entry 0}]
 proc load_arrival {net} {
@@ -161,18 +169,14 @@ foreach entry $macro_gates {
     [$gate getName] [[lindex $best 1] getName] $lateness $clock]
 }
 
-# Resize the drivers of the nets that feed gates
+# Upsize the drivers of the nets that feed gates
 # A gate and its wire load the feed net, which slows every sink below it: on one trial
 # layout 400 clk_core registers landed 40 ps late below a BUFx4f that fed eight gates.
-# Each such driver takes the tree buffer that brings its other loads nearest to their
-# arrival before the gates joined, from the root down.
-proc net_depth {net} {
-  set depth 0
-  while {[set net [net_above $net]] ne ""} {
-    incr depth
-  }
-  return $depth
-}
+# Where a feed net's other loads land more than 5 ps after their arrival before the gates
+# joined, its driver takes the larger tree buffer that brings them nearest to it, from
+# the root down. A smaller buffer is never taken, since its lighter input only helps the
+# net above at the cost of this one.
+set feed_tolerance 5.0
 
 set feeds {}
 foreach entry $macro_gates {
@@ -189,9 +193,18 @@ foreach name [lsort -command {apply {{a b} {
   if {![get_property $cell is_buffer]} continue
   set target [dict get $feed_arrivals $name]
   set before [[$driver getMaster] getName]
-  set best [list [expr {abs([load_arrival $net] - $target)}] $before]
-  foreach master $cts_buffers {
-    if {$master eq $before} continue
+  set lateness [expr {[load_arrival $net] - $target}]
+  if {$lateness <= $feed_tolerance} {
+    puts [format "cts: %s keeps %s, its loads %+.1f ps from their arrival before the gates" \
+      $name $before $lateness]
+    continue
+  }
+  set best [list [expr {abs($lateness)}] $before]
+  set larger [lrange $cts_buffers 0 [expr {[lsearch $cts_buffers $before] - 1}]]
+  if {[lsearch $cts_buffers $before] < 0} {
+    set larger $cts_buffers
+  }
+  foreach master $larger {
     replace_cell $cell $master
     estimate_parasitics -placement
     set error [expr {abs([load_arrival $net] - $target)}]
