@@ -1,1 +1,70 @@
 # Faults of the project
+
+# read error counts
+[[fault]]
+patch = "signoff/faults/sat254.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/wrap.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/wrap128.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/skipclears.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/restartzero.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/captureskip.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/captotal.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/noreset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "signoff/faults/planebeat.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/main_bit0.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/inset_bit6.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "signoff/faults/gfx_bit7.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/gfx_off.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/resp0.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/resp_any.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "signoff/faults/nodrop.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "signoff/faults/beatlate.patch"
+fails = "bench:run/test=axi"
