@@ -63,7 +63,7 @@ check-views: views
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 OWN_CHECKS := clock_report check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck \
-  check_views bench_xstate whole_frame
+  check_views bench_xstate whole_frame read_error_reset
 
 clock-report: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
@@ -127,7 +127,24 @@ gate-rates:
 	scripts/gate_rates collect $(GATE_RATES_OUT) $(GATE_RATES_OUT).rows
 	@! grep -q "	fail	" $(GATE_RATES_OUT).rows
 
-layout-checks: clock-report check-targets scan-shift reset-xcheck check-views bench-xstate
+# a directed four-state run of the read error counts across a fabric reset, on the RTL of
+# axi_read and status, which the locked bench leaves out (doc/verification.rst)
+READ_ERROR_RESET_FILES := rtl/echizen_pip_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/axi_read.sv rtl/status.sv \
+  bench/read_error_reset_tb.sv
+read-error-reset:
+	@rm -rf $(OWN)/read_error_reset $(OWN)/read_error_reset.rows && mkdir -p $(OWN)/read_error_reset
+	@printf '%s\n' $(abspath $(READ_ERROR_RESET_FILES)) "-v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+	  > $(OWN)/read_error_reset/files.f
+	-$(call run_simulation,$(OWN)/read_error_reset,read_error_reset_tb)
+	@if grep -q "^read error reset: PASS" $(OWN)/read_error_reset/sim.log; then \
+	  printf 'read_error_reset/packets\tpass\t%s\n' "3 of 3 packets count as the interface gives" > $(OWN)/read_error_reset.rows; \
+	else \
+	  printf 'read_error_reset/packets\tfail\t%s\n' "$$(grep '^read error reset' $(OWN)/read_error_reset/sim.log | tail -n 1)" \
+	    > $(OWN)/read_error_reset.rows; \
+	  echo "read error reset: FAIL, see $(OWN)/read_error_reset/sim.log"; exit 1; \
+	fi
+
+layout-checks: clock-report check-targets scan-shift reset-xcheck check-views bench-xstate read-error-reset
 own-checks: layout-checks whole-frame
 
 # Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
