@@ -3,6 +3,8 @@ ECHIZEN-PIP interface
 
 ECHIZEN-PIP composites a main video plane, an inset video plane and a graphics plane into the display stream. This page gives what you see at its ports and in its registers, fully enough to write a testbench or a driver from. The plan, the pipeline and the floorplan are in the specification (ECHIZEN-PIP specification).
 
+Release 2.0 gates the register files' clocks and the clocks of some idle registers. Nothing changes at the ports: every port, register, packet, handshake and cycle given here is the same as in release 1.3's builds.
+
 Clocks and resets
 -----------------
 
@@ -232,7 +234,7 @@ A ``rst_core_n`` that begins in the first few tens of ns after a vsync event, be
 Read errors
 ~~~~~~~~~~~
 
-The error beat counts in bits 47:40 of beats 1 to 3 exist in the release 1.3 build, which is the ECO build of each speed grade. In the release 1.2 build these bits read as zero and ``m_axi_rresp`` is ignored.
+The error beat counts in bits 47:40 of beats 1 to 3 are in every build of both speed grades from release 2.0 on, as they were in the ECO builds of release 1.3. In the release 1.2 build these bits read as zero and ``m_axi_rresp`` is ignored.
 
 An error beat is an R beat accepted (``m_axi_rvalid`` and ``m_axi_rready`` high) with ``m_axi_rresp`` SLVERR or DECERR, that is with bit 1 set. It counts for the plane that its ``m_axi_rid`` names. Beats that a frame restart drops count too. The data of an error beat is still written into the fetch FIFO and shown as pixels, as for an OKAY beat, and ``m_axi_rlast`` stays ignored.
 

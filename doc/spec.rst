@@ -195,7 +195,7 @@ and build folder.
 
 There are two modes. In ``func`` the three clocks run. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and the tester drives ``scan_clk`` on all three clock ports.
 
-Clock gates are instances of ``clock_gate`` only. The enable of each one includes its domain's synchronized reset, so that a gated register still sees clock edges while the domain is in reset, and its test enable is ``scan_en``.
+Clock gates are instances of ``clock_gate`` only, and the test enable of each one is ``scan_en``. Where a gated register has a synchronous reset or a reset value, the enable includes its domain's synchronized reset, so that the register still sees clock edges while the domain is in reset. The register files hold no reset state, so their gates have no reset term. Clock gating and power gives every gate.
 
 Crossings
 ~~~~~~~~~
@@ -305,7 +305,7 @@ These are the lengths given in *ECHIZEN-PIP interface*, Clocks and resets, where
 Read error counts
 -----------------
 
-Release 1.3 adds the read error counts of *ECHIZEN-PIP interface*, Status stream, to each grade as an ECO on the routed layout of release 1.2. The RTL change is ``eco/rtl_read_errors.patch``, and the release 1.2 RTL in ``rtl/`` stays as it was, so that ``make`` still rebuilds the frozen database.
+The read error counts of *ECHIZEN-PIP interface*, Status stream, came into each grade in release 1.3 as an ECO on the routed layout of release 1.2 (commit ee9a173 rebuilds it). From release 2.0 on they are part of the RTL, and both grades are built with them from the sources.
 
 The counters sit in the ``clk_fab`` domain, beside the R channel in ``axi_read`` and in ``status``, so no crossing is added. ``m_axi_rresp[1]`` reaches one register per plane through no more logic than ``m_axi_rvalid`` and ``m_axi_rid`` reach ``fifo_wr_en``. Both take the plane's accepted-beat term and one more input (``rresp[1]`` or ``drop_beats``).
 
@@ -319,7 +319,7 @@ register                          unit      bits   next value
 
 The fabric side sees a vsync event in the cycle in which ``vsync_sync`` in ``cfg_regs`` has just changed, the same cycle in which a configuration packet's ``tlast`` already waits for the next event. ``apply`` is high two cycles later and ``frame_start`` three. A beat accepted in the event's cycle reaches ``error_beat`` one edge later and ``error_count`` one more edge later, so the count during ``apply`` holds exactly the beats up to the event's cycle. ``status`` takes it then, through ``frame_apply``, if the stream is idle or sends its last beat in that cycle, which are the cases in which ``frame_start`` then starts a packet. The count restarts from the beat then in ``error_beat``. When the packet is skipped it goes on counting. The new bits of ``m_axis_stat_tdata`` are 47:40 of beats 1 to 3, which were zero.
 
-The ECO adds 51 scan flops and about 190 logic cells (194 at 1.0 GHz and 186 at 1.2 GHz in release 1.3), and removes the eight or nine cells that drove bits 47:40 before. *ECHIZEN-PIP integration*, Scan, gives the chain that takes the new flops.
+The counts take 51 flops. In release 1.3 the ECO added them with about 190 logic cells (194 at 1.0 GHz and 186 at 1.2 GHz). In release 2.0 they are stitched into the chains like every other flop. ``packet_errors`` loads through a gated clock (Clock gating and power).
 
 Floorplan
 ---------
@@ -397,7 +397,7 @@ The macros connect to the grid through their M4 supply pins. The chip grid meets
 Clock trees
 -----------
 
-Each clock has a separate tree, built from its entry point. Insertion delay must stay within 350 ps at the latest sink, and skew within 80 ps outside scheduled groups. ``clk_core`` enters at the southwest corner, far from most of its sinks, which the banks and the output path pull north and east. Its trunk runs on M6 and M7 to the centroid of the core sinks, and the macros' ``rclk`` and ``wclk`` pins are sinks of the register trees.
+Each clock has a separate tree, built from its entry point. Insertion delay must stay within 350 ps at the latest sink, and skew within 80 ps outside scheduled groups. ``clk_core`` enters at the southwest corner, far from most of its sinks, which the banks and the output path pull north and east. Its trunk runs on M6 and M7 to the centroid of the core sinks, and the macros' ``rclk`` and ``wclk`` pins, each behind its own clock gate, are sinks of the register trees.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -452,6 +452,122 @@ every path of ``clk_core``                                   +37.4             +
 ===========================================================  ================  ===============  ================  ===============
 
 In the 1.2 GHz grade the three pixel units are the nearest classes. On the netlist of release 1.0 they missed 833.3 ps by up to 128.5 ps, and synthesis at 833.3 ps closed them without an offset (``runs/grade_1200_start.rst``). No offset was tried for them. Their paths run between pipeline registers of the same units, so an offset on one stage would be paid for by the next, whose slack the table does not give apart. The classes beside the banks keep hundreds of ps, so no offset is needed there, and the read-advance loop still cannot take one. The layout tool's timing reads the worst ``clk_core`` path of the 1.2 GHz grade, from the conversion settings into the colour converter, at +22.4 ps, and the sign-off timing of the same run at +28.0 ps. In release 1.1 it lay in the window, at +18.4 ps.
+
+Clock gating and power
+----------------------
+
+Release 1.3 spent 107.1 mW at the workload in the 1.0 GHz grade, and 63.3 mW of it in the thirteen register files, because their views charge 1.345 pJ at every edge of ``rclk`` and ``wclk`` whatever ``ren`` and ``wen`` say. Release 2.0 gates each register-file port by its own enable and the clocks of the registers that load only a few times a frame. Every gate is an instance of ``clock_gate``, an ASAP7 integrated clock gate, which latches its enable while the clock is low. The enable must therefore settle before the clock's rising edge at the gate and hold after it. In shift mode ``scan_en`` opens every gate through its test enable, so that the shift clock reaches every flop, and every gated flop stays on its chain.
+
+Gates
+~~~~~
+
+====================================================  =============  ==================================================  ===============================================
+gate                                                  clock          enable and the registers it comes from              clocks
+====================================================  =============  ==================================================  ===============================================
+``u_fifo_*.g_bank[k].u_ram.u_read_gate`` (12)         ``clk_core``   ``ren``, the register ``u_issue.fifo_rd_en``        the bank's ``rclk``
+``u_fifo_*.g_bank[k].u_ram.u_write_gate`` (12)        ``clk_fab``    ``wen``, the register ``u_axi.fifo_wr_en``          the bank's ``wclk``
+``u_out_fifo.u_ram.u_write_gate``                     ``clk_core``   ``out_wr_en``, a register of ``u_blend``            the output macro's ``wclk``
+``u_out_fifo.u_ram.u_read_gate``                      ``clk_pix``    ``load``, from the output FIFO's pointers and       the output macro's ``rclk``
+                                                                     head flag and the pixel output's pop
+``g_engine[e].u_engine.u_geometry_gate`` (3)          ``clk_fab``    ``frame_go``, from ``select_done`` and ``hold``     ``frame_base``, ``stride``, ``first_pixel``,
+                                                                                                                         ``last_pixel`` (84 flops an engine)
+``g_engine[e].u_engine.u_row_gate`` (3)               ``clk_fab``    ``frame_go`` or the engine's state MULTIPLY         ``row_bits``, ``row_offset`` (42)
+``g_engine[e].u_engine.u_beat_gate`` (3)              ``clk_fab``    state MULTIPLY                                      ``first_beat``, ``last_beat`` (22)
+``g_engine[e].u_engine.u_line_gate`` (3)              ``clk_fab``    state ADDRESS                                       ``beats_per_line``, ``line_addr`` (51)
+``u_status.u_gfx_base_gate``                          ``clk_fab``    ``frame_start``, or the domain in reset             ``current_gfx_base`` (40)
+``u_status.u_packet_gate``                            ``clk_fab``    ``frame_start`` with the stream idle                the packet's frame, skip, base, repeat, drop and
+                                                                                                                         restart fields (233)
+``u_status.u_figures_gate``                           ``clk_fab``    ``core_taken``, from the status state and           ``packet_pixels``, ``packet_active`` (64)
+                                                                     ``core_fresh``
+``u_status.u_errors_gate``                            ``clk_fab``    ``error_capture``, from ``frame_apply``, the         ``packet_errors`` (24)
+                                                                     status state and ``m_axis_stat_tready``
+``u_cfg.u_core_copy_gate``                            ``clk_core``   the synchronized copy toggle, or reset              ``core_cfg`` (538)
+``u_cfg.u_pix_copy_gate``                             ``clk_pix``    the synchronized copy toggle, or reset              ``pix_cfg`` (138)
+====================================================  =============  ==================================================  ===============================================
+
+Each bank of a plane has its own write gate, although the four banks of a plane are always written together by the same ``wen``. A gate sits beside its bank's clock pin, so each gate drives one 25 fF pin over a short wire, and no gated clock runs between the banks. The register files hold no reset state, so their gates need no reset term. The gated registers of the fetch engines and the status unit have no reset, except ``current_gfx_base``, which loads ``gfx_base`` in reset, so its enable holds the domain's reset.
+
+A register-file gate is ICGx4, because one clock pin loads about 25 fF and the gate's wire adds to it, close to the 46.08 fF that the Liberty allows ICGx1 at SS (92.16 fF for ICGx4). A weaker gate would land the pin late against the skew and insertion limits and against the hold of the macro inputs. The RTL instantiates the RVT cell, which the kit's cell models cover, and the clock-tree stage swaps it for the SLVT flavour of the tree's buffers. The register gates are ICGx1 in the RTL, and the repair stage after the tree sizes them for the subtree that the tree builder puts below them (ICGx2 to ICGx8DC in release 2.0).
+
+Where the gates sit
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder would give the register files a tree of their own, clocked well before the flops. The clock-tree stage therefore takes each register-file gate, found as the driver of a macro clock pin, off its clock before the trees are built, and afterwards moves it beside its macro clock pin and feeds it from the net above the leaf nearest to that pin. Where the pin lands more than 10 ps late against the mean arrival of its clock's registers, the gate is fed from up to three nets higher, whichever lands the pin nearest to that mean. The gate and its pin are then a sink of the register tree at the register mean, as the bank's buffer was in release 1.3.
+
+The register gates are placed among their loads by the placer, and the tree builder builds a subtree below each gate and balances it against the free branches of the same clock. The status packet's registers drive ``m_axis_stat_tdata``, so they must lie within the sign-off bound for port registers of ``clk_fab``, which the clock check of every sign-off run measures.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate's clock pin comes earlier than the macro's clock pin by the gate's delay, so the enable has less setup time at the gate than at the macro. The path-class step (``make path-classes``) times the enables of the register-file gates and of the register gates as two classes of their own, at SS and at FF, in both modes. All their enables are registers or short decodes of registers, except the errors gate's, which takes ``m_axis_stat_tready``. The table gives the worst slack, in ps, from the path-class step of the whole ``make signoff`` runs of release 2.0 (runs O and Q).
+
+======================================  =========  =======  =========  =======  =========  =======  =========  =======
+class                                   1.0 GHz    1.0 GHz  1.0 GHz    1.0 GHz  1.2 GHz    1.2 GHz  1.2 GHz    1.2 GHz
+                                        func       func     shift      shift    func       func     shift      shift
+                                        setup SS   hold FF  setup SS   hold FF  setup SS   hold FF  setup SS   hold FF
+======================================  =========  =======  =========  =======  =========  =======  =========  =======
+register-file gate enables (26)         +590.5     +92.9    +8,967.6   +92.9    +383.0     +75.8    +8,951.2   +75.8
+register gate enables (18)              +310.2     +80.5    +6,417.8   +87.3    +252.4     +86.4    +6,373.9   +81.3
+======================================  =========  =======  =========  =======  =========  =======  =========  =======
+
+The hold of ``raddr``, ``ren``, ``waddr``, ``wdata`` and ``wen`` at a bank follows the bank's clock pin. Its cause is where the pin lands against the registers that launch them, and the clock-tree stage lands it at their mean, as the bank's buffer was in release 1.3. The hold buffers take 3.27% of the standard-cell area at 1.0 GHz and 3.57% at 1.2 GHz, against 3.12% and 3.36% in release 1.3, within the 10% limit.
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+A gated group frees the multiplexers that held its flops, and the frozen outline then holds less area. The placement check requires a starting utilization of at least 53%, and the 1.0 GHz grade started at 53.96% in release 1.3, which leaves about 180 um2. The groups are chosen by the power that each saves for the area that it frees, from the load-enable rates of the workload run (``make gate-rates``, ``runs/gate_rates.rst``).
+
+The area freed is measured as the difference of the unit's synthesized area with and without its gates, in one synthesis of each of the RTL of commit e2c72a2, with and without the gates of the fetch engines and the status unit. The power saved is the difference of the group's flop and gate power between release 1.3 and release 2.0 in the sign-off power reports of the 1.0 GHz grade (runs G and N). It leaves out the clock buffers below each gate and the removed multiplexers, which the report does not name by group.
+
+==================================  =====  ======================  ===========
+group                               flops  enable rate (workload)  power saved
+==================================  =====  ======================  ===========
+fetch engines' geometry (3 gates)   238    0.00097%                0.230 mW
+fetch engines' row (3 gates)        126    0.0073% to 0.0136%      0.120 mW
+fetch engines' first and last beat  66     0.0063% to 0.0127%      0.061 mW
+fetch engines' line (3 gates)       153    0.00049% to 0.00097%    0.144 mW
+status graphics base                40     0.00097%                0.038 mW
+status packet fields                233    0.00097%                0.223 mW
+status pixel and active figures     64     0.00097%                0.061 mW
+status error counts                 24     0.00097%                0.023 mW
+==================================  =====  ======================  ===========
+
+The flops are those of the netlist, which drops the constant bits of the RTL's widths. The rates are those of ``clk_fab`` at both grades. By unit, at 1.0 GHz:
+
+=====================  =====  ===========  ===========  ==========================  ==============
+unit                   gates  flops gated  power saved  area freed, 1.0 / 1.2 GHz   saved for area
+=====================  =====  ===========  ===========  ==========================  ==============
+``fetch_engine`` (3)   12     583          0.555 mW     58.8 / 73.3 um2             9.4 uW/um2
+``status``             4      361          0.345 mW     37.2 / 37.3 um2             9.3 uW/um2
+=====================  =====  ===========  ===========  ==========================  ==============
+
+The areas freed are those of the units alone. The gates add 0.26 um2 each, 3.1 um2 for the engines and 1.0 um2 for the status unit. The 1.0 GHz grade starts at 54.01% and the 1.2 GHz grade at 54.11% on the frozen outline (own check ``check_targets/start_utilization``, runs O and Q).
+
+These candidates were left ungated:
+
+- the buffer tables' entries (1,456 flops, enable rates near 0.0002%), whose multiplexers free about 200 um2 in synthesis. With the groups above that would take the 1.0 GHz grade's start below 53%. They would save about 1.4 mW, about 7 uW for each um2 freed, against about 9 uW for the groups above.
+- the configuration registers (staging, shadow and active, 2,694 flops, rates below 0.005%). At the buffer tables' 0.14 um2 a flop, an estimate that no synthesis measured, their multiplexers would free about 380 um2.
+- ``core_pixels``, ``core_active`` and ``packet_underflow`` in the status unit, which take data from another clock domain. Their load enable is the crossing's qualifier, so those flops keep a free clock and their multiplexer.
+
+Power
+~~~~~
+
+The estimate from the enable rates multiplies each port's 2.69 pJ a clock cycle by its clock rate and its enable rate, and keeps each macro's leakage. At 1.0 GHz it gives about 1.8 mW for the banks' ports and 1.0 mW for the output macro, against 58.1 mW and 3.5 mW ungated, so the register files save about 59 mW, and the block comes to about 48 mW with the 25 mW allocation. The output macro's read gate saves about 0.3 mW (its ``rclk`` runs at 297 MHz and is enabled in 60% of the cycles), and its write gate about 2.2 mW. Each saves far more than its gate spends (a few uW).
+
+The sign-off power at the workload, at TT, by part, in mW:
+
+======================================  ====================  ====================  ====================  ====================
+part                                    1.0 GHz, release 1.3  1.0 GHz, release 2.0  1.2 GHz, release 1.3  1.2 GHz, release 2.0
+======================================  ====================  ====================  ====================  ====================
+standard cells, clock gates included    18.8                  17.2                  19.8                  18.6
+twelve fetch-FIFO banks                 59.7                  3.3                   66.1                  3.3
+output macro                            3.6                   1.1                   4.2                   1.1
+allocation of the 13 macros             25.0                  25.0                  25.0                  25.0
+total (``power_mw``)                    107.1                 46.7                  115.1                 48.0
+goal                                    -                     at most 60            -                     at most 66
+======================================  ====================  ====================  ====================  ====================
+
+The power goals of the project's configurations are at most 60 mW at 1.0 GHz and 66 mW at 1.2 GHz, the allocation included.
 
 Scan
 ----
