@@ -238,7 +238,7 @@ Three findings on release 1.1, each with its fix and the check that covers it. R
 Release 1.3
 -----------
 
-Failure cases of the read error counts and of their ECO, and the two findings on release 1.2 that came with it. Runs G and J are the sign-off runs of the ECO levels in the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit ee9a173, and runs H and K the own checks of the same runs. Each of those runs rebuilt its frozen level, which the sign-off command did not judge again because it equals release 1.2's layout byte for byte.
+Failure cases of the read error counts and of their ECO, and the two findings on release 1.2 that came with it. The ECO's make targets and checks named here are those of commit ee9a173, which release 2.0 retired. Runs G and J are the sign-off runs of the ECO levels in the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit ee9a173, and runs H and K the own checks of the same runs. Each of those runs rebuilt its frozen level, which the sign-off command did not judge again because it equals release 1.2's layout byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,97 @@ Failure cases of the read error counts and of their ECO, and the two findings on
      - Fixed in the ECO's RTL patch. ``status`` takes the counts at ``apply``, when the stream is idle or sends its last beat.
      - ``+test=axi``, beats held to each ``clk_fab`` edge around the event; ``+test=cfgsweep``, the event cycle at the ports
      - runs G and J, pass
+
+Release 2.0
+-----------
+
+Failure cases of the second revision, which gates the register files' clocks and the clocks of idle registers, and of the fold of release 1.3's patches into the sources. Runs N and P are the sign-off runs in the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 33113ec, runs O and Q the own checks of the same runs, and runs R and S the release runs of both configurations on that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - outcome in the design
+     - covered by
+     - run
+   * - 39
+     - A register-file clock pin loads about 25 fF, and its gate's wire adds to that, close to the 46.08 fF that the Liberty allows ICGx1 at SS. A weak gate would land the pin late, against the 80 ps skew and 350 ps insertion limits and the less than 20 ps of hold at the macro inputs at FF.
+     - serious
+     - Each register-file gate is ICGx4 and drives one pin. The RTL instantiates the RVT cell and the clock-tree stage swaps it for the tree's SLVT flavour.
+     - clock report, insertion and skew of each clock at SS and FF; sign-off clocks check, clock-pin slew; path classes, each macro pin's offset from the register mean
+     - runs N to Q, pass
+   * - 40
+     - The clock-tree stage took each macro clock pin off its net and hung it on the nearest register leaf. Behind a gate that search finds no register, and the tree builder would give the gates a tree of their own, clocked well before the flops.
+     - serious
+     - The stage finds each gate as the driver of a macro clock pin, takes its clock input off the tree before the trees are built, moves it beside the pin and feeds it from the net that lands the pin nearest its clock's register mean.
+     - the stage's log (26 gates, each pin's offset); clock report; path classes
+     - runs N to Q, pass
+   * - 41
+     - A gate and its wire load the tree net that feeds it. On the first layout with the gates, eight gates on one BUFx4f-driven ``clk_core`` net put 400 registers 40 ps late, and ``clk_core`` skew read 64 ps at SS.
+     - moderate
+     - The stage upsizes each feed net's driver where its other loads land more than 5 ps after their arrival before the gates.
+     - clock report, ``clk_core`` skew at SS and FF
+     - runs O and Q, pass
+   * - 42
+     - A gate's clock pin comes earlier than its macro's by the gate's delay, so an enable that meets setup at the macro could miss it at the gate.
+     - moderate
+     - Every enable comes from a register or a short decode of registers, except the status errors gate's, which takes ``m_axis_stat_tready``. The gate enables are two path classes of their own.
+     - ``make path-classes``, classes ``macro_gate`` and ``register_gate`` at SS and FF in both modes; sign-off slack check
+     - runs N to Q, pass
+   * - 43
+     - The multiplexers that a gated group no longer needs free area on the frozen outline. Gating every candidate would take the 1.0 GHz grade's start below the placement check's 53%.
+     - moderate
+     - The fetch engines' settings and the status packet are gated. The buffer tables, whose multiplexers free about 200 um2, and the configuration registers stay ungated. Both grades start between 53% and 55%.
+     - own check ``check_targets/start_utilization``; sign-off placement check
+     - runs N to Q, pass
+   * - 44
+     - A gated register that loads in reset would miss its reset if the gate were closed then.
+     - moderate
+     - ``current_gfx_base`` is the only gated register with a reset value, and its enable holds the domain's reset. The register files hold no reset state, so their gates have no reset term.
+     - ``make reset-xcheck`` (four-state reset of the netlist); ``+test=resets`` and ``+test=minreset``
+     - runs N to Q, pass
+   * - 45
+     - A gated flop that no shift clock reached would break its chain.
+     - serious
+     - The test enable of every gate is ``scan_en``, and every gated flop stays on its chain.
+     - ``make scan-shift`` (shift of every chain through the netlist); sign-off slack check in shift mode
+     - runs N to Q, pass
+   * - 46
+     - The status packet's registers drive ``m_axis_stat_tdata``. Behind their gates they could land outside the sign-off bound for port registers of ``clk_fab``.
+     - moderate
+     - The tree builder balances the gated subtrees against the free branches of ``clk_fab``.
+     - sign-off clocks check, port registers at every corner
+     - runs N and P, pass
+   * - 47
+     - A flop whose load enable qualifies a crossing would hide the qualifier from the crossing check if its clock were gated.
+     - moderate
+     - ``core_pixels``, ``core_active`` and ``packet_underflow`` keep a free clock and their multiplexer.
+     - sign-off crossings check
+     - runs N and P, pass
+   * - 48
+     - The equivalence check compares the netlist with the gated RTL, so it cannot show that a gated register file sees the same edges with its enable high as before.
+     - serious
+     - The register-file model samples its enables only at clock edges and keeps its read data while idle, so the gating changes no pixel.
+     - sign-off bench check (12 runs on the RTL) and gate-level runs (the netlist)
+     - runs N and P, pass
+   * - 49
+     - The missing reset of ``error_beat`` was taken as equivalent, but it lets a beat accepted in the cycle before the synchronized fabric reset falls count after the reset. No run of the locked bench fails on it.
+     - moderate
+     - The RTL has the reset. The project's directed run of ``axi_read`` and ``status`` across a fabric reset catches the fault, and the faults entry ``beatnoreset`` names it.
+     - ``make read-error-reset``; sign-off faults check, 18 faults
+     - runs N to Q, pass
+   * - 50
+     - The kit's cell models cover only the RVT cells, so an SLVT gate in the RTL stopped the project's own RTL runs (four-state runs, whole frame, gate rates) from compiling.
+     - minor
+     - The RTL instantiates ``ICGx4_ASAP7_75t_R``, and the layout swaps its flavour.
+     - ``make bench-xstate``, ``make whole-frame``
+     - runs O and Q, pass
+   * - 51
+     - The lock now holds the bench with a ``tb/pending`` of one row ``*``, and the sign-off command refuses to start when ``tb/pending`` and ``signoff/pending`` both exist.
+     - minor
+     - The lock is copied without its pending list, and ``signoff/pending`` is the project's one list of open items. It is empty at release 2.0.
+     - sign-off lock check, items ``files`` and ``pending``
+     - runs N to S, pass

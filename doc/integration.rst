@@ -3,7 +3,7 @@ ECHIZEN-PIP integration
 
 ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
 
-Release 1.3 is the ECO build of each grade, level ``echizen_pip_eco`` (``echizen_pip_1200_eco``), and its hand-off views come from the ECO layout, with ``make eco-views`` into ``build/flow/eco/final`` (``build/flow_1200/eco/final``). The ECO keeps every cell of release 1.2 where it was, with the pins, ports, outline and clock-tree cells, so the pins, regions, straps, clocks and budgets below hold for both releases. Release 1.3 adds bits 47:40 of status beats 1 to 3 (see AXI read errors), 51 flops on one ``clk_fab`` chain (see Scan) and the timing of its own sign-off run (see Timing by mode and corner, release 1.3). Other figures measured on the routed layout are those of the whole run of ``make signoff`` at commit 37e1bc4 (release 1.2). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
+Release 2.0 is the second revision of the block. Both grades are built anew from the sources on the frozen outline, with the pins, ports, straps, clocks and budgets of the earlier releases, and ``make views`` (``make views GRADE=1200``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``). Nothing changes at the ports. The revision takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Figures measured on the routed layout are those of release 2.0's whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 33113ec (runs N to Q of the README). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
@@ -114,12 +114,12 @@ The three functional clocks are asynchronous to each other, and the block synchr
 ============  =================  ============  =================  ============
 clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
 ============  =================  ============  =================  ============
-``clk_core``  188.3 ps           30.7 ps       130.2 ps           30.1 ps
-``clk_fab``   191.7 ps           33.2 ps       126.7 ps           27.3 ps
-``clk_pix``   164.5 ps           5.6 ps        104.2 ps           7.9 ps
+``clk_core``  200.6 ps           34.4 ps       132.4 ps           25.0 ps
+``clk_fab``   211.5 ps           21.3 ps       141.4 ps           26.0 ps
+``clk_pix``   174.9 ps           9.4 ps        106.4 ps           6.4 ps
 ============  =================  ============  =================  ============
 
-The spread is the latest less the earliest sink arrival. The mean ``clk_core`` arrival is 171.7 ps at SS and 114.2 ps at FF. In shift mode ``scan_clk`` reaches the sinks through the same trees. The limits are 350 ps at the latest sink and 80 ps of spread. The Liberty views carry the port timing with the insertion included, so a chip timed with them needs no separate latency for the block.
+The figures are those of the clock report of run O. The spread is the latest less the earliest sink arrival. The mean ``clk_core`` register arrival is 187.1 ps at SS and 122.9 ps at FF. Each register-file clock pin is a sink behind its own clock gate, which the clock-tree stage feeds from the net that lands the pin nearest its clock's register mean. In shift mode ``scan_clk`` reaches the sinks through the same trees. The limits are 350 ps at the latest sink and 80 ps of spread. The Liberty views carry the port timing with the insertion included, so a chip timed with them needs no separate latency for the block.
 
 No ``clk_core`` skew group is scheduled, so the trees are balanced at zero skew and the views carry no offsets (see *ECHIZEN-PIP specification*, Skew schedule).
 
@@ -155,7 +155,7 @@ No logic reads ``test_mode``. Its net ends at the pin, and the block keeps it on
 AXI read errors
 ---------------
 
-In release 1.3, the ECO build of each grade, the block counts the R beats that return SLVERR or DECERR (``m_axi_rresp[1]`` set) for each plane, by ``m_axi_rid``, and reports the counts of each frame in bits 47:40 of beats 1 to 3 of its status packet. Each count saturates at 255. Your driver reads them to find a frame-buffer base that the interconnect refused. The release 1.2 build ignores ``m_axi_rresp``, and these bits read as zero. *ECHIZEN-PIP interface*, Status stream, Read errors, gives the packet in which each beat counts and what each reset does to the counts.
+The block counts the R beats that return SLVERR or DECERR (``m_axi_rresp[1]`` set) for each plane, by ``m_axi_rid``, and reports the counts of each frame in bits 47:40 of beats 1 to 3 of its status packet. Every build of both grades has the counts from release 2.0 on, and so had the ECO builds of release 1.3. Each count saturates at 255. Your driver reads them to find a frame-buffer base that the interconnect refused. The release 1.2 build ignores ``m_axi_rresp``, and these bits read as zero. *ECHIZEN-PIP interface*, Status stream, Read errors, gives the packet in which each beat counts and what each reset does to the counts.
 
 The block still handles an error beat like an OKAY beat. Its ``m_axi_rdata`` is written into the plane's fetch FIFO and counted against the beats owed for its ARID, so whatever the interconnect returns as data for that beat is shown as the pixels of those 32 bytes, and the frame goes on. No retry or interrupt follows. The counts only tell you afterwards which plane read bad data in which frame.
 
@@ -171,15 +171,15 @@ chain  domain        flops  ports
 =====  ============  =====  ===============================
 0      ``clk_core``  1,523  ``scan_in[0]``, ``scan_out[0]``
 1      ``clk_core``  1,524  ``scan_in[1]``, ``scan_out[1]``
-2      ``clk_fab``   1,569  ``scan_in[2]``, ``scan_out[2]``
-3      ``clk_fab``   1,570  ``scan_in[3]``, ``scan_out[3]``
-4      ``clk_fab``   1,570  ``scan_in[4]``, ``scan_out[4]``
-5      ``clk_fab``   1,570  ``scan_in[5]``, ``scan_out[5]``
-6      ``clk_fab``   1,570  ``scan_in[6]``, ``scan_out[6]``
+2      ``clk_fab``   1,580  ``scan_in[2]``, ``scan_out[2]``
+3      ``clk_fab``   1,580  ``scan_in[3]``, ``scan_out[3]``
+4      ``clk_fab``   1,580  ``scan_in[4]``, ``scan_out[4]``
+5      ``clk_fab``   1,580  ``scan_in[5]``, ``scan_out[5]``
+6      ``clk_fab``   1,580  ``scan_in[6]``, ``scan_out[6]``
 7      ``clk_pix``   278    ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =====  ===============================
 
-In release 1.3 the ECO puts its 51 new flops into one ``clk_fab`` chain: chain 4 holds 1,621 flops in both grades. The other chains are as above. The chains of a domain were balanced within 10% of each other in release 1.2, and the ECO's chain is 3.3% longer than its neighbours. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
+The lengths are those of the 1.0 GHz grade in release 2.0, where the 51 flops of the read error counts are stitched with the rest. The chains of a domain are balanced within 10% of each other. The gated flops stay on their chains, and ``scan_en`` opens every clock gate in shift mode, so the shift clock reaches every flop. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
 
 Power
 -----
@@ -195,9 +195,11 @@ M9     vertical    1.6    1.0      10.8   2.0     x 4.16 to 187.76 um  x 6.76 to
 
 Widths, spacings, pitches and offsets are in um. The offset is counted from the core's south-west corner to the centre of the first strap, which is ``VSS``. Each net has 9 straps on M8 and 18 on M9, and the LEF view lists each one.
 
-The block's share of the IR drop is 3% of the supply on each rail, inside the block. The routed layout drops 2.23% on ``VDD`` (15.6 mV) and 2.11% on ``VSS`` (14.8 mV), both at the output macro. The drop of the chip grid up to the M9 straps adds to this and must be budgeted at chip level.
+The block's share of the IR drop is 3% of the supply on each rail, inside the block. The routed layout of release 2.0 drops 1.03% on ``VDD`` (7.2 mV) and 0.97% on ``VSS`` (6.8 mV), both at the output macro, against 2.24% and 2.11% in release 1.3, because the gated register files draw less. The drop of the chip grid up to the M9 straps adds to this and must be budgeted at chip level.
 
-Power at the workload of the testbench, in ``func`` mode at TT, is estimated at 106.5 mW. The standard cells take 18.3 mW of it, of which 0.05 mW is leakage. The 13 macros take 63.3 mW from their typical Liberty views (59.7 mW for the twelve fetch-FIFO banks and 3.6 mW for the output macro, 1.7 mW of it leakage), and the analysis adds the customer's allocation of 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro, 25 mW in all, on top of each macro's Liberty figure. The macro figure therefore holds both the views' power and the allocation, and it is an estimate. The activity comes from a simulation without cell delays, so glitch power is left out.
+Power at the workload of the testbench, in ``func`` mode at TT, is estimated at 46.7 mW in release 2.0, against 107.1 mW in release 1.3. The standard cells take 17.2 mW of it, the twelve fetch-FIFO banks 3.3 mW and the output macro 1.1 mW from their typical Liberty views, and the clock gates 0.05 mW. The analysis adds the customer's allocation of 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro, 25 mW in all, on top of each macro's Liberty figure, so the macro figures hold both and are estimates. The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Every register-file port has its own clock gate in release 2.0 (*ECHIZEN-PIP specification*, Clock gating and power), and the views charge 1.345 pJ at each edge of a macro clock pin, so a bank's power follows its enable rate. A power analysis of the chip must therefore take the macro clock pins' activity from simulation or from the enable rates, not from the clock's frequency. At the workload, the banks' ports were enabled in 0.4% to 5.6% of their clock's cycles, the output macro's ``wclk`` in 17.9% and its ``rclk`` in 60.4% (``runs/gate_rates.rst``). These rates are those of the workload run, which includes bring-up and shows 12 active lines of 16. No run measured them over a whole frame. The gated registers (the fetch engines' frame settings, the status packet and the two configuration copies) load a few times a frame, so their clock pins are nearly idle. In shift mode ``scan_en`` opens every gate, and the register files are clocked at every shift edge.
 
 Hand-off views
 --------------
@@ -257,27 +259,20 @@ The port paths do not pass through a macro, so the Liberty views' port timing re
 Timing by mode and corner
 -------------------------
 
-The figures below are the sign-off timing of the whole run of ``make signoff`` at commit 37e1bc4, at each corner with its own parasitics. ``scripts/timing_table.py`` writes the table from that run's timing reports. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
+The figures below are the sign-off timing of release 2.0, the sign-off run in the whole run of ``make signoff`` at commit 33113ec (run N of the README), at each corner with its own parasitics. ``scripts/timing_table.py`` writes the table from that run's timing reports. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +43.6           0    0        +37.9          0    0
-func   SS      clk_fab     +32.3           0    0        +36.6          0    0
-func   SS      clk_pix     +1704.3         0    0        +43.1          0    0
-func   SS      path delay  +249.1          0    0        -              -    -
-func   TT      clk_core    +310.7          0    0        +24.1          0    0
-func   TT      clk_fab     +221.1          0    0        +24.1          0    0
-func   TT      clk_pix     +1777.7         0    0        +26.5          0    0
-func   TT      path delay  +397.8          0    0        -              -    -
-func   FF      clk_core    +456.8          0    0        +15.6          0    0
-func   FF      clk_fab     +319.5          0    0        +15.6          0    0
-func   FF      clk_pix     +1818.2         0    0        +17.8          0    0
-func   FF      path delay  +422.9          0    0        -              -    -
-shift  SS      scan_clk    +6081.5         0    0        +36.6          0    0
-shift  TT      scan_clk    +6268.5         0    0        +24.1          0    0
-shift  FF      scan_clk    +6366.7         0    0        +15.6          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+func, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +24.8 ps
+
+func, hold at FF: u_axi.fifo_wr_data[250]$_DFF_P_ to u_fifo_gfx.g_bank[3].u_ram.u_macro, +14.2 ps
+
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6074.9 ps
+
+shift, hold at FF: dec1_push_base[2] to u_dec1.push_base[2]$_DFFE_PP_, +12.6 ps
 
 The worst path of each mode, from the same reports:
 
@@ -287,42 +282,42 @@ The worst path of each mode, from the same reports:
    Startpoint: m_axi_arready (input port clocked by clk_fab)
    Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by clk_fab)
    Path Group: clk_fab
-                                           1.3080   data arrival time
-                                           1.3403   data required time
-                                           0.0323   slack (MET)
+                                           1.3264   data arrival time
+                                           1.3512   data required time
+                                           0.0248   slack (MET)
 
    func, hold at FF
-   Startpoint: u_window.ci[4]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: u_window.ci[1]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: clk_core
-                                           0.1281   data arrival time
-                                           0.1124   data required time
-                                           0.0156   slack (MET)
+   Startpoint: u_axi.fifo_wr_data[250]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
+   Endpoint: u_fifo_gfx.g_bank[3].u_ram.u_macro (rising edge-triggered flip-flop clocked by clk_fab)
+   Path Group: clk_fab
+                                           0.2007   data arrival time
+                                           0.1864   data required time
+                                           0.0142   slack (MET)
 
    shift, setup at SS
    Startpoint: m_axi_arready (input port clocked by scan_clk)
    Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           3.7463   data arrival time
-                                           9.8278   data required time
-                                           6.0815   slack (MET)
+                                           3.7638   data arrival time
+                                           9.8387   data required time
+                                           6.0749   slack (MET)
 
    shift, hold at FF
-   Startpoint: u_window.ci[4]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Endpoint: u_window.ci[1]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Startpoint: dec1_push_base[2] (input port clocked by scan_clk)
+   Endpoint: u_dec1.push_base[2]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           0.1281   data arrival time
-                                           0.1124   data required time
-                                           0.0156   slack (MET)
+                                           0.1513   data arrival time
+                                           0.1388   data required time
+                                           0.0126   slack (MET)
 
-The setup path of ``func`` runs from an AXI input with its 560 ps external delay, and the hold path of both modes is a scan shift path between two neighbouring flops of one chain.
+The setup path of ``func`` runs from an AXI input with its 560 ps external delay. The hold path of ``func`` is the write data of a fetch-FIFO bank, and that of ``shift`` a decoder input into its port register. The enables of the clock gates have their own path classes (*ECHIZEN-PIP specification*, Clock gating and power).
 
 The 1.2 GHz grade
 -----------------
 
 The 1.2 GHz grade is the same block, with the same RTL, outline, pins, straps and macros, laid out for ``clk_core`` at 1200 MHz (833.3 ps, setup uncertainty 25 ps). ``clk_fab``, ``clk_pix``, ``scan_clk``, the port budgets and the reset lengths are those of the 1.0 GHz grade, and the sections above apply to it but for the figures below. Its level is ``echizen_pip_1200``, and ``make views GRADE=1200`` writes its hand-off views into ``build/flow_1200/final/`` under the same file names. ``make check-views GRADE=1200`` checks them as above. In its SDC views the bounds that derive from the ``clk_core`` period are 833.3 ps (the crossings bounded to ``clk_core``, the test pins and the scan outputs) and 416.7 ps (``rst_core_n``). The two grades' views are not interchangeable, because synthesis and layout differ.
 
-Figures in this section come from the whole run of ``make signoff GRADE=1200`` at commit 37e1bc4 (release 1.2), built from a clean checkout, and its own checks.
+Figures in this section come from release 2.0's whole run of ``make signoff GRADE=1200`` at commit 33113ec, built from a clean checkout (run P of the README), and its own checks (run Q).
 
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,60 +327,53 @@ The sign-off timing at each corner with its own parasitics, written by ``scripts
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +28.0           0    0        +35.7          0    0
-func   SS      clk_fab     +69.2           0    0        +37.7          0    0
-func   SS      clk_pix     +1690.7         0    0        +57.0          0    0
-func   SS      path delay  +177.0          0    0        -              -    -
-func   TT      clk_core    +248.8          0    0        +23.4          0    0
-func   TT      clk_fab     +237.1          0    0        +25.1          0    0
-func   TT      clk_pix     +1768.6         0    0        +33.6          0    0
-func   TT      path delay  +301.8          0    0        -              -    -
-func   FF      clk_core    +363.5          0    0        +15.4          0    0
-func   FF      clk_fab     +324.4          0    0        +16.0          0    0
-func   FF      clk_pix     +1811.4         0    0        +18.5          0    0
-func   FF      path delay  +331.2          0    0        -              -    -
-shift  SS      scan_clk    +6116.7         0    0        +35.7          0    0
-shift  TT      scan_clk    +6284.2         0    0        +23.4          0    0
-shift  FF      scan_clk    +6370.1         0    0        +15.4          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+func, setup at SS: u_cfg.core_cfg[172]$_DFF_P_ to u_window.co[8]$_DFF_P_, +32.3 ps
+
+func, hold at FF: u_axi.fifo_wr_data[58]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.5 ps
+
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6116.0 ps
+
+shift, hold at FF: u_axi.fifo_wr_data[58]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.5 ps
 
 The worst path of each mode, from the same reports:
 
 .. code-block:: text
 
    func, setup at SS
-   Startpoint: u_cfg.core_cfg[49]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: u_rgb2ycc.offset_products[1][18]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Startpoint: u_cfg.core_cfg[172]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_window.co[8]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: clk_core
-                                           0.9213   data arrival time
-                                           0.9493   data required time
-                                           0.0280   slack (MET)
+                                           0.9207   data arrival time
+                                           0.9530   data required time
+                                           0.0323   slack (MET)
 
    func, hold at FF
-   Startpoint: u_cfg.core_cfg[94]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: u_cfg.core_cfg[98]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: clk_core
-                                           0.1383   data arrival time
-                                           0.1229   data required time
-                                           0.0154   slack (MET)
+   Startpoint: u_axi.fifo_wr_data[58]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
+   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by clk_fab)
+   Path Group: clk_fab
+                                           0.1862   data arrival time
+                                           0.1717   data required time
+                                           0.0145   slack (MET)
 
    shift, setup at SS
    Startpoint: m_axi_arready (input port clocked by scan_clk)
    Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           3.7332   data arrival time
-                                           9.8499   data required time
-                                           6.1167   slack (MET)
+                                           3.7184   data arrival time
+                                           9.8344   data required time
+                                           6.1160   slack (MET)
 
    shift, hold at FF
-   Startpoint: u_cfg.core_cfg[94]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Endpoint: u_cfg.core_cfg[98]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Startpoint: u_axi.fifo_wr_data[58]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           0.1383   data arrival time
-                                           0.1229   data required time
-                                           0.0154   slack (MET)
+                                           0.1862   data arrival time
+                                           0.1717   data required time
+                                           0.0145   slack (MET)
 
-The worst setup path of ``func`` runs from the conversion settings into the colour converter's offset products. The worst hold path of both modes is a scan shift path between two neighbouring flops of one chain.
+The worst setup path of ``func`` runs from the inset settings into the window's outer coverage. The worst hold path of both modes is the write data of a fetch-FIFO bank.
 
 Clocks
 ~~~~~~
@@ -395,80 +383,19 @@ The insertion delay from each clock pin to the block's sinks, from the clock rep
 ============  =================  ============  =================  ============
 clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
 ============  =================  ============  =================  ============
-``clk_core``  210.2 ps           34.3 ps       144.5 ps           31.5 ps
-``clk_fab``   212.0 ps           29.8 ps       135.8 ps           28.7 ps
-``clk_pix``   189.6 ps           9.6 ps        119.4 ps           11.0 ps
+``clk_core``  224.0 ps           61.6 ps       155.4 ps           50.2 ps
+``clk_fab``   205.2 ps           29.5 ps       138.7 ps           27.8 ps
+``clk_pix``   176.6 ps           21.4 ps       110.7 ps           19.1 ps
 ============  =================  ============  =================  ============
 
-The mean ``clk_core`` register arrival is 190.0 ps at SS and 126.0 ps at FF. The limits are those of the 1.0 GHz grade, 350 ps at the latest sink and 80 ps of spread.
+The mean ``clk_core`` register arrival is 185.0 ps at SS and 124.9 ps at FF. The limits are those of the 1.0 GHz grade, 350 ps at the latest sink and 80 ps of spread. The ``clk_core`` spread is wider than at 1.0 GHz because the gate of one graphics bank, ``u_fifo_gfx.g_bank[0]``, lands its ``rclk`` 39.1 ps after the register mean at SS, and the main plane's banks land about 20 ps before it. Its feed net's other loads landed 36.6 ps later than before the gates joined, already behind a BUFx16f, the largest tree buffer, so the clock-tree stage could not upsize it (the stage's log in ``build/flow_1200/logs/8_cts.out``).
 
 Skew schedule
 ~~~~~~~~~~~~~
 
-No ``clk_core`` skew group is scheduled in this grade either, so the grade's schedule file (``constraints/clk_core_skew_1200.tcl``) is empty and the views carry no offsets. Synthesis at the grade's period closed the classes that limit it, and none of them can take an offset that its neighbours pay for (*ECHIZEN-PIP specification*, Skew schedule). The bank ``rclk`` pins arrive between +1.8 and +20.2 ps of the mean ``clk_core`` register arrival at SS and between -3.4 and +11.7 ps at FF, and the output FIFO's ``wclk`` at -14.1 and -12.9 ps. With no offset, the hold of the short paths that an offset would move stays as built, at FF: ``clk_fab`` write data into the banks +18.0 ps, scan shift into the SI pins +16.1 ps, ``raddr`` and ``ren`` into the banks +19.2 ps (the layout tool's timing of the path classes).
+No ``clk_core`` skew group is scheduled in this grade either, so the grade's schedule file (``constraints/clk_core_skew_1200.tcl``) is empty and the views carry no offsets. Synthesis at the grade's period closed the classes that limit it, and none of them can take an offset that its neighbours pay for (*ECHIZEN-PIP specification*, Skew schedule). The bank ``rclk`` pins arrive between -22.5 and +39.1 ps of the mean ``clk_core`` register arrival at SS and between -18.2 and +30.5 ps at FF, and the output FIFO's ``wclk`` at -21.6 and -19.7 ps. The hold of the short paths beside the banks, at FF: ``clk_fab`` write data into the banks +16.3 ps, scan shift into the SI pins +15.3 ps, ``raddr`` and ``ren`` into the banks +22.6 ps (the layout tool's timing of the path classes).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 114.5 mW, and the static IR drop is 2.49% on ``VDD`` (17.5 mV) and 2.35% on ``VSS`` (16.5 mV), both at the output macro, within the 3% share. The workload runs ``clk_core`` at the grade's period (0.834 ns at the bench's 1 ps), so these figures hold the activity of 1.2 GHz. The standard cells take 19.2 mW and the macros 70.2 mW from their typical Liberty views, to which the analysis adds the 25 mW allocation as in the 1.0 GHz grade. The straps are as in the 1.0 GHz grade.
-
-Timing by mode and corner, release 1.3
---------------------------------------
-
-The sign-off timing of the ECO levels, runs G and J of the README at commit ee9a173, each corner with its own parasitics, written by ``scripts/timing_table.py`` from the runs' timing reports, in ps. No endpoint fails, so every TNS is zero.
-
-The 1.0 GHz grade (``echizen_pip_eco``):
-
-=====  ======  ==========  ==============  ===  =======  =============  ===  =======
-mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
-=====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +43.5           0    0        +37.9          0    0
-func   SS      clk_fab     +31.8           0    0        +38.4          0    0
-func   SS      clk_pix     +1704.3         0    0        +43.1          0    0
-func   SS      path delay  +249.1          0    0        -              -    -
-func   TT      clk_core    +310.7          0    0        +24.1          0    0
-func   TT      clk_fab     +221.1          0    0        +25.8          0    0
-func   TT      clk_pix     +1777.7         0    0        +26.5          0    0
-func   TT      path delay  +397.8          0    0        -              -    -
-func   FF      clk_core    +456.8          0    0        +15.6          0    0
-func   FF      clk_fab     +319.7          0    0        +14.4          0    0
-func   FF      clk_pix     +1818.2         0    0        +17.8          0    0
-func   FF      path delay  +422.9          0    0        -              -    -
-shift  SS      scan_clk    +6080.1         0    0        +37.9          0    0
-shift  TT      scan_clk    +6268.8         0    0        +24.1          0    0
-shift  FF      scan_clk    +6366.6         0    0        +14.4          0    0
-=====  ======  ==========  ==============  ===  =======  =============  ===  =======
-
-- func, setup at SS: ``m_axi_arready to u_axi.owed_zero$_SDFF_PP1_``, +31.8 ps
-- func, hold at FF: ``u_status.core_active[19]$_DFFE_PP_ to u_status.packet_base[30]$_DFFE_PP_``, +14.4 ps
-- shift, setup at SS: ``m_axi_arready to u_axi.owed_zero$_SDFF_PP1_``, +6080.1 ps
-- shift, hold at FF: ``u_status.core_active[19]$_DFFE_PP_ to u_status.packet_base[30]$_DFFE_PP_``, +14.4 ps
-
-The 1.2 GHz grade (``echizen_pip_1200_eco``):
-
-=====  ======  ==========  ==============  ===  =======  =============  ===  =======
-mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
-=====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +28.0           0    0        +35.7          0    0
-func   SS      clk_fab     +29.1           0    0        +37.0          0    0
-func   SS      clk_pix     +1690.7         0    0        +57.0          0    0
-func   SS      path delay  +176.9          0    0        -              -    -
-func   TT      clk_core    +248.8          0    0        +23.4          0    0
-func   TT      clk_fab     +212.2          0    0        +25.1          0    0
-func   TT      clk_pix     +1768.6         0    0        +33.6          0    0
-func   TT      path delay  +301.8          0    0        -              -    -
-func   FF      clk_core    +363.5          0    0        +15.4          0    0
-func   FF      clk_fab     +310.5          0    0        +16.1          0    0
-func   FF      clk_pix     +1811.4         0    0        +18.5          0    0
-func   FF      path delay  +331.2          0    0        -              -    -
-shift  SS      scan_clk    +6116.2         0    0        +35.7          0    0
-shift  TT      scan_clk    +6283.7         0    0        +23.4          0    0
-shift  FF      scan_clk    +6370.7         0    0        +15.4          0    0
-=====  ======  ==========  ==============  ===  =======  =============  ===  =======
-
-- func, setup at SS: ``u_cfg.core_cfg[49]$_DFF_P_ to u_rgb2ycc.offset_products[1][18]$_DFF_P_``, +28.0 ps
-- func, hold at FF: ``u_cfg.core_cfg[94]$_DFF_P_ to u_cfg.core_cfg[98]$_DFF_P_``, +15.4 ps
-- shift, setup at SS: ``m_axi_arready to u_axi.owed_zero$_SDFF_PP1_``, +6116.2 ps
-- shift, hold at FF: ``u_cfg.core_cfg[94]$_DFF_P_ to u_cfg.core_cfg[98]$_DFF_P_``, +15.4 ps
-
-As routed, before the ECO's repair, setup at SS read -126.0 ps at 1.0 GHz, with 29 pins over their slew or load limits, and -109.2 ps at 1.2 GHz. The repair, which could only size new cells and add buffers, closed both. The failing paths of that stage were not listed. The power and IR drop of release 1.3 are 107.1 mW and 2.24% ``VDD``, 2.11% ``VSS`` at 1.0 GHz, and 115.1 mW and 2.50% ``VDD``, 2.36% ``VSS`` at 1.2 GHz, both on the release 1.3 workload, which shows inset video.
+The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 48.0 mW, against 115.1 mW in release 1.3, and the static IR drop is 1.03% on ``VDD`` (7.2 mV) and 0.97% on ``VSS`` (6.8 mV), both at the output macro, within the 3% share. The workload runs ``clk_core`` at the grade's period (0.833 ns at the bench's 1 ps), so these figures hold the activity of 1.2 GHz. The standard cells and clock gates take 18.6 mW, the twelve banks 3.3 mW and the output macro 1.1 mW from their typical Liberty views, to which the analysis adds the 25 mW allocation as in the 1.0 GHz grade. The banks take the same power as at 1.0 GHz, because the workload enables them at the same edges. The straps are as in the 1.0 GHz grade.

@@ -444,10 +444,10 @@ and IR drop now come from the workload's activity at 0.834 ns.
 Release 1.3 bench
 -----------------
 
-The ECO build of release 1.3 runs a patched copy of the bench and model (``eco/tb_read_errors.patch`` and
-``eco/model_frame_fetch.patch``), which ``make eco-source`` applies in ``build/eco/src``. The frozen bench in
-``tb/`` and ``model/`` stays as release 1.2 had it and still judges the frozen levels. The patched bench
-keeps the twelve runs and their names. What it adds:
+The ECO build of release 1.3 ran a patched copy of the bench and model, which commit ee9a173 still
+applies in ``build/eco/src``. Release 2.0 takes those patches into ``tb/`` and ``model/`` exactly as they
+were, and the bench in the tree is now the one that judges both grades. It keeps the twelve runs and their
+names. What the patches added:
 
 - Every run checks the three error counts of each status packet against the beats that its memory returned
   with SLVERR or DECERR, counted by the packet in which the interface places them. Where the memory returns
@@ -485,11 +485,12 @@ Mutants written by hand into the new logic were run against the bench before tha
 took the counts at ``frame_start``. Of 18, 17 were caught, each by ``axi`` or ``resets``. Two that
 survived a first version of the bench (the count restarting from zero instead of the held beat, and the
 packet taking the count with the held beat added) were caught once ``axi`` placed beats at each edge around
-the event. The survivor is ``error_beat`` without its reset. It is equivalent at the ports: ``m_axi_rready``
-is low from the first cycle of a ``clk_fab`` reset, so ``error_beat`` holds zero by the time the reset ends,
-and the counts are held at zero through the same reset. The hand mutants were not run again on the RTL that
-takes the counts at ``apply``. The sign-off mutant check of each ECO level draws its own sample from the
-final RTL (results below).
+the event. The survivor is ``error_beat`` without its reset. Release 1.3 took it as equivalent at the ports,
+reasoning that ``m_axi_rready`` is low from the first cycle of a ``clk_fab`` reset. That is wrong, because
+the synchronized reset falls two edges after the pin, and a beat accepted in between is flagged. Release 1.3 did not run the hand mutants again on the RTL that
+takes the counts at ``apply``. The sign-off mutant check of each ECO level drew its own sample from the
+final RTL (results below). Release 2.0 runs the hand mutants as the project's faults (Release 2.0, Faults of
+the read-error logic), and there the survivor turned out not to be equivalent.
 
 Results of the release 1.3 runs at commit ee9a173 (runs G to K of the README):
 
@@ -498,10 +499,11 @@ check                           1.0 GHz (``echizen_pip_eco``)   1.2 GHz (``echiz
 ==============================  ==============================  ==============================
 sign-off bench check            17 of 17 items, 12 of 12 runs   17 of 17 items, 12 of 12 runs,
                                                                 ``clk_core`` at 0.833 ns
+                                                                ``clk_core`` at 0.833 ns
 coverage                        99.3% lines (1,457 of 1,467),   99.3% lines, 98.8% branches
                                 98.8% branches (586 of 593)
 mutants                         93.3% (28 of 30), control 90%   93.3% (28 of 30), control 90%
-                                (18 of 20)                      (18 of 20)
+                                (18 of 20)                      (18 of 20)                      (18 of 20)
 gate-level runs                 24 of 24 items                  24 of 24 items
 four-state runs                 12 of 12                        12 of 12
 whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels, 0 differ,
@@ -511,23 +513,129 @@ whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels
 The sign-off mutant check drew no mutant in the new logic in either grade, and its four survivors are
 those of release 1.2. Nothing in ``status.sv`` or ``axi_read.sv`` is left uncovered.
 
+Release 2.0
+-----------
+
+Release 2.0 gates the clocks of the register files and of some idle registers (*ECHIZEN-PIP specification*,
+Clock gating and power). A gated register file sees exactly the edges at which its enable is high, and its
+model samples ``ren`` and ``wen`` only at those edges and keeps ``rdata`` while the read port is idle, so
+the pixels do not change. The equivalence check compares the netlist with the gated RTL, so it cannot show
+that the gating itself is transparent. The bench and the sign-off gate-level runs show it: all twelve runs
+pass on the gated RTL and on the netlist at both grades (results below), as they passed on release 1.3.
+
+Load-enable rates
+~~~~~~~~~~~~~~~~~
+
+``make gate-rates`` runs the workload with ``bench/echizen_pip_gate_monitor.sv`` as a second top, which
+counts for each gate, and for each register group left ungated, the clock edges at which its load enable is
+high. ``runs/gate_rates.rst`` holds the rates of both grades and the run in which a gate's enable tied high
+read 100%. The specification's choice of gated groups rests on them.
+
+Faults of the read-error logic
+------------------------------
+
+The read error counts have eighteen faults of their own. Each is a patch in ``signoff/faults`` that changes
+``axi_read`` or ``status`` as the RTL now stands, with the counts taken through ``error_capture`` at
+``frame_apply`` and ``packet_errors`` loaded through ``u_errors_gate``. The faults check of the sign-off
+command applies each patch to a copy of the project, runs the bench there and passes only if the bench run
+named in ``signoff/echizen_pip.faults.toml`` goes from pass to fail. The configurations of both grades include
+that file. To run the faults of one grade::
+
+    signoff run signoff/echizen_pip.toml --only faults -j 3 --out build/so_faults_1000
+
+Seventeen of them are caught by the bench at both grades, and the same runs failed at each. The eighteenth, ``beatnoreset``, is caught by a directed run of the project's own, because no bench run fails on it (below).
+
+=============== ============================================================= ========= ======================
+fault           change                                                        run named other runs that fail
+=============== ============================================================= ========= ======================
+``sat254``      the counts saturate at 254                                    axi
+``wrap``        the counts wrap past 255 instead of saturating                axi
+``wrap128``     the counts wrap to 0 at 128                                   axi
+``skipclears``  the count restarts at every ``frame_apply``, so the beats of  axi
+                a skipped packet are lost
+``restartzero`` the count restarts at 0, so the beat in ``error_beat`` at     axi
+                the capture is lost
+``captureskip`` ``u_errors_gate`` is enabled by ``frame_apply`` alone, so     axi
+                ``packet_errors`` also loads while a packet waits or is sent
+``captotal``    ``packet_errors`` takes ``error_total``, so the beat in       axi
+                ``error_beat`` at the capture counts in two packets
+``noreset``     ``error_count`` keeps its value in reset                      resets    minreset
+``planebeat``   every plane counts the main plane's error beats               axi       resets
+``main_bit0``   bit 40 of status beat 1 is sent as 0                          axi
+``inset_bit6``  bit 46 of status beat 2 is sent as 1                          workload  the other eleven
+``gfx_bit7``    bit 47 of status beat 3 is sent as 0                          axi
+``gfx_off``     graphics beats are never flagged                              axi       resets
+``resp0``       the flag is taken from ``rresp[0]``                           axi       resets
+``resp_any``    the flag is taken from either ``rresp`` bit, so EXOKAY counts axi       resets
+``nodrop``      beats dropped by a frame restart are not flagged              resets
+``beatlate``    ``rresp[1]`` and the accepted beat are registered before the  axi
+                flag, which then reaches the count one cycle late
+=============== ============================================================= ========= ======================
+
+These results come from ``signoff run signoff/echizen_pip.toml --only faults -j 3 --out
+build/so_faults_1000`` and ``signoff run signoff/echizen_pip_1200.toml --only faults -j 3 --out
+build/so_faults_1200``, each pinned to three cores, on the tree of commit 8d4cdbb, before ``beatnoreset`` was added. The 1.0 GHz run took
+904 s and the 1.2 GHz run 1,034 s, for the clean bench and the seventeen patched copies. The clean bench
+passed all twelve runs in both.
+
+
+The fault ``beatnoreset`` removes the reset of ``error_beat`` in ``axi_read``. An earlier reading took it
+as equivalent, because ``error_count`` is held at zero through the same reset, but it is not. ``fab_rst_n``
+falls at the second ``clk_fab`` edge at which ``rst_fab_n`` is low, and ``axi_read`` still loads
+``error_beat`` from the beat accepted at that edge. Without its reset the flop holds that flag for as long as
+the reset lasts, and at the first edge after ``fab_rst_n`` rises ``error_count`` adds it. The first packet
+after the reset then counts a beat that *ECHIZEN-PIP interface*, Read errors, says is never reported, and
+after power-up the flop can keep the value that it started with. The bench never accepts an error beat in
+that cycle, and the faults check with this fault alone found no failing bench run at either grade, nor did
+the twelve four-state runs at 1.0 GHz. The bench is locked, so it cannot take a case for it.
+
+``make read-error-reset`` is the project's own check for it. It runs ``axi_read`` and ``status`` from the RTL
+in four states (``bench/read_error_reset_tb.sv``), driving the synchronized reset as ``reset_sync`` does,
+through a power-up reset, one counted error beat and a reset that follows an error beat in its last cycle,
+and checks the main count of each packet: 0, 1 and 0. It passes on the RTL. On a copy with the fault it
+failed with 2 of 3 packets wrong (1 beat after the reset, and an unknown count after power-up), and the
+faults entry ``beatnoreset`` names it as its catch (``command = "make read-error-reset"``). It runs in
+``make signoff`` and in CI.
+
+Results
+~~~~~~~
+
+Results of the release 2.0 runs at commit 33113ec (runs N to Q of the README):
+
+==============================  ==============================  ==============================
+check                           1.0 GHz (``echizen_pip``)       1.2 GHz (``echizen_pip_1200``)
+==============================  ==============================  ==============================
+sign-off bench check            17 of 17 items, 12 of 12 runs   17 of 17 items, 12 of 12 runs,
+                                                                ``clk_core`` at 0.833 ns
+coverage                        99.3% lines (1,456 of 1,466),   99.3% lines, 98.8% branches
+                                98.8% branches (573 of 580)
+mutants                         93.3% (28 of 30), control 90%   93.3% (28 of 30), control 90%
+                                (18 of 20)                      (18 of 20)
+faults                          18 of 18                        18 of 18
+gate-level runs                 24 of 24 items                  24 of 24 items
+four-state runs                 12 of 12                        12 of 12
+read-error reset run            3 of 3 packets                  3 of 3 packets
+whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels, 0 differ,
+                                8,298,720 cycles, 4,760 s       8,298,720 cycles, 4,975 s
+==============================  ==============================  ==============================
+
+The sign-off mutant check's four survivors are those of release 1.2 and 1.3. The whole-frame run took
+more than twice as long as in release 1.3 (1,815 s at 1.0 GHz and 1,782 s at 1.2 GHz), close to its 5,400 s
+default limit, so the 1.2 GHz run was given 10,800 s. The cause inside the simulator was not looked into.
+
 What is not checked
 -------------------
 
-- In the frozen bench, the exact cycle of the vsync event on the fabric side, and so which cycle of the
-  sweep is the first to wait, only that the outcome changes once and stays. The release 1.3 bench checks it.
 - A push whose ``push_ack`` rises in the cycle of a vsync event, and a flush and a push in one event. The
   decoders never push in the guard window.
 - A push raised in the first cycle after ``rst_fab_n`` may be answered with or without being taken, so the
   bench gives it a timestamp that never comes due and accepts either.
-- In the frozen bench, skipped status packets. It takes every packet, and a skip count other than zero is an
-  error. The release 1.3 bench skips packets in ``axi``.
 - Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
 - The round-robin order of the AR arbiter, which the specification leaves free.
-- In the frozen bench, inset video pixels in the workload. Its three inset lines lie inside the four-pixel
-  border, and its whole-frame run uses a stride of 2,592 bytes. The release 1.3 bench checks them.
 - Error beats of an ARID that names no plane (3), which the bench's memory never returns.
-- In the release 1.3 bench, the crossing margin of the event cycle is 1 ps, which suits a zero-delay
+- In the bench, an error beat accepted in the ``clk_fab`` cycle before the synchronized fabric reset falls.
+  ``make read-error-reset`` checks it on ``axi_read`` and ``status`` alone.
+- The crossing margin of the event cycle is 1 ps, which suits a zero-delay
   simulation only. Events with no ``pix_vsync`` pulse (the first after bring-up or ``rst_fab_n``) are placed
   from the model with a wide window, inside which only OKAY beats are returned. Where ``axi`` holds a beat
   around an event, the next frame's pixel and active-cycle figures are not checked, because the held tail
