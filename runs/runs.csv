@@ -29,3 +29,6 @@ eco_trial_1,7b3cad1,eco 12_final,32.0,0,15.6,-,0,8155.4,-,eco_trials.rst
 eco_trial_3,475263f,eco 12_final,30.3,0,13.1,-,-,-,-,eco_trials.rst
 release_1_3_1000,ee9a173,eco 12_final,31.8,0,14.4,-,0,8162.4,-,release_1_3.rst
 release_1_3_1200,ee9a173,eco 12_final,28.0,0,15.4,-,0,8266.8,-,release_1_3.rst
+gating_trial_1000,6b9c18d,12_final,32.7,0,14.8,-,0,8163.6,-,release_2_0.rst
+release_2_0_1000,33113ec,12_final,24.8,0,12.6,-,0,8145.0,62.2,release_2_0.rst
+release_2_0_1200,33113ec,12_final,32.3,0,14.5,-,0,8238.8,62.7,release_2_0.rst
