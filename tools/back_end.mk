@@ -43,11 +43,14 @@ endef
 # the whole-frame testbench run of folder $(1), with the plusargs in plusargs.txt
 # The design starts from a random two-state value, as the bench's sign-off runs do. The run
 # has a time limit and leaves its exit status and seconds taken in frame.status.
-WHOLE_FRAME_SECONDS ?= 5400
+# Poppy keeps a two-state part at plain pace where a cell in it has a UDP or a specify block, as
+# the kit's clock-gate models do, and names the pace in its first note, which the run repeats.
+WHOLE_FRAME_SECONDS ?= 900
 define run_whole_frame
 	cd $(1) && start=$$(date +%s); \
 	  timeout $(WHOLE_FRAME_SECONDS) $(PIN) $(POPPY) sim -f files.f --top echizen_pip_tb --timescale 1ns/1ps --seed 1 \
 	  --two-state=random:1 --two-state-module $(TOP) $$(cat plusargs.txt) > frame.log 2>&1; status=$$?; \
 	  echo "$$status $$(( $$(date +%s) - start ))" > frame.status; \
+	  grep -m 1 "^poppy: note: --two-state" frame.log; \
 	  echo "whole frame: the simulator ended with status $$status after $$(( $$(date +%s) - start )) s"
 endef
