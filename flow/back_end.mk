@@ -107,10 +107,13 @@ bench-xstate:
 # one whole 3840x2160 frame of the workload scene at the grade's clk_core period, every pixel
 # against the model, and the status packet's pixels and active cycles of that frame
 # WHOLE_FRAME_RTL names another RTL folder, such as a copy with a planted fault.
+# The clock gates use the bench's models of their two cells, because the kit's models hold the run at
+# the simulator's slow pace (runs/whole_frame_speed.rst). WHOLE_FRAME_CELLS may name the kit's folder.
 WHOLE_FRAME_RTL ?= rtl
+WHOLE_FRAME_CELLS ?= bench/clock_gate_cells.v
 whole-frame:
 	@rm -f $(OWN)/whole_frame.rows
-	$(PIN) scripts/whole_frame prepare $(OWN)/whole_frame $(DESIGN_FILE) $(CELL_MODELS) --rtl $(WHOLE_FRAME_RTL)
+	$(PIN) scripts/whole_frame prepare $(OWN)/whole_frame $(DESIGN_FILE) $(WHOLE_FRAME_CELLS) --rtl $(WHOLE_FRAME_RTL)
 	$(call run_whole_frame,$(OWN)/whole_frame)
 	scripts/whole_frame collect $(OWN)/whole_frame $(OWN)/whole_frame.rows
 	@! grep -q "	fail	" $(OWN)/whole_frame.rows
