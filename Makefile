@@ -72,7 +72,7 @@ $(eval $(call layout_stage,3_pdn,$(FLOW)/2_floorplan.odb))
 $(eval $(call layout_stage,4_scan_swap,$(FLOW)/3_pdn.odb))
 $(eval $(call layout_stage,5_global_place,$(FLOW)/4_scan_swap.odb))
 $(eval $(call layout_stage,6_scan_stitch,$(FLOW)/5_global_place.odb))
-$(eval $(call layout_stage,7_detail_place,$(FLOW)/6_scan_stitch.odb))
+$(eval $(call layout_stage,7_detail_place,$(FLOW)/6_scan_stitch.odb flow/spare_cells.tcl))
 
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb

@@ -4,6 +4,9 @@ source $::env(ROOT)/flow/common.tcl
 open_stage 6_scan_stitch
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
+# Insert the spare cells, locked, before the rest is legalized around them
+source $root/flow/spare_cells.tcl
+
 # Legalize
 detailed_placement -max_displacement $dpl_max_displacement
 check_placement -verbose
