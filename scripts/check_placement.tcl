@@ -51,6 +51,21 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {$placed_area / ($core_width * $core_height)}]
+
+# Starting utilization with the spare cells counted
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr spare_cells
+  }
+}
+set start_spares [expr {$start + $spare_area / ($core_width * $core_height)}]
+verdict start_with_spares [expr {abs($start_spares - $fp_utilization) <= $check_utilization_tolerance}] \
+  [format "%.2f%% with %d spare cells of %.2f um2, target %.0f%% +- %.0f" [expr {100 * $start_spares}] \
+    $spare_cells $spare_area [expr {100 * $fp_utilization}] [expr {100 * $check_utilization_tolerance}]]
 verdict placed_utilization [expr {$placed >= $fp_utilization && $placed <= $fp_utilization + $check_placed_growth}] \
   [format "%.2f%% with taps, scan, buffers and repair, at most %.0f%%" \
     [expr {100 * $placed}] [expr {100 * ($fp_utilization + $check_placed_growth)}]]
@@ -262,7 +277,10 @@ proc reaches_port {net port} {
   return 0
 }
 
-set flops [lmap inst [$block getInsts] {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+# Spare flops have their clock tied and stay off the chains
+set flops [lmap inst [$block getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+}]
 set on_chain {}
 set chain_faults {}
 set lengths {}

@@ -27,6 +27,8 @@ set macro_area 0.0
 set hold_area 0.0
 set hold_count 0
 set slvt_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -40,6 +42,10 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt_count
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
   }
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
@@ -69,6 +75,18 @@ switch -- $stage {
     set slvt_share [expr {100.0 * $slvt_count / $cell_count}]
     judge check_targets/slvt_share [expr {$slvt_share <= 35.0}] \
       [format "%d SLVT cells, %.2f%% of the standard cells, limit 35%%" $slvt_count $slvt_share]
+
+    # Hold the starting utilization with the spare cells counted
+    set record [open $flow_dir/reports/floorplan.txt]
+    foreach line [split [string trim [read $record]] "\n"] {
+      dict set planned {*}$line
+    }
+    close $record
+    set core_area [expr {[dict get $planned core_width] * [dict get $planned core_height]}]
+    set utilization [expr {100.0 * ([dict get $planned cell_area] + [dict get $planned macro_area] + $spare_area) / $core_area}]
+    judge check_targets/start_utilization_spares [expr {$spare_count > 0 && abs($utilization - 54.0) <= 1.0}] \
+      [format "%.2f%% of %.1f um2 with %d spare cells of %.2f um2, target 54%% within one point" \
+        $utilization $core_area $spare_count $spare_area]
   }
 }
 

@@ -52,9 +52,11 @@ dict for {name group} $schedule {
 }
 
 # Collect the sinks: register and macro clock pins, without clock gates
+# Spare flops have their clock pins tied, so they are no sinks.
 set sinks [macro_clock_pins]
 foreach pin [all_registers -clock_pins] {
-  if {![get_property [get_cells -of_objects $pin] is_clock_gate]} {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_clock_gate] && ![string match spare_* [get_full_name $cell]]} {
     lappend sinks $pin
   }
 }
