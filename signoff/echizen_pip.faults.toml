@@ -69,11 +69,6 @@ fails = "bench:run/test=resets"
 patch = "signoff/faults/beatlate.patch"
 fails = "bench:run/test=axi"
 
-# The locked bench never accepts an error beat in the cycle before the synchronized fabric
-# reset falls, so no bench run fails on this fault. The project's directed run of the two
-# units across a fabric reset catches it (doc/verification.rst).
 [[fault]]
-name = "beatnoreset"
 patch = "signoff/faults/beatnoreset.patch"
-command = "make read-error-reset"
-says = "read error reset: FAIL"
+fails = "bench:run/test=resets"

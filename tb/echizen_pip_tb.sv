@@ -1678,10 +1678,17 @@ module echizen_pip_tb;
     wait_frames(5);
     check_counted("rst_core_n", memory.placed_at);
 
-    $display("%t resets: rst_fab_n alone, then every fabric port in the first cycle", $realtime);
+    $display("%t resets: rst_fab_n alone, a SLVERR or DECERR beat as it takes effect, then every fabric port in the first cycle",
+             $realtime);
     wait_safe(400.0);
     decoder1.free_buffer(base);
+    memory.reset_edge_error = 1;
     reset_fabric(80);
+    if (memory.reset_edge_accepted < 0.0)
+      board.fail("the error beat held over the second clk_fab edge of rst_fab_n was not accepted");
+    else
+      $display("%t resets: %s error beat accepted at %t, the second clk_fab edge of rst_fab_n", $realtime,
+               board.plane_name(memory.reset_edge_plane), memory.reset_edge_accepted);
     memory.error_next = 1;
     fork
       program_startup_scene();
@@ -1692,6 +1699,12 @@ module echizen_pip_tb;
     if (memory.first_after_reset < 0.0 || !memory.first_after_reset_error)
       board.fail("the first beat after rst_fab_n was not an error beat");
     check_counted("rst_fab_n", memory.first_after_reset);
+
+    // The beat taken as the reset asserted must count nowhere, so the first packet after it must be checked.
+    if (!board.first_packet_checked)
+      board.fail("the error counts of the first status packet after rst_fab_n were not checked");
+    else
+      $display("%t resets: the first status packet after rst_fab_n counts no beat taken in the reset", $realtime);
 
     $display("%t resets: rst_pix_n alone, a held SLVERR or DECERR beat in the first clk_fab cycle after it",
              $realtime);

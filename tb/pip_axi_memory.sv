@@ -63,6 +63,13 @@ module pip_axi_memory (
   realtime first_after_reset = -1.0;
   bit first_after_reset_error = 0;
 
+  // An error beat offered at the first edge of rst_n low waits for the second, at which the block's synchronized
+  // reset asserts while rready is still high.
+  bit reset_edge_error = 0;
+  bit reset_edge_offered = 0;
+  int reset_edge_plane = -1;
+  realtime reset_edge_accepted = -1.0;
+
   beat_t beats [$];
   longint cycle = 0;
   int cycles_in_reset = 0;
@@ -192,12 +199,32 @@ module pip_axi_memory (
       cycles_out_of_reset = 0;
       first_after_reset = -1.0;
       placed_in_flight = 0;
-      beats.delete();
       held_valid = 0;
       if (cycles_in_reset > 3 && (arvalid || rready))
         board.fail($sformatf("AXI port not quiet in reset (ARVALID %0d RREADY %0d)", arvalid, rready));
       arready <= 0;
       rvalid <= 0;
+
+      // take the offered error beat at the second edge
+      if (reset_edge_offered && cycles_in_reset == 2) begin
+        reset_edge_offered = 0;
+        if (rvalid && rready)
+          reset_edge_accepted = $realtime;
+      end
+
+      // offer an owed beat, else a main one, as an error at the first edge
+      if (reset_edge_error && cycles_in_reset == 1) begin
+        reset_edge_error = 0;
+        reset_edge_offered = 1;
+        reset_edge_accepted = -1.0;
+        reset_edge_plane = (beats.size() > 0) ? beats[0].plane : 0;
+        rvalid <= 1;
+        rid <= 2'(reset_edge_plane);
+        rdata <= (beats.size() > 0) ? beats[0].data : {8{$urandom}};
+        rlast <= 1;
+        rresp <= error_response();
+      end
+      beats.delete();
     end else begin
       cycles_in_reset = 0;
       cycles_out_of_reset++;

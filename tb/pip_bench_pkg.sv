@@ -145,6 +145,7 @@ package pip_bench_pkg;
     error_packet_t error_packets [$];
     int carry [3][$];
     realtime counted_through;
+    bit first_packet_checked;
     bit skips_allowed;
     bit late_tail_next;
     int error_packets_checked;
@@ -209,6 +210,7 @@ package pip_bench_pkg;
         carry[p].push_back(0);
       end
       counted_through = -1.0;
+      first_packet_checked = 0;
       shadow = reset_registers();
       active = reset_registers();
       pending = 0;
@@ -768,6 +770,8 @@ package pip_bench_pkg;
         while (error_beats.size() > 0 && error_beats[0].accepted <= last)
           void'(error_beats.pop_front());
         counted_through = last;
+        if (item.frame == 1)
+          first_packet_checked = 1;
         error_packets_checked++;
       end
     endfunction
