@@ -402,13 +402,24 @@ The check fails unless all 8,294,400 pixels were checked and none differs, the s
 ======== ============= ======== ========== =============== =============== ========
 grade    ``clk_core``  pixels   differing  status pixels   active cycles   run time
 ======== ============= ======== ========== =============== =============== ========
-1.0 GHz  1.000 ns      8294400  0          8294400         8298720         1,948 s
-1.2 GHz  0.834 ns      8294400  0          8294400         8298720         1,967 s
+1.0 GHz  1.000 ns      8294400  0          8294400         8298720         66 s
+1.2 GHz  0.833 ns      8294400  0          8294400         8298720         81 s
 ======== ============= ======== ========== =============== =============== ========
 
-The figures are the own checks of the two whole runs at commit 37e1bc4. The run simulates 66.2 ms in all,
-four frames of 16.7 ms. With bit 21 of the frame pixel counter held at 0 in a copy of the RTL, the check
-failed with the status packet counting 2,002,944 pixels (``runs/whole_frame.rst``).
+The figures are those of ``make whole-frame`` and ``make whole-frame GRADE=1200`` at commit 1fa02af
+(``runs/whole_frame_speed.rst``). The run simulates 66.2 ms in all, four frames of 16.7 ms. With bit 21 of
+the frame pixel counter held at 0 in a copy of the RTL, the check fails with the status packet counting
+2,002,944 pixels (``runs/whole_frame.rst``, and ``runs/whole_frame_speed.rst`` for both grades at commit
+1fa02af).
+
+The design's 44 clock gates run on the bench's models of their two cells, ``ICGx1_ASAP7_75t_R`` and
+``ICGx4_ASAP7_75t_R`` (``bench/clock_gate_cells.v``), and not on the kit's. Each has the cell's function: a
+latch that is transparent while ``CLK`` is low, and ``GCLK`` equal to ``CLK`` and the latched ``ENA`` or
+``SE``. The kit's models build the latch from a primitive table and carry timing checks, and either holds
+the simulator's two-state run at its slow pace. With them the run took 4,760 s and 4,975 s in release 2.0,
+and printed the same lines as it does now. To run the kit's models, give ``WHOLE_FRAME_CELLS`` the kit's
+folder of cell models and a ``WHOLE_FRAME_SECONDS`` of about 6,000, because the run fails after 900 s by
+default.
 
 The 1.2 GHz grade
 -----------------
@@ -621,7 +632,8 @@ whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels
 
 The sign-off mutant check's four survivors are those of release 1.2 and 1.3. The whole-frame run took
 more than twice as long as in release 1.3 (1,815 s at 1.0 GHz and 1,782 s at 1.2 GHz), close to its 5,400 s
-default limit, so the 1.2 GHz run was given 10,800 s. The cause inside the simulator was not looked into.
+default limit, so the 1.2 GHz run was given 10,800 s. The kit's models of the clock-gate cells were the
+cause. On the bench's models the run takes 66 s and 81 s (``runs/whole_frame_speed.rst``).
 
 What is not checked
 -------------------
@@ -644,6 +656,7 @@ What is not checked
   checks that a packet carries both figures of its frame or neither, and that both outcomes occur.
 - Four-state runs from other seeds, and unknown values that four-state simulation hides, such as an
   ``if`` on an unknown condition, which takes the else branch.
-- The whole frame from other start states, and more than one frame.
+- The whole frame from other start states, more than one frame, and on the kit's clock-gate models after
+  release 2.0. The routine run uses the bench's models.
 - Scan. ``scan_en`` and ``test_mode`` stay low, and ``scan_out`` is not read, because it shows the last flop
   of each chain once the chains are stitched.
