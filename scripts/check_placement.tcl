@@ -277,9 +277,13 @@ proc reaches_port {net port} {
   return 0
 }
 
-# Spare flops have their clock tied and stay off the chains
+# Spare flops stay off the chains while their scan input is on its tie
+proc tied_spare {inst} {
+  set net [[$inst findITerm SI] getNet]
+  expr {[string match spare_* [$inst getName]] && $net ne "NULL" && [string match spare_* [$net getName]]}
+}
 set flops [lmap inst [$block getInsts] {
-  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![tied_spare $inst] ? $inst : [continue]}
 }]
 set on_chain {}
 set chain_faults {}

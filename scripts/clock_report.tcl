@@ -52,13 +52,14 @@ dict for {name group} $schedule {
 }
 
 # Collect the sinks: register and macro clock pins, without clock gates
-# Spare flops have their clock pins tied, so they are no sinks.
+# A spare flop whose clock pin is still on its tie is no sink.
 set sinks [macro_clock_pins]
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_clock_gate] && ![string match spare_* [get_full_name $cell]]} {
-    lappend sinks $pin
-  }
+  if {[get_property $cell is_clock_gate]} continue
+  if {[string match spare_* [get_full_name $cell]]
+      && [string match spare_* [get_full_name [get_nets -of_objects $pin]]]} continue
+  lappend sinks $pin
 }
 set sinks [lsort -unique $sinks]
 puts "[llength $sinks] clock sinks"
