@@ -181,6 +181,11 @@ chain  domain        flops  ports
 
 The lengths are those of the 1.0 GHz grade in release 2.0, where the 51 flops of the read error counts are stitched with the rest. The chains of a domain are balanced within 10% of each other. The gated flops stay on their chains, and ``scan_en`` opens every clock gate in shift mode, so the shift clock reaches every flop. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
 
+Spare cells
+-----------
+
+Builds from commit db40311 on carry 754 spare cells in 26 groups, 81.9 um2 in all, so that a later fix can be made in the metal layers alone (*ECHIZEN-PIP specification*, Spare cells). Their instance names start with ``spare_``. Every input is tied by a tie cell of the same group and every output is left open, so they drive and load no net of the function and no clock net. They add no pin and no clock sink, and the scan chains keep the lengths above. They stand in the netlist view and the DEF, so keep them when your chip flow removes cells that drive nothing.
+
 Power
 -----
 

@@ -579,3 +579,100 @@ There are eight chains (``scan_in[7:0]``, ``scan_out[7:0]``). The ports stand in
 No chain ends on the first stage of a synchronizer. The last flop of a chain drives the route to ``scan_out``, and on a first stage that load would shorten the time left for the synchronizer to resolve.
 
 In shift mode the clock gates are open through its test enable, and the three clock ports carry ``scan_clk``.
+
+Spare cells
+-----------
+
+The block carries spare cells that have no function at tape-out. They let a logic fix that is found after the base layers are made go into the metal layers alone. Every cell, fill included, then stays where it is, only wires and vias change, and the fix needs new masks for the metal and via layers only.
+
+Groups
+~~~~~~
+
+The spares form 26 groups of 29 cells, 3.149 um2 a group. Each group holds what a small fix in a 1 GHz pipeline takes: a changed enable or select, an inverted condition, a compare bit, a net rebuffered after it is rerouted, or one more register stage.
+
+=================  =====  ==========================================================
+cell               count  use in a fix
+=================  =====  ==========================================================
+``INVx1`` RVT      2      polarity of a term or a control
+``INVx2`` RVT      2      the same over a longer wire to the fix
+``INVx2`` SLVT     1      the same on a ``clk_core`` path with little slack
+``BUFx2`` RVT      2      a rerouted net rebuffered, or delay on a short path
+``BUFx4f`` RVT     1      a net that the fix carries across a region
+``BUFx2`` SLVT     1      a rebuffered net on a ``clk_core`` path with little slack
+``NAND2x1`` RVT    3      an enable or a gating term, any two-input function with
+                          an inverter
+``NAND2x1`` SLVT   1      the same on a ``clk_core`` path with little slack
+``NOR2x1`` RVT     3      an enable or a gating term
+``AOI21x1`` RVT    2      an enable with a set or clear term
+``OAI21x1`` RVT    2      the same in the other polarity
+``AOI22x1`` RVT    1      a two-way select, with an inverter
+``OAI22x1`` RVT    1      the same in the other polarity
+``XOR2x2`` RVT     1      a compare bit or an inversion under control
+``XNOR2x2`` RVT    1      the same in the other polarity
+``SDFHx1`` RVT     2      a state bit or a pipeline stage, on a scan chain if needed
+``TIELOx1`` RVT    2      holds the inputs of the cells above but the NAND2 and OAI
+``TIEHIx1`` RVT    1      holds the inputs of the NAND2, OAI21 and OAI22
+=================  =====  ==========================================================
+
+Size x1 is the smallest that the layout may use, since the flow bars the xp and x1p sizes, whose pins crowd the router. Half of the standard cells lie within 12.5 um of the centre of a group, counted along x plus y, and 90% within 20.2 um (run SC1), so the inverters and buffers also come in stronger sizes to drive that wire. ``XOR2x2`` and ``XNOR2x2`` are taken because the kit draws them smaller than the x1 sizes.
+
+The threshold flavour of a cell is set in the base layers, so a fix cannot change it. The block is mostly RVT, and the worst ``clk_core`` paths keep only 37.4 ps of setup slack at SS at 1.0 GHz and 22.4 ps at 1.2 GHz (Skew schedule). A cell that a fix puts on such a path must be fast, so each group carries one SLVT inverter, buffer and NAND2. The other spares are RVT, like the logic around them.
+
+The flops are ``SDFHx1``, the scan twin of every register, so that a fix can also put its new flop on a chain. Its ``SI`` and ``QN`` then join the chain between two flops and ``SE`` joins ``scan_en``, all in metal. A chain that gains a flop is one bit longer, and the scan shift simulation checks it with its new length.
+
+Every input of a spare is on a tie cell of its own group, the flops' ``CLK``, ``D``, ``SE`` and ``SI`` included, and every output is left open. No spare therefore drives or loads a net of the function or a clock net. A tie takes at most 20 inputs. Each group has both constants, so a fix finds a 1 or a 0 for an input that it does not use beside the spare.
+
+Placement
+~~~~~~~~~
+
+The spares are inserted at the start of the detailed placement stage (``flow/spare_cells.tcl``), after the scan chains are stitched and before the rest of the cells is legalized around them. The 26 groups are shared among four regions in proportion to the standard-cell area of each region, which is its cell density times its extent. A unit belongs to a region by the prefix of its instance names. The areas are those of the globally placed cells at the start of the stage, in the spare-cell runs SC1 and SC2 (``runs/spare_cells.rst``).
+
+=================================  ==================================================  ===============  ==========
+region                             units (instance prefixes)                           logic area,      groups,
+                                                                                       1.0 / 1.2 GHz    1.0 / 1.2
+=================================  ==================================================  ===============  ==========
+fetch engines and AXI              ``g_engine``, ``u_axi``, ``u_fifo_main``,           1,252.5 /        4 / 4
+                                   ``u_fifo_inset``, ``u_fifo_gfx``                    1,234.5 um2
+pixel pipeline                     ``u_issue``, ``u_unpack_*``, ``u_chroma_*``,        2,113.7 /        7 / 8
+                                   ``u_rgb2ycc``, ``u_window``, ``u_blend``            2,166.7 um2
+buffer selector and configuration  ``u_buf_select``, ``u_cfg``, ``u_dec0``,            3,887.1 /        14 / 13
+                                   ``u_dec1``, ``u_status``, the reset synchronizers   3,871.3 um2
+output path                        ``u_out_fifo``, ``u_timing``, ``u_pix_out``         135.9 /          1 / 1
+                                                                                       134.6 um2
+=================================  ==================================================  ===============  ==========
+
+Each region gets at least one group, and the groups left over go to the largest remainders. Inside a region the groups are spread by splitting its cells across the longer side of their extent, by cell area, until each part holds one group. A group is centred on the cell nearest to its part's area-weighted median, and its cells take the free sites nearest to that centre, the ties first and the widest cells next. The spares lie on the rows only, so never in a macro channel, from which the floorplan cuts the rows. They keep out of the 2 um halo of every macro and off the taps. The stage writes each group's region and centre into ``reports/spare_cells.txt`` in the build folder.
+
+The spares are locked in place, and they and their tie nets are set dont_touch. Legalization, timing repair, the tree builder, the routed repair and fill therefore leave them where and as they are. Inserted after stitching, they are never seen by the scan stages, which would stop on a scan flop whose clock reaches no clock port. The placement check leaves a spare flop out of the scan coverage while its ``SI`` is on its tie, and the clock report leaves its clock pin out of the clock sinks while that pin is on its tie. A spare flop that a fix puts on a chain and a clock is then counted like any other.
+
+The spares take 81.88 um2 of 754 cells in both grades, 0.43% of the core. The starting utilization with them stays within 53% to 55% (own checks ``check_targets/start_utilization`` and ``check_targets/start_utilization_spares``, runs SC3 and SC4):
+
+=========  =====================  ==================  ===============================
+grade      starting utilization   with the spares     spares' share of the routed
+                                                      standard-cell area
+=========  =====================  ==================  ===============================
+1.0 GHz    54.01%                 54.44%              0.99% of 8,266.2 um2
+1.2 GHz    54.11%                 54.54%              0.99% of 8,266.9 um2
+=========  =====================  ==================  ===============================
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A spare is named ``spare_GROUP_KIND_N``. The kind is the cell's function (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``sdfh``), and N counts the spares of that kind in the group, whatever their size and flavour. The ties of a group are ``spare_GROUP_tie_low_N`` and ``spare_GROUP_tie_high_N``, on the nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_N``. You make a fix on the routed database as follows:
+
+1. Take spares of the functions that you need from the group nearest to the logic that the fix joins.
+2. Clear the dont_touch of those spares and of their tie nets, because the database refuses to disconnect a pin of a dont_touch instance (ODB-0370). Set it again once they are rewired.
+3. For each input that the fix uses, cut the tie's net to that pin in metal and join the pin to the fix's net. An unused input stays on its tie, or moves to the group's other tie where the function needs the other constant (a NAND2 with one input on the TIEHI net is an inverter).
+4. Route the spare's open output to its loads, whose old connections are cut.
+5. For a spare flop, join ``CLK`` to a leaf net of its clock's tree near the group, and ``SE``, ``SI`` and ``QN`` into a chain as above.
+6. Route only the touched nets: global routing in incremental mode, the old wires of each touched net destroyed, then detailed routing, extraction and sign-off.
+
+A metal-only fix runs no repair that resizes, swaps or adds cells, and no detailed placement, and the fill stays as it is. Its sign-off configuration freezes the base layers against the layout as taped out, with no ``except``:
+
+::
+
+   [frozen]
+   start = "FOLDER/echizen_pip.def"  # the DEF as taped out, kept outside the build folder
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+
+``base_layers`` compares the cells and their places, fill included. A spare that is rewired in metal keeps both, so it passes. An ``except`` on the spares would let a fix resize, swap or remove a spare without the check seeing it. The logic of the fix is judged by the equivalence checks against the synthesis of the changed RTL.
