@@ -35,6 +35,9 @@ clock_tree_synthesis \
   {*}$clock_tree_options
 report_cts
 
+# Estimate the new clock nets' wires before any arrival is read
+estimate_parasitics -placement
+
 # Find the leaf net nearest to a pin below a clock net, through buffers only.
 # Clock gates end the search, so a pin stays on its own gated or free branch.
 proc nearest_leaf {root_net iterm} {
@@ -70,160 +73,6 @@ proc nearest_leaf {root_net iterm} {
     }
   }
   return $best
-}
-
-# Hang the macro gates on the register tree
-# Each gate moves beside its macro clock pin and is fed from the net above the leaf
-# nearest to that pin. Where the pin lands late against its clock's registers, the gate
-# is fed from up to three nets higher, whichever lands the pin nearest to their mean.
-set register_means {}
-foreach clock {clk_core clk_fab clk_pix} {
-  dict set register_means $clock [mean_arrival [register_clock_pins $clock] func_ss]
-}
-set macro_lateness 10.0
-set macro_climb 3
-proc net_above {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  foreach it [[$driver getInst] getITerms] {
-    if {[$it isInputSignal] && [$it getNet] ne "NULL"} {
-      return [$it getNet]
-    }
-  }
-  return ""
-}
-
-proc net_depth {net} {
-  set depth 0
-  while {[set net [net_above $net]] ne ""} {
-    incr depth
-  }
-  return $depth
-}
-
-# Mean late arrival at a net's loads other than the macro gates
-set gate_insts [lmap entry $macro_gates {lindex $entry 0}]
-proc load_arrival {net} {
-  global gate_insts
-  set pins {}
-  foreach it [$net getITerms] {
-    if {[$it isInputSignal] && [$it getInst] ni $gate_insts} {
-      lappend pins [get_pins [$it getName /]]
-    }
-  }
-  mean_arrival $pins func_ss
-}
-
-# Note each feed net's load arrival before the first gate joins it
-set feed_arrivals {}
-proc note_feed {net} {
-  global feed_arrivals
-  if {![dict exists $feed_arrivals [$net getName]]} {
-    dict set feed_arrivals [$net getName] [load_arrival $net]
-  }
-}
-
-foreach entry $macro_gates {
-  lassign $entry gate pin_iterm net_name
-  set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
-  lassign [$pin_iterm getAvgXY] ok x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  set leaf [nearest_leaf [$block findNet $net_name] $pin_iterm]
-  if {$leaf eq ""} {
-    error "cts: no leaf net below $net_name for [$gate getName]"
-  }
-  set feed [net_above $leaf]
-  set input [$gate findITerm CLK]
-  note_feed $feed
-  $input connect $feed
-  estimate_parasitics -placement
-  lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
-  if {$arrival eq ""} {
-    error "cts: no clock reaches $name through [$gate getName]"
-  }
-  set lateness [expr {$arrival - [dict get $register_means $clock]}]
-  set best [list [expr {abs($lateness)}] $feed]
-  for {set level 0} {$level < $macro_climb && $lateness > $macro_lateness} {incr level} {
-    set feed [net_above $feed]
-    if {$feed eq "" || [llength [$feed getBTerms]]} break
-    note_feed $feed
-    $input disconnect
-    $input connect $feed
-    estimate_parasitics -placement
-    set lateness [expr {[clock_arrival [get_pins $name] func_ss] - [dict get $register_means $clock]}]
-    if {abs($lateness) < [lindex $best 0]} {
-      set best [list [expr {abs($lateness)}] $feed]
-    }
-  }
-  if {[lindex $best 1] ne [$input getNet]} {
-    $input disconnect
-    $input connect [lindex $best 1]
-    estimate_parasitics -placement
-  }
-  set_dont_touch [get_cells [$gate getName]]
-  set lateness [expr {[clock_arrival [get_pins $name] func_ss] - [dict get $register_means $clock]}]
-  puts [format "cts: %s by %s from %s, %+.1f ps against the %s registers" $name \
-    [$gate getName] [[lindex $best 1] getName] $lateness $clock]
-}
-
-# Upsize the drivers of the nets that feed gates
-# A gate and its wire load the feed net, which slows every sink below it: on one trial
-# layout 400 clk_core registers landed 40 ps late below a BUFx4f that fed eight gates.
-# Where a feed net's other loads land more than 5 ps after their arrival before the gates
-# joined, its driver takes the larger tree buffer that brings them nearest to it, from
-# the root down. A smaller buffer is never taken, since its lighter input only helps the
-# net above at the cost of this one.
-set feed_tolerance 5.0
-
-set feeds {}
-foreach entry $macro_gates {
-  set net [[[lindex $entry 0] findITerm CLK] getNet]
-  dict set feeds [$net getName] [net_depth $net]
-}
-foreach name [lsort -command {apply {{a b} {
-  global feeds
-  expr {[dict get $feeds $a] - [dict get $feeds $b]}
-}}} [dict keys $feeds]] {
-  set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set cell [get_cells [$driver getName]]
-  if {![get_property $cell is_buffer]} continue
-  set target [dict get $feed_arrivals $name]
-  set before [[$driver getMaster] getName]
-  set lateness [expr {[load_arrival $net] - $target}]
-  if {$lateness <= $feed_tolerance} {
-    puts [format "cts: %s keeps %s, its loads %+.1f ps from their arrival before the gates" \
-      $name $before $lateness]
-    continue
-  }
-  set best [list [expr {abs($lateness)}] $before]
-  set larger [lrange $cts_buffers 0 [expr {[lsearch $cts_buffers $before] - 1}]]
-  if {[lsearch $cts_buffers $before] < 0} {
-    set larger $cts_buffers
-  }
-  foreach master $larger {
-    replace_cell $cell $master
-    estimate_parasitics -placement
-    set error [expr {abs([load_arrival $net] - $target)}]
-    if {$error < [lindex $best 0]} {
-      set best [list $error $master]
-    }
-  }
-  replace_cell $cell [lindex $best 1]
-  estimate_parasitics -placement
-  puts [format "cts: %s driven by %s, was %s, its loads %+.1f ps from their arrival before the gates" \
-    $name [lindex $best 1] $before [expr {[load_arrival $net] - $target}]]
-}
-
-foreach entry $macro_gates {
-  lassign $entry gate pin_iterm
-  set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
-  lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
-  puts [format "cts: %s at %+.1f ps against the %s registers" $name \
-    [expr {$arrival - [dict get $register_means $clock]}] $clock]
 }
 
 # Pad a set of clock pins until their late arrival reaches a target.
@@ -280,6 +129,307 @@ proc pad_clock_pins {pins target scene label} {
   }
   return $arrival
 }
+
+
+# Hang the macro gates on the register tree
+# Each gate moves beside its macro clock pin and gets a feed buffer of its own, placed
+# beside the driver of the net above the leaf nearest to that pin. The gate's wire then
+# loads only the feed buffer's net, and the shared tree net sees one small input pin.
+# On release 2.0's first tree, seven gates with up to 110 um of wire on one net put the
+# clk_core registers below it 37 ps late, which a larger driver did not cure.
+# Where the pin lands late against its clock's registers, the feed buffer takes its
+# input from up to three nets higher. A pin that then lands early gets a chain.
+set register_means {}
+foreach clock {clk_core clk_fab clk_pix} {
+  dict set register_means $clock [mean_arrival [register_clock_pins $clock] func_ss]
+}
+set macro_lateness 10.0
+set macro_climb 3
+# Feed buffers by input load: BUFx8 has the smallest (0.85 fF against the gate's 2.2 fF),
+# BUFx12f and BUFx16f the largest (2.3 fF) and the shortest delay.
+set feed_cells {BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set feed_tolerance 5.0
+proc net_above {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  foreach it [[$driver getInst] getITerms] {
+    if {[$it isInputSignal] && [$it getNet] ne "NULL"} {
+      return [$it getNet]
+    }
+  }
+  return ""
+}
+
+# Mean late arrival at a net's loads other than the macro gates and their feed buffers
+set gate_insts [lmap entry $macro_gates {lindex $entry 0}]
+set feed_buffers {}
+proc load_arrival {net} {
+  global gate_insts feed_buffers
+  set pins {}
+  foreach it [$net getITerms] {
+    set inst [$it getInst]
+    if {[$it isInputSignal] && $inst ni $gate_insts && $inst ni $feed_buffers} {
+      lappend pins [get_pins [$it getName /]]
+    }
+  }
+  mean_arrival $pins func_ss
+}
+
+# Note a net's load arrival once
+set feed_arrivals {}
+proc note_feed {net} {
+  global feed_arrivals
+  if {![dict exists $feed_arrivals [$net getName]]} {
+    dict set feed_arrivals [$net getName] [load_arrival $net]
+  }
+}
+
+# Move a feed buffer onto a net, beside the net's driver
+proc feed_from {buffer net} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [[$net getFirstOutput] getAvgXY] ok x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+# Note the load arrival of every net that may feed a gate, before any gate joins
+set gate_leaves {}
+foreach entry $macro_gates {
+  lassign $entry gate pin_iterm net_name
+  set leaf [nearest_leaf [$block findNet $net_name] $pin_iterm]
+  if {$leaf eq ""} {
+    error "cts: no leaf net below $net_name for [$gate getName]"
+  }
+  dict set gate_leaves $gate $leaf
+  set feed [net_above $leaf]
+  for {set level 0} {$level <= $macro_climb && $feed ne ""} {incr level} {
+    note_feed $feed
+    set feed [net_above $feed]
+  }
+}
+
+foreach entry $macro_gates {
+  lassign $entry gate pin_iterm net_name
+  set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
+  lassign [$pin_iterm getAvgXY] ok x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set feed [net_above [dict get $gate_leaves $gate]]
+
+  # Give the gate its feed buffer
+  [$gate findITerm CLK] connect $feed
+  lassign [[$feed getFirstOutput] getAvgXY] ok fx fy
+  set inserted [insert_buffer -buffer_cell [lindex $feed_cells 0] -load_pins [get_pins [$gate getName]/CLK] \
+    -location [list [microns $fx] [microns $fy]] \
+    -buffer_name macro_feed -net_name macro_feed_net]
+  set buffer [$block findInst [get_full_name $inserted]]
+  set cell [get_cells [$buffer getName]]
+  lappend feed_buffers $buffer
+  replace_cell $cell [lindex $feed_cells end]
+  feed_from $buffer $feed
+  lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
+  if {$arrival eq ""} {
+    error "cts: no clock reaches $name through [$gate getName]"
+  }
+  set mean [dict get $register_means $clock]
+
+  # Climb while the pin lands late behind the fastest feed buffer
+  # Each gate that climbs loads a net nearer the root, which delays every sink below it.
+  set lateness [expr {$arrival - $mean}]
+  set best [list $lateness $feed]
+  for {set level 0} {$level < $macro_climb && $lateness > $macro_lateness} {incr level} {
+    set feed [net_above $feed]
+    if {$feed eq "" || [llength [$feed getBTerms]]} break
+    feed_from $buffer $feed
+    set lateness [expr {[clock_arrival [get_pins $name] func_ss] - $mean}]
+    set best [list $lateness $feed]
+  }
+  if {[lindex $best 1] ne [[$buffer findITerm A] getNet]} {
+    feed_from $buffer [lindex $best 1]
+  }
+
+  # Take the smallest feed buffer that lands the pin within the tolerance, else the nearest
+  set sized {}
+  foreach master $feed_cells {
+    replace_cell $cell $master
+    estimate_parasitics -placement
+    set trial [expr {abs([clock_arrival [get_pins $name] func_ss] - $mean)}]
+    if {$trial <= $feed_tolerance} {
+      set sized [list $trial $master]
+      break
+    }
+    if {![llength $sized] || $trial < [lindex $sized 0]} {
+      set sized [list $trial $master]
+    }
+  }
+  replace_cell $cell [lindex $sized 1]
+  estimate_parasitics -placement
+  puts [format "cts: %s by %s, fed by %s %s from %s, %+.1f ps against the %s registers" $name \
+    [$gate getName] [$buffer getName] [lindex $sized 1] [[lindex $best 1] getName] \
+    [expr {[clock_arrival [get_pins $name] func_ss] - $mean}] $clock]
+}
+
+# Share one feed buffer among the gates that hang on one net and lie close
+# A feed buffer's input at the driver costs the net's other sinks about 1 ps a fF, and
+# up to a dozen gates may climb to the same net. The shared buffer takes the smallest
+# size that lands none of its gates more than the tolerance late; gates that it lands
+# early get their chains below.
+set share_span 50.0
+set sharing {}
+foreach entry $macro_gates {
+  set gate [lindex $entry 0]
+  set buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
+  set feed [[[$buffer getInst] findITerm A] getNet]
+  dict lappend sharing [$feed getName] $gate
+}
+proc pin_lateness {gates} {
+  global register_means
+  set worst -1e9
+  foreach gate $gates {
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set name [[$load getInst] getName]/[[$load getMTerm] getName]
+        lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
+        set worst [expr {max($worst, $arrival - [dict get $register_means $clock])}]
+      }
+    }
+  }
+  return $worst
+}
+dict for {feed_name gates} $sharing {
+  set clusters {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] cx cy members
+      if {abs($x - $cx) + abs($y - $cy) <= [dbu $share_span]} {
+        lset clusters $i 2 [concat $members [list $gate]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $gate]]
+    }
+  }
+  foreach cluster $clusters {
+    set members [lindex $cluster 2]
+    set kept [[[[lindex $members 0] findITerm CLK] getNet] getFirstOutput]
+    set kept [$kept getInst]
+    set shared_net [[$kept findITerm Y] getNet]
+    foreach gate [lrange $members 1 end] {
+      set input [$gate findITerm CLK]
+      set old_net [$input getNet]
+      set old_buffer [[$old_net getFirstOutput] getInst]
+      $input disconnect
+      $input connect $shared_net
+      set feed_buffers [lsearch -all -inline -not -exact $feed_buffers $old_buffer]
+      odb::dbInst_destroy $old_buffer
+      odb::dbNet_destroy $old_net
+    }
+    set cell [get_cells [$kept getName]]
+    set feed [$block findNet $feed_name]
+    for {set level 0} {1} {incr level} {
+      set sized {}
+      foreach master $feed_cells {
+        replace_cell $cell $master
+        estimate_parasitics -placement
+        set late [pin_lateness $members]
+        if {$late <= $feed_tolerance} {
+          set sized [list $late $master]
+          break
+        }
+        if {![llength $sized] || $late < [lindex $sized 0]} {
+          set sized [list $late $master]
+        }
+      }
+      replace_cell $cell [lindex $sized 1]
+      estimate_parasitics -placement
+
+      # Climb where even the largest buffer lands a gate late
+      set above [net_above $feed]
+      if {[lindex $sized 0] <= $feed_tolerance || $level >= $macro_climb || $above eq ""
+          || [llength [$above getBTerms]]} break
+      set feed $above
+      feed_from $kept $feed
+    }
+    puts [format "cts: %s %s on %s feeds %d gates, the latest pin at %+.1f ps" [$kept getName] \
+      [lindex $sized 1] [$feed getName] [llength $members] [lindex $sized 0]]
+  }
+}
+
+# Delay the pins that land early
+# One tree level moves a pin by about 45 ps, so a pin that had to climb may land early.
+# A chain in front of its gate, on the feed buffer's own net, brings it back to the mean.
+foreach clock {clk_core clk_fab clk_pix} {
+  dict set register_means $clock [mean_arrival [register_clock_pins $clock] func_ss]
+}
+# A chain's input loads the shared feed net, so a second round catches the gates beside it.
+foreach round {1 2} {
+  foreach entry $macro_gates {
+    lassign $entry gate pin_iterm
+    set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
+    lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
+    set offset [expr {$arrival - [dict get $register_means $clock]}]
+    if {$offset >= -2 * $chain_tolerance} continue
+    set gate_pin [get_pins [$gate getName]/CLK]
+    pad_clock_pins [list $gate_pin] [expr {[clock_arrival $gate_pin func_ss] - $offset}] func_ss macro_pad
+    puts [format "cts: %s delayed from %+.1f to %+.1f ps against the %s registers" $name $offset \
+      [expr {[clock_arrival [get_pins $name] func_ss] - [dict get $register_means $clock]}] $clock]
+  }
+}
+foreach gate $gate_insts {
+  set_dont_touch [get_cells [$gate getName]]
+}
+foreach buffer $feed_buffers {
+  set_dont_touch [get_cells [$buffer getName]]
+}
+
+# Report each feed net's other loads against their arrival before the feed buffers joined
+# The rows hold the tree's own target: no feed net's other loads land more than the
+# tolerance later than before.
+set feed_report [open $flow_dir/reports/feed_nets.txt w]
+set feed_rows [open $flow_dir/reports/feed_nets.rows w]
+puts $feed_report "Feed nets of the macro clock gates at SS, func, placement parasitics, in ps"
+puts $feed_report [format "%-28s %-26s %7s %9s %9s %8s" net driver feeds before after later]
+foreach name [lsort [dict keys $feed_arrivals]] {
+  set net [$block findNet $name]
+  set count 0
+  foreach it [$net getITerms] {
+    if {[$it getInst] in $feed_buffers} {
+      incr count
+    }
+  }
+  if {!$count} continue
+  set before [dict get $feed_arrivals $name]
+  set after [load_arrival $net]
+  set later [expr {$after - $before}]
+  set line [format "%-28s %-26s %7d %9.1f %9.1f %+8.1f" $name \
+    [[[[$net getFirstOutput] getInst] getMaster] getName] $count $before $after $later]
+  puts $feed_report $line
+  puts "cts: feed $line"
+  puts $feed_rows [format "feed_nets/%s\t%s\t%d feed buffers, other loads %+.1f ps later than before the gates, at most %+.1f" \
+    $name [expr {$later <= $feed_tolerance ? "pass" : "fail"}] $count $later $feed_tolerance]
+}
+close $feed_rows
+
+puts $feed_report "\nMacro clock pins against their clock's register mean at SS, func, in ps"
+foreach entry $macro_gates {
+  lassign $entry gate pin_iterm
+  set name [[$pin_iterm getInst] getName]/[[$pin_iterm getMTerm] getName]
+  lassign [clock_arrivals [get_pins $name] func_ss] clock arrival
+  set line [format "%s at %+.1f ps against the %s registers" $name \
+    [expr {$arrival - [dict get $register_means $clock]}] $clock]
+  puts $feed_report $line
+  puts "cts: $line"
+}
+close $feed_report
 
 # Line the trees up for the shift clock
 # In shift mode one tester clock drives all three trees, so the earlier trees get a
