@@ -209,8 +209,10 @@ chroma        clk_pix 8 ns, so output credit throttles issue; six crops and     
 decreset      ``rst_fab_n`` with a push requested, acknowledged and withdrawn,     Decoder ports
               and with a release requested, acknowledged and withdrawn; the cut
               push has timestamp 0, so a second capture would be shown
-resets        each reset alone in traffic; after ``rst_fab_n`` a packet and a     Clocks and resets,
-              push in the first cycle                                             Frame restart
+resets        each reset alone in traffic; an error beat accepted at the          Clocks and resets,
+              ``clk_fab`` edge at which the synchronized ``rst_fab_n`` asserts,   Frame restart, Read errors
+              which no packet may count; after ``rst_fab_n`` a packet and a
+              push in the first cycle
 minreset      random start (``+verilator+rand+reset+2``, random inputs and         Clocks and resets
               random push and release levels), every reset at its minimum length
               alone and together, ``rst_core_n`` in each of the six core cycles
@@ -554,7 +556,7 @@ that file. To run the faults of one grade::
 
     signoff run signoff/echizen_pip.toml --only faults -j 3 --out build/so_faults_1000
 
-Seventeen of them are caught by the bench at both grades, and the same runs failed at each. The eighteenth, ``beatnoreset``, is caught by a directed run of the project's own, because no bench run fails on it (below).
+All eighteen are caught by the bench at both grades, and the same runs failed at each.
 
 =============== ============================================================= ========= ======================
 fault           change                                                        run named other runs that fail
@@ -581,13 +583,16 @@ fault           change                                                        ru
 ``nodrop``      beats dropped by a frame restart are not flagged              resets
 ``beatlate``    ``rresp[1]`` and the accepted beat are registered before the  axi
                 flag, which then reaches the count one cycle late
+``beatnoreset`` ``error_beat`` keeps its value in reset, so a beat flagged at  resets
+                the edge at which the reset asserts counts after it
 =============== ============================================================= ========= ======================
 
 These results come from ``signoff run signoff/echizen_pip.toml --only faults -j 3 --out
 build/so_faults_1000`` and ``signoff run signoff/echizen_pip_1200.toml --only faults -j 3 --out
 build/so_faults_1200``, each pinned to three cores, on the tree of commit 8d4cdbb, before ``beatnoreset`` was added. The 1.0 GHz run took
 904 s and the 1.2 GHz run 1,034 s, for the clean bench and the seventeen patched copies. The clean bench
-passed all twelve runs in both.
+passed all twelve runs in both. The row of ``beatnoreset`` comes from the faults checks at commit 84fdbbb
+(Results, below), in which the other seventeen failed the same runs as here.
 
 
 The fault ``beatnoreset`` removes the reset of ``error_beat`` in ``axi_read``. An earlier reading took it
@@ -596,17 +601,25 @@ falls at the second ``clk_fab`` edge at which ``rst_fab_n`` is low, and ``axi_re
 ``error_beat`` from the beat accepted at that edge. Without its reset the flop holds that flag for as long as
 the reset lasts, and at the first edge after ``fab_rst_n`` rises ``error_count`` adds it. The first packet
 after the reset then counts a beat that *ECHIZEN-PIP interface*, Read errors, says is never reported, and
-after power-up the flop can keep the value that it started with. The bench never accepts an error beat in
-that cycle, and the faults check with this fault alone found no failing bench run at either grade, nor did
-the twelve four-state runs at 1.0 GHz. The bench is locked, so it cannot take a case for it.
+after power-up the flop can keep the value that it started with.
 
-``make read-error-reset`` is the project's own check for it. It runs ``axi_read`` and ``status`` from the RTL
-in four states (``bench/read_error_reset_tb.sv``), driving the synchronized reset as ``reset_sync`` does,
-through a power-up reset, one counted error beat and a reset that follows an error beat in its last cycle,
-and checks the main count of each packet: 0, 1 and 0. It passes on the RTL. On a copy with the fault it
-failed with 2 of 3 packets wrong (1 beat after the reset, and an unknown count after power-up), and the
-faults entry ``beatnoreset`` names it as its catch (``command = "make read-error-reset"``). It runs in
-``make signoff`` and in CI.
+``resets`` catches it. Before its ``rst_fab_n`` alone, the bench arms its memory, which raises ``rvalid`` at
+the first edge with ``rst_fab_n`` low, with the oldest owed beat (a main beat when none is owed) and SLVERR
+or DECERR, and holds it to the second edge. There ``m_axi_rready`` is still high and the block accepts the
+beat. A beat accepted in reset never enters the scoreboard, so the first packet after the reset must count
+none of it. The run also fails if the beat was not accepted at that edge, or if that packet's counts were
+not checked. Only the second edge shows the fault, because a flag loaded at the first is replaced at the
+second, and at the third the flop is already held in reset. Until commit 84fdbbb the memory lowered
+``rvalid`` at the first edge of every fabric reset, so no bench run failed on the fault. Now ``resets`` fails
+on it at both grades with ``status frame 1 (0 skipped) counts 1 main error beats, expected 0``, and the other eleven runs
+pass (``runs/bench_reset_edge.rst``).
+
+``make read-error-reset`` stays an own check, in ``make signoff`` and in CI. It runs ``axi_read`` and
+``status`` from the RTL in four states (``bench/read_error_reset_tb.sv``), driving the synchronized reset
+as ``reset_sync`` does, through a power-up reset, one counted error beat and a reset that follows an error
+beat in its last cycle, and checks the main count of each packet: 0, 1 and 0. It passes on the RTL. On a
+copy with the fault it failed with 2 of 3 packets wrong (1 beat after the reset, and an unknown count after
+power-up). It is the only check of the flag's value after power-up.
 
 Results
 ~~~~~~~
@@ -635,6 +648,29 @@ more than twice as long as in release 1.3 (1,815 s at 1.0 GHz and 1,782 s at 1.2
 default limit, so the 1.2 GHz run was given 10,800 s. The kit's models of the clock-gate cells were the
 cause. On the bench's models the run takes 66 s and 81 s (``runs/whole_frame_speed.rst``).
 
+After the reset-edge case went into ``resets`` (commit 84fdbbb), the bench, coverage, mutants and faults checks
+ran again at each grade, pinned to three cores::
+
+    signoff run signoff/echizen_pip.toml --only bench,coverage,mutants,faults -j 3 --out /var/cache/echizen_pip/bench_so_1000
+    signoff run signoff/echizen_pip_1200.toml --only bench,coverage,mutants,faults -j 3 --out /var/cache/echizen_pip/bench_so_1200
+
+==============================  ==============================  ==============================
+check                           1.0 GHz (``bench_so_1000``)     1.2 GHz (``bench_so_1200``)
+==============================  ==============================  ==============================
+sign-off bench check            17 of 17 items, 12 of 12 runs   17 of 17 items, 12 of 12 runs,
+                                                                ``clk_core`` at 0.833 ns
+coverage                        99.3% lines (1,456 of 1,466),   99.3% lines (1,456 of 1,466),
+                                98.8% branches (573 of 580)     98.8% branches (573 of 580)
+mutants                         93.3% (28 of 30), control 90%   93.3% (28 of 30), control 90%
+                                (18 of 20)                      (18 of 20)
+faults                          18 of 18, all by the bench      18 of 18, all by the bench
+four-state runs                 12 of 12                        12 of 12
+==============================  ==============================  ==============================
+
+No figure got worse. The mutant draw, its verdicts and the four survivors are those of runs N and P, and
+the bench's ``rtl_simulation_s`` was 25.4 s at 1.0 GHz and 28.9 s at 1.2 GHz, within the command's 40 s. The
+four-state runs are ``make bench-xstate`` at each grade on the same tree, with no unknown sample.
+
 What is not checked
 -------------------
 
@@ -645,8 +681,9 @@ What is not checked
 - Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
 - The round-robin order of the AR arbiter, which the specification leaves free.
 - Error beats of an ARID that names no plane (3), which the bench's memory never returns.
-- In the bench, an error beat accepted in the ``clk_fab`` cycle before the synchronized fabric reset falls.
-  ``make read-error-reset`` checks it on ``axi_read`` and ``status`` alone.
+- An error beat at the edge at which the synchronized ``rst_fab_n`` asserts, other than at the one reset of
+  80 cycles in ``resets``. ``decreset`` and ``minreset`` keep the memory quiet at their resets. The value of
+  ``error_beat`` after power-up is checked by ``make read-error-reset`` alone.
 - The crossing margin of the event cycle is 1 ps, which suits a zero-delay
   simulation only. Events with no ``pix_vsync`` pulse (the first after bring-up or ``rst_fab_n``) are placed
   from the model with a wide window, inside which only OKAY beats are returned. Where ``axi`` holds a beat
