@@ -8,7 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
 SCHEDULE := $(shell sed -n 's/^set skew_schedule_file //p' $(GRADE_SETTINGS) flow/settings.tcl | head -1)
 
-.PHONY: cts repair route eco final views check-views clock-report path-classes placed-path-classes check-targets \
+.PHONY: cts repair route eco final views check-views clock-report feed-nets path-classes placed-path-classes check-targets \
   scan-shift reset-xcheck bench-xstate gate-rates whole-frame layout-checks own-checks signoff
 
 # clock tree, timing repair, routing, routed repair and fill
@@ -62,12 +62,21 @@ check-views: views
 # the project's own checks on the final layout
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
-OWN_CHECKS := clock_report check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck \
+OWN_CHECKS := clock_report feed_nets check_targets_floorplan check_targets_final scan_shift_sim reset_xcheck \
   check_views bench_xstate whole_frame read_error_reset
 
 clock-report: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
 	$(call run_layout_script,scripts/clock_report.tcl,ARGS="12_final $(abspath $(OWN))/clock_report.rows")
+
+# feed nets of the macro clock gates against their loads' arrival before the gates, as the
+# clock-tree stage measured them
+feed-nets: $(FLOW)/8_cts.odb
+	@mkdir -p $(OWN)
+	@test -s $(FLOW)/reports/feed_nets.rows || { echo "feed nets: the clock-tree stage wrote no rows"; exit 1; }
+	@cp $(FLOW)/reports/feed_nets.rows $(OWN)/feed_nets.rows
+	@! grep -q "	fail	" $(OWN)/feed_nets.rows || { grep "	fail	" $(OWN)/feed_nets.rows; exit 1; }
+	@echo "feed nets: $$(wc -l < $(OWN)/feed_nets.rows) feed nets within the tolerance"
 
 # worst slack of each path class of the skew schedule, one session for each corner
 path-classes: $(FLOW)/12_final.odb
@@ -131,7 +140,7 @@ gate-rates:
 	@! grep -q "	fail	" $(GATE_RATES_OUT).rows
 
 # a directed four-state run of the read error counts across a fabric reset, on the RTL of
-# axi_read and status, which the locked bench leaves out (doc/verification.rst)
+# axi_read and status, in four states of the reset sequence (doc/verification.rst)
 READ_ERROR_RESET_FILES := rtl/echizen_pip_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/axi_read.sv rtl/status.sv \
   bench/read_error_reset_tb.sv
 read-error-reset:
@@ -147,12 +156,14 @@ read-error-reset:
 	  echo "read error reset: FAIL, see $(OWN)/read_error_reset/sim.log"; exit 1; \
 	fi
 
-layout-checks: clock-report check-targets scan-shift reset-xcheck check-views bench-xstate read-error-reset
+layout-checks: clock-report feed-nets check-targets scan-shift reset-xcheck check-views bench-xstate read-error-reset
 own-checks: layout-checks whole-frame
 
-# Rebuild from an empty flow folder to GDS, run the sign-off command, then the own
-# checks, whose misses replace their earlier rows in the pending list, and the path-class
-# table. SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
+# Rebuild from an empty flow folder to GDS, run the sign-off command and write its timing
+# table by mode and corner beside the own checks' rows, then the own checks, whose misses
+# replace their earlier rows in the pending list, and the path-class table. The sign-off
+# command's folder is emptied by its next run, so the table is kept in the build folder.
+# SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
 # SIGNOFF_JOBS its core count.
 # The whole-frame run needs no layout and takes about half an hour, so it starts first and
 # runs beside the layout and the sign-off command on one more core.
@@ -165,6 +176,8 @@ signoff:
 	@( $(MAKE) --no-print-directory whole-frame > $(OWN)/whole_frame.out 2>&1; echo $$? > $(OWN)/whole_frame.exit ) < /dev/null > /dev/null 2>&1 &
 	$(MAKE) views
 	$(PIN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS); echo $$? > $(FLOW)/signoff_status
+	python3 scripts/timing_table.py build/signoff/$(LEVEL) $(OWN)/timing_table.rst \
+	  || { echo "signoff: no timing table from build/signoff/$(LEVEL)"; echo 1 > $(FLOW)/own_status; }
 	-$(MAKE) -k layout-checks
 	@echo "signoff: waiting for the whole-frame run"
 	@while test ! -f $(OWN)/whole_frame.exit; do sleep 20; done
