@@ -33,11 +33,26 @@ if {$routed} {
 
   # Check that the parasitics reach the nets
   # A few unloaded outputs (adder carries, unused read-data bits) carry no wire, so
-  # only a share above 1% of the nets counts as a corner that cannot be timed.
-  with_output_to_variable annotation report_parasitic_annotation
-  if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+  # only a share above 1% of the nets counts as a corner that cannot be timed. The spare
+  # cells' outputs are open by design and are left out of the count.
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated} $annotation -> listed]} {
     error "path classes: no annotation count from report_parasitic_annotation"
   }
+  set unannotated 0
+  set spares 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> pin]} continue
+    if {[string match spare_* $pin]} {
+      incr spares
+    } else {
+      incr unannotated
+    }
+  }
+  if {$unannotated + $spares != $listed} {
+    error "path classes: $listed unannotated drivers counted, [expr {$unannotated + $spares}] listed"
+  }
+  puts "path classes: $spares spare outputs without wires left out"
   set net_count [llength [[ord::get_db_block] getNets]]
   puts "path classes: $spef, $unannotated of $net_count drivers without parasitics"
   if {$unannotated > 0.01 * $net_count} {
