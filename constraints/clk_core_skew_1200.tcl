@@ -6,14 +6,14 @@
 #
 #   {name fifo_read_late pins {u_fifo_main.*/rclk ...} offset_ps 60 reason "..."}
 #
-# No group is scheduled. In the path-class step on the routed layout of the grade at commit
-# d9af7a0, with every register-file clock pin behind its gate, the classes beside the banks keep
-# setup slack at SS of +373.3 ps (read address and enable), +305.8 ps (read data), +498.4 ps
-# (output-FIFO write) and +776.9 ps (clk_fab write), and the gate enables +383.0 ps. The
-# read-advance loop (+116.5 ps) cannot take an offset. The nearest classes are the window
-# (+22.7 ps, u_cfg.core_cfg into the outer coverage u_window.co), the blender (+34.1 ps) and the
-# colour converter (+42.3 ps). Their paths run between pipeline stages of one unit, so an offset
-# on one stage would be paid for by the next. The bank rclk pins land between 22.5 ps before and
-# 39.1 ps after the mean of the clk_core registers at SS, and the output FIFO's wclk 21.6 ps
-# before it.
+# No group is scheduled. In the path-class step on the routed trial layout of the grade at
+# commit 11f5012, with the register-file gates on their own feed buffers and the spare cells in
+# place, the classes beside the banks keep setup slack at SS of +390.0 ps (read address and
+# enable), +283.5 ps (read data), +473.2 ps (output-FIFO write) and +754.7 ps (clk_fab write),
+# and the gate enables +419.6 ps (macros) and +250.9 ps (registers). The read-advance loop
+# (+125.3 ps) cannot take an offset. The nearest classes are the window (+27.6 ps,
+# u_cfg.core_cfg into the outer coverage u_window.co), the blender (+31.8 ps) and the colour
+# converter (+43.6 ps). Their paths run between pipeline stages of one unit, so an offset on one
+# stage would be paid for by the next. The bank rclk pins land between 5.6 ps before and 9.5 ps
+# after the mean of the clk_core registers at SS, and the output FIFO's wclk 9.4 ps before it.
 set clk_core_skew_groups {}
