@@ -420,7 +420,7 @@ latch that is transparent while ``CLK`` is low, and ``GCLK`` equal to ``CLK`` an
 ``SE``. The kit's models build the latch from a primitive table and carry timing checks, and either holds
 the simulator's two-state run at its slow pace. With them the run took 4,760 s and 4,975 s in release 2.0,
 and printed the same lines as it does now. To run the kit's models, give ``WHOLE_FRAME_CELLS`` the kit's
-folder of cell models and a ``WHOLE_FRAME_SECONDS`` of about 6,000, because the run fails after 900 s by
+folder of cell models and a ``WHOLE_FRAME_SECONDS`` of about 7,200, because the run fails after 900 s by
 default.
 
 The 1.2 GHz grade
