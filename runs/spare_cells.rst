@@ -16,7 +16,9 @@ SC1 to SC6 and SC8 ran from a clean checkout of commit 13ef836, in empty build f
 (``FLOW=/var/cache/echizen_pip/spare_flow`` and ``spare_flow_1200``), on four cores. SC7 ran the
 two scripts that commit 28abc38 changed. A first trial from the working tree gave the same
 results, but a later make call rebuilt its layout while its sign-off run was reading it, so it is
-not counted.
+not counted. SC9 and SC10 repeat the layouts and own checks on a later clean checkout, whose
+clock-tree stage feeds the register-file gates from buffers of their own (commit 5aac0f8), in
+folders of their own (``spare_flow_head`` and ``spare_flow_1200_head``).
 
 =====  ==============================================================  ==========================================
 run    what                                                            result
@@ -36,6 +38,9 @@ SC7    the placement check and the clock report of commit 28abc38 on   every tar
 SC8    ``signoff run signoff/echizen_pip.toml -D flow=... --only       SIGNOFF PARTIAL, 7 passed, 1,198 s
        placement,crossings,electrical,slack,lvs,routing,gatesim``
        on SC1
+SC9    SC1 and SC3 again, from a clean checkout of commit a26959e      every target holds, 68 of 68 rows pass,
+                                                                       EQUIVALENT, 296 s and 38 s
+SC10   SC2 and SC4 again, from the same checkout                       the same, 305 s and 34 s
 =====  ==============================================================  ==========================================
 
 Spare flops on the placed layout
@@ -145,6 +150,10 @@ in the netlist and finds no register whose clock can switch without a clock of t
 of setup at SS (``u_cfg.core_cfg[181]`` to ``u_window.co[2]``) and +11.4 ps of hold at FF in
 shift mode, against +24.8 and +12.6 ps in release 2.0's run N.
 
+SC9 and SC10 give the same starting utilizations, the spares keep their places and cells to the
+final database there too, and the spares are 0.99% of the final standard-cell area in both
+(8,291.6 and 8,281.1 um2).
+
 The layout tool's timing of the functional mode after the routed repair reads +25.9 ps of setup at
 SS and +15.1 ps of hold at FF at 1.0 GHz, and +22.1 and +15.4 ps at 1.2 GHz, against +22.3 and
 +15.6 ps, and +22.7 and +15.3 ps, in the same step of release 2.0's layouts (runs N and P). The
@@ -161,5 +170,6 @@ The own checks of SC3 and SC4 ran the scripts of commit 13ef836, and of the two 
 28abc38 only those two were run again (SC7). The sign-off command ran only the checks above: at
 1.2 GHz the five of SC6, and at 1.0 GHz those and the seven of SC8. ``drc``, ``grid``, ``power``,
 ``ir``, ``sdc``, ``corners``, ``parasitics`` and ``frozen`` were not run on these layouts, nor the
-whole-frame run. No metal-only fix has been routed and signed off: the splice above was made in the
+whole-frame run, and no sign-off check was run on SC9 and SC10. ``make path-classes`` was not run
+here; commit 11f5012 leaves the spares' open outputs out of its count of drivers without wires. No metal-only fix has been routed and signed off: the splice above was made in the
 database alone, and only the placement check judged it.
