@@ -27,20 +27,23 @@ period from the grade's design description.
 Files
 -----
 
-=================================  ============================================================================
-file                               contents
-=================================  ============================================================================
-``model/pip_model_pkg.sv``         register map and reset values, plane images, V210 and ARGB8888 packing,
-                                   chroma interpolation, colour conversion, inset coverage, blending, frame
-                                   fetch addresses, and the buffer selection of one decoder
-``tb/pip_bench_pkg.sv``            scoreboard: configuration shadow and active sets, both decoders' tables,
-                                   the buffer registry, expected releases, fetch order and status records
-``tb/pip_axi_memory.sv``           AXI4 read slave that answers from the plane images
-``tb/pip_decoder_agent.sv``        decoder agent with four-phase push and release and their protocol checks
-``tb/echizen_pip_tb.sv``           clocks, resets, display tracker, pixel monitor, configuration driver,
-                                   status receiver, the twelve runs and the whole-frame run
-``bench/echizen_pip_xmonitor.sv``  monitor of unknown outputs for the four-state runs
-=================================  ============================================================================
+=====================================  ============================================================================
+file                                   contents
+=====================================  ============================================================================
+``model/pip_model_pkg.sv``             register map and reset values, plane images, V210 and ARGB8888 packing,
+                                       chroma interpolation, colour conversion, inset coverage, blending, frame
+                                       fetch addresses, and the buffer selection of one decoder
+``tb/pip_bench_pkg.sv``                scoreboard: configuration shadow and active sets, both decoders' tables,
+                                       the buffer registry, expected releases, fetch order and status records
+``tb/pip_axi_memory.sv``               AXI4 read slave that answers from the plane images
+``tb/pip_decoder_agent.sv``            decoder agent with four-phase push and release and their protocol checks
+``tb/echizen_pip_tb.sv``               clocks, resets, display tracker, pixel monitor, configuration driver,
+                                       status receiver, the twelve runs and the whole-frame run
+``bench/echizen_pip_xmonitor.sv``      monitor of unknown outputs for the four-state runs
+``bench/clock_gate_cells.v``           two-state models of the two clock-gate cells, for the whole-frame run
+``bench/read_error_reset_tb.sv``       directed run of the read error counts across a fabric reset
+``bench/echizen_pip_gate_monitor.sv``  load-enable rates of the clock gates in the workload run
+=====================================  ============================================================================
 
 Reference model
 ---------------

@@ -165,7 +165,7 @@ own-checks: layout-checks whole-frame
 # command's folder is emptied by its next run, so the table is kept in the build folder.
 # SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
 # SIGNOFF_JOBS its core count.
-# The whole-frame run needs no layout and takes about half an hour, so it starts first and
+# The whole-frame run needs no layout and takes one to two minutes, so it starts first and
 # runs beside the layout and the sign-off command on one more core.
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_JOBS ?= 8
