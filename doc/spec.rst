@@ -492,7 +492,16 @@ A register-file gate is ICGx4, because one clock pin loads about 25 fF and the g
 Where the gates sit
 ~~~~~~~~~~~~~~~~~~~
 
-The tree builder would give the register files a tree of their own, clocked well before the flops. The clock-tree stage therefore takes each register-file gate, found as the driver of a macro clock pin, off its clock before the trees are built, and afterwards moves it beside its macro clock pin and feeds it from the net above the leaf nearest to that pin. Where the pin lands more than 10 ps late against the mean arrival of its clock's registers, the gate is fed from up to three nets higher, whichever lands the pin nearest to that mean. The gate and its pin are then a sink of the register tree at the register mean, as the bank's buffer was in release 1.3.
+The tree builder would give the register files a tree of their own, clocked well before the flops. The clock-tree stage therefore takes each register-file gate, found as the driver of a macro clock pin, off its clock before the trees are built, and afterwards moves it beside its macro clock pin. The gate and its pin are then a sink of the register tree at the mean arrival of its clock's registers, as the bank's buffer was in release 1.3.
+
+A gate is not hung on a tree net directly. Its wire to the macro row runs up to 110 um, and the ASAP7 wires are resistive, so each gate on a shared net delays every other sink of that net. In release 2.0, which fed the gates from the tree nets, seven gates on one 1.2 GHz net put the ``clk_core`` registers below it 36.6 ps late, and no larger driver could cure that. The stage now feeds the gates from buffers of their own:
+
+1. It notes the arrival at the loads of every tree net that may feed a gate, before any gate joins.
+2. Each gate gets a feed buffer beside the driver of the net above the leaf nearest to its pin. Where the pin then lands more than 10 ps late behind the fastest feed buffer (BUFx16f), the buffer takes its input from up to three nets higher.
+3. The gates that end on one net and lie within 50 um share one feed buffer, so the net sees one input pin. It takes the smallest of BUFx8, BUFx4f, BUFx6f, BUFx12f and BUFx16f that lands none of its gates more than 5 ps late, and climbs one net higher if even the largest cannot.
+4. A gate that lands more than 8 ps early gets a short chain of buffers in front of it, on the feed buffer's own net, which brings its pin back to the register mean.
+
+The stage prints each feed net's load arrival before and after the gates joined, and each macro pin's offset from its clock's register mean, into ``reports/feed_nets.txt``. The own check ``feed_nets`` holds every feed net's other loads within 5 ps of their arrival before the gates.
 
 The register gates are placed among their loads by the placer, and the tree builder builds a subtree below each gate and balances it against the free branches of the same clock. The status packet's registers drive ``m_axis_stat_tdata``, so they must lie within the sign-off bound for port registers of ``clk_fab``, which the clock check of every sign-off run measures.
 
