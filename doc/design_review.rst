@@ -404,3 +404,55 @@ Failure cases of the second revision, which gates the register files' clocks and
      - The lock is copied without its pending list, and ``signoff/pending`` is the project's one list of open items. It is empty at release 2.0.
      - sign-off lock check, items ``files`` and ``pending``
      - runs N to S, pass
+
+Release 2.1
+-----------
+
+Findings on release 2.0, each with its fix and the run that covers it. Runs T and V are the sign-off runs in the whole runs of ``make signoff`` and ``make signoff GRADE=1200`` of release 2.1, runs U and W the own checks of the same runs, and runs X and Y the release runs of both configurations on that build. Runs SC1 to SC10 are the spare-cell runs of ``runs/spare_cells.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - run
+   * - 52
+     - No bench run accepts an error beat at the ``clk_fab`` edge at which the synchronized fabric reset asserts, the second edge with ``rst_fab_n`` low. A beat accepted there sets ``error_beat``, and without its reset the flag counts in the first packet after the reset, so the bench missed the fault ``beatnoreset``.
+     - moderate
+     - The ``resets`` run holds an error beat valid across that edge, checks that it was accepted there, and checks that the first packet after the reset counts no error beat. A beat at the third edge, when the flag is already held in reset, passes on the fault, so the case names the second edge.
+     - ``+test=resets``; sign-off faults check, where ``beatnoreset`` names ``bench:run/test=resets``; ``make read-error-reset`` stays as an own check
+     - runs T to W, pass
+   * - 53
+     - The README's timing tables of release 2.0 were committed without rows. A table written from the sign-off command's run folder is lost when that folder is emptied by the next run.
+     - minor
+     - ``make signoff`` writes the table of its own sign-off run into ``build/flow/own/timing_table.rst`` (``build/flow_1200/own`` for 1.2 GHz), beside the own checks' rows, with its generator, run folder, verdict and commit. The documents copy it before a release run or a clean.
+     - ``make signoff``; ``scripts/timing_table.py`` stops when the run's report is missing
+     - runs T and V, tables in the README
+   * - 54
+     - The whole-frame run took 4,760 s and 4,975 s against a 5,400 s limit. The kit's clock-gate models (a primitive latch table and timing checks) hold the simulator at its slow pace, and each of the 44 gates works on every edge of its free clock.
+     - moderate
+     - The whole-frame run uses the bench's own two-state models of the two gate cells, with the same function and no primitive table or timing check. The same logs as with the kit's models, the bit-21 fault still caught. Its limit is 900 s.
+     - ``make whole-frame`` at both grades (``runs/whole_frame_speed.rst``)
+     - runs U and W, pass
+   * - 55
+     - Spare flops are scan flops with their clock tied. The scan stitch stops on a scan flop whose clock reaches no clock port, the placement check wants every scan flop on a chain, and the clock report counts every register clock pin as a sink.
+     - moderate
+     - The spares are inserted after the stitch, locked and set dont_touch. The placement check and the clock report leave a spare flop out only while its ``SI`` or ``CLK`` is on its tie, so a flop that a fix puts on a chain and a clock counts again.
+     - ``make check-placement``, ``make scan-shift``, the clock report; sign-off structure, rtl, equiv, constrained and clocks checks
+     - runs SC1 to SC6, T to W, pass
+   * - 56
+     - A metal-only fix checked with ``except`` on the spares could resize, swap or remove a spare without the frozen check seeing it.
+     - serious
+     - The specification gives a fix's frozen table with ``base_layers``, ``pins``, ``pin_order`` and ``outline`` and no ``except``. ``base_layers`` compares cells and places, fill included, so a spare rewired in metal passes and a resized one fails. A metal-only fix runs no repair that resizes, swaps or adds cells.
+     - not run: no metal-only fix has been made
+     - none
+   * - 57
+     - A register-file gate with up to 110 um of wire on a shared tree net delays every other sink of that net. Seven gates on one 1.2 GHz net put 334 ``clk_core`` registers 36.6 ps late behind the largest tree buffer, and the skew was 61.6 ps.
+     - moderate
+     - The gates on one net within 50 um share a feed buffer of their own beside the net's driver, and early gates get a chain on that buffer's net. Every feed net's other loads must land within 5 ps of their arrival before the gates.
+     - own checks ``feed_nets`` and ``clock_report``
+     - runs U and W, pass

@@ -3,7 +3,7 @@ ECHIZEN-PIP integration
 
 ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
 
-Release 2.0 is the second revision of the block. Both grades are built anew from the sources on the frozen outline, with the pins, ports, straps, clocks and budgets of the earlier releases, and ``make views`` (``make views GRADE=1200``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``). Nothing changes at the ports. The revision takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Figures measured on the routed layout are those of release 2.0's whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 33113ec (runs N to Q of the README). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
+Release 2.0 is the second revision of the block, and release 2.1 rebuilds it. Both grades are built anew from the sources on the frozen outline, with the pins, ports, straps, clocks and budgets of the earlier releases, and ``make views`` (``make views GRADE=1200``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``). Nothing changes at the ports. The revision takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Release 2.1 adds spare cells for metal-only fixes (see Spare cells) and feeds the register-file gates from clock buffers of their own. Figures measured on the routed layout are those of release 2.1's whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 74b4a34 (runs T to W of the README), except where a figure names another run. Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
@@ -114,12 +114,12 @@ The three functional clocks are asynchronous to each other, and the block synchr
 ============  =================  ============  =================  ============
 clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
 ============  =================  ============  =================  ============
-``clk_core``  200.6 ps           34.4 ps       132.4 ps           25.0 ps
-``clk_fab``   211.5 ps           21.3 ps       141.4 ps           26.0 ps
-``clk_pix``   174.9 ps           9.4 ps        106.4 ps           6.4 ps
+``clk_core``  208.6 ps           13.3 ps       155.6 ps           36.0 ps
+``clk_fab``   214.5 ps           19.2 ps       137.5 ps           15.9 ps
+``clk_pix``   187.9 ps           4.1 ps        116.3 ps           8.1 ps
 ============  =================  ============  =================  ============
 
-The figures are those of the clock report of run O. The spread is the latest less the earliest sink arrival. The mean ``clk_core`` register arrival is 187.1 ps at SS and 122.9 ps at FF. Each register-file clock pin is a sink behind its own clock gate, which the clock-tree stage feeds from the net that lands the pin nearest its clock's register mean. In shift mode ``scan_clk`` reaches the sinks through the same trees. The limits are 350 ps at the latest sink and 80 ps of spread. The Liberty views carry the port timing with the insertion included, so a chip timed with them needs no separate latency for the block.
+The figures are those of the clock report of release 2.1's run U. The spread is the latest less the earliest sink arrival. The mean ``clk_core`` register arrival is 203.3 ps at SS and 129.6 ps at FF. Each register-file clock pin is a sink behind its own clock gate, which a feed buffer of its own brings to its clock's register mean (*ECHIZEN-PIP specification*, Clock gating and power). The ``clk_core`` spread at FF is wider than at SS because the output FIFO's ``wclk`` and a graphics bank's ``rclk`` scale differently from SS to FF behind their gates. In shift mode ``scan_clk`` reaches the sinks through the same trees. The limits are 350 ps at the latest sink and 80 ps of spread. The Liberty views carry the port timing with the insertion included, so a chip timed with them needs no separate latency for the block.
 
 No ``clk_core`` skew group is scheduled, so the trees are balanced at zero skew and the views carry no offsets (see *ECHIZEN-PIP specification*, Skew schedule).
 
@@ -179,7 +179,7 @@ chain  domain        flops  ports
 7      ``clk_pix``   278    ``scan_in[7]``, ``scan_out[7]``
 =====  ============  =====  ===============================
 
-The lengths are those of the 1.0 GHz grade in release 2.0, where the 51 flops of the read error counts are stitched with the rest. The chains of a domain are balanced within 10% of each other. The gated flops stay on their chains, and ``scan_en`` opens every clock gate in shift mode, so the shift clock reaches every flop. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
+The lengths are those of the 1.0 GHz grade in releases 2.0 and 2.1, where the 51 flops of the read error counts are stitched with the rest. The spare flops are on no chain. The chains of a domain are balanced within 10% of each other. The gated flops stay on their chains, and ``scan_en`` opens every clock gate in shift mode, so the shift clock reaches every flop. Each flop's output is QN, so a chain inverts the shifted data once per flop, and a chain of odd length returns the complement of what was shifted in. All 16 scan ports lie on the south edge with the resets.
 
 Spare cells
 -----------
@@ -200,9 +200,9 @@ M9     vertical    1.6    1.0      10.8   2.0     x 4.16 to 187.76 um  x 6.76 to
 
 Widths, spacings, pitches and offsets are in um. The offset is counted from the core's south-west corner to the centre of the first strap, which is ``VSS``. Each net has 9 straps on M8 and 18 on M9, and the LEF view lists each one.
 
-The block's share of the IR drop is 3% of the supply on each rail, inside the block. The routed layout of release 2.0 drops 1.03% on ``VDD`` (7.2 mV) and 0.97% on ``VSS`` (6.8 mV), both at the output macro, against 2.24% and 2.11% in release 1.3, because the gated register files draw less. The drop of the chip grid up to the M9 straps adds to this and must be budgeted at chip level.
+The block's share of the IR drop is 3% of the supply on each rail, inside the block. The routed layout of release 2.1 drops 1.03% on ``VDD`` (7.2 mV) and 0.97% on ``VSS`` (6.8 mV), both at the output macro, as release 2.0 did, against 2.24% and 2.11% in release 1.3, because the gated register files draw less. The drop of the chip grid up to the M9 straps adds to this and must be budgeted at chip level.
 
-Power at the workload of the testbench, in ``func`` mode at TT, is estimated at 46.7 mW in release 2.0, against 107.1 mW in release 1.3. The standard cells take 17.2 mW of it, the twelve fetch-FIFO banks 3.3 mW and the output macro 1.1 mW from their typical Liberty views, and the clock gates 0.05 mW. The analysis adds the customer's allocation of 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro, 25 mW in all, on top of each macro's Liberty figure, so the macro figures hold both and are estimates. The activity comes from a simulation without cell delays, so glitch power is left out.
+Power at the workload of the testbench, in ``func`` mode at TT, is estimated at 47.1 mW in release 2.1 (run T), against 46.7 mW in release 2.0 and 107.1 mW in release 1.3. The standard cells take 17.7 mW of it, the twelve fetch-FIFO banks 3.3 mW and the output macro 1.1 mW from their typical Liberty views, and the clock gates 0.07 mW. The spare cells add only their leakage, since their inputs are tied. The analysis adds the customer's allocation of 2.0 mW for each fetch-FIFO macro and 1.0 mW for the output macro, 25 mW in all, on top of each macro's Liberty figure, so the macro figures hold both and are estimates. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Every register-file port has its own clock gate in release 2.0 (*ECHIZEN-PIP specification*, Clock gating and power), and the views charge 1.345 pJ at each edge of a macro clock pin, so a bank's power follows its enable rate. A power analysis of the chip must therefore take the macro clock pins' activity from simulation or from the enable rates, not from the clock's frequency. At the workload, the banks' ports were enabled in 0.4% to 5.6% of their clock's cycles, the output macro's ``wclk`` in 17.9% and its ``rclk`` in 60.4% (``runs/gate_rates.rst``). These rates are those of the workload run, which includes bring-up and shows 12 active lines of 16. No run measured them over a whole frame. The gated registers (the fetch engines' frame settings, the status packet and the two configuration copies) load a few times a frame, so their clock pins are nearly idle. In shift mode ``scan_en`` opens every gate, and the register files are clocked at every shift edge.
 
@@ -264,121 +264,151 @@ The port paths do not pass through a macro, so the Liberty views' port timing re
 Timing by mode and corner
 -------------------------
 
-The figures below are the sign-off timing of release 2.0, the sign-off run in the whole run of ``make signoff`` at commit 33113ec (run N of the README), at each corner with its own parasitics. ``scripts/timing_table.py`` writes the table from that run's timing reports. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
+The figures below are the sign-off timing of release 2.1, the sign-off run in the whole run of ``make signoff`` at commit 74b4a34 (run T of the README), at each corner with its own parasitics. ``make signoff`` writes the table with ``scripts/timing_table.py`` into ``build/flow/own/timing_table.rst``, and this one is that file of run T. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +42.7           0    0        +38.9          0    0
+func   SS      clk_fab     +185.4          0    0        +38.9          0    0
+func   SS      clk_pix     +1702.5         0    0        +44.3          0    0
+func   SS      path delay  +311.6          0    0        -              -    -
+func   TT      clk_core    +313.5          0    0        +25.1          0    0
+func   TT      clk_fab     +331.9          0    0        +25.1          0    0
+func   TT      clk_pix     +1777.1         0    0        +29.0          0    0
+func   TT      path delay  +381.0          0    0        -              -    -
+func   FF      clk_core    +458.1          0    0        +16.2          0    0
+func   FF      clk_fab     +394.7          0    0        +14.4          0    0
+func   FF      clk_pix     +1819.0         0    0        +17.6          0    0
+func   FF      path delay  +411.2          0    0        -              -    -
+shift  SS      scan_clk    +6259.6         0    0        +38.9          0    0
+shift  TT      scan_clk    +6379.5         0    0        +25.1          0    0
+shift  FF      scan_clk    +6442.1         0    0        +14.4          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +24.8 ps
+func, setup at SS: u_cfg.core_cfg[129]$_DFF_P_ to u_rgb2ycc.red_products[0][19]$_DFF_P_, +42.7 ps
 
-func, hold at FF: u_axi.fifo_wr_data[250]$_DFF_P_ to u_fifo_gfx.g_bank[3].u_ram.u_macro, +14.2 ps
+func, hold at FF: u_axi.fifo_wr_data[44]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.4 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6074.9 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6259.6 ps
 
-shift, hold at FF: dec1_push_base[2] to u_dec1.push_base[2]$_DFFE_PP_, +12.6 ps
+shift, hold at FF: u_axi.fifo_wr_data[44]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.4 ps
 
 The worst path of each mode, from the same reports:
 
 .. code-block:: text
 
    func, setup at SS
-   Startpoint: m_axi_arready (input port clocked by clk_fab)
-   Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by clk_fab)
-   Path Group: clk_fab
-                                           1.3264   data arrival time
-                                           1.3512   data required time
-                                           0.0248   slack (MET)
+   Startpoint: u_cfg.core_cfg[129]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_rgb2ycc.red_products[0][19]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Path Group: clk_core
+                                           1.0958   data arrival time
+                                           1.1385   data required time
+                                           0.0427   slack (MET)
 
    func, hold at FF
-   Startpoint: u_axi.fifo_wr_data[250]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
-   Endpoint: u_fifo_gfx.g_bank[3].u_ram.u_macro (rising edge-triggered flip-flop clocked by clk_fab)
+   Startpoint: u_axi.fifo_wr_data[44]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
+   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by clk_fab)
    Path Group: clk_fab
-                                           0.2007   data arrival time
-                                           0.1864   data required time
-                                           0.0142   slack (MET)
+                                           0.1971   data arrival time
+                                           0.1827   data required time
+                                           0.0144   slack (MET)
 
    shift, setup at SS
    Startpoint: m_axi_arready (input port clocked by scan_clk)
    Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           3.7638   data arrival time
-                                           9.8387   data required time
-                                           6.0749   slack (MET)
+                                           3.5880   data arrival time
+                                           9.8475   data required time
+                                           6.2596   slack (MET)
 
    shift, hold at FF
-   Startpoint: dec1_push_base[2] (input port clocked by scan_clk)
-   Endpoint: u_dec1.push_base[2]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Startpoint: u_axi.fifo_wr_data[44]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
+   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           0.1513   data arrival time
-                                           0.1388   data required time
-                                           0.0126   slack (MET)
+                                           0.1971   data arrival time
+                                           0.1827   data required time
+                                           0.0144   slack (MET)
 
-The setup path of ``func`` runs from an AXI input with its 560 ps external delay. The hold path of ``func`` is the write data of a fetch-FIFO bank, and that of ``shift`` a decoder input into its port register. The enables of the clock gates have their own path classes (*ECHIZEN-PIP specification*, Clock gating and power).
+The setup path of ``func`` runs from the graphics plane's settings into the colour converter's products. The hold path of both modes is the write data of a fetch-FIFO bank. The enables of the clock gates have their own path classes (*ECHIZEN-PIP specification*, Clock gating and power).
 
 The 1.2 GHz grade
 -----------------
 
 The 1.2 GHz grade is the same block, with the same RTL, outline, pins, straps and macros, laid out for ``clk_core`` at 1200 MHz (833.3 ps, setup uncertainty 25 ps). ``clk_fab``, ``clk_pix``, ``scan_clk``, the port budgets and the reset lengths are those of the 1.0 GHz grade, and the sections above apply to it but for the figures below. Its level is ``echizen_pip_1200``, and ``make views GRADE=1200`` writes its hand-off views into ``build/flow_1200/final/`` under the same file names. ``make check-views GRADE=1200`` checks them as above. In its SDC views the bounds that derive from the ``clk_core`` period are 833.3 ps (the crossings bounded to ``clk_core``, the test pins and the scan outputs) and 416.7 ps (``rst_core_n``). The two grades' views are not interchangeable, because synthesis and layout differ.
 
-Figures in this section come from release 2.0's whole run of ``make signoff GRADE=1200`` at commit 33113ec, built from a clean checkout (run P of the README), and its own checks (run Q).
+Figures in this section come from release 2.1's whole run of ``make signoff GRADE=1200`` at commit 74b4a34, built from a clean checkout (run V of the README), and its own checks (run W).
 
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing at each corner with its own parasitics, written by ``scripts/timing_table.py`` from the run's timing reports, in ps. No endpoint fails, so every TNS is zero.
+The sign-off timing at each corner with its own parasitics, in ps: the file ``build/flow_1200/own/timing_table.rst`` that ``make signoff GRADE=1200`` wrote with ``scripts/timing_table.py`` from run V's timing reports. No endpoint fails, so every TNS is zero.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +35.9           0    0        +37.3          0    0
+func   SS      clk_fab     +111.4          0    0        +37.2          0    0
+func   SS      clk_pix     +1654.2         0    0        +56.7          0    0
+func   SS      path delay  +158.2          0    0        -              -    -
+func   TT      clk_core    +245.6          0    0        +24.0          0    0
+func   TT      clk_fab     +261.4          0    0        +24.5          0    0
+func   TT      clk_pix     +1746.0         0    0        +32.3          0    0
+func   TT      path delay  +311.5          0    0        -              -    -
+func   FF      clk_core    +355.8          0    0        +15.7          0    0
+func   FF      clk_fab     +340.2          0    0        +13.4          0    0
+func   FF      clk_pix     +1796.8         0    0        +17.0          0    0
+func   FF      path delay  +337.9          0    0        -              -    -
+shift  SS      scan_clk    +6159.2         0    0        +37.2          0    0
+shift  TT      scan_clk    +6309.5         0    0        +24.0          0    0
+shift  FF      scan_clk    +6388.2         0    0        +12.8          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[172]$_DFF_P_ to u_window.co[8]$_DFF_P_, +32.3 ps
+func, setup at SS: u_cfg.core_cfg[182]$_DFF_P_ to u_window.co[8]$_DFF_P_, +35.9 ps
 
-func, hold at FF: u_axi.fifo_wr_data[58]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.5 ps
+func, hold at FF: m_axi_rdata[201] to u_axi.fifo_wr_data[201]$_DFF_P_, +13.4 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6116.0 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6159.2 ps
 
-shift, hold at FF: u_axi.fifo_wr_data[58]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.5 ps
+shift, hold at FF: dec1_push_base[11] to u_dec1.push_base[11]$_DFFE_PP_, +12.8 ps
 
 The worst path of each mode, from the same reports:
 
 .. code-block:: text
 
    func, setup at SS
-   Startpoint: u_cfg.core_cfg[172]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
+   Startpoint: u_cfg.core_cfg[182]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
    Endpoint: u_window.co[8]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
    Path Group: clk_core
-                                           0.9207   data arrival time
+                                           0.9171   data arrival time
                                            0.9530   data required time
-                                           0.0323   slack (MET)
+                                           0.0359   slack (MET)
 
    func, hold at FF
-   Startpoint: u_axi.fifo_wr_data[58]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
-   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by clk_fab)
+   Startpoint: m_axi_rdata[201] (input port clocked by clk_fab)
+   Endpoint: u_axi.fifo_wr_data[201]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
    Path Group: clk_fab
-                                           0.1862   data arrival time
-                                           0.1717   data required time
-                                           0.0145   slack (MET)
+                                           0.1460   data arrival time
+                                           0.1327   data required time
+                                           0.0134   slack (MET)
 
    shift, setup at SS
    Startpoint: m_axi_arready (input port clocked by scan_clk)
    Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           3.7184   data arrival time
-                                           9.8344   data required time
-                                           6.1160   slack (MET)
+                                           3.6692   data arrival time
+                                           9.8284   data required time
+                                           6.1592   slack (MET)
 
    shift, hold at FF
-   Startpoint: u_axi.fifo_wr_data[58]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by scan_clk)
+   Startpoint: dec1_push_base[11] (input port clocked by scan_clk)
+   Endpoint: u_dec1.push_base[11]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
    Path Group: scan_clk
-                                           0.1862   data arrival time
-                                           0.1717   data required time
-                                           0.0145   slack (MET)
+                                           0.1416   data arrival time
+                                           0.1288   data required time
+                                           0.0128   slack (MET)
 
-The worst setup path of ``func`` runs from the inset settings into the window's outer coverage. The worst hold path of both modes is the write data of a fetch-FIFO bank.
+The worst setup path of ``func`` runs from the inset settings into the window's outer coverage. The worst hold path of ``func`` runs from an AXI read-data input into its capture register, and that of ``shift`` from a decoder input into its port register.
 
 Clocks
 ~~~~~~
@@ -388,19 +418,19 @@ The insertion delay from each clock pin to the block's sinks, from the clock rep
 ============  =================  ============  =================  ============
 clock         latest sink at SS  spread at SS  latest sink at FF  spread at FF
 ============  =================  ============  =================  ============
-``clk_core``  224.0 ps           61.6 ps       155.4 ps           50.2 ps
-``clk_fab``   205.2 ps           29.5 ps       138.7 ps           27.8 ps
-``clk_pix``   176.6 ps           21.4 ps       110.7 ps           19.1 ps
+``clk_core``  184.1 ps           18.9 ps       123.0 ps           16.2 ps
+``clk_fab``   190.2 ps           17.8 ps       123.8 ps           16.2 ps
+``clk_pix``   173.4 ps           8.1 ps        108.4 ps           6.8 ps
 ============  =================  ============  =================  ============
 
-The mean ``clk_core`` register arrival is 185.0 ps at SS and 124.9 ps at FF. The limits are those of the 1.0 GHz grade, 350 ps at the latest sink and 80 ps of spread. The ``clk_core`` spread is wider than at 1.0 GHz because the gate of one graphics bank, ``u_fifo_gfx.g_bank[0]``, lands its ``rclk`` 39.1 ps after the register mean at SS, and the main plane's banks land about 20 ps before it. Its feed net's other loads landed 36.6 ps later than before the gates joined, already behind a BUFx16f, the largest tree buffer, so the clock-tree stage could not upsize it (the stage's log in ``build/flow_1200/logs/8_cts.out``).
+The mean ``clk_core`` register arrival is 174.5 ps at SS and 115.9 ps at FF. The limits are those of the 1.0 GHz grade, 350 ps at the latest sink and 80 ps of spread. In release 2.0 the ``clk_core`` spread was 61.6 ps at SS, because the gate of one graphics bank hung on a tree net whose other loads landed 36.6 ps late. The register-file gates now hang on feed buffers of their own, and the feed nets' other loads land at most 2.6 ps later than before the gates (own check ``feed_nets`` of run W, ``runs/clock_tree_feed.rst``).
 
 Skew schedule
 ~~~~~~~~~~~~~
 
-No ``clk_core`` skew group is scheduled in this grade either, so the grade's schedule file (``constraints/clk_core_skew_1200.tcl``) is empty and the views carry no offsets. Synthesis at the grade's period closed the classes that limit it, and none of them can take an offset that its neighbours pay for (*ECHIZEN-PIP specification*, Skew schedule). The bank ``rclk`` pins arrive between -22.5 and +39.1 ps of the mean ``clk_core`` register arrival at SS and between -18.2 and +30.5 ps at FF, and the output FIFO's ``wclk`` at -21.6 and -19.7 ps. The hold of the short paths beside the banks, at FF: ``clk_fab`` write data into the banks +16.3 ps, scan shift into the SI pins +15.3 ps, ``raddr`` and ``ren`` into the banks +22.6 ps (the layout tool's timing of the path classes).
+No ``clk_core`` skew group is scheduled in this grade either, so the grade's schedule file (``constraints/clk_core_skew_1200.tcl``) is empty and the views carry no offsets. Synthesis at the grade's period closed the classes that limit it, and none of them can take an offset that its neighbours pay for (*ECHIZEN-PIP specification*, Skew schedule). The bank ``rclk`` pins and the output FIFO's ``wclk`` arrive between -9.4 and +9.5 ps of the mean ``clk_core`` register arrival at SS and between -9.2 and +7.0 ps at FF (the path-class step of run W).
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 48.0 mW, against 115.1 mW in release 1.3, and the static IR drop is 1.03% on ``VDD`` (7.2 mV) and 0.97% on ``VSS`` (6.8 mV), both at the output macro, within the 3% share. The workload runs ``clk_core`` at the grade's period (0.833 ns at the bench's 1 ps), so these figures hold the activity of 1.2 GHz. The standard cells and clock gates take 18.6 mW, the twelve banks 3.3 mW and the output macro 1.1 mW from their typical Liberty views, to which the analysis adds the 25 mW allocation as in the 1.0 GHz grade. The banks take the same power as at 1.0 GHz, because the workload enables them at the same edges. The straps are as in the 1.0 GHz grade.
+The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 48.2 mW, against 48.0 mW in release 2.0 and 115.1 mW in release 1.3, and the static IR drop is 1.03% on ``VDD`` (7.2 mV) and 0.97% on ``VSS`` (6.8 mV), both at the output macro, within the 3% share. The workload runs ``clk_core`` at the grade's period (0.833 ns at the bench's 1 ps), so these figures hold the activity of 1.2 GHz. The standard cells and clock gates take 18.8 mW, the twelve banks 3.3 mW and the output macro 1.1 mW from their typical Liberty views, to which the analysis adds the 25 mW allocation as in the 1.0 GHz grade. The banks take the same power as at 1.0 GHz, because the workload enables them at the same edges. The straps are as in the 1.0 GHz grade.

@@ -674,6 +674,34 @@ No figure got worse. The mutant draw, its verdicts and the four survivors are th
 the bench's ``rtl_simulation_s`` was 25.4 s at 1.0 GHz and 28.9 s at 1.2 GHz, within the command's 40 s. The
 four-state runs are ``make bench-xstate`` at each grade on the same tree, with no unknown sample.
 
+Release 2.1
+-----------
+
+Release 2.1 changes no RTL. It adds the reset-edge case to ``resets`` and runs the whole frame on the
+bench's own models of the clock-gate cells (both above), and its layouts carry spare cells, whose inputs
+are tied and outputs open, so the gate-level runs and equivalence see them as cells that drive nothing.
+Results of the release 2.1 runs at commit 74b4a34 (runs T to W of the README):
+
+==============================  ==============================  ==============================
+check                           1.0 GHz (``echizen_pip``)       1.2 GHz (``echizen_pip_1200``)
+==============================  ==============================  ==============================
+sign-off bench check            17 of 17 items, 12 of 12 runs,  17 of 17 items, 12 of 12 runs,
+                                37.9 s of simulation            ``clk_core`` at 0.833 ns, 35.6 s
+coverage                        99.3% lines (1,456 of 1,466),   99.3% lines, 98.8% branches
+                                98.8% branches (573 of 580)
+mutants                         93.3% (28 of 30), control 90%   93.3% (28 of 30), control 90%
+                                (18 of 20)                      (18 of 20)
+faults                          18 of 18, all by the bench      18 of 18, all by the bench
+gate-level runs                 24 of 24 items                  24 of 24 items
+four-state runs                 12 of 12                        12 of 12
+read-error reset run            3 of 3 packets                  3 of 3 packets
+whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels, 0 differ,
+                                8,298,720 cycles, 96 s          8,298,720 cycles, 73 s
+==============================  ==============================  ==============================
+
+The four mutant survivors are those of releases 1.2 to 2.0. The fault ``beatnoreset`` is caught by
+``+test=resets`` in both grades: ``BENCH FAIL`` in the faults check of runs T and V.
+
 What is not checked
 -------------------
 

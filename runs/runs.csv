@@ -32,3 +32,7 @@ release_1_3_1200,ee9a173,eco 12_final,28.0,0,15.4,-,0,8266.8,-,release_1_3.rst
 gating_trial_1000,6b9c18d,12_final,32.7,0,14.8,-,0,8163.6,-,release_2_0.rst
 release_2_0_1000,33113ec,12_final,24.8,0,12.6,-,0,8145.0,62.2,release_2_0.rst
 release_2_0_1200,33113ec,12_final,32.3,0,14.5,-,0,8238.8,62.7,release_2_0.rst
+clock_tree_feed_1000,5aac0f8,12_final,36.2,0,15.1,-,0,-,-,clock_tree_feed.rst
+clock_tree_feed_1200,5aac0f8,12_final,27.6,0,15.1,-,0,-,-,clock_tree_feed.rst
+release_2_1_1000,74b4a34,12_final,42.7,0,14.4,-,0,8291.6,63.0,release_2_1.rst
+release_2_1_1200,74b4a34,12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_1.rst
