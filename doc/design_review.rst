@@ -389,7 +389,7 @@ Failure cases of the second revision, which gates the register files' clocks and
    * - 49
      - The missing reset of ``error_beat`` was taken as equivalent, but it lets a beat accepted in the cycle before the synchronized fabric reset falls count after the reset. No run of the locked bench fails on it.
      - moderate
-     - The RTL has the reset. The project's directed run of ``axi_read`` and ``status`` across a fabric reset catches the fault, and the faults entry ``beatnoreset`` names it.
+     - The RTL has the reset. The project's directed run of ``axi_read`` and ``status`` across a fabric reset catches the fault, and the faults entry ``beatnoreset`` named it in release 2.0. From release 2.1 the bench catches it too (row 52).
      - ``make read-error-reset``; sign-off faults check, 18 faults
      - runs N to Q, pass
    * - 50
