@@ -1,34 +1,34 @@
 name,figure,value
 echizen_pip,bench_fastpix_line_overhead,2
 echizen_pip,bench_frame_cycles,8.29872e+06
-echizen_pip,cell_area_um2,8145.04
+echizen_pip,cell_area_um2,8291.65
 echizen_pip,core_area_um2,18985
 echizen_pip,die_area_um2,20266.2
 echizen_pip,excepted_endpoints,24630
 echizen_pip,exceptions,22
-echizen_pip,hold_slack_ns,0.012583
+echizen_pip,hold_slack_ns,0.014365
 echizen_pip,max_delays_ns,6.27
 echizen_pip,period_ns,1
-echizen_pip,power_mw,46.658
-echizen_pip,setup_slack_ns,0.024797
+echizen_pip,power_mw,47.0758
+echizen_pip,setup_slack_ns,0.042714
 echizen_pip,synth_cells,44954
 echizen_pip,timed_endpoints,58805
-echizen_pip,wire_length_um,309057
+echizen_pip,wire_length_um,317942
 echizen_pip_1200,bench_fastpix_line_overhead,2
 echizen_pip_1200,bench_frame_cycles,8.29872e+06
-echizen_pip_1200,cell_area_um2,8238.82
+echizen_pip_1200,cell_area_um2,8281.13
 echizen_pip_1200,core_area_um2,18985
 echizen_pip_1200,die_area_um2,20266.2
 echizen_pip_1200,excepted_endpoints,24630
 echizen_pip_1200,exceptions,22
-echizen_pip_1200,hold_slack_ns,0.014538
+echizen_pip_1200,hold_slack_ns,0.012757
 echizen_pip_1200,max_delays_ns,6.02
 echizen_pip_1200,period_ns,0.833333
-echizen_pip_1200,power_mw,48.0222
-echizen_pip_1200,setup_slack_ns,0.032292
+echizen_pip_1200,power_mw,48.2053
+echizen_pip_1200,setup_slack_ns,0.035912
 echizen_pip_1200,synth_cells,45248
 echizen_pip_1200,timed_endpoints,58805
-echizen_pip_1200,wire_length_um,311324
+echizen_pip_1200,wire_length_um,318302
 echizen_pip_1200_eco,bench_fastpix_line_overhead,2
 echizen_pip_1200_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_1200_eco,cell_area_um2,8266.85
