@@ -130,3 +130,4 @@ clean-flow:
 	rm -rf $(FLOW)
 
 -include flow/back_end.mk
+-include eco/eco.mk

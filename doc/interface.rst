@@ -224,7 +224,8 @@ beat  fields
 3     [39:0] graphics base of the frame, [47:40] graphics error beats
 4     [15:0] main repeats, [31:16] main drops, [47:32] inset repeats, [63:48] inset drops
 5     [31:0] pixels issued in the frame
-6     [31:0] active cycles of the frame, [32] underflow, [33] frame restarted, ``tlast``
+6     [31:0] active cycles of the frame, [32] underflow, [33] frame restarted, [34] configuration
+      packet discarded (release 2.2), ``tlast``
 ====  ==================================================================================
 
 Repeat and drop counts are totals since ``rst_fab_n`` and wrap at 16 bits. Pixels issued and active cycles are counted in ``clk_core`` from one vsync event to the next. An active cycle is a clk_core cycle in which a line has been requested and not fully issued, and issue is not blocked by output credit.
@@ -243,6 +244,30 @@ Each count saturates at 255. A beat counts in the packet of the first vsync even
 When a packet is skipped, its error beats are not lost. They add into the counts of the next packet sent, which still saturate at 255.
 
 ``rst_fab_n`` clears the counts. Error beats that are not in a packet sent whole when ``rst_fab_n`` is asserted are never reported, including those of a packet that was being sent. A ``rst_core_n`` or ``rst_pix_n`` alone leaves the counts alone. The frame restart that it causes drops the owed beats, and error beats among them count in the packet of the frame in which they are accepted.
+
+Discarded configuration packets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 34 of beat 6 is set when at least one configuration packet has been discarded since the last packet sent, so that software can tell that its settings will never apply. It is in the builds of release 2.2 of both speed grades. Release 2.1 and earlier builds read it as zero.
+
+A packet is discarded in these cases, and in no other:
+
+==============================================  ====================================================
+packet                                          beat at which the discard counts
+==============================================  ====================================================
+header beat that carries ``tlast``              the header
+header with ``count`` 0                         the next ``tlast``, which ends the discarded beats
+``tlast`` before the last data beat             that ``tlast``
+last data beat without ``tlast``                the next ``tlast``, which ends the discarded beats
+==============================================  ====================================================
+
+A packet that writes indexes above ``0x1b`` is whole and is not discarded, even when all of its data beats fall above ``0x1b``. A discard counts once, at the ``tlast`` that ends it, even when its beats span one or more vsync events.
+
+The discard counts in the packet of the first vsync event that the fabric side sees in the clk_fab cycle in which that ``tlast`` is accepted or in a later one, by the same rule as an error beat (Read errors). A discard whose ``tlast`` is accepted in the event's own clk_fab cycle is therefore reported in the packet of the frame that ended at that event, and one accepted in the next cycle in the following packet. The flag is taken into the packet at the same instant as the error counts.
+
+When a status packet is skipped, its flag is not lost. It is reported in the next packet sent.
+
+``rst_fab_n`` clears the flag and the packet parser. A discard that is not in a packet sent whole when ``rst_fab_n`` is asserted is never reported. After the reset the parser takes the next accepted beat as a header, so the beats that remain of a packet cut by the reset are parsed as a packet of their own. A ``rst_core_n`` or ``rst_pix_n`` alone leaves the flag and the parser alone, and the flag is reported in the first packet sent after the frame restart.
 
 Decoder ports
 -------------
