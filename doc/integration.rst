@@ -434,3 +434,160 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 48.2 mW, against 48.0 mW in release 2.0 and 115.1 mW in release 1.3, and the static IR drop is 1.03% on ``VDD`` (7.2 mV) and 0.97% on ``VSS`` (6.8 mV), both at the output macro, within the 3% share. The workload runs ``clk_core`` at the grade's period (0.833 ns at the bench's 1 ps), so these figures hold the activity of 1.2 GHz. The standard cells and clock gates take 18.8 mW, the twelve banks 3.3 mW and the output macro 1.1 mW from their typical Liberty views, to which the analysis adds the 25 mW allocation as in the 1.0 GHz grade. The banks take the same power as at 1.0 GHz, because the workload enables them at the same edges. The straps are as in the 1.0 GHz grade.
+
+Measured timing and power
+-------------------------
+
+The figures of release 2.1 come from the whole runs of ``make signoff`` and ``make signoff GRADE=1200``, both with ``--record`` and from one clean checkout of commit 74b4a34: the sign-off runs (runs T and V) and the own checks of the same runs (runs U and W). Runs X and Y are ``signoff run --release`` of the two configurations on that build (``runs/release_2_1.rst``). Release 2.0's figures are those of runs N to Q at commit 33113ec (``runs/release_2_0.rst``). Paths through the register files, power and IR drop rest on the kit's typical-only register-file views and are estimates (see Estimates).
+
+Targets of the 1.0 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  =====================  =======================  =======================  ======
+target                                  limit                  release 2.0              release 2.1              runs
+======================================  =====================  =======================  =======================  ======
+setup at SS (func), worst               slack >= 0 at 1.0 GHz  +24.8 ps (clk_fab),      +42.7 ps (clk_core,      T
+                                                               +36.3 ps clk_core        colour converter),
+                                                                                        +185.4 ps clk_fab
+setup at SS (shift, scan_clk 100 MHz)   slack >= 0             +6.07 ns                 +6.26 ns                 T
+hold at SS, TT and FF, both modes       slack >= 0             +12.6 ps (FF, shift),    +14.4 ps (FF, both       T
+                                                               +14.2 ps func            modes)
+clock-gate enables, setup SS / hold FF  slack >= 0             +310.2 / +80.5 ps        +307.8 / +63.4 ps        U
+                                                               (registers), +590.5 /    (registers), +435.5 /
+                                                               +92.9 ps (macros)        +48.6 ps (macros)
+insertion delay at the latest sink      at most 350 ps         200.6 ps clk_core,       208.6 ps clk_core,       U
+                                                               211.5 clk_fab (SS)       214.5 clk_fab (SS)
+skew outside scheduled groups           at most 80 ps          34.4 ps clk_core, 21.3   13.3 ps clk_core, 19.2   U
+                                                               clk_fab (SS)             clk_fab (SS)
+feed nets of the register-file gates    other loads at most    +11.7 ps after           +3.0 ps, 6 nets          U
+                                        5 ps later             upsizing, 7 nets
+clock slew at TT                        at most 60 ps          34.7 ps                  28.3 ps                  T
+hold buffers                            under 10% of area      3.27%                    3.34%                    U
+SLVT cells                              at most 35%            5.13%                    5.59%                    U
+static IR drop per rail                 at most 3%             1.03% VDD, 0.97% VSS     1.03% VDD, 0.97% VSS     T
+power (workload, TT)                    goal at most 60 mW     46.7 mW                  47.1 mW                  T
+starting utilization, outline           53% to 55%, 2:1,       54.01%, 20,266 um2       54.01%, 54.44% with the  U
+                                        frozen                                          spares, 20,266 um2
+spare cells                             about 1% of the        none                     754 cells, 81.9 um2,     U
+                                        standard-cell area                              0.99% of 8,291.6 um2
+frame cycles (workload, 2160 lines)     at most 8,300,000      8,298,720                8,298,720 (bench and     T, U
+                                                                                        whole frame)
+whole-frame run                         at most 2,700 s        4,760 s                  96 s                     U
+size                                    about 50,000 cells     52,824 placed, 44,954    54,009 placed (754       T
+                                                               synthesized              spares), 44,954
+                                                                                        synthesized
+wire length                             none                   309,057 um               317,942 um               T
+DRC, LVS, routing, 13 macros            clean                  clean                    clean                    T
+bench, coverage, mutants                all pass, 90%          12 of 12, 99.3% lines,   12 of 12, 99.3% lines,   T
+                                                               98.8% branches, 93.3%    98.8% branches, 93.3%
+                                                               and 90% mutants          and 90% mutants
+faults of the read error counts         all caught             18 of 18, one by a       18 of 18, all by the     T
+                                                               directed own run         bench
+own checks                              all met                83 of 83                 90 of 90                 U
+======================================  =====================  =======================  =======================  ======
+
+Targets of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  =====================  =======================  =======================  ======
+target                                  limit                  release 2.0              release 2.1              runs
+======================================  =====================  =======================  =======================  ======
+setup at SS (func), worst               slack >= 0 at 1.2 GHz  +32.3 ps (clk_core,      +35.9 ps (clk_core,      V
+                                        (833.3 ps, 25 ps)      window)                  window)
+setup at SS (shift, scan_clk 100 MHz)   slack >= 0             +6.12 ns                 +6.16 ns                 V
+hold at SS, TT and FF, both modes       slack >= 0             +14.5 ps (FF)            +12.8 ps (FF, shift),    V
+                                                                                        +13.4 ps func
+clock-gate enables, setup SS / hold FF  slack >= 0             +252.4 / +86.4 ps        +250.9 / +84.9 ps        W
+                                                               (registers), +383.0 /    (registers), +419.6 /
+                                                               +75.8 ps (macros)        +74.6 ps (macros)
+insertion delay at the latest sink      at most 350 ps         224.0 ps clk_core,       184.1 ps clk_core,       W
+                                                               205.2 clk_fab (SS)       190.2 clk_fab (SS)
+skew outside scheduled groups           at most 80 ps          61.6 ps clk_core, 29.5   18.9 ps clk_core, 17.8   W
+                                                               clk_fab (SS)             clk_fab (SS)
+feed nets of the register-file gates    other loads at most    +36.6 ps after           +2.6 ps, 3 nets          W
+                                        5 ps later             upsizing, 8 nets
+clock slew at TT                        at most 60 ps          30.3 ps                  30.0 ps                  V
+hold buffers                            under 10% of area      3.57%                    3.28%                    W
+SLVT cells                              at most 35%            7.06%                    7.92%                    W
+static IR drop per rail                 at most 3%             1.03% VDD, 0.97% VSS     1.03% VDD, 0.97% VSS     V
+power (workload, TT)                    goal at most 66 mW     48.0 mW                  48.2 mW                  V
+starting utilization, outline           53% to 55%, 2:1,       54.11%, 20,266 um2       54.11%, 54.54% with the  W
+                                        frozen                                          spares, 20,266 um2
+spare cells                             about 1% of the        none                     754 cells, 81.9 um2,     W
+                                        standard-cell area                              0.99% of 8,281.1 um2
+frame cycles (workload, 2160 lines)     at most 8,300,000      8,298,720                8,298,720 (bench and     V, W
+                                                                                        whole frame)
+whole-frame run                         at most 2,700 s        4,975 s                  73 s                     W
+size                                    about 50,000 cells     53,625 placed, 45,248    53,836 placed (754       V
+                                                               synthesized              spares), 45,248
+                                                                                        synthesized
+wire length                             none                   311,324 um               318,302 um               V
+DRC, LVS, routing, 13 macros            clean                  clean                    clean                    V
+bench, coverage, mutants                all pass, 90%          12 of 12 at 0.833 ns,    12 of 12 at 0.833 ns,    V
+                                                               99.3% lines, 98.8%       99.3% lines, 98.8%
+                                                               branches, 93.3% and      branches, 93.3% and
+                                                               90% mutants              90% mutants
+faults of the read error counts         all caught             18 of 18, one by a       18 of 18, all by the     V
+                                                               directed own run         bench
+own checks                              all met                83 of 83                 87 of 87                 W
+======================================  =====================  =======================  =======================  ======
+
+The own checks of release 2.1 count 90 items at 1.0 GHz and 87 at 1.2 GHz because they hold each feed net of the register-file gates as an item, six and three.
+
+Power by part
+~~~~~~~~~~~~~
+
+Sign-off power at the workload, ``func`` mode at TT, in mW, by part, from the power reports of runs N and P (release 2.0) and T and V (release 2.1). The goals are the project's own.
+
+======================================  ====================  ====================  ====================  ====================
+part                                    1.0 GHz, release 2.0  1.0 GHz, release 2.1  1.2 GHz, release 2.0  1.2 GHz, release 2.1
+======================================  ====================  ====================  ====================  ====================
+standard cells, clock gates included    17.2                  17.7                  18.6                  18.8
+twelve fetch-FIFO banks                 3.3                   3.3                   3.3                   3.3
+output macro                            1.1                   1.1                   1.1                   1.1
+allocation of the 13 macros             25.0                  25.0                  25.0                  25.0
+total (``power_mw``)                    46.7                  47.1                  48.0                  48.2
+goal                                    at most 60            at most 60            at most 66            at most 66
+======================================  ====================  ====================  ====================  ====================
+
+Timing tables
+~~~~~~~~~~~~~
+
+``make signoff`` writes the table of its own sign-off run into ``build/flow/own/timing_table.rst`` (``build/flow_1200/own/`` for the 1.2 GHz grade) with ``scripts/timing_table.py``. The release 2.1 tables in Timing by mode and corner (run T) and in The 1.2 GHz grade, Timing by mode and corner (run V), are those files, copied whole before the release runs. Their headers say "with uncommitted changes" because the ``--record`` of the same run had just rewritten ``runs/signoff.csv``.
+
+Release 2.0's tables, which ``scripts/timing_table.py`` wrote again from the timing reports of runs N and P, are in ``runs/release_2_0.rst``, Timing by mode and corner.
+
+Releases
+--------
+
+Release 2.0 is the second revision. It gates each register-file port's clock by its enable and the clocks of the fetch engines' and status packet's registers, which halves the power at the workload. Release 2.1 rebuilds that revision in both grades on the frozen outline, with 754 spare cells in the base layers for metal-only fixes and the register-file gates fed from clock buffers of their own, which brings the 1.2 GHz grade's ``clk_core`` skew back under 20 ps.
+
+Release 2.1 is commit 74b4a34. It holds both grades, built from one clean checkout of that commit by ``make signoff`` and then ``make signoff GRADE=1200``, both with ``--record``, and judged by ``signoff run --release`` of each configuration, one run after the other (``runs/release_2_1.rst``). The exit status of every run was recorded. Both release runs (X and Y) ended SIGNOFF PASS with 30 checks passed. The hand-off views come from ``make views`` and ``make views GRADE=1200`` on that build. CI (``.ci/run``) passed at that commit from a clean clone with an empty ``HOME`` in 859 s, on three cores beside the 1.0 GHz run. The commits after it up to the release record (commit 9355df8) change only documents and records.
+
+Release 2.0 is commit 33113ec (``runs/release_2_0.rst``). RTL freeze of revision 2 is declared at commit e2c72a2, the last RTL change of this revision. Its RTL changes beyond the fold of release 1.3's patches are the clock gates of commit e243d08, with their reason from release 1.3's power report, and commit e2c72a2, which instantiates the register-file gate in the RVT flavour that the kit's cell models cover.
+
+Release 1.3 is commit ee9a173 (``runs/release_1_3.rst``). That commit rebuilds release 1.3 and its ECO flow: the ECO levels ``echizen_pip_eco`` and ``echizen_pip_1200_eco`` on release 1.2's routed layout, with the patches and stage scripts in its ``eco/``. Release 2.0 took those patches into the sources and retired the ECO levels. Release 1.2 is commit 37e1bc4 (``runs/release_1_2.rst``), release 1.1 commit 9624f9d (``runs/release_1_1.rst``) and release 1.0 commit 38bac43 (``runs/release.rst``).
+
+Release 2.1 status
+~~~~~~~~~~~~~~~~~~
+
+Both grades of release 2.1 are signed off.
+
+- 1.0 GHz, closed: the sign-off run in ``make signoff`` at commit 74b4a34 (run T) ended SIGNOFF PASS with 29 checks passed and five not applicable (among them record, which that run wrote). All 90 items of the own checks were met (run U), the whole frame and the four-state runs among them, and ``make signoff`` exited 0. The release run (X) ended SIGNOFF PASS with 30 checks passed, the record (17 of 17) among them, and exited 0. Power at the workload is 47.1 mW against the goal of 60 mW.
+- 1.2 GHz, closed: the sign-off run in ``make signoff GRADE=1200`` at commit 74b4a34 (run V) ended SIGNOFF PASS with 29 checks passed and five not applicable. All 87 items of the own checks were met (run W), the whole frame at 0.833 ns among them, and ``make signoff`` exited 0. The release run (Y) ended SIGNOFF PASS with 30 checks passed, the record (17 of 17) among them, and exited 0. Power at the workload is 48.2 mW against the goal of 66 mW.
+- The register-file gates now hang on feed buffers of their own (``runs/clock_tree_feed.rst``). The 1.2 GHz grade's ``clk_core`` skew at SS fell from 61.6 ps to 18.9 ps, and the 1.0 GHz grade's from 34.4 ps to 13.3 ps. No feed net's other loads land more than 3.0 ps later than before the gates.
+- 754 spare cells in 26 groups (81.9 um2, 0.99% of the standard-cell area) sit locked in the base layers for metal-only fixes, two spare flops a group among them (*ECHIZEN-PIP specification*, Spare cells). They take the starting utilization from 54.01% to 54.44% at 1.0 GHz and from 54.11% to 54.54% at 1.2 GHz. With them, the layout's wire length grew by 2.9% and 2.2%, past the record's 2% band, and the ``--record`` of runs T and V wrote the new record that the release runs compared.
+- The whole-frame run takes 96 s at 1.0 GHz and 73 s at 1.2 GHz, from 4,760 s and 4,975 s. The kit's clock-gate models kept the simulator at its slow pace, and the run now uses the bench's own two-state models of the two gate cells, with the same logs (``runs/whole_frame_speed.rst``). Its limit is 900 s.
+- The bench's ``resets`` run now holds an error beat over the edge at which the synchronized fabric reset asserts, so the bench catches the missing reset of ``error_beat`` (fault ``beatnoreset``), and all 18 faults are caught by the bench in both grades. ``make read-error-reset`` stays as an own check.
+- The one list of open items is ``signoff/pending``, which is empty at release 2.1. ``make signoff`` removes the file when no item is open.
+- The outline is frozen in ``flow/settings.tcl`` (3,607 sites by 361 rows). RTL freeze of revision 2 is declared at commit e2c72a2, and release 2.1 changes no RTL.
+
+Left open or unchecked in both grades:
+
+- In the rtl check, 289 (1.0 GHz) and 288 (1.2 GHz) of 35,868 compare points rest on random runs, which found no difference, and not on a proof, as 294 and 290 did in release 2.0.
+- The drc check runs its deck on 44 of the die's 220 windows and does not say which.
+- Four mutants survive within the bars in each grade, the same four as in release 1.2 (*ECHIZEN-PIP verification*).
+- Register-file timing, power and IR drop are estimates, because the kit's register-file views are typical only.
+- No metal-only fix has been made with the spares, so the fix procedure and its frozen check in *ECHIZEN-PIP specification*, Metal-only fixes, have not been run.
+- The whole-frame run's gate models suit two-state simulation only, and the kit's models still serve every other simulation.
+- For a later ECO: the routed hold repair of release 1.3's ECO padded about 125 buffers at start ends to mend three ends that missed, because that stage's timing read a few ps below the sign-off run's. An ECO's repair should aim only at the ends that the sign-off timing misses.

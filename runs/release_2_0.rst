@@ -134,6 +134,78 @@ frame cycles (bench)                     8,298,720                   8,298,720
 The power, IR drop and timing figures come from runs N and P, the clock, utilization and cell-target
 figures from the own checks of runs O and Q.
 
+Timing by mode and corner
+-------------------------
+
+Sign-off timing in ps, at each corner with its own parasitics. No endpoint fails, so every TNS is zero.
+``path delay`` holds the bounded crossings and asynchronous inputs.
+
+The README's timing tables of release 2.0 were committed in cf3188b with their header and rules but no
+rows, and they stayed so until release 2.1. The timing reports of runs N and P were still in the
+release 2.0 build folder, and ``scripts/timing_table.py`` wrote the tables below again from them.
+Release 2.0's timing stands as that release signed it off: every group met setup and hold in both modes
+at every corner.
+
+The 1.0 GHz grade, release 2.0 (run N, commit 33113ec):
+
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +36.3           0    0        +33.4          0    0
+func   SS      clk_fab     +24.8           0    0        +35.7          0    0
+func   SS      clk_pix     +1694.8         0    0        +50.4          0    0
+func   SS      path delay  +233.3          0    0        -              -    -
+func   TT      clk_core    +306.3          0    0        +23.9          0    0
+func   TT      clk_fab     +207.1          0    0        +24.9          0    0
+func   TT      clk_pix     +1774.2         0    0        +31.3          0    0
+func   TT      path delay  +415.8          0    0        -              -    -
+func   FF      clk_core    +449.0          0    0        +15.9          0    0
+func   FF      clk_fab     +304.2          0    0        +14.2          0    0
+func   FF      clk_pix     +1818.9         0    0        +17.9          0    0
+func   FF      path delay  +435.4          0    0        -              -    -
+shift  SS      scan_clk    +6074.9         0    0        +22.2          0    0
+shift  TT      scan_clk    +6257.0         0    0        +17.4          0    0
+shift  FF      scan_clk    +6352.7         0    0        +12.6          0    0
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+func, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +24.8 ps
+
+func, hold at FF: u_axi.fifo_wr_data[250]$_DFF_P_ to u_fifo_gfx.g_bank[3].u_ram.u_macro, +14.2 ps
+
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6074.9 ps
+
+shift, hold at FF: dec1_push_base[2] to u_dec1.push_base[2]$_DFFE_PP_, +12.6 ps
+
+The 1.2 GHz grade, release 2.0 (run P, commit 33113ec):
+
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +32.3           0    0        +35.5          0    0
+func   SS      clk_fab     +66.7           0    0        +35.5          0    0
+func   SS      clk_pix     +1654.5         0    0        +56.3          0    0
+func   SS      path delay  +177.6          0    0        -              -    -
+func   TT      clk_core    +250.9          0    0        +23.6          0    0
+func   TT      clk_fab     +240.9          0    0        +23.1          0    0
+func   TT      clk_pix     +1747.2         0    0        +32.3          0    0
+func   TT      path delay  +315.6          0    0        -              -    -
+func   FF      clk_core    +369.9          0    0        +15.9          0    0
+func   FF      clk_fab     +334.2          0    0        +14.5          0    0
+func   FF      clk_pix     +1799.0         0    0        +17.4          0    0
+func   FF      path delay  +340.4          0    0        -              -    -
+shift  SS      scan_clk    +6116.0         0    0        +35.5          0    0
+shift  TT      scan_clk    +6288.9         0    0        +23.1          0    0
+shift  FF      scan_clk    +6381.0         0    0        +14.5          0    0
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+func, setup at SS: u_cfg.core_cfg[172]$_DFF_P_ to u_window.co[8]$_DFF_P_, +32.3 ps
+
+func, hold at FF: u_axi.fifo_wr_data[58]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.5 ps
+
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6116.0 ps
+
+shift, hold at FF: u_axi.fifo_wr_data[58]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.5 ps
+
 Notes
 -----
 
