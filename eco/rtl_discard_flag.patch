@@ -118,12 +118,13 @@ diff -ru a/rtl/status.sv b/rtl/status.sv
    // drive the beats
    assign m_axis_stat_tvalid = (state == SEND);
    assign m_axis_stat_tlast = (beat == 3'(PACKET_BEATS - 1));
-@@ -297,7 +324,7 @@
-       3'd3: m_axis_stat_tdata = {16'd0, packet_errors[2], packet_gfx_base};
-       3'd4: m_axis_stat_tdata = {packet_drops[1], packet_repeats[1], packet_drops[0], packet_repeats[0]};
-       3'd5: m_axis_stat_tdata = {32'd0, packet_pixels};
--      3'd6: m_axis_stat_tdata = {30'd0, packet_restarted, packet_underflow, packet_active};
-+      3'd6: m_axis_stat_tdata = {29'd0, packet_discarded, packet_restarted, packet_underflow, packet_active};
+@@ -300,6 +327,9 @@
+       3'd6: m_axis_stat_tdata = {30'd0, packet_restarted, packet_underflow, packet_active};
        default: m_axis_stat_tdata = '0;
      endcase
++
++    // Add the discard flag behind the beat select, whose logic then stays as it was
++    m_axis_stat_tdata[34] = m_axis_stat_tdata[34] | (m_axis_stat_tlast && packet_discarded);
    end
+ 
+ endmodule

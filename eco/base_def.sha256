@@ -1,0 +1,2 @@
+7f51de0776d9be8b3e9ff8e7a56768c8973451bc27d0d7acee2d1314e7ae0945  1000
+ab5834bf68f903e02e62a041c543da0f5cf55dc7e40cffd43e73916b56de7672  1200
