@@ -158,10 +158,13 @@ proc distance {inst x y} {
 }
 
 # Nets of the base that clock registers, by their clock's root
+# A net that clocks only clock gates sits higher in the tree, and its arrival is about
+# 40 ps early for a register (run ME1).
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match spare_* [$inst getName]] || [$master isBlock]} {
+  if {![$master isSequential] || [string match spare_* [$inst getName]] || [$master isBlock]
+      || [string match ICG* [$master getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -185,7 +188,7 @@ dict for {name register} $flops {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
+      if {[$iterm isOutputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       set d [distance [$iterm getInst] $x $y]
