@@ -104,7 +104,8 @@ bench:
 	$(MAKE) --no-print-directory $* GRADE=1200 FLOW=$(call grade_flow,1200)
 
 # Run every check of a landing, go on past failures, and end on one count line
-CI_STEPS := bench bench-xstate read-error-reset place check-placement equiv early place-1200 early-1200
+CI_STEPS := bench bench-xstate read-error-reset place check-placement equiv early place-1200 early-1200 \
+  metal-eco-bench metal-eco-bench-1200 metal-eco-early metal-eco-early-1200
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
