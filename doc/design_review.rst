@@ -431,7 +431,7 @@ Findings on release 2.0, each with its fix and the run that covers it. Runs T an
      - minor
      - ``make signoff`` writes the table of its own sign-off run into ``build/flow/own/timing_table.rst`` (``build/flow_1200/own`` for 1.2 GHz), beside the own checks' rows, with its generator, run folder, verdict and commit. The documents copy it before a release run or a clean.
      - ``make signoff``; ``scripts/timing_table.py`` stops when the run's report is missing
-     - runs T and V, tables in the README
+     - runs T and V, tables in the integration notes (Measured timing and power)
    * - 54
      - The whole-frame run took 4,760 s and 4,975 s against a 5,400 s limit. The kit's clock-gate models (a primitive latch table and timing checks) hold the simulator at its slow pace, and each of the 44 gates works on every edge of its free clock.
      - moderate
@@ -448,11 +448,41 @@ Findings on release 2.0, each with its fix and the run that covers it. Runs T an
      - A metal-only fix checked with ``except`` on the spares could resize, swap or remove a spare without the frozen check seeing it.
      - serious
      - The specification gives a fix's frozen table with ``base_layers``, ``pins``, ``pin_order`` and ``outline`` and no ``except``. ``base_layers`` compares cells and places, fill included, so a spare rewired in metal passes and a resized one fails. A metal-only fix runs no repair that resizes, swaps or adds cells.
-     - not run: no metal-only fix has been made
-     - none
+     - sign-off ``frozen`` of both ECO levels, with no ``except`` and ``cells_resized`` held to 0
+     - runs Z1 and Z2
    * - 57
      - A register-file gate with up to 110 um of wire on a shared tree net delays every other sink of that net. Seven gates on one 1.2 GHz net put 334 ``clk_core`` registers 36.6 ps late behind the largest tree buffer, and the skew was 61.6 ps.
      - moderate
      - The gates on one net within 50 um share a feed buffer of their own beside the net's driver, and early gates get a chain on that buffer's net. Every feed net's other loads must land within 5 ps of their arrival before the gates.
      - own checks ``feed_nets`` and ``clock_report``
      - runs U and W, pass
+   * - 58
+     - Release 2.1 discards a malformed configuration packet whole and shows nothing at the ports, so software cannot tell that its settings will never apply.
+     - moderate
+     - Release 2.2 sets bit 34 of status beat 6 when a packet was discarded since the last packet sent (*ECHIZEN-PIP interface*, Discarded configuration packets), as a metal-only fix on the spares of release 2.1.
+     - every bench run checks bit 34 of every packet; ``cfgsweep`` and ``resets`` drive each kind of discard, both event cycles and the resets; ten faults in ``signoff/echizen_pip_metal_eco.faults.toml``
+     - runs Z1 and Z2
+   * - 59
+     - A flag taken into the packet with the other packet fields, at ``frame_start``, lands a discard whose ``tlast`` comes in the cycle after the vsync event one packet early, since the error counts close one cycle sooner, at ``apply``.
+     - moderate
+     - ``discard_pending`` is taken into ``packet_discarded`` at ``error_capture``, on the error counts' gated clock, and ``cfg_discard`` comes from the beat registers with the same latency as ``error_beat``.
+     - ``cfgsweep`` puts a discard's ``tlast`` in the event's own cycle and in the next, and every run checks bit 34 by the error beats' event-cycle rule
+     - runs Z1 and Z2
+   * - 60
+     - A metal-only change cannot add the buffer that the electrical check needs at a port, so a patch joined on the port net of ``m_axis_stat_tdata[34]`` would drive the port without one.
+     - serious
+     - The rewiring stage moves the input of the port's own buffer to the patch's output, and the patch reads the old driver behind that buffer.
+     - sign-off ``electrical`` and ``equiv``; ``eco/3_rewire.tcl`` stops on a port without a port buffer
+     - runs Z1 and Z2
+   * - 61
+     - The fan-in cones of the new registers and bit 34, taken down to registers, hold the beat select and the parser's count compare, 33 cells in the 1.0 GHz patched netlist, more than a spare group holds.
+     - moderate
+     - ``eco/patch_logic.py`` expresses each changed point over the fewest base nets that the equivalence check proves equal to an RTL signal (a register's D or QN, a clock gate's enable, a port buffer's input), by exact enumeration of the point's support. The patch reads the commit register's D, the error gate's enable, the old driver of bit 34 and the driver of ``tlast``, and maps onto 9 spares.
+     - sign-off ``equiv`` against the resynthesized patched RTL; own check ``metal_eco_equiv``
+     - runs Z1 and Z2
+   * - 62
+     - A frozen check that names M1 among its unchanged layers cannot pass, because each via that joins a spare's pin or cuts it from its tie changes the metal on both its sides.
+     - minor
+     - The ECO levels freeze only M8, M9, V7 and V8, which the report of changed layers (``make metal-eco-layers``) finds unchanged. The fix changes M1 to M7 and V1 to V6, which are its masks.
+     - sign-off ``frozen``; ``eco/changed_layers.py``
+     - runs Z1 and Z2

@@ -321,6 +321,27 @@ The fabric side sees a vsync event in the cycle in which ``vsync_sync`` in ``cfg
 
 The counts take 51 flops. In release 1.3 the ECO added them with about 190 logic cells (194 at 1.0 GHz and 186 at 1.2 GHz). In release 2.0 they are stitched into the chains like every other flop. ``packet_errors`` loads through a gated clock (Clock gating and power).
 
+Discarded-packet flag
+---------------------
+
+The flag of *ECHIZEN-PIP interface*, Status stream, section "Discarded configuration packets", comes into release 2.2 of both grades as a metal-only fix on the spares of release 2.1's layout (Spare cells). Its RTL is the patch ``eco/rtl_discard_flag.patch``, which make applies to a copy of the sources under ``build/metal_eco/src``. The frozen sources of revision 2 stay without it.
+
+Both flops sit in the ``clk_fab`` domain, beside the parser in ``cfg_regs`` and the packet sender in ``status``, so no crossing is added.
+
+=======================  ========  ====  =====================================================================
+signal                   unit      bits  function
+=======================  ========  ====  =====================================================================
+``commit_term``          cfg_regs  1     ``beat_valid`` and ``beat_last`` on the last data beat in ``DATA``
+``cfg_discard``          cfg_regs  1     ``beat_valid`` and ``beat_last``, and not ``commit_term``
+``discard_pending``      status    1     ``cfg_discard`` at ``error_capture``, else itself or ``cfg_discard``,
+                                         0 in reset, on the free-running ``clk_fab``
+``packet_discarded``     status    1     ``discard_pending``, loaded on the gated clock of ``packet_errors``
+=======================  ========  ====  =====================================================================
+
+A tlast beat ends a packet, and it commits the packet only as the last of the header's count of data beats, which is ``commit_term``. Every other tlast beat ends a discarded packet, so ``cfg_discard`` marks exactly the beat at which a discard counts. It comes from the beat registers one edge after the beat is accepted, exactly as ``error_beat`` does for an R beat, so ``discard_pending`` follows the error counts' rule and is taken into the packet at ``error_capture`` (``apply`` with the stream idle or on its last beat) with them. A skipped packet leaves it pending. ``rst_fab_n`` clears it, and ``packet_discarded`` has no reset, like the other packet fields. The beat select puts the flag in bit 34 of beat 6 by an OR behind the select, as ``m_axis_stat_tlast`` and ``packet_discarded``, so that the select's logic is the base's.
+
+The layout of each grade carries the flag on 11 spare cells of one group, and 3 more as hold pads (Metal-only fixes).
+
 Floorplan
 ---------
 
@@ -667,21 +688,24 @@ grade      starting utilization   with the spares     spares' share of the route
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A spare is named ``spare_GROUP_KIND_N``. The kind is the cell's function (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``sdfh``), and N counts the spares of that kind in the group, whatever their size and flavour. The ties of a group are ``spare_GROUP_tie_low_N`` and ``spare_GROUP_tie_high_N``, on the nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_N``. You make a fix on the routed database as follows:
+A spare is named ``spare_GROUP_KIND_N``. The kind is the cell's function (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``sdfh``), and N counts the spares of that kind in the group, whatever their size and flavour. The ties of a group are ``spare_GROUP_tie_low_N`` and ``spare_GROUP_tie_high_N``, on the nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_N``. Release 2.2 made the first such fix, the discarded-packet flag, in both grades (``eco/eco.mk``, runs Z1 and Z2 in ``runs/release_2_2.rst``). Each stage is a script on the routed base that finds its objects by query and leaves a checkpoint:
 
-1. Take spares of the functions that you need from the group nearest to the logic that the fix joins.
-2. Clear the dont_touch of those spares and of their tie nets, because the database refuses to disconnect a pin of a dont_touch instance (ODB-0370). Set it again once they are rewired.
-3. For each input that the fix uses, cut the tie's net to that pin in metal and join the pin to the fix's net. An unused input stays on its tie, or moves to the group's other tie where the function needs the other constant (a NAND2 with one input on the TIEHI net is an inverter).
-4. Route the spare's open output to its loads, whose old connections are cut.
-5. For a spare flop, join ``CLK`` to a leaf net of its clock's tree near the group, and ``SE``, ``SI`` and ``QN`` into a chain as above.
-6. Route only the touched nets: global routing in incremental mode, the old wires of each touched net destroyed, then detailed routing, extraction and sign-off.
+1. Synthesize the changed RTL with the released synthesis script, and list the points whose function changed with the equivalence checker, registers paired by name (``diff/targets.json``). The flag gave two new registers and one changed output, ``m_axis_stat_tdata[34]``.
+2. Express each changed point over the fewest nets of the base layout that the equivalence check proves equal to an RTL signal: a register's D or QN, a clock gate's enable, or the input of a port buffer (``eco/patch_logic.py``, ``patch/patch.sv``). The script enumerates every value of the point's registers and inputs, so each step is exact, and a register or input that no such net stands for stays an input of the patch. Taking the cones down to registers instead would have copied the beat select and the parser's count compare.
+3. Map the patch onto the spare masters alone, with synthesis barred from every other cell (``patch/mapped.v``).
+4. Take the spares from the group nearest, on average, to the base pins that the patch joins, and from its nearest neighbour only where a function runs out (``eco/assign_spares.py``). A mapped cell may take a spare of another size or flavour of its function, and every spare keeps its name, because the frozen check counts a renamed cell as removed and added.
+5. Rewire (``eco/3_rewire.tcl``). Clear the dont_touch of the spares and their tie nets, because the database refuses to disconnect a pin of a dont_touch instance (ODB-0370), cut each used pin from its tie, join the patch's nets, and set dont_touch again. Join a changed output behind its port buffer, by moving the buffer's input from the old driver to the patch, because a metal-only fix cannot add the buffer that the electrical check needs. Clock a spare flop from the leaf of its RTL clock nearest to it. Where that clock is a gated clock without a tree below its gate, as for ``packet_discarded``, the leaf is the gate's own output net. Put the flops on the chain of the nearest ``clk_fab`` scan flop, ahead of it, with its shift enable.
+6. Pad hold with spares of the same group. The copy's gated clock comes about 40 ps after the flag's free clock at FF, and the first route held its ``SI`` by -8.0 ps and its ``D`` by +0.1 ps. Two buffers on ``SI`` and an XOR2 with one input on its tie on ``D`` brought both to +15 ps at FF.
+7. Route the touched nets alone (``eco/4_route.tcl``): global routing in incremental mode, the old wires of each touched net destroyed, then detailed routing and extraction. No repair, no detailed placement, and the fill stays as it is.
+8. Write the final views without fill (``eco/5_final.tcl``), and the hand-off views, own checks and sign-off as for the base.
 
-A metal-only fix runs no repair that resizes, swaps or adds cells, and no detailed placement, and the fill stays as it is. Its sign-off configuration freezes the base layers against the layout as taped out, with no ``except``:
+The fix's sign-off configuration freezes the base against the DEF as taped out, kept outside the build folder, with no ``except``:
 
 ::
 
    [frozen]
-   start = "FOLDER/echizen_pip.def"  # the DEF as taped out, kept outside the build folder
-   keep = ["base_layers", "pins", "pin_order", "outline"]
+   start = "$start/echizen_pip.def"   # build/metal_eco_start/GRADE, checked against eco/base_def.sha256
+   keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+   layers = ["M8", "M9", "V7", "V8"]
 
-``base_layers`` compares the cells and their places, fill included. A spare that is rewired in metal keeps both, so it passes. An ``except`` on the spares would let a fix resize, swap or remove a spare without the check seeing it. The logic of the fix is judged by the equivalence checks against the synthesis of the changed RTL.
+``base_layers`` compares the cells and their places, fill included. A spare that is rewired in metal keeps both, so it passes. An ``except`` on the spares would let a fix resize, swap or remove a spare without the check seeing it. ``layers`` can name only the layers that the fix leaves as they are. Each via that joins a spare's pin or cuts it from its tie changes the metal on both its sides, so M1 changes, and a rerouted net whose old wires are destroyed changes every layer it ran on. The report ``reports/changed_layers.tsv`` (``make metal-eco-layers``) lists them. The flag changed M1 to M7 and V1 to V6 in both grades, so it needs those 13 masks. The logic of the fix is judged by the equivalence checks against the synthesis of the changed RTL.
