@@ -151,12 +151,12 @@ passed 12 of 12 at 1.0 ns and at 0.833333 ns with no unknown sample.
 Specification
 -------------
 
-The section says that a flag left pending by ``rst_core_n`` or ``rst_pix_n`` "is reported in the first packet sent
-after the frame restart". The bench reads this as the first packet sent after the reset, which the general rule
-gives, and the RTL agrees. If it means the packet of the frame in which the restart completes, the one with bit 33
-set, the RTL does not meet it: in ``resets`` the discard at 34,830.9 ns before ``rst_core_n`` is reported in status
-frame 7 (0 pixels, bit 33 clear), and bit 33 is set in frame 8. Before ``rst_pix_n`` the discard at 104,073.4 ns
-is in frame 11 and bit 33 in frame 12. The sentence should name the packet.
+Until commit 6da3fc9 the section said that a flag left pending by ``rst_core_n`` or ``rst_pix_n`` "is reported in
+the first packet sent after the frame restart", which could be read as the packet with bit 33 set. It now says
+that such a flag is reported in the first packet sent after the reset, by the rule of the section, which can be
+the packet before the one with bit 33 set. The bench checks that reading, and the RTL meets it. In ``resets`` the
+discard at 34,830.9 ns before ``rst_core_n`` is reported in status frame 7 (0 pixels, bit 33 clear), and bit 33 is
+set in frame 8. Before ``rst_pix_n`` the discard at 104,073.4 ns is in frame 11 and bit 33 in frame 12.
 
 Not checked
 -----------
