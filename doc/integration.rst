@@ -166,7 +166,7 @@ Discarded configuration packets
 
 The builds of release 2.2 set bit 34 of beat 6 of the status packet when the block has discarded at least one configuration packet since the last packet sent. Your driver reads it to find that settings it sent will never apply, and sends them again. Release 2.1 and earlier builds read the bit as zero. *ECHIZEN-PIP interface*, Status stream, Discarded configuration packets, lists the packets that are discarded, the beat at which a discard counts and the packet that reports it. A packet that writes indexes above ``0x1b`` is whole and does not set the bit.
 
-The flag follows the error counts' rule. A discard whose ``tlast`` is accepted in the vsync event's own clk_fab cycle is reported in the packet of the frame that ended at that event, one accepted later in the next packet, and a skipped packet's flag is reported in the next packet sent. ``rst_fab_n`` clears the flag. ``rst_core_n`` and ``rst_pix_n`` alone leave it, and it is reported in the first packet sent after the frame restart.
+The flag follows the error counts' rule. A discard whose ``tlast`` is accepted in the vsync event's own clk_fab cycle is reported in the packet of the frame that ended at that event, one accepted later in the next packet, and a skipped packet's flag is reported in the next packet sent. ``rst_fab_n`` clears the flag. ``rst_core_n`` and ``rst_pix_n`` alone leave it, and it is reported in the first packet sent after the reset, which can come before the packet that has bit 33 set.
 
 Release 2.2 is a metal-only fix on release 2.1's layout. Every cell, fill included, stays where it is, so the pins, the LEF outline and the base layers are release 2.1's. The hand-off views of release 2.2 come from the ECO layouts (``build/flow/metal_eco/final`` and ``build/flow_1200/metal_eco/final``, written by ``make metal-eco-views`` and ``make metal-eco-views-1200``).
 

@@ -267,7 +267,7 @@ The discard counts in the packet of the first vsync event that the fabric side s
 
 When a status packet is skipped, its flag is not lost. It is reported in the next packet sent.
 
-``rst_fab_n`` clears the flag and the packet parser. A discard that is not in a packet sent whole when ``rst_fab_n`` is asserted is never reported. After the reset the parser takes the next accepted beat as a header, so the beats that remain of a packet cut by the reset are parsed as a packet of their own. A ``rst_core_n`` or ``rst_pix_n`` alone leaves the flag and the parser alone, and the flag is reported in the first packet sent after the frame restart.
+``rst_fab_n`` clears the flag and the packet parser. A discard that is not in a packet sent whole when ``rst_fab_n`` is asserted is never reported. After the reset the parser takes the next accepted beat as a header, so the beats that remain of a packet cut by the reset are parsed as a packet of their own. A ``rst_core_n`` or ``rst_pix_n`` alone leaves the flag and the parser alone. A flag pending at such a reset is reported in the first packet sent after the reset, by the rule above, which can be the packet before the one with bit 33 set.
 
 Decoder ports
 -------------
