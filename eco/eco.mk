@@ -212,6 +212,13 @@ metal-eco-layers: $(METAL_ECO_FLOW)/reports/changed_layers.tsv
 $(METAL_ECO_FLOW)/reports/changed_layers.tsv: $(METAL_ECO_FLOW)/12_final.odb $(METAL_ECO_START)/$(TOP).def eco/changed_layers.py
 	python3 eco/changed_layers.py $(METAL_ECO_START)/$(TOP).def $(METAL_ECO_FLOW)/final/$(TOP).def $@
 
-# Constraints of the ECO level on its synthesized netlist
+# Constraints of the ECO level on its synthesized netlist, taken through the base flow's
+# floorplan, scan and placement stages in a folder of its own
+# The synthesized netlist has no scan chains, so the SDC's two exceptions on the scan
+# outputs match no path in it, and the early check failed on them there (CI run of
+# commit 6da3fc9). The placed netlist has the chains, as the base level's early check does.
+METAL_ECO_EARLY_FLOW := $(METAL_ECO_FLOW)/early
 metal-eco-early: $(METAL_ECO_SYNTH)
-	signoff run $(METAL_ECO_CONFIG) --early $(METAL_ECO_SYNTH)
+	$(MAKE) --no-print-directory place FLOW=$(METAL_ECO_EARLY_FLOW) SYNTH_NETLIST=$(abspath $(METAL_ECO_SYNTH)) \
+	  -o $(abspath $(METAL_ECO_SYNTH))
+	signoff run $(METAL_ECO_CONFIG) --early $(METAL_ECO_EARLY_FLOW)/placed.def
