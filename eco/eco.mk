@@ -222,3 +222,8 @@ metal-eco-early: $(METAL_ECO_SYNTH)
 	$(MAKE) --no-print-directory place FLOW=$(METAL_ECO_EARLY_FLOW) SYNTH_NETLIST=$(abspath $(METAL_ECO_SYNTH)) \
 	  -o $(abspath $(METAL_ECO_SYNTH))
 	signoff run $(METAL_ECO_CONFIG) --early $(METAL_ECO_EARLY_FLOW)/placed.def
+
+# Worst setup at SS and hold at FF through each spare of the fix, one session for each corner
+metal-eco-new-paths: $(METAL_ECO_FLOW)/12_final.odb
+	$(call run_layout_script_in,$(METAL_ECO_FLOW),eco/new_paths.tcl,ARGS="ss $(abspath $(METAL_ECO_FLOW))/reports/new_paths_ss.tsv")
+	$(call run_layout_script_in,$(METAL_ECO_FLOW),eco/new_paths.tcl,ARGS="ff $(abspath $(METAL_ECO_FLOW))/reports/new_paths_ff.tsv")
