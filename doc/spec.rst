@@ -338,9 +338,9 @@ signal                   unit      bits  function
 ``packet_discarded``     status    1     ``discard_pending``, loaded on the gated clock of ``packet_errors``
 =======================  ========  ====  =====================================================================
 
-A tlast beat ends a packet, and it commits the packet only as the last of the header's count of data beats, which is ``commit_term``. Every other tlast beat ends a discarded packet, so ``cfg_discard`` marks exactly the beat at which a discard counts. It comes from the beat registers one edge after the beat is accepted, exactly as ``error_beat`` does for an R beat, so ``discard_pending`` follows the error counts' rule and is taken into the packet at ``error_capture`` (``apply`` with the stream idle or on its last beat) with them. A skipped packet leaves it pending. ``rst_fab_n`` clears it, and ``packet_discarded`` has no reset, like the other packet fields. The beat select puts the flag in bit 34 of beat 6 by an OR behind the select, as ``m_axis_stat_tlast`` and ``packet_discarded``, so that the select's logic is the base's.
+A tlast beat ends a packet, and it commits the packet only as the last of the header's count of data beats, which is ``commit_term``. Every other tlast beat ends a discarded packet, so ``cfg_discard`` marks exactly the beat at which a discard counts. It comes from the beat registers one edge after the beat is accepted, exactly as ``error_beat`` does for an R beat, so ``discard_pending`` follows the error counts' rule and is taken into the packet at ``error_capture`` (``apply`` with the stream idle or on its last beat) with them. A skipped packet leaves it pending. ``rst_fab_n`` clears it, and ``packet_discarded`` has no reset, like the other packet fields. Bit 34 of ``m_axis_stat_tdata`` takes ``m_axis_stat_tlast`` and ``packet_discarded`` through an OR behind the beat select, so that the select's logic stays the base's and ``tlast`` marks beat 6.
 
-The layout of each grade carries the flag on 11 spare cells of one group, and 3 more as hold pads (Metal-only fixes).
+The layout of each grade carries the flag on 11 spare cells of group 0, and 3 more as hold pads (Metal-only fixes).
 
 Floorplan
 ---------

@@ -702,6 +702,43 @@ whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels
 The four mutant survivors are those of releases 1.2 to 2.0. The fault ``beatnoreset`` is caught by
 ``+test=resets`` in both grades: ``BENCH FAIL`` in the faults check of runs T and V.
 
+Release 2.2
+-----------
+
+Release 2.2 adds the discarded-packet flag as a metal-only fix. Its RTL, model and bench changes are
+patches in ``eco/`` on release 2.1's sources, which make applies to a copy in
+``build/metal_eco/src``, and the ECO levels ``echizen_pip_metal_eco`` and
+``echizen_pip_1200_metal_eco`` run the bench, coverage, mutants, gate-level runs and faults on that
+copy. The model parses the configuration stream and names the beat that ends each discard, and every
+run checks bit 34 of every status packet by the error beats' event-cycle rule. ``cfgsweep`` drives
+each kind of discard, a discard in the event's own cycle and in the next, one that spans events, a
+whole packet right behind a discard, packets above ``0x1b`` and a skipped packet with the flag
+pending, and ``resets`` a discard before each reset. ``runs/metal_eco_bench.rst`` gives the cases,
+the ten faults of the flag and the run that catches each. Results of the release 2.2 runs at
+commit 6da3fc9 (``runs/release_2_2.rst``):
+
+==============================  ==============================  ==============================
+check                           1.0 GHz (Z1, Z3)                1.2 GHz (Z2, Z4)
+==============================  ==============================  ==============================
+sign-off bench check            17 of 17 items, 12 of 12 runs   17 of 17 items, 12 of 12 runs,
+                                                                ``clk_core`` at 0.833 ns
+coverage                        99.46% lines (1,468 of 1,476),  99.46% lines, 99.14% branches
+                                99.14% branches (578 of 583)
+mutants                         93.3% (28 of 30), control 90%   93.3% (28 of 30), control 90%
+faults of the flag              10 of 10, all by the bench      10 of 10, all by the bench
+gate-level runs                 24 of 24 items                  24 of 24 items
+four-state runs                 12 of 12                        12 of 12
+whole frame                     8,294,400 pixels, 0 differ,     8,294,400 pixels, 0 differ,
+                                8,298,720 cycles, 94 s          8,298,720 cycles, 117 s
+==============================  ==============================  ==============================
+
+The mutant draw holds no mutant of the new logic, which is why the ten faults were written. The four
+survivors are those of release 2.1. Not checked: a packet cut by ``rst_fab_n``, whose remaining
+beats the parser takes as a new packet; a discard whose ``tlast`` meets the clock crossing within
+1 ps, which the sweep never met; and discards that span more than two vsync events or packets
+skipped more than once in a row. The read-error reset run is no check of the ECO levels, because it
+tests release 2.1's RTL files alone.
+
 What is not checked
 -------------------
 

@@ -36,3 +36,5 @@ clock_tree_feed_1000,5aac0f8,12_final,36.2,0,15.1,-,0,-,-,clock_tree_feed.rst
 clock_tree_feed_1200,5aac0f8,12_final,27.6,0,15.1,-,0,-,-,clock_tree_feed.rst
 release_2_1_1000,74b4a34,12_final,42.7,0,14.4,-,0,8291.6,63.0,release_2_1.rst
 release_2_1_1200,74b4a34,12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_1.rst
+release_2_2_1000,6da3fc9,metal eco 12_final,42.7,0,14.4,-,0,8291.6,63.0,release_2_2.rst
+release_2_2_1200,6da3fc9,metal eco 12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_2.rst

@@ -44,6 +44,21 @@ echizen_pip_1200_eco,setup_slack_ns,0.027977
 echizen_pip_1200_eco,synth_cells,46102
 echizen_pip_1200_eco,timed_endpoints,58685
 echizen_pip_1200_eco,wire_length_um,308860
+echizen_pip_1200_metal_eco,bench_fastpix_line_overhead,2
+echizen_pip_1200_metal_eco,bench_frame_cycles,8.29872e+06
+echizen_pip_1200_metal_eco,cell_area_um2,8281.13
+echizen_pip_1200_metal_eco,core_area_um2,18985
+echizen_pip_1200_metal_eco,die_area_um2,20266.2
+echizen_pip_1200_metal_eco,excepted_endpoints,24634
+echizen_pip_1200_metal_eco,exceptions,22
+echizen_pip_1200_metal_eco,hold_slack_ns,0.012761
+echizen_pip_1200_metal_eco,max_delays_ns,6.02
+echizen_pip_1200_metal_eco,period_ns,0.833333
+echizen_pip_1200_metal_eco,power_mw,48.2065
+echizen_pip_1200_metal_eco,setup_slack_ns,0.035914
+echizen_pip_1200_metal_eco,synth_cells,45268
+echizen_pip_1200_metal_eco,timed_endpoints,58815
+echizen_pip_1200_metal_eco,wire_length_um,318516
 echizen_pip_eco,bench_fastpix_line_overhead,2
 echizen_pip_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_eco,cell_area_um2,8162.39
@@ -59,3 +74,18 @@ echizen_pip_eco,setup_slack_ns,0.03179
 echizen_pip_eco,synth_cells,45965
 echizen_pip_eco,timed_endpoints,58685
 echizen_pip_eco,wire_length_um,310491
+echizen_pip_metal_eco,bench_fastpix_line_overhead,2
+echizen_pip_metal_eco,bench_frame_cycles,8.29872e+06
+echizen_pip_metal_eco,cell_area_um2,8291.65
+echizen_pip_metal_eco,core_area_um2,18985
+echizen_pip_metal_eco,die_area_um2,20266.2
+echizen_pip_metal_eco,excepted_endpoints,24634
+echizen_pip_metal_eco,exceptions,22
+echizen_pip_metal_eco,hold_slack_ns,0.014364
+echizen_pip_metal_eco,max_delays_ns,6.27
+echizen_pip_metal_eco,period_ns,1
+echizen_pip_metal_eco,power_mw,47.077
+echizen_pip_metal_eco,setup_slack_ns,0.042714
+echizen_pip_metal_eco,synth_cells,44558
+echizen_pip_metal_eco,timed_endpoints,58815
+echizen_pip_metal_eco,wire_length_um,318178
