@@ -695,7 +695,7 @@ A spare is named ``spare_GROUP_KIND_N``. The kind is the cell's function (``inv`
 3. Map the patch onto the spare masters alone, with synthesis barred from every other cell (``patch/mapped.v``).
 4. Take the spares from the group nearest, on average, to the base pins that the patch joins, and from its nearest neighbour only where a function runs out (``eco/assign_spares.py``). A mapped cell may take a spare of another size or flavour of its function, and every spare keeps its name, because the frozen check counts a renamed cell as removed and added.
 5. Rewire (``eco/3_rewire.tcl``). Clear the dont_touch of the spares and their tie nets, because the database refuses to disconnect a pin of a dont_touch instance (ODB-0370), cut each used pin from its tie, join the patch's nets, and set dont_touch again. Join a changed output behind its port buffer, by moving the buffer's input from the old driver to the patch, because a metal-only fix cannot add the buffer that the electrical check needs. Clock a spare flop from the leaf of its RTL clock nearest to it. Where that clock is a gated clock without a tree below its gate, as for ``packet_discarded``, the leaf is the gate's own output net. Put the flops on the chain of the nearest ``clk_fab`` scan flop, ahead of it, with its shift enable.
-6. Pad hold with spares of the same group. The copy's gated clock comes about 40 ps after the flag's free clock at FF, and the first route held its ``SI`` by -8.0 ps and its ``D`` by +0.1 ps. Two buffers on ``SI`` and an XOR2 with one input on its tie on ``D`` brought both to +15 ps at FF.
+6. Pad hold with spares of the same group. In the first trial the flag's clock came from a leaf of clock gates, about 40 ps before the copy's gated clock at FF, and the first route held the copy's ``SI`` by -8.0 ps and its ``D`` by +0.1 ps. Two buffers on ``SI`` and an XOR2 with one input on its tie on ``D`` pad them. With the flag on a register leaf as well, both paths hold by +37 ps or more at FF in both grades (``make metal-eco-new-paths``). Whether the pads are still needed was not tried.
 7. Route the touched nets alone (``eco/4_route.tcl``): global routing in incremental mode, the old wires of each touched net destroyed, then detailed routing and extraction. No repair, no detailed placement, and the fill stays as it is.
 8. Write the final views without fill (``eco/5_final.tcl``), and the hand-off views, own checks and sign-off as for the base.
 
