@@ -20,10 +20,10 @@ Z3    ``make metal-eco-own``, beside Z2                                    0    
 Z2    ``make metal-eco-signoff-run-1200`` with ``--record``                0           50
 Z4    ``make metal-eco-own-1200``, beside Z5                               0           4
 Z5    ``signoff run signoff/echizen_pip_metal_eco.toml --release``         0           47
-Z6    ``signoff run signoff/echizen_pip_1200_metal_eco.toml --release``    -           -
+Z6    ``signoff run signoff/echizen_pip_1200_metal_eco.toml --release``    0           45
 ====  ==================================================================  ==========  ==========
 
-The free space never fell under 53 GB. Runs ME1 and ME2 are the development builds of the same
+The free space never fell under 49 GB. Runs ME1 and ME2 are the development builds of the same
 stages at 1.0 and 1.2 GHz, whose final DEFs equal those of Z0 byte for byte.
 
 Verdicts
@@ -34,12 +34,12 @@ check                       1.0 GHz (``echizen_pip_metal_eco``)      1.2 GHz (``
 ==========================  =======================================  =======================================
 sign-off with ``--record``  SIGNOFF PASS, 30 passed (Z1)             SIGNOFF PASS, 30 passed (Z2)
 own checks                  90 of 90 met (Z3)                        87 of 87 met (Z4)
-release run                 SIGNOFF PASS, 31 passed (Z5)             still running at the landing (Z6)
+release run                 SIGNOFF PASS, 31 passed (Z5)             SIGNOFF PASS, 31 passed (Z6)
 ==========================  =======================================  =======================================
 
 Each sign-off run left antenna (the kit has none), rebuilt and levels not applicable, and record
-too, which ``--record`` renews. The release runs judge the record as well: Z5 found 17 of 17 of its
-figures within 2% of ``runs/signoff.csv``.
+too, which ``--record`` renews. The release runs judge the record as well: Z5 and Z6 found 17 of 17 and 17 of 17 of
+their figures within 2% of ``runs/signoff.csv``.
 
 The base
 --------
