@@ -11,17 +11,43 @@ export FLOW_HOME ?= /opt/orfs/flow
 # flow settings, skew schedule and build folder. 1000 is the released grade.
 GRADE ?= 1000
 grade_flow = $(if $(filter 1000,$(1)),build/flow,build/flow_$(1))
-FLOW ?= $(call grade_flow,$(GRADE))
-ifeq ($(GRADE),1000)
-  LEVEL := $(TOP)
-  DESIGN_FILE := design.json
-else
-  LEVEL := $(TOP)_$(GRADE)
-  DESIGN_FILE := designs/$(LEVEL).json
-endif
 GRADE_SETTINGS := flow/grade_$(GRADE).tcl
 ifeq ($(wildcard $(GRADE_SETTINGS)),)
   $(error no speed grade $(GRADE): $(GRADE_SETTINGS) is missing)
+endif
+
+# derivative, a level of its own on the 1.0 GHz grade with the released function and
+# an outline of its own, as in 'make place DERIVATIVE=compact'
+# Its settings file flow/derivative_NAME.tcl is read after the grade's. It names its own
+# design description, sign-off configuration, build folder and picture.
+DERIVATIVE ?=
+derivative_flow = build/flow_$(1)
+ifneq ($(DERIVATIVE),)
+  ifneq ($(GRADE),1000)
+    $(error the derivative $(DERIVATIVE) is of the 1.0 GHz grade, not GRADE=$(GRADE))
+  endif
+  DERIVATIVE_SETTINGS := flow/derivative_$(DERIVATIVE).tcl
+  ifeq ($(wildcard $(DERIVATIVE_SETTINGS)),)
+    $(error no derivative $(DERIVATIVE): $(DERIVATIVE_SETTINGS) is missing)
+  endif
+  GRADE_SETTINGS := $(DERIVATIVE_SETTINGS) $(GRADE_SETTINGS)
+  FLOW ?= $(call derivative_flow,$(DERIVATIVE))
+  LEVEL := $(TOP)_$(DERIVATIVE)
+  DESIGN_FILE := designs/$(LEVEL).json
+  # Its runs read the patched copy of the RTL and bench, as its design description does.
+  DERIVATIVE_SRC := build/metal_eco/src
+  XSTATE_RTL := $(DERIVATIVE_SRC)/rtl
+  WHOLE_FRAME_RTL := $(DERIVATIVE_SRC)/rtl
+  READ_ERROR_RESET_RTL := $(DERIVATIVE_SRC)/rtl
+  READ_ERROR_RESET_BENCH := $(DERIVATIVE_SRC)/bench
+else ifeq ($(GRADE),1000)
+  FLOW ?= $(call grade_flow,$(GRADE))
+  LEVEL := $(TOP)
+  DESIGN_FILE := design.json
+else
+  FLOW ?= $(call grade_flow,$(GRADE))
+  LEVEL := $(TOP)_$(GRADE)
+  DESIGN_FILE := designs/$(LEVEL).json
 endif
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -31,7 +57,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 STAMPS := $(FLOW)/stamps
 
-export FLOW TOP SYNTH_NETLIST THREADS CPUS GRADE
+export FLOW TOP SYNTH_NETLIST THREADS CPUS GRADE DERIVATIVE
 
 include tools/tools.mk
 
@@ -52,6 +78,11 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/cells_by_unit.py flow/setting
   constraints/func.sdc
 
 synth: $(SYNTH_NETLIST)
+# A derivative's RTL is the metal ECO levels' patched copy, which eco/eco.mk makes.
+ifneq ($(DERIVATIVE),)
+$(RTL_FILES): build/metal_eco/stamps/source.done ;
+bench early equiv bench-xstate whole-frame read-error-reset gate-rates: build/metal_eco/stamps/source.done
+endif
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS))
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -103,9 +134,14 @@ bench:
 %-1200: FORCE
 	$(MAKE) --no-print-directory $* GRADE=1200 FLOW=$(call grade_flow,1200)
 
+# the same targets for the compact derivative, as in 'make place-compact'
+%-compact: FORCE
+	$(MAKE) --no-print-directory $* DERIVATIVE=compact FLOW=$(call derivative_flow,compact)
+
 # Run every check of a landing, go on past failures, and end on one count line
 CI_STEPS := bench bench-xstate read-error-reset place check-placement equiv early place-1200 early-1200 \
-  metal-eco-bench metal-eco-bench-1200 metal-eco-early metal-eco-early-1200
+  metal-eco-bench metal-eco-bench-1200 metal-eco-early metal-eco-early-1200 \
+  bench-compact place-compact check-placement-compact equiv-compact early-compact
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -120,8 +156,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Pin order of the released 1.0 GHz floorplan, which the derivative's floorplan keeps
+# The file is committed; this rebuilds it from the released level's floorplan.
+.PHONY: pin-order pin-order-file
+pin-order:
+	$(MAKE) --no-print-directory pin-order-file DERIVATIVE= GRADE=1000 FLOW=$(call grade_flow,1000)
+pin-order-file: $(FLOW)/2_floorplan.odb
+	$(call run_layout_script,scripts/pin_order.tcl,ARGS="$(CURDIR)/flow/pin_order.tsv")
+
+# Faults of the compact derivative: the released level's, retargeted to the patched copy,
+# and the flag's. The patches and the faults file are committed; this rebuilds them.
+.PHONY: compact-faults
+compact-faults: build/metal_eco/stamps/source.done
+	python3 scripts/retarget_faults.py signoff/echizen_pip.faults.toml signoff/echizen_pip_metal_eco.faults.toml \
+	  $(METAL_ECO_SRC) signoff/faults/compact signoff/echizen_pip_compact.faults.toml
+
 # layout picture of the final DEF, for the README
-PICTURE := runs/$(if $(filter 1000,$(GRADE)),layout,layout_$(GRADE)).png
+PICTURE := runs/$(if $(DERIVATIVE),layout_$(DERIVATIVE),$(if $(filter 1000,$(GRADE)),layout,layout_$(GRADE))).png
 picture: $(PICTURE)
 $(PICTURE): $(FLOW)/final/$(TOP).def scripts/layout_picture.tcl
 	cd $(FLOW) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=final/$(TOP).def \

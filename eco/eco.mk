@@ -198,8 +198,9 @@ metal-eco-own: metal-eco-views
 	@test ! -f $(METAL_ECO_FLOW)/own_status || { echo "metal eco: an own check could not run"; exit 1; }
 
 # make signoff runs the base level as release 2.1 did, then the ECO level on its layout.
-# The sub-make leaves this rule out, so that it takes the base level's own recipe.
-ifndef METAL_ECO_BASE_SIGNOFF
+# The sub-make leaves this rule out, so that it takes the base level's own recipe, and so
+# does a derivative, which has no metal ECO.
+ifeq ($(METAL_ECO_BASE_SIGNOFF)$(DERIVATIVE),)
 signoff:
 	$(MAKE) --no-print-directory signoff METAL_ECO_BASE_SIGNOFF=1
 	$(MAKE) --no-print-directory metal-eco-signoff

@@ -6,7 +6,6 @@ open_scenes 9_repair 1
 # Route signals on M2-M7 and clocks on M4-M7
 # M1 carries only the cells' own pins and rails.
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
-set route_adjustment 0.25
 set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 file mkdir reports
 global_route -congestion_report_file reports/congestion.rpt

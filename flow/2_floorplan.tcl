@@ -178,7 +178,80 @@ place_pin -pin_name clk_fab -layer $fp_pin_layer_ver \
 place_pin -pin_name clk_pix -layer $fp_pin_layer_hor \
   -location [list $die_x1 [expr {$out_y + $out_height + 2.0}]] -force_to_die_boundary
 
-place_pins -hor_layers $fp_pin_layer_hor -ver_layers $fp_pin_layer_ver -corner_avoidance 2.0
+if {![info exists fp_pin_order_file]} {
+  place_pins -hor_layers $fp_pin_layer_hor -ver_layers $fp_pin_layer_ver -corner_avoidance 2.0
+} else {
+  # Place each pin of a region at the fraction of its region where the released floorplan
+  # has it, on the nearest track of its layer that keeps the released order and the
+  # pin placer's spacing of 0.096 um
+  set order [open $root/$fp_pin_order_file]
+  set fractions {}
+  foreach line [split [read $order] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] name group fraction
+    dict set fractions $name [list $group $fraction]
+  }
+  close $order
+  set out_top [expr {$out_y + $out_height}]
+  set die_x1_dbu [dbu [expr {$core_x1 + $fp_core_margin}]]
+  set die_y1_dbu [dbu [expr {$core_y1 + $fp_core_margin}]]
+  set placed 0
+  foreach {group edge low high patterns} [io_pin_regions $core_x0 $core_y0 $core_x1 $core_y1 $row_x0 $bank_x1 $out_top] {
+    set layer [expr {$edge in {top bottom} ? $fp_pin_layer_ver : $fp_pin_layer_hor}]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set tracks [lsort -integer [expr {$edge in {top bottom} ? [$grid getGridX] : [$grid getGridY]}]]
+    set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set spacing [expr {int(ceil(96.0 / $pitch))}]
+    set ports {}
+    foreach pattern $patterns {
+      foreach port [get_ports $pattern] {
+        set name [get_full_name $port]
+        if {![dict exists $fractions $name] || [lindex [dict get $fractions $name] 0] ne $group} {
+          error "floorplan: $name is not in group $group of $fp_pin_order_file"
+        }
+        lappend ports [list $name [lindex [dict get $fractions $name] 1]]
+      }
+    }
+    # Nearest track of each pin's place, then at least the spacing after the pin before it,
+    # then, from the last pin back, at most the region's last track and the spacing
+    # before the pin after it
+    set ports [lsort -real -index 1 $ports]
+    set indices {}
+    set previous -1000
+    foreach port $ports {
+      set target [dbu [expr {$low + [lindex $port 1] * ($high - $low)}]]
+      set index [lsearch -bisect -integer $tracks $target]
+      if {$index < 0} {
+        set index 0
+      } elseif {$index + 1 < [llength $tracks]
+          && [lindex $tracks [expr {$index + 1}]] - $target < $target - [lindex $tracks $index]} {
+        incr index
+      }
+      set previous [expr {max($index, $previous + $spacing)}]
+      lappend indices $previous
+    }
+    set next [expr {[lsearch -bisect -integer $tracks [dbu $high]] + $spacing}]
+    for {set i [expr {[llength $indices] - 1}]} {$i >= 0} {incr i -1} {
+      set next [expr {min([lindex $indices $i], $next - $spacing)}]
+      lset indices $i $next
+    }
+    if {[lindex $tracks [lindex $indices 0]] < [dbu $low]} {
+      error "floorplan: the $group pins do not fit between $low and $high um"
+    }
+    foreach port $ports index $indices {
+      set position [lindex $tracks $index]
+      switch $edge {
+        top    {set location [list [microns $position] [microns $die_y1_dbu]]}
+        bottom {set location [list [microns $position] 0.0]}
+        left   {set location [list 0.0 [microns $position]]}
+        right  {set location [list [microns $die_x1_dbu] [microns $position]]}
+      }
+      place_pin -pin_name [lindex $port 0] -layer $layer -location $location -force_to_die_boundary
+      incr placed
+    }
+  }
+  puts "floorplan: $placed pins placed in the released order from $fp_pin_order_file"
+}
 
 # Record the derivation for the placement check
 file mkdir $flow_dir/reports

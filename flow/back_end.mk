@@ -8,7 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
 SCHEDULE := $(shell sed -n 's/^set skew_schedule_file //p' $(GRADE_SETTINGS) flow/settings.tcl | head -1)
 
-.PHONY: cts repair route eco final views check-views clock-report feed-nets path-classes placed-path-classes check-targets \
+.PHONY: cts repair route eco final views check-views clock-report feed-nets path-classes placed-path-classes check-targets global-route-check \
   scan-shift reset-xcheck bench-xstate gate-rates whole-frame layout-checks own-checks signoff
 
 # clock tree, timing repair, routing, routed repair and fill
@@ -91,6 +91,19 @@ placed-path-classes: $(FLOW)/7_detail_place.odb
 	$(call run_layout_script,scripts/path_classes.tcl,ARGS="7_detail_place ss $(abspath $(OWN))/placed_path_classes_ss.rows")
 	$(call run_layout_script,scripts/path_classes.tcl,ARGS="7_detail_place ff $(abspath $(OWN))/placed_path_classes_ff.rows")
 
+# global route of the repaired placement, its congestion map and timing, to judge a
+# floorplan before detailed routing
+ROUTE_CHECK := $(FLOW)/route_check
+CONGESTION_PICTURE ?= $(ROUTE_CHECK)/congestion.png
+global-route-check: $(FLOW)/9_repair.odb
+	@rm -rf $(ROUTE_CHECK) && mkdir -p $(ROUTE_CHECK)
+	( $(call run_layout_script,scripts/global_route_check.tcl,ARGS="9_repair $(abspath $(ROUTE_CHECK))") ) \
+	  > $(ROUTE_CHECK)/route.log 2>&1 || { tail -20 $(ROUTE_CHECK)/route.log; exit 1; }
+	@sed -n '/GRT-0096/,/^Total/p' $(ROUTE_CHECK)/route.log
+	@grep -E "GRT-9010|GRT-9011|GRT-0018|^(func|shift)_" $(ROUTE_CHECK)/route.log
+	python3 scripts/congestion_map.py $(ROUTE_CHECK) $(shell sed -n 's/^set route_adjustment //p' flow/settings.tcl) \
+	  $(CONGESTION_PICTURE) "$(LEVEL) global route"
+
 check-targets: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
 	$(call run_layout_script,scripts/check_targets.tcl,ARGS="2_floorplan $(abspath $(OWN))/check_targets_floorplan.rows")
@@ -141,8 +154,11 @@ gate-rates:
 
 # a directed four-state run of the read error counts across a fabric reset, on the RTL of
 # axi_read and status, in four states of the reset sequence (doc/verification.rst)
-READ_ERROR_RESET_FILES := rtl/echizen_pip_pkg.sv rtl/sync_2ff.sv rtl/clock_gate.sv rtl/axi_read.sv rtl/status.sv \
-  bench/read_error_reset_tb.sv
+# READ_ERROR_RESET_RTL and READ_ERROR_RESET_BENCH name other folders, such as the patched copy.
+READ_ERROR_RESET_RTL ?= rtl
+READ_ERROR_RESET_BENCH ?= bench
+READ_ERROR_RESET_FILES := $(addprefix $(READ_ERROR_RESET_RTL)/,echizen_pip_pkg.sv sync_2ff.sv clock_gate.sv axi_read.sv status.sv) \
+  $(READ_ERROR_RESET_BENCH)/read_error_reset_tb.sv
 read-error-reset:
 	@rm -rf $(OWN)/read_error_reset $(OWN)/read_error_reset.rows && mkdir -p $(OWN)/read_error_reset
 	@printf '%s\n' $(abspath $(READ_ERROR_RESET_FILES)) "-v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v" \

@@ -86,3 +86,18 @@ proc microns {dbu} {
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# Pin regions of the floorplan, as the floorplan stage constrains them: for each group of
+# ports its edge, first and last coordinate along the edge in um, and port patterns. The
+# derivative places its pins in these regions in the released order (flow/pin_order.tsv).
+proc io_pin_regions {core_x0 core_y0 core_x1 core_y1 row_x0 bank_x1 out_top} {
+  set west_third [expr {$core_x0 + ($core_x1 - $core_x0) / 3.0}]
+  set middle [expr {($core_y0 + $core_y1) / 2}]
+  list \
+    axi top $row_x0 $bank_x1 {m_axi_*} \
+    stream top 4.0 [expr {$row_x0 - 4.0}] {s_axis_cfg_* m_axis_stat_*} \
+    pix right [expr {$core_y0 + 2.0}] $out_top {pix_*} \
+    dec0 left $middle [expr {$core_y1 - 2.0}] {dec0_*} \
+    dec1 left [expr {$core_y0 + 2.0}] $middle {dec1_*} \
+    test bottom 12.0 $west_third {scan_en test_mode rst_core_n rst_fab_n rst_pix_n scan_in* scan_out*}
+}

@@ -72,6 +72,7 @@ set pdn_cut_pitch_m8_m9 0.114
 # routing layers
 set route_signal_layers M2-M7
 set route_clock_layers M4-M7
+set route_adjustment 0.25
 
 # scan
 set scan_chains 8
@@ -92,3 +93,10 @@ set repair_setup_margin 10
 
 # settings of the speed grade
 source [file join [file dirname [info script]] grade_$grade.tcl]
+
+# settings of a derivative, read last
+# DERIVATIVE names a level of the 1.0 GHz grade with an outline of its own, whose
+# settings that differ from these are in flow/derivative_DERIVATIVE.tcl.
+if {[info exists ::env(DERIVATIVE)] && $::env(DERIVATIVE) ne ""} {
+  source [file join [file dirname [info script]] derivative_$::env(DERIVATIVE).tcl]
+}

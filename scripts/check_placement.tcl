@@ -87,7 +87,7 @@ set outside {}
 set facing {}
 foreach inst $banks {
   lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-  if {$x0 < $core_x0 + $core_width / 3.0 - $check_position_tolerance || ($y0 + $y1) / 2 < $core_y0 + $core_height / 2.0} {
+  if {$x0 < $core_x0 + $fp_fifo_west_fraction * $core_width - $check_position_tolerance || ($y0 + $y1) / 2 < $core_y0 + $core_height / 2.0} {
     lappend outside [$inst getName]
   }
   set orient [$inst getOrient]
@@ -108,7 +108,7 @@ foreach inst $banks {
   }
 }
 verdict banks_north_east [expr {![llength $outside]}] \
-  [expr {[llength $outside] ? "outside: $outside" : "12 banks in the north-east two thirds"}]
+  [expr {[llength $outside] ? "outside: $outside" : [format "12 banks in the north half, east of %.3f of the core width" $fp_fifo_west_fraction]}]
 verdict bank_pin_edges [expr {![llength $facing]}] \
   [expr {[llength $facing] ? [join $facing "; "] : "every pin edge faces a channel of $fp_min_channel um or more"}]
 

@@ -57,14 +57,18 @@ if {$cell_count == 0} {
 }
 puts [format "%d standard cells, %.1f um2, and %.1f um2 of macros" $cell_count $cell_area $macro_area]
 
+# The level's starting utilization, in the floorplan settings (fp_utilization) and the
+# specification: 54% for the released outline, 62% for the compact derivative
+set target [expr {100.0 * $fp_utilization}]
+
 switch -- $stage {
   2_floorplan {
     # Hold the outline to its starting utilization
     set core [$block getCoreArea]
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-    judge check_targets/start_utilization [expr {abs($utilization - 54.0) <= 1.0}] \
-      [format "%.2f%% of %.1f um2, target 54%% within one point" $utilization $core_area]
+    judge check_targets/start_utilization [expr {abs($utilization - $target) <= 1.0}] \
+      [format "%.2f%% of %.1f um2, target %.0f%% within one point" $utilization $core_area $target]
   }
   default {
     # Hold the hold buffers and the SLVT share to their limits
@@ -84,9 +88,9 @@ switch -- $stage {
     close $record
     set core_area [expr {[dict get $planned core_width] * [dict get $planned core_height]}]
     set utilization [expr {100.0 * ([dict get $planned cell_area] + [dict get $planned macro_area] + $spare_area) / $core_area}]
-    judge check_targets/start_utilization_spares [expr {$spare_count > 0 && abs($utilization - 54.0) <= 1.0}] \
-      [format "%.2f%% of %.1f um2 with %d spare cells of %.2f um2, target 54%% within one point" \
-        $utilization $core_area $spare_count $spare_area]
+    judge check_targets/start_utilization_spares [expr {$spare_count > 0 && abs($utilization - $target) <= 1.0}] \
+      [format "%.2f%% of %.1f um2 with %d spare cells of %.2f um2, target %.0f%% within one point" \
+        $utilization $core_area $spare_count $spare_area $target]
   }
 }
 
