@@ -8,7 +8,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
 SCHEDULE := $(shell sed -n 's/^set skew_schedule_file //p' $(GRADE_SETTINGS) flow/settings.tcl | head -1)
 
-.PHONY: cts repair route eco final views check-views clock-report feed-nets path-classes placed-path-classes check-targets global-route-check \
+.PHONY: cts repair route eco final views check-views clock-report feed-nets path-classes placed-path-classes check-targets global-route-check region-density port-distances \
   scan-shift reset-xcheck bench-xstate gate-rates whole-frame layout-checks own-checks signoff
 
 # clock tree, timing repair, routing, routed repair and fill
@@ -103,6 +103,17 @@ global-route-check: $(FLOW)/9_repair.odb
 	@grep -E "GRT-9010|GRT-9011|GRT-0018|^(func|shift)_" $(ROUTE_CHECK)/route.log
 	python3 scripts/congestion_map.py $(ROUTE_CHECK) $(shell sed -n 's/^set route_adjustment //p' flow/settings.tcl) \
 	  $(CONGESTION_PICTURE) "$(LEVEL) global route"
+
+# density of the floorplan's regions at detailed placement and routed, and the pin positions and
+# the distances that the port budgets see (runs/compact_floorplan.rst)
+region-density: $(FLOW)/12_final.odb
+	@mkdir -p $(OWN)
+	$(call run_layout_script,scripts/region_density.tcl,ARGS="7_detail_place $(abspath $(OWN))/region_density_placed.tsv")
+	$(call run_layout_script,scripts/region_density.tcl,ARGS="12_final $(abspath $(OWN))/region_density_routed.tsv")
+
+port-distances: $(FLOW)/12_final.odb
+	@mkdir -p $(OWN)
+	$(call run_layout_script,scripts/port_distances.tcl,ARGS="$(abspath $(OWN))/port_distances.tsv")
 
 check-targets: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
