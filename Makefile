@@ -66,11 +66,13 @@ include tools/tools.mk
 all: place
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the
-# checksums of the inputs and is rewritten only when they differ.
+# checksums of the inputs and is rewritten only when they differ. The new checksums go to a
+# file of the shell's own, so that makes running side by side, such as the whole-frame run
+# beside the layout in 'make signoff', never take each other's file.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@sha256sum $(2) > $(1).new.$$$$ && \
+	  if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 # synthesis
@@ -82,6 +84,8 @@ synth: $(SYNTH_NETLIST)
 ifneq ($(DERIVATIVE),)
 $(RTL_FILES): build/metal_eco/stamps/source.done ;
 bench early equiv bench-xstate whole-frame read-error-reset gate-rates: build/metal_eco/stamps/source.done
+# 'make signoff' runs the whole frame beside the layout, so the copy is made once before both.
+signoff: build/metal_eco/stamps/source.done
 endif
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS))
