@@ -486,3 +486,33 @@ Findings on release 2.0, each with its fix and the run that covers it. Runs T an
      - The ECO levels freeze only M8, M9, V7 and V8, which the report of changed layers (``make metal-eco-layers``) finds unchanged. The fix changes M1 to M7 and V1 to V6, which are its masks.
      - sign-off ``frozen``; ``eco/changed_layers.py``
      - runs Z1 and Z2
+   * - 63
+     - The compact derivative runs on the patched copy of the RTL in ``build/metal_eco/src``, and the 18 faults of ``signoff/echizen_pip.faults.toml`` patch ``rtl/``, which its runs never read, so as they stand no run of the derivative could catch them.
+     - serious
+     - ``make compact-faults`` (``scripts/retarget_faults.py``) applies each of the 18 patches to a copy of the patched RTL and writes the difference as a patch of the copy's paths, in ``signoff/faults/compact/``. It stops on a patch that does not apply; ``captotal`` needs one line of fuzz, because the flag's new lines follow its hunk. ``signoff/echizen_pip_compact.faults.toml`` lists these 18 and the flag's 10.
+     - sign-off ``faults`` of ``echizen_pip_compact``: each patch applies to the copy and fails its named run
+     - runs C3 and R1
+   * - 64
+     - A derivative that shares the flow's stage scripts can move the released levels' layouts, and with them the base that a later metal-only fix of a released grade must start from.
+     - serious
+     - The derivative's differences live in code paths that its settings select (``fp_pin_order_file``, the derivative's own settings file and schedule); the released levels take every path as before. ``eco/base_def.sha256`` is not edited.
+     - the released grades' base layouts rebuilt with the derivative's scripts, their DEFs against ``eco/base_def.sha256`` (``make metal-eco-views`` of each grade)
+     - runs B1 and R0
+   * - 65
+     - Sizing the derivative's regions by the synthesized area undercounts them by a quarter: release 2.1's 6,649.3 um2 synthesized became 8,291.6 um2 routed, and at 62% start the west region alone cannot hold the control units.
+     - serious
+     - *ECHIZEN-PIP specification*, Compact derivative: a density budget per region with the routed growth of 1.247 and a routed ceiling of 80%, which moves ``status`` to the north band and the rest of the control units that the west cannot take to the west end of the south band. The floorplan was judged at global route before detailed routing.
+     - ``scripts/region_density.tcl`` at placement and routed; ``make global-route-check`` with its congestion map (``runs/compact_congestion.png``)
+     - runs C1 and C2
+   * - 66
+     - A derivative chosen by editing the grade's settings, or by a variable that sub-makes do not see, would build in the released level's folder and sign off the wrong level, or let ``make signoff`` run the metal ECO on it.
+     - moderate
+     - ``DERIVATIVE=compact`` sets the level, design file, settings file, build folder, picture and the patched copy's folders, is exported to every sub-make, and ``-compact`` targets pass it as the ``-1200`` ones pass the grade. ``make signoff`` of a derivative runs its own sign-off and own checks and no metal ECO step.
+     - ``make signoff DERIVATIVE=compact`` from a clean checkout; CI steps ``bench-compact`` to ``early-compact``
+     - runs R1 and R2
+   * - 67
+     - The own checks held the starting utilization to a hard-coded 54% and the bank row to a third of the core, so the derivative would fail them at its planned 62% and its row start, or they would have to be dropped for it.
+     - moderate
+     - ``check_targets`` reads the target from ``fp_utilization`` and the placement check reads the row's west limit from ``fp_fifo_west_fraction``, both stated in the specification for each level; no row is dropped.
+     - own checks ``check_targets/start_utilization``, ``check_targets/start_utilization_spares`` and ``check-placement``; each fails on the derivative's layout judged against the released level's settings
+     - runs C4 and R2

@@ -709,3 +709,161 @@ The fix's sign-off configuration freezes the base against the DEF as taped out, 
    layers = ["M8", "M9", "V7", "V8"]
 
 ``base_layers`` compares the cells and their places, fill included. A spare that is rewired in metal keeps both, so it passes. An ``except`` on the spares would let a fix resize, swap or remove a spare without the check seeing it. ``layers`` can name only the layers that the fix leaves as they are. Each via that joins a spare's pin or cuts it from its tie changes the metal on both its sides, so M1 changes, and a rerouted net whose old wires are destroyed changes every layer it ran on. The report ``reports/changed_layers.tsv`` (``make metal-eco-layers``) lists them. The flag changed M1 to M7 and V1 to V6 in both grades, so it needs those 13 masks. The logic of the fix is judged by the equivalence checks against the synthesis of the changed RTL.
+
+Compact derivative
+------------------
+
+The compact derivative, level ``echizen_pip_compact``, carries release 2.2's function at 1.0 GHz in
+a core an eighth smaller, for an SoC that has a smaller slot for the compositor. Its RTL is the tree's
+RTL with the discarded-packet flag (``eco/rtl_discard_flag.patch``), the copy that the metal ECO levels
+check, synthesized with the released synthesis script, so the flag is ordinary logic here. Every
+requirement of the 1.0 GHz grade holds unchanged. The one departure from the released outline is the
+starting utilization: 62% against 54%.
+
+``DERIVATIVE=compact`` on the make command line selects it, or a target with ``-compact`` appended
+(``make place-compact``). It builds in ``build/flow_compact`` from ``designs/echizen_pip_compact.json``
+and ``signoff/echizen_pip_compact.toml``, and the settings in ``flow/derivative_compact.tcl``, which the
+flow reads after the grade's, replace those of ``flow/settings.tcl`` that differ. The released levels
+take every code path as before.
+
+Outline
+~~~~~~~
+
+The outline follows the formula of the floorplan section at 62%, with the cells of the derivative's
+first synthesis (``floorplan:`` lines of its floorplan stage, run C1):
+
+==========================  ==========================================
+quantity                    compact derivative
+==========================  ==========================================
+cells and macros            6,615.0 + 3,604.8 = 10,219.9 um2
+core area at 62%            16,483.7 um2
+core width x height         3,363 sites by 337 rows, 181.602 x 90.990 um
+core area as built          16,524.0 um2
+die                         185.922 x 95.310 um (17,720.2 um2)
+starting utilization        61.85%
+==========================  ==========================================
+
+The locked goal on ``die_area_um2`` is 17,650 to 17,850 um2. The own checks hold the starting
+utilization to 62% within one point, with and without the spare cells (``check_targets``), and the
+placement check reads the same target from ``fp_utilization``.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is the released one: beats arrive at the north edge over the fetch FIFOs, the
+configuration and status streams at the west end of the north edge, the decoder ports on the west
+edge, and pixels leave at the east edge. The derivative keeps its order and every rule that the
+released routing record proved: the six back-to-back pairs of banks with their pin edges facing
+5.31 um channels, the pair step of 22.032 um on the site and M5 track grids with an M5 track just
+outside each pin edge, the 18.9 um north band for the write side, the 4 um east margin of the row, the
+2 um halos, the channels cut from the rows, and the output macro at the east edge in R0.
+
+The row is 126.9 um long, which no longer fits between a third of the 181.6 um core and the east
+margin. It therefore starts where its east end lies 4 um inside the core edge, at x 52.54 um, 28% of
+the core width in (the track alignment leaves the last bank's east edge 4.34 um inside); ``fp_fifo_west_fraction`` is 0.27, and the placement check holds every bank east
+of it. The banks stand from y 38.88 to 72.48 um, and the output macro at x 175.40, y 4.32 um. That
+leaves three regions of rows (``scripts/region_density.tcl``):
+
+===========  ======================================  ==========
+region       extent (um)                             rows (um2)
+===========  ======================================  ==========
+west         x 2.16 to 50.54, whole height           4,373.8
+north band   x 50.54 to 183.76, y 74.48 to 93.15     2,482.0
+south band   x 50.54 to 183.76, y 2.16 to 36.88      4,245.7
+bank row     channel ends and the east margin        60.9
+===========  ======================================  ==========
+
+Density budget
+~~~~~~~~~~~~~~
+
+Cells grow after synthesis. In release 2.1's 1.0 GHz build, 6,649.3 um2 synthesized became 7,917
+um2 at detailed placement and 8,291.6 um2 routed, a factor of 1.247, with scan flops, port and tie
+cells, the trees, hold and repair buffers and the spares. The budget scales each unit's synthesized
+area by that factor and sets it against the rows of its region. The routed density ceiling is 80%
+of a region's rows: the last fifth is the room in which legalization puts the tree, hold and repair
+buffers beside their loads, and the released layout, at 61% routed, used 21.7% of its global-route
+tracks with its tightest gcell at 95% of what detailed routing fills, so the layers have room for
+the denser rows.
+
+The west region cannot hold the control units. ``cfg_regs``, ``buf_select`` and the decoder ports
+alone come to 3,915 um2 routed, 90% of its rows. So ``status``, which drives the status stream at the
+west end of the north edge, goes to the north band beside the write side, and the rest of the
+control units that the west region cannot take under the ceiling, about 415 um2 routed, to the
+west end of the south band, under the main banks:
+
+===========  =================================================  ===========  ===========  ========
+region       units                                              synthesized  routed       density
+                                                                (um2)        estimate     planned
+===========  =================================================  ===========  ===========  ========
+west         ``cfg_regs``, ``buf_select``, decoder ports, up    2,806        3,499        80%
+             to the ceiling
+north band   fetch engines, ``axi_read``, fetch FIFOs' logic,   1,256.9      1,567        63%
+             ``status``
+south band   pixel pipeline, output path, top level and         2,551.6      3,182        75%
+             synchronizers, the control units' remainder
+whole core                                                      6,614.8      8,249        74%
+===========  =================================================  ===========  ===========  ========
+
+The budget plans the regions and is no fence: the placer takes every cell where its nets pull it,
+and ``scripts/region_density.tcl`` measures where the cells went. The global placement density is 0.74. The placer sees 66.8% of its free area filled (run C1), and
+0.74 leaves the same seven points above it as the released 0.62 above 55.0%.
+
+Pins
+~~~~
+
+The pins stay on the released edges and layers, in the released order along each edge. The edges
+are shorter, so each pin region is that of the floorplan section, computed from the derivative's
+core and bank row (``io_pin_regions`` in ``flow/common.tcl``). ``flow/pin_order.tsv``, which ``make
+pin-order`` writes from the released 1.0 GHz floorplan, gives each pin its place in its region as a
+fraction from the region's first to its last coordinate. The derivative's floorplan stage puts each
+pin at that fraction of its own region, on the nearest track that keeps the released order and the
+pin placer's spacing of 0.096 um, and stops if a region's pins do not fit. The clock pins are placed by
+hand as in the released floorplan. The positions and the distances that the port budgets see are in
+*ECHIZEN-PIP integration*, The compact derivative.
+
+Power grid
+~~~~~~~~~~
+
+The derivative spends the released power in a smaller core: 47.1 mW at the workload, 25 mW of it the
+macros' allocation, over 16,524.0 um2 against 18,985.0 um2, so the power density rises by 14.9%. The
+chip grid feeds each rail only at the die edges, through the ends of the M8 and M9 straps, so the
+drop of a strap grows with its current per length times the square of its distance to a fed end:
+with the current density up by a factor of 1.149 and both spans down by a factor of 0.933 (181.6
+against 194.8 um, 91.0 against 97.5 um), that product is 1.149 x 0.933\ :sup:`2` = 1.00 of the
+released one. The released straps, which dropped 1.03% on ``VDD`` and 0.97% on ``VSS``, therefore
+serve the derivative unchanged: M5 and M6 at a 5.4 um pitch (0.12 and 0.288 um wide), M7, M8 and M9
+at 10.8 um (0.544, 1.6 and 1.6 um wide), with the same offsets from the core's corner. The
+shorter core holds 35 M5, 17 M6, 17 M7, 8 or 9 M8 and 17 M9 straps a rail, against 37, 18, 18, 9 and
+18 (the final DEFs of runs C2 and B1). A sparser grid
+would free M6, the most used layer of the global route at 39.5%, but the tightest gcell is at 92%
+of what detailed routing fills, so no track is short, and the drop would rise toward the 3% share.
+Run R1 measured 1.06% on ``VDD`` (7.41 mV) and 0.98% on ``VSS`` (6.86 mV), both at the output macro,
+as the estimate gave.
+
+Clock trees and skew schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built by the released clock-tree stage for the derivative's own sink positions:
+``clk_core`` still enters at the south-west corner and its trunk runs on M6 and M7 to the sink
+centroid, which lies further west with the bank row. Each register-file gate moves beside its macro
+pin and hangs on a feed buffer of its own, and the stage checks every feed net as in the released
+grades. In run R2 the six feed nets' other loads land at most +3.1 ps later than before the gates,
+against the 5 ps tolerance. The latest sinks at SS are at 185.1 ps (``clk_core``), 189.1 ps
+(``clk_fab``) and 175.0 ps (``clk_pix``), and the skews 17.7, 18.1 and 10.5 ps, all under the
+350 ps and 80 ps limits.
+
+The skew schedule is decided on the derivative's own routed path classes, and
+``constraints/clk_core_skew_compact.tcl`` schedules no group, for the reasons it cites from run C1:
+the classes beside the banks keep hundreds of ps of setup slack at SS, the read-advance loop cannot
+take an offset, and the worst ``clk_core`` paths, +45.0 ps in the layout tool's timing, run between
+pipeline stages of one unit (the window, the colour converter and the blender). The bank ``rclk``
+pins land between 4.0 ps before and 10.5 ps after the mean ``clk_core`` register arrival at SS.
+
+Results
+~~~~~~~
+
+The figures of the derivative against release 2.1's 1.0 GHz layout are in *ECHIZEN-PIP integration*,
+The compact derivative. The density budget held: routed, the regions stand at 73.6% (west), 78.5%
+(north band) and 73.3% (south band), 74.4% in all, under the 80% ceiling, and the global route of the
+first and only floorplan had one gcell edge over its adjusted capacity, with free tracks, as the
+released layout has (``runs/compact_floorplan.rst``).

@@ -739,6 +739,43 @@ beats the parser takes as a new packet; a discard whose ``tlast`` meets the cloc
 skipped more than once in a row. The read-error reset run is no check of the ECO levels, because it
 tests release 2.1's RTL files alone.
 
+Release 2.3
+-----------
+
+Release 2.3 adds the compact derivative ``echizen_pip_compact``, release 2.2's function at 1.0 GHz in a
+smaller outline. It runs the bench, coverage, mutants, gate-level runs, the four-state runs and the
+whole frame on the same patched copy as the ECO levels (``build/metal_eco/src``), and the
+read-error reset run on that copy's ``axi_read`` and ``status`` with its bench patched by
+``eco/bench_read_error_reset.patch``, which ties ``status``'s new ``cfg_discard`` input low.
+
+Its faults file, ``signoff/echizen_pip_compact.faults.toml``, holds all 28 faults: the flag's ten, and
+the 18 of the released level retargeted to the patched copy (``make compact-faults``, which writes
+``signoff/faults/compact/``). Each released patch applies to the patched RTL; ``captotal`` needs one
+line of fuzz, since the flag's new lines follow its hunk, and the others apply with line offsets
+alone. Each retargeted patch names its source and fails the run that the released fault names: 28 of
+28 in run C3 (``signoff run --only faults``, 2,003 s), and in the sign-off runs of release 2.3.
+
+Results of release 2.3's runs at commit 4843382 (``runs/release_2_3.rst``):
+
+==============================  ==================================================
+check                           compact derivative (R1, R2)
+==============================  ==================================================
+sign-off bench check            17 of 17 items, 12 of 12 runs at 1.0 ns
+coverage                        99.46% lines (1,468 of 1,476), 99.14% branches
+                                (578 of 583)
+mutants                         93.3% (28 of 30), control 90% (18 of 20)
+faults                          28 of 28: the flag's 10 and the released 18,
+                                retargeted, each caught by its named bench run
+gate-level runs                 24 of 24 items, on the derivative's synthesized
+                                and final netlists
+four-state runs                 12 of 12
+read-error reset run            3 of 3 packets, on the patched copy
+whole frame                     8,294,400 pixels, 0 differ, 8,298,720 cycles
+==============================  ==================================================
+
+The mutant draw and its four survivors are those of the ECO levels. The derivative adds no
+function, so the bench and its unchecked cases are release 2.2's.
+
 What is not checked
 -------------------
 

@@ -59,6 +59,21 @@ echizen_pip_1200_metal_eco,setup_slack_ns,0.035914
 echizen_pip_1200_metal_eco,synth_cells,45268
 echizen_pip_1200_metal_eco,timed_endpoints,58815
 echizen_pip_1200_metal_eco,wire_length_um,318516
+echizen_pip_compact,bench_fastpix_line_overhead,2
+echizen_pip_compact,bench_frame_cycles,8.29872e+06
+echizen_pip_compact,cell_area_um2,8309.51
+echizen_pip_compact,core_area_um2,16524
+echizen_pip_compact,die_area_um2,17720.2
+echizen_pip_compact,excepted_endpoints,24634
+echizen_pip_compact,exceptions,22
+echizen_pip_compact,hold_slack_ns,0.014073
+echizen_pip_compact,max_delays_ns,6.27
+echizen_pip_compact,period_ns,1
+echizen_pip_compact,power_mw,46.9705
+echizen_pip_compact,setup_slack_ns,0.055751
+echizen_pip_compact,synth_cells,44558
+echizen_pip_compact,timed_endpoints,58815
+echizen_pip_compact,wire_length_um,312375
 echizen_pip_eco,bench_fastpix_line_overhead,2
 echizen_pip_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_eco,cell_area_um2,8162.39
