@@ -639,8 +639,137 @@ shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6160.3 ps
 
 shift, hold at FF: dec1_push_base[11] to u_dec1.push_base[11]$_DFFE_PP_, +12.8 ps
 
+The compact derivative
+----------------------
+
+Level ``echizen_pip_compact`` is release 2.2's function, the discarded-packet flag as ordinary logic,
+at 1.0 GHz in a die of 185.922 x 95.310 um (17,720.2 um2) instead of 199.098 x 101.790 um. Its ports,
+budgets, clocks, resets, modes, test pins and hand-off views are those of the 1.0 GHz grade, and so is
+every limit; its starting utilization is 62% instead of 54%. ``make views DERIVATIVE=compact`` writes its
+views into ``build/flow_compact/final`` (*ECHIZEN-PIP specification*, Compact derivative).
+
+Ports by edge
+~~~~~~~~~~~~~
+
+The pins lie on the released edges and layers, in the released order along each edge, each at the
+place in its region that it has in the released floorplan. The regions shrink with the edges
+(run C2, ``runs/compact_floorplan.rst``):
+
+======  =================================================  =====  ====================  ====
+edge    ports, west to east or south to north              layer  span (pin centres)    pins
+======  =================================================  =====  ====================  ====
+north   ``s_axis_cfg_`` and ``m_axis_stat_``, interleaved  M5     x 22.43 to 48.54 um   134
+north   ``clk_fab``                                        M5     x 50.56 um            1
+north   ``m_axi_``                                         M5     x 52.57 to 161.72 um  320
+east    ``pix_``                                           M4     y 4.24 to 18.11 um    63
+east    ``clk_pix``                                        M4     y 34.33 um            1
+west    ``dec1_``                                          M4     y 33.52 to 47.63 um   148
+west    ``dec0_``                                          M4     y 47.72 to 86.56 um   148
+south   ``clk_core``                                       M5     x 6.01 um             1
+south   resets, ``scan_en``, ``test_mode``, scan ports     M5     x 12.01 to 62.65 um   21
+======  =================================================  =====  ====================  ====
+
+The distances that the port budgets see, from each pin to the register or macro pin at the other end
+of its worst path at SS, and the worst slack of each group, against release 2.1's 1.0 GHz layout
+(``make port-distances``; run C2 and its rebuild B1, whose DEF equals release 2.1's):
+
+==========================  ====  ==================================  ==================================
+group                       pins  release 2.1: mean, largest, slack   compact: mean, largest, slack
+==========================  ====  ==================================  ==================================
+``m_axi_`` inputs           263   5.7 um, 60.3 um, +210.0 ps          6.6 um, 61.8 um, +95.4 ps
+``m_axi_`` outputs          57    13.6 um, 46.4 um, +380.5 ps         16.2 um, 46.6 um, +352.6 ps
+``s_axis_cfg_`` inputs      66    18.4 um, 136.0 um, +364.4 ps        17.1 um, 66.5 um, +355.0 ps
+``m_axis_stat_`` outputs    66    18.1 um, 31.6 um, +206.9 ps         21.6 um, 31.5 um, +176.3 ps
+``pix_`` outputs            63    12.7 um, 51.3 um, +1,685.4 ps       20.2 um, 127.9 um, +1,639.8 ps
+==========================  ====  ==================================  ==================================
+
+The worst input path, from ``m_axi_arready``, keeps +95.4 ps of its 652.5 ps share in the layout
+tool's timing (+105.5 ps in the sign-off timing of run R1). The budgets of *Interface timing* hold
+unchanged.
+
+Gains and costs against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's 1.0 GHz layout (runs T and U of ``runs/release_2_1.rst``, and its rebuild B1, whose DEF
+equals it, for the figures that those runs did not print) against release 2.3's derivative (runs R1
+and R2 of ``runs/release_2_3.rst``, and C1 for the global route):
+
+======================================  ==============================  ==============================
+figure                                  release 2.1, 1.0 GHz            compact derivative
+======================================  ==============================  ==============================
+die area, core area                     20,266.2 um2, 18,985.0 um2      17,720.2 um2 (-12.6%),
+                                                                        16,524.0 um2 (-13.0%)
+starting utilization, with spares       54.01%, 54.44%                  61.85%, 62.34%
+placed cells, standard-cell area        54,009, 8,291.6 um2             54,241, 8,309.5 um2
+hold buffers                            3,550, 277.2 um2 (3.34%)        3,768, 301.5 um2 (3.63%)
+wire length, vias                       317,942 um, 492,004             312,375 um (-1.8%), 498,479
+global route: overflow, most used       1 edge with free tracks,        1 edge with free tracks,
+layer                                   M6 at 34.5%                     M6 at 39.5%
+setup WNS func SS / TT / FF             +42.7 / +313.5 / +394.7 ps      +55.8 / +267.7 / +355.6 ps
+hold WNS func SS / TT / FF              +38.9 / +25.1 / +14.4 ps        +37.3 / +24.4 / +14.1 ps
+setup WNS shift SS / TT / FF            +6,259.6 / +6,379.5 /           +6,154.8 / +6,315.3 /
+                                        +6,442.1 ps                     +6,403.6 ps
+hold WNS shift SS / TT / FF             +38.9 / +25.1 / +14.4 ps        +37.3 / +24.4 / +14.1 ps
+latest sink / skew at SS, ``clk_core``  208.6 / 13.3 ps                 185.1 / 17.7 ps
+latest sink / skew at SS, ``clk_fab``   214.5 / 19.2 ps                 189.1 / 18.1 ps
+latest sink / skew at SS, ``clk_pix``   187.9 / 4.1 ps                  175.0 / 10.5 ps
+clock slew at TT                        28.3 ps                         34.5 ps
+power at the workload, TT               47.1 mW                         47.0 mW
+IR drop ``VDD`` / ``VSS``               1.03% / 0.97%                   1.06% / 0.98%
+SLVT cells                              5.59%                           7.41%
+spare cells                             754, 81.88 um2, 0.99%           754, 81.88 um2, 0.99%
+======================================  ==============================  ==============================
+
+The setup WNS at TT and FF, and that of ``clk_fab`` at SS (+105.5 ps against +185.4 ps), fell where
+the worst path is the ``m_axi_arready`` input. The ``clk_core`` paths, which set the grade, gained
+13.1 ps at SS, and the trees are 12 to 25 ps shorter. The cost is in the SLVT share, the hold buffers
+and the clock slew, each well inside its limit.
+
+Timing by mode and corner
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off timing of the derivative, the sign-off run in the whole run of ``make signoff
+DERIVATIVE=compact`` at commit 4843382 (run R1), at each corner with its own parasitics, from the
+timing table that ``make signoff`` writes into ``build/flow_compact/own/timing_table.rst``. Every path
+meets its check. Paths through the register files are estimates, as for the released grades.
+
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+func   SS      clk_core    +55.8           0    0        +37.3          0    0
+func   SS      clk_fab     +105.5          0    0        +39.0          0    0
+func   SS      clk_pix     +1654.1         0    0        +43.6          0    0
+func   SS      path delay  +206.8          0    0        -              -    -
+func   TT      clk_core    +315.3          0    0        +24.4          0    0
+func   TT      clk_fab     +267.7          0    0        +25.5          0    0
+func   TT      clk_pix     +1745.3         0    0        +27.3          0    0
+func   TT      path delay  +382.9          0    0        -              -    -
+func   FF      clk_core    +454.8          0    0        +15.9          0    0
+func   FF      clk_fab     +355.6          0    0        +14.1          0    0
+func   FF      clk_pix     +1794.3         0    0        +16.2          0    0
+func   FF      path delay  +413.5          0    0        -              -    -
+shift  SS      scan_clk    +6154.8         0    0        +37.3          0    0
+shift  TT      scan_clk    +6315.3         0    0        +24.4          0    0
+shift  FF      scan_clk    +6403.6         0    0        +14.1          0    0
+=====  ======  ==========  ==============  ===  =======  =============  ===  =======
+
+func, setup at SS: u_cfg.core_cfg[181]$_DFF_P_ to u_window.ci[3]$_DFF_P_, +55.8 ps
+
+func, hold at FF: u_axi.fifo_wr_data[64]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.1 ps
+
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6154.8 ps
+
+shift, hold at FF: u_axi.fifo_wr_data[64]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.1 ps
+
 Releases
 --------
+
+Release 2.3, commit 4843382, adds the compact derivative ``echizen_pip_compact`` (see The compact
+derivative), built from one clean checkout of that commit by ``make signoff DERIVATIVE=compact`` with
+``--record`` and judged by ``signoff run --release`` of its configuration (``runs/release_2_3.rst``).
+The same checkout rebuilt both released grades' base layouts and their metal ECOs, and the base DEFs
+have release 2.1's checksums, so the released levels' hand-off views stand as released. The commits
+after 4843382 change only documents and records.
 
 Release 2.2, commit 6da3fc9, adds the discarded-packet flag to both grades as a metal-only fix on
 the spares of release 2.1's layouts (see Discarded configuration packets). Every cell and the fill
