@@ -50,6 +50,9 @@ else
   DESIGN_FILE := designs/$(LEVEL).json
 endif
 
+# 'make signoff' with no grade or derivative named signs off every level (flow/levels.mk)
+SIGNOFF_ALL := $(if $(DERIVATIVE),,$(filter file,$(origin GRADE)))
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 TOP_PARAMS ?=
 SYNTH_NETLIST := $(FLOW)/synth/$(TOP).v
@@ -84,8 +87,6 @@ synth: $(SYNTH_NETLIST)
 ifneq ($(DERIVATIVE),)
 $(RTL_FILES): build/metal_eco/stamps/source.done ;
 bench early equiv bench-xstate whole-frame read-error-reset gate-rates: build/metal_eco/stamps/source.done
-# 'make signoff' runs the whole frame beside the layout, so the copy is made once before both.
-signoff: build/metal_eco/stamps/source.done
 endif
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS))
@@ -187,3 +188,4 @@ clean-flow:
 
 -include flow/back_end.mk
 -include eco/eco.mk
+-include flow/levels.mk

@@ -81,8 +81,15 @@ $(METAL_ECO_FLOW)/patch/assignment.tsv: $(METAL_ECO_STAMPS)/assign.sha
 
 # Check the rebuilt base against release 2.1's DEF checksum, and keep a copy of its DEF
 # outside the build folder as the frozen start
+# A derivative keeps the pin order of the 1.0 GHz base, so its make builds that base's start.
 METAL_ECO_START := build/metal_eco_start/$(GRADE)
 METAL_ECO_OWN := $(METAL_ECO_FLOW)/own
+.PHONY: metal-eco-start
+metal-eco-start: $(METAL_ECO_START)/$(TOP).def
+ifneq ($(DERIVATIVE),)
+$(METAL_ECO_START)/$(TOP).def: FORCE
+	$(MAKE) --no-print-directory DERIVATIVE= GRADE=1000 FLOW=$(call grade_flow,1000) $@
+else
 $(METAL_ECO_START)/$(TOP).def: $(FINAL)/$(TOP).def eco/base_def.sha256
 	@mkdir -p $(METAL_ECO_OWN) $(METAL_ECO_START)
 	@built=$$(sha256sum < $(FINAL)/$(TOP).def | cut -d ' ' -f 1); \
@@ -94,8 +101,9 @@ $(METAL_ECO_START)/$(TOP).def: $(FINAL)/$(TOP).def eco/base_def.sha256
 	      > $(METAL_ECO_OWN)/metal_eco_start.rows; \
 	    echo "metal eco: the rebuilt base DEF is not release 2.1's"; exit 1; \
 	  fi
-	cp $(FINAL)/$(TOP).def $@
+	cp $(FINAL)/$(TOP).def $@.new.$$$$ && mv $@.new.$$$$ $@
 	@echo "metal eco: base DEF equals release 2.1's, copied to $@"
+endif
 
 # ECO stages on the routed base, each from the checkpoint of the one before
 define metal_eco_stage
@@ -193,16 +201,18 @@ metal-eco-signoff-run: metal-eco-source
 metal-eco-own: metal-eco-views
 	-$(MAKE) metal-eco-layout-checks
 	-$(METAL_ECO_MAKE) whole-frame
-	scripts/update_pending --prefix $(METAL_ECO_LEVEL)/ signoff/pending $(METAL_ECO_OWN) $(METAL_ECO_OWN_CHECKS) \
-	  || echo 1 > $(METAL_ECO_FLOW)/own_status
+	flock $(PENDING_LOCK) scripts/update_pending --prefix $(METAL_ECO_LEVEL)/ signoff/pending $(METAL_ECO_OWN) \
+	  $(METAL_ECO_OWN_CHECKS) || echo 1 > $(METAL_ECO_FLOW)/own_status
 	@test ! -f $(METAL_ECO_FLOW)/own_status || { echo "metal eco: an own check could not run"; exit 1; }
 
-# make signoff runs the base level as release 2.1 did, then the ECO level on its layout.
-# The sub-make leaves this rule out, so that it takes the base level's own recipe, and so
-# does a derivative, which has no metal ECO.
-ifeq ($(METAL_ECO_BASE_SIGNOFF)$(DERIVATIVE),)
+# 'make signoff' of a grade runs the base level as release 2.1 did, then the ECO level on its
+# layout. A derivative has no metal ECO, and its frozen check reads the 1.0 GHz base's DEF.
+ifneq ($(DERIVATIVE),)
+signoff: build/metal_eco/stamps/source.done $(METAL_ECO_START)/$(TOP).def
+	$(MAKE) --no-print-directory level-signoff
+else ifeq ($(SIGNOFF_ALL),)
 signoff:
-	$(MAKE) --no-print-directory signoff METAL_ECO_BASE_SIGNOFF=1
+	$(MAKE) --no-print-directory level-signoff
 	$(MAKE) --no-print-directory metal-eco-signoff
 endif
 
@@ -222,7 +232,8 @@ METAL_ECO_EARLY_FLOW := $(METAL_ECO_FLOW)/early
 metal-eco-early: $(METAL_ECO_SYNTH)
 	$(MAKE) --no-print-directory place FLOW=$(METAL_ECO_EARLY_FLOW) SYNTH_NETLIST=$(abspath $(METAL_ECO_SYNTH)) \
 	  -o $(abspath $(METAL_ECO_SYNTH))
-	signoff run $(METAL_ECO_CONFIG) --early $(METAL_ECO_EARLY_FLOW)/placed.def
+	$(PIN) signoff run $(METAL_ECO_CONFIG) --early $(METAL_ECO_EARLY_FLOW)/placed.def -j $(SIGNOFF_JOBS) \
+	  $(if $(CHECK_OUT),--out $(CHECK_OUT))
 
 # Worst setup at SS and hold at FF through each spare of the fix, one session for each corner
 metal-eco-new-paths: $(METAL_ECO_FLOW)/12_final.odb

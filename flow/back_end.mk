@@ -8,8 +8,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BACK_END := flow/back_end.tcl tools/back_end.tcl constraints/shift.sdc
 SCHEDULE := $(shell sed -n 's/^set skew_schedule_file //p' $(GRADE_SETTINGS) flow/settings.tcl | head -1)
 
-.PHONY: cts repair route eco final views check-views clock-report feed-nets path-classes placed-path-classes check-targets global-route-check region-density port-distances \
-  scan-shift reset-xcheck bench-xstate gate-rates whole-frame layout-checks own-checks signoff
+.PHONY: cts repair route eco final views check-views clock-report feed-nets path-classes placed-path-classes check-targets global-route-check region-density port-distances port-paths \
+  scan-shift reset-xcheck bench-xstate gate-rates whole-frame layout-checks own-checks level-signoff signoff
 
 # clock tree, timing repair, routing, routed repair and fill
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_detail_place.odb $(BACK_END) $(SCHEDULE)))
@@ -191,14 +191,19 @@ own-checks: layout-checks whole-frame
 # replace their earlier rows in the pending list, and the path-class table. The sign-off
 # command's folder is emptied by its next run, so the table is kept in the build folder.
 # SIGNOFF_RUN_ARGS passes options such as --record to the sign-off command, and
-# SIGNOFF_JOBS its core count.
+# SIGNOFF_JOBS its core count. SIGNOFF_CLEAN= keeps a layout that the caller has just built
+# from an empty folder, as 'make signoff' of every level does.
 # The whole-frame run needs no layout and takes one to two minutes, so it starts first and
 # runs beside the layout and the sign-off command on one more core.
+# Levels built side by side share the pending list, so its updates take a lock in turn.
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_JOBS ?= 8
-signoff:
-	$(MAKE) clean-flow
+SIGNOFF_CLEAN ?= 1
+PENDING_LOCK := build/pending.lock
+level-signoff:
+	$(if $(SIGNOFF_CLEAN),$(MAKE) clean-flow)
 	@mkdir -p $(OWN)
+	@rm -f $(OWN)/whole_frame.exit $(FLOW)/signoff_status $(FLOW)/own_status
 	@echo "signoff: the whole-frame run goes on beside the rest, its output in $(OWN)/whole_frame.out"
 	@( $(MAKE) --no-print-directory whole-frame > $(OWN)/whole_frame.out 2>&1; echo $$? > $(OWN)/whole_frame.exit ) < /dev/null > /dev/null 2>&1 &
 	$(MAKE) views
@@ -209,8 +214,8 @@ signoff:
 	@echo "signoff: waiting for the whole-frame run"
 	@while test ! -f $(OWN)/whole_frame.exit; do sleep 20; done
 	@tail -n 5 $(OWN)/whole_frame.out
-	scripts/update_pending $(if $(filter-out $(TOP),$(LEVEL)),--prefix $(LEVEL)/) signoff/pending $(OWN) $(OWN_CHECKS) \
-	  || echo 1 > $(FLOW)/own_status
+	flock $(PENDING_LOCK) scripts/update_pending $(if $(filter-out $(TOP),$(LEVEL)),--prefix $(LEVEL)/) signoff/pending \
+	  $(OWN) $(OWN_CHECKS) || echo 1 > $(FLOW)/own_status
 	$(MAKE) path-classes
 	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass on $(LEVEL)"; exit 1; }
 	@test ! -f $(FLOW)/own_status || { echo "signoff: an own check could not run"; exit 1; }

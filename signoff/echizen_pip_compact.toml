@@ -2,9 +2,11 @@ include = ["signoff/echizen_pip_compact.limits.toml", "signoff/echizen_pip.commo
 design = "designs/echizen_pip_compact.json"
 patience = 3
 
-# the compact derivative's flow folder; -D flow=FOLDER judges another build
+# the compact derivative's flow folder, and the released 1.0 GHz base layout whose pin order
+# it keeps; -D flow=FOLDER judges another build
 [vars]
 flow = "build/flow_compact"
+start = "build/metal_eco_start/1000"
 
 [files]
 synth = "$flow/synth/echizen_pip.v"
@@ -20,6 +22,11 @@ vars = { GRADE = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# pin edges and order of the released 1.0 GHz base, whose DEF eco/base_def.sha256 checks
+[frozen]
+start = "$start/echizen_pip.def"
+keep = ["pin_order"]
+reason = "the derivative keeps release 2.1's pin edges and order, so that the SoC's routes to the block keep their order"
 
 # Power at the workload, the register files' 25 mW allocation included, with their clocks
 # and the idle registers' clocks gated, as in the 1.0 GHz grade
