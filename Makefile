@@ -127,12 +127,14 @@ equiv: $(FLOW)/7_detail_place.odb
 	$(call run_equivalence,$(realpath $(FLOW))/equiv)
 
 # constraints and taps of the placed design
+# CHECK_OUT names another output folder for the sign-off command, as CI gives each step.
+CHECK_OUT ?=
 early: $(FLOW)/7_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/placed.def -j $(SIGNOFF_JOBS) $(if $(CHECK_OUT),--out $(CHECK_OUT))
 
 # lock, design description and testbench
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) $(if $(CHECK_OUT),--out $(CHECK_OUT))
 
 # the same targets for the 1.2 GHz grade, as in 'make place-1200'
 # FLOW is exported, so the grade's build folder is named again.
@@ -144,22 +146,62 @@ bench:
 	$(MAKE) --no-print-directory $* DERIVATIVE=compact FLOW=$(call derivative_flow,compact)
 
 # Run every check of a landing, go on past failures, and end on one count line
-CI_STEPS := bench bench-xstate read-error-reset place check-placement equiv early place-1200 early-1200 \
-  metal-eco-bench metal-eco-bench-1200 metal-eco-early metal-eco-early-1200 \
-  bench-compact place-compact check-placement-compact equiv-compact early-compact
+# Steps run side by side, each on cores of its own with a pinned thread count, and a step
+# starts when the steps that build what it reads have ended. Each step's output goes to
+# build/ci/STEP.log and its sign-off output to build/ci/STEP.
+# The table gives each step its first core, its core count and the steps it waits for. Steps
+# that share a core run one after the other.
+CI_OUT := build/ci
+CI_STEPS := \
+  metal-eco-bench:0:3:source \
+  metal-eco-bench-1200:3:3:source \
+  bench-compact:6:3:source \
+  bench:9:2 \
+  place:11:1 \
+  early:11:1:place \
+  bench-xstate:11:1:early \
+  read-error-reset:11:1:bench-xstate \
+  check-placement:11:1:read-error-reset \
+  equiv:11:1:check-placement \
+  place-1200:12:1 \
+  early-1200:12:1:place-1200 \
+  place-compact:12:1:early-1200 \
+  early-compact:12:1:place-compact \
+  metal-eco-early:13:1:source \
+  check-placement-compact:13:1:metal-eco-early,place-compact \
+  equiv-compact:13:1:check-placement-compact \
+  metal-eco-early-1200:14:1:source
+NPROC := $(shell nproc)
+ci_field = $(word $(2),$(subst :, ,$(1)))
+ci_cores = $(shell seq $(1) $$(($(1) + $(2) - 1)) | awk -v n=$(NPROC) '{printf "%s%d", (NR > 1 ? "," : ""), $$1 % n}')
+CI_THREADS := 4
+
+.PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    result=passed; passed=$$((passed + 1)); \
-	  else \
-	    result=FAILED; failed=$$((failed + 1)); \
-	  fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	@echo "ci: $(words $(CI_STEPS)) steps on $(NPROC) cores, logs in $(CI_OUT)"
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_STEPS)) $(foreach step,$(CI_STEPS),$(CI_OUT)/$(call ci_field,$(step),1).result) \
+	  || true
+	@passed=$$(cat $(foreach step,$(CI_STEPS),$(CI_OUT)/$(call ci_field,$(step),1).result) 2>/dev/null | grep -cx passed); \
+	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+# the patched copy, which the ECO and derivative steps read
+$(CI_OUT)/source.result:
+	@if $(MAKE) --no-print-directory metal-eco-source > $(CI_OUT)/source.log 2>&1 < /dev/null; then \
+	  echo passed > $@; else echo FAILED > $@; fi; echo "ci: the patched copy $$(cat $@)"
+
+# one step: $(1) name, $(2) first core, $(3) core count, $(4) steps it waits for
+define ci_step
+$(CI_OUT)/$(1).result: $(addprefix $(CI_OUT)/,$(addsuffix .result,$(subst $(comma), ,$(4))))
+	@start=$$$$(date +%s); \
+	  if $(MAKE) -j1 --no-print-directory $(1) CPUS=$(call ci_cores,$(2),$(3)) THREADS=$(CI_THREADS) SIGNOFF_JOBS=$(3) \
+	    CHECK_OUT=$(CI_OUT)/$(1) > $(CI_OUT)/$(1).log 2>&1 < /dev/null; then result=passed; else result=FAILED; fi; \
+	  echo $$$$result > $$@; \
+	  echo "ci: $(1) $$$$result in $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach step,$(CI_STEPS),$(eval $(call ci_step,$(call ci_field,$(step),1),$(call ci_field,$(step),2),$(call ci_field,$(step),3),$(call ci_field,$(step),4))))
 
 # Pin order of the released 1.0 GHz floorplan, which the derivative's floorplan keeps
 # The file is committed; this rebuilds it from the released level's floorplan.

@@ -32,7 +32,8 @@ METAL_ECO_SYNTH := $(METAL_ECO_FLOW)/synth/$(TOP).v
 
 # Lock, design description, bench, coverage and mutants of the ECO level on the patched copy
 metal-eco-bench: metal-eco-source
-	signoff run $(METAL_ECO_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci/$(METAL_ECO_LEVEL)
+	$(PIN) signoff run $(METAL_ECO_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(or $(CHECK_OUT),build/signoff_ci/$(METAL_ECO_LEVEL))
 
 # Synthesize the patched RTL with the released synthesis script and settings
 METAL_ECO_SYNTH_INPUTS := $(METAL_ECO_RTL_FILES) tools/synth.tcl tools/cells_by_unit.py flow/settings.tcl \
