@@ -8,8 +8,9 @@
 LEVELS_OUT := build/levels
 LEVEL_THREADS := 4
 
-# Free space and memory that the whole build needs, measured in the rehearsal of release 2.4
-# (runs/release_2_4.rst): the peak use of all five levels side by side, with a margin.
+# Free space and memory for five levels side by side. One level's whole run left 9.5 GB in its
+# folders in release 2.3 (run R1), and the faults check's copies of the project come and go
+# during the run, so the floor allows 12 GB a level. Each chain is given 8 GB of memory.
 SIGNOFF_FREE_GB ?= 60
 SIGNOFF_MEMORY_GB ?= 24
 
