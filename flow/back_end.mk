@@ -115,6 +115,14 @@ port-distances: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
 	$(call run_layout_script,scripts/port_distances.tcl,ARGS="$(abspath $(OWN))/port_distances.tsv")
 
+# worst path of each port group at SS and FF, its stages and its register's neighbours, with
+# PORT_PATH_PAIRS naming more path ends to time, such as a register of another layout's path
+PORT_PATH_PAIRS ?=
+port-paths: $(FLOW)/12_final.odb
+	@mkdir -p $(OWN)
+	$(call run_layout_script,scripts/port_paths.tcl,ARGS="$(abspath $(OWN))/port_paths ss $(PORT_PATH_PAIRS)")
+	$(call run_layout_script,scripts/port_paths.tcl,ARGS="$(abspath $(OWN))/port_paths_ff ff")
+
 check-targets: $(FLOW)/12_final.odb
 	@mkdir -p $(OWN)
 	$(call run_layout_script,scripts/check_targets.tcl,ARGS="2_floorplan $(abspath $(OWN))/check_targets_floorplan.rows")
