@@ -58,6 +58,7 @@ LEVEL_TABLE := \
 # ECO levels and the derivative read, run the chains and sum up
 ifneq ($(SIGNOFF_ALL),)
 signoff:
+	@mkdir -p build
 	@free=$$(df -BG --output=avail build/ | tail -n 1 | tr -dc 0-9); \
 	  echo "signoff: $$free GB free, $(SIGNOFF_FREE_GB) GB needed"; \
 	  test $$free -ge $(SIGNOFF_FREE_GB) || { echo "signoff: too little free space for every level"; exit 1; }
