@@ -1,26 +1,54 @@
 # Sign-off of every level
 
-# Three chains run side by side, each on cores of its own: the 1.0 GHz base then its ECO,
-# the 1.2 GHz base then its ECO, and the derivative. The derivative's layout starts at once,
-# and its sign-off waits for the 1.0 GHz base DEF, whose pin order its frozen check keeps.
-# Each node leaves its output and exit status in build/levels, so a failed level stops no
-# other, and the summary gives one line a level.
+# The chains run side by side, each on cores of its own: the 1.0 GHz base then its ECO, the
+# 1.2 GHz base then its ECO, and the derivative, whose layout starts at once and whose sign-off
+# waits for the 1.0 GHz base DEF, since its frozen check keeps that DEF's pin order. Each node
+# leaves its output and exit status in build/levels, so a failed level stops no other, and the
+# summary gives one line a level.
 LEVELS_OUT := build/levels
 LEVEL_THREADS := 4
 
-# Free space and memory for five levels side by side. One level's whole run left 9.5 GB in its
-# folders in release 2.3 (run R1), and the faults check's copies of the project come and go
-# during the run, so the floor allows 12 GB a level. Each chain is given 8 GB of memory.
-SIGNOFF_FREE_GB ?= 60
-SIGNOFF_MEMORY_GB ?= 24
+# Memory decides how many sign-off runs go side by side. In run L1 each run held about 6 GB
+# and each of its jobs up to 1.5 GB; three runs with 15 jobs ran the 47 GB machine out of
+# memory, and one run was killed. The build takes the most runs, at most three, whose own
+# memory and one job a core fit in 80% of the machine's memory: two on that machine, where the
+# derivative's sign-off then follows the 1.0 GHz ECO on its chain, and that chain of three runs
+# takes three fifths of the cores.
+LEVEL_MEMORY_GB := $(shell awk '/^MemTotal/ {print int($$2 / 1048576)}' /proc/meminfo)
+LEVEL_RUNS := $(shell awk -v memory=$(LEVEL_MEMORY_GB) -v cores=$(NPROC) \
+  'BEGIN {for (runs = 3; runs > 1 && runs * 6 + cores * 1.5 > 0.8 * memory; runs--); print runs}')
+SIGNOFF_MEMORY_GB ?= $(shell awk -v runs=$(LEVEL_RUNS) -v cores=$(NPROC) 'BEGIN {print int(runs * 6 + cores * 1.5 + 0.999)}')
 
-# Split the cores: two fifths to each grade chain and the rest to the derivative, which runs
-# one level instead of two.
-LEVEL_GRADE_CORES := $(shell echo $$(( $(NPROC) * 2 / 5 )))
+# Free space: run L1 took up to 49 GB (from 113 GB free down to 64 GB) while three runs
+# copied the project for their faults, so the floor leaves 21 GB above that.
+SIGNOFF_FREE_GB ?= 70
+
+# Cores of each chain, and the nodes that the 1.2 GHz chain and the derivative's sign-off
+# wait for beyond their own
 level_range = $(shell seq -s, $(1) $$(( $(2) - 1 )))
-LEVEL_CORES_1000 := $(call level_range,0,$(LEVEL_GRADE_CORES))
-LEVEL_CORES_1200 := $(call level_range,$(LEVEL_GRADE_CORES),$$(( 2 * $(LEVEL_GRADE_CORES) )))
-LEVEL_CORES_COMPACT := $(call level_range,$$(( 2 * $(LEVEL_GRADE_CORES) )),$(NPROC))
+ifeq ($(LEVEL_RUNS),3)
+  LEVEL_GRADE_CORES := $(shell echo $$(( $(NPROC) * 2 / 5 )))
+  LEVEL_CORES_1000 := $(call level_range,0,$(LEVEL_GRADE_CORES))
+  LEVEL_CORES_1200 := $(call level_range,$(LEVEL_GRADE_CORES),$$(( 2 * $(LEVEL_GRADE_CORES) )))
+  LEVEL_CORES_COMPACT := $(call level_range,$$(( 2 * $(LEVEL_GRADE_CORES) )),$(NPROC))
+  LEVEL_CORES_COMPACT_LAYOUT := $(LEVEL_CORES_COMPACT)
+  LEVEL_WAIT_1200 :=
+  LEVEL_WAIT_COMPACT :=
+else ifeq ($(LEVEL_RUNS),2)
+  LEVEL_CORES_1000 := $(call level_range,0,$$(( $(NPROC) * 3 / 5 )))
+  LEVEL_CORES_1200 := $(call level_range,$$(( $(NPROC) * 3 / 5 )),$(NPROC))
+  LEVEL_CORES_COMPACT := $(LEVEL_CORES_1000)
+  LEVEL_CORES_COMPACT_LAYOUT := $(LEVEL_CORES_1200)
+  LEVEL_WAIT_1200 :=
+  LEVEL_WAIT_COMPACT := $(TOP)_metal_eco
+else
+  LEVEL_CORES_1000 := $(call level_range,0,$(NPROC))
+  LEVEL_CORES_1200 := $(LEVEL_CORES_1000)
+  LEVEL_CORES_COMPACT := $(LEVEL_CORES_1000)
+  LEVEL_CORES_COMPACT_LAYOUT := $(LEVEL_CORES_1000)
+  LEVEL_WAIT_1200 := $(TOP)_metal_eco
+  LEVEL_WAIT_COMPACT := $(TOP)_1200_metal_eco
+endif
 
 LEVEL_START := build/metal_eco_start/1000/$(TOP).def
 LEVEL_NODES :=
@@ -39,10 +67,10 @@ endef
 $(eval $(call level_node,base_1000,metal-eco-start GRADE=1000 FLOW=$(call grade_flow,1000),$(LEVEL_CORES_1000)))
 $(eval $(call level_node,$(TOP),level-signoff GRADE=1000 FLOW=$(call grade_flow,1000),$(LEVEL_CORES_1000),base_1000))
 $(eval $(call level_node,$(TOP)_metal_eco,metal-eco-signoff GRADE=1000 FLOW=$(call grade_flow,1000),$(LEVEL_CORES_1000),$(TOP)))
-$(eval $(call level_node,$(TOP)_1200,level-signoff GRADE=1200 FLOW=$(call grade_flow,1200),$(LEVEL_CORES_1200)))
+$(eval $(call level_node,$(TOP)_1200,level-signoff GRADE=1200 FLOW=$(call grade_flow,1200),$(LEVEL_CORES_1200),$(LEVEL_WAIT_1200)))
 $(eval $(call level_node,$(TOP)_1200_metal_eco,metal-eco-signoff GRADE=1200 FLOW=$(call grade_flow,1200),$(LEVEL_CORES_1200),$(TOP)_1200))
-$(eval $(call level_node,layout_compact,views DERIVATIVE=compact FLOW=$(call derivative_flow,compact),$(LEVEL_CORES_COMPACT)))
-$(eval $(call level_node,$(TOP)_compact,signoff DERIVATIVE=compact FLOW=$(call derivative_flow,compact) -o $(LEVEL_START),$(LEVEL_CORES_COMPACT),layout_compact base_1000))
+$(eval $(call level_node,layout_compact,views DERIVATIVE=compact FLOW=$(call derivative_flow,compact),$(LEVEL_CORES_COMPACT_LAYOUT)))
+$(eval $(call level_node,$(TOP)_compact,signoff DERIVATIVE=compact FLOW=$(call derivative_flow,compact) -o $(LEVEL_START),$(LEVEL_CORES_COMPACT),layout_compact base_1000 $(LEVEL_WAIT_COMPACT)))
 
 # level, node, flow folder, own folder and own checks of each level, for the summary
 LEVEL_OWN_CHECKS := $(subst $(space),$(comma),$(OWN_CHECKS))
@@ -69,7 +97,8 @@ signoff:
 	  $(addprefix build/signoff/,$(TOP) $(TOP)_metal_eco $(TOP)_1200 $(TOP)_1200_metal_eco $(TOP)_compact)
 	@mkdir -p $(LEVELS_OUT)
 	$(MAKE) --no-print-directory metal-eco-source
-	@echo "signoff: cores $(LEVEL_CORES_1000) for 1.0 GHz, $(LEVEL_CORES_1200) for 1.2 GHz, $(LEVEL_CORES_COMPACT) for the derivative"
+	@echo "signoff: $(LEVEL_RUNS) sign-off runs at a time; cores $(LEVEL_CORES_1000) for 1.0 GHz, $(LEVEL_CORES_1200) for 1.2 GHz,\
+	  $(LEVEL_CORES_COMPACT_LAYOUT) for the derivative's layout and $(LEVEL_CORES_COMPACT) for its sign-off"
 	-$(MAKE) --no-print-directory -k -j $(words $(LEVEL_NODES)) $(foreach node,$(LEVEL_NODES),$(LEVELS_OUT)/$(node).exit)
 	python3 scripts/level_summary.py $(LEVELS_OUT) signoff/pending runs/final_def.sha256 $(LEVEL_TABLE)
 endif
