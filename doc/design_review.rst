@@ -516,3 +516,79 @@ Findings on release 2.0, each with its fix and the run that covers it. Runs T an
      - ``check_targets`` reads the target from ``fp_utilization`` and the placement check reads the row's west limit from ``fp_fifo_west_fraction``, both stated in the specification for each level; no row is dropped.
      - own checks ``check_targets/start_utilization``, ``check_targets/start_utilization_spares`` and ``check-placement``; each fails on the derivative's layout judged against the released level's settings
      - runs C4 and R2
+
+Release 2.4
+-----------
+
+Findings on the hand-off regression, in which one ``make signoff`` rebuilds all five levels side by side, and on two port figures of the derivative. Run L1 is that ``make signoff`` with ``--record`` from one clean checkout of commit 8d9c5f1, in which four levels signed off and the 1.0 GHz ECO level's sign-off run was killed when memory ran out (row 77). Runs CI1 and CI2 are ``.ci/run`` from clean clones (``runs/release_2_4.rst``). The release build with the fix of row 77 has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - run
+   * - 68
+     - No checksum of the ECO levels' or the derivative's final DEF was kept, so a rebuild that moves one of those layouts would pass unnoticed as long as the sign-off command passes it.
+     - moderate
+     - ``runs/final_def.sha256`` holds every level's final DEF checksum from run L1, and ``make signoff`` prints each level's checksum against it. The base DEFs stay checked against ``eco/base_def.sha256``, which fails the build when one moves.
+     - ``scripts/level_summary.py`` in ``make signoff``; own check ``metal_eco_start/def`` of both ECO levels
+     - L1
+   * - 69
+     - The derivative's pin order was compared with the released one by a one-off script, so a later rebuild could move a pin to another edge or out of order unnoticed.
+     - moderate
+     - ``signoff/echizen_pip_compact.toml`` has a ``[frozen]`` table that keeps ``pin_order`` against the 1.0 GHz base DEF that ``eco/base_def.sha256`` checks, and no own check. ``make signoff`` of the derivative, alone or with every level, makes that DEF before the derivative's sign-off starts.
+     - sign-off ``frozen`` of ``echizen_pip_compact``, item ``pin_order``
+     - trial on release 2.3's layouts, L1
+   * - 70
+     - A release build stopped by the end of the machine's runs loses what its checkout held if the checkout lies outside the machine's cache folder, among it the ``runs/signoff.csv`` that ``--record`` wrote, and a build resumed in place mixes stages of two starts.
+     - moderate
+     - The release checkout itself lies in the machine's cache folder. ``make signoff`` empties every level's folders and the patched copy before the chains start, so a stopped build is started again, not resumed.
+     - the release record: commit and status of the checkout before and after
+     - L1
+   * - 71
+     - The faults check copies the project for each of 84 faults over five levels, and in release 2.0 two overlapping sign-off runs filled the disk.
+     - serious
+     - ``make signoff`` checks 70 GB of free space before the chains start and stops below it. Run L1 took up to 49 GB, since each fault's copy of the project holds every level's flow folder (about 2.9 GB). Each node logs the free space at its start and end. Earlier release builds were removed from the cache folder once their checksums were taken.
+     - the floor check of ``make signoff``; free space every 30 s through run L1
+     - L1
+   * - 72
+     - With five levels in one build, a level that fails could be missed among the others' passes and the build still be taken for the hand-off.
+     - serious
+     - ``make signoff`` prints one line a level (verdict, checks passed, own items met, exit status, final DEF) and exits non-zero when any level failed, missed an own item or lacks its misses in ``signoff/pending``. The README names any level that is not signed off.
+     - ``scripts/level_summary.py``, seen failing on a made-up level with no report and a miss left out of the pending list, and in L1 on the level whose run was killed
+     - L1
+   * - 73
+     - Three chains started as one-level builds would share the same four cores, rewrite ``signoff/pending`` over each other, write ``runs/signoff.csv`` at once, and build the 1.0 GHz base in two chains.
+     - serious
+     - Each chain has its own cores from ``nproc`` and memory, four layout threads and the sign-off command's ``-j`` to match. ``scripts/update_pending`` runs under a lock and replaces the file whole. The sign-off command locks ``runs/signoff.csv`` while it rewrites it. The patched copy is made before the chains, and the 1.0 GHz base by one node that the derivative's sign-off waits for.
+     - the summary's check of ``signoff/pending`` for every level; every level's rows in ``runs/signoff.csv``
+     - L1
+   * - 74
+     - CI steps run side by side would race on the stamps of a shared build folder and empty each other's sign-off output folders.
+     - moderate
+     - Each step has its own cores and output folder, and waits for the steps that build what it reads: the patched copy, and each placed database before its checks. The stamps' new checksums go to a file of each shell's own.
+     - ``.ci/run`` from two clean clones
+     - CI1, CI2
+   * - 75
+     - The derivative's worst ``m_axi_`` input keeps +95.4 ps at SS against +210.0 ps released, while its pin lies only 1.4 um farther from its register.
+     - minor
+     - None. The margin went to cell choice in repair (RVT and LVT cells, and two hold buffers of 59.3 ps), not to the pin or the floorplan (``runs/compact_port_paths.rst``).
+     - ``make port-paths`` on release 2.3's layouts; sign-off ``constrained`` of the derivative
+     - reading, L1
+   * - 76
+     - ``pix_vsync`` leaves the derivative from a register 127.9 um from its pin (``pix_hsync`` 115.7 um), against 51.3 um at most released.
+     - minor
+     - None. The register sits beside its fan-in because the timing generator followed the configuration copy west in placement; the pin keeps its released fraction of its edge. The path keeps +1,639.8 ps.
+     - ``make port-paths`` on release 2.3's layouts
+     - reading
+   * - 77
+     - Three sign-off runs side by side, each holding about 6 GB with up to 1.5 GB a job, ran the 47 GB machine out of memory in their mutant and fault builds, and the 1.0 GHz ECO level's run was killed before its faults check ended.
+     - serious
+     - ``make signoff`` runs only as many sign-off runs at a time as fit in 80% of the memory at 6 GB a run and 1.5 GB a job, one job a core: two on that machine, with the derivative's sign-off after the 1.0 GHz ECO on a chain of nine cores, and the 1.2 GHz chain on six. It checks 35 GB of available memory before it starts.
+     - ``make signoff`` of every level with the fix; not run yet
+     - L1 (the failure)

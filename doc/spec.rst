@@ -818,8 +818,10 @@ pin-order`` writes from the released 1.0 GHz floorplan, gives each pin its place
 fraction from the region's first to its last coordinate. The derivative's floorplan stage puts each
 pin at that fraction of its own region, on the nearest track that keeps the released order and the
 pin placer's spacing of 0.096 um, and stops if a region's pins do not fit. The clock pins are placed by
-hand as in the released floorplan. The positions and the distances that the port budgets see are in
-*ECHIZEN-PIP integration*, The compact derivative.
+hand as in the released floorplan. The derivative's sign-off configuration keeps ``pin_order`` in a
+``[frozen]`` table against the released 1.0 GHz base DEF, the one that ``eco/base_def.sha256``
+checks, so the sign-off command judges each pin's edge and order. The positions and the distances
+that the port budgets see are in *ECHIZEN-PIP integration*, The compact derivative.
 
 Power grid
 ~~~~~~~~~~

@@ -96,8 +96,10 @@ Pins
 ----
 
 Each edge keeps the released order: the order of the 455 north, 22 south, 64 east and 296 west pins
-was compared name by name between the released floorplan and C2's, by a one-off script. The spans
-shrink with the edges:
+was compared name by name between the released floorplan and C2's, by a one-off script. From
+release 2.4 on, the sign-off command's frozen check judges the edges and order against the 1.0 GHz
+base DEF instead (``pin_order``, 0 changes in run L1 of ``runs/release_2_4.rst``). The spans shrink
+with the edges:
 
 ======  =================================  ======================  ======================
 edge    ports                              released (um)           compact (um)

@@ -41,3 +41,8 @@ release_2_2_1200,6da3fc9,metal eco 12_final,35.9,0,12.8,-,0,8281.1,62.9,release_
 compact_first_floorplan,da84b42,9_repair global route,36.1,0,9.9,0.0990,-,8219.6,71.9,compact_floorplan.rst
 compact_development,da84b42,12_final,55.8,0,14.1,-,0,8309.5,71.9,compact_floorplan.rst
 release_2_3_compact,4843382,12_final,55.8,0,14.1,-,0,8309.5,71.9,release_2_3.rst
+L1_echizen_pip,8d9c5f1,12_final,42.7,0,14.4,-,0,8291.6,63.0,release_2_4.rst
+L1_echizen_pip_metal_eco,8d9c5f1,metal eco 12_final (sign-off run killed),-,-,-,-,-,-,-,release_2_4.rst
+L1_echizen_pip_1200,8d9c5f1,12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_4.rst
+L1_echizen_pip_1200_metal_eco,8d9c5f1,metal eco 12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_4.rst
+L1_echizen_pip_compact,8d9c5f1,12_final,55.8,0,14.1,-,0,8309.5,71.9,release_2_4.rst
