@@ -100,5 +100,6 @@ signoff:
 	@echo "signoff: $(LEVEL_RUNS) sign-off runs at a time; cores $(LEVEL_CORES_1000) for 1.0 GHz, $(LEVEL_CORES_1200) for 1.2 GHz,\
 	  $(LEVEL_CORES_COMPACT_LAYOUT) for the derivative's layout and $(LEVEL_CORES_COMPACT) for its sign-off"
 	-$(MAKE) --no-print-directory -k -j $(words $(LEVEL_NODES)) $(foreach node,$(LEVEL_NODES),$(LEVELS_OUT)/$(node).exit)
-	python3 scripts/level_summary.py $(LEVELS_OUT) signoff/pending runs/final_def.sha256 $(LEVEL_TABLE)
+	python3 scripts/level_summary.py $(if $(filter --record,$(SIGNOFF_RUN_ARGS)),--record runs/signoff.csv) \
+	  $(LEVELS_OUT) signoff/pending runs/final_def.sha256 $(LEVEL_TABLE)
 endif

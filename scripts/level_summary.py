@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Summary of every level's sign-off
 
+import csv
 import hashlib
 import json
 import pathlib
@@ -31,9 +32,22 @@ def pending_keys(pending):
     return keys
 
 
+def read_record(path):
+    if not path.is_file():
+        return {}
+    with open(path, newline="") as file:
+        return {(row["name"], row["figure"]): float(row["value"]) for row in csv.DictReader(file)}
+
+
 def main():
-    if len(sys.argv) < 5:
-        sys.exit("usage: level_summary.py LEVELS_OUT PENDING REFERENCE LEVEL:FLOW:OWN:CHECK,CHECK...")
+    arguments = sys.argv[1:]
+    record = None
+    if arguments[:1] == ["--record"]:
+        record = read_record(pathlib.Path(arguments[1]))
+        arguments = arguments[2:]
+    if len(arguments) < 4:
+        sys.exit("usage: level_summary.py [--record RECORD] LEVELS_OUT PENDING REFERENCE LEVEL:FLOW:OWN:CHECK,CHECK...")
+    sys.argv[1:] = arguments
     levels_out = pathlib.Path(sys.argv[1])
     pending = pathlib.Path(sys.argv[2])
     reference_file = pathlib.Path(sys.argv[3])
@@ -68,6 +82,16 @@ def main():
             statuses = [check["status"] for check in data["checks"].values()]
             passed = statuses.count("pass")
             checks_text = f"{passed} of {len(statuses)} checks passed"
+
+            # With --record, the level's rows of the record hold this run's figures
+            if record is not None:
+                rows = {figure: value for (name, figure), value in record.items() if name == level}
+                differ = sorted(figure for figure, value in rows.items()
+                                if figure not in data["figures"] or f"{data['figures'][figure]:.6g}" != f"{value:.6g}")
+                if not rows:
+                    problems.append("no rows in the record")
+                elif differ:
+                    problems.append(f"record rows that differ from this run: {' '.join(differ)}")
         else:
             verdict, checks_text = "no report", "no checks"
         if verdict != "SIGNOFF PASS":
