@@ -150,27 +150,29 @@ bench:
 # starts when the steps that build what it reads have ended. Each step's output goes to
 # build/ci/STEP.log and its sign-off output to build/ci/STEP.
 # The table gives each step its first core, its core count and the steps it waits for. Steps
-# that share a core run one after the other.
+# that share a core run one after the other. Each of the five placement and early-check chains
+# has a core of its own, since two on one core made the longest queue (20 min 37 s in CI2), and
+# the four benches share the other ten.
 CI_OUT := build/ci
 CI_STEPS := \
   metal-eco-bench:0:3:source \
   metal-eco-bench-1200:3:3:source \
-  bench-compact:6:3:source \
-  bench:9:2 \
-  place:11:1 \
-  early:11:1:place \
-  bench-xstate:11:1:early \
-  read-error-reset:11:1:bench-xstate \
-  check-placement:11:1:read-error-reset \
+  bench-compact:6:2:source \
+  bench:8:2 \
+  place:10:1 \
+  early:10:1:place \
+  bench-xstate:10:1:early \
+  read-error-reset:10:1:bench-xstate \
+  place-1200:11:1 \
+  early-1200:11:1:place-1200 \
+  check-placement:11:1:early-1200,place \
   equiv:11:1:check-placement \
-  place-1200:12:1 \
-  early-1200:12:1:place-1200 \
-  place-compact:12:1:early-1200 \
-  early-compact:12:1:place-compact \
-  metal-eco-early:13:1:source \
-  check-placement-compact:13:1:metal-eco-early,place-compact \
-  equiv-compact:13:1:check-placement-compact \
-  metal-eco-early-1200:14:1:source
+  metal-eco-early:12:1:source \
+  metal-eco-early-1200:13:1:source \
+  place-compact:14:1:source \
+  early-compact:14:1:place-compact \
+  check-placement-compact:14:1:early-compact \
+  equiv-compact:14:1:check-placement-compact
 NPROC := $(shell nproc)
 ci_field = $(word $(2),$(subst :, ,$(1)))
 ci_cores = $(shell seq $(1) $$(($(1) + $(2) - 1)) | awk -v n=$(NPROC) '{printf "%s%d", (NR > 1 ? "," : ""), $$1 % n}')
