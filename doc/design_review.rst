@@ -565,8 +565,8 @@ Findings on the hand-off regression, in which one ``make signoff`` rebuilds all 
    * - 73
      - Three chains started as one-level builds would share the same four cores, rewrite ``signoff/pending`` over each other, write ``runs/signoff.csv`` at once, and build the 1.0 GHz base in two chains.
      - serious
-     - Each chain has its own cores from ``nproc`` and memory, four layout threads and the sign-off command's ``-j`` to match. ``scripts/update_pending`` runs under a lock and replaces the file whole. The sign-off command locks ``runs/signoff.csv`` while it rewrites it. The patched copy is made before the chains, and the 1.0 GHz base by one node that the derivative's sign-off waits for.
-     - the summary's check of ``signoff/pending`` for every level; every level's rows in ``runs/signoff.csv``
+     - Each chain has its own cores from ``nproc`` and memory, four layout threads and the sign-off command's ``-j`` to match. ``scripts/update_pending`` runs under a lock and replaces the file whole. The sign-off command locks ``runs/signoff.csv`` while it rewrites it, and after a build with ``--record`` the summary checks that each level's rows hold its run's figures. The patched copy is made before the chains, and the 1.0 GHz base by one node that the derivative's sign-off waits for.
+     - the summary's checks of ``signoff/pending`` and ``runs/signoff.csv`` for every level, the latter seen failing on L1's record with one figure edited
      - L1
    * - 74
      - CI steps run side by side would race on the stamps of a shared build folder and empty each other's sign-off output folders.

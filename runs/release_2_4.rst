@@ -7,7 +7,9 @@ clean checkout, side by side, and each of the five configurations then passes ``
 memory, empties every level's folders, makes the patched copy once, and runs the levels as a make
 graph in ``build/levels``, each node on cores of its own with four layout threads and the sign-off
 command's ``-j`` to match. ``scripts/level_summary.py`` then prints one line a level and fails
-when a level failed, missed an own item or lacks its misses in ``signoff/pending``.
+when a level failed, missed an own item or lacks its misses in ``signoff/pending``, or, after a
+build with ``--record``, when a level's rows in ``runs/signoff.csv`` differ from its run's figures
+(added after L1, in commit 66b9f6a).
 
 The release is not made yet. Its first build, run L1, rebuilt every level, and four of the five
 signed off, but the 1.0 GHz ECO level's sign-off run was killed when the machine ran out of
@@ -138,12 +140,17 @@ run   commit   steps passed  time     longest queue
 ====  =======  ============  =======  ==================================================
 CI1   8de1991  18 of 18      1,113 s  core 12: 1.2 GHz and derivative placements and early
                                       checks, 1,112 s
-CI2   d94d7c2  CI2_RESULT
+CI2   d94d7c2  18 of 18      1,237 s  core 12, the same queue, 1,237 s
+CI3   c5393eb  CI3_RESULT
+CI4   c5393eb  CI4_RESULT
 ====  =======  ============  =======  ==================================================
 
 A trial of an earlier step table from the working tree took 19 min 25 s, with two-core benches
-ending last. In CI1 the three-core benches took 963 to 992 s and the two-core bench of the
-1.0 GHz grade 898 s.
+ending last (1,152 s and 1,163 s). In CI1 the three-core benches took 963 to 992 s and the
+two-core bench of the 1.0 GHz grade 898 s. CI1 and CI2 ran the same table, and CI2's early checks
+took 543 to 556 s against 490 to 512 s, so the core that held two of them ran 20 min 37 s. From
+commit c5393eb each of the five placement and early-check chains has a core of its own, and the
+benches of the derivative and the 1.0 GHz grade take two cores.
 
 Not run or open
 ---------------
