@@ -520,7 +520,7 @@ Findings on release 2.0, each with its fix and the run that covers it. Runs T an
 Release 2.4
 -----------
 
-Findings on the hand-off regression, in which one ``make signoff`` rebuilds all five levels side by side, and on two port figures of the derivative. Run L1 is that ``make signoff`` with ``--record`` from one clean checkout of commit 8d9c5f1, in which four levels signed off and the 1.0 GHz ECO level's sign-off run was killed when memory ran out (row 77). Runs CI1 and CI2 are ``.ci/run`` from clean clones (``runs/release_2_4.rst``). The release build with the fix of row 77 has not been run.
+Findings on the hand-off regression, in which one ``make signoff`` rebuilds all five levels side by side, and on two port figures of the derivative. Run L1 is that ``make signoff`` with ``--record`` from one clean checkout of commit 8d9c5f1, in which four levels signed off and the 1.0 GHz ECO level's sign-off run was killed when memory ran out (row 77). Runs CI1 to CI4 are ``.ci/run`` from clean clones (``runs/release_2_4.rst``). The release build with the fix of row 77 has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -572,8 +572,8 @@ Findings on the hand-off regression, in which one ``make signoff`` rebuilds all 
      - CI steps run side by side would race on the stamps of a shared build folder and empty each other's sign-off output folders.
      - moderate
      - Each step has its own cores and output folder, and waits for the steps that build what it reads: the patched copy, and each placed database before its checks. The stamps' new checksums go to a file of each shell's own.
-     - ``.ci/run`` from two clean clones
-     - CI1, CI2
+     - ``.ci/run`` from four clean clones, 18 of 18 steps each time
+     - CI1 to CI4
    * - 75
      - The derivative's worst ``m_axi_`` input keeps +95.4 ps at SS against +210.0 ps released, while its pin lies only 1.4 um farther from its register.
      - minor

@@ -141,8 +141,8 @@ run   commit   steps passed  time     longest queue
 CI1   8de1991  18 of 18      1,113 s  core 12: 1.2 GHz and derivative placements and early
                                       checks, 1,112 s
 CI2   d94d7c2  18 of 18      1,237 s  core 12, the same queue, 1,237 s
-CI3   c5393eb  CI3_RESULT
-CI4   c5393eb  CI4_RESULT
+CI3   c5393eb  18 of 18      1,204 s  cores 6 and 7: the derivative's bench, 1,203 s
+CI4   c29aad4  18 of 18      1,242 s  cores 6 and 7: the derivative's bench, 1,240 s
 ====  =======  ============  =======  ==================================================
 
 A trial of an earlier step table from the working tree took 19 min 25 s, with two-core benches
@@ -150,7 +150,17 @@ ending last (1,152 s and 1,163 s). In CI1 the three-core benches took 963 to 992
 two-core bench of the 1.0 GHz grade 898 s. CI1 and CI2 ran the same table, and CI2's early checks
 took 543 to 556 s against 490 to 512 s, so the core that held two of them ran 20 min 37 s. From
 commit c5393eb each of the five placement and early-check chains has a core of its own, and the
-benches of the derivative and the 1.0 GHz grade take two cores.
+benches of the derivative and the 1.0 GHz grade take two cores. CI4 ran the same code as CI3
+(c29aad4 adds only records).
+
+CI passed in all four runs, once within the 20-minute aim. No chain of dependent steps is long:
+the longest, the patched copy and the derivative's bench, took 460 s on a free machine at commit
+4843382. What keeps CI at about 20 minutes is the machine's 15 cores. The three benches of the
+patched RTL need three cores each to end within about 1,000 s (956 to 1,059 s in CI2 to CI4) and
+take 1,150 to 1,240 s on two, the 1.0 GHz bench takes 900 to 980 s on two, and each of the five
+placement and early-check chains takes 580 to 700 s on a core of its own and twice that when two
+share one. That asks for 16 cores. The same steps took 18.5 to 20.7 min, and the early checks
+alone varied by 12% from run to run on the same table.
 
 Not run or open
 ---------------
