@@ -105,7 +105,26 @@ side as the memory holds, at 6 GB a run and 1.5 GB a job with one job a core, wi
 machine's memory. On this machine (47 GB, 15 cores) that is two. The 1.0 GHz chain takes nine
 cores and, after its ECO, also runs the derivative's sign-off, and the 1.2 GHz chain takes six;
 the derivative's layout runs at the start on the 1.2 GHz chain's cores. The build checks 35 GB of
-available memory before it starts. The fix has not been run yet.
+available memory before it starts. The fix has not been run to its end (run L2 below).
+
+A run of the fix without ``--record`` (L2) was started from a clean checkout of commit 8b2bd2f at
+14:26 UTC and stopped at 15:13 before the landing, while both ECO levels' sign-off runs were under
+way. It gave the 1.0 GHz chain cores 0 to 8 and the 1.2 GHz chain cores 9 to 14, and ran the
+derivative's layout on the latter at the start:
+
+==============================  ======  ========  ====  ================================================
+node                            cores   ended     exit  result
+==============================  ======  ========  ====  ================================================
+1.0 GHz base layout and start   0-8     14:31:00  0     base DEF equals release 2.1's
+derivative layout               9-14    14:33:42  0     views written
+``echizen_pip``                 0-8     14:58:59  0     SIGNOFF PASS, 30 passed (record among them); own 90 of 90
+``echizen_pip_1200``            9-14    15:10:17  0     SIGNOFF PASS, 30 passed; own 87 of 87
+==============================  ======  ========  ====  ================================================
+
+With two runs at a time, at least 21.6 GB of memory stayed available, and free space fell from
+97 GB to 61 GB at the low point, during both base levels' faults checks. The nine-core run of the
+1.0 GHz base took 28 min against 45 min on six cores in L1. The phase in which L1 ran out of
+memory, both ECO levels in their faults checks, was not reached, so the fix is not yet shown there.
 
 Free space
 ~~~~~~~~~~
@@ -166,7 +185,7 @@ Not run or open
 ---------------
 
 - The release build: ``make signoff`` with the memory fix and the five release runs, from one clean
-  checkout of the fixed commit.
+  checkout of the fixed commit, with at most two sign-off runs at a time, make's included.
 - The 1.0 GHz ECO level has no sign-off result from L1; its last one is release 2.2's run Z1.
 - The memory figures are those that the monitor and the processes showed in L1, not a measure of
   each check.

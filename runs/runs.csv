@@ -46,3 +46,5 @@ L1_echizen_pip_metal_eco,8d9c5f1,metal eco 12_final (sign-off run killed),-,-,-,
 L1_echizen_pip_1200,8d9c5f1,12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_4.rst
 L1_echizen_pip_1200_metal_eco,8d9c5f1,metal eco 12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_4.rst
 L1_echizen_pip_compact,8d9c5f1,12_final,55.8,0,14.1,-,0,8309.5,71.9,release_2_4.rst
+L2_echizen_pip,8b2bd2f,12_final,42.7,0,14.4,-,0,8291.6,63.0,release_2_4.rst
+L2_echizen_pip_1200,8b2bd2f,12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_4.rst
