@@ -20,6 +20,8 @@ module window
   typedef logic signed [TERM_BITS-1:0] term_t;
 
   plane_geom_t geom;
+  logic [COORD_BITS-1:0] win_x;
+  logic [COORD_BITS-1:0] win_w;
   logic [7:0] radius;
   logic [7:0] border;
   logic [7:0] inner_radius;
@@ -74,22 +76,27 @@ module window
   logic signed [SCALED_BITS-13:0] inner_shifted;
 
   assign geom = core_cfg.geom[PLANE_INSET];
+
+  // bit 0 of win_x and win_w ignored
+  assign win_x = {geom.win_x[COORD_BITS-1:1], 1'b0};
+  assign win_w = {geom.win_w[COORD_BITS-1:1], 1'b0};
+
   assign radius = core_cfg.corner_radius;
   assign border = core_cfg.border_width;
   assign inner_radius = radius - border;
 
   // Register the limits, because the settings only change in blanking.
   always_ff @(posedge clk_core) begin
-    left_corner <= pos_t'(geom.win_x) + pos_t'(radius);
-    right_corner <= pos_t'(geom.win_x) + pos_t'(geom.win_w) - pos_t'(radius);
+    left_corner <= pos_t'(win_x) + pos_t'(radius);
+    right_corner <= pos_t'(win_x) + pos_t'(win_w) - pos_t'(radius);
     top_corner <= pos_t'(geom.win_y) + pos_t'(radius);
     bottom_corner <= pos_t'(geom.win_y) + pos_t'(geom.win_h) - pos_t'(radius);
-    left_border <= pos_t'(geom.win_x) + pos_t'(border);
-    right_border <= pos_t'(geom.win_x) + pos_t'(geom.win_w) - pos_t'(border);
+    left_border <= pos_t'(win_x) + pos_t'(border);
+    right_border <= pos_t'(win_x) + pos_t'(win_w) - pos_t'(border);
     top_border <= pos_t'(geom.win_y) + pos_t'(border);
     bottom_border <= pos_t'(geom.win_y) + pos_t'(geom.win_h) - pos_t'(border);
-    left_distance <= pos_t'(2 * geom.win_x) + pos_t'(2 * radius) - pos_t'(1);
-    right_distance <= pos_t'(2 * geom.win_x) + pos_t'(2 * geom.win_w) - pos_t'(2 * radius) - pos_t'(1);
+    left_distance <= pos_t'(2 * win_x) + pos_t'(2 * radius) - pos_t'(1);
+    right_distance <= pos_t'(2 * win_x) + pos_t'(2 * win_w) - pos_t'(2 * radius) - pos_t'(1);
     top_distance <= pos_t'(2 * geom.win_y) + pos_t'(2 * radius) - pos_t'(1);
     bottom_distance <= pos_t'(2 * geom.win_y) + pos_t'(2 * geom.win_h) - pos_t'(2 * radius) - pos_t'(1);
     outer_radius_sq <= term_t'(4 * radius * radius);
