@@ -1,7 +1,7 @@
 diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -39,7 +39,10 @@
+@@ -40,7 +40,10 @@
    output logic        fab_fifo_clear,
    output logic        core_hold,
    output logic        pix_hold,
@@ -13,7 +13,7 @@ diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
  );
  
    // register set, named fields only
-@@ -304,6 +307,15 @@
+@@ -305,6 +308,15 @@
  
    assign index_valid = (write_index < 9'(NUM_REGS));
  
@@ -29,7 +29,7 @@ diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
    always_ff @(posedge clk_fab) begin
      if (!fab_rst_n) begin
        parse_state <= HEADER;
-@@ -334,7 +346,7 @@
+@@ -335,7 +347,7 @@
                written[write_index[4:0]] <= 1'b1;
              end
              if (beat_last) begin
@@ -41,7 +41,7 @@ diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 diff -ru a/rtl/echizen_pip.sv b/rtl/echizen_pip.sv
 --- a/rtl/echizen_pip.sv
 +++ b/rtl/echizen_pip.sv
-@@ -112,6 +112,7 @@
+@@ -113,6 +113,7 @@
    logic      pix_held;
    logic      pix_restart_req;
    logic      frame_restarted;
@@ -49,7 +49,7 @@ diff -ru a/rtl/echizen_pip.sv b/rtl/echizen_pip.sv
    logic      vsync_toggle;
    logic      line_req_toggle;
    logic      line_req_first;
-@@ -162,7 +163,8 @@
+@@ -164,7 +165,8 @@
      .fab_fifo_clear   (fab_fifo_clear),
      .core_hold        (core_hold),
      .pix_hold         (pix_hold),
@@ -59,7 +59,7 @@ diff -ru a/rtl/echizen_pip.sv b/rtl/echizen_pip.sv
    );
  
    // decoder ports and frame tables
-@@ -633,6 +635,7 @@
+@@ -636,6 +638,7 @@
      .core_stat_toggle   (core_stat_toggle),
      .pix_frame_underflow(pix_frame_underflow),
      .error_beat         (error_beat),

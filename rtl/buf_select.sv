@@ -7,6 +7,7 @@ module buf_select #(
   input  logic        fab_rst_n,
 
   // frame settings
+  input  logic        vsync_event,
   input  logic        frame_start,
   input  logic [1:0]  flush,
   input  logic [63:0] dtime0,
@@ -119,6 +120,7 @@ module buf_select #(
     logic [TABLE_DEPTH-1:0] entry_retire;
     logic [TABLE_DEPTH-1:0] entry_replaced;
     logic [TABLE_DEPTH-1:0] entry_fresh;
+    logic [TABLE_DEPTH-1:0] entry_before;
     logic [PAIRS-1:0]       newer;
     logic [TABLE_DEPTH-1:0] newer_row [TABLE_DEPTH];
 
@@ -190,10 +192,23 @@ module buf_select #(
       end
     end
 
+    // Note the entries written before the vsync event's own cycle
+    // vsync_event is high in the cycle after that one, so the entry written in it is still
+    // fresh then. A slot written again before frame_start leaves the set.
+    always_ff @(posedge clk_fab) begin
+      if (!fab_rst_n) begin
+        entry_before <= '0;
+      end else if (vsync_event) begin
+        entry_before <= entry_used & ~entry_fresh;
+      end else begin
+        entry_before <= entry_before & ~push_write;
+      end
+    end
+
     // Mark a flush and snapshot the candidates
-    // An entry written in this cycle or the one before is left out of both, so that a push
-    // acknowledged at the vsync event stays in the table and is not yet due.
-    assign pending = entry_used & ~entry_retire & ~entry_fresh;
+    // Only entries from before the event are flushed or due, so that a push acknowledged in
+    // the event's cycle or later stays in the table and is not yet due.
+    assign pending = entry_used & ~entry_retire & entry_before;
     assign flush_mark = (frame_start && flush[dec]) ? pending : '0;
 
     always_ff @(posedge clk_fab) begin

@@ -19,6 +19,7 @@ module cfg_regs
 
   // frame events
   input  logic        vsync_toggle,
+  output logic        vsync_event,
   output logic        frame_start,
   output logic        frame_apply,
   input  logic        select_done,
@@ -369,7 +370,6 @@ module cfg_regs
 
   logic       vsync_sync;
   logic       vsync_seen;
-  logic       vsync_event;
   logic       apply;
   logic       dirty;
   logic [1:0] flush;

@@ -98,6 +98,7 @@ module echizen_pip
   fab_cfg_t  fab_cfg;
   core_cfg_t core_cfg;
   pix_cfg_t  pix_cfg;
+  logic      vsync_event;
   logic      frame_start;
   logic      frame_apply;
   logic      select_done;
@@ -146,6 +147,7 @@ module echizen_pip
     .s_axis_cfg_tdata (s_axis_cfg_tdata),
     .s_axis_cfg_tlast (s_axis_cfg_tlast),
     .vsync_toggle     (vsync_toggle),
+    .vsync_event      (vsync_event),
     .frame_start      (frame_start),
     .frame_apply      (frame_apply),
     .select_done      (select_done),
@@ -209,6 +211,7 @@ module echizen_pip
   ) u_buf_select (
     .clk_fab     (clk_fab),
     .fab_rst_n   (fab_rst_n),
+    .vsync_event (vsync_event),
     .frame_start (frame_start),
     .flush       (fab_cfg.flush),
     .dtime0      (fab_cfg.dtime0),
