@@ -152,7 +152,7 @@ module echizen_pip_gate_monitor;
                          && echizen_pip_tb.dut.u_cfg.parse_state.name() == "DATA", 1);
       tally(CFG_SHADOW, echizen_pip_tb.dut.u_cfg.commit || echizen_pip_tb.dut.u_cfg.apply, 1);
       tally(CFG_ACTIVE, echizen_pip_tb.dut.u_cfg.apply && echizen_pip_tb.dut.u_cfg.dirty, 1);
-      tally(CFG_BUNDLES, echizen_pip_tb.dut.u_cfg.copy_now, 1);
+      tally(CFG_BUNDLES, echizen_pip_tb.dut.u_cfg.core_copy_now || echizen_pip_tb.dut.u_cfg.pix_copy_now, 1);
       tally(STATUS_CORE_FIGURES, echizen_pip_tb.dut.u_status.core_arrived, 1);
       tally(STATUS_UNDERFLOW, echizen_pip_tb.dut.u_status.capture, 1);
     end

@@ -1,7 +1,7 @@
 diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 --- a/rtl/cfg_regs.sv
 +++ b/rtl/cfg_regs.sv
-@@ -40,7 +40,10 @@
+@@ -41,7 +41,10 @@
    output logic        fab_fifo_clear,
    output logic        core_hold,
    output logic        pix_hold,
@@ -13,7 +13,7 @@ diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
  );
  
    // register set, named fields only
-@@ -305,6 +308,15 @@
+@@ -306,6 +309,15 @@
  
    assign index_valid = (write_index < 9'(NUM_REGS));
  
@@ -29,7 +29,7 @@ diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
    always_ff @(posedge clk_fab) begin
      if (!fab_rst_n) begin
        parse_state <= HEADER;
-@@ -335,7 +347,7 @@
+@@ -336,7 +348,7 @@
                written[write_index[4:0]] <= 1'b1;
              end
              if (beat_last) begin
@@ -41,7 +41,7 @@ diff -ru a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
 diff -ru a/rtl/echizen_pip.sv b/rtl/echizen_pip.sv
 --- a/rtl/echizen_pip.sv
 +++ b/rtl/echizen_pip.sv
-@@ -113,6 +113,7 @@
+@@ -114,6 +114,7 @@
    logic      pix_held;
    logic      pix_restart_req;
    logic      frame_restarted;
@@ -49,7 +49,7 @@ diff -ru a/rtl/echizen_pip.sv b/rtl/echizen_pip.sv
    logic      vsync_toggle;
    logic      line_req_toggle;
    logic      line_req_first;
-@@ -164,7 +165,8 @@
+@@ -166,7 +167,8 @@
      .fab_fifo_clear   (fab_fifo_clear),
      .core_hold        (core_hold),
      .pix_hold         (pix_hold),
@@ -59,7 +59,7 @@ diff -ru a/rtl/echizen_pip.sv b/rtl/echizen_pip.sv
    );
  
    // decoder ports and frame tables
-@@ -636,6 +638,7 @@
+@@ -639,6 +641,7 @@
      .core_stat_toggle   (core_stat_toggle),
      .pix_frame_underflow(pix_frame_underflow),
      .error_beat         (error_beat),

@@ -24,6 +24,7 @@ module cfg_regs
   output logic        frame_apply,
   input  logic        select_done,
   input  logic [1:0]  shown_valid,
+  input  logic        pix_vblank,
 
   // settings of each domain
   output fab_cfg_t    fab_cfg,
@@ -489,42 +490,63 @@ module cfg_regs
     return result;
   endfunction
 
-  logic       copy_toggle;
-  logic       copy_wanted;
-  logic       reload_wanted;
-  logic       copy_busy;
-  logic       copy_now;
+  logic       core_copy_toggle;
+  logic       core_wanted;
+  logic       core_reload;
+  logic       core_busy;
+  logic       core_copy_now;
+  logic       pix_copy_toggle;
+  logic       pix_wanted;
+  logic       pix_reload;
+  logic       pix_busy;
+  logic       pix_copy_now;
   logic [1:0] valid_seen;
   logic       core_ack_sync;
   logic       pix_ack_sync;
   core_cfg_t  core_bundle;
   pix_cfg_t   pix_bundle;
 
-  assign copy_busy = (copy_toggle != core_ack_sync) || (copy_toggle != pix_ack_sync);
-  assign copy_now = !copy_busy && (copy_wanted || select_done || reload_wanted);
+  // Each domain has its own toggle, so that neither copy waits on the other domain.
+  assign core_busy = (core_copy_toggle != core_ack_sync);
+  assign pix_busy = (pix_copy_toggle != pix_ack_sync);
+  assign core_copy_now = !core_busy && (core_wanted || select_done || core_reload);
+  assign pix_copy_now = !pix_busy && (pix_wanted || select_done || pix_reload);
 
   // build the copies at select_done or for a restart
   always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin
-      copy_toggle <= 1'b0;
-      copy_wanted <= 1'b0;
+      core_copy_toggle <= 1'b0;
+      core_wanted <= 1'b0;
+      pix_copy_toggle <= 1'b0;
+      pix_wanted <= 1'b0;
       valid_seen <= 2'b00;
     end else begin
       if (select_done) begin
         valid_seen <= shown_valid;
       end
-      if (copy_now) begin
-        copy_toggle <= ~copy_toggle;
-        copy_wanted <= 1'b0;
+      if (core_copy_now) begin
+        core_copy_toggle <= ~core_copy_toggle;
+        core_wanted <= 1'b0;
       end else if (select_done) begin
-        copy_wanted <= 1'b1;
+        core_wanted <= 1'b1;
+      end
+      if (pix_copy_now) begin
+        pix_copy_toggle <= ~pix_copy_toggle;
+        pix_wanted <= 1'b0;
+      end else if (select_done) begin
+        pix_wanted <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk_fab) begin
-    if (copy_now) begin
+    if (core_copy_now) begin
       core_bundle <= core_copy(active, select_done ? shown_valid : valid_seen);
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (pix_copy_now) begin
       pix_bundle <= pix_copy(active);
     end
   end
@@ -535,7 +557,7 @@ module cfg_regs
 
   sync_2ff u_core_toggle_sync (
     .clk     (clk_core),
-    .async_in(copy_toggle),
+    .async_in(core_copy_toggle),
     .sync_out(core_toggle_sync)
   );
 
@@ -568,20 +590,22 @@ module cfg_regs
     end
   end
 
-  // load the pix copy
+  // load the pix copy in vertical blanking
+  // A copy that arrives during active lines, as a restart's reload can, waits for the blanking
+  // of that frame, so that a frame's lines keep one timing.
   logic pix_toggle_sync;
   logic pix_loaded;
 
   sync_2ff u_pix_toggle_sync (
     .clk     (clk_pix),
-    .async_in(copy_toggle),
+    .async_in(pix_copy_toggle),
     .sync_out(pix_toggle_sync)
   );
 
   always_ff @(posedge clk_pix) begin
     if (!pix_rst_n) begin
       pix_loaded <= 1'b0;
-    end else begin
+    end else if (pix_vblank) begin
       pix_loaded <= pix_toggle_sync;
     end
   end
@@ -590,7 +614,7 @@ module cfg_regs
   logic pix_copy_load;
   logic pix_copy_clk;
 
-  assign pix_copy_load = (pix_toggle_sync != pix_loaded) || !pix_rst_n;
+  assign pix_copy_load = ((pix_toggle_sync != pix_loaded) && pix_vblank) || !pix_rst_n;
 
   clock_gate u_pix_copy_gate (
     .clk        (clk_pix),
@@ -663,7 +687,8 @@ module cfg_regs
       restart_state <= FLUSH;
       hold <= 1'b1;
       settle <= '0;
-      reload_wanted <= 1'b0;
+      core_reload <= 1'b0;
+      pix_reload <= 1'b0;
       frame_restarted <= 1'b0;
       fab_fifo_clear <= 1'b1;
     end else begin
@@ -673,7 +698,8 @@ module cfg_regs
         restart_state <= FLUSH;
         hold <= 1'b1;
         settle <= '0;
-        reload_wanted <= 1'b0;
+        core_reload <= 1'b0;
+        pix_reload <= 1'b0;
       end else begin
         if (!settled) begin
           settle <= settle + 5'd1;
@@ -683,15 +709,19 @@ module cfg_regs
           end
           FLUSH: begin
             if (settled && core_held_sync && pix_held_sync && owed_zero && fab_fifo_clear) begin
-              reload_wanted <= 1'b1;
+              core_reload <= 1'b1;
+              pix_reload <= 1'b1;
               restart_state <= RELOAD;
             end
           end
           RELOAD: begin
-            if (copy_now) begin
-              reload_wanted <= 1'b0;
+            if (core_copy_now) begin
+              core_reload <= 1'b0;
             end
-            if (!reload_wanted && !copy_busy) begin
+            if (pix_copy_now) begin
+              pix_reload <= 1'b0;
+            end
+            if (!core_reload && !pix_reload && !core_busy && !pix_busy) begin
               restart_state <= ARMED;
             end
           end

@@ -102,6 +102,7 @@ module echizen_pip
   logic      frame_start;
   logic      frame_apply;
   logic      select_done;
+  logic      pix_vblank;
   logic      fetch_enable;
   logic      drop_beats;
   logic      owed_zero;
@@ -152,6 +153,7 @@ module echizen_pip
     .frame_apply      (frame_apply),
     .select_done      (select_done),
     .shown_valid      (shown_valid),
+    .pix_vblank       (pix_vblank),
     .fab_cfg          (fab_cfg),
     .core_cfg         (core_cfg),
     .pix_cfg          (pix_cfg),
@@ -589,6 +591,7 @@ module echizen_pip
     .line_first     (timing_line_first),
     .frame_first    (timing_frame_first),
     .vsync_event    (timing_vsync_event),
+    .vblank         (pix_vblank),
     .vsync_toggle   (vsync_toggle),
     .line_req_toggle(line_req_toggle),
     .line_req_first (line_req_first)

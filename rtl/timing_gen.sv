@@ -15,6 +15,7 @@ module timing_gen
   output logic      line_first,
   output logic      frame_first,
   output logic      vsync_event,
+  output logic      vblank,
 
   // events to the other domains
   output logic      vsync_toggle,
@@ -59,6 +60,9 @@ module timing_gen
                           || (v_count == pix_cfg.v_sync_start && h_count >= pix_cfg.h_sync_start);
   assign before_vsync_end = v_count < vsync_end
                          || (v_count == vsync_end && h_count < pix_cfg.h_sync_start);
+
+  // Mark vertical blanking for the settings copy
+  assign vblank = v_count >= pix_cfg.v_active;
 
   // Decode the pair clock
   always_ff @(posedge clk_pix) begin

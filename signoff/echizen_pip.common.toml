@@ -78,7 +78,7 @@ reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.copy_toggle", "u_cfg.core_loaded", "u_cfg.pix_loaded", "u_cfg.hold", "u_issue.core_held", "u_issue.core_stat_toggle", "u_pix_out.pix_held", "u_pix_out.pix_restart_req", "u_timing.line_req_toggle", "u_timing.vsync_toggle"]
+from = ["u_cfg.core_copy_toggle", "u_cfg.pix_copy_toggle", "u_cfg.core_loaded", "u_cfg.pix_loaded", "u_cfg.hold", "u_issue.core_held", "u_issue.core_stat_toggle", "u_pix_out.pix_held", "u_pix_out.pix_restart_req", "u_timing.line_req_toggle", "u_timing.vsync_toggle"]
 reason = "single-bit toggles and levels of the settings copy, frame restart, line requests, vsync and status handshakes"
 
 [[crossing]]
@@ -89,7 +89,7 @@ reason = "push bundles, held by the decoder from request to acknowledge and samp
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.core_bundle", "u_cfg.pix_bundle"]
-reason = "settings copies, held until both domains acknowledge and loaded on the synchronized copy toggle"
+reason = "settings copies, each held until its domain acknowledges and loaded on its synchronized copy toggle"
 
 [[crossing]]
 scheme = "qualified"
