@@ -59,7 +59,7 @@ diff -ru a/rtl/echizen_pip.sv b/rtl/echizen_pip.sv
    );
  
    // decoder ports and frame tables
-@@ -639,6 +641,7 @@
+@@ -654,6 +656,7 @@
      .core_stat_toggle   (core_stat_toggle),
      .pix_frame_underflow(pix_frame_underflow),
      .error_beat         (error_beat),

@@ -257,6 +257,7 @@ module echizen_pip
   logic [NUM_PLANES-1:0]       plane_on;
   logic                        frame_go;
   logic [NUM_PLANES-1:0]       engine_busy;
+  logic [NUM_PLANES-1:0]       frame_mark;
 
   assign frame_go = select_done & fetch_enable;
   assign plane_base[PLANE_MAIN] = shown_base[0];
@@ -280,6 +281,7 @@ module echizen_pip
       .fifo_free   (fifo_free[plane]),
       .owed        (owed[plane]),
       .busy        (engine_busy[plane]),
+      .frame_mark  (frame_mark[plane]),
       .burst_req   (burst_req[plane]),
       .burst_addr  (burst_addr[plane]),
       .burst_len   (burst_len[plane]),
@@ -347,6 +349,8 @@ module echizen_pip
   logic [NUM_PLANES-1:0][FIFO_ADDR_BITS-1:0] fifo_rd_addr;
   logic [NUM_PLANES-1:0][BANKS-1:0]          fifo_rd_en;
   logic [NUM_PLANES-1:0][63:0]               fifo_rd_data;
+  logic [NUM_PLANES-1:0]                     frame_seen;
+  logic [NUM_PLANES-1:0][FIFO_PTR_BITS-1:0]  frame_ptr;
 
   fetch_fifo u_fifo_main (
     .clk_fab    (clk_fab),
@@ -354,6 +358,7 @@ module echizen_pip
     .wr_en      (fifo_wr_en[PLANE_MAIN]),
     .wr_data    (fifo_wr_data),
     .fab_clear  (fab_fifo_clear),
+    .frame_mark (frame_mark[PLANE_MAIN]),
     .fifo_free  (fifo_free[PLANE_MAIN]),
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
@@ -362,6 +367,8 @@ module echizen_pip
     .rd_addr    (fifo_rd_addr[PLANE_MAIN]),
     .rd_ptr     (fifo_rd_ptr[PLANE_MAIN]),
     .wr_ptr_core(fifo_wr_ptr[PLANE_MAIN]),
+    .frame_seen (frame_seen[PLANE_MAIN]),
+    .frame_ptr  (frame_ptr[PLANE_MAIN]),
     .rd_data    (fifo_rd_data[PLANE_MAIN]),
     .scan_en    (scan_en)
   );
@@ -372,6 +379,7 @@ module echizen_pip
     .wr_en      (fifo_wr_en[PLANE_INSET]),
     .wr_data    (fifo_wr_data),
     .fab_clear  (fab_fifo_clear),
+    .frame_mark (frame_mark[PLANE_INSET]),
     .fifo_free  (fifo_free[PLANE_INSET]),
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
@@ -380,6 +388,8 @@ module echizen_pip
     .rd_addr    (fifo_rd_addr[PLANE_INSET]),
     .rd_ptr     (fifo_rd_ptr[PLANE_INSET]),
     .wr_ptr_core(fifo_wr_ptr[PLANE_INSET]),
+    .frame_seen (frame_seen[PLANE_INSET]),
+    .frame_ptr  (frame_ptr[PLANE_INSET]),
     .rd_data    (fifo_rd_data[PLANE_INSET]),
     .scan_en    (scan_en)
   );
@@ -390,6 +400,7 @@ module echizen_pip
     .wr_en      (fifo_wr_en[PLANE_GFX]),
     .wr_data    (fifo_wr_data),
     .fab_clear  (fab_fifo_clear),
+    .frame_mark (frame_mark[PLANE_GFX]),
     .fifo_free  (fifo_free[PLANE_GFX]),
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
@@ -398,6 +409,8 @@ module echizen_pip
     .rd_addr    (fifo_rd_addr[PLANE_GFX]),
     .rd_ptr     (fifo_rd_ptr[PLANE_GFX]),
     .wr_ptr_core(fifo_wr_ptr[PLANE_GFX]),
+    .frame_seen (frame_seen[PLANE_GFX]),
+    .frame_ptr  (frame_ptr[PLANE_GFX]),
     .rd_data    (fifo_rd_data[PLANE_GFX]),
     .scan_en    (scan_en)
   );
@@ -424,6 +437,8 @@ module echizen_pip
     .core_fifo_clear  (core_fifo_clear),
     .core_held        (core_held),
     .fifo_wr_ptr      (fifo_wr_ptr),
+    .frame_seen       (frame_seen),
+    .frame_ptr        (frame_ptr),
     .fifo_rd_ptr      (fifo_rd_ptr),
     .fifo_rd_addr     (fifo_rd_addr),
     .fifo_rd_en       (fifo_rd_en),

@@ -22,6 +22,9 @@ module fetch_engine
   // frame in progress
   output logic        busy,
 
+  // first beat of the frame
+  output logic        frame_mark,
+
   // burst request
   output logic        burst_req,
   output logic [39:0] burst_addr,
@@ -64,6 +67,7 @@ module fetch_engine
   logic [8:0] room_needed;
   logic [3:0] granted_beats;
   logic line_done;
+  logic mark_wait;
 
   // Divide a pixel column by the pixels of a beat. For video, n * 2731 >> 13 equals n / 3
   // for every n below 4096, which covers the 14-bit column.
@@ -127,6 +131,20 @@ module fetch_engine
       endcase
     end
   end
+
+  // Mark the frame's first beat once the last frame's owed beats have landed
+  // Bursts wait for the mark, so every beat written after it belongs to this frame.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n || !fetch_enable) begin
+      mark_wait <= 1'b0;
+    end else if (frame_go) begin
+      mark_wait <= 1'b1;
+    end else if (owed == '0) begin
+      mark_wait <= 1'b0;
+    end
+  end
+
+  assign frame_mark = mark_wait && !frame_go && (owed == '0);
 
   // Gate the frame settings' clocks
   // They load only in the few setup cycles of a frame.
@@ -222,7 +240,8 @@ module fetch_engine
     if (!fab_rst_n) begin
       burst_req <= 1'b0;
     end else begin
-      burst_req <= fetch_enable && !frame_go && state == FETCH && !burst_grant && ({1'b0, fifo_free} >= room_needed);
+      burst_req <= fetch_enable && !frame_go && !mark_wait && state == FETCH && !burst_grant
+                && ({1'b0, fifo_free} >= room_needed);
     end
   end
 

@@ -9,6 +9,7 @@ module fetch_fifo
   input  logic                      wr_en,
   input  logic [255:0]              wr_data,
   input  logic                      fab_clear,
+  input  logic                      frame_mark,
   output logic [7:0]                fifo_free,
 
   // core read side
@@ -19,6 +20,8 @@ module fetch_fifo
   input  logic [FIFO_ADDR_BITS-1:0] rd_addr,
   input  logic [FIFO_PTR_BITS-1:0]  rd_ptr,
   output logic [FIFO_PTR_BITS-1:0]  wr_ptr_core,
+  output logic                      frame_seen,
+  output logic [FIFO_PTR_BITS-1:0]  frame_ptr,
   output logic [63:0]               rd_data,
 
   // test
@@ -28,6 +31,8 @@ module fetch_fifo
   logic [FIFO_PTR_BITS-1:0] wr_ptr;
   logic [FIFO_PTR_BITS-1:0] wr_gray;
   logic [FIFO_PTR_BITS-1:0] wr_gray_core;
+  logic [FIFO_PTR_BITS-1:0] rd_sent;
+  logic [FIFO_PTR_BITS-1:0] rd_step;
   logic [FIFO_PTR_BITS-1:0] rd_gray;
   logic [FIFO_PTR_BITS-1:0] rd_gray_fab;
   logic [FIFO_PTR_BITS-1:0] rd_ptr_fab;
@@ -76,11 +81,17 @@ module fetch_fifo
   end
 
   // Pass read pointer to fab
+  // The read pointer jumps over a frame's unread beats at the next frame's first line, so the
+  // Gray pointer follows it one entry a cycle and the fab side never sees two bits change.
+  assign rd_step = rd_sent + FIFO_PTR_BITS'(rd_sent != rd_ptr);
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n || core_clear) begin
+      rd_sent <= '0;
       rd_gray <= '0;
     end else begin
-      rd_gray <= to_gray(rd_ptr);
+      rd_sent <= rd_step;
+      rd_gray <= to_gray(rd_step);
     end
   end
 
@@ -123,6 +134,40 @@ module fetch_fifo
       wr_ptr_core <= '0;
     end else begin
       wr_ptr_core <= from_gray(wr_gray_core);
+    end
+  end
+
+  // Pass the frame's first entry to core
+  logic                     mark_toggle;
+  logic [FIFO_PTR_BITS-1:0] mark_ptr;
+  logic                     mark_sync;
+  logic                     mark_seen;
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n) begin
+      mark_toggle <= 1'b0;
+      mark_ptr <= '0;
+    end else if (frame_mark) begin
+      mark_toggle <= !mark_toggle;
+      mark_ptr <= wr_ptr;
+    end
+  end
+
+  sync_2ff u_sync_mark (
+    .clk     (clk_core),
+    .async_in(mark_toggle),
+    .sync_out(mark_sync)
+  );
+
+  always_ff @(posedge clk_core) begin
+    mark_seen <= mark_sync;
+  end
+
+  assign frame_seen = (mark_sync != mark_seen);
+
+  always_ff @(posedge clk_core) begin
+    if (frame_seen) begin
+      frame_ptr <= mark_ptr;
     end
   end
 

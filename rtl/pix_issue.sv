@@ -19,6 +19,8 @@ module pix_issue
 
   // fetch FIFO read sides
   input  logic [NUM_PLANES-1:0][FIFO_PTR_BITS-1:0]       fifo_wr_ptr,
+  input  logic [NUM_PLANES-1:0]                          frame_seen,
+  input  logic [NUM_PLANES-1:0][FIFO_PTR_BITS-1:0]       frame_ptr,
   output logic [NUM_PLANES-1:0][FIFO_PTR_BITS-1:0]       fifo_rd_ptr,
   output logic [NUM_PLANES-1:0][FIFO_ADDR_BITS-1:0]      fifo_rd_addr,
   output logic [NUM_PLANES-1:0][BANKS-1:0]               fifo_rd_en,
@@ -82,6 +84,10 @@ module pix_issue
   logic [11:0]                           next_y;
   logic [PAIR_BITS-1:0]                  pair_index;
   logic                                  stale;
+  logic                                  req_wait;
+  logic [NUM_PLANES-1:0]                 mark_fresh;
+  logic                                  mark_ready;
+  logic [NUM_PLANES-1:0]                 skip_ok;
 
   // Per-plane read state
   logic [NUM_PLANES-1:0]                 line_cover;
@@ -183,17 +189,36 @@ module pix_issue
 
   assign req_seen = (req_sync != req_last) && !core_hold;
 
-  // Start a line in the cycle its request is seen, unless one is still issuing.
-  // The first-line flag is held with the toggle, so it is stable once the toggle is seen.
+  // Note each plane's first entry of the next frame
   always_ff @(posedge clk_core) begin
-    if (req_seen && (line_active || pending)) begin
-      pending_first <= line_req_first;
+    if (!core_rst_n || core_fifo_clear) begin
+      mark_fresh <= '0;
+    end else begin
+      for (int k = 0; k < NUM_PLANES; k++) begin
+        if (frame_seen[k]) begin
+          mark_fresh[k] <= 1'b1;
+        end else if (setup && setup_first) begin
+          mark_fresh[k] <= 1'b0;
+        end
+      end
     end
   end
 
-  assign setup = (pending || req_seen) && !line_active && !core_hold;
+  assign mark_ready = (&mark_fresh) && !(|frame_seen);
+
+  // Start a line in the cycle its request is seen, unless one is still issuing.
+  // A frame's first line also waits until every plane has marked the frame's first entry.
+  // The first-line flag is held with the toggle, so it is stable once the toggle is seen.
   assign setup_first = pending ? pending_first : line_req_first;
+  assign setup = (pending || req_seen) && !line_active && !core_hold && (!setup_first || mark_ready);
+  assign req_wait = req_seen && (line_active || pending || !setup);
   assign next_y = setup_first ? 12'd0 : line_y + 1'b1;
+
+  always_ff @(posedge clk_core) begin
+    if (req_wait) begin
+      pending_first <= line_req_first;
+    end
+  end
 
   // Walk lines
   always_ff @(posedge clk_core) begin
@@ -201,7 +226,7 @@ module pix_issue
       pending <= 1'b0;
       line_active <= 1'b0;
     end else begin
-      if (req_seen && (line_active || pending)) begin
+      if (req_wait) begin
         pending <= 1'b1;
       end else if (setup) begin
         pending <= 1'b0;
@@ -309,10 +334,16 @@ module pix_issue
   assign go = line_active && !stale && !core_hold && credit_ok && (&ready);
 
   // Advance read pointers
+  // A frame's first line skips the beats left unread by the frames before it. A mark behind
+  // the read pointer is not taken, so the pointer never moves back.
   for (genvar k = 0; k < NUM_PLANES; k++) begin : g_advance
+    assign skip_ok[k] = (frame_ptr[k] - rd_ptr[k]) <= occupancy[k];
+
     always_ff @(posedge clk_core) begin
       if (!core_rst_n || core_fifo_clear) begin
         rd_ptr[k] <= '0;
+      end else if (setup && setup_first && skip_ok[k]) begin
+        rd_ptr[k] <= frame_ptr[k];
       end else if (go && covers[k]) begin
         rd_ptr[k] <= rd_ptr[k] + FIFO_PTR_BITS'(advance[k]);
       end

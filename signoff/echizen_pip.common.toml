@@ -78,8 +78,8 @@ reason = "Gray-coded FIFO pointers"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.core_copy_toggle", "u_cfg.pix_copy_toggle", "u_cfg.core_loaded", "u_cfg.pix_loaded", "u_cfg.hold", "u_issue.core_held", "u_issue.core_stat_toggle", "u_pix_out.pix_held", "u_pix_out.pix_restart_req", "u_timing.line_req_toggle", "u_timing.vsync_toggle"]
-reason = "single-bit toggles and levels of the settings copy, frame restart, line requests, vsync and status handshakes"
+from = ["u_cfg.core_copy_toggle", "u_cfg.pix_copy_toggle", "u_cfg.core_loaded", "u_cfg.pix_loaded", "u_cfg.hold", "u_fifo_main.mark_toggle", "u_fifo_inset.mark_toggle", "u_fifo_gfx.mark_toggle", "u_issue.core_held", "u_issue.core_stat_toggle", "u_pix_out.pix_held", "u_pix_out.pix_restart_req", "u_timing.line_req_toggle", "u_timing.vsync_toggle"]
+reason = "single-bit toggles and levels of the settings copy, frame restart, frame marks, line requests, vsync and status handshakes"
 
 [[crossing]]
 scheme = "qualified"
@@ -90,6 +90,11 @@ reason = "push bundles, held by the decoder from request to acknowledge and samp
 scheme = "qualified"
 from = ["u_cfg.core_bundle", "u_cfg.pix_bundle"]
 reason = "settings copies, each held until its domain acknowledges and loaded on its synchronized copy toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo_main.mark_ptr", "u_fifo_inset.mark_ptr", "u_fifo_gfx.mark_ptr"]
+reason = "first FIFO entry of a frame, held from one frame mark to the next and taken after the synchronized mark toggle"
 
 [[crossing]]
 scheme = "qualified"
