@@ -1,7 +1,7 @@
 diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
 --- a/tb/echizen_pip_tb.sv
 +++ b/tb/echizen_pip_tb.sv
-@@ -493,6 +493,19 @@
+@@ -509,6 +509,19 @@
      end
    end
  
@@ -21,7 +21,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
    always @(posedge pix_vsync)
      if (pix_vsync === 1'b1 && rst_pix_n === 1'b1 && pix_cycles_running > 4)
        vsync_rose();
-@@ -749,6 +762,70 @@
+@@ -765,6 +778,70 @@
      send_packet(0, values, guarded);
    endtask
  
@@ -92,7 +92,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
    // status stream
    logic [63:0] status_beats [7];
    int status_count = 0;
-@@ -1246,6 +1323,17 @@
+@@ -1262,6 +1339,17 @@
      int tlast_in_event_cycle;
      int crossing_steps;
      port_event_t item;
@@ -110,7 +110,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
  
      small_scene(64, 100, 4, 7, 32);
      scene[REG_INSET_WIN] = window_word(20, 1, 40, 2);
-@@ -1278,12 +1366,23 @@
+@@ -1294,12 +1382,23 @@
      beats.push_back(64'd5);
      lasts.push_back(1);
      wait_safe(40 * fab_period);
@@ -134,7 +134,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
      trials = 3 * int'(pix_period / fab_period) + 18;
      for (int k = 0; k < trials; k++) begin
        wait_frames(1);
-@@ -1312,6 +1411,30 @@
+@@ -1328,6 +1427,30 @@
          end
        join_none
        @(vsync_done);
@@ -165,7 +165,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
        @(vsync_done);
        outcomes.push_back(board.sweep_outcome);
        offsets.push_back(k);
-@@ -1325,21 +1448,54 @@
+@@ -1341,21 +1464,54 @@
        end
        edge_number = 0;
        for (int e = 0; e <= 5; e++)
@@ -224,7 +224,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
      ordered = 1;
      first_late = -1;
      foreach (outcomes[i]) begin
-@@ -1357,6 +1513,124 @@
+@@ -1373,6 +1529,124 @@
      $display("cfgsweep: the packet moves to the next vsync from sweep step %0d", first_late);
    endtask
  
@@ -349,7 +349,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
    task automatic test_axi();
      small_scene(64, 136, 10, 14, 48);
      bring_up(1.0, 1.25, 2.0, 1.0, 12);
-@@ -1662,6 +1936,8 @@
+@@ -1678,6 +1952,8 @@
    task automatic test_resets();
      logic [39:0] base;
      bit taken;
@@ -358,7 +358,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
      small_scene(64, 136, 10, 14, 48);
      bring_up(1.0, 1.25, 2.0, 1.0, 12);
      first_frames();
-@@ -1674,16 +1950,25 @@
+@@ -1690,16 +1966,25 @@
      $display("%t resets: rst_core_n alone, a held SLVERR or DECERR beat in the first clk_fab cycle after it",
               $realtime);
      wait_safe(200.0);
@@ -384,7 +384,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
      if (memory.reset_edge_accepted < 0.0)
        board.fail("the error beat held over the second clk_fab edge of rst_fab_n was not accepted");
      else
-@@ -1705,16 +1990,20 @@
+@@ -1721,16 +2006,20 @@
        board.fail("the error counts of the first status packet after rst_fab_n were not checked");
      else
        $display("%t resets: the first status packet after rst_fab_n counts no beat taken in the reset", $realtime);
@@ -405,7 +405,7 @@ diff -ru a/tb/echizen_pip_tb.sv b/tb/echizen_pip_tb.sv
    endtask
  
    // Reset the core or display domain with every beat held from just before it, and let the oldest held beat in, as
-@@ -1945,6 +2234,9 @@
+@@ -2371,6 +2660,9 @@
               board.saturated_packets);
      if (board.error_packets_checked == 0)
        board.fail("no status packet's error counts were checked");
@@ -440,7 +440,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
    localparam int ERROR_LIMIT = 255;
  
    // Memory regions of 64 MB, one buffer each.
-@@ -153,6 +166,16 @@
+@@ -164,6 +177,16 @@
      int saturated_packets;
      int error_beats_seen;
  
@@ -457,7 +457,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
      function new();
        errors = 0;
        notes = 0;
-@@ -162,6 +185,11 @@
+@@ -177,6 +200,11 @@
        decoder[1] = new();
        current = new();
        alternative = new();
@@ -469,7 +469,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
        reset_fabric_state();
        fab_in_reset = 0;
        fetch_check_enabled = 1;
-@@ -209,6 +237,10 @@
+@@ -226,6 +254,10 @@
          carry[p].delete();
          carry[p].push_back(0);
        end
@@ -480,7 +480,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
        counted_through = -1.0;
        first_packet_checked = 0;
        shadow = reset_registers();
-@@ -293,6 +325,22 @@
+@@ -312,6 +344,22 @@
          $display("%t model packet at %0d of %0d registers", $realtime, first, data.size());
      endfunction
  
@@ -503,7 +503,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
      // decoder pushes
      function void push_requested(int d, entry_t entry);
        if (decoder[d].full() || waiting[d].size() > 0) begin
-@@ -723,6 +771,11 @@
+@@ -800,6 +848,11 @@
        int kept [$];
        int expected;
        string options;
@@ -515,7 +515,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
        while (error_packets.size() > 0) begin
          item = error_packets[0];
          if (!event_window(item.frame, forced, first, last, found))
-@@ -763,9 +816,42 @@
+@@ -840,9 +893,42 @@
            if (item.counts[p] == ERROR_LIMIT)
              saturated_packets++;
          end
@@ -560,7 +560,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
                     found ? "" : ", placed from the model");
          while (error_beats.size() > 0 && error_beats[0].accepted <= last)
            void'(error_beats.pop_front());
-@@ -783,6 +869,23 @@
+@@ -860,6 +946,23 @@
        return 0;
      endfunction
  
@@ -584,7 +584,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
      // The bench has a later vsync event than frame, so it will never place frame's own.
      function bit event_passed(int frame);
        int last_frame;
-@@ -820,9 +923,9 @@
+@@ -897,9 +1000,9 @@
        for (int i = 0; i < 4; i++)
          counts[i] = beat[4][16 * i +: 16];
        if (debug)
@@ -596,7 +596,7 @@ diff -ru a/tb/pip_bench_pkg.sv b/tb/pip_bench_pkg.sv
  
        if (skipped != 0 && !skips_allowed)
          fail($sformatf("status frame %0d reports %0d skipped packets while the bench always took them",
-@@ -835,6 +938,7 @@
+@@ -912,6 +1015,7 @@
        error_packet.skipped = skipped;
        for (int p = 0; p < 3; p++)
          error_packet.counts[p] = int'(beat[1 + p][47:40]);

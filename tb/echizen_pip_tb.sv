@@ -294,6 +294,9 @@ module echizen_pip_tb;
   int unlocked_events = 0;
   bit timing_may_move = 1;
   realtime ignore_vsync_until = 0;
+  longint tracker_edges = 0;
+  longint change_edge = -1;
+  int change_span;
   realtime last_model_event = 0;
   realtime last_visible_event = 0;
   realtime next_visible_event = 0;
@@ -335,9 +338,20 @@ module echizen_pip_tb;
     ->vsync_done;
     if (board.timing_change_pending) begin
       board.timing_change_pending = 0;
+      // The vsync pulse of this same event can rise after the model's event, anywhere in the event's line as
+      // the new timing lands. The next event's pulse comes a new line total and sync start after the event at
+      // the earliest, so skip every rise before that and take the display again at the next event.
+      if (track == TRACK_LOCKED) begin
+        change_edge = tracker_edges - event_offset;
+        change_span = board.expected_timing.h_total + board.expected_timing.h_sync_start;
+      end
       if (track != TRACK_ACQUIRE)
         lose_lock("the display timing changes");
     end
+  endfunction
+
+  function automatic bit pulse_of_change();
+    return change_edge >= 0 && tracker_edges >= change_edge && tracker_edges < change_edge + change_span;
   endfunction
 
   function automatic void lose_lock(string reason);
@@ -369,6 +383,7 @@ module echizen_pip_tb;
     vs = pix_vsync;
     data = pix_data;
     board.pix_period = pix_period;
+    tracker_edges++;
 
     if (!rst_pix_n) begin
       pix_cycles_in_reset++;
@@ -384,7 +399,8 @@ module echizen_pip_tb;
         board.fail($sformatf("pix_data %h outside active video", data));
 
       if (track == TRACK_ACQUIRE) begin
-        if (vs && !vsync_before && pix_cycles_running > 1 && $realtime > ignore_vsync_until) begin
+        if (vs && !vsync_before && pix_cycles_running > 1 && $realtime > ignore_vsync_until
+            && !pulse_of_change()) begin
           model_event(0);
           acquire_events++;
           unlocked_events++;
@@ -1892,6 +1908,413 @@ module echizen_pip_tb;
     first_frames();
   endtask
 
+  // Fault phases
+  // Each phase starts from a locked display in any scene, as the last part of another test or alone, and
+  // programs what it needs itself.
+
+  // Send the scene's plane, colour, window, style, conversion and timing registers, and take the display again.
+  task automatic phase_scene();
+    logic [63:0] values [$];
+    for (int i = REG_MAIN_CROP; i < REGISTER_COUNT; i++)
+      values.push_back(scene[i]);
+    write_registers(REG_MAIN_CROP, values);
+    values.delete();
+    for (int i = REG_PLANE_EN; i <= REG_FILL_COLOR; i++)
+      values.push_back(scene[i]);
+    write_registers(REG_PLANE_EN, values);
+    wait_frames(2);
+    wait_locked();
+    wait_frames(1);
+  endtask
+
+  // modechange: timing changes that leave a frame without active lines or make it taller
+  logic [39:0] mode_bases [6];
+  int mode_base_next = 0;
+
+  function automatic logic [63:0] next_mode_base();
+    mode_base_next = (mode_base_next + 1) % 6;
+    return 64'(mode_bases[mode_base_next]);
+  endfunction
+
+  // Apply a vertical timing and a graphics window with a new base at one event, send the next base between
+  // that event and the next one at the ports, then give every following frame a base of its own.
+  task automatic change_mode(logic [63:0] vertical, logic [63:0] window, int frames);
+    logic [63:0] values [$];
+    int changed;
+    $display("%t modechange: V_TIMING %0d/%0d/%0d/%0d and a %0dx%0d window from %0d/%0d/%0d/%0d", $realtime,
+             field(vertical, 0, 12), field(vertical, 16, 12), field(vertical, 32, 12), field(vertical, 48, 12),
+             field(window, 32, 13), field(window, 48, 13), field(scene[REG_V_TIMING], 0, 12),
+             field(scene[REG_V_TIMING], 16, 12), field(scene[REG_V_TIMING], 32, 12),
+             field(scene[REG_V_TIMING], 48, 12));
+    scene[REG_GFX_WIN] = window;
+    scene[REG_GFX_BASE] = next_mode_base();
+    scene[REG_V_TIMING] = vertical;
+    for (int i = REG_GFX_WIN; i <= REG_V_TIMING; i++)
+      values.push_back(scene[i]);
+    write_registers(REG_GFX_WIN, values);
+    @(vsync_done);
+    changed = board.vsync_count;
+
+    // The frame of the change may show the fill colour and restart.
+    board.restart_allowed_until = changed + 3;
+
+    // next base, 12 pair clocks after the event at the ports
+    #((12 - event_offset) * pix_period);
+    scene[REG_GFX_BASE] = next_mode_base();
+    values.delete();
+    values.push_back(scene[REG_GFX_BASE]);
+    send_packet(REG_GFX_BASE, values, 0);
+    wait_locked();
+    $display("%t modechange: display taken again %0d events after the change", $realtime,
+             board.vsync_count - changed);
+    for (int k = 0; k < frames; k++) begin
+      write_register(REG_GFX_BASE, next_mode_base());
+      wait_frames(1);
+    end
+    wait_frames(1);
+  endtask
+
+  task automatic phase_modechange();
+    int errors_before;
+    errors_before = board.errors;
+    $display("%t modechange: phase start, graphics alone at 40x16 pair clocks", $realtime);
+    scene[REG_PLANE_EN] = 64'h4;
+    scene[REG_MAIN_WIN] = window_word(0, 0, 40, 8);
+    scene[REG_INSET_WIN] = window_word(10, 1, 20, 4);
+    scene[REG_GFX_CROP] = crop_word(0, 0);
+    scene[REG_GFX_WIN] = window_word(0, 0, 40, 8);
+    scene[REG_GFX_STRIDE] = 64'd256;
+    scene[REG_H_TIMING] = timing_word(40, 20, 24, 4);
+    scene[REG_V_TIMING] = timing_word(16, 8, 10, 2);
+    scene[REG_LINE_LEAD] = 64'd16;
+    for (int k = 0; k < 6; k++)
+      mode_bases[k] = add_graphics_buffer(16 + k);
+    scene[REG_GFX_BASE] = 64'(mode_bases[0]);
+    phase_scene();
+    wait_frames(2);
+
+    // a frame without active lines
+    change_mode(timing_word(16, 8, 12, 2), window_word(0, 0, 40, 8), 6);
+    change_mode(timing_word(16, 8, 10, 2), window_word(0, 0, 40, 8), 2);
+
+    // a taller mode, as from 720 to 1080 lines
+    change_mode(timing_word(24, 16, 19, 2), window_word(0, 0, 40, 16), 6);
+    $display("%t modechange: phase done, %0d errors", $realtime, board.errors - errors_before);
+  endtask
+
+  // pushedge: pushes acknowledged around the vsync event, with and without a flush
+  // Each push is the only entry of table 0, with push_req placed offset ns from the event's clk_pix edge.
+  task automatic push_at_event(realtime offset, bit flush, ref int edge_count [7]);
+    logic [39:0] base;
+    logic [63:0] stamp;
+    logic [63:0] values [$];
+    bit taken;
+    bit released;
+    int frame;
+    int edge_number;
+    port_event_t item;
+
+    // wait for an empty table, for two frames at most
+    for (int k = 0; k < 2 && (board.table_count(0) > 0 || board.expected[0].size() > 0); k++)
+      wait_frames(1);
+
+    decoder0.turn.get(1);
+    decoder0.free_buffer(base);
+    if (flush) begin
+      stamp = board.decoder[0].display_time + 64'd1000;
+      scene[REG_DTIME0] = stamp;
+      values.push_back(64'd1);
+      values.push_back(stamp);
+      write_registers(REG_COMMAND, values);
+    end else begin
+      wait_safe(200.0);
+      stamp = board.decoder[0].display_time + 64'(board.active[REG_FRAME_DUR0][31:0]);
+    end
+    frame = board.vsync_count + 1;
+    decoder0.raise_at = next_visible_event + offset;
+    decoder0.push(base, stamp, 0, taken);
+    decoder0.turn.put(1);
+    wait_frames(1);
+
+    // report where push_ack rose and what the block did with the entry at the event
+    if (!board.event_placed(frame, item)) begin
+      board.fail($sformatf("the vsync event of the push at %0.2f ns was not placed at the ports", offset));
+      return;
+    end
+    edge_number = 6;
+    for (int e = 0; e <= 5; e++)
+      if (decoder0.ack_time == item.fab_edge[e])
+        edge_number = e;
+    if (!item.crossing)
+      edge_count[edge_number]++;
+    released = board.release_seen.exists(region_of(base)) && board.release_seen[region_of(base)] > item.toggle;
+    if (decoder0.ack_time >= item.last && released)
+      board.fail($sformatf("%0s %0d, in or after the event's cycle, yet the block released the entry at the event",
+                           "pushedge: push_ack at clk_fab edge", edge_number));
+    if (decoder0.ack_time < item.first && flush && !released)
+      board.fail($sformatf("pushedge: push_ack at clk_fab edge %0d, before the event's cycle, yet the flush kept it",
+                           edge_number));
+    $display("%t pushedge: push_req at %0.2f ns, push_ack at clk_fab edge %0s%0s, %0s; the block %0s", $realtime,
+             offset, edge_number > 5 ? "6 or later" : $sformatf("%0d", edge_number),
+             item.crossing ? " (close crossing)" : "",
+             decoder0.ack_time >= item.last ? "due from the next event"
+             : decoder0.ack_time < item.first ? (flush ? "flushed" : "due at this event") : "either",
+             released ? "released it at the event" : "kept it");
+  endtask
+
+  task automatic phase_pushedge();
+    int errors_before;
+    int edge_count [7];
+    logic [39:0] base;
+    bit taken;
+    realtime latency;
+    realtime first_offset;
+    errors_before = board.errors;
+    $display("%t pushedge: phase start, main alone in a 48x6 window", $realtime);
+    scene[REG_PLANE_EN] = 64'h1;
+    scene[REG_MAIN_WIN] = window_word(0, 0, 48, 6);
+    scene[REG_FRAME_DUR0] = 64'd1;
+    write_register(REG_FRAME_DUR0, 64'd1);
+    write_register(REG_PLANE_EN, scene[REG_PLANE_EN]);
+    write_register(REG_MAIN_WIN, scene[REG_MAIN_WIN]);
+    wait_frames(2);
+
+    // measure push_req to push_ack away from the event
+    while (board.table_count(0) > 0 || board.expected[0].size() > 0)
+      @(posedge clk_fab);
+    decoder0.turn.get(1);
+    decoder0.free_buffer(base);
+    wait_safe(300.0);
+    decoder0.push(base, board.decoder[0].display_time, 0, taken);
+    decoder0.turn.put(1);
+    latency = decoder0.ack_time - decoder0.request_time;
+    first_offset = 0.25 * $floor((-latency - 1.25) / 0.25);
+    $display("%t pushedge: push_ack %0.2f ns after push_req, sweep from %0.2f ns", $realtime, latency,
+             first_offset);
+    wait_frames(2);
+
+    // Place the model's event after every push_ack of the sweep, so that each push can be put before or after
+    // it. Fetches then start before the model's event, so they are not checked.
+    wait (track == TRACK_LOCKED && h == 0 && v == 0);
+    event_offset = 24;
+    guard_after = 24 * pix_period + 120.0;
+    board.fetch_check_enabled = 0;
+    board.fetch_strict = 0;
+    board.edge_pushes = 1;
+
+    edge_count = '{default: 0};
+    $display("%t pushedge: with a flush of table 0 at the event", $realtime);
+    for (int k = 0; k < 30; k++)
+      push_at_event(first_offset + 0.25 * k, 1, edge_count);
+    $display("%t pushedge: without a flush", $realtime);
+    for (int k = 0; k < 20; k++)
+      push_at_event(first_offset + 2.25 + 0.25 * k, 0, edge_count);
+    board.edge_pushes = 0;
+
+    $display("pushedge: push_ack clear of a crossing at clk_fab edges 1 to 5: %0d %0d %0d %0d %0d; %0d %0s",
+             edge_count[1], edge_count[2], edge_count[3], edge_count[4], edge_count[5], board.edge_close,
+             "judged at a close crossing");
+    if (edge_count[2] == 0 || edge_count[3] == 0 || edge_count[4] == 0 || edge_count[5] == 0)
+      board.fail("the sweep did not put push_ack at each of clk_fab edges 2 to 5 after the event");
+    $display("%t pushedge: phase done, %0d pushes before their event, %0d after, %0d errors", $realtime,
+             board.edge_before, board.edge_after, board.errors - errors_before);
+  endtask
+
+  // oddwin: bit 0 of the inset's win_x, win_w and crop_x
+  task automatic phase_oddwin();
+    int errors_before;
+    logic [39:0] base;
+    errors_before = board.errors;
+    $display("%t oddwin: phase start, inset alone", $realtime);
+
+    // Every inset buffer is read with the new stride, so no inset fetch may run while it changes.
+    write_register(REG_PLANE_EN, 64'h0);
+    wait_frames(2);
+    foreach (decoder1.pool[i])
+      board.buffers[region_of(decoder1.pool[i])].stride = 1024;
+    scene[REG_PLANE_EN] = 64'h2;
+    scene[REG_INSET_CROP] = crop_word(4, 1);
+    scene[REG_INSET_WIN] = window_word(10, 1, 30, 4);
+    scene[REG_INSET_STRIDE] = 64'd1024;
+    scene[REG_INSET_STYLE] = style_word(153, 1, 2, 20000);
+    scene[REG_BORDER_COLOR] = 64'(make_pixel(900, 100, 800));
+    write_register(REG_INSET_CROP, scene[REG_INSET_CROP]);
+    write_register(REG_INSET_WIN, scene[REG_INSET_WIN]);
+    write_register(REG_INSET_STRIDE, scene[REG_INSET_STRIDE]);
+    write_register(REG_INSET_STYLE, scene[REG_INSET_STYLE]);
+    write_register(REG_BORDER_COLOR, scene[REG_BORDER_COLOR]);
+    write_register(REG_PLANE_EN, scene[REG_PLANE_EN]);
+    push_frame(1, board.decoder[1].display_time);
+    wait_frames(3);
+
+    $display("%t oddwin: win_x 11", $realtime);
+    write_register(REG_INSET_WIN, window_word(11, 1, 30, 4));
+    wait_frames(2);
+    $display("%t oddwin: win_w 31", $realtime);
+    write_register(REG_INSET_WIN, window_word(10, 1, 31, 4));
+    wait_frames(2);
+    $display("%t oddwin: win_x 11, win_w 31 and crop_x 5", $realtime);
+    write_register(REG_INSET_CROP, crop_word(5, 1));
+    write_register(REG_INSET_WIN, window_word(11, 1, 31, 4));
+    wait_frames(2);
+    $display("%t oddwin: phase done, %0d errors", $realtime, board.errors - errors_before);
+  endtask
+
+  // restartcfg: settings applied while rst_core_n holds the frame restart
+  // From the first active line after the event at which they apply, every line must have the new totals and
+  // every active pixel in the reset the new fill colour.
+  bit watch_armed = 0;
+  bit watch_on = 0;
+  bit watch_de_before = 0;
+  bit watch_hsync_before = 0;
+  int watch_h_total;
+  int watch_h_active;
+  logic [29:0] watch_fill;
+  longint watch_edges = 0;
+  longint watch_hsync_edge = -1;
+  int watch_de_run = 0;
+  int watch_lines = 0;
+  int watch_fill_pairs = 0;
+  int watch_errors = 0;
+  int watch_kinds [2] = '{0, 0};
+
+  // Report the first two faults of each kind, lines and pixels, and count the rest.
+  function automatic void watch_fail(int kind, string message);
+    watch_errors++;
+    watch_kinds[kind]++;
+    if (watch_kinds[kind] <= 2)
+      board.fail(message);
+  endfunction
+
+  always @(posedge clk_pix) begin
+    watch_edges++;
+    if (!watch_armed || rst_pix_n !== 1'b1) begin
+      watch_on = 0;
+      watch_hsync_edge = -1;
+      watch_de_run = 0;
+    end else begin
+      if (pix_de && !watch_de_before)
+        watch_on = 1;
+      if (watch_on) begin
+        if (pix_hsync && !watch_hsync_before) begin
+          if (watch_hsync_edge >= 0 && watch_edges - watch_hsync_edge != watch_h_total)
+            watch_fail(0, $sformatf("restartcfg: a line of %0d pair clocks after the new totals applied, expected %0d",
+                                 watch_edges - watch_hsync_edge, watch_h_total));
+          watch_hsync_edge = watch_edges;
+          watch_lines++;
+        end
+        if (pix_de)
+          watch_de_run++;
+        if (!pix_de && watch_de_before) begin
+          if (watch_de_run != watch_h_active)
+            watch_fail(0, $sformatf("restartcfg: an active line of %0d pairs, expected %0d", watch_de_run,
+                                 watch_h_active));
+          watch_de_run = 0;
+        end
+        if (pix_de && rst_core_n === 1'b0) begin
+          watch_fill_pairs++;
+          if (pix_data[29:0] !== watch_fill || pix_data[59:30] !== watch_fill)
+            watch_fail(1, $sformatf("restartcfg: pixels %h in the reset, expected the new fill colour %h", pix_data,
+                                 watch_fill));
+        end
+      end
+    end
+    watch_de_before = pix_de;
+    watch_hsync_before = pix_hsync;
+  end
+
+  // Hold rst_core_n for 10 us from lead ns before a vsync event, and 500 ns into it send a fill colour, a line
+  // total and a graphics window, which apply at the next event.
+  task automatic restart_with_settings(realtime lead, logic [29:0] fill, int h_total, int h_active);
+    logic [63:0] values [$];
+    int frames;
+    realtime start;
+    $display("%t restartcfg: rst_core_n held for 10 us from %0.0f ns before a vsync event, then %0d/%0d %0s %h",
+             $realtime, lead, h_total, h_active, "pair clocks and fill", fill);
+    wait_safe((lead > 0.0 ? lead : 0.0) + 100.0);
+    start = next_visible_event - lead;
+    while ($realtime < start)
+      @(posedge clk_core);
+    frames = int'($ceil(10000.0 / (frame_pairs() * pix_period))) + 2;
+    fork
+      reset_core(int'($ceil(10000.0 / core_period)));
+      begin
+        // A packet held back by the long reset may be skipped.
+        #1;
+        board.extend_restart(board.vsync_count + 1, frames);
+        board.restart_window_held = 1;
+        board.skips_allowed = 1;
+        #499;
+        scene[REG_FILL_COLOR] = 64'(fill);
+        scene[REG_GFX_WIN] = window_word(0, 0, 2 * h_active, 8);
+        scene[REG_H_TIMING] = timing_word(h_total, h_active, h_active + 2, 7);
+        values.push_back(scene[REG_FILL_COLOR]);
+        send_packet(REG_FILL_COLOR, values, 0);
+        values.delete();
+        values.push_back(scene[REG_GFX_WIN]);
+        send_packet(REG_GFX_WIN, values, 0);
+        values.delete();
+        values.push_back(scene[REG_H_TIMING]);
+        send_packet(REG_H_TIMING, values, 0);
+        @(vsync_done);
+        watch_h_total = h_total;
+        watch_h_active = h_active;
+        watch_fill = fill;
+        watch_armed = 1;
+        $display("%t restartcfg: the settings apply at this event", $realtime);
+      end
+    join
+    $display("%t restartcfg: rst_core_n released", $realtime);
+    wait_locked();
+    wait_frames(3);
+    board.skips_allowed = 0;
+    board.restart_window_held = 0;
+    watch_armed = 0;
+  endtask
+
+  task automatic phase_restartcfg();
+    int errors_before;
+    logic [29:0] first_fill;
+    errors_before = board.errors;
+    $display("%t restartcfg: phase start, graphics alone at 70x14 pair clocks", $realtime);
+    scene[REG_PLANE_EN] = 64'h4;
+    scene[REG_MAIN_WIN] = window_word(0, 0, 80, 8);
+    scene[REG_INSET_WIN] = window_word(10, 1, 20, 4);
+    scene[REG_GFX_CROP] = crop_word(0, 0);
+    scene[REG_GFX_WIN] = window_word(0, 0, 80, 8);
+    scene[REG_GFX_STRIDE] = 64'd512;
+    scene[REG_GFX_BASE] = 64'(add_graphics_buffer(24));
+    scene[REG_H_TIMING] = timing_word(70, 40, 42, 7);
+    scene[REG_V_TIMING] = timing_word(14, 8, 10, 1);
+    scene[REG_LINE_LEAD] = 64'd24;
+    if (scene[REG_FILL_COLOR][29:0] == make_pixel(1, 2, 3))
+      scene[REG_FILL_COLOR] = 64'(make_pixel(3, 1, 1021));
+    first_fill = scene[REG_FILL_COLOR][29:0];
+    phase_scene();
+    wait_frames(2);
+
+    restart_with_settings(300.0, make_pixel(1, 2, 3), 60, 30);
+    restart_with_settings(-200.0, first_fill, 70, 40);
+    $display("restartcfg: %0d lines and %0d pairs in the resets watched, %0d of them wrong", watch_lines,
+             watch_fill_pairs, watch_errors);
+    if (watch_lines < 40 || watch_fill_pairs == 0)
+      board.fail("restartcfg: too few lines or fill pairs watched after the settings applied");
+    $display("%t restartcfg: phase done, %0d errors", $realtime, board.errors - errors_before);
+  endtask
+
+  // the phases alone, at the rated clocks
+  task automatic test_phase_alone(string name);
+    small_scene(64, 100, 8, 12, 32);
+    bring_up(1.0, 1.25, 3.367, 1.0, 12);
+    first_frames();
+    case (name)
+      "modechange": phase_modechange();
+      "pushedge": phase_pushedge();
+      "oddwin": phase_oddwin();
+      default: phase_restartcfg();
+    endcase
+  endtask
+
   // port activity, printed with +debug
   logic hsync_seen = 0;
   logic vsync_seen = 0;
@@ -1924,8 +2347,11 @@ module echizen_pip_tb;
 
   initial begin
     #1;
-    if (test_name == "stall" || test_name == "minreset")
+    if (test_name == "stall" || test_name == "minreset" || test_name == "decoders" || test_name == "chroma"
+        || test_name == "resets")
       time_limit = 800000.0;
+    if (test_name == "seek" || test_name == "pushedge")
+      time_limit = 1600000.0;
     if (test_name == "workload")
       time_limit = 1600000.0;
     // A whole frame lasts 16.7 ms, and the run needs four of them after reset.
@@ -1975,16 +2401,29 @@ module echizen_pip_tb;
       "workload": test_workload();
       "frame": test_frame();
       "fastpix": test_fastpix();
-      "decoders": test_decoders();
-      "seek": test_seek();
+      "decoders": begin
+        test_decoders();
+        phase_modechange();
+      end
+      "seek": begin
+        test_seek();
+        phase_pushedge();
+      end
       "cfgsweep": test_cfgsweep();
       "axi": test_axi();
       "stall": test_stall();
-      "chroma": test_chroma();
+      "chroma": begin
+        test_chroma();
+        phase_oddwin();
+      end
       "decreset": test_decreset();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        phase_restartcfg();
+      end
       "minreset": test_minreset();
       "coresweep": test_coresweep();
+      "modechange", "pushedge", "oddwin", "restartcfg": test_phase_alone(test_name);
       default: board.fail($sformatf("no test named %s", test_name));
     endcase
     wait_frames(1);

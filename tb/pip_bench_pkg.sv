@@ -122,6 +122,8 @@ package pip_bench_pkg;
     int restart_window_start;
     int restart_window_end;
     int restart_flags_seen;
+    int restart_allowed_until;
+    bit restart_window_held;
     int status_packets;
     longint active_cycles_seen [$];
     int cut_figures_kept;
@@ -129,6 +131,15 @@ package pip_bench_pkg;
 
     int pushes_waited;
     bit underflow_allowed;
+
+    // pushes acknowledged near a vsync event, placed by the clk_fab edge of their push_ack
+    bit edge_pushes;
+    entry_t edge_entries [2][$];
+    realtime edge_acks [2][$];
+    realtime release_seen [int];
+    int edge_before;
+    int edge_after;
+    int edge_close;
     bit fab_in_reset;
     realtime fab_reset_end = -1000.0;
     bit tracker_locked;
@@ -157,6 +168,10 @@ package pip_bench_pkg;
       errors = 0;
       notes = 0;
       pushes_waited = 0;
+      edge_pushes = 0;
+      edge_before = 0;
+      edge_after = 0;
+      edge_close = 0;
       debug = $test$plusargs("debug");
       decoder[0] = new();
       decoder[1] = new();
@@ -173,6 +188,8 @@ package pip_bench_pkg;
       restart_window_start = -1;
       restart_window_end = -1;
       restart_flags_seen = 0;
+      restart_allowed_until = -1;
+      restart_window_held = 0;
       status_packets = 0;
       skips_allowed = 0;
       late_tail_next = 0;
@@ -221,6 +238,8 @@ package pip_bench_pkg;
         waiting[d].delete();
         expected[d].delete();
         early[d].delete();
+        edge_entries[d].delete();
+        edge_acks[d].delete();
       end
       current.regs = active;
       current.shown[0] = 0;
@@ -312,7 +331,10 @@ package pip_bench_pkg;
       if (!decoder[d].holds(entry.base)) begin
         if (decoder[d].full())
           fail($sformatf("decoder %0d took the push of %h into a full table", d, entry.base));
-        else
+        else if (edge_pushes) begin
+          edge_entries[d].push_back(entry);
+          edge_acks[d].push_back($realtime);
+        end else
           decoder[d].push(entry);
       end
       region = region_of(entry.base);
@@ -337,6 +359,7 @@ package pip_bench_pkg;
         $display("%t decoder %0d release of %h", $realtime, d, base);
       if (fab_in_reset)
         return;
+      release_seen[region_of(base)] = $realtime;
       if (!find_buffer(base, buffer) || buffer.plane != d) begin
         fail($sformatf("decoder %0d release of %h, which is none of its buffers", d, base));
         return;
@@ -487,7 +510,7 @@ package pip_bench_pkg;
       if (!records.exists(vsync_count + 1))
         return;
       records[vsync_count + 1].underflow_seen = 1;
-      if (frame_level && restart_window_start != vsync_count + 1)
+      if (frame_level && restart_window_start != vsync_count + 1 && !restart_window_held)
         begin_restart(vsync_count + 1, 0);
     endfunction
 
@@ -501,6 +524,54 @@ package pip_bench_pkg;
       for (int i = frame_index + 1; i <= lenient_until; i++)
         if (records.exists(i))
           records[i].mode = CHECK_RESTART;
+    endfunction
+
+    // Keep frames lenient, and the restart flag due, past a reset longer than a frame.
+    function void extend_restart(int frame_index, int lenient_frames);
+      if (lenient_until < frame_index + lenient_frames)
+        lenient_until = frame_index + lenient_frames;
+      if (restart_window_end < frame_index + 2 + lenient_frames)
+        restart_window_end = frame_index + 2 + lenient_frames;
+      for (int i = frame_index; i <= lenient_until; i++)
+        if (records.exists(i))
+          records[i].mode = CHECK_RESTART;
+    endfunction
+
+    // Sort the pushes acknowledged since the last event into those before the event and those after it. A push
+    // whose push_ack rose at or after the clk_fab edge that ends the event's cycle is not in the table at the
+    // event. Between the two edges of a close crossing, the block's own release or fetch of the buffer tells.
+    function void place_edge_pushes(int d, int frame, ref entry_t after [$]);
+      port_event_t item;
+      bit found;
+      bit earlier;
+      int region;
+      found = event_placed(frame, item);
+      foreach (edge_entries[d][i]) begin
+        region = region_of(edge_entries[d][i].base);
+        if (!found) begin
+          fail($sformatf("decoder %0d push of %h met a vsync event that was not placed at the ports", d,
+                         edge_entries[d][i].base));
+          earlier = 1;
+        end else if (edge_acks[d][i] < item.first) begin
+          earlier = 1;
+        end else if (edge_acks[d][i] >= item.last) begin
+          earlier = 0;
+        end else begin
+          earlier = (release_seen.exists(region) && release_seen[region] > item.toggle) || buffers[region].requested;
+          edge_close++;
+          note($sformatf("decoder %0d push_ack at %t meets a close crossing, taken as %0s the event", d,
+                         edge_acks[d][i], earlier ? "before" : "after"));
+        end
+        if (earlier) begin
+          decoder[d].push(edge_entries[d][i]);
+          edge_before++;
+        end else begin
+          after.push_back(edge_entries[d][i]);
+          edge_after++;
+        end
+      end
+      edge_entries[d].delete();
+      edge_acks[d].delete();
     endfunction
 
     function void domain_reset(string name, bit near_event);
@@ -525,6 +596,7 @@ package pip_bench_pkg;
       bit stable;
       check_mode_e mode;
       expected_release_t item;
+      entry_t after [2][$];
 
       if (fab_in_reset)
         return;
@@ -540,6 +612,9 @@ package pip_bench_pkg;
           if (fetch_index[p] != fetch_total[p])
             fail($sformatf("plane %0d fetched %0d of the %0d beats of frame %0d", p, fetch_index[p],
                            fetch_total[p], vsync_count));
+
+      for (int d = 0; d < 2; d++)
+        place_edge_pushes(d, vsync_count + 1, after[d]);
 
       vsync_count++;
       previous_timing = display_timing(active);
@@ -568,6 +643,8 @@ package pip_bench_pkg;
 
       for (int d = 0; d < 2; d++) begin
         decoder[d].vsync(flush[d], load_time[d], active[REG_FRAME_DUR0 + d][31:0], vsync_count);
+        foreach (after[d][i])
+          decoder[d].push(after[d][i]);
         while (waiting[d].size() > 0 && !decoder[d].full())
           decoder[d].push(waiting[d].pop_front());
       end
@@ -843,7 +920,8 @@ package pip_bench_pkg;
 
       if (restarted) begin
         restart_flags_seen++;
-        if (frame_number < restart_window_start || frame_number > restart_window_end)
+        if ((frame_number < restart_window_start || frame_number > restart_window_end)
+            && frame_number > restart_allowed_until)
           fail($sformatf("status frame %0d has the restart flag without a restart", frame_number));
       end
       if (frame_number == restart_window_end && restart_window_start >= 0 && restart_flags_seen == 0

@@ -26,6 +26,9 @@ module pip_decoder_agent #(
   real release_drop_min = 1.0;
   real release_drop_max = 12.0;
   realtime ack_timeout = 200000.0;
+  realtime raise_at = -1.0;
+  realtime ack_time = -1.0;
+  realtime request_time = -1.0;
 
   logic [39:0] pool [$];
   semaphore turn = new(1);
@@ -108,7 +111,12 @@ module pip_decoder_agent #(
     entry.generation = board.new_content(base);
     push_base = base;
     push_ts = timestamp;
-    #(pick(0.1, 2.0));
+    // raise_at places push_req at a set time, once
+    if (raise_at > $realtime + 0.1)
+      #(raise_at - $realtime);
+    else
+      #(pick(0.1, 2.0));
+    raise_at = -1.0;
     resets_before = fab_resets;
     // A request raised in the fabric reset is answered without being taken. One raised within
     // eight fabric cycles of the reset's end may meet the port still quiet, so either outcome
@@ -120,11 +128,13 @@ module pip_decoder_agent #(
       board.push_requested(INDEX, entry);
     push_req = 1;
     started = $realtime;
+    request_time = started;
     fork
       wait (push_ack === 1'b1);
       #(ack_timeout);
     join_any
     disable fork;
+    ack_time = $realtime;
     if (push_ack !== 1'b1) begin
       board.fail($sformatf("decoder %0d push of %h never acknowledged", INDEX, base));
       taken = 0;
