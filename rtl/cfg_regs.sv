@@ -41,7 +41,10 @@ module cfg_regs
   output logic        fab_fifo_clear,
   output logic        core_hold,
   output logic        pix_hold,
-  output logic        frame_restarted
+  output logic        frame_restarted,
+
+  // a configuration packet discarded whole, at the tlast that ends it
+  output logic        cfg_discard
 );
 
   // register set, named fields only
@@ -306,6 +309,15 @@ module cfg_regs
 
   assign index_valid = (write_index < 9'(NUM_REGS));
 
+  // A tlast beat ends a packet. It commits the packet only as the last of the header's count
+  // of data beats; any other tlast ends a discarded packet: a header that carries tlast, one
+  // whose count is 0 (discarded up to the next tlast), a tlast before the last data beat, or
+  // the tlast that ends the beats after a last data beat without one.
+  logic commit_term;
+
+  assign commit_term = beat_valid && parse_state == DATA && beat_last && beats_left == 8'd1;
+  assign cfg_discard = beat_valid && beat_last && !commit_term;
+
   always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin
       parse_state <= HEADER;
@@ -336,7 +348,7 @@ module cfg_regs
               written[write_index[4:0]] <= 1'b1;
             end
             if (beat_last) begin
-              commit <= (beats_left == 8'd1);
+              commit <= commit_term;
               parse_state <= HEADER;
             end else if (beats_left == 8'd1) begin
               parse_state <= DISCARD;

@@ -114,6 +114,7 @@ module echizen_pip
   logic      pix_held;
   logic      pix_restart_req;
   logic      frame_restarted;
+  logic      cfg_discard;
   logic      vsync_toggle;
   logic      line_req_toggle;
   logic      line_req_first;
@@ -166,7 +167,8 @@ module echizen_pip
     .fab_fifo_clear   (fab_fifo_clear),
     .core_hold        (core_hold),
     .pix_hold         (pix_hold),
-    .frame_restarted  (frame_restarted)
+    .frame_restarted  (frame_restarted),
+    .cfg_discard      (cfg_discard)
   );
 
   // decoder ports and frame tables
@@ -654,6 +656,7 @@ module echizen_pip
     .core_stat_toggle   (core_stat_toggle),
     .pix_frame_underflow(pix_frame_underflow),
     .error_beat         (error_beat),
+    .cfg_discard        (cfg_discard),
     .m_axis_stat_tvalid (m_axis_stat_tvalid),
     .m_axis_stat_tready (m_axis_stat_tready),
     .m_axis_stat_tdata  (m_axis_stat_tdata),

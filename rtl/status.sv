@@ -28,6 +28,9 @@ module status
   // read errors
   input  logic [NUM_PLANES-1:0] error_beat,
 
+  // discarded configuration packets
+  input  logic                cfg_discard,
+
   // status stream
   output logic                m_axis_stat_tvalid,
   input  logic                m_axis_stat_tready,
@@ -66,6 +69,7 @@ module status
   logic packet_underflow;
   logic packet_restarted;
   logic [NUM_PLANES-1:0][7:0] packet_errors;
+  logic packet_discarded;
 
   // settings of the frame in progress
   logic [39:0] current_gfx_base;
@@ -285,6 +289,29 @@ module status
     packet_errors <= error_count;
   end
 
+  // ------------------------------------------------------------------
+  // discarded configuration packets
+
+  // A discard counts at the tlast that ends the discarded packet, by the same rule as an error
+  // beat: in the packet of the event whose cycle is that beat's own or a later one. The flag is
+  // taken into the packet at apply with the error counts, and a skipped packet leaves it
+  // pending for the next one.
+  logic discard_pending;
+
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n) begin
+      discard_pending <= 1'b0;
+    end else if (error_capture) begin
+      discard_pending <= cfg_discard;
+    end else begin
+      discard_pending <= discard_pending || cfg_discard;
+    end
+  end
+
+  always_ff @(posedge errors_clk) begin
+    packet_discarded <= discard_pending;
+  end
+
   // drive the beats
   assign m_axis_stat_tvalid = (state == SEND);
   assign m_axis_stat_tlast = (beat == 3'(PACKET_BEATS - 1));
@@ -300,6 +327,9 @@ module status
       3'd6: m_axis_stat_tdata = {30'd0, packet_restarted, packet_underflow, packet_active};
       default: m_axis_stat_tdata = '0;
     endcase
+
+    // Add the discard flag behind the beat select, whose logic then stays as it was
+    m_axis_stat_tdata[34] = m_axis_stat_tdata[34] | (m_axis_stat_tlast && packet_discarded);
   end
 
 endmodule

@@ -72,3 +72,44 @@ fails = "bench:run/test=axi"
 [[fault]]
 patch = "signoff/faults/beatnoreset.patch"
 fails = "bench:run/test=resets"
+
+# discarded-packet flag
+[[fault]]
+patch = "signoff/faults/discard_never.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_bit35.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_good.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_sticky.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_skipclears.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_noreset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "signoff/faults/discard_header.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_count0.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_early.patch"
+fails = "bench:run/test=cfgsweep"
+
+[[fault]]
+patch = "signoff/faults/discard_missing.patch"
+fails = "bench:run/test=cfgsweep"

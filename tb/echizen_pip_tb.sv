@@ -509,6 +509,19 @@ module echizen_pip_tb;
     end
   end
 
+  // Feed every accepted configuration beat to the model's parser. tready is taken at the falling edge, as the
+  // driver takes it, because the block moves it at the rising edge at which the beat is accepted.
+  bit cfg_ready_before = 0;
+
+  always @(negedge clk_fab)
+    cfg_ready_before = (s_axis_cfg_tready === 1'b1);
+
+  always @(posedge clk_fab)
+    if (rst_fab_n !== 1'b1)
+      board.parser.clear();
+    else if (cfg_ready_before && s_axis_cfg_tvalid === 1'b1)
+      board.config_beat(s_axis_cfg_tdata, s_axis_cfg_tlast === 1'b1, $realtime);
+
   always @(posedge pix_vsync)
     if (pix_vsync === 1'b1 && rst_pix_n === 1'b1 && pix_cycles_running > 4)
       vsync_rose();
@@ -764,6 +777,70 @@ module echizen_pip_tb;
       values.push_back(i == REG_COMMAND ? 64'd3 : scene[i]);
     send_packet(0, values, guarded);
   endtask
+
+  // Beats of a packet that the block must discard whole, aimed at BG_COLOR, which the scenes keep hidden
+  function automatic void discarded_beats(discard_e kind, output logic [63:0] beats [$], output bit lasts [$]);
+    logic [63:0] color;
+    int count;
+    color = 64'(make_pixel($urandom_range(1023), $urandom_range(1023), $urandom_range(1023)));
+    case (kind)
+      DISCARD_COUNT_ZERO: count = 0;
+      DISCARD_EARLY_LAST: count = 2;
+      default: count = 1;
+    endcase
+    beats = {header(REG_BG_COLOR, count)};
+    lasts = {kind == DISCARD_HEADER_LAST};
+    if (kind == DISCARD_HEADER_LAST)
+      return;
+    beats.push_back(color);
+    lasts.push_back(kind == DISCARD_EARLY_LAST);
+    if (kind == DISCARD_EARLY_LAST)
+      return;
+    beats.push_back(color);
+    lasts.push_back(1);
+  endfunction
+
+  // Send a discarded packet now and give the time of the tlast that ends it.
+  task automatic send_discarded(discard_e kind, output realtime ended);
+    logic [63:0] beats [$];
+    bit lasts [$];
+    realtime earlier;
+    discarded_beats(kind, beats, lasts);
+    earlier = board.last_discard;
+    stream_beats(beats, lasts);
+    ended = board.last_discard;
+    if (ended == earlier)
+      board.fail($sformatf("the model did not take the %s as a discarded packet", discard_name(kind)));
+  endtask
+
+  // The status packet that counts a discard must carry the flag.
+  function automatic void check_discard_reported(string what, realtime ended, int frame = -1);
+    discard_report_t report;
+    if (!board.discard_report_of(ended, report))
+      board.fail($sformatf("no status packet checked so far covers the discard (%s) at %t", what, ended));
+    else if (!report.flag)
+      board.fail($sformatf("status frame %0d lacks the discarded-packet flag of the discard (%s) at %t",
+                           report.frame, what, ended));
+    else if (frame >= 0 && report.frame != frame)
+      board.fail($sformatf("the discard (%s) at %t is reported in status frame %0d, not %0d", what, ended,
+                           report.frame, frame));
+    else
+      $display("%t %s: the discard (%s) at %t is reported in status frame %0d", $realtime, test_name, what, ended,
+               report.frame);
+  endfunction
+
+  // The status packet that covers a good packet's tlast must not carry the flag.
+  function automatic void check_no_discard(string what, realtime at);
+    discard_report_t report;
+    if (!board.discard_report_of(at, report))
+      board.fail($sformatf("no status packet checked so far covers the %s at %t", what, at));
+    else if (report.flag)
+      board.fail($sformatf("status frame %0d has the discarded-packet flag after the %s at %t", report.frame, what,
+                           at));
+    else
+      $display("%t %s: status frame %0d after the %s has no discarded-packet flag", $realtime, test_name,
+               report.frame, what);
+  endfunction
 
   // status stream
   logic [63:0] status_beats [7];
@@ -1262,6 +1339,17 @@ module echizen_pip_tb;
     int tlast_in_event_cycle;
     int crossing_steps;
     port_event_t item;
+    realtime step_tlast;
+    realtime burst_discard;
+    int burst_frame;
+    realtime swept_discard;
+    realtime swept_good;
+    realtime own_discard;
+    realtime own_good;
+    realtime next_discard;
+    int own_frame;
+    int next_frame;
+    int discard_crossings;
 
     small_scene(64, 100, 4, 7, 32);
     scene[REG_INSET_WIN] = window_word(20, 1, 40, 2);
@@ -1294,12 +1382,23 @@ module echizen_pip_tb;
     beats.push_back(64'd5);
     lasts.push_back(1);
     wait_safe(40 * fab_period);
+    burst_frame = board.vsync_count + 1;
     stream_beats(beats, lasts);
     board.packet_accepted(REG_LINE_LEAD + 1, beats[$:$]);
+    burst_discard = board.last_discard;
     wait_frames(2);
+    check_discard_reported("three in one frame", burst_discard, burst_frame);
+
+    discard_kinds();
+    high_indexes();
+    discard_across_events();
+    discard_over_skip();
 
     tlast_in_event_cycle = 0;
     crossing_steps = 0;
+    own_frame = -1;
+    next_frame = -1;
+    discard_crossings = 0;
     trials = 3 * int'(pix_period / fab_period) + 18;
     for (int k = 0; k < trials; k++) begin
       wait_frames(1);
@@ -1328,6 +1427,30 @@ module echizen_pip_tb;
         end
       join_none
       @(vsync_done);
+      step_tlast = last_tlast;
+
+      // The same step for a discarded packet at the next event, with a good packet right behind it that writes
+      // the window again, so that its apply at either event shows the same pixels.
+      fork
+        begin
+          logic [63:0] values [$];
+          target = next_visible_event - 3 * pix_period - 2 * fab_period;
+          while ($realtime < target)
+            @(posedge clk_fab);
+          repeat (k) @(posedge clk_fab);
+          discarded_beats(DISCARD_EARLY_LAST, beats, lasts);
+          beats.push_back(header(REG_INSET_WIN, 1));
+          lasts.push_back(0);
+          beats.push_back(inset_window);
+          lasts.push_back(1);
+          swept_discard = -1.0;
+          stream_beats(beats, lasts);
+          swept_discard = board.last_discard;
+          swept_good = last_tlast;
+          values.push_back(inset_window);
+          board.packet_accepted(REG_INSET_WIN, values);
+        end
+      join_none
       @(vsync_done);
       outcomes.push_back(board.sweep_outcome);
       offsets.push_back(k);
@@ -1341,21 +1464,54 @@ module echizen_pip_tb;
       end
       edge_number = 0;
       for (int e = 0; e <= 5; e++)
-        if (last_tlast == item.fab_edge[e])
+        if (step_tlast == item.fab_edge[e])
           edge_number = e;
-      if (last_tlast < item.first && board.sweep_outcome != 1 || last_tlast >= item.last && board.sweep_outcome != 2)
+      if (step_tlast < item.first && board.sweep_outcome != 1 || step_tlast >= item.last && board.sweep_outcome != 2)
         board.fail($sformatf("sweep step %0d: tlast at %t, clk_fab edge %0d after the event at %t, applies %0s",
-                             k, last_tlast, edge_number, item.toggle,
+                             k, step_tlast, edge_number, item.toggle,
                              board.sweep_outcome == 1 ? "at this vsync" : "at the next vsync"));
       if (item.crossing)
         crossing_steps++;
-      else if (last_tlast == item.fab_edge[3])
+      else if (step_tlast == item.fab_edge[3])
         tlast_in_event_cycle++;
+
+      // note the discards in the event's own cycle and in the next
+      place_swept_discard(k, frame + 1, swept_discard, edge_number, item);
+      if (edge_number < 0)
+        continue;
+      if (item.crossing) begin
+        discard_crossings++;
+      end else if (edge_number == 3) begin
+        own_discard = swept_discard;
+        own_good = swept_good;
+        own_frame = frame + 1;
+      end else if (edge_number == 4) begin
+        next_discard = swept_discard;
+        next_frame = frame + 1;
+      end
     end
     $display("cfgsweep: %0d steps had their tlast in the event's own cycle at the ports, %0d met a crossing",
              tlast_in_event_cycle, crossing_steps);
     if (tlast_in_event_cycle == 0 && crossing_steps < trials)
       board.fail("no sweep step put its tlast in the event's own cycle at the ports");
+
+    // The discard in the event's own cycle counts in that event's packet, and the good packet behind it in the
+    // next one, which must not carry the flag. A discard in the next cycle counts in the next packet.
+    wait_frames(2);
+    if (own_frame >= 0) begin
+      check_discard_reported("swept into the event's own cycle", own_discard, own_frame);
+      check_no_discard("good packet right after the discarded one", own_good);
+    end
+    if (next_frame >= 0)
+      check_discard_reported("swept into the cycle after the event's own", next_discard, next_frame + 1);
+    if ((own_frame < 0 || next_frame < 0) && discard_crossings < trials)
+      board.fail("no swept discard landed clear of the crossing in the event's own cycle and in the next");
+    for (int kind = 1; kind < 5; kind++) begin
+      $display("cfgsweep: the model saw %0d discards of a %s", board.discards_seen[kind],
+               discard_name(discard_e'(kind)));
+      if (board.discards_seen[kind] == 0)
+        board.fail($sformatf("the run sent no %s", discard_name(discard_e'(kind))));
+    end
     ordered = 1;
     first_late = -1;
     foreach (outcomes[i]) begin
@@ -1371,6 +1527,124 @@ module echizen_pip_tb;
     if (outcomes[$] != 2)
       board.fail("the sweep did not reach past the vsync event");
     $display("cfgsweep: the packet moves to the next vsync from sweep step %0d", first_late);
+  endtask
+
+  // Find the clk_fab edge after the event's clk_pix edge at which a swept discard ended. edge_number is -1 when the
+  // event was not placed.
+  task automatic place_swept_discard(int step, int frame, realtime ended, output int edge_number,
+                                     output port_event_t item);
+    realtime limit;
+    limit = $realtime + 200.0;
+    edge_number = -1;
+    while (!board.event_placed(frame, item) && $realtime < limit)
+      @(posedge clk_fab);
+    if (!board.event_placed(frame, item)) begin
+      board.fail($sformatf("the vsync event of swept discard %0d was not placed at the ports", step));
+      return;
+    end
+    if (ended < 0.0) begin
+      board.fail($sformatf("swept discard %0d never ended", step));
+      return;
+    end
+    edge_number = 6;
+    for (int e = 5; e >= 0; e--)
+      if (ended <= item.fab_edge[e])
+        edge_number = e;
+    $display("%t cfgsweep: discard %0d ends at clk_fab edge %0d after the event, so it counts in status frame %0s",
+             $realtime, step, edge_number,
+             ended <= item.first ? $sformatf("%0d", frame) : ended > item.last ? $sformatf("%0d", frame + 1)
+             : $sformatf("%0d or %0d", frame, frame + 1));
+  endtask
+
+  // Each kind of discard alone in a frame
+  task automatic discard_kinds();
+    discard_e kinds [4] = '{DISCARD_HEADER_LAST, DISCARD_COUNT_ZERO, DISCARD_EARLY_LAST, DISCARD_MISSING_LAST};
+    realtime ended [4];
+    int frames [4];
+    foreach (kinds[i]) begin
+      $display("%t cfgsweep: a %s alone in a frame", $realtime, discard_name(kinds[i]));
+      wait_safe(40 * fab_period);
+      frames[i] = board.vsync_count + 1;
+      send_discarded(kinds[i], ended[i]);
+      wait_frames(1);
+    end
+    wait_frames(1);
+    foreach (kinds[i])
+      check_discard_reported(discard_name(kinds[i]), ended[i], frames[i]);
+  endtask
+
+  // Packets that write only indexes above 0x1b are whole.
+  task automatic high_indexes();
+    logic [63:0] values [$];
+    realtime ended;
+    $display("%t cfgsweep: packets that write only indexes above 0x1b", $realtime);
+    values = {64'd7, 64'd8};
+    wait_safe(40 * fab_period);
+    send_packet(REG_LINE_LEAD + 1, values, 0);
+    values.push_back(64'd9);
+    send_packet('hfe, values, 0);
+    ended = last_tlast;
+    wait_frames(2);
+    check_no_discard("packets above 0x1b", ended);
+  endtask
+
+  // A packet with count 0 whose beats span two vsync events counts once, at its tlast.
+  task automatic discard_across_events();
+    logic [63:0] beats [$];
+    bit lasts [$];
+    realtime started;
+    realtime middle;
+    realtime ended;
+    int frame;
+    $display("%t cfgsweep: a packet with count 0 discarded across two vsync events", $realtime);
+    wait_safe(40 * fab_period);
+    beats = {header(REG_BG_COLOR, 0), 64'd11};
+    lasts = {1'b0, 1'b0};
+    stream_beats(beats, lasts);
+    started = $realtime;
+    wait_frames(1);
+    wait_safe(40 * fab_period);
+    beats = {64'd12};
+    lasts = {1'b0};
+    stream_beats(beats, lasts);
+    middle = $realtime;
+    wait_frames(1);
+    wait_safe(40 * fab_period);
+    frame = board.vsync_count + 1;
+    lasts = {1'b1};
+    stream_beats(beats, lasts);
+    ended = board.last_discard;
+    wait_frames(2);
+    check_no_discard("header of the packet across two events", started);
+    check_no_discard("middle of the packet across two events", middle);
+    if (ended < middle)
+      board.fail("the model did not end the packet across two events at its tlast");
+    else
+      check_discard_reported("count 0 across two vsync events", ended, frame);
+  endtask
+
+  // Hold the status stream so that a packet is skipped while a discard waits for it.
+  task automatic discard_over_skip();
+    discard_report_t report;
+    realtime ended;
+    int frame;
+    $display("%t cfgsweep: a discard pending while a status packet is skipped", $realtime);
+    board.skips_allowed = 1;
+    @(vsync_done);
+    status_hold = 1;
+    @(vsync_done);
+    wait_safe(40 * fab_period);
+    frame = board.vsync_count + 1;
+    send_discarded(DISCARD_MISSING_LAST, ended);
+    @(vsync_done);
+    status_hold = 0;
+    wait_frames(3);
+    board.skips_allowed = 0;
+    if (!board.discard_report_of(ended, report) || report.frame <= frame)
+      board.fail($sformatf("status frame %0d, which the discard before it should have met, was not skipped", frame));
+    else
+      $display("%t cfgsweep: status frame %0d skipped with the discard pending", $realtime, frame);
+    check_discard_reported("pending over a skipped packet", ended);
   endtask
 
   task automatic test_axi();
@@ -1678,6 +1952,8 @@ module echizen_pip_tb;
   task automatic test_resets();
     logic [39:0] base;
     bit taken;
+    realtime discarded;
+    discard_report_t report;
     small_scene(64, 136, 10, 14, 48);
     bring_up(1.0, 1.25, 2.0, 1.0, 12);
     first_frames();
@@ -1690,16 +1966,25 @@ module echizen_pip_tb;
     $display("%t resets: rst_core_n alone, a held SLVERR or DECERR beat in the first clk_fab cycle after it",
              $realtime);
     wait_safe(200.0);
+    $display("%t resets: a discarded packet just before rst_core_n, which the reset must keep", $realtime);
+    send_discarded(DISCARD_MISSING_LAST, discarded);
     reset_holding_beats(0, 80);
     wait_frames(5);
     check_counted("rst_core_n", memory.placed_at);
+    check_discard_reported("before rst_core_n", discarded);
 
     $display("%t resets: rst_fab_n alone, a SLVERR or DECERR beat as it takes effect, then every fabric port in the first cycle",
              $realtime);
     wait_safe(400.0);
     decoder1.free_buffer(base);
+    $display("%t resets: a discarded packet just before rst_fab_n, which the reset must clear", $realtime);
+    send_discarded(DISCARD_COUNT_ZERO, discarded);
+    repeat (4) @(posedge clk_fab);
     memory.reset_edge_error = 1;
     reset_fabric(80);
+    if (board.discard_report_of(discarded, report))
+      board.fail($sformatf("the discard before rst_fab_n was reported in status frame %0d, so none was pending",
+                           report.frame));
     if (memory.reset_edge_accepted < 0.0)
       board.fail("the error beat held over the second clk_fab edge of rst_fab_n was not accepted");
     else
@@ -1721,16 +2006,20 @@ module echizen_pip_tb;
       board.fail("the error counts of the first status packet after rst_fab_n were not checked");
     else
       $display("%t resets: the first status packet after rst_fab_n counts no beat taken in the reset", $realtime);
+    check_no_discard("rst_fab_n with a discard pending", discarded);
 
     $display("%t resets: rst_pix_n alone, a held SLVERR or DECERR beat in the first clk_fab cycle after it",
              $realtime);
     wait_safe(200.0);
+    $display("%t resets: a discarded packet just before rst_pix_n, which the reset must keep", $realtime);
+    send_discarded(DISCARD_HEADER_LAST, discarded);
     timing_may_move = 1;
     reset_holding_beats(2, 40);
     wait_locked();
     timing_may_move = 0;
     wait_frames(4);
     check_counted("rst_pix_n", memory.placed_at);
+    check_discard_reported("before rst_pix_n", discarded);
   endtask
 
   // Reset the core or display domain with every beat held from just before it, and let the oldest held beat in, as
@@ -2371,6 +2660,9 @@ module echizen_pip_tb;
              board.saturated_packets);
     if (board.error_packets_checked == 0)
       board.fail("no status packet's error counts were checked");
+    $display("%t %s: discarded-packet flag checked in %0d status packets, set in %0d, over %0d discards", $realtime,
+             test_name, board.discard_flags_checked, board.discard_flags_set,
+             board.discards_seen.sum());
     $display("%t %s: %0d vsync events, %0d pixels checked, %0d notes, %0d errors", $realtime, test_name,
              display_events, pixels_checked, board.notes, board.errors);
     if (board.errors == 0)

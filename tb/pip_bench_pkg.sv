@@ -71,7 +71,20 @@ package pip_bench_pkg;
     int frame;
     int skipped;
     int counts [3];
+    bit discarded;
   } error_packet_t;
+
+  typedef struct {
+    realtime accepted;
+    discard_e kind;
+  } discard_t;
+
+  // the flag of a checked status packet and the last edge that its event cycle can end at
+  typedef struct {
+    int frame;
+    realtime through;
+    bit flag;
+  } discard_report_t;
 
   localparam int ERROR_LIMIT = 255;
 
@@ -164,6 +177,16 @@ package pip_bench_pkg;
     int saturated_packets;
     int error_beats_seen;
 
+    // discarded configuration packets, counted by the rule of the error beats
+    config_parser parser;
+    discard_t discards [$];
+    bit discard_carry [$];
+    discard_report_t discard_reports [$];
+    realtime last_discard;
+    int discards_seen [5];
+    int discard_flags_checked;
+    int discard_flags_set;
+
     function new();
       errors = 0;
       notes = 0;
@@ -177,6 +200,11 @@ package pip_bench_pkg;
       decoder[1] = new();
       current = new();
       alternative = new();
+      parser = new();
+      last_discard = -1.0;
+      discard_flags_checked = 0;
+      discard_flags_set = 0;
+      discards_seen = '{default: 0};
       reset_fabric_state();
       fab_in_reset = 0;
       fetch_check_enabled = 1;
@@ -226,6 +254,10 @@ package pip_bench_pkg;
         carry[p].delete();
         carry[p].push_back(0);
       end
+      discards.delete();
+      discard_carry.delete();
+      discard_carry.push_back(0);
+      parser.clear();
       counted_through = -1.0;
       first_packet_checked = 0;
       shadow = reset_registers();
@@ -310,6 +342,22 @@ package pip_bench_pkg;
       pending = 1;
       if (debug)
         $display("%t model packet at %0d of %0d registers", $realtime, first, data.size());
+    endfunction
+
+    // Feed one beat accepted at the port to the parser, and keep the tlast of each discarded packet.
+    function void config_beat(logic [63:0] data, bit last, realtime accepted);
+      discard_t item;
+      if (fab_in_reset)
+        return;
+      item.kind = parser.take(data, last);
+      if (item.kind == DISCARD_NONE)
+        return;
+      item.accepted = accepted;
+      discards.push_back(item);
+      last_discard = accepted;
+      discards_seen[int'(item.kind)]++;
+      if (debug)
+        $display("%t model discard: %s", $realtime, discard_name(item.kind));
     endfunction
 
     // decoder pushes
@@ -800,6 +848,11 @@ package pip_bench_pkg;
       int kept [$];
       int expected;
       string options;
+      bit settled_discard;
+      bit open_discard;
+      bit flag;
+      bit kept_flags [$];
+      discard_report_t report;
       while (error_packets.size() > 0) begin
         item = error_packets[0];
         if (!event_window(item.frame, forced, first, last, found))
@@ -840,9 +893,42 @@ package pip_bench_pkg;
           if (item.counts[p] == ERROR_LIMIT)
             saturated_packets++;
         end
+
+        // discarded-packet flag, with a discard in the open span taken here or left for the next packet
+        settled_discard = 0;
+        open_discard = 0;
+        foreach (discards[i])
+          if (discards[i].accepted <= first)
+            settled_discard = 1;
+          else if (discards[i].accepted <= last)
+            open_discard = 1;
+        kept_flags.delete();
+        options = "";
+        foreach (discard_carry[c])
+          for (int x = 0; x <= int'(open_discard); x++) begin
+            flag = settled_discard || discard_carry[c] || x[0];
+            options = {options, (options == "") ? "" : " or ", $sformatf("%0d", flag)};
+            if (flag == item.discarded && !flag_kept(kept_flags, open_discard && x == 0))
+              kept_flags.push_back(open_discard && x == 0);
+          end
+        if (kept_flags.size() == 0) begin
+          fail($sformatf("status frame %0d (%0d skipped) has the discarded-packet flag %0d, expected %s", item.frame,
+                         item.skipped, item.discarded, options));
+          kept_flags.push_back(0);
+        end
+        discard_carry = kept_flags;
+        while (discards.size() > 0 && discards[0].accepted <= last)
+          void'(discards.pop_front());
+        report.frame = item.frame;
+        report.through = last;
+        report.flag = item.discarded;
+        discard_reports.push_back(report);
+        discard_flags_checked++;
+        if (item.discarded)
+          discard_flags_set++;
         if (debug || !found)
-          $display("%t status frame %0d counts %0d %0d %0d SLVERR or DECERR beats (event cycle ends %t to %t%0s)",
-                   $realtime, item.frame, item.counts[0], item.counts[1], item.counts[2], first, last,
+          $display("%t status frame %0d counts %0d %0d %0d SLVERR or DECERR beats, discarded-packet flag %0d (event cycle ends %t to %t%0s)",
+                   $realtime, item.frame, item.counts[0], item.counts[1], item.counts[2], item.discarded, first, last,
                    found ? "" : ", placed from the model");
         while (error_beats.size() > 0 && error_beats[0].accepted <= last)
           void'(error_beats.pop_front());
@@ -857,6 +943,23 @@ package pip_bench_pkg;
       foreach (kept[i])
         if (kept[i] == value)
           return 1;
+      return 0;
+    endfunction
+
+    function bit flag_kept(bit kept [$], bit value);
+      foreach (kept[i])
+        if (kept[i] == value)
+          return 1;
+      return 0;
+    endfunction
+
+    // Find the first checked packet whose event cycle can end at or after a discard's tlast.
+    function bit discard_report_of(realtime accepted, output discard_report_t report);
+      foreach (discard_reports[i])
+        if (discard_reports[i].through >= accepted) begin
+          report = discard_reports[i];
+          return 1;
+        end
       return 0;
     endfunction
 
@@ -897,9 +1000,9 @@ package pip_bench_pkg;
       for (int i = 0; i < 4; i++)
         counts[i] = beat[4][16 * i +: 16];
       if (debug)
-        $display("%t status frame %0d skipped %0d bases %h %h %h counts %h pixels %0d active %0d flags %0d%0d",
+        $display("%t status frame %0d skipped %0d bases %h %h %h counts %h pixels %0d active %0d flags %0d%0d%0d",
                  $realtime, frame_number, skipped, beat[1][39:0], beat[2][39:0], beat[3][39:0], beat[4], pixels,
-                 active_cycles, beat[6][33], beat[6][32]);
+                 active_cycles, beat[6][34], beat[6][33], beat[6][32]);
 
       if (skipped != 0 && !skips_allowed)
         fail($sformatf("status frame %0d reports %0d skipped packets while the bench always took them",
@@ -912,6 +1015,7 @@ package pip_bench_pkg;
       error_packet.skipped = skipped;
       for (int p = 0; p < 3; p++)
         error_packet.counts[p] = int'(beat[1 + p][47:40]);
+      error_packet.discarded = beat[6][34];
       error_packets.push_back(error_packet);
       settle_error_counts(0);
       if (last_frame_number == 0 && frame_number != 1 && vsync_count <= 2)
