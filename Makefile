@@ -16,7 +16,7 @@ ifeq ($(wildcard $(GRADE_SETTINGS)),)
   $(error no speed grade $(GRADE): $(GRADE_SETTINGS) is missing)
 endif
 
-# derivative, a level of its own on the 1.0 GHz grade with the released function and
+# derivative, a level of its own on the 1.0 GHz grade with the same function and
 # an outline of its own, as in 'make place DERIVATIVE=compact'
 # Its settings file flow/derivative_NAME.tcl is read after the grade's. It names its own
 # design description, sign-off configuration, build folder and picture.
@@ -34,12 +34,6 @@ ifneq ($(DERIVATIVE),)
   FLOW ?= $(call derivative_flow,$(DERIVATIVE))
   LEVEL := $(TOP)_$(DERIVATIVE)
   DESIGN_FILE := designs/$(LEVEL).json
-  # Its runs read the patched copy of the RTL and bench, as its design description does.
-  DERIVATIVE_SRC := build/metal_eco/src
-  XSTATE_RTL := $(DERIVATIVE_SRC)/rtl
-  WHOLE_FRAME_RTL := $(DERIVATIVE_SRC)/rtl
-  READ_ERROR_RESET_RTL := $(DERIVATIVE_SRC)/rtl
-  READ_ERROR_RESET_BENCH := $(DERIVATIVE_SRC)/bench
 else ifeq ($(GRADE),1000)
   FLOW ?= $(call grade_flow,$(GRADE))
   LEVEL := $(TOP)
@@ -83,11 +77,6 @@ SYNTH_INPUTS := $(RTL_FILES) tools/synth.tcl tools/cells_by_unit.py flow/setting
   constraints/func.sdc
 
 synth: $(SYNTH_NETLIST)
-# A derivative's RTL is the metal ECO levels' patched copy, which eco/eco.mk makes.
-ifneq ($(DERIVATIVE),)
-$(RTL_FILES): build/metal_eco/stamps/source.done ;
-bench early equiv bench-xstate whole-frame read-error-reset gate-rates: build/metal_eco/stamps/source.done
-endif
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
 	$(call content_stamp,$@,$(SYNTH_INPUTS))
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -150,26 +139,21 @@ bench:
 # starts when the steps that build what it reads have ended. Each step's output goes to
 # build/ci/STEP.log and its sign-off output to build/ci/STEP.
 # The table gives each step its first core, its core count and the steps it waits for. Steps
-# that share a core run one after the other. Each of the five placement and early-check chains
-# has a core of its own, since two on one core made the longest queue (20 min 37 s in CI2), and
-# the four benches share the other ten.
+# that share a core run one after the other. Each of the three placement and early-check chains
+# has a core of its own, and the two benches share the other twelve.
 CI_OUT := build/ci
 CI_STEPS := \
-  metal-eco-bench:0:3:source \
-  metal-eco-bench-1200:3:3:source \
-  bench-compact:6:2:source \
-  bench:8:2 \
-  place:10:1 \
-  early:10:1:place \
-  bench-xstate:10:1:early \
-  read-error-reset:10:1:bench-xstate \
-  place-1200:11:1 \
-  early-1200:11:1:place-1200 \
-  check-placement:11:1:early-1200,place \
-  equiv:11:1:check-placement \
-  metal-eco-early:12:1:source \
-  metal-eco-early-1200:13:1:source \
-  place-compact:14:1:source \
+  bench:0:6 \
+  bench-compact:6:6 \
+  place:12:1 \
+  early:12:1:place \
+  bench-xstate:12:1:early \
+  read-error-reset:12:1:bench-xstate \
+  place-1200:13:1 \
+  early-1200:13:1:place-1200 \
+  check-placement:13:1:early-1200,place \
+  equiv:13:1:check-placement \
+  place-compact:14:1 \
   early-compact:14:1:place-compact \
   check-placement-compact:14:1:early-compact \
   equiv-compact:14:1:check-placement-compact
@@ -188,11 +172,6 @@ ci:
 	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	  echo "$$passed passed, $$failed failed"; \
 	  test $$failed -eq 0
-
-# the patched copy, which the ECO and derivative steps read
-$(CI_OUT)/source.result:
-	@if $(MAKE) --no-print-directory metal-eco-source > $(CI_OUT)/source.log 2>&1 < /dev/null; then \
-	  echo passed > $@; else echo FAILED > $@; fi; echo "ci: the patched copy $$(cat $@)"
 
 # one step: $(1) name, $(2) first core, $(3) core count, $(4) steps it waits for
 define ci_step
@@ -213,13 +192,6 @@ pin-order:
 pin-order-file: $(FLOW)/2_floorplan.odb
 	$(call run_layout_script,scripts/pin_order.tcl,ARGS="$(CURDIR)/flow/pin_order.tsv")
 
-# Faults of the compact derivative: the released level's, retargeted to the patched copy,
-# and the flag's. The patches and the faults file are committed; this rebuilds them.
-.PHONY: compact-faults
-compact-faults: build/metal_eco/stamps/source.done
-	python3 scripts/retarget_faults.py signoff/echizen_pip.faults.toml signoff/echizen_pip_metal_eco.faults.toml \
-	  $(METAL_ECO_SRC) signoff/faults/compact signoff/echizen_pip_compact.faults.toml
-
 # layout picture of the final DEF, for the README
 PICTURE := runs/$(if $(DERIVATIVE),layout_$(DERIVATIVE),$(if $(filter 1000,$(GRADE)),layout,layout_$(GRADE))).png
 picture: $(PICTURE)
@@ -231,5 +203,4 @@ clean-flow:
 	rm -rf $(FLOW)
 
 -include flow/back_end.mk
--include eco/eco.mk
 -include flow/levels.mk

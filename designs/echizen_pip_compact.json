@@ -1,29 +1,29 @@
 {
   "top": "echizen_pip",
   "files": [
-    "build/metal_eco/src/rtl/echizen_pip_pkg.sv",
-    "build/metal_eco/src/rtl/sync_2ff.sv",
-    "build/metal_eco/src/rtl/reset_sync.sv",
-    "build/metal_eco/src/rtl/clock_gate.sv",
-    "build/metal_eco/src/rtl/ram_2clk_128x64.sv",
-    "build/metal_eco/src/rtl/ram_2clk_64x64.sv",
-    "build/metal_eco/src/rtl/dec_port.sv",
-    "build/metal_eco/src/rtl/buf_select.sv",
-    "build/metal_eco/src/rtl/cfg_regs.sv",
-    "build/metal_eco/src/rtl/axi_read.sv",
-    "build/metal_eco/src/rtl/fetch_engine.sv",
-    "build/metal_eco/src/rtl/fetch_fifo.sv",
-    "build/metal_eco/src/rtl/status.sv",
-    "build/metal_eco/src/rtl/pix_issue.sv",
-    "build/metal_eco/src/rtl/unpack.sv",
-    "build/metal_eco/src/rtl/chroma_up.sv",
-    "build/metal_eco/src/rtl/rgb2ycc.sv",
-    "build/metal_eco/src/rtl/window.sv",
-    "build/metal_eco/src/rtl/blend.sv",
-    "build/metal_eco/src/rtl/out_fifo.sv",
-    "build/metal_eco/src/rtl/timing_gen.sv",
-    "build/metal_eco/src/rtl/pix_out.sv",
-    "build/metal_eco/src/rtl/echizen_pip.sv"
+    "rtl/echizen_pip_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ram_2clk_128x64.sv",
+    "rtl/ram_2clk_64x64.sv",
+    "rtl/dec_port.sv",
+    "rtl/buf_select.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/axi_read.sv",
+    "rtl/fetch_engine.sv",
+    "rtl/fetch_fifo.sv",
+    "rtl/status.sv",
+    "rtl/pix_issue.sv",
+    "rtl/unpack.sv",
+    "rtl/chroma_up.sv",
+    "rtl/rgb2ycc.sv",
+    "rtl/window.sv",
+    "rtl/blend.sv",
+    "rtl/out_fifo.sv",
+    "rtl/timing_gen.sv",
+    "rtl/pix_out.sv",
+    "rtl/echizen_pip.sv"
   ],
   "inc": [],
   "clocks": [
@@ -63,11 +63,11 @@
   "bench": {
     "top": "echizen_pip_tb",
     "files": [
-      "build/metal_eco/src/model/pip_model_pkg.sv",
-      "build/metal_eco/src/tb/pip_bench_pkg.sv",
-      "build/metal_eco/src/tb/pip_axi_memory.sv",
-      "build/metal_eco/src/tb/pip_decoder_agent.sv",
-      "build/metal_eco/src/tb/echizen_pip_tb.sv"
+      "model/pip_model_pkg.sv",
+      "tb/pip_bench_pkg.sv",
+      "tb/pip_axi_memory.sv",
+      "tb/pip_decoder_agent.sv",
+      "tb/echizen_pip_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -89,7 +89,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/metal_eco/src/model/pip_model_pkg.sv",
+  "model": "model/pip_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64"

@@ -173,7 +173,7 @@ gate-rates:
 
 # a directed four-state run of the read error counts across a fabric reset, on the RTL of
 # axi_read and status, in four states of the reset sequence (doc/verification.rst)
-# READ_ERROR_RESET_RTL and READ_ERROR_RESET_BENCH name other folders, such as the patched copy.
+# READ_ERROR_RESET_RTL and READ_ERROR_RESET_BENCH name other folders, such as a copy with a planted fault.
 READ_ERROR_RESET_RTL ?= rtl
 READ_ERROR_RESET_BENCH ?= bench
 READ_ERROR_RESET_FILES := $(addprefix $(READ_ERROR_RESET_RTL)/,echizen_pip_pkg.sv sync_2ff.sv clock_gate.sv axi_read.sv status.sv) \
@@ -227,3 +227,17 @@ level-signoff:
 	$(MAKE) path-classes
 	@test "$$(cat $(FLOW)/signoff_status)" = 0 || { echo "signoff: the sign-off command did not pass on $(LEVEL)"; exit 1; }
 	@test ! -f $(FLOW)/own_status || { echo "signoff: an own check could not run"; exit 1; }
+
+# 'make signoff' of one grade or of the derivative signs off that level. The derivative's
+# frozen check reads the pin order of the 1.0 GHz level's final DEF, which its sign-off builds
+# first if it is missing.
+PIN_ORDER_DEF := $(call grade_flow,1000)/final/$(TOP).def
+ifneq ($(DERIVATIVE),)
+signoff: $(PIN_ORDER_DEF)
+	$(MAKE) --no-print-directory level-signoff
+$(PIN_ORDER_DEF): FORCE
+	$(MAKE) --no-print-directory DERIVATIVE= GRADE=1000 FLOW=$(call grade_flow,1000) $@
+else ifeq ($(SIGNOFF_ALL),)
+signoff:
+	$(MAKE) --no-print-directory level-signoff
+endif

@@ -1,8 +1,8 @@
 # Sign-off of every level
 
-# The chains run side by side, each on cores of its own: the 1.0 GHz base then its ECO, the
-# 1.2 GHz base then its ECO, and the derivative, whose layout starts at once and whose sign-off
-# waits for the 1.0 GHz base DEF, since its frozen check keeps that DEF's pin order. Each node
+# The chains run side by side, each on cores of its own: the 1.0 GHz grade, the 1.2 GHz grade,
+# and the derivative, whose layout starts at once and whose sign-off waits for the 1.0 GHz
+# final DEF, since its frozen check keeps that DEF's pin order. Each node
 # leaves its output and exit status in build/levels, so a failed level stops no other, and the
 # summary gives one line a level.
 LEVELS_OUT := build/levels
@@ -12,7 +12,7 @@ LEVEL_THREADS := 4
 # and each of its jobs up to 1.5 GB; three runs with 15 jobs ran the 47 GB machine out of
 # memory, and one run was killed. The build takes the most runs, at most three, whose own
 # memory and one job a core fit in 80% of the machine's memory: two on that machine, where the
-# derivative's sign-off then follows the 1.0 GHz ECO on its chain, and that chain of three runs
+# derivative's sign-off then follows the 1.0 GHz level on its chain, and that chain of two runs
 # takes three fifths of the cores.
 LEVEL_MEMORY_GB := $(shell awk '/^MemTotal/ {print int($$2 / 1048576)}' /proc/meminfo)
 LEVEL_RUNS := $(shell awk -v memory=$(LEVEL_MEMORY_GB) -v cores=$(NPROC) \
@@ -40,17 +40,16 @@ else ifeq ($(LEVEL_RUNS),2)
   LEVEL_CORES_COMPACT := $(LEVEL_CORES_1000)
   LEVEL_CORES_COMPACT_LAYOUT := $(LEVEL_CORES_1200)
   LEVEL_WAIT_1200 :=
-  LEVEL_WAIT_COMPACT := $(TOP)_metal_eco
+  LEVEL_WAIT_COMPACT := $(TOP)
 else
   LEVEL_CORES_1000 := $(call level_range,0,$(NPROC))
   LEVEL_CORES_1200 := $(LEVEL_CORES_1000)
   LEVEL_CORES_COMPACT := $(LEVEL_CORES_1000)
   LEVEL_CORES_COMPACT_LAYOUT := $(LEVEL_CORES_1000)
-  LEVEL_WAIT_1200 := $(TOP)_metal_eco
-  LEVEL_WAIT_COMPACT := $(TOP)_1200_metal_eco
+  LEVEL_WAIT_1200 := $(TOP)
+  LEVEL_WAIT_COMPACT := $(TOP)_1200
 endif
 
-LEVEL_START := build/metal_eco_start/1000/$(TOP).def
 LEVEL_NODES :=
 
 # one node: $(1) name, $(2) make arguments, $(3) cores, $(4) nodes it waits for
@@ -64,26 +63,20 @@ $(LEVELS_OUT)/$(1).exit: $(addprefix $(LEVELS_OUT)/,$(addsuffix .exit,$(4)))
 	@echo "levels: $(1) ended with status $$$$(cat $$@), $$$$(df -BG --output=avail build/ | tail -n 1 | tr -dc 0-9) GB free"
 endef
 
-$(eval $(call level_node,base_1000,metal-eco-start GRADE=1000 FLOW=$(call grade_flow,1000),$(LEVEL_CORES_1000)))
+$(eval $(call level_node,base_1000,views GRADE=1000 FLOW=$(call grade_flow,1000),$(LEVEL_CORES_1000)))
 $(eval $(call level_node,$(TOP),level-signoff GRADE=1000 FLOW=$(call grade_flow,1000),$(LEVEL_CORES_1000),base_1000))
-$(eval $(call level_node,$(TOP)_metal_eco,metal-eco-signoff GRADE=1000 FLOW=$(call grade_flow,1000),$(LEVEL_CORES_1000),$(TOP)))
 $(eval $(call level_node,$(TOP)_1200,level-signoff GRADE=1200 FLOW=$(call grade_flow,1200),$(LEVEL_CORES_1200),$(LEVEL_WAIT_1200)))
-$(eval $(call level_node,$(TOP)_1200_metal_eco,metal-eco-signoff GRADE=1200 FLOW=$(call grade_flow,1200),$(LEVEL_CORES_1200),$(TOP)_1200))
 $(eval $(call level_node,layout_compact,views DERIVATIVE=compact FLOW=$(call derivative_flow,compact),$(LEVEL_CORES_COMPACT_LAYOUT)))
-$(eval $(call level_node,$(TOP)_compact,signoff DERIVATIVE=compact FLOW=$(call derivative_flow,compact) -o $(LEVEL_START),$(LEVEL_CORES_COMPACT),layout_compact base_1000 $(LEVEL_WAIT_COMPACT)))
+$(eval $(call level_node,$(TOP)_compact,signoff DERIVATIVE=compact FLOW=$(call derivative_flow,compact) -o $(PIN_ORDER_DEF),$(LEVEL_CORES_COMPACT),layout_compact base_1000 $(LEVEL_WAIT_COMPACT)))
 
 # level, node, flow folder, own folder and own checks of each level, for the summary
 LEVEL_OWN_CHECKS := $(subst $(space),$(comma),$(OWN_CHECKS))
-LEVEL_ECO_OWN_CHECKS := $(subst $(space),$(comma),$(METAL_ECO_OWN_CHECKS))
 LEVEL_TABLE := \
   $(TOP):build/flow:build/flow/own:$(LEVEL_OWN_CHECKS) \
-  $(TOP)_metal_eco:build/flow/metal_eco:build/flow/metal_eco/own:$(LEVEL_ECO_OWN_CHECKS) \
   $(TOP)_1200:build/flow_1200:build/flow_1200/own:$(LEVEL_OWN_CHECKS) \
-  $(TOP)_1200_metal_eco:build/flow_1200/metal_eco:build/flow_1200/metal_eco/own:$(LEVEL_ECO_OWN_CHECKS) \
   $(TOP)_compact:build/flow_compact:build/flow_compact/own:$(LEVEL_OWN_CHECKS)
 
-# Check free space and memory, empty every level's folders, make the patched copy that the
-# ECO levels and the derivative read, run the chains and sum up
+# Check free space and memory, empty every level's folders, run the chains and sum up
 ifneq ($(SIGNOFF_ALL),)
 signoff:
 	@mkdir -p build
@@ -93,10 +86,9 @@ signoff:
 	@memory=$$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	  echo "signoff: $$memory GB of memory available, $(SIGNOFF_MEMORY_GB) GB needed"; \
 	  test $$memory -ge $(SIGNOFF_MEMORY_GB) || { echo "signoff: too little memory for every level"; exit 1; }
-	rm -rf build/flow build/flow_1200 build/flow_compact build/metal_eco build/metal_eco_start $(LEVELS_OUT) \
-	  $(addprefix build/signoff/,$(TOP) $(TOP)_metal_eco $(TOP)_1200 $(TOP)_1200_metal_eco $(TOP)_compact)
+	rm -rf build/flow build/flow_1200 build/flow_compact $(LEVELS_OUT) \
+	  $(addprefix build/signoff/,$(TOP) $(TOP)_1200 $(TOP)_compact)
 	@mkdir -p $(LEVELS_OUT)
-	$(MAKE) --no-print-directory metal-eco-source
 	@echo "signoff: $(LEVEL_RUNS) sign-off runs at a time; cores $(LEVEL_CORES_1000) for 1.0 GHz, $(LEVEL_CORES_1200) for 1.2 GHz,\
 	  $(LEVEL_CORES_COMPACT_LAYOUT) for the derivative's layout and $(LEVEL_CORES_COMPACT) for its sign-off"
 	-$(MAKE) --no-print-directory -k -j $(words $(LEVEL_NODES)) $(foreach node,$(LEVEL_NODES),$(LEVELS_OUT)/$(node).exit)

@@ -1,12 +1,12 @@
-include = ["signoff/echizen_pip_compact.limits.toml", "signoff/echizen_pip.common.toml", "signoff/echizen_pip_compact.faults.toml"]
+include = ["signoff/echizen_pip_compact.limits.toml", "signoff/echizen_pip.common.toml", "signoff/echizen_pip.faults.toml"]
 design = "designs/echizen_pip_compact.json"
 patience = 3
 
-# the compact derivative's flow folder, and the released 1.0 GHz base layout whose pin order
+# the compact derivative's flow folder, and the 1.0 GHz level's final layout whose pin order
 # it keeps; -D flow=FOLDER judges another build
 [vars]
 flow = "build/flow_compact"
-start = "build/metal_eco_start/1000"
+start = "build/flow/final"
 
 [files]
 synth = "$flow/synth/echizen_pip.v"
@@ -22,11 +22,11 @@ vars = { GRADE = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# pin edges and order of the released 1.0 GHz base, whose DEF eco/base_def.sha256 checks
+# pin edges and order of the 1.0 GHz level
 [frozen]
 start = "$start/echizen_pip.def"
 keep = ["pin_order"]
-reason = "the derivative keeps release 2.1's pin edges and order, so that the SoC's routes to the block keep their order"
+reason = "the derivative keeps the 1.0 GHz level's pin edges and order, so that the SoC's routes to the block keep their order"
 
 # Power at the workload, the register files' 25 mW allocation included, with their clocks
 # and the idle registers' clocks gated, as in the 1.0 GHz grade
