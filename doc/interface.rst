@@ -48,7 +48,7 @@ port                 dir    meaning
 
 A pixel is ``{Cr[9:0], Cb[9:0], Y[9:0]}``, 10-bit 4:4:4 YCbCr, with Y in bits 9:0. ``pix_data`` is zero outside active video.
 
-The timing comes from the ``H_TIMING`` and ``V_TIMING`` registers in pair clocks and lines. Pair clock 0 of a line is its first active pair, and line 0 of a frame is its first active line. ``pix_de`` is high on pair clocks 0 to ``h_active``-1 of lines 0 to ``v_active``-1. ``pix_hsync`` is high on pair clocks ``h_sync_start`` to ``h_sync_start``+``h_sync_width``-1 of every line. ``pix_vsync`` is high from pair clock ``h_sync_start`` of line ``v_sync_start`` for ``v_sync_width`` lines. The vsync event, at which settings and frame buffers change, is pair clock 0 of line ``v_sync_start``. After ``rst_pix_n`` the counters start at pair clock 0 of line ``v_active``, the first blanking line. A counter that stands at or above its total, as after a reset followed by the reload of smaller totals, wraps to 0 at its next step.
+The timing comes from the ``H_TIMING`` and ``V_TIMING`` registers in pair clocks and lines. Pair clock 0 of a line is its first active pair, and line 0 of a frame is its first active line. ``pix_de`` is high on pair clocks 0 to ``h_active``-1 of lines 0 to ``v_active``-1. ``pix_hsync`` is high on pair clocks ``h_sync_start`` to ``h_sync_start``+``h_sync_width``-1 of every line. ``pix_vsync`` is high from pair clock ``h_sync_start`` of line ``v_sync_start`` for ``v_sync_width`` lines. The vsync event, at which settings and frame buffers change, is pair clock 0 of line ``v_sync_start``. After ``rst_pix_n`` the counters start at pair clock 0 of line 2160, the first blanking line of the reset values, and run on the reset totals (2200 pair clocks by 2250 lines) until the frame restart reloads the display settings. A counter that stands at or above its total, as after a reset followed by the reload of smaller totals, wraps to 0 at its next step.
 
 The reset values give 3840x2160 at 60 Hz from a 297 MHz ``clk_pix``: 2200 pair clocks a line, 1920 active, and 2250 lines, 2160 active.
 
@@ -60,7 +60,7 @@ Each line of the output FIFO starts with a marked pair. At pair clock 0 of each 
 - If a pair is missing in the middle of a line, that pair and the rest of the line show ``FILL_COLOR``. The output then discards pairs until the next line-start mark, which it leaves at the head of the FIFO.
 - If the expected mark is not at the head at pair clock 0 of a line, that line and every further line of the frame show ``FILL_COLOR``, and the frame restarts (see Frame restart) before the next frame.
 
-Both cases set the underflow flag of the frame's status packet. Sync and ``pix_de`` timing never change.
+Both cases set the underflow flag of the frame's status packet. A ``rst_pix_n`` that comes after an underflow in the same frame clears that frame's flag. Sync and ``pix_de`` timing never change.
 
 AXI4 read master
 ----------------
@@ -92,7 +92,7 @@ When several engines want the address channel, the arbiter grants them round rob
 Frame fetch
 ~~~~~~~~~~~
 
-At each vsync event, every enabled plane that has a frame to show fetches the lines of its window, top to bottom. Line ``j`` of the window (0 to ``win_h``-1) is source row ``crop_y + j``, which starts at byte ``base + (crop_y + j) * stride``. Each line is fetched as whole 32-byte beats, from the beat that holds source pixel ``crop_x`` to the beat that holds pixel ``crop_x + win_w - 1``.
+At each vsync event, every enabled plane that has a frame to show fetches the lines of its window, top to bottom. Line ``j`` of the window (0 to ``win_h``-1) is source row ``crop_y + j``, which starts at byte ``base + (crop_y + j) * stride``. Each line is fetched as whole 32-byte beats, from the beat that holds source pixel ``crop_x`` to the beat that holds pixel ``crop_x + win_w - 1``. Beats fetched for a frame are never used by a later frame.
 
 Pixel ``crop_x + i`` of a line is read from the bytes at ``base + (crop_y + j) * stride`` plus its offset in the line, whatever the stride. A cropped line that runs past the end of its source row (``stride`` smaller than the bytes up to the beat of pixel ``crop_x + win_w - 1``) therefore shows the bytes that follow in memory, which are the first bytes of the next source row. The block does not check the stride against the crop.
 
@@ -167,7 +167,7 @@ A packet is one header beat and ``count`` data beats, with ``tlast`` on the last
 
 A packet enters the shadow set only whole, in the cycle that its ``tlast`` beat is accepted. A packet whose ``tlast`` comes on another beat than the last data beat, or whose header has ``count`` 0, is discarded whole, and so is every further beat up to and including the next ``tlast``.
 
-At each vsync event the shadow set, if at least one packet has entered it since the last apply, becomes the active set. A packet whose ``tlast`` is accepted in the cycle of the vsync event waits for the next vsync. Every register takes effect for the frame that follows the vsync event. The registers read by the pixel pipeline and the display side are copied into those domains during vertical blanking, before the next active line.
+At each vsync event the shadow set, if at least one packet has entered it since the last apply, becomes the active set. A packet whose ``tlast`` is accepted in the cycle of the vsync event waits for the next vsync. Every register takes effect for the frame that follows the vsync event. The frame that follows a change of ``H_TIMING``, ``V_TIMING`` or ``LINE_LEAD`` may show ``FILL_COLOR`` on some or all of its active lines, with its underflow flag set, because its line 0 can follow within a line of the event, and a change to a taller mode shows active lines before its line 0. The registers read by the pixel pipeline and the display side are copied into those domains during vertical blanking, before the next active line.
 
 Registers
 ~~~~~~~~~
@@ -213,16 +213,20 @@ Indexes 0x0b, 0x0f and 0x1c to 0xff hold nothing. ``COMMAND`` acts once, at the 
 Status stream
 -------------
 
-``m_axis_stat_`` is a 64-bit AXI4-Stream master on ``clk_fab``. After each vsync event it sends one packet of seven beats on the frame that ended there. If the previous packet has not been taken by the next vsync event, the new one is skipped and the skip counts in beat 0 of the next packet sent.
+``m_axis_stat_`` is a 64-bit AXI4-Stream master on ``clk_fab``. After each vsync event it sends one packet of seven beats on the frame that ended there. The packet is sent if the last beat of the previous packet is accepted no later than two clk_fab cycles after the event's cycle (see Read errors), and skipped otherwise. A skip counts in beat 0 of the next packet sent.
 
 ====  ==================================================================================
 beat  fields
 ====  ==================================================================================
-0     [31:0] frame number (1 for the first frame after reset), [47:32] packets skipped
-1     [39:0] main base shown in the frame, [47:40] main error beats
-2     [39:0] inset base shown in the frame, [47:40] inset error beats
+0     [31:0] frame number (1 for the first frame after ``rst_fab_n``, not restarted by ``rst_core_n`` or
+      ``rst_pix_n`` alone), [47:32] packets skipped
+1     [39:0] base of decoder 0's shown frame, also while main is disabled, and 0 while decoder 0 has shown no
+      frame since ``rst_fab_n``, [47:40] main error beats
+2     [39:0] base of decoder 1's shown frame, also while the inset is disabled, and 0 while decoder 1 has shown
+      no frame since ``rst_fab_n``, [47:40] inset error beats
 3     [39:0] graphics base of the frame, [47:40] graphics error beats
-4     [15:0] main repeats, [31:16] main drops, [47:32] inset repeats, [63:48] inset drops
+4     [15:0] main repeats, [31:16] main drops, [47:32] inset repeats, [63:48] inset drops, each the total
+      after the selection at the vsync event that began the frame
 5     [31:0] pixels issued in the frame
 6     [31:0] active cycles of the frame, [32] underflow, [33] frame restarted, [34] configuration
       packet discarded (release 2.2), ``tlast``
@@ -230,7 +234,16 @@ beat  fields
 
 Repeat and drop counts are totals since ``rst_fab_n`` and wrap at 16 bits. Pixels issued and active cycles are counted in ``clk_core`` from one vsync event to the next. An active cycle is a clk_core cycle in which a line has been requested and not fully issued, and issue is not blocked by output credit.
 
-A ``rst_core_n`` that begins in the first few tens of ns after a vsync event, before the fabric has taken the core's figures of the frame that ended there, clears them. That frame's packet then reports 0 pixels issued and 0 active cycles. The two figures cross to ``clk_fab`` together, so a packet carries either both figures of its frame or neither.
+A ``rst_core_n`` or ``rst_pix_n`` that begins shortly after a vsync event, before the fabric has taken the core's figures of the frame that ended there, clears them at the odd-numbered vsync events counted from the end of the last ``rst_pix_n`` (the first, third and so on). That frame's packet then reports 0 pixels issued and 0 active cycles. At the even-numbered events such a reset leaves the figures alone. At the rated clocks, with the time counted from the clk_pix edge that begins pair clock 0 of line ``v_sync_start``:
+
+==============  ========================  ==============================
+reset           cleared if it begins by   kept if it begins at or after
+==============  ========================  ==============================
+``rst_core_n``  22 ns                     28 ns
+``rst_pix_n``   12 ns                     21 ns
+==============  ========================  ==============================
+
+Between the two times either can happen. The two figures cross to ``clk_fab`` together, so a packet carries either both figures or neither. They are the figures of its own frame, except after a ``rst_core_n`` that begins in a window of one ``clk_core`` cycle within the two ``clk_core`` cycles before an even-numbered event. That frame's packet then carries the figures of the frame before.
 
 Read errors
 ~~~~~~~~~~~
@@ -293,7 +306,7 @@ Release: the port drives ``rel_base`` and then raises ``rel_req``. It holds ``re
 After ``rst_fab_n``:
 
 - The tables are empty, and every buffer pushed before the reset counts as released, without a release handshake.
-- If ``push_req`` is high when the port leaves its reset, which is up to four clk_fab cycles after ``rst_fab_n`` rises, the port answers it with ``push_ack`` without taking the entry, and lowers ``push_ack`` after ``push_req`` falls. That buffer counts as released too. A request that rises later is an ordinary push.
+- If ``push_req`` is high when the port leaves its reset, which is up to four clk_fab cycles after ``rst_fab_n`` rises, the port answers it with ``push_ack`` without taking the entry, and lowers ``push_ack`` after ``push_req`` falls. That buffer counts as released too. A decoder must not raise ``push_req`` in the four clk_fab cycles after ``rst_fab_n`` rises, because the port may answer such a request in the same way. A request that rises later is an ordinary push.
 - The port starts no release until ``rel_ack`` is low.
 
 Buffer selection
@@ -301,16 +314,22 @@ Buffer selection
 
 Each decoder has a table of ``TABLE_DEPTH`` entries (7 in this build) and its own display time. At each vsync event, for each decoder, in this order:
 
-1. If the applied ``COMMAND`` flushes the table, every entry in the table is released and the display time is loaded from ``DTIMEn``. Otherwise the display time advances by ``FRAME_DURn``.
-2. The due entries are those whose timestamp is not later than the display time. If there are any, the one with the greatest timestamp is shown from this frame on, and the other due entries are released as drops. Of entries with equal timestamps, the one pushed last wins. If none is due, the shown frame repeats.
-3. The frame shown before a change is released once the new frame's fetch has begun, in this same vsync event.
+1. If the applied ``COMMAND`` flushes the table, every entry in the table is released and the display time is loaded from ``DTIMEn``. Otherwise the display time advances by ``FRAME_DURn``. A ``DTIMEn`` or ``FRAME_DURn`` applied at this vsync event is the one used.
+2. The due entries are those whose timestamp is not later than the display time. Timestamps and display times are unsigned 64-bit numbers, and the display time wraps at 2^64. If there are any, the one with the greatest timestamp is shown from this frame on, and the other due entries are released as drops. Of entries with equal timestamps, the one pushed last wins. If none is due, the shown frame repeats.
+3. The frame shown before a change is released once the new frame's fetch has begun, in this same vsync event. If the plane is not fetched in this frame (it is disabled, or a frame restart lasts), the frame is released without waiting for a fetch.
 
-A shown frame leaves the table, so it never fills a table entry. It stays owned by the compositor, a flush does not release it, and it is released only when another frame replaces it. Selection happens whether or not the plane is enabled. A plane that has shown no frame since ``rst_fab_n`` is not fetched and reads as disabled. A push whose ``push_ack`` rises in the cycle of a vsync event is not due at that event. Releases go out one at a time, drops first in table order and then the replaced frame.
+A shown frame holds no table entry. It stays owned by the compositor, a flush does not release it, and it is released only when another frame replaces it. A dropped or flushed frame keeps its entry until its release starts, one clk_fab cycle before ``rel_req`` rises. A replaced frame takes over the entry of the frame that replaced it until its release starts. With a decoder that is slow to acknowledge releases the table therefore takes fewer new frames. Selection and the step of the display time happen at every vsync event, whether or not the plane is enabled, and also while a frame restart lasts. A plane that has shown no frame since ``rst_fab_n`` is not fetched and reads as disabled.
+
+A push counts at a vsync event only if its ``push_ack`` rises before the clk_fab edge that ends the event's cycle (see Status stream, Read errors). A push whose ``push_ack`` rises at that edge or later stays in the table, is not flushed at that event and is not due at it.
+
+Releases go out one at a time. The order among drops and flushed entries, and between the releases of different vsync events, is free. The replaced frame of a vsync event goes out after the drops and flushed entries of that event.
 
 Frame restart
 -------------
 
-A reset of any domain, or a frame-level underflow, restarts the frame in all three domains. The fabric side stops new bursts and waits for every owed beat, which it drops. The pixel pipeline stops issue and, once the pixels in flight have landed, empties the fetch FIFOs and the output FIFO. The display side keeps its timing and shows ``FILL_COLOR`` on active pixels. The settings of the pipeline and the display side are then loaded again from the active set, and all three domains resume on the first vsync event after the last reset has ended and the flush has finished. The status packet of that frame has bit 33 of beat 6 set.
+A reset of any domain, or a frame-level underflow, restarts the frame in all three domains. The fabric side stops new bursts and waits for every owed beat, which it drops. The pixel pipeline stops issue and, once the pixels in flight have landed, empties the fetch FIFOs and the output FIFO. The display side keeps running and shows ``FILL_COLOR`` on active pixels. The vsync events that it gives meanwhile apply packets and select buffers as usual, and settings applied at such an event reach the display from the frame after it, loaded in vertical blanking. Once the flush has finished, the settings of the pipeline and the display side are loaded again from the active set, the display's in vertical blanking, and all three domains resume on the first vsync event after the last reset has ended and the flush has finished. The status packet of that frame has bit 33 of beat 6 set.
+
+``rst_fab_n`` alone returns the active set to the reset values, so the restart gives the display the 3840x2160 reset totals. The next vsync event, the first at which new settings can apply, comes on those totals, up to one 3840x2160 frame (16.7 ms at 297 MHz) after the reload.
 
 Scan and test
 -------------
@@ -327,18 +346,19 @@ port               dir   meaning
 Where requests meet
 -------------------
 
-======================================================  ===============================================================
-case                                                    outcome
-======================================================  ===============================================================
-two or three engines want the AR channel                round robin after the last grant; order otherwise free
-a packet's ``tlast`` in the cycle of the vsync event    applies at the next vsync event
-push and release on one table at once                   both proceed; a push waiting on a full table takes the entry
-                                                        that the release frees, after it is freed
-equal timestamps among due entries                      the entry pushed last is shown, the others are drops
-push in the cycle of a vsync event                      not due at that event
-flush and a push in the same vsync event                the push stays in the table; the flush releases only entries
-                                                        that were in the table before it
-a reset during a push handshake                         see Decoder ports
-an error beat in the cycle of the vsync event           counts in the packet of the frame that ended there
-an error beat while the next packet is skipped          counts in the next packet sent
-======================================================  ===============================================================
+===============================================================  ===============================================================
+case                                                             outcome
+===============================================================  ===============================================================
+two or three engines want the AR channel                         round robin after the last grant; order otherwise free
+a packet's ``tlast`` in the cycle of the vsync event             applies at the next vsync event
+push and release on one table at once                            both proceed; a push waiting on a full table takes the entry
+                                                                 that the release frees, after it is freed
+equal timestamps among due entries                               the entry pushed last is shown, the others are drops
+``push_ack`` at or after the edge that ends the event's cycle    the push stays in the table, is not flushed at that event and
+                                                                 is not due at it
+flush and a push in the same vsync event                         the push stays in the table; the flush releases only entries
+                                                                 that were in the table before it
+a reset during a push handshake                                  see Decoder ports
+an error beat in the cycle of the vsync event                    counts in the packet of the frame that ended there
+an error beat while the next packet is skipped                   counts in the next packet sent
+===============================================================  ===============================================================
