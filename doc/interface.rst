@@ -210,6 +210,8 @@ index  name              fields                                                 
 
 Indexes 0x0b, 0x0f and 0x1c to 0xff hold nothing. ``COMMAND`` acts once, at the vsync event at which its packet applies, and then reads as zero in the active set. Coefficients are signed, with 1024 standing for 1.0, and offsets are signed 10-bit-scale values. The timing values must satisfy ``active`` < ``sync_start``, ``sync_start + sync_width`` <= ``total``, ``LINE_LEAD`` <= ``h_total - h_active``, and for frame restarts to complete in blanking, ``v_total - v_sync_start`` must be at least 2 lines.
 
+The least ``LINE_LEAD`` is set by the clocks. A line request leaves the display side ``LINE_LEAD`` + 1 pair clocks before pair clock 0 of its line, and the line's first pair must be at the head of the output FIFO one pair clock before pair clock 0. The pair reaches the output FIFO at most 18 ``clk_core`` cycles after the request (2 to cross, 3 to start the line and 13 through the pipeline), and the head at the third ``clk_pix`` edge after that (2 to cross and 1 to load). ``LINE_LEAD`` must therefore be at least ``floor(18 * f_pix / f_core) + 3``, which is 8 with ``clk_core`` at 1.0 GHz and 7 in the 1.2 GHz grade, for a ``clk_pix`` of 297 MHz. With a shorter lead the first line of every frame misses its start, and every active line shows ``FILL_COLOR`` (see Underflow).
+
 Status stream
 -------------
 
