@@ -141,9 +141,9 @@ The derivation of these lengths is in *ECHIZEN-PIP specification*, Resets. What 
 Reset order
 ~~~~~~~~~~~
 
-The resets may be asserted and released in any order and may overlap. A reset of one domain alone, at any time, restarts the frame in all three, and the display keeps its timing and shows ``FILL_COLOR`` meanwhile. At power-up you hold all three low with their clocks running for at least their minimum lengths and then release them in any order. Video returns at the first vsync event after the last reset has ended and the restart has finished, and the status packet of that frame has its restart flag set.
+The resets may be asserted and released in any order and may overlap. A reset of one domain alone, at any time, restarts the frame in all three, and the display keeps running and shows ``FILL_COLOR`` meanwhile. At power-up you hold all three low with their clocks running for at least their minimum lengths and then release them in any order. Video returns at the first vsync event after the last reset has ended and the restart has finished, and the status packet of that frame has its restart flag set.
 
-``rst_fab_n`` must also reset the fabric side of the AXI port and the agents of both streams, so that no AXI transfer and no stream packet is outstanding when it ends. The decoders need not be reset with it, because the decoder ports finish a handshake that the reset cut.
+``rst_fab_n`` must also reset the fabric side of the AXI port and the agents of both streams, so that no AXI transfer and no stream packet is outstanding when it ends. The decoder ports finish a handshake that the reset cut, so the handshakes need no reset of the decoders. After ``rst_fab_n`` each decoder must still take back every buffer that it pushed and that was not released, because the block returns them without a release handshake. Reset the decoders with the block, or have software tell them.
 
 The reset synchronizers have no test bypass. Their flops are scan flops, so the tester sets the synchronized resets through the scan chains.
 
