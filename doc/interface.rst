@@ -238,12 +238,12 @@ Repeat and drop counts are totals since ``rst_fab_n`` and wrap at 16 bits. Pixel
 
 A ``rst_core_n`` or ``rst_pix_n`` that begins shortly after a vsync event, before the fabric has taken the core's figures of the frame that ended there, clears them at the odd-numbered vsync events counted from the end of the last ``rst_pix_n`` (the first, third and so on). That frame's packet then reports 0 pixels issued and 0 active cycles. At the even-numbered events such a reset leaves the figures alone. At the rated clocks, with the time counted from the clk_pix edge that begins pair clock 0 of line ``v_sync_start``:
 
-==============  ========================  ==============================
-reset           cleared if it begins by   kept if it begins at or after
-==============  ========================  ==============================
-``rst_core_n``  22 ns                     28 ns
-``rst_pix_n``   12 ns                     21 ns
-==============  ========================  ==============================
+==============  ===========================  ==============================
+reset           cleared if it begins within  kept if it begins at or after
+==============  ===========================  ==============================
+``rst_core_n``  22 ns                        28 ns
+``rst_pix_n``   12 ns                        21 ns
+==============  ===========================  ==============================
 
 Between the two times either can happen. The two figures cross to ``clk_fab`` together, so a packet carries either both figures or neither. They are the figures of its own frame, except after a ``rst_core_n`` that begins in a window of one ``clk_core`` cycle within the two ``clk_core`` cycles before an even-numbered event. That frame's packet then carries the figures of the frame before.
 
