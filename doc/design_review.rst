@@ -535,7 +535,7 @@ Findings on the hand-off regression, in which one ``make signoff`` rebuilds all 
    * - 68
      - No checksum of the ECO levels' or the derivative's final DEF was kept, so a rebuild that moves one of those layouts would pass unnoticed as long as the sign-off command passes it.
      - moderate
-     - ``runs/final_def.sha256`` holds every level's final DEF checksum from run L1, and ``make signoff`` prints each level's checksum against it. The base DEFs stay checked against ``eco/base_def.sha256``, which fails the build when one moves.
+     - ``runs/final_def.sha256`` holds every level's final DEF checksum, and ``make signoff`` prints each level's checksum against it. From release 2.4 on it holds the three levels' checksums of trial T1; the base-DEF check of ``eco/base_def.sha256`` left the build with the ECO levels.
      - ``scripts/level_summary.py`` in ``make signoff``; own check ``metal_eco_start/def`` of both ECO levels
      - L1
    * - 69
@@ -590,5 +590,75 @@ Findings on the hand-off regression, in which one ``make signoff`` rebuilds all 
      - Three sign-off runs side by side, each holding about 6 GB with up to 1.5 GB a job, ran the 47 GB machine out of memory in their mutant and fault builds, and the 1.0 GHz ECO level's run was killed before its faults check ended.
      - serious
      - ``make signoff`` runs only as many sign-off runs at a time as fit in 80% of the memory at 6 GB a run and 1.5 GB a job, one job a core: two on that machine, with the derivative's sign-off after the 1.0 GHz ECO on a chain of nine cores, and the 1.2 GHz chain on six. It checks 35 GB of available memory before it starts.
-     - ``make signoff`` of every level with the fix; not run yet
-     - L1 (the failure)
+     - ``make signoff`` of every level with the fix, with the memory available every 30 s
+     - L1 (the failure), L3
+
+Release 2.4: faults against the interface
+-----------------------------------------
+
+Four faults of the RTL were shown at the ports with legal input against *ECHIZEN-PIP interface*, and a reading of the interface against the RTL found the points that a driver or bench writer had to guess. Each fault has a bench phase that fails on commit e9a149a (run B1) and passes on the mended RTL (run B2, ``runs/release_2_4.rst``). Run L3 is ``make signoff`` with ``--record`` of the three levels from one clean checkout of the mended sources; trial T1 is the three layouts and a partial sign-off of the 1.0 GHz level before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - run
+   * - 78
+     - After a timing change whose next vsync event comes with no active line, or a change to a taller mode, every later frame showed the previous frame's pixels: a frame that issued fewer window lines than it fetched left its beats in the fetch FIFO ahead of the next frame's.
+     - serious
+     - At ``frame_go`` each fetch engine holds its bursts until the last frame's owed beats have landed, then marks the frame's first entry (``frame_mark``); the mark crosses on a toggle with the write pointer (``mark_ptr``), and the pixel issue starts the frame's first line at that entry. The Gray read pointer steps one entry a cycle towards the jumped pointer.
+     - phase ``modechange`` of run ``decoders``: three timing changes with a new base at each event, every later frame checked pixel for pixel with its status base
+     - B1, B2, L3
+   * - 79
+     - A push whose ``push_ack`` rose one or two clk_fab edges after the end of a vsync event's cycle was flushed by that event's flush and could be selected at it, since the table left out only the entries written in the two cycles before ``frame_start``.
+     - moderate
+     - The table keeps, from the event's own cycle, the set of entries written before it (``entry_before``); only those are flushed or due at the event.
+     - phase ``pushedge`` of run ``seek``: ``push_req`` stepped by 250 ps across the event, 30 steps with a flush and 20 without
+     - B1, B2, L3
+   * - 80
+     - The window unit took bit 0 of the inset's ``win_x`` and ``win_w``, which the fetch and pixel issue ignore, so an odd window put the border and corners one column off.
+     - minor
+     - The window unit clears bit 0 of both. No other unit reads bit 0 of a crop or window field.
+     - phase ``oddwin`` of run ``chroma``: ``win_x`` 11, ``win_w`` 31 and both odd with ``crop_x`` 5, against the even values
+     - B1, B2, L3
+   * - 81
+     - Settings applied during a ``rst_core_n`` reached the display only when the restart ended, since the core and pix copies shared one toggle and waited on both acknowledges, and the pix domain loaded a copy wherever its counters stood, so the restart's reload landed in an active line.
+     - serious
+     - One copy toggle a domain (``core_copy_toggle``, ``pix_copy_toggle``); the display loads its copy only in vertical blanking (``vblank``).
+     - phase ``restartcfg`` of run ``resets``: two 10 us core resets with new ``FILL_COLOR``, ``H_TIMING`` and window; not checked: a reload after ``rst_fab_n`` alone, and a reload that brings other settings than the copy
+     - B1, B2, L3
+   * - 82
+     - The mends change the RTL of every level, and a layout that is already made takes a logic fix only in metal, on its spares.
+     - serious
+     - Every level is laid out anew from the sources, with the discarded-packet flag folded into them; the metal ECO levels retire, and ``eco/`` stays in the tree outside the build and CI (it runs at commit e9a149a). Every level's faults file holds the 28 faults.
+     - ``make signoff`` of the three levels
+     - L3
+   * - 83
+     - The metal ECO's changed-points step ended undecided on this machine at commit e9a149a (no relation between the registers found), where it had listed the flag's points before, so the retired ECO flow does not build here.
+     - moderate
+     - None: the flow is outside the build. ``tools/README.rst`` lists the options tried.
+     - ``make metal-eco-targets`` at e9a149a, twice
+     - reading
+   * - 84
+     - A ``rst_core_n`` of 10 us, three frames of 3.3 us, skips one or two status packets, although the bench takes every packet at once; *ECHIZEN-PIP interface*, Status stream, does not allow a skip for it.
+     - moderate
+     - None in this release; phase ``restartcfg`` allows the skip. Open.
+     - phase ``restartcfg``, on the mended and unmended RTL
+     - B1, B2
+   * - 85
+     - A ``rst_core_n`` or ``rst_pix_n`` shortly after a vsync event clears that frame's status figures only at odd-numbered events counted from the end of the last ``rst_pix_n``, because the reset returns the figure toggle to 0; and a ``rst_core_n`` in a window of one clk_core cycle within the two before an even event sends the previous frame's figures.
+     - moderate
+     - None in this release. *ECHIZEN-PIP interface*, Status stream, gives both windows and the exception. Open.
+     - a directed simulation of the unmended RTL outside the bench, in 1 ns steps at both grades; no bench run
+     - reading
+   * - 86
+     - ``LINE_LEAD`` had no lower bound, and every line underflowed with a lead below 8 pair clocks at 297 MHz with graphics on.
+     - moderate
+     - *ECHIZEN-PIP interface* gives the least lead from the line request's crossing and the pipeline: 8 pair clocks at 1.0 GHz and 7 in the 1.2 GHz grade.
+     - a directed simulation of leads 5 to 9 at nine clk_pix phases, outside the bench; no bench run
+     - reading

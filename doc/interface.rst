@@ -263,7 +263,7 @@ When a packet is skipped, its error beats are not lost. They add into the counts
 Discarded configuration packets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bit 34 of beat 6 is set when at least one configuration packet has been discarded since the last packet sent, so that software can tell that its settings will never apply. It is in the builds of release 2.2 of both speed grades. Release 2.1 and earlier builds read it as zero.
+Bit 34 of beat 6 is set when at least one configuration packet has been discarded since the last packet sent, so that software can tell that its settings will never apply. It is in every build from release 2.2 on: release 2.2's ECO builds of both speed grades, release 2.3's compact derivative, and every level of release 2.4, built from the sources. Release 2.1 and earlier builds read it as zero.
 
 A packet is discarded in these cases, and in no other:
 
