@@ -22,11 +22,11 @@ Units
      - 2,500
    * - ``fetch_engine`` x3
      - fab
-     - Walks a plane's window line by line in 32-byte-aligned bursts of up to 8 beats, each issued only when the FIFO has room for the whole burst beyond the beats owed.
+     - Walks a plane's window line by line in 32-byte-aligned bursts of up to 8 beats, each issued only when the FIFO has room for the whole burst beyond the beats owed. Marks the first beat of each frame.
      - 4,500
    * - ``fetch_fifo`` x3
      - fab, core
-     - Four ``ram_2clk_128x64`` banks holding one 256-bit beat per entry, Gray pointers, bank select on the read side.
+     - Four ``ram_2clk_128x64`` banks holding one 256-bit beat per entry, Gray pointers, bank select on the read side, and the entry of each frame's first beat passed to the read side.
      - 2,400
    * - ``unpack`` x3
      - core
@@ -42,7 +42,7 @@ Units
      - 4,000
    * - ``window``
      - core
-     - Outer and inner coverage of the inset with its antialiased rounded corners.
+     - Outer and inner coverage of the inset with its antialiased rounded corners, from the even ``win_x`` and ``win_w``.
      - 3,000
    * - ``blend``
      - core
@@ -50,7 +50,7 @@ Units
      - 5,000
    * - ``pix_issue``
      - core
-     - The read-advance loop: read pointers, synchronized write pointers, output credit, pair decision and the per-frame counters.
+     - The read-advance loop: read pointers, synchronized write pointers, output credit, pair decision and the per-frame counters. Moves each read pointer to the frame's first entry at the frame's first line.
      - 600
    * - ``out_fifo``
      - core, pix
@@ -66,7 +66,7 @@ Units
      - 500
    * - ``cfg_regs``
      - fab, with copies in core and pix
-     - Configuration packets into the shadow set, apply at vsync, the settings copies of the other domains and the frame-restart protocol.
+     - Configuration packets into the shadow set, apply at vsync, the settings copies of the other domains (one toggle each) and the frame-restart protocol.
      - 7,000
    * - ``buf_select``
      - fab
@@ -110,6 +110,8 @@ graphics    any                         p
 ==========  ==========================  ==========================
 
 A word that two pairs share is read again by the second pair, so ``unpack`` keeps nothing from one pair to the next. The last pair of a window line does not read past the line's last fetched beat. Its odd pixel takes the chroma of the even pixel, as *ECHIZEN-PIP interface*, Main and inset video, requires.
+
+Windows and crops start and end on pairs. The fetch engines and ``pix_issue`` take bits 12:1 of ``crop_x``, ``win_x`` and ``win_w``, and ``window`` clears bit 0 of ``win_x`` and ``win_w`` before it forms its corner and border limits and its corner distances. The inset's border and corners therefore lie on the same columns as its pixels for any value of those fields.
 
 The stages below are counted in ``clk_core`` edges after the pair's decision. Edge En is the edge that loads the named register.
 
@@ -164,6 +166,18 @@ Read-advance loop
 
 The decision updates the read pointers and the credit in the same cycle. The read pointers, the synchronized write pointers and the credit count all sit in ``pix_issue``, and only the registered read address and enable travel to the bank groups. This loop (three planes' occupancy, output credit, read-pointer update) must close in one cycle to keep one pixel a cycle. Each of its registers feeds itself through the decision, so a skew offset cannot help it, and it is budgeted at zero skew, 970 ps less OCV.
 
+Frame marks
+~~~~~~~~~~~
+
+Each frame's reads start at that frame's first beat in each fetch FIFO, so a frame never shows beats fetched for an earlier one. A frame can issue fewer window lines than it fetched, for example the frame of a timing change whose next vsync event comes before any active line, or the frame of a change to a taller mode.
+
+1. At ``frame_go`` each fetch engine sets ``mark_wait`` and holds its bursts until ``owed`` is 0. A beat leaves ``owed`` two edges after its FIFO write, so by then every beat of the frame before has been written. In the first cycle after ``frame_go`` with ``owed`` at 0 the engine raises ``frame_mark`` for one cycle, and its bursts start in the next. Every beat written after the mark belongs to the new frame. An engine that owes nothing marks in the cycle after ``frame_go``, whether or not its plane is fetched.
+2. At ``frame_mark`` the fetch FIFO flips ``mark_toggle`` and holds its write pointer in ``mark_ptr`` until the next mark. When the synchronized toggle changes in ``clk_core`` (``frame_seen``), ``frame_ptr`` takes ``mark_ptr``.
+3. ``pix_issue`` notes a new mark of each plane (``mark_fresh``). The first line of a frame is set up only once all three planes have a new mark and none arrives in that cycle. At that setup each read pointer moves to its ``frame_ptr``, which skips the beats that earlier frames fetched and never issued, and the marks are cleared. A mark that lies behind the read pointer, which shows as a distance from it greater than the FIFO's occupancy, is not taken, so the pointer never moves back.
+4. Because the read pointer can move by many entries in one cycle, the read side keeps ``rd_sent``, which steps one entry a cycle toward the read pointer, and sends its Gray code to ``clk_fab``. Only one bit of the crossing pointer changes per cycle, and the fabric side sees the skipped entries freed one a cycle.
+
+A frame restart clears the noted marks with the read pointers, and the first frame after it is marked like any other.
+
 Throughput
 ~~~~~~~~~~
 
@@ -207,6 +221,7 @@ signal                                                  from           to       
 ======================================================  =============  ===========  ==================
 fetch-FIFO write pointers                               fab            core         Gray, 8 bits
 fetch-FIFO read pointers                                core           fab          Gray, 8 bits
+``mark_toggle`` with ``mark_ptr`` of each fetch FIFO    fab            core         toggle and bundle
 output-FIFO write pointer                               core           pix          Gray, 7 bits
 output-FIFO read pointer                                pix            core         Gray, 7 bits
 core and pix reset flags                                core, pix      fab          level
@@ -214,12 +229,21 @@ core and pix reset flags                                core, pix      fab      
 ``core_held``, ``pix_held``, ``pix_restart_req``        core, pix      fab          level
 ``vsync_toggle`` with ``pix_frame_underflow``           pix            fab, core    toggle and bundle
 ``line_req_toggle`` with ``line_req_first``             pix            core         toggle and bundle
-settings copies and their acknowledges                  fab            core, pix    toggle and bundle
+``core_copy_toggle`` with ``core_bundle``               fab            core         toggle and bundle
+``pix_copy_toggle`` with ``pix_bundle``                 fab            pix          toggle and bundle
+``core_loaded``, ``pix_loaded``                         core, pix      fab          toggle
 ``core_stat_toggle`` with the frame counters            core           fab          toggle and bundle
 ``dec*_push_req``, ``dec*_rel_ack`` with the bundles    decoder        fab          level and bundle
 ======================================================  =============  ===========  ==================
 
 The clocks are not declared as clock groups, because a group would also remove the bound that these paths need. Each path between two of the clocks is bounded to the shorter of the two periods with ``set_max_delay -ignore_clock_latency``, so that the bits of a Gray pointer arrive within one receiving cycle of each other, and hold is not checked across them. The ``dec*_`` inputs and outputs are bounded to one ``clk_fab`` period less its uncertainty (1,212 ps). Port budgets are in *ECHIZEN-PIP integration*, Interface timing.
+
+Settings copies
+~~~~~~~~~~~~~~~
+
+``cfg_regs`` holds the active set in ``clk_fab`` and copies the fields that the pixel pipeline and the display side read into ``core_cfg`` and ``pix_cfg``. Each of the two domains has its own copy toggle, bundle, pending flag and reload request, and answers with its own acknowledge (``core_loaded``, ``pix_loaded``), so neither copy waits on the other domain. A copy is built from the active set at ``select_done`` of every vsync event and for the reload of a frame restart. It is sent once its domain has acknowledged the one before, and a copy wanted while one is in flight is sent when the acknowledge returns.
+
+The core loads its copy as soon as its synchronized toggle changes. The copy lands while the pipeline is idle after the event or held by a restart, so it needs no other condition. The display side loads its copy only while ``vblank`` from ``timing_gen`` is high, that is while the line counter stands at or above ``v_active``. A copy that arrives during active lines, as a restart's reload can, waits for the vertical blanking of that frame, so the lines of one frame always have one timing. In reset each domain loads the reset values.
 
 Resets
 ------
@@ -237,7 +261,7 @@ A reset of any one domain restarts the frame in all three. The table gives what 
      - in the other domains
    * - ``rst_core_n``
      - Issue stops, the pipeline drains, and the fetch-FIFO read pointers and the output-FIFO write pointer return to 0. The settings copy returns to its reset values until ``cfg_regs`` loads it again.
-     - fab sets ``hold``. The engines stop, the owed beats are dropped, and the fetch FIFOs are cleared once none is owed. pix keeps its timing and shows ``FILL_COLOR`` on active pixels.
+     - fab sets ``hold``. The engines stop, the owed beats are dropped, and the fetch FIFOs are cleared once none is owed. pix keeps running and shows ``FILL_COLOR`` on active pixels.
    * - ``rst_fab_n``
      - ``hold`` is set. The owed-beat counts, the frame tables and the shadow and active sets return to their reset values, and the fetch-FIFO write pointers to 0. The decoder ports finish any handshake that the reset cut, as *ECHIZEN-PIP interface*, Decoder ports, describes. The fabric is reset with this reset, so no AXI transfer is outstanding afterwards.
      - core stops issue, drains and clears its pointers. pix shows ``FILL_COLOR`` on active pixels.
@@ -252,11 +276,13 @@ The fab domain owns the restart, in ``cfg_regs``. The register ``hold`` resets t
 
 1. While ``hold`` is 1 the fetch engines issue nothing, ``axi_read`` drops the beats that return but keeps counting those still owed, and once it reports ``owed_zero`` the fab side of every fetch FIFO is cleared.
 2. ``core_hold`` reaches ``pix_issue``, which stops issue, waits 16 cycles for the pairs in flight, clears the fetch-FIFO read pointers and the output-FIFO write pointer, and raises ``core_held``.
-3. ``pix_hold`` reaches the pix domain. ``timing_gen`` keeps its timing but sends no line requests, ``pix_out`` shows ``FILL_COLOR`` on active pixels, the output-FIFO read pointer is cleared, and ``pix_out`` raises ``pix_held``.
-4. When ``core_held`` and ``pix_held`` are both seen high in fab, neither other domain is in reset and no beat is owed, ``cfg_regs`` loads the core and pix settings copies again by a full handshake.
+3. ``pix_hold`` reaches the pix domain. ``timing_gen`` keeps running but sends no line requests, ``pix_out`` shows ``FILL_COLOR`` on active pixels, the output-FIFO read pointer is cleared, and ``pix_out`` raises ``pix_held``.
+4. When ``core_held`` and ``pix_held`` are both seen high in fab, neither other domain is in reset and no beat is owed, ``cfg_regs`` sends both settings copies again from the active set, each on its own toggle. The display side loads its copy in vertical blanking. The restart is armed once both domains have acknowledged.
 5. ``cfg_regs`` lowers ``hold`` at the next fab vsync event. That frame is fetched and shown normally, and its status packet carries the restart flag. ``core_held`` and ``pix_held`` fall when their domains see ``hold`` fall.
 
-Because fab alone decides the frame on which all three resume, and the copies are loaded by a handshake rather than by a single toggle, the domains cannot come back on different frames or with different settings.
+Because fab alone decides the frame on which all three resume, and it waits for both acknowledges of the reload, the domains cannot come back on different frames or with different settings.
+
+The vsync events that the display gives during a restart apply packets and select buffers as usual, and each sends the display side a new copy, which it loads in the next vertical blanking. New totals and a new ``FILL_COLOR`` therefore show while the restart lasts, from the frame after the event at which they apply. After ``rst_fab_n`` the active set holds the reset values, so the reload gives the display the 3840x2160 reset totals.
 
 A frame-level underflow uses the same protocol. When the line-start mark is missing at pair clock 0 of a line, ``pix_out`` shows ``FILL_COLOR`` to the end of the frame and raises ``pix_restart_req``, which it lowers when it sees ``pix_hold``. The old lines left in the output FIFO are then flushed before the next frame is fetched.
 
@@ -302,6 +328,15 @@ reset           minimum length      margin over chain
 
 These are the lengths given in *ECHIZEN-PIP interface*, Clocks and resets, where the ports' behaviour during a reset is also specified. The clock of the domain must run during the whole length. The reset does not wait for a handshake with a decoder, because the decoder ports finish a cut handshake after the reset, and the settings copies are loaded again by step 4 of the restart.
 
+Buffer table
+------------
+
+``buf_select`` keeps ``TABLE_DEPTH`` entries for each decoder in the ``clk_fab`` domain, and a push that ``dec_port`` accepts is written into the lowest free entry. The fabric side sees a vsync event in the cycle in which ``vsync_sync`` in ``cfg_regs`` has just changed, the event's own cycle. ``vsync_event`` is high in the next cycle, ``apply`` two cycles after the event's cycle and ``frame_start`` three. The selection then scans the table and ends with ``select_done``.
+
+The flush and the selection of an event see only the entries written before the event's own cycle, as *ECHIZEN-PIP interface*, Buffer selection, requires. While ``vsync_event`` is high, each table loads ``entry_before`` with the entries in use, less the one written in the event's own cycle (``entry_fresh``). A slot that a push writes again before ``frame_start`` leaves the set. At ``frame_start`` only these entries are marked for the flush (``flush_mark``) or taken as candidates of the selection. An entry written in the event's cycle or later therefore stays in the table, is not flushed at that event and is not due at it. The flush mark and the candidates are the only decisions taken at ``frame_start``. The step of the display time and the search for the best entry do not depend on when a push arrived.
+
+Flushed entries and drops form one retire set, released lowest slot first. The replaced frame is written into the entry of the frame that replaced it and is offered only while no drop waits, so it follows the drops and flushed entries of its event. An entry is freed when the decoder port takes its release, a cycle before ``rel_req`` rises.
+
 Read error counts
 -----------------
 
@@ -317,14 +352,14 @@ register                          unit      bits   next value
 ``packet_errors[p]``              status    3x8    ``error_count[p]`` at the ``apply`` that starts a packet
 ================================  ========  =====  ==================================================
 
-The fabric side sees a vsync event in the cycle in which ``vsync_sync`` in ``cfg_regs`` has just changed, the same cycle in which a configuration packet's ``tlast`` already waits for the next event. ``apply`` is high two cycles later and ``frame_start`` three. A beat accepted in the event's cycle reaches ``error_beat`` one edge later and ``error_count`` one more edge later, so the count during ``apply`` holds exactly the beats up to the event's cycle. ``status`` takes it then, through ``frame_apply``, if the stream is idle or sends its last beat in that cycle, which are the cases in which ``frame_start`` then starts a packet. The count restarts from the beat then in ``error_beat``. When the packet is skipped it goes on counting. The new bits of ``m_axis_stat_tdata`` are 47:40 of beats 1 to 3, which were zero.
+In the event's own cycle (Buffer table), a configuration packet's ``tlast`` already waits for the next event. A beat accepted in the event's cycle reaches ``error_beat`` one edge later and ``error_count`` one more edge later, so the count during ``apply`` holds exactly the beats up to the event's cycle. ``status`` takes it then, through ``frame_apply``, if the stream is idle or sends its last beat in that cycle, which are the cases in which ``frame_start`` then starts a packet. The count restarts from the beat then in ``error_beat``. When the packet is skipped it goes on counting. The new bits of ``m_axis_stat_tdata`` are 47:40 of beats 1 to 3, which were zero.
 
 The counts take 51 flops. In release 1.3 the ECO added them with about 190 logic cells (194 at 1.0 GHz and 186 at 1.2 GHz). In release 2.0 they are stitched into the chains like every other flop. ``packet_errors`` loads through a gated clock (Clock gating and power).
 
 Discarded-packet flag
 ---------------------
 
-The flag of *ECHIZEN-PIP interface*, Status stream, section "Discarded configuration packets", comes into release 2.2 of both grades as a metal-only fix on the spares of release 2.1's layout (Spare cells). Its RTL is the patch ``eco/rtl_discard_flag.patch``, which make applies to a copy of the sources under ``build/metal_eco/src``. The frozen sources of revision 2 stay without it.
+The flag of *ECHIZEN-PIP interface*, Status stream, section "Discarded configuration packets", came into both grades in release 2.2 as a metal-only fix on the spares of release 2.1's layout (commit e9a149a rebuilds it, Metal-only fixes). From release 2.4 on it is part of the RTL, and every level is built with it from the sources.
 
 Both flops sit in the ``clk_fab`` domain, beside the parser in ``cfg_regs`` and the packet sender in ``status``, so no crossing is added.
 
@@ -340,7 +375,7 @@ signal                   unit      bits  function
 
 A tlast beat ends a packet, and it commits the packet only as the last of the header's count of data beats, which is ``commit_term``. Every other tlast beat ends a discarded packet, so ``cfg_discard`` marks exactly the beat at which a discard counts. It comes from the beat registers one edge after the beat is accepted, exactly as ``error_beat`` does for an R beat, so ``discard_pending`` follows the error counts' rule and is taken into the packet at ``error_capture`` (``apply`` with the stream idle or on its last beat) with them. A skipped packet leaves it pending. ``rst_fab_n`` clears it, and ``packet_discarded`` has no reset, like the other packet fields. Bit 34 of ``m_axis_stat_tdata`` takes ``m_axis_stat_tlast`` and ``packet_discarded`` through an OR behind the beat select, so that the select's logic stays the base's and ``tlast`` marks beat 6.
 
-The layout of each grade carries the flag on 11 spare cells of group 0, and 3 more as hold pads (Metal-only fixes).
+Both flops are stitched into the scan chains like every other flop, and ``packet_discarded`` loads on the gated clock of ``packet_errors``.
 
 Floorplan
 ---------
@@ -502,8 +537,9 @@ gate                                                  clock          enable and 
                                                                      ``core_fresh``
 ``u_status.u_errors_gate``                            ``clk_fab``    ``error_capture``, from ``frame_apply``, the         ``packet_errors`` (24)
                                                                      status state and ``m_axis_stat_tready``
-``u_cfg.u_core_copy_gate``                            ``clk_core``   the synchronized copy toggle, or reset              ``core_cfg`` (538)
-``u_cfg.u_pix_copy_gate``                             ``clk_pix``    the synchronized copy toggle, or reset              ``pix_cfg`` (138)
+``u_cfg.u_core_copy_gate``                            ``clk_core``   the synchronized core copy toggle, or reset         ``core_cfg`` (538)
+``u_cfg.u_pix_copy_gate``                             ``clk_pix``    the synchronized pix copy toggle in vertical        ``pix_cfg`` (138)
+                                                                     blanking, or reset
 ====================================================  =============  ==================================================  ===============================================
 
 Each bank of a plane has its own write gate, although the four banks of a plane are always written together by the same ``wen``. A gate sits beside its bank's clock pin, so each gate drives one 25 fF pin over a short wire, and no gated clock runs between the banks. The register files hold no reset state, so their gates need no reset term. The gated registers of the fetch engines and the status unit have no reset, except ``current_gfx_base``, which loads ``gfx_base`` in reset, so its enable holds the domain's reset.
@@ -688,7 +724,7 @@ grade      starting utilization   with the spares     spares' share of the route
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-A spare is named ``spare_GROUP_KIND_N``. The kind is the cell's function (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``sdfh``), and N counts the spares of that kind in the group, whatever their size and flavour. The ties of a group are ``spare_GROUP_tie_low_N`` and ``spare_GROUP_tie_high_N``, on the nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_N``. Release 2.2 made the first such fix, the discarded-packet flag, in both grades (``eco/eco.mk``, runs Z1 and Z2 in ``runs/release_2_2.rst``). Each stage is a script on the routed base that finds its objects by query and leaves a checkpoint:
+A spare is named ``spare_GROUP_KIND_N``. The kind is the cell's function (``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``sdfh``), and N counts the spares of that kind in the group, whatever their size and flavour. The ties of a group are ``spare_GROUP_tie_low_N`` and ``spare_GROUP_tie_high_N``, on the nets ``spare_GROUP_low_N`` and ``spare_GROUP_high_N``. The procedure below is that of release 2.2's fix, the discarded-packet flag in both grades (runs Z1 and Z2 in ``runs/release_2_2.rst``). Its flow, ``eco/eco.mk`` with the scripts and patches in ``eco/``, stays in the tree outside the build, and the ``metal-eco-`` targets named below run at commits 6da3fc9 to e9a149a. Each stage is a script on the routed base that finds its objects by query and leaves a checkpoint:
 
 1. Synthesize the changed RTL with the released synthesis script, and list the points whose function changed with the equivalence checker, registers paired by name (``diff/targets.json``). The flag gave two new registers and one changed output, ``m_axis_stat_tdata[34]``.
 2. Express each changed point over the fewest nets of the base layout that the equivalence check proves equal to an RTL signal: a register's D or QN, a clock gate's enable, or the input of a port buffer (``eco/patch_logic.py``, ``patch/patch.sv``). The script enumerates every value of the point's registers and inputs, so each step is exact, and a register or input that no such net stands for stays an input of the patch. Taking the cones down to registers instead would have copied the beat select and the parser's count compare.
@@ -713,12 +749,16 @@ The fix's sign-off configuration freezes the base against the DEF as taped out, 
 Compact derivative
 ------------------
 
-The compact derivative, level ``echizen_pip_compact``, carries release 2.2's function at 1.0 GHz in
-a core an eighth smaller, for an SoC that has a smaller slot for the compositor. Its RTL is the tree's
-RTL with the discarded-packet flag (``eco/rtl_discard_flag.patch``), the copy that the metal ECO levels
-check, synthesized with the released synthesis script, so the flag is ordinary logic here. Every
+The compact derivative, level ``echizen_pip_compact``, carries the function of the 1.0 GHz grade in
+a core an eighth smaller, for an SoC that has a smaller slot for the compositor. It reads the sources
+in ``rtl/``, as the grades do, and is synthesized with the same synthesis script. Its sign-off
+configuration includes the level's faults file, ``signoff/echizen_pip.faults.toml``. Every
 requirement of the 1.0 GHz grade holds unchanged. The one departure from the released outline is the
 starting utilization: 62% against 54%.
+
+The outline, budget, grid and tree figures below come from release 2.3's runs of the derivative
+(C1, C2, R1 and R2 in ``runs/compact_floorplan.rst`` and ``runs/release_2_3.rst``), on the RTL of
+that release.
 
 ``DERIVATIVE=compact`` on the make command line selects it, or a target with ``-compact`` appended
 (``make place-compact``). It builds in ``build/flow_compact`` from ``designs/echizen_pip_compact.json``
@@ -819,8 +859,9 @@ fraction from the region's first to its last coordinate. The derivative's floorp
 pin at that fraction of its own region, on the nearest track that keeps the released order and the
 pin placer's spacing of 0.096 um, and stops if a region's pins do not fit. The clock pins are placed by
 hand as in the released floorplan. The derivative's sign-off configuration keeps ``pin_order`` in a
-``[frozen]`` table against the released 1.0 GHz base DEF, the one that ``eco/base_def.sha256``
-checks, so the sign-off command judges each pin's edge and order. The positions and the distances
+``[frozen]`` table against the final DEF of the 1.0 GHz level in the same tree
+(``build/flow/final/echizen_pip.def``), so the sign-off command judges each pin's edge and order.
+``make signoff`` of the derivative builds that DEF first when it is missing. The positions and the distances
 that the port budgets see are in *ECHIZEN-PIP integration*, The compact derivative.
 
 Power grid
