@@ -20,6 +20,9 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a
 ``+debug`` to a run's command (the ``.cmd`` file beside its log) to print every model vsync event, every
 status     packet, every release and the port activity every 20 us.
 
+The four fault phases of release 2.4 also run alone, as ``+test=modechange``, ``+test=pushedge``,
+``+test=oddwin`` and ``+test=restartcfg``, at the rated clocks.
+
 Two own checks run the same bench in the simulator. ``make bench-xstate`` runs the twelve runs in four
 states, and ``make whole-frame`` runs one whole 3840x2160 frame (``+test=frame``). Both take the ``clk_core``
 period from the grade's design description.
@@ -38,7 +41,8 @@ file                                   contents
 ``tb/pip_axi_memory.sv``               AXI4 read slave that answers from the plane images
 ``tb/pip_decoder_agent.sv``            decoder agent with four-phase push and release and their protocol checks
 ``tb/echizen_pip_tb.sv``               clocks, resets, display tracker, pixel monitor, configuration driver,
-                                       status receiver, the twelve runs and the whole-frame run
+                                       status receiver, the twelve runs, the four fault phases and the
+                                       whole-frame run
 ``bench/echizen_pip_xmonitor.sv``      monitor of unknown outputs for the four-state runs
 ``bench/clock_gate_cells.v``           two-state models of the two clock-gate cells, for the whole-frame run
 ``bench/read_error_reset_tb.sv``       directed run of the read error counts across a fabric reset
@@ -76,13 +80,17 @@ clk_pix edge from the programmed ``H_TIMING`` and ``V_TIMING``. It locks after o
 Once locked, any difference is an error, except after a reset or a change of timing, when it lets go and
 locks again. Pixels are checked from the first frame that matches. The model takes each vsync event eight
 pair clocks before the tracker sees it at the port, so that nothing the block does in answer to the event
-can reach the bench before the model knows of it. Only ``cfgsweep`` takes it 24 pair clocks after, so that
-its swept packet is in before the model decides.
+can reach the bench before the model knows of it. Only ``cfgsweep`` and the ``pushedge`` phase take it 24
+pair clocks after, so that the swept packet or push is in before the model decides. At the event at which a
+locked timing changes, the tracker skips that event's ``pix_vsync`` pulse, which follows the model's event by
+up to a line, so the model counts the event once.
 
 The decoders and the configuration driver act only while the tracker is locked and outside a guard window
 around each vsync event (60 ns before, 120 ns after), because the fabric clock learns of the event a few
 cycles after the display clock and the outcome of a push or packet in those cycles is not observable.
-The exception is the ``cfgsweep`` run, which aims at that window on purpose.
+The exceptions are ``cfgsweep`` and the ``pushedge`` phase, which aim at that window on purpose. A push
+acknowledged near an event is placed before or after it by the ``clk_fab`` edge of its ``push_ack`` against
+the event's cycle found at the ports.
 
 Bring-up
 ~~~~~~~~
@@ -176,7 +184,8 @@ fastpix       clk_pix 1.6 ns, so output credit never blocks issue; 60 active    
 decoders      display time steps of 16,667 (1 MHz) and 833,333 (50 MHz);          Buffer selection
               decoder 0 at 24, 50 and 60 Hz with late frames, decoder 1 at 60
               and 120 Hz, equal timestamps and pushes to a full table; the run
-              must see repeats, drops and at least one waiting push
+              must see repeats, drops and at least one waiting push; then
+              the ``modechange`` phase (Release 2.4)
 seek          inset hidden for 12 frames while its decoder pushes, then shown;    Buffer selection
               a flush that jumps display time 1,000,000 ahead with frames in
               the table, then frames at the new time; then seven frames into
@@ -184,7 +193,8 @@ seek          inset hidden for 12 frames while its decoder pushes, then shown;  
               and two newer frames in their place, so that all seven fall due
               at one event with one timestamp and the last push must win over
               the five older frames still in the table (the model must then
-              show the last push with six drops)
+              show the last push with six drops); then the ``pushedge``
+              phase (Release 2.4)
 cfgsweep      three malformed packets (count 0, early ``tlast``, late             Configuration stream
               ``tlast``) and an index above 0x1b; then a packet that moves the
               inset with its ``tlast`` one fabric cycle later each time across
@@ -208,14 +218,16 @@ chroma        clk_pix 8 ns, so output credit throttles issue; six crops and     
               ``rst_core_n`` held for 11 us (11,000 ns over the ``clk_core``
               period, rounded up) from 1 us before a vsync event,
               across two events of 8.8 us frames, after which every vsync
-              event must still bring its own status packet
+              event must still bring its own status packet; then the
+              ``oddwin`` phase (Release 2.4)
 decreset      ``rst_fab_n`` with a push requested, acknowledged and withdrawn,     Decoder ports
               and with a release requested, acknowledged and withdrawn; the cut
               push has timestamp 0, so a second capture would be shown
 resets        each reset alone in traffic; an error beat accepted at the          Clocks and resets,
               ``clk_fab`` edge at which the synchronized ``rst_fab_n`` asserts,   Frame restart, Read errors
               which no packet may count; after ``rst_fab_n`` a packet and a
-              push in the first cycle
+              push in the first cycle; then the ``restartcfg`` phase
+              (Release 2.4)
 minreset      random start (``+verilator+rand+reset+2``, random inputs and         Clocks and resets
               random push and release levels), every reset at its minimum length
               alone and together, ``rst_core_n`` in each of the six core cycles
@@ -554,8 +566,9 @@ The read error counts have eighteen faults of their own. Each is a patch in ``si
 ``axi_read`` or ``status`` as the RTL now stands, with the counts taken through ``error_capture`` at
 ``frame_apply`` and ``packet_errors`` loaded through ``u_errors_gate``. The faults check of the sign-off
 command applies each patch to a copy of the project, runs the bench there and passes only if the bench run
-named in ``signoff/echizen_pip.faults.toml`` goes from pass to fail. The configurations of both grades include
-that file. To run the faults of one grade::
+named in ``signoff/echizen_pip.faults.toml`` goes from pass to fail. The configuration of every level
+includes that file, which also holds the ten faults of the discarded-packet flag (Release 2.4). To run the
+faults of one grade::
 
     signoff run signoff/echizen_pip.toml --only faults -j 3 --out build/so_faults_1000
 
@@ -705,16 +718,17 @@ The four mutant survivors are those of releases 1.2 to 2.0. The fault ``beatnore
 Release 2.2
 -----------
 
-Release 2.2 adds the discarded-packet flag as a metal-only fix. Its RTL, model and bench changes are
-patches in ``eco/`` on release 2.1's sources, which make applies to a copy in
+Release 2.2 added the discarded-packet flag as a metal-only fix. Its RTL, model and bench changes were
+patches in ``eco/`` on release 2.1's sources, which make applied to a copy in
 ``build/metal_eco/src``, and the ECO levels ``echizen_pip_metal_eco`` and
-``echizen_pip_1200_metal_eco`` run the bench, coverage, mutants, gate-level runs and faults on that
-copy. The model parses the configuration stream and names the beat that ends each discard, and every
-run checks bit 34 of every status packet by the error beats' event-cycle rule. ``cfgsweep`` drives
-each kind of discard, a discard in the event's own cycle and in the next, one that spans events, a
-whole packet right behind a discard, packets above ``0x1b`` and a skipped packet with the flag
-pending, and ``resets`` a discard before each reset. ``runs/metal_eco_bench.rst`` gives the cases,
-the ten faults of the flag and the run that catches each. Results of the release 2.2 runs at
+``echizen_pip_1200_metal_eco`` ran the bench, coverage, mutants, gate-level runs and faults on that
+copy. From release 2.4 the patches are applied to ``rtl/``, ``tb/``, ``model/`` and ``bench/``, so the
+checks described next are those of every level's bench. The model parses the configuration stream and
+names the beat that ends each discard, and every run checks bit 34 of every status packet by the error
+beats' event-cycle rule. ``cfgsweep`` drives each kind of discard, a discard in the event's own cycle
+and in the next, one that spans events, a whole packet right behind a discard, packets above ``0x1b``
+and a skipped packet with the flag pending, and ``resets`` a discard before each reset.
+``runs/metal_eco_bench.rst`` gives the cases, the ten faults of the flag and the run that catches each. Results of the release 2.2 runs at
 commit 6da3fc9 (``runs/release_2_2.rst``):
 
 ==============================  ==============================  ==============================
@@ -736,24 +750,25 @@ The mutant draw holds no mutant of the new logic, which is why the ten faults we
 survivors are those of release 2.1. Not checked: a packet cut by ``rst_fab_n``, whose remaining
 beats the parser takes as a new packet; a discard whose ``tlast`` meets the clock crossing within
 1 ps, which the sweep never met; and discards that span more than two vsync events or packets
-skipped more than once in a row. The read-error reset run is no check of the ECO levels, because it
-tests release 2.1's RTL files alone.
+skipped more than once in a row. The read-error reset run was no check of the ECO levels, because it
+tested release 2.1's RTL files alone.
 
 Release 2.3
 -----------
 
 Release 2.3 adds the compact derivative ``echizen_pip_compact``, release 2.2's function at 1.0 GHz in a
-smaller outline. It runs the bench, coverage, mutants, gate-level runs, the four-state runs and the
-whole frame on the same patched copy as the ECO levels (``build/metal_eco/src``), and the
+smaller outline. In that release it ran the bench, coverage, mutants, gate-level runs, the four-state
+runs and the whole frame on the same patched copy as the ECO levels (``build/metal_eco/src``), and the
 read-error reset run on that copy's ``axi_read`` and ``status`` with its bench patched by
-``eco/bench_read_error_reset.patch``, which ties ``status``'s new ``cfg_discard`` input low.
+``eco/bench_read_error_reset.patch``, which ties ``status``'s new ``cfg_discard`` input low. From
+release 2.4 it reads the sources and the level's faults file, as the grades do (Release 2.4).
 
-Its faults file, ``signoff/echizen_pip_compact.faults.toml``, holds all 28 faults: the flag's ten, and
-the 18 of the released level retargeted to the patched copy (``make compact-faults``, which writes
-``signoff/faults/compact/``). Each released patch applies to the patched RTL; ``captotal`` needs one
-line of fuzz, since the flag's new lines follow its hunk, and the others apply with line offsets
-alone. Each retargeted patch names its source and fails the run that the released fault names: 28 of
-28 in run C3 (``signoff run --only faults``, 2,003 s), and in the sign-off runs of release 2.3.
+Release 2.3's faults file of the derivative, ``signoff/echizen_pip_compact.faults.toml``, held all
+28 faults: the flag's ten, and the 18 of the released level retargeted to the patched copy (``make
+compact-faults``, which wrote ``signoff/faults/compact/``). ``captotal`` needed one line of fuzz, since
+the flag's new lines follow its hunk, and the others applied with line offsets alone. Each retargeted
+patch failed the run that the released fault names: 28 of 28 in run C3 (``signoff run --only
+faults``, 2,003 s), and in the sign-off runs of release 2.3.
 
 Results of release 2.3's runs at commit 4843382 (``runs/release_2_3.rst``):
 
@@ -773,14 +788,120 @@ read-error reset run            3 of 3 packets, on the patched copy
 whole frame                     8,294,400 pixels, 0 differ, 8,298,720 cycles
 ==============================  ==================================================
 
-The mutant draw and its four survivors are those of the ECO levels. The derivative adds no
-function, so the bench and its unchecked cases are release 2.2's.
+The mutant draw and its four survivors are those of the ECO levels. The derivative added no
+function, so the bench and its unchecked cases were release 2.2's.
+
+Release 2.4
+-----------
+
+Release 2.4 mends the fetch FIFOs, the buffer table, the window unit and the settings copies
+(*ECHIZEN-PIP specification*, Frame marks, Buffer table, Pixel pipeline and Settings copies), and
+builds every level, ``echizen_pip``, ``echizen_pip_1200`` and ``echizen_pip_compact``, from the
+sources with the discarded-packet flag. The bench gains four fault phases, one for each mend. The
+design check allows twelve bench runs and the bench has twelve, so each phase runs at the end of an
+existing run, and ``design.json`` and ``designs/*.json`` keep their plusargs. Each phase programs its
+own registers from a locked display and checks at the ports against the model, as the rest of the
+bench does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 44 34
+
+   * - phase
+     - host run
+     - drives
+     - checks
+   * - ``modechange``
+     - ``decoders``
+     - Graphics alone, ``H_TIMING`` 40/20/24+4, ``V_TIMING`` 16/8/10+2, ``LINE_LEAD`` 16, a 40x8
+       window of stride 256. ``V_TIMING`` changes to 16/8/12+2 (no active line before the next event),
+       back to 16/8/10+2, and to 24/16/19+2 with a 40x16 window, each with a new ``GFX_BASE``. Another
+       base follows between that event and the next, then a new base every frame.
+     - Every frame after the transition shows its own buffer pixel for pixel (*ECHIZEN-PIP interface*,
+       Configuration stream and Compositing).
+   * - ``pushedge``
+     - ``seek``
+     - Main alone in a 48x6 window, ``FRAME_DUR0`` 1. ``push_req`` is stepped by 250 ps across the
+       event's ``clk_pix`` edge, 30 steps with a flush of table 0 at that event and 20 without.
+     - A push whose ``push_ack`` rises at or after the ``clk_fab`` edge that ends the event's cycle stays
+       through the flush, is not due at that event and shows from the next. One before that edge is
+       flushed or due. The sweep must put ``push_ack`` on each of edges 2 to 5 (*ECHIZEN-PIP
+       interface*, Buffer selection and Where requests meet).
+   * - ``oddwin``
+     - ``chroma``
+     - The inset alone, ``INSET_CROP`` 4,1, ``INSET_WIN`` 10,1,30x4, stride 1024, alpha 153, border 1,
+       radius 2, aa_scale 20000. Then ``win_x`` 11, then ``win_w`` 31, then both with ``crop_x`` 5.
+     - Every pixel is that of the even values (*ECHIZEN-PIP interface*, Frame fetch).
+   * - ``restartcfg``
+     - ``resets``
+     - Graphics alone at ``H_TIMING`` 70/40/42+7, ``V_TIMING`` 14/8/10+1. ``rst_core_n`` is held for
+       10 us from 300 ns before a vsync event, and again from 200 ns after one. 500 ns into each reset,
+       ``FILL_COLOR``, ``H_TIMING`` and the graphics window change.
+     - From the first active line after the event at which the settings apply, every line has the new
+       totals and, while the reset lasts, every active pixel the new fill colour (*ECHIZEN-PIP
+       interface*, Configuration stream and Frame restart).
+
+Three rules of the bench changed with the phases. The tracker skips the ``pix_vsync`` pulse of an event
+at which a locked timing changes (Display tracker). A push acknowledged near an event is placed by the
+``clk_fab`` edge of its ``push_ack`` (Display tracker). A reset longer than a frame keeps its frames in
+restart mode and its restart window open, and a status packet may be skipped during it.
+
+The bench check (``signoff run --only bench``) on the RTL of commit e9a149a, before the mends, failed
+the four host runs and passed the other eight:
+
+::
+
+   fail run/test=decoders
+     BENCH ERROR pair 0 line 0 of frame 34 is 9014f5ced939a54, expected 46ebc6e23f7956e
+   fail run/test=seek
+     BENCH ERROR pushedge: push_ack at clk_fab edge 3, in or after the event's cycle, yet the block released the entry at the event
+   fail run/test=chroma
+     BENCH ERROR pair 5 line 1 of frame 30 is 6f0689618213e25, expected 71c8398da71aa4c
+   fail run/test=resets
+     BENCH ERROR restartcfg: pixels ff40100ffd00403 in the reset, expected the new fill colour 00300801
+     BENCH ERROR restartcfg: an active line of 40 pairs, expected 30
+
+With the mended RTL of commit 10ce709 all twelve runs passed, on the base sources and on the patched
+copy with the flag. The four host runs and the four phases alone also passed with other seeds (2 to 5
+and 1 to 3). The four host runs took 2.8, 11.2, 4.5 and 3.5 s of simulation time, against 2.0, 1.7,
+2.4 and 2.0 s without the phases, and all twelve 69 s against 46 s. On the sources of commit 3209e8f,
+which carry the flag, the bench check passed its twelve runs (17 of 17 items).
+
+The faults file ``signoff/echizen_pip.faults.toml`` holds 28 faults, and the configuration of every
+level includes it: the eighteen of the read error counts (Faults of the read-error logic) and the
+flag's ten (``runs/metal_eco_bench.rst``), each of which applies to the sources with no offset or
+fuzz (``patch --dry-run -F 0``). None of the 28 changes the logic of the four mends, so the failures
+of the four phases on the RTL of commit e9a149a are the only record that the bench catches that logic
+when it is wrong.
+No faults, coverage, mutant, gate-level, four-state or whole-frame result of the release 2.4 sources
+is recorded yet.
+
+The ECO levels ``echizen_pip_metal_eco`` and ``echizen_pip_1200_metal_eco`` retire. ``eco/eco.mk``
+and its patches stay in the tree outside the build, and their runs (``make metal-eco-bench``,
+``make metal-eco-early``, ``make metal-eco-signoff`` and their ``-1200`` forms, on the patched copy
+in ``build/metal_eco/src``) run from a checkout of commit e9a149a. Neither CI nor ``make signoff``
+runs them. CI runs the bench, coverage and mutants of ``echizen_pip`` and of ``echizen_pip_compact``, which
+read the same RTL, bench and plusargs at the same ``clk_core`` period of 1.0 ns. The 1.2 GHz grade's
+bench runs in its sign-off, not in CI.
+
+The phases leave these cases unchecked:
+
+- The changes that ``modechange`` follows frame by frame are of ``V_TIMING`` alone, with graphics
+  alone. Frames within three events of each change may show ``FILL_COLOR`` and restart.
+- ``pushedge`` pushes on decoder 0 only, one push an event. The fetch check is off during the sweep,
+  because the model's event then comes 24 pair clocks after the port's. A ``push_ack`` within the
+  crossing margin of the event's cycle may take either outcome.
+- ``oddwin`` drives the window unit with the inset alone, at one border width and one radius.
+- ``restartcfg`` restarts by ``rst_core_n`` only and changes no ``V_TIMING``. A 10 us ``rst_core_n``
+  with 3.3 us frames skips one or two status packets on the RTL before and after the mends, although
+  the bench takes every packet at once. The phase allows that skip and does not judge it.
 
 What is not checked
 -------------------
 
-- A push whose ``push_ack`` rises in the cycle of a vsync event, and a flush and a push in one event. The
-  decoders never push in the guard window.
+- Pushes at a vsync event other than those of the ``pushedge`` sweep, which makes one push an event on
+  decoder 0 alone, after waiting for its table to empty. The decoders of the other runs never push in the
+  guard window.
 - A push raised in the first cycle after ``rst_fab_n`` may be answered with or without being taken, so the
   bench gives it a timestamp that never comes due and accepts either.
 - Frames shown on the reset timing after ``rst_fab_n``, which are restarted away with ``rst_pix_n``.
