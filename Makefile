@@ -140,11 +140,12 @@ bench:
 # build/ci/STEP.log and its sign-off output to build/ci/STEP.
 # The table gives each step its first core, its core count and the steps it waits for. Steps
 # that share a core run one after the other. Each of the three placement and early-check chains
-# has a core of its own, and the two benches share the other twelve.
+# has a core of its own, and the benches of the two grades share the other twelve. The
+# derivative's bench is the 1.0 GHz grade's, on the same sources and clocks.
 CI_OUT := build/ci
 CI_STEPS := \
   bench:0:6 \
-  bench-compact:6:6 \
+  bench-1200:6:6 \
   place:12:1 \
   early:12:1:place \
   bench-xstate:12:1:early \

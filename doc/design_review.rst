@@ -489,9 +489,9 @@ Findings on release 2.0, each with its fix and the run that covers it. Runs T an
    * - 63
      - The compact derivative runs on the patched copy of the RTL in ``build/metal_eco/src``, and the 18 faults of ``signoff/echizen_pip.faults.toml`` patch ``rtl/``, which its runs never read, so as they stand no run of the derivative could catch them.
      - serious
-     - ``make compact-faults`` (``scripts/retarget_faults.py``) applies each of the 18 patches to a copy of the patched RTL and writes the difference as a patch of the copy's paths, in ``signoff/faults/compact/``. It stops on a patch that does not apply; ``captotal`` needs one line of fuzz, because the flag's new lines follow its hunk. ``signoff/echizen_pip_compact.faults.toml`` lists these 18 and the flag's 10.
-     - sign-off ``faults`` of ``echizen_pip_compact``: each patch applies to the copy and fails its named run
-     - runs C3 and R1
+     - The derivative reads the sources, in which the flag is folded from release 2.4 on, and its configuration includes the level's faults file of 28, whose patches apply to ``rtl/``. In release 2.3 ``make compact-faults`` retargeted the 18 patches to the patched copy in ``signoff/faults/compact/``, which left the tree with the fold.
+     - sign-off ``faults`` of ``echizen_pip_compact``: each patch applies to the sources and fails its named run
+     - runs C3 and R1 (release 2.3), L3
    * - 64
      - A derivative that shares the flow's stage scripts can move the released levels' layouts, and with them the base that a later metal-only fix of a released grade must start from.
      - serious

@@ -880,9 +880,9 @@ The ECO levels ``echizen_pip_metal_eco`` and ``echizen_pip_1200_metal_eco`` reti
 and its patches stay in the tree outside the build, and their runs (``make metal-eco-bench``,
 ``make metal-eco-early``, ``make metal-eco-signoff`` and their ``-1200`` forms, on the patched copy
 in ``build/metal_eco/src``) run from a checkout of commit e9a149a. Neither CI nor ``make signoff``
-runs them. CI runs the bench, coverage and mutants of ``echizen_pip`` and of ``echizen_pip_compact``, which
-read the same RTL, bench and plusargs at the same ``clk_core`` period of 1.0 ns. The 1.2 GHz grade's
-bench runs in its sign-off, not in CI.
+runs them. CI runs the bench, coverage and mutants of ``echizen_pip`` and of ``echizen_pip_1200``, at
+``clk_core`` periods of 1.0 ns and 0.833 ns. The derivative's bench reads the same RTL, bench and
+plusargs at 1.0 ns as the 1.0 GHz grade's and runs in its sign-off, not in CI.
 
 The phases leave these cases unchecked:
 
