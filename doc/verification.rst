@@ -836,10 +836,13 @@ bench does.
      - ``resets``
      - Graphics alone at ``H_TIMING`` 70/40/42+7, ``V_TIMING`` 14/8/10+1. ``rst_core_n`` is held for
        10 us from 300 ns before a vsync event, and again from 200 ns after one. 500 ns into each reset,
-       ``FILL_COLOR``, ``H_TIMING`` and the graphics window change.
+       ``FILL_COLOR``, ``H_TIMING`` and the graphics window change. Then ``rst_fab_n`` alone is held for
+       80 ``clk_fab`` cycles from pair clock 20 of active line 2, three times, the last two a frame apart.
      - From the first active line after the event at which the settings apply, every line has the new
-       totals and, while the reset lasts, every active pixel the new fill colour (*ECHIZEN-PIP
-       interface*, Configuration stream and Frame restart).
+       totals and, while the reset lasts, every active pixel the new fill colour. After ``rst_fab_n``,
+       ``pix_de``, ``pix_hsync`` and ``pix_vsync`` follow the 70x14 timing at every pair clock to the
+       end of the frame's eight active lines, and the reset totals (2200 pair clocks, 1920 active) begin
+       only from a blanking line (*ECHIZEN-PIP interface*, Configuration stream and Frame restart).
 
 Three rules of the bench changed with the phases. The tracker skips the ``pix_vsync`` pulse of an event
 at which a locked timing changes (Display tracker). A push acknowledged near an event is placed by the
@@ -892,7 +895,10 @@ The phases leave these cases unchecked:
   because the model's event then comes 24 pair clocks after the port's. A ``push_ack`` within the
   crossing margin of the event's cycle may take either outcome.
 - ``oddwin`` drives the window unit with the inset alone, at one border width and one radius.
-- ``restartcfg`` restarts by ``rst_core_n`` only and changes no ``V_TIMING``. A 10 us ``rst_core_n``
+- ``restartcfg`` changes no ``V_TIMING``, and after each ``rst_fab_n`` it checks three lines of the
+  reset totals before ``rst_pix_n`` restarts the display. An early display copy shows at only one of the
+  two phases of the copy handshake, which the ports do not show, so the check relies on the last two
+  restarts, a frame apart, meeting different phases. A 10 us ``rst_core_n``
   with 3.3 us frames skips one or two status packets on the RTL before and after the mends, although
   the bench takes every packet at once. The phase allows that skip and does not judge it.
 

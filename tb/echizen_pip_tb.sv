@@ -2561,6 +2561,150 @@ module echizen_pip_tb;
     watch_armed = 0;
   endtask
 
+  // restartcfg: rst_fab_n alone in an active line
+  // The restart's reload brings the reset totals to the display. The frame in progress must keep its programmed
+  // timing to the end of its active lines, so the reload may show only from a line at or past v_active.
+  typedef enum int {RELOAD_IDLE, RELOAD_SYNC, RELOAD_OLD, RELOAD_NEW, RELOAD_DONE} reload_e;
+
+  reload_e reload_state = RELOAD_IDLE;
+  timing_t reload_old;
+  timing_t reload_new;
+  int reload_h;
+  int reload_v;
+  int reload_frames;
+  int reload_line;
+  int reload_pair;
+  int reload_runs;
+  int reload_lines;
+  int reload_de_run = 0;
+  longint reload_edges = 0;
+  longint reload_hsync_edge;
+  bit reload_vsync_seen;
+  bit reload_de_before = 0;
+  bit reload_hsync_before = 0;
+  bit reload_vsync_before = 0;
+
+  function automatic void reload_predict(output bit de, output bit hs, output bit vs);
+    int d;
+    de = reload_h < reload_old.h_active && reload_v < reload_old.v_active;
+    hs = reload_h >= reload_old.h_sync_start && reload_h < reload_old.h_sync_start + reload_old.h_sync_width;
+    d = (reload_v - reload_old.v_sync_start + reload_old.v_total) % reload_old.v_total;
+    vs = (d == 0 && reload_h >= reload_old.h_sync_start) || (d > 0 && d < reload_old.v_sync_width)
+      || (d == reload_old.v_sync_width && reload_h < reload_old.h_sync_start);
+  endfunction
+
+  always @(posedge clk_pix) begin
+    bit de;
+    bit hs;
+    bit vs;
+    reload_edges++;
+    case (reload_state)
+      // lock on the first active pair after a vsync pulse
+      RELOAD_SYNC: begin
+        if (pix_vsync && !reload_vsync_before)
+          reload_vsync_seen = 1;
+        if (reload_vsync_seen && pix_de && !reload_de_before) begin
+          reload_h = 1;
+          reload_v = 0;
+          reload_state = RELOAD_OLD;
+        end
+      end
+
+      // compare with the programmed timing until the display leaves it
+      RELOAD_OLD: begin
+        reload_predict(de, hs, vs);
+        if (pix_de !== de || pix_hsync !== hs || pix_vsync !== vs) begin
+          reload_line = reload_v;
+          reload_pair = reload_h;
+          reload_hsync_edge = -1;
+          reload_lines = 0;
+          reload_runs = 0;
+          reload_state = RELOAD_NEW;
+          if (reload_v < reload_old.v_active)
+            board.fail($sformatf("restartcfg: the display left the %0dx%0d timing at pair clock %0d of active line %0d, before the frame's %0d active lines ended (pix_de %b pix_hsync %b pix_vsync %b, expected %b %b %b)",
+                                 reload_old.h_total, reload_old.v_total, reload_h, reload_v, reload_old.v_active,
+                                 pix_de, pix_hsync, pix_vsync, de, hs, vs));
+          else
+            $display("%t restartcfg: the display left the %0dx%0d timing at pair clock %0d of line %0d, in vertical blanking",
+                     $realtime, reload_old.h_total, reload_old.v_total, reload_h, reload_v);
+        end else begin
+          reload_h++;
+          if (reload_h == reload_old.h_total) begin
+            reload_h = 0;
+            reload_v++;
+          end
+          if (reload_v == reload_old.v_total) begin
+            reload_v = 0;
+            reload_frames++;
+          end
+        end
+      end
+
+      // lines of the reset totals, from the first whole one
+      RELOAD_NEW: begin
+        if (pix_hsync && !reload_hsync_before) begin
+          if (reload_hsync_edge >= 0) begin
+            reload_lines++;
+            if (reload_edges - reload_hsync_edge != reload_new.h_total)
+              board.fail($sformatf("restartcfg: a line of %0d pair clocks after the reload, expected the reset total %0d",
+                                   reload_edges - reload_hsync_edge, reload_new.h_total));
+          end
+          reload_hsync_edge = reload_edges;
+        end
+        if (!pix_de && reload_de_before) begin
+          if (reload_runs == 0 && reload_line < reload_old.v_active && reload_de_run != reload_old.h_active)
+            board.fail($sformatf("restartcfg: active line %0d of the frame ran %0d pairs, expected %0d",
+                                 reload_line, reload_de_run, reload_old.h_active));
+          else if (reload_runs > 0 && reload_de_run != reload_new.h_active)
+            board.fail($sformatf("restartcfg: an active line of %0d pairs after the reload, expected the reset %0d",
+                                 reload_de_run, reload_new.h_active));
+          reload_runs++;
+        end
+        if (reload_lines == 3)
+          reload_state = RELOAD_DONE;
+      end
+
+      default: ;
+    endcase
+    reload_de_run = pix_de ? reload_de_run + 1 : 0;
+    reload_de_before = pix_de;
+    reload_hsync_before = pix_hsync;
+    reload_vsync_before = pix_vsync;
+  end
+
+  // Assert rst_fab_n in active line 2 of a frame, then follow the frame to the reload of the reset totals, and
+  // restart the display as the resets run does.
+  task automatic restart_fabric_in_frame(int frames);
+    register_file_t reset_values;
+    realtime limit;
+    wait_frames(frames);
+    reset_values = reset_registers();
+    reload_old = display_timing(scene);
+    reload_new = display_timing(reset_values);
+    reload_frames = 0;
+    reload_vsync_seen = 0;
+    reload_state = RELOAD_SYNC;
+    wait (reload_state == RELOAD_OLD && reload_v == 2 && reload_h >= 20);
+    $display("%t restartcfg: rst_fab_n alone from pair clock %0d of active line 2 of a %0dx%0d frame", $realtime,
+             reload_h, reload_old.h_total, reload_old.v_total);
+    reset_fabric(80);
+
+    // Allow two frames for the flush and the reload, and three lines of the reset totals.
+    limit = $realtime + (2 * reload_old.h_total * reload_old.v_total + 4 * reload_new.h_total) * pix_period;
+    while (reload_state != RELOAD_DONE && $realtime < limit)
+      @(posedge clk_pix);
+    if (reload_state == RELOAD_DONE)
+      $display("%t restartcfg: the reset totals began at pair clock %0d of line %0d, %0d frames on, and %0d lines of %0d pair clocks followed",
+               $realtime, reload_pair, reload_line, reload_frames, reload_lines, reload_new.h_total);
+    else
+      board.fail($sformatf("restartcfg: no three lines of %0d pair clocks within two frames of rst_fab_n",
+                           reload_new.h_total));
+    reload_state = RELOAD_IDLE;
+
+    program_startup_scene();
+    recover_fabric(1, 0);
+  endtask
+
   task automatic phase_restartcfg();
     int errors_before;
     logic [29:0] first_fill;
@@ -2588,6 +2732,11 @@ module echizen_pip_tb;
              watch_fill_pairs, watch_errors);
     if (watch_lines < 40 || watch_fill_pairs == 0)
       board.fail("restartcfg: too few lines or fill pairs watched after the settings applied");
+
+    // Restart three times, the last two a frame apart, so that rst_fab_n meets either phase of the display's copy
+    // handshake. Only one phase lets an early copy show.
+    for (int k = 0; k < 3; k++)
+      restart_fabric_in_frame(k);
     $display("%t restartcfg: phase done, %0d errors", $realtime, board.errors - errors_before);
   endtask
 
