@@ -489,7 +489,7 @@ Findings on release 2.0, each with its fix and the run that covers it. Runs T an
    * - 63
      - The compact derivative runs on the patched copy of the RTL in ``build/metal_eco/src``, and the 18 faults of ``signoff/echizen_pip.faults.toml`` patch ``rtl/``, which its runs never read, so as they stand no run of the derivative could catch them.
      - serious
-     - The derivative reads the sources, in which the flag is folded from release 2.4 on, and its configuration includes the level's faults file of 28, whose patches apply to ``rtl/``. In release 2.3 ``make compact-faults`` retargeted the 18 patches to the patched copy in ``signoff/faults/compact/``, which left the tree with the fold.
+     - The derivative reads the sources, in which the flag is folded from release 2.4 on, and its configuration includes the level's faults file of 32, whose patches apply to ``rtl/``. In release 2.3 ``make compact-faults`` retargeted the 18 patches to the patched copy in ``signoff/faults/compact/``, which left the tree with the fold.
      - sign-off ``faults`` of ``echizen_pip_compact``: each patch applies to the sources and fails its named run
      - runs C3 and R1 (release 2.3), L3
    * - 64
@@ -613,29 +613,29 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
      - serious
      - At ``frame_go`` each fetch engine holds its bursts until the last frame's owed beats have landed, then marks the frame's first entry (``frame_mark``); the mark crosses on a toggle with the write pointer (``mark_ptr``), and the pixel issue starts the frame's first line at that entry. The Gray read pointer steps one entry a cycle towards the jumped pointer.
      - phase ``modechange`` of run ``decoders``: three timing changes with a new base at each event, every later frame checked pixel for pixel with its status base
-     - B1, B2, L3
+     - B1, B2, L3, P1
    * - 79
      - A push whose ``push_ack`` rose one or two clk_fab edges after the end of a vsync event's cycle was flushed by that event's flush and could be selected at it, since the table left out only the entries written in the two cycles before ``frame_start``.
      - moderate
      - The table keeps, from the event's own cycle, the set of entries written before it (``entry_before``); only those are flushed or due at the event.
      - phase ``pushedge`` of run ``seek``: ``push_req`` stepped by 250 ps across the event, 30 steps with a flush and 20 without
-     - B1, B2, L3
+     - B1, B2, L3, P2
    * - 80
      - The window unit took bit 0 of the inset's ``win_x`` and ``win_w``, which the fetch and pixel issue ignore, so an odd window put the border and corners one column off.
      - minor
      - The window unit clears bit 0 of both. No other unit reads bit 0 of a crop or window field.
      - phase ``oddwin`` of run ``chroma``: ``win_x`` 11, ``win_w`` 31 and both odd with ``crop_x`` 5, against the even values
-     - B1, B2, L3
+     - B1, B2, L3, P3
    * - 81
      - Settings applied during a ``rst_core_n`` reached the display only when the restart ended, since the core and pix copies shared one toggle and waited on both acknowledges, and the pix domain loaded a copy wherever its counters stood, so the restart's reload landed in an active line.
      - serious
      - One copy toggle a domain (``core_copy_toggle``, ``pix_copy_toggle``); the display loads its copy only in vertical blanking (``vblank``).
-     - phase ``restartcfg`` of run ``resets``: two 10 us core resets with new ``FILL_COLOR``, ``H_TIMING`` and window; not checked: a reload after ``rst_fab_n`` alone, and a reload that brings other settings than the copy
-     - B1, B2, L3
+     - phase ``restartcfg`` of run ``resets``: two 10 us core resets with new ``FILL_COLOR``, ``H_TIMING`` and window, then three ``rst_fab_n`` alone in an active line, whose reset totals must begin in blanking
+     - B1, B2, L3, P4, P5
    * - 82
      - The mends change the RTL of every level, and a layout that is already made takes a logic fix only in metal, on its spares.
      - serious
-     - Every level is laid out anew from the sources, with the discarded-packet flag folded into them; the metal ECO levels retire, and ``eco/`` stays in the tree outside the build and CI (it runs at commit e9a149a). Every level's faults file holds the 28 faults.
+     - Every level is laid out anew from the sources, with the discarded-packet flag folded into them; the metal ECO levels retire, and ``eco/`` stays in the tree outside the build and CI (it runs at commit e9a149a). Every level's faults file holds 32 faults: the 28 of the level and the flag, and one that undoes each mend.
      - ``make signoff`` of the three levels
      - L3
    * - 83

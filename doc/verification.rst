@@ -870,14 +870,28 @@ and 1 to 3). The four host runs took 2.8, 11.2, 4.5 and 3.5 s of simulation time
 2.4 and 2.0 s without the phases, and all twelve 69 s against 46 s. On the sources of commit 3209e8f,
 which carry the flag, the bench check passed its twelve runs (17 of 17 items).
 
-The faults file ``signoff/echizen_pip.faults.toml`` holds 28 faults, and the configuration of every
-level includes it: the eighteen of the read error counts (Faults of the read-error logic) and the
-flag's ten (``runs/metal_eco_bench.rst``), each of which applies to the sources with no offset or
-fuzz (``patch --dry-run -F 0``). None of the 28 changes the logic of the four mends, so the failures
-of the four phases on the RTL of commit e9a149a are the only record that the bench catches that logic
-when it is wrong.
-No faults, coverage, mutant, gate-level, four-state or whole-frame result of the release 2.4 sources
-is recorded yet.
+The faults file ``signoff/echizen_pip.faults.toml`` holds 32 faults, and the configuration of every
+level includes it: the eighteen of the read error counts (Faults of the read-error logic), the
+flag's ten (``runs/metal_eco_bench.rst``) and four that each undo one mend, each of which applies to
+the sources with no offset or fuzz (``patch --dry-run -F 0``):
+
+================  ==========================================================  ==========
+fault             planted change                                              fails run
+================  ==========================================================  ==========
+``mark_ignored``  a frame's first line keeps the read pointer where the last  ``decoders``
+                  frame left it
+``entry_fresh``   the table leaves out only the entries written in the two    ``seek``
+                  cycles before ``frame_start``
+``window_bit0``   the window unit takes bit 0 of the inset's ``win_x``        ``chroma``
+``copy_anytime``  the display loads a settings copy as soon as its toggle     ``resets``
+                  arrives
+================  ==========================================================  ==========
+
+Each of the four failed its run in a bench check of a copy of the sources with the fault planted
+(runs P1 to P4 of ``runs/release_2_4.rst``). ``copy_anytime`` first passed every run, and the
+``restartcfg`` check of a reload after ``rst_fab_n`` alone was added for it (run P5). Run L3's
+sign-off runs judged the first 28 faults; the four were added after it and have not yet run in a
+sign-off faults check.
 
 The ECO levels ``echizen_pip_metal_eco`` and ``echizen_pip_1200_metal_eco`` retire. ``eco/eco.mk``
 and its patches stay in the tree outside the build, and their runs (``make metal-eco-bench``,

@@ -113,3 +113,20 @@ fails = "bench:run/test=cfgsweep"
 [[fault]]
 patch = "signoff/faults/discard_missing.patch"
 fails = "bench:run/test=cfgsweep"
+
+# the mends of release 2.4, each undone
+[[fault]]
+patch = "signoff/faults/mark_ignored.patch"
+fails = "bench:run/test=decoders"
+
+[[fault]]
+patch = "signoff/faults/entry_fresh.patch"
+fails = "bench:run/test=seek"
+
+[[fault]]
+patch = "signoff/faults/window_bit0.patch"
+fails = "bench:run/test=chroma"
+
+[[fault]]
+patch = "signoff/faults/copy_anytime.patch"
+fails = "bench:run/test=resets"
