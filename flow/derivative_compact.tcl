@@ -23,11 +23,6 @@ set fp_fifo_west_fraction 0.27
 # released outline.
 set gpl_density 0.74
 
-# pins
-# Each edge keeps the released order: the floorplan stage places each pin at the
-# fraction of its region where the released floorplan has it ('make pin-order').
-set fp_pin_order_file flow/pin_order.tsv
-
 # clock trees
 # The derivative's skew schedule, decided on its own routed path classes
 set skew_schedule_file constraints/clk_core_skew_compact.tcl

@@ -55,6 +55,10 @@ set fp_out_macro_y_fraction 0.30
 set fp_tap_distance 25
 set fp_pin_layer_hor M4
 set fp_pin_layer_ver M5
+# Every level keeps release 2.1's pin order: the floorplan stage places each pin at the
+# fraction of its region where that floorplan has it ('make pin-order'), so that a rebuild
+# of changed RTL moves no pin along its edge.
+set fp_pin_order_file flow/pin_order.tsv
 
 # power grid
 set pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
