@@ -662,3 +662,10 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
      - *ECHIZEN-PIP interface* gives the least lead from the line request's crossing and the pipeline: 8 pair clocks at 1.0 GHz and 7 in the 1.2 GHz grade.
      - a directed simulation of leads 5 to 9 at nine clk_pix phases, outside the bench; no bench run
      - reading
+   * - 87
+     - A rebuild from changed RTL lets the pin placer order each pin region by the new netlist. Run L3's 1.0 GHz layout moved 806 of its 834 pins against release 2.1's floorplan and changed the order in all six regions, so the grades were no longer pin-compatible with release 2.1, while the sign-off runs of both grades passed.
+     - serious
+     - Every level places its pins at release 2.1's places from ``flow/pin_order.tsv`` (commit 2bdbb89), as the derivative did.
+     - the derivative's frozen ``pin_order`` check against the 1.0 GHz level (722 changes in L3); ``make pin-order`` from trial T2's 1.0 GHz floorplan against the committed file
+     - L3 (the failure), T2
+

@@ -3,12 +3,12 @@ ECHIZEN-PIP integration
 
 ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
 
-Release 2.0 is the second revision of the block, and release 2.1 rebuilds it. Both grades are built anew from the sources on the frozen outline, with the pins, ports, straps, clocks and budgets of the earlier releases, and ``make views`` (``make views GRADE=1200``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``). Nothing changes at the ports. The revision takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Release 2.1 adds spare cells for metal-only fixes (see Spare cells) and feeds the register-file gates from clock buffers of their own. Figures measured on the routed layout are those of release 2.1's whole runs of ``make signoff`` and ``make signoff GRADE=1200`` at commit 74b4a34 (runs T to W of the README), except where a figure names another run. Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
+Release 2.0 is the second revision of the block, release 2.1 rebuilds it, and release 2.4 lays out every level anew from sources that carry four mends against *ECHIZEN-PIP interface* and release 2.2's discarded-packet flag. Every level is built on its frozen outline, with the ports, straps, clocks and budgets of the earlier releases, and from commit 2bdbb89 on every level places its pins in release 2.1's order (see Releases). ``make views`` (``make views GRADE=1200``, ``make views DERIVATIVE=compact``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``, ``build/flow_compact/final``). Nothing changes at the ports. Revision 2 takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Release 2.1 adds spare cells for metal-only fixes (see Spare cells) and feeds the register-file gates from clock buffers of their own. The timing tables by mode and corner of the three levels are those of release 2.4's build, run L3 of ``runs/release_2_4.rst``; other figures measured on the routed layout name their release and run, and most are those of release 2.1's whole runs at commit 74b4a34 (runs T to W of ``runs/release_2_1.rst``). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
 
-Pins on the north and south edges are on M5, and those on the east and west edges on M4. Each pin is a 0.024 um wide rectangle that reaches 0.084 um into the die from its edge. The floorplan stage gives each group of ports a region of its edge and places the clock pins by hand. The pin placer then orders the pins inside each region, so the bits of a bus are not in sequence. The LEF view holds the place of every pin.
+Pins on the north and south edges are on M5, and those on the east and west edges on M4. Each pin is a 0.024 um wide rectangle that reaches 0.084 um into the die from its edge. The floorplan stage gives each group of ports a region of its edge and places the clock pins by hand. Inside each region every pin keeps the place and order that release 2.1's pin placer gave it (``flow/pin_order.tsv``, from commit 2bdbb89 on), so the bits of a bus are not in sequence. The LEF view holds the place of every pin.
 
 =====  =================================================  =====  ====================  ====
 edge   ports, west to east or south to north              layer  span (pin centres)    pins
@@ -164,11 +164,11 @@ The block also ignores ``m_axi_rlast`` and counts the beats of each ARID. The in
 Discarded configuration packets
 -------------------------------
 
-The builds of release 2.2 set bit 34 of beat 6 of the status packet when the block has discarded at least one configuration packet since the last packet sent. Your driver reads it to find that settings it sent will never apply, and sends them again. Release 2.1 and earlier builds read the bit as zero. *ECHIZEN-PIP interface*, Status stream, Discarded configuration packets, lists the packets that are discarded, the beat at which a discard counts and the packet that reports it. A packet that writes indexes above ``0x1b`` is whole and does not set the bit.
+Every build from release 2.2 on sets bit 34 of beat 6 of the status packet when the block has discarded at least one configuration packet since the last packet sent. Your driver reads it to find that settings it sent will never apply, and sends them again. Release 2.1 and earlier builds read the bit as zero. *ECHIZEN-PIP interface*, Status stream, Discarded configuration packets, lists the packets that are discarded, the beat at which a discard counts and the packet that reports it. A packet that writes indexes above ``0x1b`` is whole and does not set the bit.
 
 The flag follows the error counts' rule. A discard whose ``tlast`` is accepted in the vsync event's own clk_fab cycle is reported in the packet of the frame that ended at that event, one accepted later in the next packet, and a skipped packet's flag is reported in the next packet sent. ``rst_fab_n`` clears the flag. ``rst_core_n`` and ``rst_pix_n`` alone leave it, and it is reported in the first packet sent after the reset, which can come before the packet that has bit 33 set.
 
-Release 2.2 is a metal-only fix on release 2.1's layout. Every cell, fill included, stays where it is, so the pins, the LEF outline and the base layers are release 2.1's. The hand-off views of release 2.2 come from the ECO layouts (``build/flow/metal_eco/final`` and ``build/flow_1200/metal_eco/final``, written by ``make metal-eco-views`` and ``make metal-eco-views-1200``).
+Release 2.2 carried the flag as a metal-only fix on release 2.1's layout, in the ECO levels ``echizen_pip_metal_eco`` and ``echizen_pip_1200_metal_eco``, and release 2.3's derivative carried it as ordinary logic. From release 2.4 on the flag is in the sources, every level carries it, and the ECO levels retire; their flow (``eco/``) runs at commit e9a149a.
 
 Scan
 ----
@@ -273,151 +273,77 @@ The port paths do not pass through a macro, so the Liberty views' port timing re
 Timing by mode and corner
 -------------------------
 
-The figures below are the sign-off timing of release 2.1, the sign-off run in the whole run of ``make signoff`` at commit 74b4a34 (run T of the README), at each corner with its own parasitics. ``make signoff`` writes the table with ``scripts/timing_table.py`` into ``build/flow/own/timing_table.rst``, and this one is that file of run T. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
+The figures below are the sign-off timing of release 2.4, the sign-off run of ``echizen_pip`` in run L3 of ``runs/release_2_4.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit b6cf10d), at each corner with its own parasitics. ``make signoff`` writes the table with ``scripts/timing_table.py`` into ``build/flow/own/timing_table.rst``, and this one is that file of run L3. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +42.7           0    0        +38.9          0    0
-func   SS      clk_fab     +185.4          0    0        +38.9          0    0
-func   SS      clk_pix     +1702.5         0    0        +44.3          0    0
-func   SS      path delay  +311.6          0    0        -              -    -
-func   TT      clk_core    +313.5          0    0        +25.1          0    0
-func   TT      clk_fab     +331.9          0    0        +25.1          0    0
-func   TT      clk_pix     +1777.1         0    0        +29.0          0    0
-func   TT      path delay  +381.0          0    0        -              -    -
-func   FF      clk_core    +458.1          0    0        +16.2          0    0
-func   FF      clk_fab     +394.7          0    0        +14.4          0    0
-func   FF      clk_pix     +1819.0         0    0        +17.6          0    0
-func   FF      path delay  +411.2          0    0        -              -    -
-shift  SS      scan_clk    +6259.6         0    0        +38.9          0    0
-shift  TT      scan_clk    +6379.5         0    0        +25.1          0    0
-shift  FF      scan_clk    +6442.1         0    0        +14.4          0    0
+func   SS      clk_core    +39.6           0    0        +37.4          0    0
+func   SS      clk_fab     +83.7           0    0        +38.3          0    0
+func   SS      clk_pix     +1666.1         0    0        +53.0          0    0
+func   SS      path delay  +202.2          0    0        -              -    -
+func   TT      clk_core    +305.3          0    0        +24.7          0    0
+func   TT      clk_fab     +257.5          0    0        +24.0          0    0
+func   TT      clk_pix     +1748.8         0    0        +32.2          0    0
+func   TT      path delay  +397.9          0    0        -              -    -
+func   FF      clk_core    +448.9          0    0        +16.0          0    0
+func   FF      clk_fab     +338.8          0    0        +13.5          0    0
+func   FF      clk_pix     +1795.2         0    0        +17.4          0    0
+func   FF      path delay  +422.2          0    0        -              -    -
+shift  SS      scan_clk    +6133.9         0    0        +37.4          0    0
+shift  TT      scan_clk    +6303.7         0    0        +24.0          0    0
+shift  FF      scan_clk    +6384.7         0    0        +14.9          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[129]$_DFF_P_ to u_rgb2ycc.red_products[0][19]$_DFF_P_, +42.7 ps
+func, setup at SS: u_window.ci[1]$_DFF_P_ to u_blend.inset_color_1[1][9]$_DFF_P_, +39.6 ps
 
-func, hold at FF: u_axi.fifo_wr_data[44]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.4 ps
+func, hold at FF: m_axi_rdata[172] to u_axi.fifo_wr_data[172]$_DFF_P_, +13.5 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6259.6 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6133.9 ps
 
-shift, hold at FF: u_axi.fifo_wr_data[44]$_DFF_P_ to u_fifo_inset.g_bank[0].u_ram.u_macro, +14.4 ps
+shift, hold at FF: m_axi_rdata[172] to u_axi.fifo_wr_data[172]$_DFF_P_, +14.9 ps
 
-The worst path of each mode, from the same reports:
-
-.. code-block:: text
-
-   func, setup at SS
-   Startpoint: u_cfg.core_cfg[129]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: u_rgb2ycc.red_products[0][19]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: clk_core
-                                           1.0958   data arrival time
-                                           1.1385   data required time
-                                           0.0427   slack (MET)
-
-   func, hold at FF
-   Startpoint: u_axi.fifo_wr_data[44]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
-   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by clk_fab)
-   Path Group: clk_fab
-                                           0.1971   data arrival time
-                                           0.1827   data required time
-                                           0.0144   slack (MET)
-
-   shift, setup at SS
-   Startpoint: m_axi_arready (input port clocked by scan_clk)
-   Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Path Group: scan_clk
-                                           3.5880   data arrival time
-                                           9.8475   data required time
-                                           6.2596   slack (MET)
-
-   shift, hold at FF
-   Startpoint: u_axi.fifo_wr_data[44]$_DFF_P_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Endpoint: u_fifo_inset.g_bank[0].u_ram.u_macro (rising edge-triggered flip-flop clocked by scan_clk)
-   Path Group: scan_clk
-                                           0.1971   data arrival time
-                                           0.1827   data required time
-                                           0.0144   slack (MET)
-
-The setup path of ``func`` runs from the graphics plane's settings into the colour converter's products. The hold path of both modes is the write data of a fetch-FIFO bank. The enables of the clock gates have their own path classes (*ECHIZEN-PIP specification*, Clock gating and power).
+The timing reports of each check stand in ``build/signoff/echizen_pip/timing``. The enables of the clock gates have their own path classes (*ECHIZEN-PIP specification*, Clock gating and power).
 
 The 1.2 GHz grade
 -----------------
 
 The 1.2 GHz grade is the same block, with the same RTL, outline, pins, straps and macros, laid out for ``clk_core`` at 1200 MHz (833.3 ps, setup uncertainty 25 ps). ``clk_fab``, ``clk_pix``, ``scan_clk``, the port budgets and the reset lengths are those of the 1.0 GHz grade, and the sections above apply to it but for the figures below. Its level is ``echizen_pip_1200``, and ``make views GRADE=1200`` writes its hand-off views into ``build/flow_1200/final/`` under the same file names. ``make check-views GRADE=1200`` checks them as above. In its SDC views the bounds that derive from the ``clk_core`` period are 833.3 ps (the crossings bounded to ``clk_core``, the test pins and the scan outputs) and 416.7 ps (``rst_core_n``). The two grades' views are not interchangeable, because synthesis and layout differ.
 
-Figures in this section come from release 2.1's whole run of ``make signoff GRADE=1200`` at commit 74b4a34, built from a clean checkout (run V of the README), and its own checks (run W).
+The timing table in this section comes from release 2.4's run L3. The other figures come from release 2.1's whole run of ``make signoff GRADE=1200`` at commit 74b4a34, built from a clean checkout (run V), and its own checks (run W).
 
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing at each corner with its own parasitics, in ps: the file ``build/flow_1200/own/timing_table.rst`` that ``make signoff GRADE=1200`` wrote with ``scripts/timing_table.py`` from run V's timing reports. No endpoint fails, so every TNS is zero.
+The sign-off timing at each corner with its own parasitics, in ps: the file ``build/flow_1200/own/timing_table.rst`` that ``make signoff`` wrote with ``scripts/timing_table.py`` from the timing reports of the sign-off run of ``echizen_pip_1200`` in run L3 of ``runs/release_2_4.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit b6cf10d). No endpoint fails, so every TNS is zero.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +35.9           0    0        +37.3          0    0
-func   SS      clk_fab     +111.4          0    0        +37.2          0    0
-func   SS      clk_pix     +1654.2         0    0        +56.7          0    0
+func   SS      clk_core    +46.4           0    0        +35.6          0    0
+func   SS      clk_fab     +111.3          0    0        +36.8          0    0
+func   SS      clk_pix     +1684.3         0    0        +54.5          0    0
 func   SS      path delay  +158.2          0    0        -              -    -
-func   TT      clk_core    +245.6          0    0        +24.0          0    0
-func   TT      clk_fab     +261.4          0    0        +24.5          0    0
-func   TT      clk_pix     +1746.0         0    0        +32.3          0    0
-func   TT      path delay  +311.5          0    0        -              -    -
-func   FF      clk_core    +355.8          0    0        +15.7          0    0
-func   FF      clk_fab     +340.2          0    0        +13.4          0    0
-func   FF      clk_pix     +1796.8         0    0        +17.0          0    0
-func   FF      path delay  +337.9          0    0        -              -    -
-shift  SS      scan_clk    +6159.2         0    0        +37.2          0    0
-shift  TT      scan_clk    +6309.5         0    0        +24.0          0    0
-shift  FF      scan_clk    +6388.2         0    0        +12.8          0    0
+func   TT      clk_core    +263.2          0    0        +23.0          0    0
+func   TT      clk_fab     +264.9          0    0        +23.4          0    0
+func   TT      clk_pix     +1763.2         0    0        +32.5          0    0
+func   TT      path delay  +289.7          0    0        -              -    -
+func   FF      clk_core    +373.4          0    0        +15.7          0    0
+func   FF      clk_fab     +346.2          0    0        +15.6          0    0
+func   FF      clk_pix     +1807.8         0    0        +17.3          0    0
+func   FF      path delay  +322.8          0    0        -              -    -
+shift  SS      scan_clk    +6159.1         0    0        +35.6          0    0
+shift  TT      scan_clk    +6311.5         0    0        +23.0          0    0
+shift  FF      scan_clk    +6392.6         0    0        +15.6          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[182]$_DFF_P_ to u_window.co[8]$_DFF_P_, +35.9 ps
+func, setup at SS: u_unpack_gfx.gfx_px[25]$_DFFE_PP_ to u_rgb2ycc.offset_products[1][17]$_DFF_P_, +46.4 ps
 
-func, hold at FF: m_axi_rdata[201] to u_axi.fifo_wr_data[201]$_DFF_P_, +13.4 ps
+func, hold at FF: u_fifo_inset.wr_gray[7]$_SDFFE_PP0P_ to u_axi.fifo_wr_data[137]$_DFF_P_, +15.6 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6159.2 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6159.1 ps
 
-shift, hold at FF: dec1_push_base[11] to u_dec1.push_base[11]$_DFFE_PP_, +12.8 ps
-
-The worst path of each mode, from the same reports:
-
-.. code-block:: text
-
-   func, setup at SS
-   Startpoint: u_cfg.core_cfg[182]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Endpoint: u_window.co[8]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_core)
-   Path Group: clk_core
-                                           0.9171   data arrival time
-                                           0.9530   data required time
-                                           0.0359   slack (MET)
-
-   func, hold at FF
-   Startpoint: m_axi_rdata[201] (input port clocked by clk_fab)
-   Endpoint: u_axi.fifo_wr_data[201]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk_fab)
-   Path Group: clk_fab
-                                           0.1460   data arrival time
-                                           0.1327   data required time
-                                           0.0134   slack (MET)
-
-   shift, setup at SS
-   Startpoint: m_axi_arready (input port clocked by scan_clk)
-   Endpoint: u_axi.owed_zero$_SDFF_PP1_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Path Group: scan_clk
-                                           3.6692   data arrival time
-                                           9.8284   data required time
-                                           6.1592   slack (MET)
-
-   shift, hold at FF
-   Startpoint: dec1_push_base[11] (input port clocked by scan_clk)
-   Endpoint: u_dec1.push_base[11]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by scan_clk)
-   Path Group: scan_clk
-                                           0.1416   data arrival time
-                                           0.1288   data required time
-                                           0.0128   slack (MET)
-
-The worst setup path of ``func`` runs from the inset settings into the window's outer coverage. The worst hold path of ``func`` runs from an AXI read-data input into its capture register, and that of ``shift`` from a decoder input into its port register.
+shift, hold at FF: u_fifo_inset.wr_gray[7]$_SDFFE_PP0P_ to u_axi.fifo_wr_data[137]$_DFF_P_, +15.6 ps
 
 Clocks
 ~~~~~~
@@ -447,7 +373,7 @@ The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 
 Measured timing and power
 -------------------------
 
-The figures of release 2.1 come from the whole runs of ``make signoff`` and ``make signoff GRADE=1200``, both with ``--record`` and from one clean checkout of commit 74b4a34: the sign-off runs (runs T and V) and the own checks of the same runs (runs U and W). Runs X and Y are ``signoff run --release`` of the two configurations on that build (``runs/release_2_1.rst``). Release 2.0's figures are those of runs N to Q at commit 33113ec (``runs/release_2_0.rst``). Paths through the register files, power and IR drop rest on the kit's typical-only register-file views and are estimates (see Estimates).
+Release 2.4's figures of the three levels, from run L3, are in the README's targets table and in ``runs/release_2_4.rst``. The figures of release 2.1 come from the whole runs of ``make signoff`` and ``make signoff GRADE=1200``, both with ``--record`` and from one clean checkout of commit 74b4a34: the sign-off runs (runs T and V) and the own checks of the same runs (runs U and W). Runs X and Y are ``signoff run --release`` of the two configurations on that build (``runs/release_2_1.rst``). Release 2.0's figures are those of runs N to Q at commit 33113ec (``runs/release_2_0.rst``). Paths through the register files, power and IR drop rest on the kit's typical-only register-file views and are estimates (see Estimates).
 
 Targets of the 1.0 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,7 +495,7 @@ Release 2.0's tables, which ``scripts/timing_table.py`` wrote again from the tim
 Release 2.2 timing
 ------------------
 
-Release 2.2's ECO levels were timed by the sign-off runs Z1 and Z2 of ``runs/release_2_2.rst``, on
+The ECO levels retired in release 2.4; their tables stand here as release 2.2's record. Release 2.2's ECO levels were timed by the sign-off runs Z1 and Z2 of ``runs/release_2_2.rst``, on
 the ECO layouts. ``make metal-eco-signoff-run`` writes each table into the ECO folder's
 ``own/timing_table.rst``. The chain script copied them out after each run, and they stand here whole.
 
@@ -642,7 +568,7 @@ shift, hold at FF: dec1_push_base[11] to u_dec1.push_base[11]$_DFFE_PP_, +12.8 p
 The compact derivative
 ----------------------
 
-Level ``echizen_pip_compact`` is release 2.2's function, the discarded-packet flag as ordinary logic,
+Level ``echizen_pip_compact`` is the block's function, the discarded-packet flag included,
 at 1.0 GHz in a die of 185.922 x 95.310 um (17,720.2 um2) instead of 199.098 x 101.790 um. Its ports,
 budgets, clocks, resets, modes, test pins and hand-off views are those of the 1.0 GHz grade, and so is
 every limit; its starting utilization is 62% instead of 54%. ``make views DERIVATIVE=compact`` writes its
@@ -728,41 +654,55 @@ and the clock slew, each well inside its limit.
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing of the derivative, the sign-off run in the whole run of ``make signoff
-DERIVATIVE=compact`` at commit 4843382 (run R1), at each corner with its own parasitics, from the
-timing table that ``make signoff`` writes into ``build/flow_compact/own/timing_table.rst``. Every path
-meets its check. Paths through the register files are estimates, as for the released grades.
+The sign-off timing of the derivative, the sign-off run of ``echizen_pip_compact`` in run L3 of ``runs/release_2_4.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit b6cf10d), at each corner with its own parasitics, from the timing table that ``make signoff`` writes into ``build/flow_compact/own/timing_table.rst``. Every path meets its check. Paths through the register files are estimates, as for the grades.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +55.8           0    0        +37.3          0    0
-func   SS      clk_fab     +105.5          0    0        +39.0          0    0
-func   SS      clk_pix     +1654.1         0    0        +43.6          0    0
-func   SS      path delay  +206.8          0    0        -              -    -
-func   TT      clk_core    +315.3          0    0        +24.4          0    0
-func   TT      clk_fab     +267.7          0    0        +25.5          0    0
-func   TT      clk_pix     +1745.3         0    0        +27.3          0    0
-func   TT      path delay  +382.9          0    0        -              -    -
-func   FF      clk_core    +454.8          0    0        +15.9          0    0
-func   FF      clk_fab     +355.6          0    0        +14.1          0    0
-func   FF      clk_pix     +1794.3         0    0        +16.2          0    0
-func   FF      path delay  +413.5          0    0        -              -    -
-shift  SS      scan_clk    +6154.8         0    0        +37.3          0    0
-shift  TT      scan_clk    +6315.3         0    0        +24.4          0    0
-shift  FF      scan_clk    +6403.6         0    0        +14.1          0    0
+func   SS      clk_core    +38.4           0    0        +37.2          0    0
+func   SS      clk_fab     +76.3           0    0        +37.8          0    0
+func   SS      clk_pix     +1683.4         0    0        +47.3          0    0
+func   SS      path delay  +200.0          0    0        -              -    -
+func   TT      clk_core    +309.6          0    0        +24.1          0    0
+func   TT      clk_fab     +244.1          0    0        +24.9          0    0
+func   TT      clk_pix     +1758.6         0    0        +31.9          0    0
+func   TT      path delay  +395.3          0    0        -              -    -
+func   FF      clk_core    +455.1          0    0        +15.6          0    0
+func   FF      clk_fab     +329.8          0    0        +13.8          0    0
+func   FF      clk_pix     +1801.8         0    0        +18.2          0    0
+func   FF      path delay  +419.9          0    0        -              -    -
+shift  SS      scan_clk    +6122.0         0    0        +37.2          0    0
+shift  TT      scan_clk    +6290.2         0    0        +24.1          0    0
+shift  FF      scan_clk    +6375.8         0    0        +12.1          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[181]$_DFF_P_ to u_window.ci[3]$_DFF_P_, +55.8 ps
+func, setup at SS: u_unpack_gfx.gfx_px[20]$_DFFE_PP_ to u_rgb2ycc.red_products[0][19]$_DFF_P_, +38.4 ps
 
-func, hold at FF: u_axi.fifo_wr_data[64]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.1 ps
+func, hold at FF: u_axi.fifo_wr_data[166]$_DFF_P_ to u_fifo_gfx.g_bank[2].u_ram.u_macro, +13.8 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6154.8 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6122.0 ps
 
-shift, hold at FF: u_axi.fifo_wr_data[64]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.1 ps
+shift, hold at FF: dec1_push_ts[20] to u_dec1.push_ts[20]$_DFFE_PP_, +12.1 ps
 
 Releases
 --------
+
+Release 2.4 is not made. Its sources mend four faults against *ECHIZEN-PIP interface*: each frame's
+reads start at the frame's own first beat in the fetch FIFOs, a push counts at a vsync event only if
+its ``push_ack`` rises before the edge that ends the event's cycle, the window unit ignores bit 0 of
+the inset's ``win_x`` and ``win_w``, and the display loads its settings copy only in vertical
+blanking, apart from the core's copy, also while a restart lasts. The discarded-packet flag is in
+the sources, every level is laid out anew from them (``echizen_pip``, ``echizen_pip_1200`` and
+``echizen_pip_compact``), and the metal ECO levels retire. The interface's figures hold: at most
+8,300,000 active cycles a 3840x2160 frame (8,298,720 in the workload) and 13 cycles from read address
+to the output FIFO. One ``make signoff`` from one clean checkout of commit b6cf10d (run L3,
+``runs/release_2_4.rst``) signed off both grades, but the derivative's frozen check found 722
+changes of pin order against the 1.0 GHz level: the grades placed their pins with the pin placer,
+which orders each region by the netlist, and against release 2.1's floorplan the 1.0 GHz layout of
+L3 moved 806 of its 834 pins and changed the order in all six regions. Those layouts are therefore
+not pin-compatible with release 2.1, and their views are not for hand-off. From commit 2bdbb89 every
+level places its pins at release 2.1's places from ``flow/pin_order.tsv``, as the derivative did;
+trial T2 laid out both grades that way, and the whole build with it has not been run yet.
 
 Release 2.3, commit 4843382, adds the compact derivative ``echizen_pip_compact`` (see The compact
 derivative), built from one clean checkout of that commit by ``make signoff DERIVATIVE=compact`` with

@@ -855,7 +855,7 @@ The pins stay on the released edges and layers, in the released order along each
 are shorter, so each pin region is that of the floorplan section, computed from the derivative's
 core and bank row (``io_pin_regions`` in ``flow/common.tcl``). ``flow/pin_order.tsv``, which ``make
 pin-order`` writes from the released 1.0 GHz floorplan, gives each pin its place in its region as a
-fraction from the region's first to its last coordinate. The derivative's floorplan stage puts each
+fraction from the region's first to its last coordinate. The floorplan stage of every level puts each
 pin at that fraction of its own region, on the nearest track that keeps the released order and the
 pin placer's spacing of 0.096 um, and stops if a region's pins do not fit. The clock pins are placed by
 hand as in the released floorplan. The derivative's sign-off configuration keeps ``pin_order`` in a

@@ -893,6 +893,24 @@ Each of the four failed its run in a bench check of a copy of the sources with t
 sign-off runs judged the first 28 faults; the four were added after it and have not yet run in a
 sign-off faults check.
 
+In run L3 the mutant checks of both grades caught 27 of 30 mutants over all modules (90%, three
+others proved equivalent) and 17 of 20 in control logic (85%), within the bars of 85% and 70%. Four
+of the six survivors are the four above (the Cb sum's bit 3, ``pending`` in ``pix_issue``, the core
+copy's reset term and bit 21 of the pixel counter). Two are new, and no run has been written for
+them:
+
+========== ===================================================================================
+module     surviving mutant and what a run would need
+========== ===================================================================================
+fetch_fifo ``frame_mark`` stuck at 1 where ``mark_ptr`` loads, so ``mark_ptr`` follows the write
+           pointer every cycle. The core takes ``mark_ptr`` two or three clk_core cycles after
+           the mark's toggle; by reasoning, not measured, the bench's memory returns the frame's
+           first beat later than that, so the pointer taken is still the frame's first entry. A
+           run would need read data within about two clk_fab cycles of the burst's address.
+cfg_regs   ``!core_run_sync`` stuck at 0 in the logic of ``hold_cause``. Not analysed.
+========== ===================================================================================
+
+
 The ECO levels ``echizen_pip_metal_eco`` and ``echizen_pip_1200_metal_eco`` retire. ``eco/eco.mk``
 and its patches stay in the tree outside the build, and their runs (``make metal-eco-bench``,
 ``make metal-eco-early``, ``make metal-eco-signoff`` and their ``-1200`` forms, on the patched copy
