@@ -1,23 +1,308 @@
 Release 2.4
 ===========
 
-Release 2.4 is the hand-off regression: one ``make signoff`` rebuilds all five levels from one
-clean checkout, side by side, and each of the five configurations then passes ``signoff run
---release``. Plain ``make signoff`` (``flow/levels.mk``) now does this. It checks free space and
-memory, empties every level's folders, makes the patched copy once, and runs the levels as a make
-graph in ``build/levels``, each node on cores of its own with four layout threads and the sign-off
-command's ``-j`` to match. ``scripts/level_summary.py`` then prints one line a level and fails
-when a level failed, missed an own item or lacks its misses in ``signoff/pending``, or, after a
-build with ``--record``, when a level's rows in ``runs/signoff.csv`` differ from its run's figures
-(added after L1, in commit 66b9f6a).
+Release 2.4 mends four faults of the RTL against *ECHIZEN-PIP interface*, each shown at the ports
+with legal input, and lays out every level anew from the mended sources, with the discarded-packet
+flag folded into them. The levels are ``echizen_pip`` (1.0 GHz), ``echizen_pip_1200`` and the compact
+derivative ``echizen_pip_compact``; the metal ECO levels of release 2.2 retire, since a logic fix of
+a made layout goes into its spares alone. Plain ``make signoff`` builds and signs off the three
+levels side by side from one clean checkout.
 
-The release is not made yet. Its first build, run L1, rebuilt every level, and four of the five
-signed off, but the 1.0 GHz ECO level's sign-off run was killed when the machine ran out of
-memory. This record gives that build, its cause and fix, and the CI runs. The release build
-itself is to be run again from a clean checkout of the fixed commit.
+The release is not made. Its build, run L3, signed off both grades, but the derivative's frozen
+check showed that the grades' pins had moved against release 2.1; commit 2bdbb89 places every
+level's pins from release 2.1's floorplan (trial T2), and the build with it is still to run. The
+earlier builds of this release's work, L1 and L2 of commits 8d9c5f1 and 8b2bd2f, rebuilt the five
+levels of the unmended sources and are kept at the end.
+
+The four faults
+---------------
+
+=====  =================================================  ==========================================  ===========
+fault  case at the ports                                  mend (commit)                               bench phase
+=====  =================================================  ==========================================  ===========
+1      after a timing change whose next vsync event       at ``frame_go`` each fetch engine waits     ``modechange``
+       comes with no active line, or a change to a        for the last frame's owed beats, marks the  (run
+       taller mode, every later frame showed the          frame's first entry and sends it across on  ``decoders``)
+       previous frame's pixels                            a toggle; the pixel issue starts the
+                                                          frame's first line there (10ce709)
+2      a push whose ``push_ack`` rose at the third or     the table keeps the entries written before  ``pushedge``
+       fourth clk_fab edge after the event's clk_pix      the event's own cycle and flushes or        (run ``seek``)
+       edge was flushed and could be selected at that     selects only those (0106795)
+       event
+3      an odd inset ``win_x`` or ``win_w`` moved the      the window unit clears bit 0 of both        ``oddwin``
+       border and corners by a column                     (e50dde7)                                   (run ``chroma``)
+4      settings applied during ``rst_core_n`` reached     one copy toggle a domain; the display       ``restartcfg``
+       the display when the restart ended, and the        loads its copy in vertical blanking         (run ``resets``)
+       restart's reload landed in an active line          (c72609f)
+=====  =================================================  ==========================================  ===========
+
+The design check allows twelve bench runs, and the bench has twelve, so each phase runs at the end
+of a run (commit 77b16ca) and alone as ``+test=NAME`` at the rated clocks.
+
+- Run B1, the bench check on commit e9a149a with the phases, on the sources and on the patched copy
+  of the ECO levels: the four host runs failed, the other eight passed. Excerpts::
+
+    decoders: BENCH ERROR pair 0 line 0 of frame 34 is 9014f5ced939a54, expected 46ebc6e23f7956e
+    seek:     BENCH ERROR pushedge: push_ack at clk_fab edge 3, in or after the event's cycle, yet the block released the entry at the event
+    chroma:   BENCH ERROR pair 5 line 1 of frame 30 is 6f0689618213e25, expected 71c8398da71aa4c
+    resets:   BENCH ERROR restartcfg: pixels ff40100ffd00403 in the reset, expected the new fill colour 00300801
+
+  The ``pushedge`` sweep showed pushes acknowledged at the third or fourth edge released by the
+  flush and those at the fifth or later kept. The host runs failed with seeds 2 and 3 too.
+- Run B2, the same on the mended RTL: 12 of 12 runs passed (17 of 17 items) on the sources and on the
+  patched copy; the four host runs also passed with seeds 2 to 5. The phases took about 2.1 s
+  (``modechange``), 8.5 s (``pushedge``), 1.6 s (``oddwin``) and 1.6 s (``restartcfg``) alone in
+  Verilator, and the twelve runs 63 s against 46 s before.
+
+What the phases do not check: the frame of a mode change itself, the main and inset FIFOs in a mode
+change, a push step that meets a close clock crossing, odd windows of the main and graphics planes,
+a restart's reload that brings other settings than the copy, and the reset totals after ``rst_fab_n``
+alone. ``restartcfg`` allows one or two status packets to be skipped during a 10 us core reset,
+which the interface does not allow; that is open (*ECHIZEN-PIP design review*, row 84).
+
+At the 1.0 GHz grade the mended RTL synthesized to 44,672 cells and 11,322 registers in 10,175.0 um2,
+against 44,967, 11,225 and 10,180.9 at e9a149a, without the flag. The workload frame keeps 8,298,720
+active cycles, and the read address to the output FIFO keeps 13 cycles.
+
+The flag in the sources
+-----------------------
+
+Commit 3209e8f applies the flag's patches of ``eco/`` to ``rtl/``, ``tb/``, ``model/`` and ``bench/``
+with no fuzz, so the sources equal the patched copy that the ECO levels and the derivative read. The
+faults file of every level holds 28 faults: the level's 18, taken from their copies retargeted to
+the patched copy, and the flag's 10, each with its paths moved to ``rtl/``; each applies with no
+offset or fuzz. ``eco/`` stays in the tree outside the build and CI; its flow runs at commit
+e9a149a. On this machine its changed-points step ended undecided there, twice (no relation between
+the registers found), where it had listed the flag's points in release 2.2 and in L1.
+
+Trial T1
+--------
+
+T1 laid out the three levels from the mended sources with the flag folded in, at four layout
+threads, side by side, and ran a partial sign-off of the 1.0 GHz level. Its tree had the layout
+sources of commit 9417a23 (RTL, constraints and flow) but not yet the bench phases.
+
+==========================  =============  ================  ================  =====================
+level                       cores, time    setup SS (func)   hold FF (func)    final DEF sha256
+==========================  =============  ================  ================  =====================
+``echizen_pip``             4, 506 s       +33.9 ps          +15.3 ps          ``c8f576a6...``
+``echizen_pip_1200``        3, 573 s       +40.0 ps          +16.0 ps          ``ff65acfd...``
+``echizen_pip_compact``     3, 554 s       +30.4 ps          +15.0 ps          ``b4c3c942...``
+==========================  =============  ================  ================  =====================
+
+The figures are the layout tool's, after the routed repair. Each router left 0 violations.
+``runs/final_def.sha256`` takes the three checksums as the reference of later rebuilds. The partial
+sign-off of ``echizen_pip`` passed design, size, structure, equiv, crossings (with the new toggles
+and pointers of the copies and the frame marks listed), parasitics, electrical, slack, corners and
+rtl; it was stopped before clocks, sdc, constrained and exceptions ended, to free the cores for L3.
+
+Faults that undo the mends
+--------------------------
+
+Each probe is the bench check (``signoff run --only bench``) of a clone of the sources with one
+planted fault that undoes a mend, at commit b6cf10d's bench for P1 to P4 and with the extended
+``restartcfg`` for P5:
+
+=====  ================  ======================================  ==================================
+run    fault             result                                  failing run and line
+=====  ================  ======================================  ==================================
+P1     ``mark_ignored``  FAIL, 16 of 17 items                    ``decoders``: pair 0 line 0 of
+                                                                 frame 34 is 9014f5ced939a54,
+                                                                 expected 46ebc6e23f7956e
+P2     ``entry_fresh``   FAIL, 16 of 17 items                    ``seek``: decoder 0 release of
+                                                                 002c017f60 that no vsync event
+                                                                 called for
+P3     ``window_bit0``   FAIL, 16 of 17 items                    ``chroma``: pair 5 line 1 of frame
+                                                                 30 is 6f0689618213e25, expected
+                                                                 71c8398da71aa4c
+P4     ``copy_anytime``  PASS, 17 of 17 items: every run passed  none
+P5     ``copy_anytime``  FAIL, 16 of 17 items                    ``resets``: the display left the
+                                                                 70x14 timing at pair clock 40 of
+                                                                 active line 3
+=====  ================  ======================================  ==================================
+
+P4 showed that no run checked where a display copy lands. ``restartcfg`` then gained three
+``rst_fab_n`` alone, each asserted at pair clock 20 of active line 2 of a 70x14 mode: the frame in
+progress must keep its timing to the end of its eight active lines, the line in progress must run
+40 active pairs, and the reset totals (2200 pair clocks a line, 1920 active pairs) must follow within
+two frames. With the fault the display left the mode in active line 3 (P5); on the clean sources
+the bench passed 17 of 17 items at both grades (run B3), with the reset totals starting at pair
+clock 1 or 5 of line 8, the first blanking line. Run ``resets`` simulates 316 us instead of 175 us.
+The four faults are in ``signoff/echizen_pip.faults.toml`` from commit 9a9aa86, after L3's commit.
+
+Run L3
+------
+
+L3 is ``make signoff SIGNOFF_RUN_ARGS=--record`` from one clean checkout of commit b6cf10d in the
+machine's cache folder, beside the locked limits, started by a script that recorded the commit, the
+status and the free space, with a monitor of free space and memory every 30 s. ``make signoff``
+found 112 GB free and 42 GB of memory available, and ran two sign-off runs at a time: the 1.0 GHz
+chain on cores 0 to 8 (its layout, its sign-off, then the derivative's sign-off) and the 1.2 GHz
+chain on cores 9 to 14 (the derivative's layout beside the 1.2 GHz level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - node
+     - cores
+     - ended
+     - exit
+     - result
+   * - 1.0 GHz layout
+     - 0-8
+     - 23:31:09
+     - 0
+     - views written
+   * - ``echizen_pip``
+     - 0-8
+     - 01:03:32
+     - 0
+     - SIGNOFF PASS, 29 passed; own 88 of 88
+   * - ``echizen_pip_1200``
+     - 9-14
+     - 01:52:40
+     - 0
+     - SIGNOFF PASS, 29 passed; own 88 of 88
+   * - derivative layout
+     - 9-14
+     - 23:31:35
+     - 0
+     - views written
+   * - ``echizen_pip_compact``
+     - 0-8
+     - 02:46:54
+     - 2
+     - SIGNOFF FAIL, 29 passed; own 88 of 88
+
+``make signoff`` started at 23:22:59 UTC. Its summary::
+
+    signoff: level, verdict, checks passed, own items met, exit status, final DEF
+    signoff: echizen_pip: SIGNOFF PASS, 29 of 34 checks passed, own items 88 of 88 met, exit status 0, final DEF sha256 c8f576a691a91da1, equals the reference
+    signoff: echizen_pip_1200: SIGNOFF PASS, 29 of 34 checks passed, own items 88 of 88 met, exit status 0, final DEF sha256 ff65acfd26228279, equals the reference
+    signoff: echizen_pip_compact: SIGNOFF FAIL, 29 of 34 checks passed, own items 88 of 88 met, exit status 2, final DEF sha256 b4c3c9423f7242e1, equals the reference
+    signoff:   echizen_pip_compact: exit status 2
+    signoff:   echizen_pip_compact: SIGNOFF FAIL
+    signoff: 1 of 3 levels not signed off: echizen_pip_compact
+
+The grades' runs left frozen, antenna, rebuilt, levels and record not applicable. The derivative's
+left antenna, rebuilt, levels and record, and failed frozen::
+
+    FAIL  frozen       0 of 1 items passed, 308 s
+            fail pin_order: 722 changes: dec0_push_base[0] (was left edge after dec0_rel_base[24], is left edge after dec0_rel_base[0]), ... and 717 more
+
+``make pin-order`` on L3's 1.0 GHz floorplan, against the committed ``flow/pin_order.tsv`` of
+release 2.1's floorplan, found 806 of 834 pins at other places and the order changed in all six
+regions. The grades place their pins with the pin placer, which orders each region by the netlist,
+and the mended netlist moved them; the derivative places them from the committed file. Both grades'
+sign-off runs passed, since no check of theirs keeps the pins. ``signoff/pending`` stayed absent,
+since no own item missed. ``make signoff`` exited 2.
+
+The 1.0 GHz chain's nodes took 8, 92 and 103 min and the 1.2 GHz level 149 min, against about
+45 min a level in L1. The gate-level check took 4,495 s at 1.2 GHz. The bench runs take 61 s of
+simulation against 46 s before the phases, and the probe and bench runs P1 to P5 and B3 shared
+cores 11 to 14 with the 1.2 GHz chain. The least memory available was 16.3 GB and the least free
+space 74 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - final DEF sha256
+     - against trial T1
+   * - ``echizen_pip``
+     - ``c8f576a691a91da1``
+     - equal
+   * - ``echizen_pip_1200``
+     - ``ff65acfd26228279``
+     - equal
+   * - ``echizen_pip_compact``
+     - ``b4c3c9423f7242e1``
+     - equal
+
+The figures of the three levels, from their sign-off reports and own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``echizen_pip``
+     - ``echizen_pip_1200``
+     - ``echizen_pip_compact``
+   * - setup SS func / shift
+     - +39.6 ps / 6.13 ns
+     - +46.4 ps / 6.16 ns
+     - +38.4 ps / 6.12 ns
+   * - hold, worst
+     - +13.5 ps (FF)
+     - +15.6 ps (FF)
+     - +12.1 ps (FF)
+   * - power, IR drop VDD / VSS
+     - 47.1 mW, 1.03% / 0.97%
+     - 48.5 mW, 1.03% / 0.97%
+     - 46.7 mW, 1.06% / 0.98%
+   * - placed cells, synthesized
+     - 53,732, 44,852
+     - 55,644, 45,883
+     - 53,559, 44,852
+   * - cell area, utilization
+     - 8,239.3 um2, 62.7%
+     - 8,459.0 um2, 63.8%
+     - 8,241.7 um2, 72.0%
+   * - wire length, vias
+     - 307,371 um, 488,352
+     - 318,906 um, 498,745
+     - 301,241 um, 493,445
+   * - whole frame
+     - 141 s
+     - 139 s
+     - 185 s
+
+Trial T2
+--------
+
+T2 laid out both grades with commit 2bdbb89's pin placement, at four layout threads, on cores 0 to 3
+and 4 to 7. ``make pin-order`` on its 1.0 GHz floorplan rewrote ``flow/pin_order.tsv`` byte for byte:
+0 of 834 pins moved, and every region keeps its order. ``make early`` of both grades on T2's
+placements ended SIGNOFF PARTIAL with lock, placement, exceptions, sdc and constrained passed, and
+``make check-placement`` of the 1.0 GHz grade met every placement and scan target.
+
+==========================  ===========  ================  ================  =====================
+level                       time         setup SS (func)   hold FF           final DEF sha256
+==========================  ===========  ================  ================  =====================
+``echizen_pip``             647 s        +28.4 ps          +15.1 ps          ``5c14253c...``
+``echizen_pip_1200``        619 s        +49.4 ps          +15.0 ps          ``2e7dc654...``
+==========================  ===========  ================  ================  =====================
+
+The figures are the layout tool's after the routed repair; each router left 0 violations.
+``runs/final_def.sha256`` takes these two checksums for the grades and keeps T1's for the derivative.
+
+CI5
+---
+
+CI5 is ``make ci`` of commit 9a9aa86 from a clean clone with an empty ``HOME``, started when the
+1.2 GHz chain of L3 ended, with the step table moved onto cores 9 to 14 (the two benches one after
+the other on all six, each placement chain on one) beside the derivative's sign-off on cores 0 to 8.
+It passed 14 of 14 steps in 3,517 s: the benches of the two grades took 1,822 s and 1,694 s, the
+early checks 1,014 to 1,051 s. The time of the new step table on a free machine was not measured.
+Commit 2bdbb89 changes the grades' floorplans after CI5.
+
+Not run or open
+---------------
+
+- The build with the pin fix: every level's layout, sign-off and own checks, then the release runs.
+  No ``signoff run --release`` ran in this release.
+- The four faults of the mends and the extended ``restartcfg`` have not run in a sign-off run's
+  faults, gate-level and mutant checks.
+- The two new mutant survivors (*ECHIZEN-PIP verification*, Release 2.4) have no run that shows them.
+- The status points of design review rows 84 and 85 are open.
+
+Builds of the unmended sources: L1 and L2
+-----------------------------------------
+
+These builds of commits 8d9c5f1 and 8b2bd2f rebuilt the five levels of release 2.3's sources with one ``make signoff`` and found the memory limit of side-by-side sign-off runs (*ECHIZEN-PIP design review*, row 77).
 
 Run L1
-------
+~~~~~~
 
 L1 is ``make signoff SIGNOFF_RUN_ARGS=--record`` from one clean checkout of commit 8d9c5f1 in the
 machine's cache folder, beside the locked limits, started by a script that recorded the commit,
@@ -53,7 +338,7 @@ chains, and the 1.0 GHz base by one node that the derivative's sign-off waited f
 ``signoff/pending`` stayed absent, since no own item missed.
 
 Layouts and figures
-~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^
 
 Every level's final DEF equals that of release 2.3's build of commit 4843382 byte for byte. The
 release 2.3 build folder held all five (the base and ECO levels from run R0, the derivative from
@@ -89,7 +374,7 @@ timed, excepted endpoints  58,815, 24,634 in both                   58,815, 24,6
 No figure moved. The 1.0 GHz ECO level has no figures from L1, because its sign-off run did not end.
 
 Memory
-~~~~~~
+^^^^^^
 
 Each sign-off run held about 6 GB, and each of its jobs up to 1.5 GB, most of them the builds of the
 bench for the mutants and the faults. In the first phase, the two base levels' runs (six jobs each)
@@ -127,7 +412,7 @@ With two runs at a time, at least 21.6 GB of memory stayed available, and free s
 memory, both ECO levels in their faults checks, was not reached, so the fix is not yet shown there.
 
 Free space
-~~~~~~~~~~
+^^^^^^^^^^
 
 Free space fell from 113 GB at the start to 64 GB at 11:15, while the three first runs copied the
 project for their faults (each copy about 2.9 GB in ``/var/tmp``, since it holds every level's
@@ -138,7 +423,7 @@ releases and old development folders were removed from the cache folder before L
 113 GB free.
 
 Release runs
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The release script started the release runs of ``echizen_pip`` and ``echizen_pip_1200`` when the
 1.0 GHz chain ended, on cores 0 to 2 and 3 to 5. Both were stopped after six minutes, since with
@@ -147,7 +432,7 @@ removed the faults folders of each finished sign-off run, keeping its report, to
 the release runs.
 
 CI
---
+~~
 
 ``make ci`` runs its 18 steps side by side from a step table in the Makefile, each with its own
 cores, four threads and sign-off output folder, and each waiting for the steps that build what it
@@ -180,12 +465,3 @@ take 1,150 to 1,240 s on two, the 1.0 GHz bench takes 900 to 980 s on two, and e
 placement and early-check chains takes 580 to 700 s on a core of its own and twice that when two
 share one. That asks for 16 cores. The same steps took 18.5 to 20.7 min, and the early checks
 alone varied by 12% from run to run on the same table.
-
-Not run or open
----------------
-
-- The release build: ``make signoff`` with the memory fix and the five release runs, from one clean
-  checkout of the fixed commit, with at most two sign-off runs at a time, make's included.
-- The 1.0 GHz ECO level has no sign-off result from L1; its last one is release 2.2's run Z1.
-- The memory figures are those that the monitor and the processes showed in L1, not a measure of
-  each check.

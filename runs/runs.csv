@@ -48,3 +48,11 @@ L1_echizen_pip_1200_metal_eco,8d9c5f1,metal eco 12_final,35.9,0,12.8,-,0,8281.1,
 L1_echizen_pip_compact,8d9c5f1,12_final,55.8,0,14.1,-,0,8309.5,71.9,release_2_4.rst
 L2_echizen_pip,8b2bd2f,12_final,42.7,0,14.4,-,0,8291.6,63.0,release_2_4.rst
 L2_echizen_pip_1200,8b2bd2f,12_final,35.9,0,12.8,-,0,8281.1,62.9,release_2_4.rst
+T1_echizen_pip,9417a23,11_eco,33.9,0,15.3,-,0,-,-,release_2_4.rst
+T1_echizen_pip_1200,9417a23,11_eco,40.0,0,16.0,-,0,-,-,release_2_4.rst
+T1_echizen_pip_compact,9417a23,11_eco,30.4,0,15.0,-,0,-,-,release_2_4.rst
+L3_echizen_pip,b6cf10d,12_final,39.6,0,13.5,-,0,8239.3,62.7,release_2_4.rst
+L3_echizen_pip_1200,b6cf10d,12_final,46.4,0,15.6,-,0,8459.0,63.8,release_2_4.rst
+L3_echizen_pip_compact,b6cf10d,12_final,38.4,0,12.1,-,0,8241.7,72.0,release_2_4.rst
+T2_echizen_pip,2bdbb89,11_eco,28.4,0,15.1,-,0,-,-,release_2_4.rst
+T2_echizen_pip_1200,2bdbb89,11_eco,49.4,0,15.0,-,0,-,-,release_2_4.rst

@@ -1,34 +1,34 @@
 name,figure,value
 echizen_pip,bench_fastpix_line_overhead,2
 echizen_pip,bench_frame_cycles,8.29872e+06
-echizen_pip,cell_area_um2,8291.65
+echizen_pip,cell_area_um2,8239.32
 echizen_pip,core_area_um2,18985
 echizen_pip,die_area_um2,20266.2
-echizen_pip,excepted_endpoints,24630
+echizen_pip,excepted_endpoints,24982
 echizen_pip,exceptions,22
-echizen_pip,hold_slack_ns,0.014365
+echizen_pip,hold_slack_ns,0.013533
 echizen_pip,max_delays_ns,6.27
 echizen_pip,period_ns,1
-echizen_pip,power_mw,47.0758
-echizen_pip,setup_slack_ns,0.042714
-echizen_pip,synth_cells,44954
-echizen_pip,timed_endpoints,58805
-echizen_pip,wire_length_um,317942
+echizen_pip,power_mw,47.08
+echizen_pip,setup_slack_ns,0.039571
+echizen_pip,synth_cells,44852
+echizen_pip,timed_endpoints,59300
+echizen_pip,wire_length_um,307371
 echizen_pip_1200,bench_fastpix_line_overhead,2
 echizen_pip_1200,bench_frame_cycles,8.29872e+06
-echizen_pip_1200,cell_area_um2,8281.13
+echizen_pip_1200,cell_area_um2,8458.97
 echizen_pip_1200,core_area_um2,18985
 echizen_pip_1200,die_area_um2,20266.2
-echizen_pip_1200,excepted_endpoints,24630
+echizen_pip_1200,excepted_endpoints,24982
 echizen_pip_1200,exceptions,22
-echizen_pip_1200,hold_slack_ns,0.012757
+echizen_pip_1200,hold_slack_ns,0.015631
 echizen_pip_1200,max_delays_ns,6.02
 echizen_pip_1200,period_ns,0.833333
-echizen_pip_1200,power_mw,48.2053
-echizen_pip_1200,setup_slack_ns,0.035912
-echizen_pip_1200,synth_cells,45248
-echizen_pip_1200,timed_endpoints,58805
-echizen_pip_1200,wire_length_um,318302
+echizen_pip_1200,power_mw,48.4891
+echizen_pip_1200,setup_slack_ns,0.046434
+echizen_pip_1200,synth_cells,45883
+echizen_pip_1200,timed_endpoints,59300
+echizen_pip_1200,wire_length_um,318906
 echizen_pip_1200_eco,bench_fastpix_line_overhead,2
 echizen_pip_1200_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_1200_eco,cell_area_um2,8266.85
@@ -61,19 +61,19 @@ echizen_pip_1200_metal_eco,timed_endpoints,58815
 echizen_pip_1200_metal_eco,wire_length_um,318516
 echizen_pip_compact,bench_fastpix_line_overhead,2
 echizen_pip_compact,bench_frame_cycles,8.29872e+06
-echizen_pip_compact,cell_area_um2,8309.51
+echizen_pip_compact,cell_area_um2,8241.67
 echizen_pip_compact,core_area_um2,16524
 echizen_pip_compact,die_area_um2,17720.2
-echizen_pip_compact,excepted_endpoints,24634
+echizen_pip_compact,excepted_endpoints,24982
 echizen_pip_compact,exceptions,22
-echizen_pip_compact,hold_slack_ns,0.014073
+echizen_pip_compact,hold_slack_ns,0.012065
 echizen_pip_compact,max_delays_ns,6.27
 echizen_pip_compact,period_ns,1
-echizen_pip_compact,power_mw,46.9705
-echizen_pip_compact,setup_slack_ns,0.055751
-echizen_pip_compact,synth_cells,44558
-echizen_pip_compact,timed_endpoints,58815
-echizen_pip_compact,wire_length_um,312375
+echizen_pip_compact,power_mw,46.7332
+echizen_pip_compact,setup_slack_ns,0.038354
+echizen_pip_compact,synth_cells,44852
+echizen_pip_compact,timed_endpoints,59300
+echizen_pip_compact,wire_length_um,301241
 echizen_pip_eco,bench_fastpix_line_overhead,2
 echizen_pip_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_eco,cell_area_um2,8162.39
