@@ -286,6 +286,14 @@ It passed 14 of 14 steps in 3,517 s: the benches of the two grades took 1,822 s 
 early checks 1,014 to 1,051 s. The time of the new step table on a free machine was not measured.
 Commit 2bdbb89 changes the grades' floorplans after CI5.
 
+CI6 is ``.ci/run`` of commit 335514f, which holds the pin fix, from a clean clone with an empty
+``HOME`` on the free machine, with the Makefile's step table. It passed 14 of 14 steps in 1,852 s,
+over the 20-minute aim. The longest steps are the two benches, each a chain of its own on six cores:
+1,851 s at 1.0 GHz and 1,832 s at 1.2 GHz, of which the bench check took 656 and 722 s and the
+mutant check the rest. The placement chains ended by 1,051 s (early checks 992 to 1,051 s on one
+core each). The bench's twelve runs take 61 s of simulation with the release 2.4 phases against
+46 s before, and the mutant check runs the bench again for its mutants.
+
 Not run or open
 ---------------
 
@@ -294,6 +302,7 @@ Not run or open
 - The four faults of the mends and the extended ``restartcfg`` have not run in a sign-off run's
   faults, gate-level and mutant checks.
 - The two new mutant survivors (*ECHIZEN-PIP verification*, Release 2.4) have no run that shows them.
+- CI takes 1,852 s on a free machine (CI6), over its 20-minute aim; the bench steps are its longest chains.
 - The status points of design review rows 84 and 85 are open.
 
 Builds of the unmended sources: L1 and L2
