@@ -2822,6 +2822,8 @@ module echizen_pip_tb;
   endtask
 
   // test selection
+  bit test_chosen = 1'b0;
+
   initial begin
     real period;
     board = get_board();
@@ -2837,38 +2839,138 @@ module echizen_pip_tb;
     s_axis_cfg_tdata = {$urandom, $urandom};
     s_axis_cfg_tlast = 1'($urandom);
     scan_in = 8'($urandom);
+    test_chosen = 1'b1;
+  end
 
-    case (test_name)
-      "workload": test_workload();
-      "frame": test_frame();
-      "fastpix": test_fastpix();
-      "decoders": begin
-        test_decoders();
-        phase_modechange();
-      end
-      "seek": begin
-        test_seek();
-        phase_pushedge();
-      end
-      "cfgsweep": test_cfgsweep();
-      "axi": test_axi();
-      "stall": test_stall();
-      "chroma": begin
-        test_chroma();
-        phase_oddwin();
-      end
-      "decreset": test_decreset();
-      "resets": begin
-        test_resets();
-        phase_restartcfg();
-      end
-      "minreset": test_minreset();
-      "coresweep": test_coresweep();
-      "modechange", "pushedge", "oddwin", "restartcfg": test_phase_alone(test_name);
-      default: board.fail($sformatf("no test named %s", test_name));
-    endcase
+  task automatic end_run();
     wait_frames(1);
     finish();
+  endtask
+
+  // Each run is a process of its own. In one process the simulator's compiler gets every test in
+  // one function, which takes minutes to compile for every build of the bench.
+  initial begin
+    wait (test_chosen);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "frame") begin
+      test_frame();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "fastpix") begin
+      test_fastpix();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "decoders") begin
+      test_decoders();
+      phase_modechange();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "seek") begin
+      test_seek();
+      phase_pushedge();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "cfgsweep") begin
+      test_cfgsweep();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "axi") begin
+      test_axi();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "stall") begin
+      test_stall();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "chroma") begin
+      test_chroma();
+      phase_oddwin();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "decreset") begin
+      test_decreset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "resets") begin
+      test_resets();
+      phase_restartcfg();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "minreset") begin
+      test_minreset();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "coresweep") begin
+      test_coresweep();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name inside {"modechange", "pushedge", "oddwin", "restartcfg"}) begin
+      test_phase_alone(test_name);
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (!(test_name inside {"workload", "frame", "fastpix", "decoders", "seek", "cfgsweep", "axi", "stall", "chroma", "decreset", "resets", "minreset", "coresweep", "modechange", "pushedge", "oddwin", "restartcfg"})) begin
+      board.fail($sformatf("no test named %s", test_name));
+      end_run();
+    end
   end
 
 endmodule
