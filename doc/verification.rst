@@ -132,6 +132,10 @@ latency of 8 to 24 fabric cycles by default, interleaves beats of different IDs 
 7, ``arsize`` 5, INCR, no 256-byte crossing, stable until accepted) and asserts that ``m_axi_rready`` is high
 on every fabric cycle from the fifth after reset.
 
+A ``rst_core_n`` restarts the frame, so the bench fails any new AR from the 17th ``clk_fab`` cycle of a
+core reset to its end. The first 16 cycles allow for the reset's two synchronizers and a burst already on
+its way to the port.
+
 In every strict frame the beats of each plane must arrive in exactly the model's fetch order (window lines
 top to bottom, from the beat of ``crop_x`` to the beat of ``crop_x + win_w - 1``), all of them before the
 next vsync event. A buffer belongs either to its decoder or to the block. An AR into a buffer that its
@@ -843,6 +847,12 @@ bench does.
        ``pix_de``, ``pix_hsync`` and ``pix_vsync`` follow the 70x14 timing at every pair clock to the
        end of the frame's eight active lines, and the reset totals (2200 pair clocks, 1920 active) begin
        only from a blanking line (*ECHIZEN-PIP interface*, Configuration stream and Frame restart).
+   * - core-reset bursts (a rule, not a phase)
+     - every run
+     - Nothing of its own. It watches each ``rst_core_n`` that the runs assert, 42 of them in
+       ``coresweep``.
+     - No new AR from the 17th ``clk_fab`` cycle of a ``rst_core_n`` to its end (*ECHIZEN-PIP
+       interface*, Frame restart).
 
 Three rules of the bench changed with the phases. The tracker skips the ``pix_vsync`` pulse of an event
 at which a locked timing changes (Display tracker). A push acknowledged near an event is placed by the
@@ -870,10 +880,11 @@ and 1 to 3). The four host runs took 2.8, 11.2, 4.5 and 3.5 s of simulation time
 2.4 and 2.0 s without the phases, and all twelve 69 s against 46 s. On the sources of commit 3209e8f,
 which carry the flag, the bench check passed its twelve runs (17 of 17 items).
 
-The faults file ``signoff/echizen_pip.faults.toml`` holds 32 faults, and the configuration of every
+The faults file ``signoff/echizen_pip.faults.toml`` holds 33 faults, and the configuration of every
 level includes it: the eighteen of the read error counts (Faults of the read-error logic), the
-flag's ten (``runs/metal_eco_bench.rst``) and four that each undo one mend, each of which applies to
-the sources with no offset or fuzz (``patch --dry-run -F 0``):
+flag's ten (``runs/metal_eco_bench.rst``), ``core_reset_ignored`` for a mutant survivor (below) and
+four that each undo one mend, each of which applies to the sources with no offset or fuzz
+(``patch --dry-run -F 0``):
 
 ================  ==========================================================  ==========
 fault             planted change                                              fails run
@@ -896,19 +907,43 @@ sign-off faults check.
 In run L3 the mutant checks of both grades caught 27 of 30 mutants over all modules (90%, three
 others proved equivalent) and 17 of 20 in control logic (85%), within the bars of 85% and 70%. Four
 of the six survivors are the four above (the Cb sum's bit 3, ``pending`` in ``pix_issue``, the core
-copy's reset term and bit 21 of the pixel counter). Two are new, and no run has been written for
-them:
+copy's reset term and bit 21 of the pixel counter). Two are new:
 
 ========== ===================================================================================
-module     surviving mutant and what a run would need
+module     surviving mutant and what answers it
 ========== ===================================================================================
 fetch_fifo ``frame_mark`` stuck at 1 where ``mark_ptr`` loads, so ``mark_ptr`` follows the write
-           pointer every cycle. The core takes ``mark_ptr`` two or three clk_core cycles after
-           the mark's toggle; by reasoning, not measured, the bench's memory returns the frame's
-           first beat later than that, so the pointer taken is still the frame's first entry. A
-           run would need read data within about two clk_fab cycles of the burst's address.
-cfg_regs   ``!core_run_sync`` stuck at 0 in the logic of ``hold_cause``. Not analysed.
+           pointer every cycle (``signoff/faults/mark_follows.patch``). No legal input shows it at
+           the rated clocks, as explained below, so no check was added.
+cfg_regs   ``!core_run_sync`` stuck at 0 in ``hold_cause``, so the fabric side fetches on through a
+           ``rst_core_n`` alone until the display misses a frame-start mark. The core-reset burst
+           rule fails ``coresweep`` with it (fault ``core_reset_ignored``).
 ========== ===================================================================================
+
+The fetch FIFO's mutant is equivalent at the ports. The interface sets no read latency, and AXI lets a
+beat come no sooner than the cycle after its AR handshake. From the mark, the engine's request, the AR,
+the beat and the FIFO write take six ``clk_fab`` cycles to move the write pointer, and the faulty
+``mark_ptr`` follows one cycle later, 8.75 ns after the mark. The core has taken ``mark_ptr`` by then, at
+the third ``clk_core`` edge after the toggle. This was measured in a scratch run of ``chroma`` with probes
+on the fetch FIFOs, in which one main beat was held over a vsync event and the memory then answered in
+the cycle after each handshake. The write pointer moved 7.5 ns after the mark at the earliest, and the
+core took the pointer at most 2.9 ns after it at 1.0 GHz and 2.5 ns at 1.2 GHz. The held beat makes that
+run fail (fill colour in one line and its pixel count), and with the fault planted it printed the same
+lines at both grades. With ``clk_core`` slowed to 5 ns the core took the pointer up to 12.9 ns after the
+mark, and the planted fault then changed pixels of the next two frames.
+
+With ``core_reset_ignored`` planted, the bench check failed two runs at both grades and passed the other
+ten. In a scratch run of ``coresweep`` each of its 42 resets let a burst through. The lines at 1.0 GHz:
+
+::
+
+   fail run/test=coresweep
+     BENCH ERROR new AR burst at 0084015ac0 (ARID 1) 27 clk_fab cycles into rst_core_n
+   fail run/test=minreset,verilator+rand+reset+2
+     BENCH ERROR new AR burst at 008c01dd00 (ARID 1) 41 clk_fab cycles into rst_core_n
+
+On the clean sources the bench check passed its twelve runs at both grades (17 of 17 items). The rule
+adds no simulated time, and at 1.0 GHz every run ended at the same simulated time as before it.
 
 
 The ECO levels ``echizen_pip_metal_eco`` and ``echizen_pip_1200_metal_eco`` retire. ``eco/eco.mk``
@@ -933,6 +968,9 @@ The phases leave these cases unchecked:
   restarts, a frame apart, meeting different phases. A 10 us ``rst_core_n``
   with 3.3 us frames skips one or two status packets on the RTL before and after the mends, although
   the bench takes every packet at once. The phase allows that skip and does not judge it.
+- The core-reset burst rule covers the reset itself, not the time from its end to the vsync event at
+  which the frame resumes. On the clean RTL no run offers a burst in any cycle of a core reset, so the
+  16 exempt cycles are never used.
 
 What is not checked
 -------------------

@@ -130,3 +130,8 @@ fails = "bench:run/test=chroma"
 [[fault]]
 patch = "signoff/faults/copy_anytime.patch"
 fails = "bench:run/test=resets"
+
+# a core reset that the fabric side ignores
+[[fault]]
+patch = "signoff/faults/core_reset_ignored.patch"
+fails = "bench:run/test=coresweep"

@@ -232,6 +232,28 @@ module echizen_pip_tb;
     end
   end
 
+  // no new burst in a core reset
+  // A rst_core_n restarts the frame, so the fabric side must start no burst until it ends. The first 16
+  // clk_fab cycles are exempt, for the reset's two synchronizers and a burst already on its way to the port.
+  int fab_cycles_in_core_reset = 0;
+  bit ar_waiting = 0;
+  bit core_reset_burst = 0;
+
+  always @(posedge clk_fab) begin
+    if (rst_core_n) begin
+      fab_cycles_in_core_reset = 0;
+      core_reset_burst = 0;
+    end else begin
+      fab_cycles_in_core_reset++;
+    end
+    if (rst_fab_n && fab_cycles_in_core_reset > 16 && m_axi_arvalid && !ar_waiting && !core_reset_burst) begin
+      core_reset_burst = 1;
+      board.fail($sformatf("new AR burst at %h (ARID %0d) %0d clk_fab cycles into rst_core_n", m_axi_araddr,
+                           m_axi_arid, fab_cycles_in_core_reset));
+    end
+    ar_waiting = m_axi_arvalid && !m_axi_arready;
+  end
+
   task automatic reset_fabric(int cycles);
     board.note($sformatf("rst_fab_n low for %0d cycles", cycles));
     @(posedge clk_fab);
