@@ -635,7 +635,7 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
    * - 82
      - The mends change the RTL of every level, and a layout that is already made takes a logic fix only in metal, on its spares.
      - serious
-     - Every level is laid out anew from the sources, with the discarded-packet flag folded into them; the metal ECO levels retire, and ``eco/`` stays in the tree outside the build and CI (it runs at commit e9a149a). Every level's faults file holds 32 faults: the 28 of the level and the flag, and one that undoes each mend.
+     - Every level is laid out anew from the sources, with the discarded-packet flag folded into them; the metal ECO levels retire, and ``eco/`` stays in the tree outside the build and CI (it runs at commit e9a149a). Every level's faults file held 32 faults in run L4: the 28 of the level and the flag, and one that undoes each mend. It holds 33 from commit c64bfef (row 89).
      - ``make signoff`` of the three levels
      - L3
    * - 83
@@ -668,4 +668,16 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
      - Every level places its pins at release 2.1's places from ``flow/pin_order.tsv`` (commit 2bdbb89), as the derivative did.
      - the derivative's frozen ``pin_order`` check against the 1.0 GHz level (722 changes in L3); ``make pin-order`` from trial T2's 1.0 GHz floorplan against the committed file
      - L3 (the failure), T2
+   * - 88
+     - Every build of the bench took about ten minutes, because the test selection called every test from one initial block and the simulator's compiler got them, with every task inlined, as one C++ function of 90,894 lines. The bench, coverage and gate-level checks and each fault's copy paid it, and CI ran over its aim.
+     - moderate
+     - Each run starts in an initial block of its own (commit 00b3738). The largest function is 17,500 lines, and the C++ build took 116 s against 582 s on the same loaded machine.
+     - the sign-off command's bench check at both grades, and the build of each version of the bench with the command's own build line
+     - B4
+   * - 89
+     - Two mutants of the release 2.4 logic survived the bench. With ``!core_run_sync`` stuck at 0 in ``hold_cause`` the fabric side fetches on through a ``rst_core_n`` alone until the display misses a frame-start mark. With ``mark_ptr`` loading every cycle the core could take a later entry as the frame's first.
+     - moderate
+     - No change to the design. The bench fails any new AR burst from the 17th clk_fab cycle of a ``rst_core_n`` to its end (commit c64bfef), and the fault ``core_reset_ignored`` plants the first mutant. The second is equivalent at the ports at the rated clocks, since the write pointer moves 7.5 ns after the frame mark and the core takes the mark's pointer at most 2.9 ns after it (*ECHIZEN-PIP verification*, Release 2.4).
+     - the core-reset burst rule in every run; runs ``coresweep`` and ``minreset`` with the fault
+     - B5
 

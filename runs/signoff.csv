@@ -1,19 +1,19 @@
 name,figure,value
 echizen_pip,bench_fastpix_line_overhead,2
 echizen_pip,bench_frame_cycles,8.29872e+06
-echizen_pip,cell_area_um2,8239.32
+echizen_pip,cell_area_um2,8312.8
 echizen_pip,core_area_um2,18985
 echizen_pip,die_area_um2,20266.2
 echizen_pip,excepted_endpoints,24982
 echizen_pip,exceptions,22
-echizen_pip,hold_slack_ns,0.013533
+echizen_pip,hold_slack_ns,0.014979
 echizen_pip,max_delays_ns,6.27
 echizen_pip,period_ns,1
-echizen_pip,power_mw,47.08
-echizen_pip,setup_slack_ns,0.039571
+echizen_pip,power_mw,46.984
+echizen_pip,setup_slack_ns,0.03778
 echizen_pip,synth_cells,44852
 echizen_pip,timed_endpoints,59300
-echizen_pip,wire_length_um,307371
+echizen_pip,wire_length_um,314697
 echizen_pip_1200,bench_fastpix_line_overhead,2
 echizen_pip_1200,bench_frame_cycles,8.29872e+06
 echizen_pip_1200,cell_area_um2,8458.97
