@@ -16,19 +16,19 @@ echizen_pip,timed_endpoints,59300
 echizen_pip,wire_length_um,314697
 echizen_pip_1200,bench_fastpix_line_overhead,2
 echizen_pip_1200,bench_frame_cycles,8.29872e+06
-echizen_pip_1200,cell_area_um2,8458.97
+echizen_pip_1200,cell_area_um2,8338.99
 echizen_pip_1200,core_area_um2,18985
 echizen_pip_1200,die_area_um2,20266.2
 echizen_pip_1200,excepted_endpoints,24982
 echizen_pip_1200,exceptions,22
-echizen_pip_1200,hold_slack_ns,0.015631
+echizen_pip_1200,hold_slack_ns,0.013464
 echizen_pip_1200,max_delays_ns,6.02
 echizen_pip_1200,period_ns,0.833333
-echizen_pip_1200,power_mw,48.4891
-echizen_pip_1200,setup_slack_ns,0.046434
+echizen_pip_1200,power_mw,47.9182
+echizen_pip_1200,setup_slack_ns,0.055138
 echizen_pip_1200,synth_cells,45883
 echizen_pip_1200,timed_endpoints,59300
-echizen_pip_1200,wire_length_um,318906
+echizen_pip_1200,wire_length_um,314146
 echizen_pip_1200_eco,bench_fastpix_line_overhead,2
 echizen_pip_1200_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_1200_eco,cell_area_um2,8266.85
