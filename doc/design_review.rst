@@ -613,31 +613,31 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
      - serious
      - At ``frame_go`` each fetch engine holds its bursts until the last frame's owed beats have landed, then marks the frame's first entry (``frame_mark``); the mark crosses on a toggle with the write pointer (``mark_ptr``), and the pixel issue starts the frame's first line at that entry. The Gray read pointer steps one entry a cycle towards the jumped pointer.
      - phase ``modechange`` of run ``decoders``: three timing changes with a new base at each event, every later frame checked pixel for pixel with its status base
-     - B1, B2, L3, P1
+     - B1, B2, L3, P1, L4
    * - 79
      - A push whose ``push_ack`` rose one or two clk_fab edges after the end of a vsync event's cycle was flushed by that event's flush and could be selected at it, since the table left out only the entries written in the two cycles before ``frame_start``.
      - moderate
      - The table keeps, from the event's own cycle, the set of entries written before it (``entry_before``); only those are flushed or due at the event.
      - phase ``pushedge`` of run ``seek``: ``push_req`` stepped by 250 ps across the event, 30 steps with a flush and 20 without
-     - B1, B2, L3, P2
+     - B1, B2, L3, P2, L4
    * - 80
      - The window unit took bit 0 of the inset's ``win_x`` and ``win_w``, which the fetch and pixel issue ignore, so an odd window put the border and corners one column off.
      - minor
      - The window unit clears bit 0 of both. No other unit reads bit 0 of a crop or window field.
      - phase ``oddwin`` of run ``chroma``: ``win_x`` 11, ``win_w`` 31 and both odd with ``crop_x`` 5, against the even values
-     - B1, B2, L3, P3
+     - B1, B2, L3, P3, L4
    * - 81
      - Settings applied during a ``rst_core_n`` reached the display only when the restart ended, since the core and pix copies shared one toggle and waited on both acknowledges, and the pix domain loaded a copy wherever its counters stood, so the restart's reload landed in an active line.
      - serious
      - One copy toggle a domain (``core_copy_toggle``, ``pix_copy_toggle``); the display loads its copy only in vertical blanking (``vblank``).
      - phase ``restartcfg`` of run ``resets``: two 10 us core resets with new ``FILL_COLOR``, ``H_TIMING`` and window, then three ``rst_fab_n`` alone in an active line, whose reset totals must begin in blanking
-     - B1, B2, L3, P4, P5
+     - B1, B2, L3, P4, P5, L4
    * - 82
      - The mends change the RTL of every level, and a layout that is already made takes a logic fix only in metal, on its spares.
      - serious
      - Every level is laid out anew from the sources, with the discarded-packet flag folded into them; the metal ECO levels retire, and ``eco/`` stays in the tree outside the build and CI (it runs at commit e9a149a). Every level's faults file held 32 faults in run L4: the 28 of the level and the flag, and one that undoes each mend. It holds 33 from commit c64bfef (row 89).
      - ``make signoff`` of the three levels
-     - L3
+     - L3, L4
    * - 83
      - The metal ECO's changed-points step ended undecided on this machine at commit e9a149a (no relation between the registers found), where it had listed the flag's points before, so the retired ECO flow does not build here.
      - moderate
@@ -667,7 +667,7 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
      - serious
      - Every level places its pins at release 2.1's places from ``flow/pin_order.tsv`` (commit 2bdbb89), as the derivative did.
      - the derivative's frozen ``pin_order`` check against the 1.0 GHz level (722 changes in L3); ``make pin-order`` from trial T2's 1.0 GHz floorplan against the committed file
-     - L3 (the failure), T2
+     - L3 (the failure), T2, L4 (frozen ``pin_order`` passed)
    * - 88
      - Every build of the bench took about ten minutes, because the test selection called every test from one initial block and the simulator's compiler got them, with every task inlined, as one C++ function of 90,894 lines. The bench, coverage and gate-level checks and each fault's copy paid it, and CI ran over its aim.
      - moderate

@@ -901,13 +901,15 @@ fault             planted change                                              fa
 Each of the four failed its run in a bench check of a copy of the sources with the fault planted
 (runs P1 to P4 of ``runs/release_2_4.rst``). ``copy_anytime`` first passed every run, and the
 ``restartcfg`` check of a reload after ``rst_fab_n`` alone was added for it (run P5). Run L3's
-sign-off runs judged the first 28 faults; the four were added after it and have not yet run in a
-sign-off faults check.
+sign-off runs judged the first 28 faults, and run L4's judged all 32 and caught each at every level.
+Release run R1 judged the 33 of commit 12b4593 and caught each.
 
 In run L3 the mutant checks of both grades caught 27 of 30 mutants over all modules (90%, three
 others proved equivalent) and 17 of 20 in control logic (85%), within the bars of 85% and 70%. Four
 of the six survivors are the four above (the Cb sum's bit 3, ``pending`` in ``pix_issue``, the core
-copy's reset term and bit 21 of the pixel counter). Two are new:
+copy's reset term and bit 21 of the pixel counter). Run L4's mutant checks, at all three levels,
+left the same six. In release run R1, on the bench of commit 12b4593, the check caught 28 of 30
+(93.3%) and 17 of 20, and the survivor in ``cfg_regs`` was caught. Two of the six are new:
 
 ========== ===================================================================================
 module     surviving mutant and what answers it

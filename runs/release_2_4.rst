@@ -8,11 +8,12 @@ derivative ``echizen_pip_compact``; the metal ECO levels of release 2.2 retire, 
 a made layout goes into its spares alone. Plain ``make signoff`` builds and signs off the three
 levels side by side from one clean checkout.
 
-The release is not made. Its build, run L3, signed off both grades, but the derivative's frozen
-check showed that the grades' pins had moved against release 2.1; commit 2bdbb89 places every
-level's pins from release 2.1's floorplan (trial T2), and the build with it is still to run. The
-earlier builds of this release's work, L1 and L2 of commits 8d9c5f1 and 8b2bd2f, rebuilt the five
-levels of the unmended sources and are kept at the end.
+Run L4, ``make signoff`` with ``--record`` from one clean checkout of commit 5f68bdf, signed off
+all three levels, with every level's pins at release 2.1's places. Its build, run L3, had signed off
+both grades of an earlier commit, but the derivative's frozen check showed that the grades' pins had
+moved against release 2.1; commit 2bdbb89 places every level's pins from release 2.1's floorplan
+(trial T2). The earlier builds of this release's work, L1 and L2 of commits 8d9c5f1 and 8b2bd2f,
+rebuilt the five levels of the unmended sources and are kept at the end.
 
 The four faults
 ---------------
@@ -294,15 +295,127 @@ mutant check the rest. The placement chains ended by 1,051 s (early checks 992 t
 core each). The bench's twelve runs take 61 s of simulation with the release 2.4 phases against
 46 s before, and the mutant check runs the bench again for its mutants.
 
+Run L4
+------
+
+L4 is ``make signoff SIGNOFF_RUN_ARGS=--record`` from one clean checkout of commit 5f68bdf, which
+holds the pin fix, in the machine's cache folder beside the locked limits, with a monitor of free
+space and memory every 30 s. The build took two sign-off runs at a time: cores 0 to 8 ran the
+1.0 GHz layout, its sign-off and then the derivative's sign-off, and cores 9 to 14 the derivative's
+layout and then the 1.2 GHz level.
+
+==============================  =====  ========  ====  ========================================
+node                            cores  ended     exit  result
+==============================  =====  ========  ====  ========================================
+1.0 GHz layout and views        0-8    04:26:30  0     final DEF equals trial T2's
+derivative layout and views     9-14   04:26:16  0     final DEF equals T1's and L3's
+``echizen_pip``                 0-8    06:35:34  0     SIGNOFF PASS, 29 passed; own 88 of 88
+``echizen_pip_1200``            9-14   07:38:42  0     SIGNOFF PASS, 29 passed; own 90 of 90
+``echizen_pip_compact``         0-8    08:36:32  0     SIGNOFF PASS, 30 passed; own 88 of 88
+==============================  =====  ========  ====  ========================================
+
+Each run left frozen (the derivative excepted), antenna, rebuilt, levels and record not
+applicable, and ``make signoff`` exited 0. Its summary:
+
+::
+
+    signoff: echizen_pip: SIGNOFF PASS, 29 of 34 checks passed, own items 88 of 88 met, exit status 0, final DEF sha256 5c14253cecfc3d7b, equals the reference
+    signoff: echizen_pip_1200: SIGNOFF PASS, 29 of 34 checks passed, own items 90 of 90 met, exit status 0, final DEF sha256 2e7dc654c56f740e, equals the reference
+    signoff: echizen_pip_compact: SIGNOFF PASS, 30 of 34 checks passed, own items 88 of 88 met, exit status 0, final DEF sha256 b4c3c9423f7242e1, equals the reference
+    signoff: all 3 levels signed off
+
+All three final DEFs equal ``runs/final_def.sha256``, so the grades are those of trial T2 and the
+derivative that of T1 and L3. ``make pin-order`` had shown T2's 1.0 GHz floorplan to place all 834
+pins at release 2.1's places, and the derivative's frozen ``pin_order`` check against L4's 1.0 GHz
+DEF passed (1 of 1 items).
+
+The mutant checks of all three levels caught 27 of 30 (90%) and 17 of 20 (85%) with the six survivors of
+L3. The faults checks caught 32 of 32 at each level. The rtl check left 443 (1.0 GHz) and 447 (1.2 GHz) of 36,165
+compare points to random cycles, against 297 and 448 in L3, and 447 at the derivative. The 1.0 GHz sign-off run took 2 h 9 min, the
+1.2 GHz node 3 h 26 min with its layout and the derivative's sign-off run 2 h 1 min, most of it in the builds of the bench for the faults and the
+gate-level runs, which commit 00b3738 shortens (run B4). The whole-frame runs took 316, 282 and 262 s on the loaded
+machine, against 141, 139 and 185 s in L3. The least memory available was 12.7 GB and the least free
+space 59 GB.
+
+The bench build, and the answers to two mutants
+-----------------------------------------------
+
+Every build of the bench took about ten minutes. The test selection called every test from one
+initial block, so the simulator's compiler got all of them, with every task inlined, as one C++
+function of 90,894 lines, and its compile alone outlasted the rest of the build. The bench and
+coverage checks, the gate-level runs and the copy of each planted fault all paid for it. Commit
+00b3738 starts each run in an initial block of its own, and the largest function is now 17,500 lines.
+
+Run B4 built both versions of the bench with the sign-off command's own build line and four compile
+jobs, one after the other, on the machine that ran L4's sign-off runs:
+
+============================  =========  ========
+bench                         C++ build  CPU time
+============================  =========  ========
+one test process (5f68bdf)    582 s      660 s
+one process a run (00b3738)   116 s      318 s
+============================  =========  ========
+
+With the change the bench check passed 17 of 17 items at both grades (``--only lock,design,bench``,
+three jobs, beside L4). An unknown test name still fails the run. The command notes that the twelve
+runs take 79 to 84 s of simulation in all on the loaded machine, over the 40 s above which it calls
+the gate-level and mutant checks slow. That is unchanged by this commit.
+
+Run L4 left two survivors of the mutant check in logic of release 2.4. Run B5 answered them:
+
+- ``!core_run_sync`` stuck at 0 in ``hold_cause`` lets the fabric side fetch on through a
+  ``rst_core_n`` alone until the display misses a frame-start mark. Commit c64bfef makes the bench fail
+  any new AR burst from the 17th ``clk_fab`` cycle of a core reset to its end (*ECHIZEN-PIP interface*,
+  Frame restart), and adds the fault ``core_reset_ignored``. With the fault the bench check failed
+  ``coresweep`` and ``minreset`` at both grades and passed the other ten runs::
+
+    fail run/test=coresweep
+      BENCH ERROR new AR burst at 0084015ac0 (ARID 1) 27 clk_fab cycles into rst_core_n
+
+  The clean sources passed all twelve runs at both grades.
+- ``mark_ptr`` loading every cycle is equivalent at the ports at the rated clocks. Scratch runs with
+  read data in the cycle after each AR handshake moved the write pointer 7.5 ns after the frame mark at
+  the earliest, while the core took the pointer at most 2.9 ns (1.0 GHz) and 2.5 ns (1.2 GHz) after it.
+  With ``clk_core`` slowed to 5 ns the planted fault did change pixels. No check was added.
+
+Run B6, the bench check of commit c64bfef at 1.0 GHz, passed 17 of 17 items. The faults file holds
+33 faults from that commit. L4 judged 32 of them, and the release runs judge all 33.
+
+Release runs R1 to R3
+---------------------
+
+The release runs are ``signoff run --release`` of each configuration in one clean checkout of the
+head of main beside the locked limits, on a copy of L4's build folders of that level. The design,
+flow and constraints equal commit 5f68bdf's, and the runs judge the head's bench, faults file and
+the record of L4 that the head holds.
+
+R1 (``echizen_pip``, commit 12b4593, cores 9 to 14) started while the 1.2 GHz node of L4 ended. The
+copy of L4's ``build/flow`` was made before the checkout had a ``build`` folder, so it failed, and
+the run found no netlist or layout::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/flow/synth/echizen_pip.v
+    SIGNOFF FAIL echizen_pip (not signed off): 6 passed; failed: gatesim, size, equiv, rtl, ...
+
+Its function checks judged the head's bench: lock, design, bench (17 of 17), coverage (99.5% of
+lines, 99.2% of branches), mutants (93.3% and 85%) and faults (33 of 33) passed. The mutant check's
+survivors are five; the one in ``hold_cause`` is caught by the core-reset burst rule of commit
+c64bfef. The record check failed for want of the layout figures.
+
+R2 (``echizen_pip_1200``, commit 17be9a4, cores 9 to 14) and R3 (``echizen_pip`` again, commit
+17be9a4, cores 0 to 8, with the copy made) were running when this record was written. The
+derivative's release run was dropped to make room for R3.
+
 Not run or open
 ---------------
 
-- The build with the pin fix: every level's layout, sign-off and own checks, then the release runs.
-  No ``signoff run --release`` ran in this release.
-- The four faults of the mends and the extended ``restartcfg`` have not run in a sign-off run's
-  faults, gate-level and mutant checks.
-- The two new mutant survivors (*ECHIZEN-PIP verification*, Release 2.4) have no run that shows them.
-- CI takes 1,852 s on a free machine (CI6), over its 20-minute aim; the bench steps are its longest chains.
+- The derivative's release run did not run. Release 2.3's run R3 judged the same final DEF.
+- CI's time with the faster bench build has not been measured on a free machine; CI6 took 1,852 s
+  before it, over the 20-minute aim.
+- The bench's twelve runs take 72 to 86 s of simulation, over the 40 s above which the sign-off
+  command calls the gate-level and mutant checks slow.
+- The fetch FIFO's mutant survives as an equivalent at the rated clocks, and four older survivors
+  remain (*ECHIZEN-PIP verification*).
 - The status points of design review rows 84 and 85 are open.
 
 Builds of the unmended sources: L1 and L2

@@ -56,3 +56,6 @@ L3_echizen_pip_1200,b6cf10d,12_final,46.4,0,15.6,-,0,8459.0,63.8,release_2_4.rst
 L3_echizen_pip_compact,b6cf10d,12_final,38.4,0,12.1,-,0,8241.7,72.0,release_2_4.rst
 T2_echizen_pip,2bdbb89,11_eco,28.4,0,15.1,-,0,-,-,release_2_4.rst
 T2_echizen_pip_1200,2bdbb89,11_eco,49.4,0,15.0,-,0,-,-,release_2_4.rst
+L4_echizen_pip,5f68bdf,12_final,37.8,0,15.0,-,0,8312.8,63.1,release_2_4.rst
+L4_echizen_pip_1200,5f68bdf,12_final,55.1,0,13.5,-,0,8339.0,63.2,release_2_4.rst
+L4_echizen_pip_compact,5f68bdf,12_final,38.4,0,12.1,-,0,8241.7,72.0,release_2_4.rst
