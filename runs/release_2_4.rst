@@ -402,9 +402,18 @@ lines, 99.2% of branches), mutants (93.3% and 85%) and faults (33 of 33) passed.
 survivors are five; the one in ``hold_cause`` is caught by the core-reset burst rule of commit
 c64bfef. The record check failed for want of the layout figures.
 
-R2 (``echizen_pip_1200``, commit 17be9a4, cores 9 to 14) and R3 (``echizen_pip`` again, commit
-17be9a4, cores 0 to 8, with the copy made) were running when this record was written. The
-derivative's release run was dropped to make room for R3.
+R2 (``echizen_pip_1200``, commit 17be9a4, cores 9 to 14, 08:18 to 10:05) and R3 (``echizen_pip``
+again, commit 17be9a4, cores 0 to 8, with the copy made, 08:36 to 09:47) ended SIGNOFF PASS with 30
+checks passed and exit status 0. In each, gatesim passed 24 of 24 with the core-reset burst rule,
+faults 33 of 33, and record 17 of 17 against L4's figures::
+
+    PASS  faults       33 of 33 items passed, 1716 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS echizen_pip: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS echizen_pip_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Both mutant checks left five survivors. The derivative's release run was dropped to make room for
+R3.
 
 Not run or open
 ---------------
