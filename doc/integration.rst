@@ -700,7 +700,8 @@ and the metal ECO levels retire. Every level places its pins at release 2.1's pl
 frozen ``pin_order`` check passed against the 1.0 GHz level. The interface's figures hold: at most
 8,300,000 active cycles a 3840x2160 frame (8,298,720 in the workload) and 13 cycles from read address
 to the output FIFO. The commits after 5f68bdf change only the bench, the faults file, documents and
-records. The hand-off views are those of ``make views`` on that build.
+records. The hand-off views are those of ``make views`` on that build. ``signoff run --release`` of each grade
+at commit 17be9a4 on that build (runs R2 and R3) ended SIGNOFF PASS with 30 checks passed.
 
 Release 2.3, commit 4843382, adds the compact derivative ``echizen_pip_compact`` (see The compact
 derivative), built from one clean checkout of that commit by ``make signoff DERIVATIVE=compact`` with
