@@ -308,7 +308,7 @@ Release: the port drives ``rel_base`` and then raises ``rel_req``. It holds ``re
 After ``rst_fab_n``:
 
 - The tables are empty, and every buffer pushed before the reset counts as released, without a release handshake.
-- If ``push_req`` is high when the port leaves its reset, which is up to four clk_fab cycles after ``rst_fab_n`` rises, the port answers it with ``push_ack`` without taking the entry, and lowers ``push_ack`` after ``push_req`` falls. That buffer counts as released too. A decoder must not raise ``push_req`` in the four clk_fab cycles after ``rst_fab_n`` rises, because the port may answer such a request in the same way. A request that rises later is an ordinary push.
+- If ``push_req`` is high when the port leaves its reset, which is up to four clk_fab cycles after ``rst_fab_n`` rises, the port answers it with ``push_ack`` without taking the entry, and lowers ``push_ack`` after ``push_req`` falls. That buffer counts as released too. A decoder must not raise ``push_req``, or lower a ``push_req`` that was high when ``rst_fab_n`` rose, in the four clk_fab cycles after ``rst_fab_n`` rises. The port may answer a request raised in those cycles in the same way, and may raise ``push_ack`` for one lowered in them after it has fallen. A request that rises later is an ordinary push.
 - The port starts no release until ``rel_ack`` is low.
 
 Buffer selection
