@@ -42,6 +42,7 @@ module cfg_regs
   output logic        core_hold,
   output logic        pix_hold,
   output logic        frame_restarted,
+  output logic        core_running,
 
   // a configuration packet discarded whole, at the tlast that ends it
   output logic        cfg_discard
@@ -680,6 +681,7 @@ module cfg_regs
   );
 
   assign hold_cause = !core_run_sync || !pix_run_sync || pix_request_sync;
+  assign core_running = core_run_sync;
 
   // Ignore the held flags for 31 cycles after the last cause. That covers the round trip of
   // hold to the pix domain and back, so a held flag left from an earlier restart is not taken.

@@ -108,6 +108,7 @@ module echizen_pip
   logic      owed_zero;
   logic      fab_fifo_clear;
   logic      core_hold;
+  logic      core_running;
   logic      core_held;
   logic      core_fifo_clear;
   logic      pix_hold;
@@ -168,6 +169,7 @@ module echizen_pip
     .core_hold        (core_hold),
     .pix_hold         (pix_hold),
     .frame_restarted  (frame_restarted),
+    .core_running     (core_running),
     .cfg_discard      (cfg_discard)
   );
 
@@ -431,6 +433,7 @@ module echizen_pip
   pix_issue u_issue (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .pix_rst_n        (pix_rst_n),
     .core_cfg         (core_cfg),
     .line_req_toggle  (line_req_toggle),
     .line_req_first   (line_req_first),
@@ -654,6 +657,7 @@ module echizen_pip
     .core_frame_pixels  (core_frame_pixels),
     .core_frame_active  (core_frame_active),
     .core_stat_toggle   (core_stat_toggle),
+    .core_running       (core_running),
     .pix_frame_underflow(pix_frame_underflow),
     .error_beat         (error_beat),
     .cfg_discard        (cfg_discard),

@@ -5,6 +5,7 @@ module pix_issue
 (
   input  logic                                           clk_core,
   input  logic                                           core_rst_n,
+  input  logic                                           pix_rst_n,
   input  core_cfg_t                                      core_cfg,
 
   // line requests and vsync from the display side
@@ -88,6 +89,7 @@ module pix_issue
   logic [NUM_PLANES-1:0]                 mark_fresh;
   logic                                  mark_ready;
   logic [NUM_PLANES-1:0]                 skip_ok;
+  logic                                  skip_early;
 
   // Per-plane read state
   logic [NUM_PLANES-1:0]                 line_cover;
@@ -334,15 +336,20 @@ module pix_issue
   assign go = line_active && !stale && !core_hold && credit_ok && (&ready);
 
   // Advance read pointers
-  // A frame's first line skips the beats left unread by the frames before it. A mark behind
-  // the read pointer is not taken, so the pointer never moves back.
+  // Skip the beats left unread by the frames before, as soon as every plane has marked the
+  // next frame and no line is in progress, and again at the frame's first line. Done only at
+  // the first line, a frame after one that issued nothing would find its FIFO still full and
+  // could not fetch ahead. A mark behind the read pointer is not taken, so the pointer never
+  // moves back.
+  assign skip_early = mark_ready && !line_active && !pending && !req_seen;
+
   for (genvar k = 0; k < NUM_PLANES; k++) begin : g_advance
     assign skip_ok[k] = (frame_ptr[k] - rd_ptr[k]) <= occupancy[k];
 
     always_ff @(posedge clk_core) begin
       if (!core_rst_n || core_fifo_clear) begin
         rd_ptr[k] <= '0;
-      end else if (setup && setup_first && skip_ok[k]) begin
+      end else if ((skip_early || (setup && setup_first)) && skip_ok[k]) begin
         rd_ptr[k] <= frame_ptr[k];
       end else if (go && covers[k]) begin
         rd_ptr[k] <= rd_ptr[k] + FIFO_PTR_BITS'(advance[k]);
@@ -487,30 +494,50 @@ module pix_issue
     .sync_out(vsync_sync)
   );
 
+  // The display side's reset returns its vsync toggle to 0, which is not a vsync event. Its
+  // reset flag arrives here a clk_pix cycle ahead of the toggle, so take no event while it is
+  // low, nor while this domain is in reset.
+  logic pix_run_sync;
+  logic vsync_seen;
+
+  sync_2ff u_sync_pix_run (
+    .clk     (clk_core),
+    .async_in(pix_rst_n),
+    .sync_out(pix_run_sync)
+  );
+
+  assign vsync_seen = (vsync_sync != vsync_last) && pix_run_sync;
+
   // The second cycle of a pair issues its odd pixel, so it is active even once the pair
   // has used the last credit.
   assign active_cycle = ((line_active || pending || req_seen) && credit_ok && !core_hold) || pair_issue;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      vsync_last <= 1'b0;
-      core_stat_toggle <= 1'b0;
+      vsync_last <= vsync_sync;
       pixel_count <= '0;
       active_count <= '0;
-    end else if (vsync_sync != vsync_last) begin
+    end else if (vsync_seen) begin
       vsync_last <= vsync_sync;
-      core_stat_toggle <= !core_stat_toggle;
       pixel_count <= go ? 32'd2 : 32'd0;
       active_count <= 32'(active_cycle);
     end else begin
+      vsync_last <= pix_run_sync ? vsync_last : vsync_sync;
       pixel_count <= pixel_count + (go ? 32'd2 : 32'd0);
       active_count <= active_count + 32'(active_cycle);
     end
   end
 
   // Snapshot the frame's counts with the toggle
+  // A reset can change the toggle, so it also clears the snapshot. The fabric then takes 0 and
+  // 0, never the figures of an earlier frame.
   always_ff @(posedge clk_core) begin
-    if (vsync_sync != vsync_last) begin
+    if (!core_rst_n) begin
+      core_stat_toggle <= 1'b0;
+      core_frame_pixels <= '0;
+      core_frame_active <= '0;
+    end else if (vsync_seen) begin
+      core_stat_toggle <= !core_stat_toggle;
       core_frame_pixels <= pixel_count;
       core_frame_active <= active_count;
     end

@@ -23,6 +23,7 @@ module status
   input  logic [31:0]         core_frame_pixels,
   input  logic [31:0]         core_frame_active,
   input  logic                core_stat_toggle,
+  input  logic                core_running,
   input  logic                pix_frame_underflow,
 
   // read errors
@@ -127,7 +128,9 @@ module status
   // ------------------------------------------------------------------
   // packet sequence
 
-  assign core_taken = (state == WAIT_CORE) && (core_fresh || wait_count == 13'(CORE_WAIT - 1));
+  // A core in reset sends no figures, so stop waiting for them once its reset is seen.
+  assign core_taken = (state == WAIT_CORE)
+                   && (core_fresh || !core_running || wait_count == 13'(CORE_WAIT - 1));
 
   always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin
