@@ -173,6 +173,17 @@ module pix_issue
   end
 
   // Catch line requests
+  // The display side's reset returns its toggles to 0, which is neither a line request nor a
+  // vsync event. Its reset flag arrives here a clk_pix cycle ahead of the toggles, so take
+  // neither while it is low.
+  logic pix_run_sync;
+
+  sync_2ff u_sync_pix_run (
+    .clk     (clk_core),
+    .async_in(pix_rst_n),
+    .sync_out(pix_run_sync)
+  );
+
   sync_2ff u_sync_req (
     .clk     (clk_core),
     .async_in(line_req_toggle),
@@ -189,7 +200,7 @@ module pix_issue
     end
   end
 
-  assign req_seen = (req_sync != req_last) && !core_hold;
+  assign req_seen = (req_sync != req_last) && !core_hold && pix_run_sync;
 
   // Note each plane's first entry of the next frame
   always_ff @(posedge clk_core) begin
@@ -494,17 +505,8 @@ module pix_issue
     .sync_out(vsync_sync)
   );
 
-  // The display side's reset returns its vsync toggle to 0, which is not a vsync event. Its
-  // reset flag arrives here a clk_pix cycle ahead of the toggle, so take no event while it is
-  // low, nor while this domain is in reset.
-  logic pix_run_sync;
+  // Take no vsync event while the display side or this domain is in reset
   logic vsync_seen;
-
-  sync_2ff u_sync_pix_run (
-    .clk     (clk_core),
-    .async_in(pix_rst_n),
-    .sync_out(pix_run_sync)
-  );
 
   assign vsync_seen = (vsync_sync != vsync_last) && pix_run_sync;
 

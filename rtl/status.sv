@@ -87,6 +87,8 @@ module status
   logic [31:0] core_active;
   logic core_arrived;
   logic core_taken;
+  logic [5:0] core_run_age;
+  logic core_cut;
 
   sync_2ff u_core_toggle_sync (
     .clk     (clk_fab),
@@ -94,7 +96,9 @@ module status
     .sync_out(core_toggle_sync)
   );
 
-  assign core_arrived = (core_toggle_sync != core_toggle_seen);
+  // A reset of the core returns its toggle to 0, which is not new figures. The core's reset
+  // flag arrives here no later than that change, so take nothing while it is low.
+  assign core_arrived = (core_toggle_sync != core_toggle_seen) && core_running;
 
   // take the held figures once their toggle is seen
   always_ff @(posedge clk_fab) begin
@@ -125,12 +129,25 @@ module status
     end
   end
 
+  // Count the cycles since the core was last seen in reset
+  // A core in reset sends no figures, and one that leaves its reset as the event reaches it
+  // sends none for that event. Up to 63 cycles after its reset, which covers the selection,
+  // the packet takes 0 and 0 at once rather than wait for them.
+  always_ff @(posedge clk_fab) begin
+    if (!fab_rst_n || !core_running) begin
+      core_run_age <= '0;
+    end else if (core_run_age != '1) begin
+      core_run_age <= core_run_age + 6'd1;
+    end
+  end
+
+  assign core_cut = (core_run_age != '1);
+
   // ------------------------------------------------------------------
   // packet sequence
 
-  // A core in reset sends no figures, so stop waiting for them once its reset is seen.
   assign core_taken = (state == WAIT_CORE)
-                   && (core_fresh || !core_running || wait_count == 13'(CORE_WAIT - 1));
+                   && (core_fresh || core_cut || wait_count == 13'(CORE_WAIT - 1));
 
   always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin
