@@ -2540,6 +2540,10 @@ module echizen_pip_tb;
     logic [63:0] values [$];
     int frames;
     realtime start;
+    int packets_before;
+    int events_before;
+    int skipped_before;
+    int skipped;
     $display("%t restartcfg: rst_core_n held for 10 us from %0.0f ns before a vsync event, then %0d/%0d %0s %h",
              $realtime, lead, h_total, h_active, "pair clocks and fill", fill);
     wait_safe((lead > 0.0 ? lead : 0.0) + 100.0);
@@ -2547,14 +2551,15 @@ module echizen_pip_tb;
     while ($realtime < start)
       @(posedge clk_core);
     frames = int'($ceil(10000.0 / (frame_pairs() * pix_period))) + 2;
+    packets_before = board.status_packets;
+    events_before = board.vsync_count;
+    skipped_before = board.packets_skipped;
     fork
       reset_core(int'($ceil(10000.0 / core_period)));
       begin
-        // A packet held back by the long reset may be skipped.
         #1;
         board.extend_restart(board.vsync_count + 1, frames);
         board.restart_window_held = 1;
-        board.skips_allowed = 1;
         #499;
         scene[REG_FILL_COLOR] = 64'(fill);
         scene[REG_GFX_WIN] = window_word(0, 0, 2 * h_active, 8);
@@ -2578,9 +2583,16 @@ module echizen_pip_tb;
     $display("%t restartcfg: rst_core_n released", $realtime);
     wait_locked();
     wait_frames(3);
-    board.skips_allowed = 0;
     board.restart_window_held = 0;
     watch_armed = 0;
+
+    // The bench takes every status beat at once, so no packet may be skipped, however long the reset.
+    skipped = board.packets_skipped - skipped_before;
+    $display("%t restartcfg: %0d status packets over %0d vsync events from the reset on, %0d skipped", $realtime,
+             board.status_packets - packets_before, board.vsync_count - events_before, skipped);
+    if (skipped > 0)
+      board.fail($sformatf("restartcfg: %0d status packets skipped in and after the 10 us rst_core_n, with m_axis_stat_tready high throughout",
+                           skipped));
   endtask
 
   // restartcfg: rst_fab_n alone in an active line

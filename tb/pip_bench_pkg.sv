@@ -86,7 +86,19 @@ package pip_bench_pkg;
     bit flag;
   } discard_report_t;
 
+  // figures of a status packet, kept for the phases that judge them
+  typedef struct {
+    int frame;
+    int skipped;
+    logic [39:0] gfx_base;
+    int pixels;
+    longint active;
+    bit underflow;
+    bit restarted;
+  } status_figures_t;
+
   localparam int ERROR_LIMIT = 255;
+  localparam int STATUS_LOG_DEPTH = 256;
 
   // Memory regions of 64 MB, one buffer each.
   localparam int REGION_SHIFT = 26;
@@ -138,6 +150,8 @@ package pip_bench_pkg;
     int restart_allowed_until;
     bit restart_window_held;
     int status_packets;
+    int packets_skipped;
+    status_figures_t status_log [$];
     longint active_cycles_seen [$];
     int cut_figures_kept;
     int cut_figures_lost;
@@ -219,6 +233,7 @@ package pip_bench_pkg;
       restart_allowed_until = -1;
       restart_window_held = 0;
       status_packets = 0;
+      packets_skipped = 0;
       skips_allowed = 0;
       late_tail_next = 0;
       next_event_from_fetch = 0;
@@ -282,6 +297,7 @@ package pip_bench_pkg;
       fetch_strict = 0;
       vsync_count = 0;
       records.delete();
+      status_log.delete();
       last_frame_number = 0;
     endfunction
 
@@ -976,6 +992,16 @@ package pip_bench_pkg;
       return (plane == PLANE_MAIN) ? "main" : (plane == PLANE_INSET) ? "inset" : "graphics";
     endfunction
 
+    // Find the last packet sent on a frame since rst_fab_n.
+    function bit status_of(int frame, output status_figures_t figures);
+      for (int i = status_log.size() - 1; i >= 0; i--)
+        if (status_log[i].frame == frame) begin
+          figures = status_log[i];
+          return 1;
+        end
+      return 0;
+    endfunction
+
     // status packets
     function void status_packet(logic [63:0] beat [7]);
       int frame_number;
@@ -989,6 +1015,7 @@ package pip_bench_pkg;
       bit restarted;
       bit underflow;
       error_packet_t error_packet;
+      status_figures_t figures;
 
       status_packets++;
       frame_number = int'(beat[0][31:0]);
@@ -1003,6 +1030,18 @@ package pip_bench_pkg;
         $display("%t status frame %0d skipped %0d bases %h %h %h counts %h pixels %0d active %0d flags %0d%0d%0d",
                  $realtime, frame_number, skipped, beat[1][39:0], beat[2][39:0], beat[3][39:0], beat[4], pixels,
                  active_cycles, beat[6][34], beat[6][33], beat[6][32]);
+
+      figures.frame = frame_number;
+      figures.skipped = skipped;
+      figures.gfx_base = beat[3][39:0];
+      figures.pixels = pixels;
+      figures.active = active_cycles;
+      figures.underflow = underflow;
+      figures.restarted = restarted;
+      status_log.push_back(figures);
+      if (status_log.size() > STATUS_LOG_DEPTH)
+        void'(status_log.pop_front());
+      packets_skipped += skipped;
 
       if (skipped != 0 && !skips_allowed)
         fail($sformatf("status frame %0d reports %0d skipped packets while the bench always took them",
