@@ -917,9 +917,12 @@ module echizen_pip_tb;
     end
   endtask
 
-  function automatic logic [39:0] add_graphics_buffer(int index);
+  // A beat given in block places the base at that beat of a 256-byte block, which sets how bursts split a line.
+  function automatic logic [39:0] add_graphics_buffer(int index, int block = -1);
     logic [39:0] base;
     base = region_base(65 + index);
+    if (block >= 0)
+      base = {base[39:8], 8'(32 * block)};
     board.add_buffer(PLANE_GFX, base, field(scene[REG_GFX_STRIDE], 0, 16), OWNER_COMPOSITOR);
     return base;
   endfunction
@@ -2248,11 +2251,15 @@ module echizen_pip_tb;
   endfunction
 
   // Apply a vertical timing and a graphics window with a new base at one event, send the next base between
-  // that event and the next one at the ports, then give every following frame a base of its own.
-  task automatic change_mode(logic [63:0] vertical, logic [63:0] window, int frames);
+  // that event and the next one at the ports, then give every following frame a base of its own. The event of
+  // the change and the base sent after it are kept in changed_at and base_after_change.
+  int changed_at;
+  logic [39:0] base_after_change;
+
+  task automatic change_mode(string phase, logic [63:0] vertical, logic [63:0] window, int frames);
     logic [63:0] values [$];
     int changed;
-    $display("%t modechange: V_TIMING %0d/%0d/%0d/%0d and a %0dx%0d window from %0d/%0d/%0d/%0d", $realtime,
+    $display("%t %s: V_TIMING %0d/%0d/%0d/%0d and a %0dx%0d window from %0d/%0d/%0d/%0d", $realtime, phase,
              field(vertical, 0, 12), field(vertical, 16, 12), field(vertical, 32, 12), field(vertical, 48, 12),
              field(window, 32, 13), field(window, 48, 13), field(scene[REG_V_TIMING], 0, 12),
              field(scene[REG_V_TIMING], 16, 12), field(scene[REG_V_TIMING], 32, 12),
@@ -2265,6 +2272,7 @@ module echizen_pip_tb;
     write_registers(REG_GFX_WIN, values);
     @(vsync_done);
     changed = board.vsync_count;
+    changed_at = changed;
 
     // The frame of the change may show the fill colour and restart.
     board.restart_allowed_until = changed + 3;
@@ -2272,11 +2280,12 @@ module echizen_pip_tb;
     // next base, 12 pair clocks after the event at the ports
     #((12 - event_offset) * pix_period);
     scene[REG_GFX_BASE] = next_mode_base();
+    base_after_change = scene[REG_GFX_BASE][39:0];
     values.delete();
     values.push_back(scene[REG_GFX_BASE]);
     send_packet(REG_GFX_BASE, values, 0);
     wait_locked();
-    $display("%t modechange: display taken again %0d events after the change", $realtime,
+    $display("%t %s: display taken again %0d events after the change", $realtime, phase,
              board.vsync_count - changed);
     for (int k = 0; k < frames; k++) begin
       write_register(REG_GFX_BASE, next_mode_base());
@@ -2305,12 +2314,127 @@ module echizen_pip_tb;
     wait_frames(2);
 
     // a frame without active lines
-    change_mode(timing_word(16, 8, 12, 2), window_word(0, 0, 40, 8), 6);
-    change_mode(timing_word(16, 8, 10, 2), window_word(0, 0, 40, 8), 2);
+    change_mode("modechange", timing_word(16, 8, 12, 2), window_word(0, 0, 40, 8), 6);
+    change_mode("modechange", timing_word(16, 8, 10, 2), window_word(0, 0, 40, 8), 2);
 
     // a taller mode, as from 720 to 1080 lines
-    change_mode(timing_word(24, 16, 19, 2), window_word(0, 0, 40, 16), 6);
+    change_mode("modechange", timing_word(24, 16, 19, 2), window_word(0, 0, 40, 16), 6);
     $display("%t modechange: phase done, %0d errors", $realtime, board.errors - errors_before);
+  endtask
+
+  // blankframe: the frame after a frame without active lines
+  // That frame fetches its whole window and issues none of it, so the graphics FIFO is full of its beats when
+  // the next frame starts. The next frame must still fetch its first line during vertical blanking.
+  int line_start_frames = 0;
+
+  // Graphics alone in a window of the whole active area, with six bases for change_mode.
+  task automatic blankframe_scene(logic [63:0] horizontal, logic [63:0] vertical, int width, int height,
+                                  int block, int first_buffer);
+    // The change of scene may itself restart the frame that follows it.
+    board.restart_allowed_until = board.vsync_count + 6;
+    scene[REG_PLANE_EN] = 64'h4;
+    scene[REG_MAIN_WIN] = window_word(0, 0, width, height);
+    scene[REG_INSET_WIN] = window_word(10, 1, 20, 4);
+    scene[REG_GFX_CROP] = crop_word(0, 0);
+    scene[REG_GFX_WIN] = window_word(0, 0, width, height);
+    scene[REG_GFX_STRIDE] = 64'd512;
+    scene[REG_H_TIMING] = horizontal;
+    scene[REG_V_TIMING] = vertical;
+    scene[REG_LINE_LEAD] = 64'd16;
+    for (int k = 0; k < 6; k++)
+      mode_bases[k] = add_graphics_buffer(first_buffer + k, block);
+    mode_base_next = 0;
+    scene[REG_GFX_BASE] = 64'(mode_bases[0]);
+    phase_scene();
+  endtask
+
+  // The frame after the one without lines shows its own buffer whole.
+  function automatic void check_after_blank(int frame, int pixels);
+    status_figures_t figures;
+    if (!board.status_of(frame, figures))
+      board.fail($sformatf("blankframe: no status packet of frame %0d, the first after the frame without active lines",
+                           frame));
+    else if (figures.underflow || figures.pixels != pixels || figures.gfx_base != base_after_change)
+      board.fail($sformatf("blankframe: status frame %0d after the frame without active lines has base %h, %0d pixels in %0d active cycles and underflow %0d, expected base %h, %0d pixels and no underflow",
+                           frame, figures.gfx_base, figures.pixels, figures.active, figures.underflow,
+                           base_after_change, pixels));
+    else
+      $display("%t blankframe: frame %0d after the frame without active lines issued %0d pixels in %0d active cycles",
+               $realtime, frame, figures.pixels, figures.active);
+  endfunction
+
+  // Each line's first pair issues within two cycles of its request, so a frame counts at most two active cycles a
+  // line above its pixels (*ECHIZEN-PIP specification*, Throughput). Frames that follow a timing change and those
+  // with the underflow or restart flag are left out.
+  function automatic void check_line_starts(int first, int last, int h_active, int left_out [$]);
+    status_figures_t figures;
+    int lines;
+    bit skip;
+    for (int frame = first; frame <= last; frame++) begin
+      skip = 0;
+      foreach (left_out[i])
+        if (left_out[i] == frame)
+          skip = 1;
+      if (skip)
+        continue;
+      if (!board.status_of(frame, figures)) begin
+        board.fail($sformatf("blankframe: no status packet of frame %0d", frame));
+        continue;
+      end
+      if (figures.underflow || figures.restarted)
+        continue;
+      lines = figures.pixels / (2 * h_active);
+      if (figures.active < longint'(figures.pixels) || figures.active > longint'(figures.pixels + 2 * lines))
+        board.fail($sformatf("blankframe: status frame %0d counts %0d active cycles for %0d pixels in %0d lines, expected %0d to %0d",
+                             frame, figures.active, figures.pixels, lines, figures.pixels, figures.pixels + 2 * lines));
+      line_start_frames++;
+    end
+  endfunction
+
+  // Go to a frame without active lines and back, with the memory's latency from latency_min to latency_max.
+  task automatic blankframe_mode(logic [63:0] horizontal, logic [63:0] vertical, logic [63:0] blank_vertical,
+                                 int width, int height, int block, int latency_min, int latency_max,
+                                 int first_buffer);
+    int first;
+    int left_out [$];
+    $display("%t blankframe: graphics alone at %0dx%0d pixels, memory latency %0d to %0d clk_fab cycles", $realtime,
+             width, height, latency_min + 1, latency_max + 1);
+    blankframe_scene(horizontal, vertical, width, height, block, first_buffer);
+    memory.latency_min = latency_min;
+    memory.latency_max = latency_max;
+    wait_frames(1);
+    first = board.vsync_count + 1;
+    wait_frames(4);
+    change_mode("blankframe", blank_vertical, window_word(0, 0, width, height), 3);
+    left_out.push_back(changed_at + 1);
+    check_after_blank(changed_at + 2, width * height);
+    change_mode("blankframe", vertical, window_word(0, 0, width, height), 2);
+    left_out.push_back(changed_at + 1);
+    check_line_starts(first, board.vsync_count - 1, width / 2, left_out);
+  endtask
+
+  task automatic phase_blankframe();
+    int errors_before;
+    int latency_min;
+    int latency_max;
+    errors_before = board.errors;
+    latency_min = memory.latency_min;
+    latency_max = memory.latency_max;
+    $display("%t blankframe: phase start", $realtime);
+
+    // The memory model presents a beat latency cycles after the AR handshake, and the block takes it one cycle
+    // later, so 63 gives a first beat 64 cycles after its AR.
+    blankframe_mode(timing_word(100, 64, 70, 8), timing_word(16, 8, 10, 2), timing_word(16, 8, 12, 2), 128, 8,
+                    -1, 63, 63, 26);
+
+    // Bases at the last beat of a 256-byte block split each line's bursts as 1, 8 and 1 beats.
+    blankframe_mode(timing_word(60, 37, 44, 4), timing_word(18, 12, 13, 1), timing_word(18, 12, 15, 1), 74, 12,
+                    7, 1, 11, 32);
+
+    memory.latency_min = latency_min;
+    memory.latency_max = latency_max;
+    $display("%t blankframe: phase done, %0d frames checked for line starts, %0d errors", $realtime,
+             line_start_frames, board.errors - errors_before);
   endtask
 
   // pushedge: pushes acknowledged around the vsync event, with and without a flush
@@ -2783,6 +2907,7 @@ module echizen_pip_tb;
       "modechange": phase_modechange();
       "pushedge": phase_pushedge();
       "oddwin": phase_oddwin();
+      "blankframe": phase_blankframe();
       default: phase_restartcfg();
     endcase
   endtask
@@ -2912,6 +3037,7 @@ module echizen_pip_tb;
     if (test_name == "decoders") begin
       test_decoders();
       phase_modechange();
+      phase_blankframe();
       end_run();
     end
   end
@@ -2993,7 +3119,7 @@ module echizen_pip_tb;
 
   initial begin
     wait (test_chosen);
-    if (test_name inside {"modechange", "pushedge", "oddwin", "restartcfg"}) begin
+    if (test_name inside {"modechange", "pushedge", "oddwin", "restartcfg", "blankframe"}) begin
       test_phase_alone(test_name);
       end_run();
     end
@@ -3001,7 +3127,7 @@ module echizen_pip_tb;
 
   initial begin
     wait (test_chosen);
-    if (!(test_name inside {"workload", "frame", "fastpix", "decoders", "seek", "cfgsweep", "axi", "stall", "chroma", "decreset", "resets", "minreset", "coresweep", "modechange", "pushedge", "oddwin", "restartcfg"})) begin
+    if (!(test_name inside {"workload", "frame", "fastpix", "decoders", "seek", "cfgsweep", "axi", "stall", "chroma", "decreset", "resets", "minreset", "coresweep", "modechange", "pushedge", "oddwin", "restartcfg", "blankframe"})) begin
       board.fail($sformatf("no test named %s", test_name));
       end_run();
     end
