@@ -2898,6 +2898,137 @@ module echizen_pip_tb;
     $display("%t restartcfg: phase done, %0d errors", $realtime, board.errors - errors_before);
   endtask
 
+  // coreedge: rst_core_n around the vsync event
+  // The active width alternates at every event, so the frames alternate between two pixel counts and a packet with
+  // the figures of the frame before differs from one with its own.
+  localparam int COREEDGE_STEPS = 16;
+  localparam int COREEDGE_GAP = 3;
+
+  bit edge_alternating = 0;
+  int edge_judged_through = 0;
+  int edge_own = 0;
+  int edge_neither = 0;
+  int edge_unjudged = 0;
+
+  // Send the other active width between events, a third of a frame after each vsync pulse.
+  task automatic alternate_widths();
+    bit wide;
+    wide = 0;
+    while (edge_alternating) begin
+      @(posedge pix_vsync);
+      #(frame_pairs() * pix_period / 3.0);
+      scene[REG_H_TIMING] = timing_word(72, wide ? 32 : 28, 40, 4);
+      write_now(REG_H_TIMING, scene[REG_H_TIMING]);
+      wide = !wide;
+    end
+  endtask
+
+  // Each packet carries its own frame's pixels and active cycles, or 0 and 0 (*ECHIZEN-PIP interface*, Status
+  // stream). Packets with the underflow flag are counted but not judged.
+  function automatic void judge_edge_packets(int through);
+    status_figures_t figures;
+    int own;
+    int previous;
+    for (int frame = edge_judged_through + 1; frame <= through; frame++) begin
+      if (!board.status_of(frame, figures) || !board.records.exists(frame))
+        continue;
+      own = board.records[frame].pixels;
+      previous = board.records.exists(frame - 1) ? board.records[frame - 1].pixels : -1;
+      if (figures.underflow)
+        edge_unjudged++;
+      else if (figures.pixels == 0 && figures.active == 0)
+        edge_neither++;
+      else if (figures.pixels == own && figures.active >= longint'(own))
+        edge_own++;
+      else
+        board.fail($sformatf("coreedge: status frame %0d reports %0d pixels in %0d active cycles%0s, expected %0d pixels or neither figure",
+                             frame, figures.pixels, figures.active,
+                             figures.pixels == previous ? ", the figures of the frame before" : "", own));
+    end
+    if (through > edge_judged_through)
+      edge_judged_through = through;
+  endfunction
+
+  // Hold rst_core_n for 64 clk_core cycles from offset ns after the clk_pix edge of the event after the next
+  // vsync pulse, and wait until COREEDGE_GAP events after the last reset.
+  task automatic reset_at_event(realtime offset);
+    realtime event_edge;
+    int frame;
+    status_figures_t figures;
+    @(posedge pix_vsync);
+    @(posedge clk_pix);
+    event_edge = placed_toggle + frame_pairs() * pix_period;
+    #(event_edge + offset - $realtime);
+    frame = near_event() ? board.vsync_count : board.vsync_count + 1;
+    board.domain_reset("rst_core_n", near_event());
+    rst_core_n = 0;
+    repeat (64) @(posedge clk_core);
+    rst_core_n <= 1;
+    repeat (COREEDGE_GAP - 1) @(posedge pix_vsync);
+    @(posedge clk_pix);
+    if (!board.status_of(frame, figures)) begin
+      board.fail($sformatf("coreedge: no status packet of frame %0d, cut by rst_core_n from %0.2f ns", frame, offset));
+      return;
+    end
+    judge_edge_packets(frame);
+    $display("%t coreedge: rst_core_n from %0.2f ns, status frame %0d reports %0d pixels in %0d active cycles",
+             $realtime, offset, frame, figures.pixels, figures.active);
+  endtask
+
+  task automatic phase_coreedge();
+    int errors_before;
+    errors_before = board.errors;
+    $display("%t coreedge: phase start, graphics alone at 72x14 pair clocks, 32 and 28 pairs wide in turn", $realtime);
+    scene[REG_PLANE_EN] = 64'h4;
+    scene[REG_MAIN_WIN] = window_word(0, 0, 56, 8);
+    scene[REG_INSET_WIN] = window_word(10, 1, 20, 4);
+    scene[REG_GFX_CROP] = crop_word(0, 0);
+    scene[REG_GFX_WIN] = window_word(0, 0, 56, 8);
+    scene[REG_GFX_STRIDE] = 64'd512;
+    scene[REG_GFX_BASE] = 64'(add_graphics_buffer(25));
+    scene[REG_H_TIMING] = timing_word(72, 32, 40, 4);
+    scene[REG_V_TIMING] = timing_word(14, 8, 10, 1);
+    scene[REG_LINE_LEAD] = 64'd24;
+    phase_scene();
+    wait_frames(2);
+
+    // The display changes width at every event, so the tracker follows it unlocked.
+    timing_may_move = 1;
+    board.underflow_allowed = 1;
+    edge_alternating = 1;
+    fork
+      alternate_widths();
+    join_none
+    wait_frames(3);
+    edge_judged_through = board.vsync_count;
+
+    // Sweep twice, one event apart, so that each step meets both values of the figures' toggle.
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("%t coreedge: sweep %0d of rst_core_n from 3.0 ns before the event's clk_pix edge to 0.75 ns after it",
+               $realtime, pass + 1);
+      for (int step = 0; step < COREEDGE_STEPS; step++)
+        reset_at_event(-3.0 + 0.25 * step);
+      @(posedge pix_vsync);
+    end
+
+    edge_alternating = 0;
+    wait_frames(2);
+    scene[REG_H_TIMING] = timing_word(72, 32, 40, 4);
+    write_register(REG_H_TIMING, scene[REG_H_TIMING]);
+    wait_frames(2);
+    judge_edge_packets(board.vsync_count - 1);
+    board.underflow_allowed = 0;
+    wait_locked();
+    timing_may_move = 0;
+    wait_frames(2);
+
+    $display("coreedge: %0d packets with their own figures, %0d with neither, %0d with underflow not judged",
+             edge_own, edge_neither, edge_unjudged);
+    if (edge_own == 0 || edge_neither == 0)
+      board.fail("coreedge: the sweep never gave both outcomes, own figures and neither");
+    $display("%t coreedge: phase done, %0d errors", $realtime, board.errors - errors_before);
+  endtask
+
   // the phases alone, at the rated clocks
   task automatic test_phase_alone(string name);
     small_scene(64, 100, 8, 12, 32);
@@ -2908,6 +3039,7 @@ module echizen_pip_tb;
       "pushedge": phase_pushedge();
       "oddwin": phase_oddwin();
       "blankframe": phase_blankframe();
+      "coreedge": phase_coreedge();
       default: phase_restartcfg();
     endcase
   endtask
@@ -2945,7 +3077,7 @@ module echizen_pip_tb;
   initial begin
     #1;
     if (test_name == "stall" || test_name == "minreset" || test_name == "decoders" || test_name == "chroma"
-        || test_name == "resets")
+        || test_name == "resets" || test_name == "coresweep" || test_name == "coreedge")
       time_limit = 800000.0;
     if (test_name == "seek" || test_name == "pushedge")
       time_limit = 1600000.0;
@@ -3113,13 +3245,14 @@ module echizen_pip_tb;
     wait (test_chosen);
     if (test_name == "coresweep") begin
       test_coresweep();
+      phase_coreedge();
       end_run();
     end
   end
 
   initial begin
     wait (test_chosen);
-    if (test_name inside {"modechange", "pushedge", "oddwin", "restartcfg", "blankframe"}) begin
+    if (test_name inside {"modechange", "pushedge", "oddwin", "restartcfg", "blankframe", "coreedge"}) begin
       test_phase_alone(test_name);
       end_run();
     end
@@ -3127,7 +3260,8 @@ module echizen_pip_tb;
 
   initial begin
     wait (test_chosen);
-    if (!(test_name inside {"workload", "frame", "fastpix", "decoders", "seek", "cfgsweep", "axi", "stall", "chroma", "decreset", "resets", "minreset", "coresweep", "modechange", "pushedge", "oddwin", "restartcfg", "blankframe"})) begin
+    if (!(test_name inside {"workload", "frame", "fastpix", "decoders", "seek", "cfgsweep", "axi", "stall", "chroma", "decreset", "resets", "minreset", "coresweep", "modechange", "pushedge", "oddwin", "restartcfg", "blankframe",
+                               "coreedge"})) begin
       board.fail($sformatf("no test named %s", test_name));
       end_run();
     end
