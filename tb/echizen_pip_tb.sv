@@ -2160,10 +2160,11 @@ module echizen_pip_tb;
     end
   endtask
 
-  // The fabric takes the core figures about 25 ns after the vsync event, which is cycle 24 to 25 of a 1.0 ns clk_core
-  // and 29 to 31 of a 0.833 ns one. The sweep spans both with a few cycles to spare.
-  localparam int CORESWEEP_FIRST = 18;
-  localparam int CORESWEEP_LAST = 38;
+  // The fabric keeps the figures of the frame that ended if it takes them before it sees the core in reset. The
+  // sweep counts clk_core cycles from the clk_pix edge before the event's, and a reset from cycle 3 or 4 on keeps
+  // them at either grade, so cycles 0 to 20 cross that moment and pass the packet's load some 25 ns on.
+  localparam int CORESWEEP_FIRST = 0;
+  localparam int CORESWEEP_LAST = 20;
 
   task automatic test_coresweep();
     int kept;
