@@ -135,3 +135,16 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "signoff/faults/core_reset_ignored.patch"
 fails = "bench:run/test=coresweep"
+
+# the mends of the fetch ahead and the core-reset figures, each undone
+[[fault]]
+patch = "signoff/faults/skip_at_first_line.patch"
+fails = "bench:run/test=decoders"
+
+[[fault]]
+patch = "signoff/faults/figures_kept_in_reset.patch"
+fails = "bench:run/test=coresweep"
+
+[[fault]]
+patch = "signoff/faults/core_wait_full.patch"
+fails = "bench:run/test=resets"
