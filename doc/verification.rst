@@ -20,8 +20,8 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. Every failed check prints a
 ``+debug`` to a run's command (the ``.cmd`` file beside its log) to print every model vsync event, every
 status     packet, every release and the port activity every 20 us.
 
-The four fault phases of release 2.4 also run alone, as ``+test=modechange``, ``+test=pushedge``,
-``+test=oddwin`` and ``+test=restartcfg``, at the rated clocks.
+The fault phases also run alone at the rated clocks, as ``+test=modechange``, ``+test=pushedge``,
+``+test=oddwin``, ``+test=restartcfg``, ``+test=blankframe`` and ``+test=coreedge``.
 
 Two own checks run the same bench in the simulator. ``make bench-xstate`` runs the twelve runs in four
 states, and ``make whole-frame`` runs one whole 3840x2160 frame (``+test=frame``). Both take the ``clk_core``
@@ -41,7 +41,7 @@ file                                   contents
 ``tb/pip_axi_memory.sv``               AXI4 read slave that answers from the plane images
 ``tb/pip_decoder_agent.sv``            decoder agent with four-phase push and release and their protocol checks
 ``tb/echizen_pip_tb.sv``               clocks, resets, display tracker, pixel monitor, configuration driver,
-                                       status receiver, the twelve runs, the four fault phases and the
+                                       status receiver, the twelve runs, the six fault phases and the
                                        whole-frame run
 ``bench/echizen_pip_xmonitor.sv``      monitor of unknown outputs for the four-state runs
 ``bench/clock_gate_cells.v``           two-state models of the two clock-gate cells, for the whole-frame run
@@ -189,7 +189,8 @@ decoders      display time steps of 16,667 (1 MHz) and 833,333 (50 MHz);        
               decoder 0 at 24, 50 and 60 Hz with late frames, decoder 1 at 60
               and 120 Hz, equal timestamps and pushes to a full table; the run
               must see repeats, drops and at least one waiting push; then
-              the ``modechange`` phase (Release 2.4)
+              the ``modechange`` phase (Release 2.4) and the ``blankframe``
+              phase (Fetch ahead and core-reset figures)
 seek          inset hidden for 12 frames while its decoder pushes, then shown;    Buffer selection
               a flush that jumps display time 1,000,000 ahead with frames in
               the table, then frames at the new time; then seven frames into
@@ -238,9 +239,10 @@ minreset      random start (``+verilator+rand+reset+2``, random inputs and      
               and ``rst_fab_n`` in each of the four fabric cycles after the vsync
               event, ``rst_pix_n`` alone and in each of four pixel cycles
 coresweep     ``rst_core_n`` at its minimum length in each ``clk_core`` cycle     Status stream, Clocks and
-              from 18 to 38 after the vsync event, twice each; the packet of the  resets
-              frame that ended must carry both its figures or neither, and the
-              sweep must see both outcomes
+              from 0 to 20 after the ``clk_pix`` edge before the event's, twice   resets
+              each; the packet of the frame that ended must carry both its
+              figures or neither, and the sweep must see both outcomes; then
+              the ``coreedge`` phase (Fetch ahead and core-reset figures)
 ============= =================================================================== ==========================
 
 Results
@@ -857,7 +859,7 @@ bench does.
 Three rules of the bench changed with the phases. The tracker skips the ``pix_vsync`` pulse of an event
 at which a locked timing changes (Display tracker). A push acknowledged near an event is placed by the
 ``clk_fab`` edge of its ``push_ack`` (Display tracker). A reset longer than a frame keeps its frames in
-restart mode and its restart window open, and a status packet may be skipped during it.
+restart mode and its restart window open.
 
 The bench check (``signoff run --only bench``) on the RTL of commit e9a149a, before the mends, failed
 the four host runs and passed the other eight:
@@ -880,11 +882,11 @@ and 1 to 3). The four host runs took 2.8, 11.2, 4.5 and 3.5 s of simulation time
 2.4 and 2.0 s without the phases, and all twelve 69 s against 46 s. On the sources of commit 3209e8f,
 which carry the flag, the bench check passed its twelve runs (17 of 17 items).
 
-The faults file ``signoff/echizen_pip.faults.toml`` holds 33 faults, and the configuration of every
+The faults file ``signoff/echizen_pip.faults.toml`` holds 36 faults, and the configuration of every
 level includes it: the eighteen of the read error counts (Faults of the read-error logic), the
-flag's ten (``runs/metal_eco_bench.rst``), ``core_reset_ignored`` for a mutant survivor (below) and
-four that each undo one mend, each of which applies to the sources with no offset or fuzz
-(``patch --dry-run -F 0``):
+flag's ten (``runs/metal_eco_bench.rst``), ``core_reset_ignored`` for a mutant survivor (below), three
+that undo the mends of Fetch ahead and core-reset figures, and four that each undo one mend of
+release 2.4. Each applies to the sources with no offset or fuzz (``patch --dry-run -F 0``):
 
 ================  ==========================================================  ==========
 fault             planted change                                              fails run
@@ -967,12 +969,132 @@ The phases leave these cases unchecked:
 - ``restartcfg`` changes no ``V_TIMING``, and after each ``rst_fab_n`` it checks three lines of the
   reset totals before ``rst_pix_n`` restarts the display. An early display copy shows at only one of the
   two phases of the copy handshake, which the ports do not show, so the check relies on the last two
-  restarts, a frame apart, meeting different phases. A 10 us ``rst_core_n``
-  with 3.3 us frames skips one or two status packets on the RTL before and after the mends, although
-  the bench takes every packet at once. The phase allows that skip and does not judge it.
+  restarts, a frame apart, meeting different phases.
 - The core-reset burst rule covers the reset itself, not the time from its end to the vsync event at
   which the frame resumes. On the clean RTL no run offers a burst in any cycle of a core reset, so the
   16 exempt cycles are never used.
+
+Fetch ahead and core-reset figures
+----------------------------------
+
+Three faults of the RTL were mended after release 2.4. The frame after a frame without active lines
+could not fetch ahead, because the read pointers skipped the unread beats of the frame before only at
+the first line. A ``rst_core_n`` just before a vsync event could make that frame's packet carry the
+figures of the frame before. With frames shorter than 5.1 us, a ``rst_core_n`` made status packets be
+skipped while the sink took every beat at once. The bench gains two phases for these, and
+``restartcfg`` no longer allows a skip. As with the phases of release 2.4, each runs at the end of an
+existing run, so the twelve runs and their plusargs stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 44 34
+
+   * - phase
+     - host run
+     - drives
+     - checks
+   * - ``blankframe``
+     - ``decoders``
+     - Graphics alone at ``H_TIMING`` 100/64/70+8, ``V_TIMING`` 16/8/10+2, ``LINE_LEAD`` 16, a 128x8
+       window of stride 512 (16 beats a line, 128 a frame), with the memory's first beat 64 ``clk_fab``
+       cycles after each AR. ``V_TIMING`` moves to 16/8/12+2 with a new ``GFX_BASE``, so the next frame
+       ends before its first line and fills the graphics FIFO with beats it never issues. Another base
+       applies at that frame's event and at every later one, then ``V_TIMING`` goes back. The same
+       follows at 60/37/44+4, 18/12/13+1 and 18/12/15+1, a 74x12 window and a latency of 2 to 12
+       cycles. Its bases sit at the last beat of a 256-byte block, so bursts split each line as 1, 8
+       and 1 beats.
+     - The frame after the frame without lines shows its own buffer pixel for pixel, and its packet
+       has its base, 1,024 or 888 pixels and no underflow (*ECHIZEN-PIP interface*, Configuration
+       stream). Every packet of both modes counts at most two active cycles a line above its pixels,
+       1,040 for 1,024 and 912 for 888 (*ECHIZEN-PIP specification*, Throughput). The frame after each
+       ``V_TIMING`` change and packets with the underflow or restart flag are left out.
+   * - ``coreedge``
+     - ``coresweep``
+     - Graphics alone at ``V_TIMING`` 14/8/10+1, ``LINE_LEAD`` 24, a 56x8 window, with ``H_TIMING``
+       72/32/40+4 and 72/28/40+4 in turn, sent a third of a frame after each ``pix_vsync`` pulse, so
+       that the frames issue 512 and 448 pixels in turn. ``rst_core_n`` is held for 64 ``clk_core``
+       cycles from 3.0 ns before to 0.75 ns after the ``clk_pix`` edge that begins pair clock 0 of line
+       ``v_sync_start``, in steps of 250 ps three events apart. The sweep runs twice, one event apart,
+       so that each step meets both values of the core's figures toggle.
+     - Every packet carries its own frame's pixels, with at least as many active cycles, or 0 and 0,
+       and never the figures of the frame before. Both outcomes must occur (*ECHIZEN-PIP interface*,
+       Status stream). Packets with the underflow flag are counted and not judged.
+   * - ``restartcfg``
+     - ``resets``
+     - As in release 2.4, with ``m_axis_stat_tready`` high throughout. The frames last 3.3 us alone
+       and 1.96 us in ``resets``, at ``clk_pix`` 2.0 ns.
+     - In and after each 10 us ``rst_core_n``, every vsync event brings a packet, with no skip counted
+       in beat 0 and consecutive frame numbers (*ECHIZEN-PIP interface*, Status stream).
+
+Because the width changes at every event, the tracker follows ``coreedge`` unlocked and places each
+event from its ``pix_vsync`` pulse. The phase therefore frees the display timing and allows underflow,
+and the pixels are checked only in the frames that the tracker verifies.
+
+With the mends, the fabric keeps the figures of a frame that a ``rst_core_n`` cuts if it took them before
+it saw the reset, a few ns after the event, and no longer at the packet's load about 25 ns on. Every
+reset of the old ``coresweep`` range, cycles 18 to 38, then kept the figures, and the run failed its
+rule that both outcomes occur. In a scratch sweep of cycles 0 to 38 the figures were lost up to cycle 2
+or 3 and kept from cycle 3 or 4 on, at both grades, and both runs of a step agreed except once at the
+crossing. The sweep now covers cycles 0 to 20, still 42 resets.
+
+The bench check on the RTL of commit 0281286, before the mends, failed the three host runs and passed
+the other nine:
+
+::
+
+   fail run/test=decoders
+     BENCH ERROR pair 0 line 0 of frame 69 is ff40100ffd00403, expected 64a828b15713601 (fill colour in a frame that must be whole)
+     BENCH ERROR blankframe: status frame 69 after the frame without active lines has base 017400bba0, 0 pixels in 37 active cycles and underflow 1, expected base 017400bba0, 1024 pixels and no underflow
+     BENCH ERROR blankframe: status frame 91 counts 920 active cycles for 888 pixels in 12 lines, expected 888 to 912
+   fail run/test=resets
+     BENCH ERROR status frame 26 reports 2 skipped packets while the bench always took them
+     BENCH ERROR restartcfg: 5 status packets skipped in and after the 10 us rst_core_n, with m_axis_stat_tready high throughout
+   fail run/test=coresweep
+     BENCH ERROR coreedge: status frame 158 reports 512 pixels in 528 active cycles, the figures of the frame before, expected 448 pixels or neither figure
+
+With the mends of commits 492a0f1 and ea8c4c0 all twelve runs passed at both grades (17 of 17 items),
+and ``blankframe``, ``coreedge`` and ``restartcfg`` alone passed at both grades. The host runs took these
+simulated times and wall times, against the runs before the phases:
+
+============ ============== ============== ==================== ====================
+run          before         with phases    wall, 1.0 GHz        wall, 1.2 GHz
+============ ============== ============== ==================== ====================
+decoders     156 us         265 us         4.0 s                5.8 s
+coresweep    307 us         533 us         6.5 s                10.1 s
+resets       316 us         316 us         3.7 s                6.4 s
+============ ============== ============== ==================== ====================
+
+The twelve runs took 67 s together at 1.0 GHz, against 70 s before, and 85 s at 1.2 GHz. In the
+mended runs, the frame after the frame without lines issued 1,024 pixels in 1,040 active cycles and 888
+in 912, ``coreedge`` saw 37 packets with their own figures and 64 with neither, and each ``restartcfg``
+reset gave a packet at every event with no skip.
+
+=========================  ========================================================  =============
+fault                      planted change                                            fails run
+=========================  ========================================================  =============
+``skip_at_first_line``     the read pointers skip to the frame's marks only at its   ``decoders``
+                           first line
+``figures_kept_in_reset``  ``rst_core_n`` keeps the core's snapshot of the figures,  ``coresweep``
+                           and the fabric takes the toggle that the reset changes
+                           as new figures
+``core_wait_full``         a packet waits the whole 4,096 ``clk_fab`` cycles for     ``resets``
+                           the figures of a core in reset
+=========================  ========================================================  =============
+
+Each failed its run at both grades in a scratch bench of a copy of the sources with the fault planted.
+The second mend has two halves, the cleared snapshot and the fabric ignoring its toggle during the
+reset, and either alone keeps the figures of the frame before out of the packets, so
+``figures_kept_in_reset`` undoes both. With the fabric half alone undone, in a scratch run at both
+grades, every ``coresweep`` reset lost the figures and the run failed its rule that both outcomes occur.
+
+These cases are left unchecked:
+
+- With the mends, every frame that a ``coreedge`` step cuts reports 0 and 0, so its own-figures outcome
+  comes from the uncut frames, and the moment the fabric takes the figures is crossed by ``coresweep``
+  alone. ``figures_kept_in_reset`` fails ``coreedge`` at one step of the 32 at each grade.
+- That a step gives the same outcome at both counts of events. ``coresweep`` runs each step at both
+  counts and accepts either outcome at each, because the clock phases move a step near the crossing.
+- ``blankframe`` changes only ``V_TIMING``, with graphics alone, at one line lead.
 
 What is not checked
 -------------------
@@ -993,8 +1115,9 @@ What is not checked
   from the model with a wide window, inside which only OKAY beats are returned. Where ``axi`` holds a beat
   around an event, the next frame's pixel and active-cycle figures are not checked, because the held tail
   spills into that frame.
-- Which of its two outcomes a packet takes when ``rst_core_n`` lands just after the event. ``coresweep``
-  checks that a packet carries both figures of its frame or neither, and that both outcomes occur.
+- Which of its two outcomes a packet takes when ``rst_core_n`` lands near the event. ``coresweep`` and
+  ``coreedge`` check that a packet carries its own frame's figures or neither, and that both outcomes
+  occur.
 - Four-state runs from other seeds, and unknown values that four-state simulation hides, such as an
   ``if`` on an unknown condition, which takes the else branch.
 - The whole frame from other start states, more than one frame, and on the kit's clock-gate models after
