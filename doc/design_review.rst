@@ -647,15 +647,15 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
    * - 84
      - A ``rst_core_n`` of 10 us, three frames of 3.3 us, skips one or two status packets, although the bench takes every packet at once; *ECHIZEN-PIP interface*, Status stream, does not allow a skip for it.
      - moderate
-     - None in this release; phase ``restartcfg`` allows the skip. Open.
-     - phase ``restartcfg``, on the mended and unmended RTL
-     - B1, B2
+     - Release 2.5: ``status`` takes 0 and 0 at once for a packet whose figures are wanted while the core is in reset or up to 63 clk_fab cycles after it was last seen there, in place of waiting 4,096 cycles for figures that a core in reset never sends (commit ea8c4c0).
+     - phase ``restartcfg`` in run ``resets``, which allows no skipped packet; fault ``core_wait_full``
+     - M4 (fails on 0281286), M5, L5
    * - 85
      - A ``rst_core_n`` or ``rst_pix_n`` shortly after a vsync event clears that frame's status figures only at odd-numbered events counted from the end of the last ``rst_pix_n``, because the reset returns the figure toggle to 0; and a ``rst_core_n`` in a window of one clk_core cycle within the two before an even event sends the previous frame's figures.
      - moderate
-     - None in this release. *ECHIZEN-PIP interface*, Status stream, gives both windows and the exception. Open.
-     - a directed simulation of the unmended RTL outside the bench, in 1 ns steps at both grades; no bench run
-     - reading
+     - Release 2.5: ``rst_core_n`` clears the snapshot with the toggle, ``status`` takes no figures while it sees the core in reset, and the core takes no vsync event or line request while it or the display side is in reset (commits 492a0f1 and ea8c4c0). *ECHIZEN-PIP interface*, Status stream, gives the one rule: a packet carries its own figures or 0 and 0.
+     - phase ``coreedge`` in run ``coresweep``, 64-cycle resets from 3 ns before to 0.75 ns after the event at both counts of events, and the run's sweep after the event; fault ``figures_kept_in_reset``
+     - M4 (fails on 0281286), M5, L5
    * - 86
      - ``LINE_LEAD`` had no lower bound, and every line underflowed with a lead below 8 pair clocks at 297 MHz with graphics on.
      - moderate
@@ -681,3 +681,30 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
      - the core-reset burst rule in every run; runs ``coresweep`` and ``minreset`` with the fault
      - B5
 
+Release 2.5
+-----------
+
+Faults of release 2.4 shown at the ports with legal input, and a point of the decoder ports that the interface left open. Each fault has a bench phase that fails on commit 0281286 (run M4) and passes on the mended RTL (run M5), and a fault in ``signoff/echizen_pip.faults.toml`` that undoes its mend. Run L5 is ``make signoff`` with ``--record`` of the three levels from one clean checkout of the mended sources (``runs/release_2_5.rst``). Rows 84 and 85 above are mended in the same release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - run
+   * - 90
+     - The frame after a frame without active lines missed its line start at a memory latency of 80 ns and showed ``FILL_COLOR`` with its underflow flag set, and at 2 to 12 clk_fab cycles it stalled (936 active cycles for 888 pixels in a 37 x 12 frame, against 912). The read pointers moved to the frame's marks only at its first line, so the beats that the frame without lines fetched kept the fetch FIFO full through vertical blanking.
+     - serious
+     - The read pointers move to the marks once every plane has marked the next frame and no line is active, pending or just requested, and again at the first line (commit 492a0f1, *ECHIZEN-PIP specification*, Frame marks).
+     - phase ``blankframe`` in run ``decoders``, at a first-beat latency of 64 clk_fab cycles and with the 37 x 12 frame at 2 to 12; fault ``skip_at_first_line``
+     - M4 (fails on 0281286), M5, L5
+   * - 91
+     - *ECHIZEN-PIP interface*, Decoder ports, forbade raising ``push_req`` in the four clk_fab cycles after ``rst_fab_n`` rises, but not lowering one that was high when it rose. The port can then raise ``push_ack`` after the request has fallen (``push_req`` low 1.5 ns after ``rst_fab_n`` rose, ``push_ack`` high 1 ns later).
+     - minor
+     - No change to the design. The interface forbids lowering such a request in those cycles too (commit 9c2021c).
+     - reading; no bench run
+     - reading

@@ -50,7 +50,7 @@ Units
      - 5,000
    * - ``pix_issue``
      - core
-     - The read-advance loop: read pointers, synchronized write pointers, output credit, pair decision and the per-frame counters. Moves each read pointer to the frame's first entry at the frame's first line.
+     - The read-advance loop: read pointers, synchronized write pointers, output credit, pair decision and the per-frame counters. Moves each read pointer to the next frame's first entry once every plane has marked it.
      - 600
    * - ``out_fifo``
      - core, pix
@@ -173,7 +173,7 @@ Each frame's reads start at that frame's first beat in each fetch FIFO, so a fra
 
 1. At ``frame_go`` each fetch engine sets ``mark_wait`` and holds its bursts until ``owed`` is 0. A beat leaves ``owed`` two edges after its FIFO write, so by then every beat of the frame before has been written. In the first cycle after ``frame_go`` with ``owed`` at 0 the engine raises ``frame_mark`` for one cycle, and its bursts start in the next. Every beat written after the mark belongs to the new frame. An engine that owes nothing marks in the cycle after ``frame_go``, whether or not its plane is fetched.
 2. At ``frame_mark`` the fetch FIFO flips ``mark_toggle`` and holds its write pointer in ``mark_ptr`` until the next mark. When the synchronized toggle changes in ``clk_core`` (``frame_seen``), ``frame_ptr`` takes ``mark_ptr``.
-3. ``pix_issue`` notes a new mark of each plane (``mark_fresh``). The first line of a frame is set up only once all three planes have a new mark and none arrives in that cycle. At that setup each read pointer moves to its ``frame_ptr``, which skips the beats that earlier frames fetched and never issued, and the marks are cleared. A mark that lies behind the read pointer, which shows as a distance from it greater than the FIFO's occupancy, is not taken, so the pointer never moves back.
+3. ``pix_issue`` notes a new mark of each plane (``mark_fresh``). Once all three planes have a new mark, none arrives in that cycle, and no line is active, pending or just requested, each read pointer moves to its ``frame_ptr`` (``skip_early``). That skips the beats that earlier frames fetched and never issued, so the fabric side sees their entries freed and fetches the new frame ahead during vertical blanking, also after a frame that issued none of its beats. The first line of a frame is set up only once all three planes have a new mark, the pointers move to the marks again at that setup, and the marks are cleared. A mark that lies behind the read pointer, which shows as a distance from it greater than the FIFO's occupancy, is not taken, so the pointer never moves back.
 4. Because the read pointer can move by many entries in one cycle, the read side keeps ``rd_sent``, which steps one entry a cycle toward the read pointer, and sends its Gray code to ``clk_fab``. Only one bit of the crossing pointer changes per cycle, and the fabric side sees the skipped entries freed one a cycle.
 
 A frame restart clears the noted marks with the read pointers, and the first frame after it is marked like any other.
@@ -233,6 +233,7 @@ core and pix reset flags                                core, pix      fab      
 ``pix_copy_toggle`` with ``pix_bundle``                 fab            pix          toggle and bundle
 ``core_loaded``, ``pix_loaded``                         core, pix      fab          toggle
 ``core_stat_toggle`` with the frame counters            core           fab          toggle and bundle
+pix reset flag (``pix_run_sync`` in ``pix_issue``)      pix            core         level
 ``dec*_push_req``, ``dec*_rel_ack`` with the bundles    decoder        fab          level and bundle
 ======================================================  =============  ===========  ==================
 
@@ -285,6 +286,15 @@ Because fab alone decides the frame on which all three resume, and it waits for 
 The vsync events that the display gives during a restart apply packets and select buffers as usual, and each sends the display side a new copy, which it loads in the next vertical blanking. New totals and a new ``FILL_COLOR`` therefore show while the restart lasts, from the frame after the event at which they apply. After ``rst_fab_n`` the active set holds the reset values, so the reload gives the display the 3840x2160 reset totals.
 
 A frame-level underflow uses the same protocol. When the line-start mark is missing at pair clock 0 of a line, ``pix_out`` shows ``FILL_COLOR`` to the end of the frame and raises ``pix_restart_req``, which it lowers when it sees ``pix_hold``. The old lines left in the output FIFO are then flushed before the next frame is fetched.
+
+Status figures in a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pix_issue`` sends each frame's pixel and active-cycle counts to ``status`` as a snapshot with ``core_stat_toggle``. ``rst_core_n`` returns the toggle to 0, which is not new figures, so it also clears the snapshot, and ``status`` takes no figures while the core's synchronized reset flag is low. The flag crosses through two flops like the toggle and changes a clk_core cycle ahead of it, so the change that the reset makes is never taken.
+
+``rst_pix_n`` returns ``vsync_toggle`` and ``line_req_toggle`` to 0 as well. ``pix_issue`` takes no vsync event and no line request while the display side's reset flag, through a synchronizer of its own, is low, and none while the core itself is in reset. It follows the synchronized toggles meanwhile, so the resets make no event. The display side's flag changes a clk_pix cycle ahead of its toggles.
+
+A core in reset sends no figures, and one that leaves its reset as an event reaches it sends none for that event. ``status`` therefore takes 0 and 0 at once (``core_cut``) for a packet whose figures are wanted while the core is in reset or up to 63 clk_fab cycles after it was last seen there, which covers the selection at a table depth of 12. Otherwise a packet waits up to 4,096 clk_fab cycles (``CORE_WAIT``) for its figures.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -533,8 +543,8 @@ gate                                                  clock          enable and 
 ``u_status.u_gfx_base_gate``                          ``clk_fab``    ``frame_start``, or the domain in reset             ``current_gfx_base`` (40)
 ``u_status.u_packet_gate``                            ``clk_fab``    ``frame_start`` with the stream idle                the packet's frame, skip, base, repeat, drop and
                                                                                                                          restart fields (233)
-``u_status.u_figures_gate``                           ``clk_fab``    ``core_taken``, from the status state and           ``packet_pixels``, ``packet_active`` (64)
-                                                                     ``core_fresh``
+``u_status.u_figures_gate``                           ``clk_fab``    ``core_taken``, from the status state,              ``packet_pixels``, ``packet_active`` (64)
+                                                                     ``core_fresh`` and ``core_cut``
 ``u_status.u_errors_gate``                            ``clk_fab``    ``error_capture``, from ``frame_apply``, the         ``packet_errors`` (24)
                                                                      status state and ``m_axis_stat_tready``
 ``u_cfg.u_core_copy_gate``                            ``clk_core``   the synchronized core copy toggle, or reset         ``core_cfg`` (538)
