@@ -236,16 +236,7 @@ beat  fields
 
 Repeat and drop counts are totals since ``rst_fab_n`` and wrap at 16 bits. Pixels issued and active cycles are counted in ``clk_core`` from one vsync event to the next. An active cycle is a clk_core cycle in which a line has been requested and not fully issued, and issue is not blocked by output credit.
 
-A ``rst_core_n`` or ``rst_pix_n`` that begins shortly after a vsync event, before the fabric has taken the core's figures of the frame that ended there, clears them at the odd-numbered vsync events counted from the end of the last ``rst_pix_n`` (the first, third and so on). That frame's packet then reports 0 pixels issued and 0 active cycles. At the even-numbered events such a reset leaves the figures alone. At the rated clocks, with the time counted from the clk_pix edge that begins pair clock 0 of line ``v_sync_start``:
-
-==============  ===========================  ==============================
-reset           cleared if it begins within  kept if it begins at or after
-==============  ===========================  ==============================
-``rst_core_n``  22 ns                        28 ns
-``rst_pix_n``   12 ns                        21 ns
-==============  ===========================  ==============================
-
-Between the two times either can happen. The two figures cross to ``clk_fab`` together, so a packet carries either both figures or neither. They are the figures of its own frame, except after a ``rst_core_n`` that begins in a window of one ``clk_core`` cycle within the two ``clk_core`` cycles before an even-numbered event. That frame's packet then carries the figures of the frame before.
+A ``rst_core_n`` that is low at a vsync event, or that begins after the event before the fabric has taken the core's figures of the frame that ended there, makes that frame's packet report 0 pixels issued and 0 active cycles. At the rated clocks, with the time counted from the clk_pix edge that begins pair clock 0 of line ``v_sync_start``, the figures are cleared by a ``rst_core_n`` that begins up to 2 ns after that edge and kept if it begins 6 ns after it or later. Between the two times either can happen. A ``rst_pix_n`` leaves the figures alone. The two figures cross to ``clk_fab`` together, so a packet carries both figures of its own frame or 0 and 0, and never the figures of another frame.
 
 Read errors
 ~~~~~~~~~~~

@@ -1092,8 +1092,21 @@ These cases are left unchecked:
 - With the mends, every frame that a ``coreedge`` step cuts reports 0 and 0, so its own-figures outcome
   comes from the uncut frames, and the moment the fabric takes the figures is crossed by ``coresweep``
   alone. ``figures_kept_in_reset`` fails ``coreedge`` at one step of the 32 at each grade.
-- That a step gives the same outcome at both counts of events. ``coresweep`` runs each step at both
-  counts and accepts either outcome at each, because the clock phases move a step near the crossing.
+- That a step gives the same outcome at both counts of events. Each ``coresweep`` reset returns the
+  figures' toggle to 0 and its steps are a fixed count of events apart, so every step meets the same
+  toggle value, and its two runs of a step accept either outcome. ``coresweep`` also passes on the RTL of
+  commit 0281286, where the two runs of each step split between the outcomes. The old fault is caught
+  by ``coreedge`` alone.
+- Every ``coresweep`` frame issues 1,024 pixels in 1,040 active cycles, so the figures of an earlier frame
+  would pass there as the frame's own. ``coreedge`` alternates the widths for that reason.
+- The times of *ECHIZEN-PIP interface*, Status stream (0 and 0 from a ``rst_core_n`` that begins up to 2 ns
+  after the event's clk_pix edge, own figures from 6 ns on) come from a scratch sweep in 250 ps steps from
+  3 ns before to 15 ns after that edge, at both grades and three seeds (run M6 of ``runs/release_2_5.rst``).
+  The bench checks neither bound.
+- A ``rst_pix_n`` near the event. In the scratch sweep one that began 2 to 3 ns before the edge stopped
+  the event, which the bench's model still counts, and the board then reported a restart flag without a
+  restart. The board
+  judges the figures of a cut frame after ``rst_core_n`` alone.
 - ``blankframe`` changes only ``V_TIMING``, with graphics alone, at one line lead.
 
 What is not checked

@@ -2173,8 +2173,8 @@ module echizen_pip_tb;
     bring_up(1.0, 1.25, 2.0, 1.0, 12);
     first_frames();
 
-    // Step rst_core_n one clk_core cycle at a time. The steps are three frames apart and the figures' toggle
-    // alternates between frames, so each step runs twice to meet both of its values.
+    // Step rst_core_n one clk_core cycle at a time, each step twice. Each reset returns the figures' toggle to 0
+    // and the steps are a fixed count of events apart, so every step meets the same toggle value.
     for (int k = CORESWEEP_FIRST; k <= CORESWEEP_LAST; k++)
       repeat (2) begin
         kept = board.cut_figures_kept;
