@@ -326,7 +326,7 @@ pix_issue  bit 21 of the frame pixel counter stuck at 0 at the vsync        whol
 
 The ``WAIT_CORE`` mutant survived the 1.2 GHz grade's mutant check once the bench ran at 0.8333 ns, because
 ``chroma`` held its core reset for 11,000 cycles, 9.17 us at that period, which covered one vsync event
-instead of two. The reset now lasts 11 us at any period. The bit-21 mutant only shows in a frame that
+instead of two. The reset now lasts 11 us at any period. From release 2.5 on, ``core_cut`` takes 0 and 0 at once for a core in reset, so this mutant survives again, as an equivalent at the ports (Fetch ahead and core-reset figures). The bit-21 mutant only shows in a frame that
 issues at least 2,097,152 pixels, which no bench run reaches within the run-time budget, so the sign-off
 mutant check still counts it as a survivor. ``runs/mutant_tests.rst`` gives the runs.
 
@@ -1086,6 +1086,22 @@ The second mend has two halves, the cleared snapshot and the fabric ignoring its
 reset, and either alone keeps the figures of the frame before out of the packets, so
 ``figures_kept_in_reset`` undoes both. With the fabric half alone undone, in a scratch run at both
 grades, every ``coresweep`` reset lost the figures and the run failed its rule that both outcomes occur.
+
+The mends moved the lines under two older faults, ``mark_ignored`` and ``core_reset_ignored``, so that
+run L5's faults check could not apply them (34 of 36 applied). Commit bee6e3e plants both on the current
+lines, and in run P2, the bench check of a copy of the sources with each planted, ``mark_ignored`` failed
+``decoders`` and ``core_reset_ignored`` failed ``coresweep`` and ``minreset`` at 1.0 GHz.
+
+Run L5's mutant check of the 1.0 GHz level caught 27 of 30 mutants (90%, three others proved
+equivalent) and 17 of 20 in control logic (85%). The survivors are the four of release 2.4 (the Cb sum's
+bit 3, ``pending`` in ``pix_issue``, the core copy's reset term and bit 21 of the pixel counter), the
+equivalent ``mark_ptr`` mutant, and one new one: the state constant in the case item that advances
+``wait_count`` in ``status``, which makes the counter run in ``SEND`` in place of ``WAIT_CORE``. The
+count only ends the wait for figures that never come, and with ``core_cut`` no legal input leaves a
+packet waiting for them. The figures then come from a running core or are taken as 0 and 0 at once.
+A vsync event that a ``rst_pix_n`` cuts is dropped by the fabric and the core alike, because the display
+side's reset flag changes a clk_pix cycle (3.4 ns) ahead of its toggle, more than a cycle of either
+receiving clock, so neither synchronizer sees the toggle first. No check was added for it.
 
 These cases are left unchecked:
 
