@@ -59,3 +59,6 @@ T2_echizen_pip_1200,2bdbb89,11_eco,49.4,0,15.0,-,0,-,-,release_2_4.rst
 L4_echizen_pip,5f68bdf,12_final,37.8,0,15.0,-,0,8312.8,63.1,release_2_4.rst
 L4_echizen_pip_1200,5f68bdf,12_final,55.1,0,13.5,-,0,8339.0,63.2,release_2_4.rst
 L4_echizen_pip_compact,5f68bdf,12_final,38.4,0,12.1,-,0,8241.7,72.0,release_2_4.rst
+L5_echizen_pip,25ba308,12_final,42.4,0,14.5,-,0,8320.3,63.1,release_2_5.rst
+L5_echizen_pip_1200,25ba308,12_final,36.1,0,14.3,-,0,8485.9,64.0,release_2_5.rst
+L5_echizen_pip_compact,25ba308,12_final,36.1,0,9.1,-,0,8279.0,72.2,release_2_5.rst
