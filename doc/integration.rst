@@ -3,7 +3,7 @@ ECHIZEN-PIP integration
 
 ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
 
-Release 2.0 is the second revision of the block, release 2.1 rebuilds it, and release 2.4 lays out every level anew from sources that carry four mends against *ECHIZEN-PIP interface* and release 2.2's discarded-packet flag. Every level is built on its frozen outline, with the ports, straps, clocks and budgets of the earlier releases, and from commit 2bdbb89 on every level places its pins in release 2.1's order (see Releases). ``make views`` (``make views GRADE=1200``, ``make views DERIVATIVE=compact``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``, ``build/flow_compact/final``). Nothing changes at the ports. Revision 2 takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Release 2.1 adds spare cells for metal-only fixes (see Spare cells) and feeds the register-file gates from clock buffers of their own. The timing tables by mode and corner of the three levels are those of release 2.4's build, run L4 of ``runs/release_2_4.rst``; other figures measured on the routed layout name their release and run, and most are those of release 2.1's whole runs at commit 74b4a34 (runs T to W of ``runs/release_2_1.rst``). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
+Release 2.0 is the second revision of the block, release 2.1 rebuilds it, release 2.4 lays out every level anew from sources that carry four mends against *ECHIZEN-PIP interface* and release 2.2's discarded-packet flag, and release 2.5 does so again with three more mends. Every level is built on its frozen outline, with the ports, straps, clocks and budgets of the earlier releases, and from commit 2bdbb89 on every level places its pins in release 2.1's order (see Releases). ``make views`` (``make views GRADE=1200``, ``make views DERIVATIVE=compact``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``, ``build/flow_compact/final``). Nothing changes at the ports. Revision 2 takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Release 2.1 adds spare cells for metal-only fixes (see Spare cells) and feeds the register-file gates from clock buffers of their own. The timing tables by mode and corner of the three levels are those of release 2.5's sign-off runs F1 to F3 of ``runs/release_2_5.rst``; other figures measured on the routed layout name their release and run, and most are those of release 2.1's whole runs at commit 74b4a34 (runs T to W of ``runs/release_2_1.rst``). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
@@ -273,35 +273,35 @@ The port paths do not pass through a macro, so the Liberty views' port timing re
 Timing by mode and corner
 -------------------------
 
-The figures below are the sign-off timing of release 2.4, the sign-off run of ``echizen_pip`` in run L4 of ``runs/release_2_4.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit 5f68bdf), at each corner with its own parasitics. ``make signoff`` writes the table with ``scripts/timing_table.py`` into ``build/flow/own/timing_table.rst``, and this one is that file of run L4. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
+The figures below are the sign-off timing of release 2.5, the sign-off run of ``echizen_pip`` in run F1 of ``runs/release_2_5.rst`` (``signoff run`` at commit bee6e3e on the layout that run L5, ``make signoff`` with ``--record`` from one clean checkout of commit 25ba308, built), at each corner with its own parasitics. ``make signoff`` writes the table with ``scripts/timing_table.py`` into ``build/flow/own/timing_table.rst``, and this one was written by that script from the timing reports of run F1. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +37.8           0    0        +37.0          0    0
-func   SS      clk_fab     +69.8           0    0        +38.5          0    0
-func   SS      clk_pix     +1649.7         0    0        +51.3          0    0
-func   SS      path delay  +204.3          0    0        -              -    -
-func   TT      clk_core    +305.5          0    0        +23.4          0    0
-func   TT      clk_fab     +243.6          0    0        +26.1          0    0
-func   TT      clk_pix     +1741.9         0    0        +31.9          0    0
-func   TT      path delay  +389.2          0    0        -              -    -
-func   FF      clk_core    +451.4          0    0        +15.7          0    0
-func   FF      clk_fab     +338.4          0    0        +15.0          0    0
-func   FF      clk_pix     +1789.8         0    0        +17.4          0    0
-func   FF      path delay  +416.5          0    0        -              -    -
-shift  SS      scan_clk    +6115.6         0    0        +37.0          0    0
-shift  TT      scan_clk    +6287.9         0    0        +23.4          0    0
-shift  FF      scan_clk    +6383.3         0    0        +15.0          0    0
+func   SS      clk_core    +42.4           0    0        +37.6          0    0
+func   SS      clk_fab     +57.1           0    0        +38.8          0    0
+func   SS      clk_pix     +1686.0         0    0        +51.1          0    0
+func   SS      path delay  +264.6          0    0        -              -    -
+func   TT      clk_core    +310.8          0    0        +24.9          0    0
+func   TT      clk_fab     +237.6          0    0        +26.7          0    0
+func   TT      clk_pix     +1763.8         0    0        +31.6          0    0
+func   TT      path delay  +385.2          0    0        -              -    -
+func   FF      clk_core    +453.6          0    0        +16.4          0    0
+func   FF      clk_fab     +335.0          0    0        +14.5          0    0
+func   FF      clk_pix     +1807.1         0    0        +17.8          0    0
+func   FF      path delay  +414.6          0    0        -              -    -
+shift  SS      scan_clk    +6106.1         0    0        +37.6          0    0
+shift  TT      scan_clk    +6285.3         0    0        +24.9          0    0
+shift  FF      scan_clk    +6380.8         0    0        +14.5          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[174]$_DFF_P_ to u_window.ci[5]$_DFF_P_, +37.8 ps
+func, setup at SS: u_cfg.core_cfg[181]$_DFF_P_ to u_window.ci[3]$_DFF_P_, +42.4 ps
 
-func, hold at FF: u_axi.fifo_wr_data[103]$_DFF_P_ to u_axi.fifo_wr_data[87]$_DFF_P_, +15.0 ps
+func, hold at FF: u_axi.fifo_wr_data[120]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.5 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6115.6 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6106.1 ps
 
-shift, hold at FF: u_axi.fifo_wr_data[103]$_DFF_P_ to u_axi.fifo_wr_data[87]$_DFF_P_, +15.0 ps
+shift, hold at FF: u_axi.fifo_wr_data[120]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.5 ps
 
 The timing reports of each check stand in ``build/signoff/echizen_pip/timing``. The enables of the clock gates have their own path classes (*ECHIZEN-PIP specification*, Clock gating and power).
 
@@ -310,40 +310,40 @@ The 1.2 GHz grade
 
 The 1.2 GHz grade is the same block, with the same RTL, outline, pins, straps and macros, laid out for ``clk_core`` at 1200 MHz (833.3 ps, setup uncertainty 25 ps). ``clk_fab``, ``clk_pix``, ``scan_clk``, the port budgets and the reset lengths are those of the 1.0 GHz grade, and the sections above apply to it but for the figures below. Its level is ``echizen_pip_1200``, and ``make views GRADE=1200`` writes its hand-off views into ``build/flow_1200/final/`` under the same file names. ``make check-views GRADE=1200`` checks them as above. In its SDC views the bounds that derive from the ``clk_core`` period are 833.3 ps (the crossings bounded to ``clk_core``, the test pins and the scan outputs) and 416.7 ps (``rst_core_n``). The two grades' views are not interchangeable, because synthesis and layout differ.
 
-The timing table in this section comes from release 2.4's run L4. The other figures come from release 2.1's whole run of ``make signoff GRADE=1200`` at commit 74b4a34, built from a clean checkout (run V), and its own checks (run W).
+The timing table in this section comes from release 2.5's run F2. The other figures come from release 2.1's whole run of ``make signoff GRADE=1200`` at commit 74b4a34, built from a clean checkout (run V), and its own checks (run W).
 
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing at each corner with its own parasitics, in ps: the file ``build/flow_1200/own/timing_table.rst`` that ``make signoff`` wrote with ``scripts/timing_table.py`` from the timing reports of the sign-off run of ``echizen_pip_1200`` in run L4 of ``runs/release_2_4.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit 5f68bdf). No endpoint fails, so every TNS is zero.
+The sign-off timing at each corner with its own parasitics, in ps: the file ``build/flow_1200/own/timing_table.rst``, written with ``scripts/timing_table.py`` from the timing reports of the sign-off run of ``echizen_pip_1200`` in run F2 of ``runs/release_2_5.rst`` (``signoff run`` at commit bee6e3e on the layout that run L5, ``make signoff`` with ``--record`` from one clean checkout of commit 25ba308, built). No endpoint fails, so every TNS is zero.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +55.1           0    0        +37.1          0    0
-func   SS      clk_fab     +89.1           0    0        +35.6          0    0
-func   SS      clk_pix     +1659.2         0    0        +52.8          0    0
-func   SS      path delay  +194.2          0    0        -              -    -
-func   TT      clk_core    +264.5          0    0        +23.7          0    0
-func   TT      clk_fab     +259.3          0    0        +25.4          0    0
-func   TT      clk_pix     +1746.6         0    0        +30.8          0    0
-func   TT      path delay  +323.5          0    0        -              -    -
-func   FF      clk_core    +374.1          0    0        +15.5          0    0
-func   FF      clk_fab     +347.4          0    0        +13.5          0    0
-func   FF      clk_pix     +1796.2         0    0        +17.0          0    0
-func   FF      path delay  +345.8          0    0        -              -    -
-shift  SS      scan_clk    +6133.1         0    0        +33.0          0    0
-shift  TT      scan_clk    +6304.5         0    0        +23.7          0    0
-shift  FF      scan_clk    +6393.3         0    0        +13.5          0    0
+func   SS      clk_core    +36.1           0    0        +36.8          0    0
+func   SS      clk_fab     +75.1           0    0        +38.6          0    0
+func   SS      clk_pix     +1715.3         0    0        +58.7          0    0
+func   SS      path delay  +134.9          0    0        -              -    -
+func   TT      clk_core    +250.6          0    0        +24.8          0    0
+func   TT      clk_fab     +242.7          0    0        +25.5          0    0
+func   TT      clk_pix     +1783.3         0    0        +34.3          0    0
+func   TT      path delay  +288.8          0    0        -              -    -
+func   FF      clk_core    +367.6          0    0        +16.4          0    0
+func   FF      clk_fab     +329.2          0    0        +14.3          0    0
+func   FF      clk_pix     +1821.7         0    0        +17.7          0    0
+func   FF      path delay  +321.2          0    0        -              -    -
+shift  SS      scan_clk    +6119.3         0    0        +36.8          0    0
+shift  TT      scan_clk    +6286.8         0    0        +24.8          0    0
+shift  FF      scan_clk    +6373.0         0    0        +14.3          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[141]$_DFF_P_ to u_blend.inset_color_1[0][8]$_DFF_P_, +55.1 ps
+func, setup at SS: u_cfg.core_cfg[174]$_DFF_P_ to u_window.co[8]$_DFF_P_, +36.1 ps
 
-func, hold at FF: u_axi.fifo_wr_data[92]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +13.5 ps
+func, hold at FF: u_axi.fifo_wr_data[122]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.3 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6133.1 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6119.3 ps
 
-shift, hold at FF: dec1_push_base[0] to u_dec1.push_base[0]$_DFFE_PP_, +13.5 ps
+shift, hold at FF: u_axi.fifo_wr_data[122]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.3 ps
 
 Clocks
 ~~~~~~
@@ -373,7 +373,7 @@ The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 
 Measured timing and power
 -------------------------
 
-Release 2.4's figures of the three levels, from run L4, are in the README's targets table and in ``runs/release_2_4.rst``. The figures of release 2.1 come from the whole runs of ``make signoff`` and ``make signoff GRADE=1200``, both with ``--record`` and from one clean checkout of commit 74b4a34: the sign-off runs (runs T and V) and the own checks of the same runs (runs U and W). Runs X and Y are ``signoff run --release`` of the two configurations on that build (``runs/release_2_1.rst``). Release 2.0's figures are those of runs N to Q at commit 33113ec (``runs/release_2_0.rst``). Paths through the register files, power and IR drop rest on the kit's typical-only register-file views and are estimates (see Estimates).
+Release 2.5's figures of the three levels, from runs L5 and F1 to F3, are in the README's targets table and in ``runs/release_2_5.rst``. The figures of release 2.1 come from the whole runs of ``make signoff`` and ``make signoff GRADE=1200``, both with ``--record`` and from one clean checkout of commit 74b4a34: the sign-off runs (runs T and V) and the own checks of the same runs (runs U and W). Runs X and Y are ``signoff run --release`` of the two configurations on that build (``runs/release_2_1.rst``). Release 2.0's figures are those of runs N to Q at commit 33113ec (``runs/release_2_0.rst``). Paths through the register files, power and IR drop rest on the kit's typical-only register-file views and are estimates (see Estimates).
 
 Targets of the 1.0 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,38 +654,53 @@ and the clock slew, each well inside its limit.
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing of the derivative, the sign-off run of ``echizen_pip_compact`` in run L4 of ``runs/release_2_4.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit 5f68bdf), at each corner with its own parasitics, from the timing table that ``make signoff`` writes into ``build/flow_compact/own/timing_table.rst``. Every path meets its check. Paths through the register files are estimates, as for the grades.
+The sign-off timing of the derivative, the sign-off run of ``echizen_pip_compact`` in run F3 of ``runs/release_2_5.rst`` (``make signoff DERIVATIVE=compact`` at commit bee6e3e on the layout that run L5, ``make signoff`` with ``--record`` from one clean checkout of commit 25ba308, built), at each corner with its own parasitics, from the timing table that ``make signoff`` writes into ``build/flow_compact/own/timing_table.rst``. Every path meets its check. Paths through the register files are estimates, as for the grades.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +38.4           0    0        +37.2          0    0
-func   SS      clk_fab     +76.3           0    0        +37.8          0    0
-func   SS      clk_pix     +1683.4         0    0        +47.3          0    0
-func   SS      path delay  +200.0          0    0        -              -    -
-func   TT      clk_core    +309.6          0    0        +24.1          0    0
-func   TT      clk_fab     +244.1          0    0        +24.9          0    0
-func   TT      clk_pix     +1758.6         0    0        +31.9          0    0
-func   TT      path delay  +395.3          0    0        -              -    -
-func   FF      clk_core    +455.1          0    0        +15.6          0    0
-func   FF      clk_fab     +329.8          0    0        +13.8          0    0
-func   FF      clk_pix     +1801.8         0    0        +18.2          0    0
-func   FF      path delay  +419.9          0    0        -              -    -
-shift  SS      scan_clk    +6122.0         0    0        +37.2          0    0
-shift  TT      scan_clk    +6290.2         0    0        +24.1          0    0
-shift  FF      scan_clk    +6375.8         0    0        +12.1          0    0
+func   SS      clk_core    +36.1           0    0        +36.7          0    0
+func   SS      clk_fab     +37.4           0    0        +38.6          0    0
+func   SS      clk_pix     +1681.0         0    0        +56.4          0    0
+func   SS      path delay  +235.9          0    0        -              -    -
+func   TT      clk_core    +303.1          0    0        +24.0          0    0
+func   TT      clk_fab     +215.3          0    0        +23.8          0    0
+func   TT      clk_pix     +1770.8         0    0        +33.1          0    0
+func   TT      path delay  +391.9          0    0        -              -    -
+func   FF      clk_core    +450.0          0    0        +14.1          0    0
+func   FF      clk_fab     +307.9          0    0        +12.0          0    0
+func   FF      clk_pix     +1813.7         0    0        +18.0          0    0
+func   FF      path delay  +418.9          0    0        -              -    -
+shift  SS      scan_clk    +6084.3         0    0        +36.1          0    0
+shift  TT      scan_clk    +6262.4         0    0        +22.6          0    0
+shift  FF      scan_clk    +6354.4         0    0        +9.1           0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_unpack_gfx.gfx_px[20]$_DFFE_PP_ to u_rgb2ycc.red_products[0][19]$_DFF_P_, +38.4 ps
+func, setup at SS: u_cfg.core_cfg[177]$_DFF_P_ to u_window.ci[8]$_DFF_P_, +36.1 ps
 
-func, hold at FF: u_axi.fifo_wr_data[166]$_DFF_P_ to u_fifo_gfx.g_bank[2].u_ram.u_macro, +13.8 ps
+func, hold at FF: u_axi.fifo_wr_data[177]$_DFF_P_ to u_fifo_inset.g_bank[2].u_ram.u_macro, +12.0 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6122.0 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6084.3 ps
 
-shift, hold at FF: dec1_push_ts[20] to u_dec1.push_ts[20]$_DFFE_PP_, +12.1 ps
+shift, hold at FF: dec0_push_ts[50] to u_dec0.push_ts[50]$_DFFE_PP_, +9.1 ps
 
 Releases
 --------
+
+Release 2.5 holds the layouts that ``make signoff`` with ``--record`` built from one clean checkout
+of commit 25ba308 (run L5, ``runs/release_2_5.rst``), signed off by the sign-off runs F1 to F3 at
+commit bee6e3e, which carries two older fault patches onto the mended lines. Its sources mend three
+faults against *ECHIZEN-PIP interface*: the read pointers move to a frame's marks as soon as every
+plane has marked it, so the frame after a frame without active lines fetches ahead, a frame's status
+packet carries its own figures or 0 and 0 by one rule across a ``rst_core_n``, and a core in reset no
+longer makes status packets wait 4,096 clk_fab cycles. ``pix_issue`` gains a synchronizer of the
+display side's reset flag, and ``cfg_regs`` passes the core's reset flag to ``status``. Nothing changes
+at the ports, and every level keeps release 2.1's pin places. The interface's figures hold: at most
+8,300,000 active cycles a 3840x2160 frame (8,298,720 in the workload), 13 cycles from read address to
+the output FIFO, and the least ``LINE_LEAD`` of 8 (7 in the 1.2 GHz grade). In a scratch run of the bench (run M7, one
+seed) with all three planes at clk_pix 297 MHz, eight frames were whole at leads 8 and 7 and showed
+``FILL_COLOR`` at 7 and 6. The 1.2 GHz grade's starting utilization with its spare cells is 55.11%, over
+the 54% within one point that the flow holds it to, and is listed in ``signoff/pending``.
 
 Release 2.4 holds the layouts that one ``make signoff`` with ``--record`` built from one clean
 checkout of commit 5f68bdf (run L4, ``runs/release_2_4.rst``), and all three levels ended SIGNOFF
