@@ -290,7 +290,7 @@ A frame-level underflow uses the same protocol. When the line-start mark is miss
 Status figures in a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pix_issue`` sends each frame's pixel and active-cycle counts to ``status`` as a snapshot with ``core_stat_toggle``. ``rst_core_n`` returns the toggle to 0, which is not new figures, so it also clears the snapshot, and ``status`` takes no figures while the core's synchronized reset flag is low. The flag crosses through two flops like the toggle and changes a clk_core cycle ahead of it, so the change that the reset makes is never taken.
+``pix_issue`` takes a snapshot of each frame's pixel and active-cycle counts at the vsync event and sends it to ``status`` with ``core_stat_toggle`` two clk_core cycles later. The snapshot changes only at an event, a frame after ``status`` took the one before, so it never changes while it crosses. A ``rst_core_n`` in the two cycles keeps the toggle, so that frame's figures are not sent, which keeps the figures of a reset that begins up to 2 ns after the event's clk_pix edge cleared (*ECHIZEN-PIP interface*, Status stream). ``rst_core_n`` returns the toggle to 0, which is not new figures, and leaves the snapshot as it is. ``status`` takes no figures while the core's synchronized reset flag is low. The flag crosses through two flops like the toggle and changes a clk_core cycle ahead of it, so the change that the reset makes is never taken, and the snapshot of the frame before a reset never reaches a packet.
 
 ``rst_pix_n`` returns ``vsync_toggle`` and ``line_req_toggle`` to 0 as well. ``pix_issue`` takes no vsync event and no line request while the display side's reset flag, through a synchronizer of its own, is low, and none while the core itself is in reset. It follows the synchronized toggles meanwhile, so the resets make no event. The display side's flag changes a clk_pix cycle ahead of its toggles.
 

@@ -1074,18 +1074,21 @@ fault                      planted change                                       
 =========================  ========================================================  =============
 ``skip_at_first_line``     the read pointers skip to the frame's marks only at its   ``decoders``
                            first line
-``figures_kept_in_reset``  ``rst_core_n`` keeps the core's snapshot of the figures,  ``coresweep``
-                           and the fabric takes the toggle that the reset changes
-                           as new figures
+``figures_kept_in_reset``  the fabric takes the toggle that ``rst_core_n`` returns   ``coresweep``
+                           to 0 as new figures, and with them the snapshot of the
+                           frame before, which the reset keeps
 ``core_wait_full``         a packet waits the whole 4,096 ``clk_fab`` cycles for     ``resets``
                            the figures of a core in reset
 =========================  ========================================================  =============
 
 Each failed its run at both grades in a scratch bench of a copy of the sources with the fault planted.
-The second mend has two halves, the cleared snapshot and the fabric ignoring its toggle during the
-reset, and either alone keeps the figures of the frame before out of the packets, so
-``figures_kept_in_reset`` undoes both. With the fabric half alone undone, in a scratch run at both
-grades, every ``coresweep`` reset lost the figures and the run failed its rule that both outcomes occur.
+Release 2.5's second mend made the reset clear the snapshot and the fabric ignore its toggle during
+the reset. Either alone keeps the figures of the frame before out of the packets. With the fabric half
+alone undone, in a scratch run at both grades, every ``coresweep`` reset lost the figures and the run
+failed its rule that both outcomes occur. The cleared snapshot could change while the fabric took it,
+so release 2.6 keeps the fabric half alone: the snapshot changes only at an event, and the core sends
+its toggle two cycles later, so that a reset in those cycles still clears the frame's figures.
+``figures_kept_in_reset`` now undoes the fabric half (runs N3, N4 and S3 in ``runs/release_2_6.rst``).
 
 The mends moved the lines under two older faults, ``mark_ignored`` and ``core_reset_ignored``, so that
 run L5's faults check could not apply them (34 of 36 applied). Commit bee6e3e plants both on the current

@@ -530,16 +530,29 @@ module pix_issue
     end
   end
 
-  // Snapshot the frame's counts with the toggle
-  // A reset can change the toggle, so it also clears the snapshot. The fabric then takes 0 and
-  // 0, never the figures of an earlier frame.
+  // Snapshot the frame's counts at the event, and send them with the toggle two cycles later
+  // The snapshot changes only at an event, a frame after the fabric took the one before, so it
+  // never changes while it crosses. A reset in the two cycles keeps the toggle, so a rst_core_n
+  // that begins up to 2 ns after the event's clk_pix edge still clears the frame's figures
+  // (ECHIZEN-PIP interface, Status stream). A reset returns the toggle to 0 and leaves the
+  // snapshot as it is. The fabric takes no figures while it sees the core in reset, and its
+  // flag of the reset changes ahead of the toggle, so that change is never taken.
+  logic [1:0] stat_send;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
+      stat_send <= '0;
       core_stat_toggle <= 1'b0;
-      core_frame_pixels <= '0;
-      core_frame_active <= '0;
-    end else if (vsync_seen) begin
-      core_stat_toggle <= !core_stat_toggle;
+    end else begin
+      stat_send <= {stat_send[0], vsync_seen};
+      if (stat_send[1]) begin
+        core_stat_toggle <= !core_stat_toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst_n && vsync_seen) begin
       core_frame_pixels <= pixel_count;
       core_frame_active <= active_count;
     end
