@@ -8,9 +8,11 @@ decoder ports that the interface left open. Nothing changes at the ports, and ev
 release 2.1's pin places.
 
 Run L5, ``make signoff`` with ``--record`` from one clean checkout of commit 25ba308, laid out the three
-levels and met every own item, but its faults check could not apply two older fault patches whose
-lines the mends had moved. Commit bee6e3e carries them onto the current lines (run P2), and the final
-runs F1 to F3 signed off each level on L5's layouts at that commit.
+levels. It failed: its faults check could not apply two older fault patches whose lines the mends had
+moved, and the 1.2 GHz grade missed its starting utilization with the spare cells. Commit bee6e3e
+carries the patches onto the current lines (run P2), and the sign-off command at that commit ended
+SIGNOFF PASS on each of L5's layouts (runs F1 to F3). Those runs are not one ``make signoff`` from a
+clean checkout, so release 2.5 is not signed off (``runs/release_2_6.rst``).
 
 The three faults
 ----------------
@@ -128,10 +130,10 @@ starting utilization with the spare cells counted::
    echizen_pip_1200/check_targets/start_utilization_spares  55.11% of 18985.0 um2 with 754 spare cells of 81.88 um2, target 54% within one point
 
 It was 54.93% in release 2.4. Without the spares it is 54.68%, within its target, and the 1.0 GHz
-grade is at 54.15% and 54.58%. The mends, mostly the reset of the 64-bit snapshot of the figures, add
-about 34 um2 of cells at 1.2 GHz, on the outline that is frozen for pin compatibility since release
-2.1 and with the spare plan of that release. Fewer spares or a new outline would meet it, and neither
-was made, so the item stays in ``signoff/pending``.
+grade is at 54.15% and 54.58%. The mends add about 34 um2 of cells at 1.2 GHz, on the outline that is
+frozen for pin compatibility since release 2.1 and with the spare plan of that release. Release 2.6's
+run U1 found that little of it lies in the reset of the 64-bit snapshot of the figures. Release 2.5
+made neither fewer spares nor a new outline, and kept the item in ``signoff/pending``.
 
 The three final DEFs equal those of run P1. The 1.0 GHz mutant check caught 27 of 30 (90%) and 17 of
 20 (85%), with one new survivor that is equivalent at the ports (*ECHIZEN-PIP verification*, Fetch

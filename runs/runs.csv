@@ -62,3 +62,6 @@ L4_echizen_pip_compact,5f68bdf,12_final,38.4,0,12.1,-,0,8241.7,72.0,release_2_4.
 L5_echizen_pip,25ba308,12_final,42.4,0,14.5,-,0,8320.3,63.1,release_2_5.rst
 L5_echizen_pip_1200,25ba308,12_final,36.1,0,14.3,-,0,8485.9,64.0,release_2_5.rst
 L5_echizen_pip_compact,25ba308,12_final,36.1,0,9.1,-,0,8279.0,72.2,release_2_5.rst
+L6_echizen_pip,761f0fe,12_final,42.0,0,13.6,-,0,8235.4,62.7,release_2_6.rst
+L6_echizen_pip_1200,761f0fe,12_final,27.1,0,13.6,-,0,8335.1,63.2,release_2_6.rst
+L6_echizen_pip_compact,761f0fe,12_final,36.1,0,14.7,-,0,8255.3,72.1,release_2_6.rst

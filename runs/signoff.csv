@@ -1,34 +1,34 @@
 name,figure,value
 echizen_pip,bench_fastpix_line_overhead,2
 echizen_pip,bench_frame_cycles,8.29872e+06
-echizen_pip,cell_area_um2,8320.34
+echizen_pip,cell_area_um2,8235.35
 echizen_pip,core_area_um2,18985
 echizen_pip,die_area_um2,20266.2
-echizen_pip,excepted_endpoints,25000
+echizen_pip,excepted_endpoints,25004
 echizen_pip,exceptions,22
-echizen_pip,hold_slack_ns,0.014505
+echizen_pip,hold_slack_ns,0.013616
 echizen_pip,max_delays_ns,6.27
 echizen_pip,period_ns,1
-echizen_pip,power_mw,46.9063
-echizen_pip,setup_slack_ns,0.042401
-echizen_pip,synth_cells,45120
-echizen_pip,timed_endpoints,59340
-echizen_pip,wire_length_um,318868
+echizen_pip,power_mw,47.034
+echizen_pip,setup_slack_ns,0.04203
+echizen_pip,synth_cells,44962
+echizen_pip,timed_endpoints,59350
+echizen_pip,wire_length_um,314376
 echizen_pip_1200,bench_fastpix_line_overhead,2
 echizen_pip_1200,bench_frame_cycles,8.29872e+06
-echizen_pip_1200,cell_area_um2,8485.88
+echizen_pip_1200,cell_area_um2,8335.05
 echizen_pip_1200,core_area_um2,18985
 echizen_pip_1200,die_area_um2,20266.2
-echizen_pip_1200,excepted_endpoints,25000
+echizen_pip_1200,excepted_endpoints,25004
 echizen_pip_1200,exceptions,22
-echizen_pip_1200,hold_slack_ns,0.014337
+echizen_pip_1200,hold_slack_ns,0.013638
 echizen_pip_1200,max_delays_ns,6.02
 echizen_pip_1200,period_ns,0.833333
-echizen_pip_1200,power_mw,48.195
-echizen_pip_1200,setup_slack_ns,0.0361
-echizen_pip_1200,synth_cells,46101
-echizen_pip_1200,timed_endpoints,59340
-echizen_pip_1200,wire_length_um,323548
+echizen_pip_1200,power_mw,47.8246
+echizen_pip_1200,setup_slack_ns,0.027078
+echizen_pip_1200,synth_cells,45754
+echizen_pip_1200,timed_endpoints,59350
+echizen_pip_1200,wire_length_um,314601
 echizen_pip_1200_eco,bench_fastpix_line_overhead,2
 echizen_pip_1200_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_1200_eco,cell_area_um2,8266.85
@@ -61,19 +61,19 @@ echizen_pip_1200_metal_eco,timed_endpoints,58815
 echizen_pip_1200_metal_eco,wire_length_um,318516
 echizen_pip_compact,bench_fastpix_line_overhead,2
 echizen_pip_compact,bench_frame_cycles,8.29872e+06
-echizen_pip_compact,cell_area_um2,8278.98
+echizen_pip_compact,cell_area_um2,8255.28
 echizen_pip_compact,core_area_um2,16524
 echizen_pip_compact,die_area_um2,17720.2
-echizen_pip_compact,excepted_endpoints,25000
+echizen_pip_compact,excepted_endpoints,25004
 echizen_pip_compact,exceptions,22
-echizen_pip_compact,hold_slack_ns,0.009146
+echizen_pip_compact,hold_slack_ns,0.014707
 echizen_pip_compact,max_delays_ns,6.27
 echizen_pip_compact,period_ns,1
-echizen_pip_compact,power_mw,47.1929
-echizen_pip_compact,setup_slack_ns,0.036109
-echizen_pip_compact,synth_cells,45120
-echizen_pip_compact,timed_endpoints,59340
-echizen_pip_compact,wire_length_um,313460
+echizen_pip_compact,power_mw,46.9699
+echizen_pip_compact,setup_slack_ns,0.036096
+echizen_pip_compact,synth_cells,44962
+echizen_pip_compact,timed_endpoints,59350
+echizen_pip_compact,wire_length_um,303412
 echizen_pip_eco,bench_fastpix_line_overhead,2
 echizen_pip_eco,bench_frame_cycles,8.29872e+06
 echizen_pip_eco,cell_area_um2,8162.39
