@@ -653,7 +653,7 @@ Four faults of the RTL were shown at the ports with legal input against *ECHIZEN
    * - 85
      - A ``rst_core_n`` or ``rst_pix_n`` shortly after a vsync event clears that frame's status figures only at odd-numbered events counted from the end of the last ``rst_pix_n``, because the reset returns the figure toggle to 0; and a ``rst_core_n`` in a window of one clk_core cycle within the two before an even event sends the previous frame's figures.
      - moderate
-     - Release 2.5: ``rst_core_n`` clears the snapshot with the toggle, ``status`` takes no figures while it sees the core in reset, and the core takes no vsync event or line request while it or the display side is in reset (commits 492a0f1 and ea8c4c0). *ECHIZEN-PIP interface*, Status stream, gives the one rule: a packet carries its own figures or 0 and 0.
+     - ``status`` takes no figures while it sees the core in reset, and the core takes no vsync event or line request while it or the display side is in reset (release 2.5, commits 492a0f1 and ea8c4c0). The core's snapshot of the figures changes only at an event, keeps its value in a reset and is sent two cycles after the event (release 2.6, commit f3013de, row 93). *ECHIZEN-PIP interface*, Status stream, gives the one rule: a packet carries its own figures or 0 and 0.
      - phase ``coreedge`` in run ``coresweep``, 64-cycle resets from 3 ns before to 0.75 ns after the event at both counts of events, and the run's sweep after the event; fault ``figures_kept_in_reset``
      - M4 (fails on 0281286), M5, L5
    * - 86
@@ -708,3 +708,31 @@ Faults of release 2.4 shown at the ports with legal input, and a point of the de
      - No change to the design. The interface forbids lowering such a request in those cycles too (commit 9c2021c).
      - reading; no bench run
      - reading
+
+Release 2.6
+-----------
+
+A target that release 2.4 met and release 2.5's mends broke, and a fault of release 2.5's crossing of the status figures. Run L6 is ``make signoff`` with ``--record`` of the three levels from one clean checkout of commit 761f0fe (``runs/release_2_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - no.
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - run
+   * - 92
+     - Release 2.5's mends left the 1.2 GHz grade's netlist and its 754 spare cells at 55.11% of the core at the start, over 54% within one point, and the README called every level signed off from sign-off runs of a later commit on copies of the layouts, while the one ``make signoff`` run of the release had failed.
+     - moderate
+     - The RTL change of row 93 comes out at 54.94%. The README calls a level signed off only from one ``make signoff`` run from a clean checkout.
+     - own item ``check_targets/start_utilization_spares``; ``make signoff``'s summary of every level
+     - U3, L6
+   * - 93
+     - Release 2.5's ``rst_core_n`` cleared the core's snapshot of the status figures one clk_core cycle after the core's reset flag fell, while ``status`` could be taking the snapshot on the strength of the flag as it stood 2.5 ns before. A reset that began about 2 ns after the event could change the snapshot's bits inside the capture, and a packet could carry some bits of its own figures and some of 0. The bench's zero-delay runs show only whole outcomes. Found by reading the crossing.
+     - moderate
+     - The snapshot changes only at an event and keeps its value in a reset, and the core sends its toggle two clk_core cycles after the snapshot, so that a reset in those cycles still clears the frame's figures as *ECHIZEN-PIP interface*, Status stream, states (commit f3013de).
+     - run ``coresweep`` with fault ``figures_kept_in_reset``; scratch sweeps of ``coreedge`` for the interface's 2 ns and 6 ns
+     - S1, S2, S3, N3, N4, L6

@@ -3,7 +3,7 @@ ECHIZEN-PIP integration
 
 ECHIZEN-PIP is delivered as one hard block, ``echizen_pip``, for ASAP7 at 1.0 GHz. It is flat and holds its 13 register-file macros inside. The outline is 2:1, wide east to west, with a die of 199.098 x 101.790 um and a core of 194.778 x 97.470 um (3,607 sites by 361 rows) inside a 2.16 um margin. It is frozen, as *ECHIZEN-PIP specification*, Floorplan, describes. Signals use M1 to M7, and the supply pins are the block's M8 and M9 straps. The LEF view blocks M1 to M9 over the whole outline, so you reach the block only at its pins and route no chip wire across it. The function of every port is given in *ECHIZEN-PIP interface*.
 
-Release 2.0 is the second revision of the block, release 2.1 rebuilds it, release 2.4 lays out every level anew from sources that carry four mends against *ECHIZEN-PIP interface* and release 2.2's discarded-packet flag, and release 2.5 does so again with three more mends. Every level is built on its frozen outline, with the ports, straps, clocks and budgets of the earlier releases, and from commit 2bdbb89 on every level places its pins in release 2.1's order (see Releases). ``make views`` (``make views GRADE=1200``, ``make views DERIVATIVE=compact``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``, ``build/flow_compact/final``). Nothing changes at the ports. Revision 2 takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Release 2.1 adds spare cells for metal-only fixes (see Spare cells) and feeds the register-file gates from clock buffers of their own. The timing tables by mode and corner of the three levels are those of release 2.5's sign-off runs F1 to F3 of ``runs/release_2_5.rst``; other figures measured on the routed layout name their release and run, and most are those of release 2.1's whole runs at commit 74b4a34 (runs T to W of ``runs/release_2_1.rst``). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
+Release 2.0 is the second revision of the block, release 2.1 rebuilds it, release 2.4 lays out every level anew from sources that carry four mends against *ECHIZEN-PIP interface* and release 2.2's discarded-packet flag, release 2.5 does so again with three more mends, and release 2.6 changes how the core sends the status figures. Every level is built on its frozen outline, with the ports, straps, clocks and budgets of the earlier releases, and from commit 2bdbb89 on every level places its pins in release 2.1's order (see Releases). ``make views`` (``make views GRADE=1200``, ``make views DERIVATIVE=compact``) writes the hand-off views into ``build/flow/final`` (``build/flow_1200/final``, ``build/flow_compact/final``). Nothing changes at the ports. Revision 2 takes release 1.3's read error counts into every build (see AXI read errors) and gates the clocks of the register files and of some idle registers (see Power). Release 2.1 adds spare cells for metal-only fixes (see Spare cells) and feeds the register-file gates from clock buffers of their own. The timing tables by mode and corner of the three levels are those of release 2.6's run L6 of ``runs/release_2_6.rst``; other figures measured on the routed layout name their release and run, and most are those of release 2.1's whole runs at commit 74b4a34 (runs T to W of ``runs/release_2_1.rst``). Layers, pitches, regions and budgets follow from the flow's scripts and the constraints.
 
 Ports by edge
 -------------
@@ -273,35 +273,35 @@ The port paths do not pass through a macro, so the Liberty views' port timing re
 Timing by mode and corner
 -------------------------
 
-The figures below are the sign-off timing of release 2.5, the sign-off run of ``echizen_pip`` in run F1 of ``runs/release_2_5.rst`` (``signoff run`` at commit bee6e3e on the layout that run L5, ``make signoff`` with ``--record`` from one clean checkout of commit 25ba308, built), at each corner with its own parasitics. ``make signoff`` writes the table with ``scripts/timing_table.py`` into ``build/flow/own/timing_table.rst``, and this one was written by that script from the timing reports of run F1. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
+The figures below are the sign-off timing of release 2.6, the sign-off run of ``echizen_pip`` in run L6 of ``runs/release_2_6.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit 761f0fe), at each corner with its own parasitics. ``make signoff`` writes the table with ``scripts/timing_table.py`` into ``build/flow/own/timing_table.rst``, and this is that file of run L6. Every path of every group meets its check, so no endpoint fails and every TNS is zero. The group ``path delay`` holds the bounded crossings and asynchronous inputs, which have no hold check. Paths through the register files are estimates, as the section above explains.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +42.4           0    0        +37.6          0    0
-func   SS      clk_fab     +57.1           0    0        +38.8          0    0
-func   SS      clk_pix     +1686.0         0    0        +51.1          0    0
-func   SS      path delay  +264.6          0    0        -              -    -
-func   TT      clk_core    +310.8          0    0        +24.9          0    0
-func   TT      clk_fab     +237.6          0    0        +26.7          0    0
-func   TT      clk_pix     +1763.8         0    0        +31.6          0    0
-func   TT      path delay  +385.2          0    0        -              -    -
-func   FF      clk_core    +453.6          0    0        +16.4          0    0
-func   FF      clk_fab     +335.0          0    0        +14.5          0    0
-func   FF      clk_pix     +1807.1         0    0        +17.8          0    0
-func   FF      path delay  +414.6          0    0        -              -    -
-shift  SS      scan_clk    +6106.1         0    0        +37.6          0    0
-shift  TT      scan_clk    +6285.3         0    0        +24.9          0    0
-shift  FF      scan_clk    +6380.8         0    0        +14.5          0    0
+func   SS      clk_core    +42.0           0    0        +35.1          0    0
+func   SS      clk_fab     +106.2          0    0        +38.4          0    0
+func   SS      clk_pix     +1719.8         0    0        +57.8          0    0
+func   SS      path delay  +290.4          0    0        -              -    -
+func   TT      clk_core    +305.3          0    0        +23.2          0    0
+func   TT      clk_fab     +258.7          0    0        +23.8          0    0
+func   TT      clk_pix     +1787.7         0    0        +34.1          0    0
+func   TT      path delay  +422.1          0    0        -              -    -
+func   FF      clk_core    +449.8          0    0        +15.9          0    0
+func   FF      clk_fab     +338.0          0    0        +13.6          0    0
+func   FF      clk_pix     +1825.0         0    0        +18.2          0    0
+func   FF      path delay  +439.2          0    0        -              -    -
+shift  SS      scan_clk    +6154.0         0    0        +22.0          0    0
+shift  TT      scan_clk    +6306.4         0    0        +20.1          0    0
+shift  FF      scan_clk    +6386.4         0    0        +13.6          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[181]$_DFF_P_ to u_window.ci[3]$_DFF_P_, +42.4 ps
+func, setup at SS: u_unpack_gfx.gfx_px[19]$_DFFE_PP_ to u_rgb2ycc.red_products[1][19]$_DFF_P_, +42.0 ps
 
-func, hold at FF: u_axi.fifo_wr_data[120]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.5 ps
+func, hold at FF: u_axi.fifo_wr_data[240]$_DFF_P_ to u_fifo_inset.g_bank[3].u_ram.u_macro, +13.6 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6106.1 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6154.0 ps
 
-shift, hold at FF: u_axi.fifo_wr_data[120]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.5 ps
+shift, hold at FF: u_axi.fifo_wr_data[240]$_DFF_P_ to u_fifo_inset.g_bank[3].u_ram.u_macro, +13.6 ps
 
 The timing reports of each check stand in ``build/signoff/echizen_pip/timing``. The enables of the clock gates have their own path classes (*ECHIZEN-PIP specification*, Clock gating and power).
 
@@ -310,40 +310,40 @@ The 1.2 GHz grade
 
 The 1.2 GHz grade is the same block, with the same RTL, outline, pins, straps and macros, laid out for ``clk_core`` at 1200 MHz (833.3 ps, setup uncertainty 25 ps). ``clk_fab``, ``clk_pix``, ``scan_clk``, the port budgets and the reset lengths are those of the 1.0 GHz grade, and the sections above apply to it but for the figures below. Its level is ``echizen_pip_1200``, and ``make views GRADE=1200`` writes its hand-off views into ``build/flow_1200/final/`` under the same file names. ``make check-views GRADE=1200`` checks them as above. In its SDC views the bounds that derive from the ``clk_core`` period are 833.3 ps (the crossings bounded to ``clk_core``, the test pins and the scan outputs) and 416.7 ps (``rst_core_n``). The two grades' views are not interchangeable, because synthesis and layout differ.
 
-The timing table in this section comes from release 2.5's run F2. The other figures come from release 2.1's whole run of ``make signoff GRADE=1200`` at commit 74b4a34, built from a clean checkout (run V), and its own checks (run W).
+The timing table in this section comes from release 2.6's run L6. The other figures come from release 2.1's whole run of ``make signoff GRADE=1200`` at commit 74b4a34, built from a clean checkout (run V), and its own checks (run W).
 
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing at each corner with its own parasitics, in ps: the file ``build/flow_1200/own/timing_table.rst``, written with ``scripts/timing_table.py`` from the timing reports of the sign-off run of ``echizen_pip_1200`` in run F2 of ``runs/release_2_5.rst`` (``signoff run`` at commit bee6e3e on the layout that run L5, ``make signoff`` with ``--record`` from one clean checkout of commit 25ba308, built). No endpoint fails, so every TNS is zero.
+The sign-off timing at each corner with its own parasitics, in ps: the file ``build/flow_1200/own/timing_table.rst`` that ``make signoff`` wrote with ``scripts/timing_table.py`` in the sign-off of ``echizen_pip_1200`` in run L6 of ``runs/release_2_6.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit 761f0fe). No endpoint fails, so every TNS is zero.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +36.1           0    0        +36.8          0    0
-func   SS      clk_fab     +75.1           0    0        +38.6          0    0
-func   SS      clk_pix     +1715.3         0    0        +58.7          0    0
-func   SS      path delay  +134.9          0    0        -              -    -
-func   TT      clk_core    +250.6          0    0        +24.8          0    0
-func   TT      clk_fab     +242.7          0    0        +25.5          0    0
-func   TT      clk_pix     +1783.3         0    0        +34.3          0    0
-func   TT      path delay  +288.8          0    0        -              -    -
-func   FF      clk_core    +367.6          0    0        +16.4          0    0
-func   FF      clk_fab     +329.2          0    0        +14.3          0    0
-func   FF      clk_pix     +1821.7         0    0        +17.7          0    0
-func   FF      path delay  +321.2          0    0        -              -    -
-shift  SS      scan_clk    +6119.3         0    0        +36.8          0    0
-shift  TT      scan_clk    +6286.8         0    0        +24.8          0    0
-shift  FF      scan_clk    +6373.0         0    0        +14.3          0    0
+func   SS      clk_core    +27.1           0    0        +35.7          0    0
+func   SS      clk_fab     +120.9          0    0        +40.5          0    0
+func   SS      clk_pix     +1678.0         0    0        +56.9          0    0
+func   SS      path delay  +123.1          0    0        -              -    -
+func   TT      clk_core    +246.5          0    0        +25.0          0    0
+func   TT      clk_fab     +291.2          0    0        +25.3          0    0
+func   TT      clk_pix     +1762.7         0    0        +33.7          0    0
+func   TT      path delay  +311.3          0    0        -              -    -
+func   FF      clk_core    +363.0          0    0        +16.3          0    0
+func   FF      clk_fab     +366.2          0    0        +13.6          0    0
+func   FF      clk_pix     +1811.0         0    0        +17.9          0    0
+func   FF      path delay  +336.1          0    0        -              -    -
+shift  SS      scan_clk    +6168.8         0    0        +35.7          0    0
+shift  TT      scan_clk    +6338.4         0    0        +25.0          0    0
+shift  FF      scan_clk    +6414.3         0    0        +13.6          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[174]$_DFF_P_ to u_window.co[8]$_DFF_P_, +36.1 ps
+func, setup at SS: u_cfg.core_cfg[176]$_DFF_P_ to u_window.co[5]$_DFF_P_, +27.1 ps
 
-func, hold at FF: u_axi.fifo_wr_data[122]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.3 ps
+func, hold at FF: u_axi.fifo_wr_data[184]$_DFF_P_ to u_fifo_inset.g_bank[2].u_ram.u_macro, +13.6 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6119.3 ps
+shift, setup at SS: m_axi_arready to g_engine[1].u_engine.beats_left[4]$_SDFFE_PP0P_, +6168.8 ps
 
-shift, hold at FF: u_axi.fifo_wr_data[122]$_DFF_P_ to u_fifo_gfx.g_bank[1].u_ram.u_macro, +14.3 ps
+shift, hold at FF: u_axi.fifo_wr_data[184]$_DFF_P_ to u_fifo_inset.g_bank[2].u_ram.u_macro, +13.6 ps
 
 Clocks
 ~~~~~~
@@ -373,7 +373,7 @@ The sign-off power at the workload of the testbench, in ``func`` mode at TT, is 
 Measured timing and power
 -------------------------
 
-Release 2.5's figures of the three levels, from runs L5 and F1 to F3, are in the README's targets table and in ``runs/release_2_5.rst``. The figures of release 2.1 come from the whole runs of ``make signoff`` and ``make signoff GRADE=1200``, both with ``--record`` and from one clean checkout of commit 74b4a34: the sign-off runs (runs T and V) and the own checks of the same runs (runs U and W). Runs X and Y are ``signoff run --release`` of the two configurations on that build (``runs/release_2_1.rst``). Release 2.0's figures are those of runs N to Q at commit 33113ec (``runs/release_2_0.rst``). Paths through the register files, power and IR drop rest on the kit's typical-only register-file views and are estimates (see Estimates).
+Release 2.6's figures of the three levels, from run L6, are in the README's targets table and in ``runs/release_2_6.rst``. The figures of release 2.1 come from the whole runs of ``make signoff`` and ``make signoff GRADE=1200``, both with ``--record`` and from one clean checkout of commit 74b4a34: the sign-off runs (runs T and V) and the own checks of the same runs (runs U and W). Runs X and Y are ``signoff run --release`` of the two configurations on that build (``runs/release_2_1.rst``). Release 2.0's figures are those of runs N to Q at commit 33113ec (``runs/release_2_0.rst``). Paths through the register files, power and IR drop rest on the kit's typical-only register-file views and are estimates (see Estimates).
 
 Targets of the 1.0 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,42 +654,54 @@ and the clock slew, each well inside its limit.
 Timing by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing of the derivative, the sign-off run of ``echizen_pip_compact`` in run F3 of ``runs/release_2_5.rst`` (``make signoff DERIVATIVE=compact`` at commit bee6e3e on the layout that run L5, ``make signoff`` with ``--record`` from one clean checkout of commit 25ba308, built), at each corner with its own parasitics, from the timing table that ``make signoff`` writes into ``build/flow_compact/own/timing_table.rst``. Every path meets its check. Paths through the register files are estimates, as for the grades.
+The sign-off timing of the derivative, the sign-off run of ``echizen_pip_compact`` in run L6 of ``runs/release_2_6.rst`` (``make signoff`` with ``--record`` from one clean checkout of commit 761f0fe), at each corner with its own parasitics, from the timing table that ``make signoff`` writes into ``build/flow_compact/own/timing_table.rst``. Every path meets its check. Paths through the register files are estimates, as for the grades.
 
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 mode   corner  group       setup WNS (ps)  TNS  failing  hold WNS (ps)  TNS  failing
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
-func   SS      clk_core    +36.1           0    0        +36.7          0    0
-func   SS      clk_fab     +37.4           0    0        +38.6          0    0
-func   SS      clk_pix     +1681.0         0    0        +56.4          0    0
-func   SS      path delay  +235.9          0    0        -              -    -
-func   TT      clk_core    +303.1          0    0        +24.0          0    0
-func   TT      clk_fab     +215.3          0    0        +23.8          0    0
-func   TT      clk_pix     +1770.8         0    0        +33.1          0    0
-func   TT      path delay  +391.9          0    0        -              -    -
-func   FF      clk_core    +450.0          0    0        +14.1          0    0
-func   FF      clk_fab     +307.9          0    0        +12.0          0    0
-func   FF      clk_pix     +1813.7         0    0        +18.0          0    0
-func   FF      path delay  +418.9          0    0        -              -    -
-shift  SS      scan_clk    +6084.3         0    0        +36.1          0    0
-shift  TT      scan_clk    +6262.4         0    0        +22.6          0    0
-shift  FF      scan_clk    +6354.4         0    0        +9.1           0    0
+func   SS      clk_core    +36.1           0    0        +36.2          0    0
+func   SS      clk_fab     +129.0          0    0        +36.8          0    0
+func   SS      clk_pix     +1717.1         0    0        +51.3          0    0
+func   SS      path delay  +270.9          0    0        -              -    -
+func   TT      clk_core    +307.9          0    0        +23.5          0    0
+func   TT      clk_fab     +280.9          0    0        +24.0          0    0
+func   TT      clk_pix     +1786.3         0    0        +29.8          0    0
+func   TT      path delay  +391.3          0    0        -              -    -
+func   FF      clk_core    +448.9          0    0        +15.9          0    0
+func   FF      clk_fab     +356.1          0    0        +15.0          0    0
+func   FF      clk_pix     +1824.3         0    0        +18.2          0    0
+func   FF      path delay  +418.7          0    0        -              -    -
+shift  SS      scan_clk    +6184.6         0    0        +36.2          0    0
+shift  TT      scan_clk    +6328.2         0    0        +23.5          0    0
+shift  FF      scan_clk    +6403.3         0    0        +14.7          0    0
 =====  ======  ==========  ==============  ===  =======  =============  ===  =======
 
-func, setup at SS: u_cfg.core_cfg[177]$_DFF_P_ to u_window.ci[8]$_DFF_P_, +36.1 ps
+func, setup at SS: u_cfg.core_cfg[179]$_DFF_P_ to u_window.co[1]$_DFF_P_, +36.1 ps
 
-func, hold at FF: u_axi.fifo_wr_data[177]$_DFF_P_ to u_fifo_inset.g_bank[2].u_ram.u_macro, +12.0 ps
+func, hold at FF: u_axi.fifo_wr_data[35]$_DFF_P_ to u_fifo_gfx.g_bank[0].u_ram.u_macro, +15.0 ps
 
-shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6084.3 ps
+shift, setup at SS: m_axi_arready to u_axi.owed_zero$_SDFF_PP1_, +6184.6 ps
 
-shift, hold at FF: dec0_push_ts[50] to u_dec0.push_ts[50]$_DFFE_PP_, +9.1 ps
+shift, hold at FF: dec1_push_base[25] to u_dec1.push_base[25]$_DFFE_PP_, +14.7 ps
 
 Releases
 --------
 
+Release 2.6 holds the layouts that one ``make signoff`` with ``--record`` built from one clean checkout
+of commit 761f0fe (run L6, ``runs/release_2_6.rst``), and all three levels ended SIGNOFF PASS with every
+own item met. Its sources change one thing against release 2.5: the core takes a snapshot of each
+frame's status figures at the vsync event, keeps it through ``rst_core_n`` and sends it two clk_core
+cycles later, so that the snapshot never changes while ``status`` takes it. *ECHIZEN-PIP interface*,
+Status stream, holds as before: 0 and 0 for a ``rst_core_n`` that begins up to 2 ns after the event's
+clk_pix edge, and the frame's own figures from 6 ns. The 1.2 GHz grade's starting utilization with its
+spare cells is 54.94%, within 54% within one point. Nothing changes at the ports, and every level keeps
+release 2.1's pin places.
+
 Release 2.5 holds the layouts that ``make signoff`` with ``--record`` built from one clean checkout
-of commit 25ba308 (run L5, ``runs/release_2_5.rst``), signed off by the sign-off runs F1 to F3 at
-commit bee6e3e, which carries two older fault patches onto the mended lines. Its sources mend three
+of commit 25ba308 (run L5, ``runs/release_2_5.rst``). It is not signed off: L5 failed in its faults
+check and missed the 1.2 GHz grade's starting utilization with the spare cells (55.11%), and the
+sign-off runs F1 to F3 that ended SIGNOFF PASS were the sign-off command at commit bee6e3e on copies of
+L5's layouts. Its sources mend three
 faults against *ECHIZEN-PIP interface*: the read pointers move to a frame's marks as soon as every
 plane has marked it, so the frame after a frame without active lines fetches ahead, a frame's status
 packet carries its own figures or 0 and 0 by one rule across a ``rst_core_n``, and a core in reset no
@@ -699,8 +711,7 @@ at the ports, and every level keeps release 2.1's pin places. The interface's fi
 8,300,000 active cycles a 3840x2160 frame (8,298,720 in the workload), 13 cycles from read address to
 the output FIFO, and the least ``LINE_LEAD`` of 8 (7 in the 1.2 GHz grade). In a scratch run of the bench (run M7, one
 seed) with all three planes at clk_pix 297 MHz, eight frames were whole at leads 8 and 7 and showed
-``FILL_COLOR`` at 7 and 6. The 1.2 GHz grade's starting utilization with its spare cells is 55.11%, over
-the 54% within one point that the flow holds it to, and is listed in ``signoff/pending``.
+``FILL_COLOR`` at 7 and 6.
 
 Release 2.4 holds the layouts that one ``make signoff`` with ``--record`` built from one clean
 checkout of commit 5f68bdf (run L4, ``runs/release_2_4.rst``), and all three levels ended SIGNOFF

@@ -1095,16 +1095,25 @@ run L5's faults check could not apply them (34 of 36 applied). Commit bee6e3e pl
 lines, and in run P2, the bench check of a copy of the sources with each planted, ``mark_ignored`` failed
 ``decoders`` and ``core_reset_ignored`` failed ``coresweep`` and ``minreset`` at 1.0 GHz.
 
-Run L5's mutant check of the 1.0 GHz level caught 27 of 30 mutants (90%, three others proved
-equivalent) and 17 of 20 in control logic (85%). The survivors are the four of release 2.4 (the Cb sum's
-bit 3, ``pending`` in ``pix_issue``, the core copy's reset term and bit 21 of the pixel counter), the
-equivalent ``mark_ptr`` mutant, and one new one: the state constant in the case item that advances
+Run L6's mutant checks of both grades caught 27 of 30 mutants (90%, three others proved equivalent) and
+16 of 20 in control logic (80%). The survivors are the four of release 2.4 (the Cb sum's bit 3,
+``pending`` in ``pix_issue``, the core copy's reset term and bit 21 of the pixel counter), the
+equivalent ``mark_ptr`` mutant, one of release 2.5 and one of release 2.6. Release 2.5's is the state constant in the case item that advances
 ``wait_count`` in ``status``, which makes the counter run in ``SEND`` in place of ``WAIT_CORE``. The
 count only ends the wait for figures that never come, and with ``core_cut`` no legal input leaves a
 packet waiting for them. The figures then come from a running core or are taken as 0 and 0 at once.
 A vsync event that a ``rst_pix_n`` cuts is dropped by the fabric and the core alike, because the display
 side's reset flag changes a clk_pix cycle (3.4 ns) ahead of its toggle, more than a cycle of either
 receiving clock, so neither synchronizer sees the toggle first. No check was added for it.
+
+Release 2.6's survivor inverts ``core_arrived`` as the load enable of ``status``'s copy of the figures,
+which then follows the core's snapshot in every cycle but an arrival. In release 2.5 the reset cleared
+the snapshot and the copy took 0 and 0, which the bench caught. The snapshot now changes only at an
+event, two clk_core cycles before its toggle, so the copy differs only in the few ns from that load to
+the toggle's arrival, within about 10 ns after the next event. A packet takes the copy once its figures have arrived and
+its selection is done, within 63 clk_fab cycles of its own event at a table depth of 12, so only a
+frame shorter than about 90 ns could put that take inside the window. That reasoning is the only
+support: no run shows a difference, the smallest legal frames were not tried, and no check was added.
 
 These cases are left unchecked:
 
@@ -1119,9 +1128,9 @@ These cases are left unchecked:
 - Every ``coresweep`` frame issues 1,024 pixels in 1,040 active cycles, so the figures of an earlier frame
   would pass there as the frame's own. ``coreedge`` alternates the widths for that reason.
 - The times of *ECHIZEN-PIP interface*, Status stream (0 and 0 from a ``rst_core_n`` that begins up to 2 ns
-  after the event's clk_pix edge, own figures from 6 ns on) come from a scratch sweep in 250 ps steps from
-  3 ns before to 15 ns after that edge, at both grades and three seeds (run M6 of ``runs/release_2_5.rst``).
-  The bench checks neither bound.
+  after the event's clk_pix edge, own figures from 6 ns on) come from scratch runs of ``coreedge`` widened
+  to 250 ps steps from 3 ns before to 15 ns after that edge, at both grades and three sets of starting
+  clock phases (run S3 of ``runs/release_2_6.rst``). The bench checks neither bound.
 - A ``rst_pix_n`` near the event. In the scratch sweep one that began 2 to 3 ns before the edge stopped
   the event, which the bench's model still counts, and the board then reported a restart flag without a
   restart. The board
