@@ -169,5 +169,12 @@ Left open
   tried.
 - The bench checks neither bound of the interface's 2 ns and 6 ns; S3 is a scratch sweep outside it.
 - The bench's twelve runs take 64 to 80 s of simulation in L6, over the sign-off command's 40 s.
-- Not run in this release: ``.ci/run`` on a free machine, release runs (``--release``), the retired
-  ECO flow, which runs at commit e9a149a.
+- Not run in this release: release runs (``--release``), the retired ECO flow, which runs at commit
+  e9a149a.
+
+CI
+--
+
+Run CI7 is ``.ci/run`` of commit 5c3e826 from a clean clone with an empty HOME on a free machine. It
+passed 14 of 14 steps in 1,243 s, 43 s over the aim of 20 minutes; the longest step, the 1.2 GHz grade's
+bench, took 884 s.
